@@ -1,0 +1,94 @@
+Integration
+===========
+
+The engine is delivered as one hard macro, ``swag``, with the eight ``swag_slice`` partitions and 96 SRAM macros inside it. It sits between the parser, which drives its ingest port, and the egress DMA, which takes its emit and spill ports. Port functions, record layouts and ordering rules are given in the Interface chapter. This chapter gives what the chip integrator needs beyond them.
+
+Views
+-----
+
+=================  =====================================================================
+View               Contents
+=================  =====================================================================
+GDS                the engine with the slices merged in
+LEF                abstract of the engine, pins and obstructions on M1 to M9
+Liberty            timing model of the engine at SS, TT and FF
+netlist            the final Verilog netlist of the top, with the slice netlist beside it
+SPEF               parasitics of the top and of the slice, per corner
+SDC                the functional and the shift-mode constraints of the top
+=================  =====================================================================
+
+The Makefile does not yet build these views. The target and the paths will be listed here once it does.
+
+Two revisions are delivered, the base and the ECO, each with its own set of views. They have the same outline, pins and clock tree.
+
+Clock
+-----
+
+``clk`` is the only clock. Its pin is in the middle of the north edge, on M7. From that pin the insertion delay to every flop and SRAM clock pin inside the engine is at most 595 ps, with a skew of at most 100 ps, at every corner. The engine's ports have no retiming register on the outside, so the parser's and the egress DMA's clock trees must be balanced to the engine's insertion delay. Every engine port is registered next to its pin.
+
+In scan shift the same pin carries a 100 MHz clock.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``. It must be held low for at least 16 cycles. No port takes a transfer while the engine is in reset, and ``s_axis_ingest_tready`` rises within eight cycles after reset ends (Interface, section Reset). The neighbours may hold valid high across the reset, and a beat offered in the first cycle after it is taken once ``tready`` rises.
+
+Port timing
+-----------
+
+The budgets below are the time outside the engine, measured from the mean clock arrival at the engine's port registers. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. The minimum delay is 0 ps on every port.
+
+=======================================================  =========  ============
+Ports                                                    Direction  Budget
+=======================================================  =========  ============
+``s_axis_ingest_tdata``, ``s_axis_ingest_tvalid``        in         530 ps
+``s_axis_ingest_tready``                                 out        470 ps
+``m_axis_emit_tdata``, ``tkeep``, ``tlast``, ``tvalid``     out        470 ps
+``m_axis_emit_tready``                                   in         530 ps
+``m_axis_spill_tdata``, ``m_axis_spill_tvalid``          out        590 ps
+``m_axis_spill_tready``                                  in         530 ps
+``rst_n``, ``scan_en``, ``scan_in``                      in         530 ps
+``scan_out``                                             out        470 ps
+=======================================================  =========  ============
+
+In shift mode every port has a quarter of the 10 ns period.
+
+Pins
+----
+
+=======================================  ===============================================
+Pins                                     Placement
+=======================================  ===============================================
+``s_axis_ingest_*``                      west edge, on M4
+``m_axis_emit_*``                        east edge, north part, on M4
+``m_axis_spill_*``                       east edge, south part, on M4
+``clk``                                  middle of the north edge, on M7
+``rst_n``, ``scan_en``                   north edge, beside ``clk``, on M5
+``scan_in[j]``, ``scan_out[j]``          north edge above slices 0 to 3, south edge below slices 4 to 7, on M5
+=======================================  ===============================================
+
+The outline is a 2:1 rectangle. Its size comes from the slice outline and is given in the specification, section Floorplan.
+
+Power
+-----
+
+The engine's power is carried on M8 and M9, which hold no signal. The supply must be fed from bumps 40 to 50 um apart on each rail. The engine's share of the static IR-drop limit of 3% is 2.5% from the bumps to the slice supply pins and 0.5% inside each slice. The drop analysis counts every SRAM macro at 3 mW.
+
+Scan
+----
+
+The engine has eight scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the top's flops nearest slice j and then the four chains of slice j. Shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` must be held low, and the clock gates then follow their functional enables.
+
+The host's view
+---------------
+
+Records leave in frames, one per pane close, each ended by a beat with ``tlast`` high. A host groups records by their sequence number, not by frame, since a key that lagged behind the sweeps can send its records for a later close before the ``tlast`` beat of the earlier one (Interface, section Emit framing). A close with no live key still gives a ``tlast`` beat, with ``tkeep`` all zeros.
+
+The base revision wraps the window sum modulo 2^32 and the count modulo 2^16, as today's host library expects, and always sends the overflow bit as 0. The ECO revision saturates pane sums and counts and sets the overflow bit when a pane of the window saturated or the window's sum or count does not fit its field. Both revisions are delivered, and the host library must read the overflow bit only with the ECO revision.
+
+Tag misses, late and early events leave on the spill port with their reason. Spill records of one slice keep the order of their events, and there is no order between slices.
+
+Open items
+----------
+
+No open item has been recorded yet for either level.

@@ -1,0 +1,552 @@
+Specification
+=============
+
+Amber-SWAG is the keyed sliding-window aggregation engine of the stream-offload ASIC. It takes events, watermarks and configuration packets on a 512-bit AXI4-Stream, keeps a sum, a count and a maximum per key over a window of one to eight panes, and emits one result record per live key each time a pane closes. It is built in ASAP7 for an 850 MHz clock (1,176 ps).
+
+The engine is a top, ``swag``, over eight identical hardened slices, ``swag_slice``. The top decodes and hashes the ingest, steers events to the slices through a credit crossbar, turns watermarks into close commands, and merges the slices' records onto the 256-bit emit port and their tag misses onto the 128-bit spill port. Each slice holds 128 keys in 12 SRAM macros, so the engine places 96 macros. The slice count is fixed at eight by the key hash (Interface, section Key hash), which takes the slice from three hash bits.
+
+The ports, the record fields and the outcome of every request are specified in the Interface chapter. This chapter says how the engine produces them.
+
+Function
+--------
+
+Event time is cut into panes of length L. The open pane covers the times P to P + L - 1, and the window of a close is the W panes that end with the closing one, W being 1 to 8. An event whose time falls in the open pane is added to its key's entry for that pane. Earlier events are spilled as late, later ones as early, and events of a key that cannot be stored are spilled as tag misses.
+
+A watermark closes every pane that ends at or before its time. For each close the engine emits, per live key, the sum, count and maximum of that key's events over the window, then marks the end of the close with ``tlast``. A key is live from its first event until W panes in a row have closed without an event to it. A clear starts a new run with a new W and L and forgets every key. It takes effect only after every close ahead of it has emitted its records.
+
+Sum and count are running totals that add the closing pane and subtract the pane that leaves the window, the subtract-on-evict accumulator of the boxcar filter article (section The Actual Algorithm). The maximum cannot be subtracted, so it is kept as a pair of stacks (see Window maximum). In the base revision the pane sum and count wrap, modulo 2^32 and 2^16. The ECO revision saturates them and sets the record's overflow bit (see ECO).
+
+Formats
+-------
+
+The ingest slot, emit record, spill record, slice command, slice record and slice spill layouts are given in Interface, sections Ingest slots, Keys and windows, Spill records and Slice ports. A command to a slice carries the slot, the tag and the value of an event, or the number of panes of a close, or the window length and sequence number of a clear. Records leave a slice with the slot and tag in place of the key, and the top inverts the hash to recover it.
+
+Top
+---
+
+Units
+~~~~~
+
+=======================  ======================================================================================
+Unit                     Function
+=======================  ======================================================================================
+ingest                   pin register and a two-entry skid buffer, so that ``s_axis_ingest_tready`` is a register
+key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
+pane control             active and pending W and L, open-pane start P and sequence S, late and early tests
+credit crossbar          one command queue per slice with four write ports, written in slot order, and the credit counters
+result merge             two chains of four stages, one stage per slice, along the north and south bus strips
+packer                   two records per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
+spill merge              a chain like the result merge, plus the top's own late and early records
+reset tree               pin register and registered fan-out to the top's units and the eight slice ``rst_n`` pins
+=======================  ======================================================================================
+
+Ingest and crossbar
+~~~~~~~~~~~~~~~~~~~
+
+A beat is accepted when every command queue that it writes has room for all of its commands. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same beat. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+
+The top keeps eight credits per slice, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it. A command queue in the top holds what the crossbar has accepted until the slice has a credit for it, and the beat is refused while any queue it needs is full.
+
+Result merge and emit framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's records and end markers enter its stage of a merge chain. The two chains (slices 0 to 3 and 4 to 7) meet at the packer in the emit strip, which takes two records per cycle, round-robin between the chains and between the stages of each chain.
+
+Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
+
+The spill merge is a second chain with a stage per slice. The top's late and early records enter it from the ingest strip through the central channel.
+
+Slice
+-----
+
+A slice takes one command per cycle from an input buffer of eight commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
+
+State in flops
+~~~~~~~~~~~~~~
+
+==================  ========================  ==============================================================================
+State               Width                     Meaning
+==================  ========================  ==============================================================================
+``valid``           1 per slot                the slot holds a live key
+``applied``         4 per slot                closes applied to the slot, modulo 16
+``age``             4 per slot                closes since the key was allocated, saturating at W
+``idle``            4 per slot                consecutive closed panes without an event, saturating at W
+``hit_open``        1 per slot                an event has hit the slot's open pane
+``taken``           4                         close commands taken, in panes, modulo 16
+``swept``           4                         sweeps finished, modulo 16
+``open_bank``       3                         pane bank of the open pane
+``open_seq``        12                        sequence number of the open pane
+``window``          4                         W
+``cursor``          7                         next slot of the current sweep
+==================  ========================  ==============================================================================
+
+The number of pending closes is ``taken`` - ``swept``, which is 0 to W. A slot's lag is ``taken`` - ``applied``, also 0 to W, so four bits modulo 16 are enough for both counts. The slot's open pane is in bank ``open_bank`` - lag, modulo 8. The count is kept in flops rather than as a pane pointer in the key-state macro, so that the issue stage knows a slot's lag before any SRAM read (Design review, case 20).
+
+Memories
+~~~~~~~~
+
+======================  =====  =====  ==========================================
+Macro                   Count  Ports  Use
+======================  =====  =====  ==========================================
+``fakeregfile_128x64``  8      1R1W   pane banks, pane n in bank n modulo 8
+``fakeregfile_128x64``  1      1R1W   key state
+``fakeram7_128x64``     1      1RW    window totals
+``fakeram7_128x64``     2      1RW    front stack of suffix maxima
+======================  =====  =====  ==========================================
+
+Every macro is addressed by slot. The macros sit behind the wrappers ``sram_2p_128x64`` and ``sram_1p_128x64``. Their contents are never initialized. Reset and clear only change flops, and the age count decides which words are read as zero (see Fill rule).
+
+=============================  ==========  ==================================================================
+Word                           Bits        Field
+=============================  ==========  ==================================================================
+key state                      37:0        tag, h[44:7]
+key state                      40:38       front-stack depth, 0 to 7
+key state                      56:41       back-stack maximum
+key state                      57          open-pane overflow, kept for the ECO and 0 in the base
+key state                      63:58       reserved, 0
+pane entry                     31:0        sum
+pane entry                     47:32       count
+pane entry                     63:48       maximum
+window totals                  35:0        sum
+window totals                  55:36       count
+window totals                  63:56       saturated-pane mask, one bit per bank, for the ECO and 0 in the base
+front stack, first macro       63:0        F[0] to F[3], F[i] in bits 16i + 15 to 16i
+front stack, second macro      47:0        F[4] to F[6]
+=============================  ==========  ==================================================================
+
+The totals hold the W - 1 closed panes that stay in the window, so 36 and 20 bits never overflow for eight panes of 32 and 16 bits. The record takes their low 32 and 16 bits, which wrap exactly as the panes do.
+
+Pipeline
+~~~~~~~~
+
+=====  ==================================================================  ==================================================================
+Stage  Event                                                               Step
+=====  ==================================================================  ==================================================================
+E0     issue register                                                      issue register, ``applied`` + 1
+E1     key state and the open pane's bank read                             key state, all eight banks, totals and both front-stack macros read
+E2     SRAM data registered, older forwards pre-selected                   SRAM data registered, older forwards pre-selected
+E3     hit, allocate or miss, pane combine into the result register        record, next totals, pop and push, rebuild maxima
+E4     write data registered, miss queued to the spill queue               totals written, record queued
+E5     pane and key state written                                          new open pane written as zero, key state written
+E6                                                                         front stack written on a rebuild
+=====  ==================================================================  ==================================================================
+
+An event with no contention writes its pane in E5, six cycles from E0. The hit, allocate or miss decision in E3 compares the tag with the key state after forwarding. Whether the slot is valid comes from the ``valid`` flops, read and updated in operation order. An allocating event reads its pane as zero. A miss writes nothing.
+
+The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed, so E3 selects between the E2 data and the result register (a two-way same-key select), adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
+
+Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write lands in E5, so that is up to four operations back. E2 pre-selects the youngest matching write among the older ones, keyed on slot, bank and write enable, so that the select in E3 stays two-way. Totals and front stack are not forwarded. The issue rules keep a second step to one slot away from them instead.
+
+Issue rules
+~~~~~~~~~~~
+
+The issue stage picks, in each cycle, one of a command from the head of the input buffer, a step, or nothing.
+
+=====================================  ===============================================================================
+Operation                              Issued when
+=====================================  ===============================================================================
+step                                   only in cycles of one parity, and the record buffer has room for it counting records in flight
+second step to one slot                the first step has written its totals (E4) and its front stack (E6)
+step to a slot freed by a step ahead   never, it is squashed
+event to a valid slot with lag > 0     never, that slot's steps are issued first, whatever the event's tag
+event                                  the spill queue has room, counting misses in flight
+close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E1 to E3
+clear                                  no close is pending and the pipeline is empty
+=====================================  ===============================================================================
+
+Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is between E1 and E3 because that event's pane, and for an allocation the slot's ``applied``, come from ``taken`` as it stood at issue. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
+
+The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. After the last slot it issues an end marker through the record buffer, and ``swept`` and ``open_seq`` advance.
+
+An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
+
+Step
+~~~~
+
+A step applies one close, of pane c, to one slot. It reads the key state, the closing pane (bank c mod 8), the oldest pane of the window (bank (c - W + 1) mod 8), the totals and the front stack, then:
+
+1. Queues the record. Sum and count are totals + closing pane, with the totals read as zero at age 0. The maximum is the largest of the front-stack top, the back-stack maximum and the closing pane's maximum.
+2. Writes the totals as totals + closing pane - oldest pane. The oldest pane reads as zero unless age >= W - 1.
+3. Pops the front stack and pushes the closing maximum onto the back stack (the back-stack maximum becomes the larger of the two).
+4. If the front stack is then empty, rebuilds it from the W - 1 panes c - W + 2 to c and empties the back stack. Panes older than the key read as zero.
+5. Updates the counts. ``age`` adds 1 up to W. ``idle`` adds 1 if ``hit_open`` is clear and returns to 0 otherwise, and ``hit_open`` is cleared.
+6. Frees the slot instead of queuing the record when ``idle`` reaches W. The window then holds no event.
+7. Writes zero to the new open pane (bank (c + 1) mod 8). With W = 8 this is the oldest pane's bank, which the step has already read.
+
+Fill rule
+~~~~~~~~~
+
+The age count plays the part of the fill flag of the boxcar filter article (section Reset). That filter pretends its memory is zero until it has been written once, so reset needs no memory initialization. Here the age of a key says which of its pane banks and which totals have been written since the key was allocated. Every pane older than the key reads as zero, the totals read as zero at age 0, and the oldest pane is subtracted only from age W - 1 on. No macro is written at a clear or when a slot is freed, and free slots need no visit.
+
+A slot is freed by its idle count, not by a zero count, because 65,536 events in one pane wrap the count to zero in the base revision. ``hit_open`` records that an event reached the open pane, whatever its value.
+
+The totals of one key over four closes, W = 2, with 5 in pane 0 and 7 in pane 1:
+
+=====  ==========  ==========  ===========  =======  ======  ============  ==============
+Close  Age before  Idle after  Totals read  Closing  Oldest  Record sum    Totals written
+=====  ==========  ==========  ===========  =======  ======  ============  ==============
+0      0           0           0 (age 0)    5        0       5             5
+1      1           0           5            7        5       12            7
+2      2           1           7            0        7       7             0
+3      2           2           0            0        0       none          slot freed
+=====  ==========  ==========  ===========  =======  ======  ============  ==============
+
+Window maximum). In the base revision the pane sum and count wrap, modulo 2^32 and 2^16. The ECO revision saturates them and sets the record's overflow bit (see ECO).
+
+Formats
+-------
+
+The ingest slot, emit record, spill record, slice command, slice record and slice spill layouts are given in Interface, sections Ingest slots, Keys and windows, Spill records and Slice ports. A command to a slice carries the slot, the tag and the value of an event, or the number of panes of a close, or the window length and sequence number of a clear. Records leave a slice with the slot and tag in place of the key, and the top inverts the hash to recover it.
+
+Top
+---
+
+Units
+~~~~~
+
+=======================  ======================================================================================
+Unit                     Function
+=======================  ======================================================================================
+ingest                   pin register and a two-entry skid buffer, so that ``s_axis_ingest_tready`` is a register
+key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
+pane control             active and pending W and L, open-pane start P and sequence S, late and early tests
+credit crossbar          one command queue per slice with four write ports, written in slot order, and the credit counters
+result merge             two chains of four stages, one stage per slice, along the north and south bus strips
+packer                   two records per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
+spill merge              a chain like the result merge, plus the top's own late and early records
+reset tree               pin register and registered fan-out to the top's units and the eight slice ``rst_n`` pins
+=======================  ======================================================================================
+
+Ingest and crossbar
+~~~~~~~~~~~~~~~~~~~
+
+A beat is accepted when every command queue that it writes has room for all of its commands. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same beat. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+
+The top keeps eight credits per slice, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it. A command queue in the top holds what the crossbar has accepted until the slice has a credit for it, and the beat is refused while any queue it needs is full.
+
+Result merge and emit framing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice's records and end markers enter its stage of a merge chain. The two chains (slices 0 to 3 and 4 to 7) meet at the packer in the emit strip, which takes two records per cycle, round-robin between the chains and between the stages of each chain.
+
+Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
+
+The spill merge is a second chain with a stage per slice. The top's late and early records enter it from the ingest strip through the central channel.
+
+Slice
+-----
+
+A slice takes one command per cycle from an input buffer of eight commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
+
+State in flops
+~~~~~~~~~~~~~~
+
+==================  ========================  ==============================================================================
+State               Width                     Meaning
+==================  ========================  ==============================================================================
+``valid``           1 per slot                the slot holds a live key
+``applied``         4 per slot                closes applied to the slot, modulo 16
+``age``             4 per slot                closes since the key was allocated, saturating at W
+``idle``            4 per slot                consecutive closed panes without an event, saturating at W
+``hit_open``        1 per slot                an event has hit the slot's open pane
+``taken``           4                         close commands taken, in panes, modulo 16
+``swept``           4                         sweeps finished, modulo 16
+``open_bank``       3                         pane bank of the open pane
+``open_seq``        12                        sequence number of the open pane
+``window``          4                         W
+``cursor``          7                         next slot of the current sweep
+==================  ========================  ==============================================================================
+
+The number of pending closes is ``taken`` - ``swept``, which is 0 to W. A slot's lag is ``taken`` - ``applied``, also 0 to W, so four bits modulo 16 are enough for both counts. The slot's open pane is in bank ``open_bank`` - lag, modulo 8. The count is kept in flops rather than as a pane pointer in the key-state macro, so that the issue stage knows a slot's lag before any SRAM read (Design review, case 20).
+
+Memories
+~~~~~~~~
+
+======================  =====  =====  ==========================================
+Macro                   Count  Ports  Use
+======================  =====  =====  ==========================================
+``fakeregfile_128x64``  8      1R1W   pane banks, pane n in bank n modulo 8
+``fakeregfile_128x64``  1      1R1W   key state
+``fakeram7_128x64``     1      1RW    window totals
+``fakeram7_128x64``     2      1RW    front stack of suffix maxima
+======================  =====  =====  ==========================================
+
+Every macro is addressed by slot. The macros sit behind the wrappers ``sram_2p_128x64`` and ``sram_1p_128x64``. Their contents are never initialized. Reset and clear only change flops, and the age count decides which words are read as zero (see Fill rule).
+
+=============================  ==========  ==================================================================
+Word                           Bits        Field
+=============================  ==========  ==================================================================
+key state                      37:0        tag, h[44:7]
+key state                      40:38       front-stack depth, 0 to 7
+key state                      56:41       back-stack maximum
+key state                      57          open-pane overflow, kept for the ECO and 0 in the base
+key state                      63:58       reserved, 0
+pane entry                     31:0        sum
+pane entry                     47:32       count
+pane entry                     63:48       maximum
+window totals                  35:0        sum
+window totals                  55:36       count
+window totals                  63:56       saturated-pane mask, one bit per bank, for the ECO and 0 in the base
+front stack, first macro       63:0        F[0] to F[3], F[i] in bits 16i + 15 to 16i
+front stack, second macro      47:0        F[4] to F[6]
+=============================  ==========  ==================================================================
+
+The totals hold the W - 1 closed panes that stay in the window, so 36 and 20 bits never overflow for eight panes of 32 and 16 bits. The record takes their low 32 and 16 bits, which wrap exactly as the panes do.
+
+Pipeline
+~~~~~~~~
+
+=====  ==================================================================  ==================================================================
+Stage  Event                                                               Step
+=====  ==================================================================  ==================================================================
+E0     issue register                                                      issue register, ``applied`` + 1
+E1     key state and the open pane's bank read                             key state, all eight banks, totals and both front-stack macros read
+E2     SRAM data registered, older forwards pre-selected                   SRAM data registered, older forwards pre-selected
+E3     hit, allocate or miss, pane combine into the result register        record, next totals, pop and push, rebuild maxima
+E4     write data registered, miss queued to the spill queue               totals written, record queued
+E5     pane and key state written                                          new open pane written as zero, key state written
+E6                                                                         front stack written on a rebuild
+=====  ==================================================================  ==================================================================
+
+An event with no contention writes its pane in E5, six cycles from E0. The hit, allocate or miss decision in E3 compares the tag with the key state after forwarding. Whether the slot is valid comes from the ``valid`` flops, read and updated in operation order. An allocating event reads its pane as zero. A miss writes nothing.
+
+The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed, so E3 selects between the E2 data and the result register (a two-way same-key select), adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
+
+Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write lands in E5, so that is up to four operations back. E2 pre-selects the youngest matching write among the older ones, keyed on slot, bank and write enable, so that the select in E3 stays two-way. Totals and front stack are not forwarded. The issue rules keep a second step to one slot away from them instead.
+
+Issue rules
+~~~~~~~~~~~
+
+The issue stage picks, in each cycle, one of a command from the head of the input buffer, a step, or nothing.
+
+=====================================  ===============================================================================
+Operation                              Issued when
+=====================================  ===============================================================================
+step                                   only in cycles of one parity, and the record buffer has room for it counting records in flight
+second step to one slot                the first step has written its totals (E4) and its front stack (E6)
+step to a slot freed by a step ahead   never, it is squashed
+event to a valid slot with lag > 0     never, that slot's steps are issued first, whatever the event's tag
+event                                  the spill queue has room, counting misses in flight
+close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E1 to E3
+clear                                  no close is pending and the pipeline is empty
+=====================================  ===============================================================================
+
+Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is between E1 and E3 because that event's pane, and for an allocation the slot's ``applied``, come from ``taken`` as it stood at issue. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
+
+The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. After the last slot it issues an end marker through the record buffer, and ``swept`` and ``open_seq`` advance.
+
+An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
+
+Step
+~~~~
+
+A step applies one close, of pane c, to one slot. It reads the key state, the closing pane (bank c mod 8), the oldest pane of the window (bank (c - W + 1) mod 8), the totals and the front stack, then:
+
+1. Queues the record. Sum and count are totals + closing pane, with the totals read as zero at age 0. The maximum is the largest of the front-stack top, the back-stack maximum and the closing pane's maximum.
+2. Writes the totals as totals + closing pane - oldest pane. The oldest pane reads as zero unless age >= W - 1.
+3. Pops the front stack and pushes the closing maximum onto the back stack (the back-stack maximum becomes the larger of the two).
+4. If the front stack is then empty, rebuilds it from the W - 1 panes c - W + 2 to c and empties the back stack. Panes older than the key read as zero.
+5. Updates the counts. ``age`` adds 1 up to W. ``idle`` adds 1 if ``hit_open`` is clear and returns to 0 otherwise, and ``hit_open`` is cleared.
+6. Frees the slot instead of queuing the record when ``idle`` reaches W. The window then holds no event.
+7. Writes zero to the new open pane (bank (c + 1) mod 8). With W = 8 this is the oldest pane's bank, which the step has already read.
+
+Fill rule
+~~~~~~~~~
+
+The age count plays the part of the fill flag of the boxcar filter article (section Reset). That filter pretends its memory is zero until it has been written once, so reset needs no memory initialization. Here the age of a key says which of its pane banks and which totals have been written since the key was allocated. Every pane older than the key reads as zero, the totals read as zero at age 0, and the oldest pane is subtracted only from age W - 1 on. No macro is written at a clear or when a slot is freed, and free slots need no visit.
+
+A slot is freed by its idle count, not by a zero count, because 65,536 events in one pane wrap the count to zero in the base revision. ``hit_open`` records that an event reached the open pane, whatever its value.
+
+The totals of one key over four closes, W = 2, with 5 in pane 0 and 7 in pane 1:
+
+=====  ===  ====  =============  =======  ======  ============  ====
+Close  Age  Idle  Totals read    Closing  Oldest  Record sum    Totals written
+=====  ===  ====  =============  =======  ======  ============  ====
+0      0    0     0 (age 0)      5        0       5             5
+1      1    0     5              7        5       12            7
+2      2    1     7              0        7       7             0
+3      2    2     0              0        0       none, freed   not written
+=====  ===  ====  =============  =======  ======  ============  ====
+
+Window maximum
+~~~~~~~~~~~~~~
+
+The window maximum uses two stacks. The front stack holds suffix maxima of the older panes of the window and shrinks by one per close. The back stack holds only the maximum of the panes pushed since the last rebuild. After a rebuild at the close of pane c, F[i] is the maximum of panes c - i to c, the depth is W - 1 and the top is F[depth - 1], the maximum of every pane that stays in the window. Each later close pops one entry, so the top always covers the older part of the window and the back-stack maximum the newer part. When the last entry is popped the stack is rebuilt from the banks, which a step reads in full anyway. With W = 1 and W = 2 every step rebuilds.
+
+One key at W = 3, with pane maxima 9, 1, 2, 3 and 1 (the key is allocated in pane 0):
+
+=====  ============  ===========  ============  =======  ===========================  =========================
+Close  Front (top)   Back max     Closing max   Record   After pop and push           Rebuild
+=====  ============  ===========  ============  =======  ===========================  =========================
+0      empty         0            9             9        empty, back 9                F = 9, 9 (pane -1 is 0)
+1      F[1] = 9      0            1             9        F[0] = 9, back 1
+2      F[0] = 9      1            2             9        empty, back 2                F = 2, 2
+3      F[1] = 2      0            3             3        F[0] = 2, back 3
+4      F[0] = 2      3            1             3        empty, back 3                F = 1, 3
+=====  ============  ===========  ============  =======  ===========================  =========================
+
+The record at close 3 is 3, the maximum of panes 1 to 3. Without the empty back stack after the rebuild at close 2 it would have carried the 9 of pane 0.
+
+Clear
+~~~~~
+
+A clear waits at the head of the input buffer until no close is pending and the pipeline is empty. The last step has then written its totals and front stack and queued its record, so a clear never discards a result that is due. It then clears every ``valid`` bit, sets W and ``open_seq`` from the command and sets ``taken``, ``swept`` and ``open_bank`` to zero. Nothing is written to a macro.
+
+Buffers
+~~~~~~~
+
+=================  =======  =============================================================================
+Buffer             Entries  Notes
+=================  =======  =============================================================================
+input buffer       8        commands, one credit each
+record buffer      64       records and end markers, in flops with a clock gate per entry
+spill queue        8        tag misses
+=================  =======  =============================================================================
+
+Reset
+-----
+
+``rst_n`` is synchronous, active low, and registered next to its pin. The top's reset tree fans it out in registered levels to its own units and to the eight slice ``rst_n`` pins, and each slice registers it again before its own fan-out. Every queue, buffer, counter and valid bit is reset. SRAM contents and data registers behind a valid bit are not.
+
+The minimum length of 16 cycles covers three things in turn. The reset must first reach the deepest register of the tree, which sets the difference in cycles between the first and the last flop to enter reset. It must then hold both ends of every handshake in reset at once for longer than the handshake's own pipeline, so that no command or credit still on the wires between the crossbar and a slice arrives after its receiver has been reset. The credit loop is four registers long (two on each side of the slice boundary). Finally the pipelines whose valid bits are not reset directly, if any, must drain.
+
+The depth of the reset tree and the resulting sum are taken from the RTL as it lands. The Interface contract of 16 cycles is the bound that the reset tests of both benches use.
+
+Throughput
+----------
+
+With hashed keys each slice gets on average a quarter of the events (one of eight slices, four events per cycle), that is half an event per cycle. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle. Eight slices are therefore enough for four events per cycle, with the input buffers absorbing the bursts of a random hash.
+
+The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimated sweep is about 280 cycles, under the 300 of the targets. With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
+
+A close of 1,024 live keys takes 512 cycles to drain through the emit port. Closes that follow each other faster than that are bounded by the emit port and not by the slices, as Interface, section Throughput and latency, states.
+
+The figures are measured by the benches: the slice bench reports ``events_per_cycle``, ``sweep_events_per_cycle`` and ``sweep_cycles``, and the engine bench's sustained workload reports ``events_per_cycle`` (see Targets).
+
+Clocking
+--------
+
+There is one clock, ``clk``. It enters at the middle of the north edge of the top, runs down to the central channel and feeds a balanced tree there. Insertion delay from the top port to every flop and SRAM clock pin is at most 595 ps, and skew at most 100 ps, measured flat through the top and the slices. The parser and the egress DMA beside the engine balance their own trees to this insertion, and there is no retiming register at the engine's ports.
+
+The slices are identical, so their internal insertion delays are equal. The top's tree balances its own flops and the eight slice clock pins against that delay, so that a top flop sees the same insertion as a slice flop. The slice's tree is built first, and its measured insertion sets the target of the top's tree at the slice pins.
+
+Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper. The largest group is the record buffer, with one gate per entry.
+
+Scan
+----
+
+Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement. The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The slice is near-square at 54% utilization, where utilization is (standard cells + macros) / core area. The 12 macros take 3,611 um^2:
+
+============================  =========================  =====  ============
+Macro                         Size                       Count  Area
+============================  =========================  =====  ============
+``fakeregfile_128x64``        8.36 x 33.6 um             9      2,528 um^2
+``fakeram7_128x64``           16.72 x 21.6 um            3      1,083 um^2
+============================  =========================  =====  ============
+
+The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a halo). Before the first synthesis the standard cells are estimated at 25,000 cells of about 0.12 um^2 each, 3,000 um^2, which gives a core of about 12,250 um^2 and a side of about 111 um. The flow computes the outline from the synthesized netlist, so this figure is replaced by the first synthesis run.
+
+Every macro has its pins on its west edge, on M4, and its M4 supply stripes run horizontally. Only R0 and MY keep both, so the macros stand in two-deep columns along the west and east edges, flush with the top of the core:
+
+==============  ============  ===========  ===================================================
+Column          Orientation   Pins face    Macros, north to south
+==============  ============  ===========  ===================================================
+west outer      MY            east         pane banks 0, 1, 2
+west inner      MY            east         key state, pane banks 3, 4
+east inner      R0            west         pane banks 5, 6, 7
+east outer      R0            west         window totals, front stack 0, front stack 1
+==============  ============  ===========  ===================================================
+
+Each outer column's pins face a 5 um pin channel before the inner column, where hold buffers can be placed, and the inner columns face the logic. The key state is nearest the command pins at the north-west, the pane banks nearest the combine logic, and totals and front stacks beside the sweep logic at the east. Rows stop one halo short of every macro.
+
+The command pins are on the north edge above the key state, the result and spill pins on the north edge to the east, the scan pins between them, and ``clk``, ``rst_n`` and ``scan_en`` in the middle of the south edge. The slice routes signals on M2 to M6. Its supply pins are the M6 straps.
+
+Top
+~~~
+
+The top is a 2:1 rectangle. The slices stand in two rows of four, 10 um apart in both directions (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). Each slice's command queue sits in the strip beside its pins.
+
+For square slices of side S the height is 2 x 30 + 2S + 10 um and the width twice that, which leaves 4S + 140 - (4S + 30) = 110 um of width for the ingest and emit strips whatever S is. They are split evenly, 55 um each. With the 111 um estimate above the top is about 580 x 290 um.
+
+At the last slice a strip carries the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires. At the 31 usable horizontal tracks per micrometre assumed in the design review (case 12), 30 um give about 930 tracks, so about 58% of them are used by the buses.
+
+``s_axis_ingest_*`` pins are on the west edge, between the strips. ``m_axis_emit_*`` and ``m_axis_spill_*`` pins are on the east edge, emit to the north. ``clk`` is in the middle of the north edge on M7, with ``rst_n`` and ``scan_en`` beside it, and each chain's scan pins face its slice. The top routes signals on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only power.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+============  =======================================  ============================================
+Level         Layer                                    Use
+============  =======================================  ============================================
+slice         M1, M2                                   cell rails
+slice         M5, 0.12 um on a 2.16 um pitch           straps, crossing the macros' M4 stripes
+slice         M6, 0.288 um on a 4.32 um pitch          straps and supply pins
+top           M1, M2                                   cell rails in the strips
+top           M5, M6 on a 10.8 um pitch                straps in the strips
+top           M7, 0.544 um on a 10.8 um pitch          straps, joined to the slices' M6 pins
+top           M8, M9, 1.6 um on a 5.4 um pitch         power only, fed from the bumps
+============  =======================================  ============================================
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps.
+
+Slice port budgets
+------------------
+
+Every slice port is registered inside the slice, and the top registers the other side in its strip. A path across the boundary thus runs from a register in one level to a register in the other within one period less the 35 ps setup uncertainty, 1,141 ps. The slice constraints give the part spent outside the slice, against the mean clock arrival at the slice's registers:
+
+==========================  ======  ===================================================================
+Slice port group            Budget  Basis
+==========================  ======  ===================================================================
+inputs                      200 ps  top register clock-to-output and the wire from the strip to the pin
+outputs                     120 ps  wire from the pin to the strip register and its setup
+==========================  ======  ===================================================================
+
+In shift mode both are a quarter of the 10 ns period. These budgets are checked against the top's placed and routed wires once the top has been routed.
+
+ECO
+---
+
+The ECO revision saturates the pane sum and count at their largest values instead of wrapping, and sets the overflow bit of the record when a pane of the window saturated or when the window's sum or count does not fit its 32-bit or 16-bit field. The change is about 110 gates in the slice, some on the pane-combine loop (the add and increment become saturating), and none at the top, which passes the overflow bit through.
+
+The base revision already reserves the state the ECO needs, so the ECO adds no macro bit and no port. Key-state bit 57 holds the open pane's overflow, since the pane entry has no spare bit. At each step it moves into the totals' saturated-pane mask at the closing pane's bank, and the mask bit is cleared when that pane leaves the window. The record's overflow bit is the OR of the mask bits of the window, the closing pane's overflow and the two field tests. The base writes these bits as zero.
+
+The ECO is a script on the frozen routed slice database, with the RTL change as a patch applied to a copy. The clock tree, the outlines and the pins stay as they are, and at most 300 cells are added or moved per slice. The placement density beside the combine and sweep logic is kept low enough to take the added cells. Both revisions are signed off at both levels with the same targets.
+
+Any restructuring during closure keeps the slice ports cycle-exact with the RTL frozen at the start of closure. A comparison of the port traces of both over the sustained workload shows it.
+
+Targets
+-------
+
+Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold is also met at the fast corner.
+
+=======================================  ======================================  ==========================================
+Target                                   Limit                                   Status
+=======================================  ======================================  ==========================================
+core clock                               850 MHz, 1,176 ps                       not measured yet
+scan shift clock                         100 MHz                                 not measured yet
+clock uncertainty                        35 ps setup, 8 ps hold                  set in the constraints
+ingest input delay                       530 ps                                  set in the constraints
+emit output delay                        470 ps                                  set in the constraints
+spill output delay                       590 ps                                  set in the constraints
+clock insertion, top port to any pin     at most 595 ps                          not measured yet
+clock skew                               at most 100 ps                          not measured yet
+SLVT cells                               at most 25%                             not measured yet
+slice utilization                        54%, near-square, M1 to M6              not measured yet
+top outline                              2:1, channels at most 12 um, M1 to M7   about 580 x 290 um, estimate
+static IR drop                           0.5% slice, 2.5% top (3% in all)        not measured yet
+engine events per cycle                  4.00                                    not measured yet
+slice events per cycle                   1.0                                     not measured yet
+slice events per cycle in a sweep        at least 0.5                            not measured yet
+slice sweep length                       at most 300 cycles                      about 280 cycles, estimate
+ECO cells added or moved per slice       at most 300                             not built yet
+=======================================  ======================================  ==========================================
+
+The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

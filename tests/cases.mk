@@ -1,0 +1,55 @@
+PYTHON ?= python3
+VERILATOR ?= verilator
+
+SLICE_VERIFY := build/verify_slice
+SLICE_PERIOD_NS := 1.176
+
+.PHONY: cases slice-cases check-slice-cases model-test verify-slice
+
+cases: slice-cases
+
+slice-cases:
+	$(PYTHON) tests/gen_slice_cases.py
+
+# stale or hand-edited case files fail here
+check-slice-cases:
+	rm -rf $(SLICE_VERIFY)/cases
+	$(PYTHON) tests/gen_slice_cases.py --out $(SLICE_VERIFY)/cases > /dev/null
+	diff -r -x README.rst tests/cases/slice $(SLICE_VERIFY)/cases
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# file list and runs as the design description gives them to sign-off
+$(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt: designs/swag_slice.json rtl/files.f
+	mkdir -p $(SLICE_VERIFY)
+	$(PYTHON) -c 'import json; d = json.load(open("designs/swag_slice.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(SLICE_VERIFY)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("designs/swag_slice.json")); print("\n".join(d["bench"]["plusargs"]))' > $(SLICE_VERIFY)/runs.txt
+
+# every run in Verilator as sign-off builds it, then in the four-state simulator
+verify-slice: $(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt
+	@test -n '$(call SIM_BENCH,x,y,1)' || { echo "SIM_BENCH is not defined by tools/tools.mk"; exit 1; }
+	rm -rf $(SLICE_VERIFY)/verilator $(SLICE_VERIFY)/logs
+	mkdir -p $(SLICE_VERIFY)/logs
+	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --top-module swag_slice_tb -f $(SLICE_VERIFY)/files.f \
+	  --Mdir $(SLICE_VERIFY)/verilator -o bench > $(SLICE_VERIFY)/logs/verilator_build.log 2>&1
+	@status=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
+	  for simulator in verilator four_state; do \
+	    log=$(SLICE_VERIFY)/logs/$$simulator.$$name.log; \
+	    if [ $$simulator = verilator ]; then \
+	      timeout 120 $(SLICE_VERIFY)/verilator/bench $$args +period_ns=$(SLICE_PERIOD_NS) > $$log 2>&1; \
+	    else \
+	      timeout 600 $(call SIM_BENCH,$(SLICE_VERIFY)/files.f,swag_slice_tb,1) $$args +period_ns=$(SLICE_PERIOD_NS) > $$log 2>&1; \
+	    fi; \
+	    last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed\|\$$error' $$log; then \
+	      echo "pass  $$simulator  $$name"; \
+	    else \
+	      echo "FAIL  $$simulator  $$name  ($$last)"; status=1; \
+	    fi; \
+	  done; \
+	done < $(SLICE_VERIFY)/runs.txt; \
+	grep -h '^FIGURE' $(SLICE_VERIFY)/logs/verilator.*workload*.log; \
+	exit $$status

@@ -1,0 +1,43 @@
+# top level: floorplan, power grid and placement on the slice abstract
+
+TOP_BUILD := build/swag
+TOP_THREADS ?= 4
+TOP_SLICE_VIEWS ?= build/swag_slice
+TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/swag_slice.lef
+TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/swag_slice_SS.lib
+TOP_NETLIST ?= $(TOP_BUILD)/1_synth.v
+
+TOP_ENV = BUILD=$(TOP_BUILD) TOP=swag NETLIST=$(TOP_NETLIST) SDC=constraints/swag_func.sdc MACROS= \
+	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
+TOP_SCRIPTS := flow/top/settings.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
+
+$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/3_congestion.rpt: THREADS = $(TOP_THREADS)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) constraints/swag_func.sdc \
+		$(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_ENV) STAGE=2_floorplan $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/place.tcl flow/top/scan_stitch.tcl
+	$(TOP_ENV) STAGE=3_place $(call PNR_RUN,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
+
+$(TOP_BUILD)/reports/3_congestion.rpt: $(TOP_BUILD)/3_place.odb flow/top/congestion.tcl
+	$(TOP_ENV) $(call PNR_RUN,flow/top/congestion.tcl,$(TOP_BUILD)/logs/3_congestion.log)
+
+doc/images/swag_placed.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl
+	mkdir -p doc/images
+	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_BUILD)/3_place.def) PICTURE_PNG=$(abspath $@) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log
+
+.PHONY: floorplan-top place-top congestion-top picture-top bumps-top early-top ci-top
+floorplan-top: $(TOP_BUILD)/2_floorplan.odb
+place-top: $(TOP_BUILD)/3_place.odb
+congestion-top: $(TOP_BUILD)/reports/3_congestion.rpt
+picture-top: doc/images/swag_placed.png
+
+# the bump list in the sign-off configuration follows the floorplan's M9 straps
+bumps-top: $(TOP_BUILD)/2_floorplan.odb flow/top/bump_sources.tcl
+	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag.toml $(call PNR_RUN,flow/top/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log)
+
+early-top: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/swag.toml --early $(TOP_BUILD)/3_place.def -D slice=$(TOP_SLICE_VIEWS) --out $(TOP_BUILD)/early

@@ -1,0 +1,99 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/top/settings.tcl
+
+# the slice as a hardened block
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+
+# outline from the slice abstract
+set db [ord::get_db]
+set block [ord::get_db_block]
+set slice [$db findMaster $slice_master]
+if {$slice eq "NULL"} { error "floorplan: no master $slice_master" }
+set slice_width [ord::dbu_to_microns [$slice getWidth]]
+set slice_height [ord::dbu_to_microns [$slice getHeight]]
+set site_master [[$db findMaster $tap_master] getSite]
+set site_width [ord::dbu_to_microns [$site_master getWidth]]
+set row_height [ord::dbu_to_microns [$site_master getHeight]]
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+set die_height [snap [expr {2 * $strip_height + 2 * $slice_height + $center_channel}] $row_height]
+set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
+set side_strips [expr {$die_width - 4 * $slice_width - 3 * $slice_channel}]
+if {$side_strips < 2 * $strip_height} { error "floorplan: the slices leave only $side_strips um for the ingest and emit strips" }
+set ingest_width [expr {$ingest_share * $side_strips}]
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f x %.3f um, ingest strip %.3f um, emit strip %.3f um" \
+  $die_width $die_height $slice_width $slice_height $ingest_width [expr {$side_strips - $ingest_width}]]
+
+initialize_floorplan -site [$site_master getName] -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+# slices, north row R0 and south row MX
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $slice_master} continue
+  if {![regexp {\[([0-9]+)} [$inst getName] -> index]} { error "floorplan: no slice index in [$inst getName]" }
+  lappend slices [list $index $inst]
+}
+set slices [lsort -integer -index 0 $slices]
+if {[llength $slices] != 8} { error "floorplan: found [llength $slices] slices, expected 8" }
+set south_y [expr {$core_margin + [snap [expr {$strip_height - $core_margin}] $row_height]}]
+set north_y [expr {$core_margin + [snap [expr {$strip_height + $slice_height + $center_channel - $core_margin}] $row_height]}]
+foreach entry $slices {
+  lassign $entry index inst
+  set column [expr {$index % 4}]
+  set x [snap [expr {$ingest_width + $column * ($slice_width + $slice_channel)}] $site_width]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX
+  }
+  $inst setPlacementStatus FIRM
+}
+foreach entry $slices {
+  set box [[lindex $entry 1] getBBox]
+  puts [format "floorplan: slice %d at %.3f %.3f %s" [lindex $entry 0] [ord::dbu_to_microns [$box xMin]] \
+    [ord::dbu_to_microns [$box yMin]] [[lindex $entry 1] getOrient]]
+}
+
+# keep-outs around the slices and over the channels between them
+proc blockage {x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+}
+foreach entry $slices {
+  set box [[lindex $entry 1] getBBox]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
+  set y2 [ord::dbu_to_microns [$box yMax]]
+  blockage [expr {$x1 - $slice_halo}] [expr {$y1 - $slice_halo}] [expr {$x2 + $slice_halo}] [expr {$y2 + $slice_halo}]
+  if {[lindex $entry 0] % 4 != 3} {
+    blockage $x2 [expr {$y1 - $slice_halo}] [expr {$x2 + $slice_channel}] [expr {$y2 + $slice_halo}]
+  }
+}
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo -row_min_width $row_min_width
+
+# pins
+source flow/top/pins.tcl
+
+# power grid
+source flow/top/pdn.tcl
+
+# scan flops
+replace_scan_flops
+
+# checks and results
+check_supplies
+write_db $::env(BUILD)/2_floorplan.odb
+write_def $::env(BUILD)/2_floorplan.def

@@ -1,0 +1,41 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/common/scan.tcl
+source flow/top/scan_stitch.tcl
+source flow/top/settings.tcl
+
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+read_db $::env(BUILD)/2_floorplan.odb
+read_constraints $::env(SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# global placement
+global_placement -timing_driven -density $place_density
+
+# scan chains
+stitch_top_chains $slice_master $chains $slice_chains $::env(BUILD)/3_place.chains
+
+# repair
+# Ports get buffers first, so that every port has a cell of its own. Design repair then builds
+# the scan_en and reset trees.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+global_connect
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# checks and reports
+estimate_parasitics -placement
+check_supplies
+check_constrained
+source flow/common/reports.tcl
+write_db $::env(BUILD)/3_place.odb
+write_def $::env(BUILD)/3_place.def

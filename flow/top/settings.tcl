@@ -1,0 +1,51 @@
+# design
+set slice_master swag_slice
+set tap_master TAPCELL_ASAP7_75t_R
+
+# floorplan
+set aspect_ratio 2.0
+set slice_channel 10.0
+set center_channel 10.0
+set strip_height 30.0
+set ingest_share 0.5
+set core_margin 1.08
+set slice_halo 1.08
+set row_min_width 12.0
+set tap_distance 25.0
+
+# pins
+set side_pin_layer M4
+set edge_pin_layer M5
+set clock_pin_layer M7
+set pin_length 0.6
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 5.4
+set m9_width 1.6
+set m9_pitch 5.4
+set bump_pitch 40.0
+set bump_pad 16.0
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set max_supply_layer M9
+
+# scan
+set chains 8
+set slice_chains 4
+set chain_balance 0.10
+
+# placement
+set place_density 0.55
+set setup_margin 0
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* ICG*}

@@ -141,6 +141,7 @@ module swag_slice_tb;
   bit matched [RECORD_DEPTH];
   int next_marker;
   int spill_next = 1;
+  int records_ahead = 0;
   int spill_first = 1;
   int spill_end = 1;
 
@@ -202,6 +203,7 @@ module swag_slice_tb;
         for (int i = close_first[close]; i <= close_last[close] && found == 0; i++)
           if (!matched[i] && expected_records[i] == record) found = i;
         if (found == 0) break;
+        if (close > next_marker) records_ahead++;
       end
     end
     if (found == 0) begin
@@ -292,8 +294,8 @@ module swag_slice_tb;
     lfsr = lfsr ^ (lfsr >> 17);
     lfsr = lfsr ^ (lfsr << 5);
 
-    // outputs while and right after reset
-    if (reset_sampled || reset_sampled_before) begin
+    // outputs in reset, allowing for the slice's own reset register
+    if (reset_sampled_before) begin
       if (cmd_credit !== 1'b0) fail("cmd_credit not low in reset");
       if (result_valid !== 1'b0) fail("result_valid not low in reset");
       if (spill_valid !== 1'b0) fail("spill_valid not low in reset");
@@ -305,7 +307,7 @@ module swag_slice_tb;
     if (spill_hold && (spill_valid !== 1'b1 || spill_data !== spill_last))
       fail($sformatf("spill changed while not taken: %h to %b %h", spill_last, spill_valid, spill_data));
     if ($isunknown(cmd_credit) || $isunknown(result_valid) || $isunknown(spill_valid))
-      if (rst_n && !reset_sampled) fail("unknown value on cmd_credit or a valid");
+      if (rst_n && !reset_sampled && !reset_sampled_before) fail("unknown value on cmd_credit or a valid");
 
     // transfers at this edge
     if (rst_n) begin
@@ -493,11 +495,17 @@ module swag_slice_tb;
 
     // quiet ports after the last expected transfer
     if (finished && cycle >= finish_cycle + 64) begin
-      $display("%0d cycles, %0d records and markers, %0d spills", cycle, records_taken, spills_taken);
-      if (rate_start_cycle >= 0) $display("FIGURE events_per_cycle %0.2f", events_per_cycle);
+      $display("%0d cycles, %0d records and markers, %0d spills, %0d records ahead of an earlier marker",
+               cycle, records_taken, spills_taken, records_ahead);
+      if (rate_start_cycle >= 0) begin
+        $display("FIGURE events_per_cycle %0.2f", events_per_cycle);
+        if (events_per_cycle < 0.995) fail("fewer than one event per cycle outside a sweep");
+      end
       if (sweeps_measured > 0) begin
         $display("FIGURE sweep_events_per_cycle %0.2f", sweep_rate_lowest);
         $display("FIGURE sweep_cycles %0d", sweep_longest);
+        if (sweep_rate_lowest < 0.495) fail("fewer than one event every other cycle in a sweep");
+        if (sweep_longest > 300) fail("sweep longer than 300 cycles");
       end
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL: %0d errors", errors);

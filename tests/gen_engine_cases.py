@@ -1,0 +1,519 @@
+#!/usr/bin/env python3
+"""Write the engine testbench cases: stimulus and expected emit and spill records.
+
+Every case is built from a fixed seed, so running this again gives identical files.
+The expected records come from the reference model of the engine.
+"""
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+
+import swag_model as m  # noqa: E402
+
+# stimulus operations
+STIM_BEAT = 0
+STIM_IDLE = 1
+STIM_RESET = 2
+STIM_DRAIN = 3
+STIM_END = 15
+
+# expected-record operations
+EXPECT_CLOSE = 1
+EXPECT_RECORD = 2
+EXPECT_RESET = 3
+EXPECT_EARLY = 4
+EXPECT_END = 15
+
+MINIMUM_RESET = 16
+
+
+def event(key, value, time):
+    return m.event_slot(key, value, time)
+
+
+def watermark(time):
+    return m.watermark_slot(time)
+
+
+def set_window(window):
+    return m.config_slot(m.CONFIG_WINDOW, window)
+
+
+def set_pane_length(length):
+    return m.config_slot(m.CONFIG_PANE_LENGTH, length)
+
+
+def clear(start):
+    return m.config_slot(m.CONFIG_CLEAR, 0, start)
+
+
+def key_at(slice_index, slot, tag):
+    return m.unhash_key(m.join_hash(slice_index, slot, tag))
+
+
+def place_of(key):
+    slice_index, slot, _ = m.split_hash(m.hash_key(key))
+    return slice_index, slot
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.engine = m.Engine()
+        self.stimulus = []
+        self.emit = []
+        self.spill = []
+        self.beats = 0
+        self.stream = 0
+        self._start_segment()
+
+    def _start_segment(self):
+        self.closes = []
+        self.slice_events = {}
+        self.clears = []
+
+    # stimulus
+
+    def beat(self, slots, repeat=1):
+        slots = list(slots) + [0] * (4 - len(slots))
+        if len(slots) != 4:
+            raise ValueError("a beat holds four slots")
+        word = m.beat(slots)
+        self.stimulus.append((STIM_BEAT, repeat, word))
+        for _ in range(repeat):
+            for slot in slots:
+                self._slot(slot)
+            self.beats += 1
+
+    def idle(self, cycles):
+        self.stimulus.append((STIM_IDLE, cycles, 0))
+
+    def drain(self, cycles=0):
+        self.stimulus.append((STIM_DRAIN, cycles, 0))
+
+    def reset(self, length=MINIMUM_RESET, delay=0):
+        self._end_segment()
+        self.emit.append((EXPECT_RESET, 0, 0))
+        self.spill.append((EXPECT_RESET, 0, 0))
+        self.stimulus.append((STIM_RESET, 0, (length << 32) | delay))
+        self.engine.reset()
+        self._start_segment()
+
+    def _slot(self, word):
+        engine = self.engine
+        kind = m.field(word, 0, 2)
+        position = self.stream
+        self.stream += 1
+        if kind == m.SLOT_EVENT:
+            time = m.field(word, 80, 32)
+            if engine.pane_start <= time < engine.pane_start + engine.pane_length:
+                place = place_of(m.field(word, 16, 48))
+                self.slice_events.setdefault(place, []).append((position, self.beats))
+        elif kind == m.SLOT_CONFIG and m.field(word, 2, 2) == m.CONFIG_CLEAR:
+            self.clears.append(position)
+        elif kind == m.SLOT_WATERMARK:
+            time = m.field(word, 80, 32)
+            if time >= engine.pane_start + engine.pane_length:
+                if (time - engine.pane_start) // engine.pane_length > engine.window:
+                    self.clears.append(position)
+
+        closes_before = len(engine.closes)
+        spills_before = len(engine.spills)
+        sequence = engine.sequence
+        engine.slot(word)
+        for records in engine.closes[closes_before:]:
+            if any(m.field(record, 112, 12) != sequence for record in records):
+                raise AssertionError("%s: record of another pane in a close" % self.name)
+            self.closes.append((position, self.beats, records, sequence))
+            sequence = (sequence + 1) % m.SEQUENCE_MODULO
+        for record in engine.spills[spills_before:]:
+            self.spill.append((EXPECT_RECORD, self.beats, record))
+
+    def _end_segment(self):
+        """Write the closes of the segment with the beat that may let a lagging key emit early.
+
+        A key whose slice still has earlier closes to sweep takes all its pending steps at its
+        next event, so its record of a later close can precede the tlast beat of an earlier
+        one. That event is the first one to the key's slot after the later close's watermark,
+        and it must come before the next clear.
+        """
+        for index, (position, beat, records, sequence) in enumerate(self.closes):
+            self.emit.append((EXPECT_CLOSE, beat, (len(records) << 16) | sequence))
+            barrier = min([c for c in self.clears if c >= position] + [1 << 62])
+            for record in records:
+                place = place_of(m.field(record, 0, 48))
+                catch_up = None
+                for event_position, event_beat in self.slice_events.get(place, []):
+                    if position < event_position < barrier:
+                        catch_up = event_beat
+                        break
+                if catch_up is None or index == 0:
+                    self.emit.append((EXPECT_RECORD, 0, record))
+                else:
+                    self.emit.append((EXPECT_EARLY, catch_up, record))
+
+    # output
+
+    def write(self, folder):
+        self._end_segment()
+        self.stimulus.append((STIM_END, 0, 0))
+        self.emit.append((EXPECT_END, 0, 0))
+        self.spill.append((EXPECT_END, 0, 0))
+        with open(folder / (self.name + "_stimulus.hex"), "w") as out:
+            for operation, count, word in self.stimulus:
+                out.write("%x%07x%0128x\n" % (operation, count, word))
+        for suffix, lines in (("records", self.emit), ("spills", self.spill)):
+            with open(folder / ("%s_%s.hex" % (self.name, suffix)), "w") as out:
+                for operation, beat, record in lines:
+                    out.write("%x0%08x%032x\n" % (operation, beat, record))
+
+    def summary(self):
+        records = sum(1 for line in self.emit if line[0] in (EXPECT_RECORD, EXPECT_EARLY))
+        early = sum(1 for line in self.emit if line[0] == EXPECT_EARLY)
+        closes = sum(1 for line in self.emit if line[0] == EXPECT_CLOSE)
+        spills = sum(1 for line in self.spill if line[0] == EXPECT_RECORD)
+        return "%-10s %6d beats %4d closes %6d records (%d may come early) %5d spills" % (
+            self.name, self.beats, closes, records, early, spills)
+
+
+def random_keys(rng, count):
+    keys = set()
+    while len(keys) < count:
+        keys.add(rng.getrandbits(48))
+    return sorted(keys)
+
+
+def colliding_keys(rng, count, per_slot):
+    """Groups of keys that share one slot of one slice under different tags."""
+    groups = []
+    for _ in range(count):
+        slice_index = rng.randrange(8)
+        slot = rng.randrange(128)
+        tags = rng.sample(range(1 << 20), per_slot)
+        groups.append([key_at(slice_index, slot, tag) for tag in tags])
+    return groups
+
+
+def open_time(case, rng):
+    engine = case.engine
+    return engine.pane_start + rng.randrange(engine.pane_length)
+
+
+# cases
+
+def workload(case):
+    """Four events per beat from 256 hashed keys, a watermark every 4,096 beats, W = 8."""
+    rng = case.rng
+    keys = random_keys(rng, 256)
+    length = 4096
+    period = 4096
+    closes = 2
+    case.beat([set_window(8), clear(0),
+               event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length)),
+               event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length))])
+    for index in range(1, period * closes):
+        pane = index // period
+        slots = [event(rng.choice(keys), rng.getrandbits(16), pane * length + rng.randrange(length))
+                 for _ in range(4)]
+        if index % period == period - 1:
+            slots[3] = watermark((pane + 1) * length)
+        case.beat(slots)
+
+
+def stress(case):
+    """Every slot of every slice live, closes of 1,024 records each."""
+    rng = case.rng
+    length = 1000
+    keys = [key_at(slice_index, slot, rng.getrandbits(38))
+            for slot in range(128) for slice_index in range(8)]
+    case.beat([set_window(8), set_pane_length(length), clear(0)])
+
+    def round_of_events(pane):
+        order = list(keys)
+        rng.shuffle(order)
+        for start in range(0, len(order), 4):
+            case.beat([event(key, rng.getrandbits(16), pane * length + rng.randrange(length))
+                       for key in order[start:start + 4]])
+
+    # a single close with nothing else in flight gives the drain figure
+    round_of_events(0)
+    case.beat([watermark(length)])
+
+    # events of every key while the first sweep runs, then a watermark crossing two panes
+    round_of_events(1)
+    case.beat([watermark(3 * length)])
+    round_of_events(3)
+    case.beat([watermark(4 * length)])
+
+
+def windowed(case, window):
+    """Random traffic at one window length, with watermarks crossing 1, 2, 3 and W + 2 panes."""
+    rng = case.rng
+    length = 64
+    pool = random_keys(rng, 240)
+    groups = colliding_keys(rng, 12, 3)
+    hot = pool[:6]
+    retired = set()
+    case.beat([set_window(window), set_pane_length(length), clear(5)])
+
+    crossings = [1, 2, 1, 3, 1, window + 2, 1, 2, 1, 1]
+    if window == 1:
+        crossings += [1, 1]
+    for phase, crossing in enumerate(crossings):
+        # keys of a group take turns on their shared slot
+        active = [group[(phase // max(1, window)) % len(group)] for group in groups]
+        if phase == 4:
+            retired = set(pool[150:200])
+        candidates = [k for k in pool if k not in retired] + active
+
+        for _ in range(rng.randrange(60, 110)):
+            slots = []
+            for _ in range(4):
+                choice = rng.random()
+                if choice < 0.04:
+                    slots.append(0)
+                elif choice < 0.07:
+                    late = max(0, case.engine.pane_start - 1 - rng.randrange(3 * length))
+                    slots.append(event(rng.choice(candidates), rng.getrandbits(16), late))
+                elif choice < 0.10:
+                    early = case.engine.pane_start + length + rng.randrange(2 * length)
+                    slots.append(event(rng.choice(candidates), rng.getrandbits(16), early))
+                elif choice < 0.25:
+                    slots.append(event(rng.choice(hot), rng.getrandbits(16), open_time(case, rng)))
+                else:
+                    slots.append(event(rng.choice(candidates), rng.getrandbits(16), open_time(case, rng)))
+            case.beat(slots)
+
+        # falling maxima on one key, then the pane boundaries
+        key = hot[phase % len(hot)]
+        start = case.engine.pane_start
+        case.beat([event(key, 60000 - 1000 * phase, start),
+                   event(key, 3, start + length - 1),
+                   event(key, 5, start + length),
+                   event(key, 7, start - 1)])
+
+        # the watermark lands in a random slot, between events of the closing and the next pane
+        position = rng.randrange(4)
+        mark = start + crossing * length + rng.randrange(length)
+        slots = [event(rng.choice(hot), rng.getrandbits(16), start + rng.randrange(length))
+                 for _ in range(position)]
+        slots.append(watermark(mark))
+        after = start + crossing * length
+        slots += [event(rng.choice(hot), rng.getrandbits(16), after + rng.randrange(length))
+                  for _ in range(3 - position)]
+        case.beat(slots)
+
+        # events right behind the watermark, to the keys that its sweeps are stepping
+        for _ in range(12):
+            case.beat([event(rng.choice(candidates), rng.getrandbits(16), open_time(case, rng))
+                       for _ in range(4)])
+
+    # a watermark short of the pane end closes nothing, two in one beat close two panes
+    start = case.engine.pane_start
+    case.beat([watermark(start + length - 1), event(hot[0], 9, start), watermark(start + length),
+               watermark(start + 2 * length)])
+    for _ in range(window + 1):
+        case.beat([watermark(case.engine.pane_start + length)])
+
+
+def clears(case):
+    """Clears in mid-traffic and right behind watermarks, and settings that wait for a clear."""
+    rng = case.rng
+    length = 50
+    pool = random_keys(rng, 120)
+    key = pool[0]
+    case.beat([set_window(4), set_pane_length(length), clear(100)])
+
+    def traffic(beats):
+        for _ in range(beats):
+            case.beat([event(rng.choice(pool), rng.getrandbits(16), open_time(case, rng))
+                       for _ in range(4)])
+
+    traffic(40)
+    case.beat([watermark(case.engine.pane_start + length)])
+    traffic(20)
+
+    # one key on both sides of a clear at distances 1 to 5 slots
+    for distance in range(1, 6):
+        start = case.engine.pane_start
+        slots = [event(key, 100 + distance, start)]
+        slots += [event(pool[1 + n], 1, start) for n in range(distance - 1)]
+        slots.append(clear(start))
+        slots.append(event(key, 200 + distance, start))
+        while len(slots) % 4:
+            slots.append(event(pool[10 + len(slots)], 2, start))
+        for first in range(0, len(slots), 4):
+            case.beat(slots[first:first + 4])
+        traffic(6)
+        case.beat([watermark(case.engine.pane_start + length)])
+        traffic(4)
+
+    # settings wait for a clear; invalid and reserved ones are ignored
+    case.beat([set_window(2), set_pane_length(20)])
+    traffic(10)
+    case.beat([watermark(case.engine.pane_start + length)])
+    traffic(10)
+    case.beat([set_window(0), set_window(9), set_pane_length(0),
+               m.config_slot(3, 7, 12345)])
+    case.beat([m.config_slot(m.CONFIG_WINDOW, 0x13)])
+    traffic(10)
+    case.beat([watermark(case.engine.pane_start + 2 * length)])
+    traffic(10)
+
+    # a clear right behind a watermark, in the same beat and in the next one
+    case.beat([watermark(case.engine.pane_start + length), clear(1000)])
+    traffic(20)
+    case.beat([watermark(case.engine.pane_start + 3 * 20)])
+    case.beat([clear(3000)])
+    traffic(20)
+
+    # keys first seen in panes 1 to W - 1 after a clear
+    case.beat([set_window(3), clear(5000)])
+    for pane in range(4):
+        traffic(8)
+        case.beat([event(pool[60 + pane], 1000 + pane, open_time(case, rng)),
+                   watermark(case.engine.pane_start + 20)])
+    case.beat([set_window(8), set_pane_length(30)])
+    traffic(15)
+    case.beat([watermark(case.engine.pane_start + 20), clear(7000)])
+    traffic(25)
+    case.beat([watermark(case.engine.pane_start + 30 * 2)])
+    traffic(8)
+    case.beat([watermark(case.engine.pane_start + 30 * 11)])
+
+
+def spills(case):
+    """Late and early events, and a storm of tag misses onto a few slots of every slice."""
+    rng = case.rng
+    length = 100
+    case.beat([set_window(2), set_pane_length(length), clear(1000)])
+    pool = random_keys(rng, 60)
+
+    # late and early events at the pane edges
+    for _ in range(30):
+        start = case.engine.pane_start
+        times = [start - 1, start, start + length - 1, start + length,
+                 rng.randrange(start), start + length + rng.getrandbits(20)]
+        case.beat([event(rng.choice(pool), rng.getrandbits(16), rng.choice(times)) for _ in range(4)])
+    case.beat([watermark(case.engine.pane_start + length)])
+
+    # every event of the storm lands on four slots of each slice
+    owners = {}
+    for slice_index in range(8):
+        for slot in rng.sample(range(128), 4):
+            owners[(slice_index, slot)] = rng.getrandbits(38)
+    places = sorted(owners)
+    for _ in range(300):
+        slots = []
+        for _ in range(4):
+            slice_index, slot = rng.choice(places)
+            tag = owners[(slice_index, slot)] if rng.random() < 0.1 else rng.getrandbits(38)
+            slots.append(event(key_at(slice_index, slot, tag), rng.getrandbits(16), open_time(case, rng)))
+        case.beat(slots)
+    case.beat([watermark(case.engine.pane_start + length)])
+
+    # one slice alone, back to back
+    slice_index, slot = places[0]
+    for _ in range(60):
+        case.beat([event(key_at(slice_index, slot, rng.getrandbits(38)), rng.getrandbits(16),
+                         open_time(case, rng)) for _ in range(4)])
+    for _ in range(3):
+        case.beat([watermark(case.engine.pane_start + length)])
+
+
+def wrap(case):
+    """65,536 events to one key in one pane wrap its count to zero, and the key stays live."""
+    rng = case.rng
+    length = 1 << 20
+    case.beat([set_window(2), set_pane_length(length), clear(0)])
+    key = rng.getrandbits(48)
+    slice_index, slot = place_of(key)
+    case.beat([event(key, 0xFFFF, 7)] * 4, repeat=65536 // 4)
+    case.beat([watermark(length)])
+    case.beat([event(key, 0x8000, length + 1), event(key, 0x8000, length + 2),
+               event(key, 0x8000, length + 3),
+               event(key_at(slice_index, slot, rng.getrandbits(38)), 1, length + 4)])
+    case.beat([watermark(2 * length)])
+    case.beat([watermark(3 * length)])
+    case.beat([watermark(4 * length)])
+    # the slot is free again
+    case.beat([event(key_at(slice_index, slot, rng.getrandbits(38)), 11, 4 * length)])
+    case.beat([watermark(5 * length)])
+
+
+def resets(case):
+    """Reset alone, in mid-traffic and at its minimum length, with a beat right behind it."""
+    rng = case.rng
+    pool = random_keys(rng, 300)
+
+    def traffic(beats):
+        for _ in range(beats):
+            case.beat([event(rng.choice(pool), rng.getrandbits(16), open_time(case, rng))
+                       for _ in range(4)])
+
+    # the reset state: W = 1, L = 4,096, P = 0
+    traffic(30)
+    case.beat([event(pool[0], 5, 4095), event(pool[0], 6, 4096), watermark(4096)])
+    traffic(10)
+
+    # pending settings are forgotten by a reset
+    case.beat([set_window(5), set_pane_length(64)])
+    case.drain(5)
+    case.reset(MINIMUM_RESET)
+    case.beat([clear(0), event(pool[1], 1, 100), watermark(4096)])
+
+    # reset in mid-traffic while a close is being emitted
+    case.beat([set_window(3), set_pane_length(64), clear(0)])
+    for delay in (0, 7, 40, 150):
+        traffic(80)
+        case.beat([watermark(case.engine.pane_start + 64)])
+        traffic(20)
+        case.beat([watermark(case.engine.pane_start + 64)])
+        case.reset(MINIMUM_RESET + rng.randrange(3) * 5, delay)
+        case.beat([set_window(3), set_pane_length(64), clear(0)])
+
+    # reset with nothing in flight
+    traffic(20)
+    case.beat([watermark(64)])
+    case.drain(3)
+    case.reset(MINIMUM_RESET)
+    traffic(10)
+    case.beat([watermark(3 * 4096)])
+
+
+CASES = {
+    "workload": (workload, 1),
+    "stress": (stress, 2),
+    "window1": (lambda case: windowed(case, 1), 3),
+    "window3": (lambda case: windowed(case, 3), 4),
+    "window8": (lambda case: windowed(case, 8), 5),
+    "clear": (clears, 6),
+    "spill": (spills, 7),
+    "wrap": (wrap, 8),
+    "reset": (resets, 9),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "engine"))
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    arguments = parser.parse_args()
+    folder = Path(arguments.out)
+    folder.mkdir(parents=True, exist_ok=True)
+    for name in arguments.cases or CASES:
+        build, seed = CASES[name]
+        case = Case(name, seed)
+        build(case)
+        case.write(folder)
+        print(case.summary())
+
+
+if __name__ == "__main__":
+    main()

@@ -76,7 +76,8 @@ foreach entry $slices {
   set y2 [ord::dbu_to_microns [$box yMax]]
   blockage [expr {$x1 - $slice_halo}] [expr {$y1 - $slice_halo}] [expr {$x2 + $slice_halo}] [expr {$y2 + $slice_halo}]
   if {[lindex $entry 0] % 4 != 3} {
-    blockage $x2 [expr {$y1 - $slice_halo}] [expr {$x2 + $slice_channel}] [expr {$y2 + $slice_halo}]
+    set next [[[lindex [lindex $slices [expr {[lindex $entry 0] + 1}]] 1] getBBox] xMin]
+    blockage $x2 [expr {$y1 - $slice_halo}] [ord::dbu_to_microns $next] [expr {$y2 + $slice_halo}]
   }
 }
 

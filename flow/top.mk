@@ -41,3 +41,32 @@ bumps-top: $(TOP_BUILD)/2_floorplan.odb flow/top/bump_sources.tcl
 
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/swag.toml --early $(TOP_BUILD)/3_place.def -D slice=$(TOP_SLICE_VIEWS) --out $(TOP_BUILD)/early
+
+# floorplan and scan targets of both levels
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+CHECK_KIT_LEFS := $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_SLICE_DEF ?= build/swag_slice/3_place.def
+CHECK_SLICE_SETTINGS ?= flow/slice/settings.mk
+CHECK_CASES := tests/cases/floorplan
+
+.PHONY: check-floorplan-test check-floorplan-slice check-floorplan-top
+check-floorplan-test:
+	mkdir -p build/check_floorplan
+	$(CHECK_FLOORPLAN) slice --def $(CHECK_CASES)/slice_good.def --lef $(CHECK_CASES)/cells.lef \
+		--settings $(CHECK_CASES)/slice.mk > build/check_floorplan/good.log
+	! $(CHECK_FLOORPLAN) slice --def $(CHECK_CASES)/slice_bad_orient.def --lef $(CHECK_CASES)/cells.lef \
+		--settings $(CHECK_CASES)/slice.mk > build/check_floorplan/bad_orient.log
+	grep -q "MISS  ram_east is turned FS" build/check_floorplan/bad_orient.log
+	! $(CHECK_FLOORPLAN) slice --def $(CHECK_CASES)/slice_bad_chain.def --lef $(CHECK_CASES)/cells.lef \
+		--settings $(CHECK_CASES)/slice.mk > build/check_floorplan/bad_chain.log
+	grep -q "MISS  1 flops lie on no chain" build/check_floorplan/bad_chain.log
+	@echo "check-floorplan-test: the good case passes and both bad cases fail"
+
+check-floorplan-slice:
+	$(CHECK_FLOORPLAN) slice --def $(CHECK_SLICE_DEF) $(CHECK_KIT_LEFS) \
+		--lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_128x64.lef \
+		--settings $(CHECK_SLICE_SETTINGS)
+
+check-floorplan-top: $(TOP_BUILD)/3_place.odb
+	$(CHECK_FLOORPLAN) top --def $(TOP_BUILD)/3_place.def $(CHECK_KIT_LEFS) --lef $(TOP_SLICE_LEF) \
+		--settings flow/top/settings.tcl --slice-def $(CHECK_SLICE_DEF)

@@ -11,7 +11,22 @@ TOP_ENV = BUILD=$(TOP_BUILD) TOP=swag NETLIST=$(TOP_NETLIST) SDC=constraints/swa
 	SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB)
 TOP_SCRIPTS := flow/top/settings.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 
-$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/3_congestion.rpt: THREADS = $(TOP_THREADS)
+$(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/3_congestion.rpt: \
+	THREADS = $(TOP_THREADS)
+
+# synthesis, with the slice as a black box
+TOP_RTL_FILES = $(filter-out rtl/swag_slice.sv,$(RTL_FILES)) $(TOP_BUILD)/swag_slice_blackbox.sv
+
+$(TOP_BUILD)/swag_slice_blackbox.sv: rtl/swag_slice.sv flow/top/slice_blackbox.py
+	mkdir -p $(TOP_BUILD)
+	python3 flow/top/slice_blackbox.py rtl/swag_slice.sv swag_slice > $@
+
+$(TOP_BUILD)/1_synth.v: $(TOP_RTL_FILES) rtl/files.f constraints/swag_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(TOP_BUILD)/logs
+	rm -rf $(TOP_BUILD)/synth_stages $(TOP_BUILD)/synth_hints
+	env TOP=swag SDC=constraints/swag_func.sdc MACROS= DONT_USE="$(DONT_USE)" $(SYNTH_SETTINGS) RTL_FILES="$(TOP_RTL_FILES)" SYNTH_OUT=$@ \
+		SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_HINTS=$(TOP_BUILD)/synth_hints \
+		$(call SYNTH_RUN,$@) 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) constraints/swag_func.sdc \
 		$(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
@@ -29,7 +44,8 @@ doc/images/swag_placed.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl
 	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_BUILD)/3_place.def) PICTURE_PNG=$(abspath $@) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log
 
-.PHONY: floorplan-top place-top congestion-top picture-top bumps-top early-top ci-top
+.PHONY: synth-top floorplan-top place-top congestion-top picture-top bumps-top early-top ci-top
+synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_floorplan.odb
 place-top: $(TOP_BUILD)/3_place.odb
 congestion-top: $(TOP_BUILD)/reports/3_congestion.rpt
@@ -46,7 +62,7 @@ early-top: $(TOP_BUILD)/3_place.odb
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
 CHECK_KIT_LEFS := $(foreach vt,R L SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_SLICE_DEF ?= build/swag_slice/3_place.def
-CHECK_SLICE_SETTINGS ?= flow/slice/settings.mk
+CHECK_SLICE_SETTINGS ?= flow/slice/config.mk
 CHECK_CASES := tests/cases/floorplan
 
 .PHONY: check-floorplan-test check-floorplan-slice check-floorplan-top

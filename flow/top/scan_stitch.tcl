@@ -23,7 +23,7 @@ proc stitch_top_chains {slice_master chain_count slice_chain_count chain_file} {
     } elseif {[string match SDFH* [$master getName]]} {
       set box [$inst getBBox]
       lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
-    } elseif {[$master isSequential]} {
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
       error "scan: [$inst getName] ([$master getName]) is no scan flop"
     }
   }

@@ -468,17 +468,16 @@ module swag_tb;
         since_release = -1;
       end
     end
-    rst_q2 = rst_q1;
-    rst_q1 = rst_n;
-    if (!rst_n)
-      reset_seen = 1'b1;
-
-    if (reset_seen && rst_q2) begin
+    if (reset_seen) begin
       if ($isunknown({ingest_tready, emit_tvalid, spill_tvalid}))
         fail("unknown handshake output");
       if (emit_tvalid === 1'b1 && $isunknown({emit_tkeep, emit_tlast}))
         fail("unknown emit tkeep or tlast");
     end
+    rst_q2 = rst_q1;
+    rst_q1 = rst_n;
+    if (!rst_n)
+      reset_seen = 1'b1;
 
     // valid and data hold until taken
     if (emit_held) begin
@@ -708,8 +707,11 @@ module swag_tb;
     repeat (400)
       @(negedge clk);
 
-    if (test == "workload")
+    if (test == "workload") begin
       $display("FIGURE events_per_cycle %0.2f", real'(accepted_events) / real'(offered_cycles));
+      if (real'(accepted_events) / real'(offered_cycles) < 3.995)
+        fail("the sustained workload took fewer than 4.00 events per cycle");
+    end
     if (first_drain >= 0 && test == "stress")
       $display("FIGURE sweep_drain_cycles %0d", first_drain);
     if (sweep_offered > 0)

@@ -5,6 +5,9 @@ ENGINE_VERIFY := build/verify_engine
 ENGINE_DESIGN ?= design.json
 ENGINE_PERIOD_NS := 1.176
 
+# the clock gate wrapper instantiates a kit cell, which sign-off models itself
+ENGINE_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
 .PHONY: engine-cases check-engine-cases verify-engine
 
 cases: engine-cases
@@ -21,7 +24,8 @@ check-engine-cases:
 # file list and runs as the design description gives them to sign-off
 $(ENGINE_VERIFY)/files.f $(ENGINE_VERIFY)/runs.txt: $(ENGINE_DESIGN) rtl/files.f
 	mkdir -p $(ENGINE_VERIFY)
-	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(ENGINE_VERIFY)/files.f
+	echo $(ENGINE_KIT_CELLS) > $(ENGINE_VERIFY)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(ENGINE_VERIFY)/files.f
 	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["bench"]["plusargs"]))' > $(ENGINE_VERIFY)/runs.txt
 
 # every run in Verilator as sign-off builds it, then in the four-state simulator

@@ -77,12 +77,16 @@ class Lef:
     def read(self, path):
         macro = None
         pin = None
+        properties = False
         for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
             line = raw.split("#", 1)[0].strip()
             if not line:
                 continue
             words = line.rstrip(";").split()
             key = words[0]
+            if key == "PROPERTYDEFINITIONS" or properties:
+                properties = words != ["END", "PROPERTYDEFINITIONS"]
+                continue
             if key == "MACRO":
                 macro = {"class": "", "size": None, "pins": {}}
                 self.macros[words[1]] = macro

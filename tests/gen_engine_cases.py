@@ -241,12 +241,13 @@ def stress(case):
             case.beat([event(key, rng.getrandbits(16), pane * length + rng.randrange(length))
                        for key in order[start:start + 4]])
 
-    # a single close with nothing else in flight gives the drain figure
+    # a single close gives the drain figure, with every key's next event during its sweep
     round_of_events(0)
     case.beat([watermark(length)])
-
-    # events of every key while the first sweep runs, then a watermark crossing two panes
     round_of_events(1)
+    case.drain()
+
+    # two closes from one watermark, and events that find their keys two closes behind
     case.beat([watermark(3 * length)])
     round_of_events(3)
     case.beat([watermark(4 * length)])
@@ -313,6 +314,17 @@ def windowed(case, window):
         for _ in range(12):
             case.beat([event(rng.choice(candidates), rng.getrandbits(16), open_time(case, rng))
                        for _ in range(4)])
+
+    # back-to-back watermarks hold more closes than the window in flight
+    for _ in range(3 * window + 4):
+        start = case.engine.pane_start
+        case.beat([event(rng.choice(hot), rng.getrandbits(16), start + rng.randrange(length)),
+                   watermark(start + length),
+                   event(rng.choice(candidates), rng.getrandbits(16), start + length + rng.randrange(length)),
+                   event(rng.choice(hot), rng.getrandbits(16), start + length)])
+    start = case.engine.pane_start
+    case.beat([watermark(start + length), watermark(start + 2 * length), watermark(start + 3 * length),
+               watermark(start + 4 * length)])
 
     # a watermark short of the pane end closes nothing, two in one beat close two panes
     start = case.engine.pane_start
@@ -386,6 +398,25 @@ def clears(case):
     case.beat([watermark(case.engine.pane_start + 30 * 2)])
     traffic(8)
     case.beat([watermark(case.engine.pane_start + 30 * 11)])
+
+    # far watermarks: the new pane start and sequence number after many panes, checked by
+    # events at the edges of the new pane
+    for length, crossings in ((77, (9, 300, 5000, 70000)), (1000003, (12, 4097))):
+        case.beat([set_window(2), set_pane_length(length), clear(11)])
+        for crossing in crossings:
+            traffic(6)
+            start = case.engine.pane_start
+            case.beat([watermark(start + crossing * length + rng.randrange(length))])
+            start = case.engine.pane_start
+            case.beat([event(pool[70], 1, start - 1), event(pool[71], 2, start),
+                       event(pool[72], 3, start + length - 1), event(pool[73], 4, start + length)])
+            traffic(4)
+            case.beat([watermark(case.engine.pane_start + length)])
+
+    # a pane length with its top bit set
+    case.beat([set_pane_length(0x80000001), clear(0)])
+    case.beat([event(pool[80], 5, 0x80000000), event(pool[81], 6, 0x80000001), event(pool[82], 7, 0)])
+    case.beat([watermark(0x80000000), event(pool[83], 8, 0x80000000), watermark(0x80000001)])
 
 
 def spills(case):

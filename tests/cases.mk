@@ -53,3 +53,4 @@ verify-slice: $(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt
 	done < $(SLICE_VERIFY)/runs.txt; \
 	grep -h '^FIGURE' $(SLICE_VERIFY)/logs/verilator.*workload*.log; \
 	exit $$status
+include tests/engine.mk

@@ -1,0 +1,86 @@
+include tools/tools.mk
+include flow/slice/config.mk
+include flow/top.mk
+include tests/cases.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place eq-slice early-slice ci-slice FORCE
+
+export FLOW_HOME ?= /opt/orfs/flow
+STAMP := python3 flow/common/stamp.py
+IMAGER := openroad
+RTL_FILES := $(shell sed -e 's/#.*//' rtl/files.f)
+
+NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+
+SLICE_BUILD := build/swag_slice
+SLICE_EQ := $(realpath build)/eq_slice
+COMMON_TCL := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/reports.tcl
+
+SLICE_ENV := TOP=$(SLICE_TOP) BUILD=$(SLICE_BUILD) SDC=$(SLICE_SDC) MACROS="$(SLICE_MACROS)" \
+	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
+SLICE_FLOORPLAN_ENV := CORE_UTILIZATION=$(CORE_UTILIZATION) PLACE_GROWTH=$(PLACE_GROWTH) \
+	CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) \
+	TAP_DISTANCE=$(TAP_DISTANCE)
+SLICE_PLACE_ENV := PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN) \
+	SCAN_CHAINS=$(SCAN_CHAINS) SCAN_COLUMNS=$(SCAN_COLUMNS)
+
+synth: $(SLICE_BUILD)/1_synth.v
+floorplan: $(SLICE_BUILD)/2_floorplan.odb
+place: $(SLICE_BUILD)/3_place.odb
+
+# synthesis
+$(SLICE_BUILD)/1_synth.stamp: FORCE
+	@$(STAMP) $@ rtl/files.f $(RTL_FILES) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk \
+		$(SLICE_ENV) $(SYNTH_SETTINGS)
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.stamp
+	@mkdir -p $(SLICE_BUILD)/logs
+	rm -rf $(SLICE_BUILD)/synth_stages $(SLICE_BUILD)/synth_hints
+	env $(SLICE_ENV) $(SYNTH_SETTINGS) RTL_FILES="$(RTL_FILES)" SYNTH_OUT=$@ \
+		SYNTH_STAGES=$(SLICE_BUILD)/synth_stages SYNTH_HINTS=$(SLICE_BUILD)/synth_hints \
+		$(call SYNTH_RUN,$@) 2>&1 | tee $(SLICE_BUILD)/logs/1_synth.log
+
+# floorplan: outline, macros, pins, keep-outs, taps, power grid, scan swap
+$(SLICE_BUILD)/2_floorplan.stamp: FORCE $(SLICE_BUILD)/1_synth.v
+	@$(STAMP) $@ $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(COMMON_TCL) $(SLICE_SDC) \
+		$(SLICE_ENV) $(SLICE_FLOORPLAN_ENV)
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.stamp
+	env $(SLICE_ENV) $(SLICE_FLOORPLAN_ENV) STAGE=2_floorplan \
+		$(call PNR_RUN,flow/slice/floorplan.tcl,$(SLICE_BUILD)/logs/2_floorplan.log)
+	$(call draw,$(SLICE_BUILD)/2_floorplan)
+
+# placement: global placement, scan chains, repair, detailed placement
+$(SLICE_BUILD)/3_place.stamp: FORCE $(SLICE_BUILD)/2_floorplan.odb
+	@$(STAMP) $@ $(SLICE_BUILD)/2_floorplan.odb flow/slice/place.tcl $(COMMON_TCL) $(SLICE_SDC) \
+		$(SLICE_ENV) $(SLICE_PLACE_ENV)
+
+$(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_place.stamp
+	env $(SLICE_ENV) $(SLICE_PLACE_ENV) STAGE=3_place \
+		$(call PNR_RUN,flow/slice/place.tcl,$(SLICE_BUILD)/logs/3_place.log)
+	$(call draw,$(SLICE_BUILD)/3_place)
+
+# picture of a stage from its DEF
+draw = env MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(1).def IMAGE_PNG=$(1).png IMAGE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen $(IMAGER) -no_init -no_splash -exit flow/common/image.tcl > $(1).image.log 2>&1
+
+# equivalence of the placed netlist with the RTL, scan held off
+eq-slice: $(SLICE_BUILD)/3_place.odb
+	rm -rf $(SLICE_EQ)
+	mkdir -p $(SLICE_EQ)/in
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(SLICE_BUILD)/3_place.odb NETLIST_OUT=$(SLICE_BUILD)/3_place.v \
+		NETLIST_NO_SCAN=$(SLICE_EQ)/in/netlist.v $(call PNR_RUN,flow/common/netlist.tcl,$(SLICE_EQ)/netlist.log)
+	cp -r $(SLICE_BUILD)/synth_hints $(SLICE_EQ)/in/hints
+	$(call EQ_RUN,$(SLICE_EQ),$(SLICE_TOP),$(SLOW_LIBS) $(foreach macro,$(SLICE_MACROS),$(NLDM)/$(macro).lib),$(RTL_FILES)) \
+		> $(SLICE_EQ)/run.log 2>&1 || { tail -5 $(SLICE_EQ)/run.log; exit 1; }
+	tail -1 $(SLICE_EQ)/run.log
+
+# sign-off's early checks on the placed slice: constraints, exceptions and taps
+early-slice: $(SLICE_BUILD)/3_place.odb
+	signoff run signoff/swag_slice.toml --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early
+
+ci-slice: synth floorplan place early-slice eq-slice

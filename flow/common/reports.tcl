@@ -1,0 +1,36 @@
+set reports $::env(BUILD)/reports
+file mkdir $reports
+set base $reports/$::env(STAGE)
+
+report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanout} -digits 1 > $base.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $base.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.electrical.rpt
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set summary [open $base.summary w]
+puts $summary [format "cells %d" $cells]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "macro_area_um2 %.1f" $macro_area]
+puts $summary [format "core_area_um2 %.1f" $core_area]
+puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
+puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]
+close $summary
+puts [exec cat $base.summary]

@@ -1,0 +1,25 @@
+# settings of the slice flow, by stage
+
+SLICE_TOP := swag_slice
+SLICE_SDC := constraints/swag_slice_func.sdc
+SLICE_MACROS := fakeregfile_128x64 fakeram7_128x64
+
+# cells that no stage may use: tiny drives, flops without a scan twin, latches, and clock gates
+# other than the RVT ones
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASRHQN* DHLx* DLLx* ICG*_L ICG*_SL ICGx*DC*
+
+# floorplan
+CORE_UTILIZATION := 0.54
+PLACE_GROWTH := 1.05
+CORE_MARGIN := 1.08
+MACRO_HALO := 1.0
+PIN_CHANNEL := 5.0
+TAP_DISTANCE := 30
+SIGNAL_LAYERS := M2-M6
+CLOCK_LAYERS := M4-M6
+
+# placement
+PLACE_DENSITY := 0.65
+SETUP_MARGIN := 0
+SCAN_CHAINS := 4
+SCAN_COLUMNS := 2

@@ -373,7 +373,7 @@ def clears(case):
     traffic(10)
     case.beat([set_window(0), set_window(9), set_pane_length(0),
                m.config_slot(3, 7, 12345)])
-    case.beat([m.config_slot(m.CONFIG_WINDOW, 0x13)])
+    case.beat([set_window(15), set_window(3)])
     traffic(10)
     case.beat([watermark(case.engine.pane_start + 2 * length)])
     traffic(10)

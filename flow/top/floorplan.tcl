@@ -57,10 +57,31 @@ foreach entry $slices {
   }
   $inst setPlacementStatus FIRM
 }
+
+# every slice inside the core, on the grid, apart from the others and turned for its row
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set placed {}
 foreach entry $slices {
-  set box [[lindex $entry 1] getBBox]
-  puts [format "floorplan: slice %d at %.3f %.3f %s" [lindex $entry 0] [ord::dbu_to_microns [$box xMin]] \
-    [ord::dbu_to_microns [$box yMin]] [[lindex $entry 1] getOrient]]
+  lassign $entry index inst
+  set box [$inst getBBox]
+  set name [$inst getName]
+  set wanted [expr {$index < 4 ? "R0" : "MX"}]
+  if {[$inst getOrient] ne $wanted} { error "floorplan: $name is turned [$inst getOrient], not $wanted" }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    error "floorplan: $name lies outside the core"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} { error "floorplan: $name is off the manufacturing grid" }
+  foreach {other other_box} $placed {
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      error "floorplan: $name overlaps $other"
+    }
+  }
+  lappend placed $name $box
+  puts [format "floorplan: slice %d at %.3f %.3f %s" $index [ord::dbu_to_microns [$box xMin]] \
+    [ord::dbu_to_microns [$box yMin]] [$inst getOrient]]
 }
 
 # keep-outs around the slices and over the channels between them

@@ -86,3 +86,12 @@ check-floorplan-slice:
 check-floorplan-top: $(TOP_BUILD)/3_place.odb
 	$(CHECK_FLOORPLAN) top --def $(TOP_BUILD)/3_place.def $(CHECK_KIT_LEFS) --lef $(TOP_SLICE_LEF) \
 		--settings flow/top/settings.tcl --slice-def $(CHECK_SLICE_DEF)
+
+# CI: synthesis and placement of the top on the slice abstract, its early sign-off, and the floorplan
+# check of both levels
+ci-top: check-floorplan-test
+	$(MAKE) place-top
+	$(MAKE) congestion-top
+	$(MAKE) early-top
+	$(MAKE) check-floorplan-top
+	$(MAKE) check-floorplan-slice

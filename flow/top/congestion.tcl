@@ -11,7 +11,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 
 set reports $::env(BUILD)/reports
 file mkdir $reports
-global_route -allow_congestion -congestion_report_file $reports/3_congestion.markers
+global_route -verbose -allow_congestion -congestion_report_file $reports/3_congestion.markers
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

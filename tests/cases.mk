@@ -2,7 +2,11 @@ PYTHON ?= python3
 VERILATOR ?= verilator
 
 SLICE_VERIFY := build/verify_slice
+SLICE_DESIGN ?= designs/swag_slice.json
 SLICE_PERIOD_NS := 1.176
+
+# the clock gate wrapper instantiates a kit cell, which sign-off models itself
+SLICE_KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 .PHONY: cases slice-cases check-slice-cases model-test verify-slice
 
@@ -21,10 +25,11 @@ model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
 # file list and runs as the design description gives them to sign-off
-$(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt: designs/swag_slice.json rtl/files.f
+$(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt: $(SLICE_DESIGN) rtl/files.f
 	mkdir -p $(SLICE_VERIFY)
-	$(PYTHON) -c 'import json; d = json.load(open("designs/swag_slice.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(SLICE_VERIFY)/files.f
-	$(PYTHON) -c 'import json; d = json.load(open("designs/swag_slice.json")); print("\n".join(d["bench"]["plusargs"]))' > $(SLICE_VERIFY)/runs.txt
+	echo $(SLICE_KIT_CELLS) > $(SLICE_VERIFY)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(SLICE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(SLICE_VERIFY)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(SLICE_DESIGN)")); print("\n".join(d["bench"]["plusargs"]))' > $(SLICE_VERIFY)/runs.txt
 
 # every run in Verilator as sign-off builds it, then in the four-state simulator
 verify-slice: $(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt

@@ -294,6 +294,18 @@ def case_windows():
             else:
                 case.close()
 
+    # maxima close together, so that every bit of the stack compares counts
+    for window in (8, 5, 3):
+        case.clear(window)
+        keys = [case.new_key(slot) for slot in range(40, 64)]
+        bases = [0, 0x40, 0x1000, 0xFFC0]
+        for pane in range(3 * window):
+            for index, key in enumerate(keys):
+                base = bases[index % len(bases)]
+                for _ in range(case.random.choice((0, 1, 1, 2, 3))):
+                    case.event(key, base + case.random.randrange(64))
+            case.close()
+
     # the design review's hand-worked windows
     case.clear(2)
     key = case.new_key(9)
@@ -396,6 +408,23 @@ def case_clear():
     case.fill(range(16, 24))
     case.close(4)
     case.close(1)
+
+    # an allocation right before a close, on slots that hold old pane entries
+    for window in (2, 3, 8):
+        case.clear(window)
+        for _ in range(window + 1):
+            for slot in range(6):
+                case.event(case.key_on(slot), 50000 + case.random.getrandbits(12))
+            case.close()
+        case.clear(window)
+        for distance in range(6):
+            case.event(case.new_key(distance), distance + 1)
+            case.idle(distance)
+            case.close()
+        for _ in range(window + 1):
+            case.event(case.key_on(0), 9)
+            case.event(case.key_on(5), 8)
+            case.close()
     return case
 
 
@@ -424,6 +453,36 @@ def case_reuse():
         case.close(window)
         case.event(first, 2)
         case.close()
+
+    # every slot freed by idle panes and reused, half of them at a time
+    for window, spacing in ((2, 3), (8, 5), (4, 2)):
+        case.clear(window)
+        case.fill()
+        for pane in range(window + 1):
+            case.close()
+            case.fill([slot for slot in range(128) if (slot + pane) % spacing == 0])
+        for half in (0, 1):
+            for _ in range(window):
+                case.close()
+                case.fill([slot for slot in range(128) if slot % 2 == half])
+            for slot in range(128):
+                case.event(case.new_key(slot))
+        case.close(window)
+
+    # idle gaps of every length up to W + 1 panes, probed by other keys
+    for window in (8, 3):
+        case.clear(window)
+        owners = [case.new_key(slot) for slot in range(128)]
+        probes = [case.new_key(slot) for slot in range(128)]
+        for pane in range(3 * window + 3):
+            for slot in range(128):
+                gap = (37 * slot + window) % (window + 2) + 1
+                if pane % gap == 0:
+                    case.event(owners[slot])
+                elif pane % gap == gap - 1:
+                    case.event(probes[slot])
+            case.close()
+        case.close(window)
 
     # a new key on a slot whose key is freed by a pending close
     for window in (2, 8):

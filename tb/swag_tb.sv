@@ -6,6 +6,8 @@ module swag_tb;
   localparam int EXPECT_DEPTH = 16384;
   localparam int MINIMUM_RESET = 16;
   localparam int READY_AFTER_RESET = 9;
+  // A close drains at two records a cycle; the allowance covers the path from the watermark
+  // beat to the first record, and each further close the wait for every slice's end marker.
   localparam int DRAIN_SLACK = 64;
   localparam int DRAIN_SLACK_PER_CLOSE = 16;
   localparam int QUIET_LIMIT = 4000;
@@ -116,7 +118,6 @@ module swag_tb;
   // expectations of the current reset segment
   int emit_line = 0;
   int spill_line = 0;
-  int segment = 0;
   int close_beat [$];
   int close_total [$];
   int close_seen [$];
@@ -135,7 +136,6 @@ module swag_tb;
   longint accepted_events = 0;
   longint offered_cycles = 0;
   int quiet = 0;
-  bit stimulus_done = 1'b0;
   bit in_reset = 1'b1;
   bit reset_seen = 1'b0;
   bit rst_q1 = 1'b1;
@@ -155,8 +155,6 @@ module swag_tb;
   longint sweep_offered = 0;
   int batches = 0;
   longint first_drain = -1;
-  int first_drain_records = 0;
-  longint longest_drain = 0;
 
   // stall checks
   bit emit_held = 1'b0;
@@ -425,12 +423,8 @@ module swag_tb;
     batches++;
     sweep_events += batch_events;
     sweep_offered += batch_offered;
-    if (first_drain < 0) begin
+    if (first_drain < 0)
       first_drain = drain;
-      first_drain_records = batch_records;
-    end
-    if (drain > longest_drain)
-      longest_drain = drain;
     $display("sweep %0d: %0d closes, %0d records drained in %0d cycles, %0d events taken in %0d offered cycles",
              batches, batch_closes, batch_records, drain, batch_events, batch_offered);
     if (drain < batch_records / 2)
@@ -538,7 +532,6 @@ module swag_tb;
       if (batch_active)
         $display("sweep cut short by reset");
       load_segment();
-      segment++;
     end
     in_reset = !rst_n;
 
@@ -700,7 +693,6 @@ module swag_tb;
       endcase
     end
 
-    stimulus_done = 1'b1;
     do
       @(negedge clk);
     while (!segment_done());

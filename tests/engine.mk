@@ -33,7 +33,7 @@ verify-engine: $(ENGINE_VERIFY)/files.f $(ENGINE_VERIFY)/runs.txt
 	@test -n '$(call SIM_BENCH,x,y,1)' || { echo "SIM_BENCH is not defined by tools/tools.mk"; exit 1; }
 	rm -rf $(ENGINE_VERIFY)/verilator $(ENGINE_VERIFY)/logs
 	mkdir -p $(ENGINE_VERIFY)/logs
-	$(VERILATOR) --binary --timing -j 3 -Wno-fatal --top-module swag_tb -f $(ENGINE_VERIFY)/files.f \
+	$(VERILATOR) --binary --timing --x-initial unique --x-assign unique -j 3 -Wno-fatal --top-module swag_tb -f $(ENGINE_VERIFY)/files.f \
 	  --Mdir $(ENGINE_VERIFY)/verilator -o bench > $(ENGINE_VERIFY)/logs/verilator_build.log 2>&1
 	@status=0; \
 	while read -r args; do \

@@ -30,31 +30,33 @@ Units
 =======================  ======================================================================================
 Unit                     Function
 =======================  ======================================================================================
-ingest                   pin register and a two-entry skid buffer, so that ``s_axis_ingest_tready`` is a register
+ingest                   pin register, a three-beat skid buffer and the split of a beat into groups
 key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
-pane control             active and pending W and L, open-pane start P and sequence S, late and early tests
-credit crossbar          one command queue per slice with four write ports, written in slot order, and the credit counters
+pane control             three stages: panes crossed, late and early tests, queue writes; a divider for far watermarks
+credit crossbar          one command queue per slice with four write ports, and a command port with eight credits
 result merge             two chains of four stages, one stage per slice, along the north and south bus strips
-packer                   two records per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
-spill merge              a chain like the result merge, plus the top's own late and early records
-reset tree               pin register and registered fan-out to the top's units and the eight slice ``rst_n`` pins
+packer                   one item from each chain per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
+spill merge              two chains like the result merge, and the top's own late and early records
+reset tree               pin register, a register per region and a register per slice
 =======================  ======================================================================================
 
 Ingest and crossbar
 ~~~~~~~~~~~~~~~~~~~
 
-A beat is accepted when every command queue that it writes has room for all of its commands. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same beat. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+The pin register feeds a skid buffer of three beats. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer can also take the beat that the pin register may catch in the following cycle. The buffer's head is split into groups of slots with at most one watermark or configuration slot each, so a beat with two of them takes two cycles.
 
-The top keeps eight credits per slice, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it. A command queue in the top holds what the crossbar has accepted until the slice has a credit for it, and the beat is refused while any queue it needs is full.
+Pane control keeps the boundaries P + iL for i = 1 to 9 in registers, one cycle behind every change of P, and compares a watermark with all of them at once. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same group. A group is taken only when every queue lane that it may write has room, in the command queues of the slices and in the top's queue of late and early records. Each event reserves an entry in both, and the one that it does not use is returned. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+
+Each slice's command queue has one bank of three entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps eight credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
 
 Result merge and emit framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice's records and end markers enter its stage of a merge chain. The two chains (slices 0 to 3 and 4 to 7) meet at the packer in the emit strip, which takes two records per cycle, round-robin between the chains and between the stages of each chain.
+Each slice's records and end markers enter its stage of a merge chain, which registers them at the slice boundary and adds the slice number. A stage passes its own item and the one from upstream in turn (round-robin) into a two-entry link, whose room is taken from its count, so that no ready path runs along the chain. The north chain takes slices 0 to 3 and the south chain slices 4 to 7, both from west to east, and they end at the packer in the emit strip. The packer takes one item from each chain per beat, so a beat carries up to two records, inverts the hash of each and places a lone record in the low half.
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 
-The spill merge is a second chain with a stage per slice. The top's late and early records enter it from the ingest strip through the central channel.
+The spill merge has the same two chains without the framing. At the emit strip it takes, round-robin, the north chain, the south chain and the top's own late and early records, which arrive from the ingest strip along the central channel.
 
 Slice
 -----
@@ -133,9 +135,9 @@ E6                                                                         front
 
 An event with no contention writes its pane in E5, six cycles from E0. The hit, allocate or miss decision in E3 compares the tag with the key state after forwarding. Whether the slot is valid comes from the ``valid`` flops, read and updated in operation order. An allocating event reads its pane as zero. A miss writes nothing.
 
-The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed, so E3 selects between the E2 data and the result register (a two-way same-key select), adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
+The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed. E3 therefore selects the result register of the operation one ahead when it wrote the same slot and bank, zero when that operation was a step whose zero write went to this bank, and the E2 data otherwise. It then adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
 
-Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write lands in E5, so that is up to four operations back. E2 pre-selects the youngest matching write among the older ones, keyed on slot, bank and write enable, so that the select in E3 stays two-way. Totals and front stack are not forwarded. The issue rules keep a second step to one slot away from them instead.
+Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write is applied in E5 and seen by reads issued after that cycle, so the writes in E4, E5 and E6 are forwarded into E2 and the one in E4 again into E3, up to four operations back. E2 takes the youngest match, keyed on slot, bank and write enable, so that the select in E3 has a single forwarded input. The closed panes that a step reads besides the closing one, and the totals and front stack, are not forwarded. The issue rules keep every write to them out of flight when a step reads them.
 
 Issue rules
 ~~~~~~~~~~~
@@ -150,15 +152,15 @@ second step to one slot                the first step has written its totals (E4
 step to a slot freed by a step ahead   never, it is squashed
 event to a valid slot with lag > 0     never, that slot's steps are issued first, whatever the event's tag
 event                                  the spill queue has room, counting misses in flight
-close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E1 to E3
+close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E0 to E3
 clear                                  no close is pending and the pipeline is empty
 =====================================  ===============================================================================
 
-Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is between E1 and E3 because that event's pane, and for an allocation the slot's ``applied``, come from ``taken`` as it stood at issue. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
+Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is in E0 to E3 because that event's pane was chosen from the close count at issue, and an allocation in E3 sets the slot's ``applied`` to ``taken``, which must still be that count. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
 
-The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. After the last slot it issues an end marker through the record buffer, and ``swept`` and ``open_seq`` advance.
+The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. It is a find-first over a registered vector of those slots, from which a slot drops out in the cycle of its step. When no slot is left it issues an end marker, which passes the pipeline like a step and is queued in the record buffer in E4, and ``swept`` advances. The vector needs two cycles to follow a change of the pending closes, so the cursor, the marker and a clear wait two cycles after each close, marker or clear.
 
-An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
+The slot state of the head command and of the command behind it is looked up one cycle ahead, so events can issue in consecutive cycles. An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag, and these steps go ahead of the cursor's. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
 
 Step
 ~~~~
@@ -207,31 +209,33 @@ Units
 =======================  ======================================================================================
 Unit                     Function
 =======================  ======================================================================================
-ingest                   pin register and a two-entry skid buffer, so that ``s_axis_ingest_tready`` is a register
+ingest                   pin register, a three-beat skid buffer and the split of a beat into groups
 key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
-pane control             active and pending W and L, open-pane start P and sequence S, late and early tests
-credit crossbar          one command queue per slice with four write ports, written in slot order, and the credit counters
+pane control             three stages: panes crossed, late and early tests, queue writes; a divider for far watermarks
+credit crossbar          one command queue per slice with four write ports, and a command port with eight credits
 result merge             two chains of four stages, one stage per slice, along the north and south bus strips
-packer                   two records per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
-spill merge              a chain like the result merge, plus the top's own late and early records
-reset tree               pin register and registered fan-out to the top's units and the eight slice ``rst_n`` pins
+packer                   one item from each chain per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
+spill merge              two chains like the result merge, and the top's own late and early records
+reset tree               pin register, a register per region and a register per slice
 =======================  ======================================================================================
 
 Ingest and crossbar
 ~~~~~~~~~~~~~~~~~~~
 
-A beat is accepted when every command queue that it writes has room for all of its commands. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same beat. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+The pin register feeds a skid buffer of three beats. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer can also take the beat that the pin register may catch in the following cycle. The buffer's head is split into groups of slots with at most one watermark or configuration slot each, so a beat with two of them takes two cycles.
 
-The top keeps eight credits per slice, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it. A command queue in the top holds what the crossbar has accepted until the slice has a credit for it, and the beat is refused while any queue it needs is full.
+Pane control keeps the boundaries P + iL for i = 1 to 9 in registers, one cycle behind every change of P, and compares a watermark with all of them at once. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same group. A group is taken only when every queue lane that it may write has room, in the command queues of the slices and in the top's queue of late and early records. Each event reserves an entry in both, and the one that it does not use is returned. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+
+Each slice's command queue has one bank of three entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps eight credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
 
 Result merge and emit framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice's records and end markers enter its stage of a merge chain. The two chains (slices 0 to 3 and 4 to 7) meet at the packer in the emit strip, which takes two records per cycle, round-robin between the chains and between the stages of each chain.
+Each slice's records and end markers enter its stage of a merge chain, which registers them at the slice boundary and adds the slice number. A stage passes its own item and the one from upstream in turn (round-robin) into a two-entry link, whose room is taken from its count, so that no ready path runs along the chain. The north chain takes slices 0 to 3 and the south chain slices 4 to 7, both from west to east, and they end at the packer in the emit strip. The packer takes one item from each chain per beat, so a beat carries up to two records, inverts the hash of each and places a lone record in the low half.
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 
-The spill merge is a second chain with a stage per slice. The top's late and early records enter it from the ingest strip through the central channel.
+The spill merge has the same two chains without the framing. At the emit strip it takes, round-robin, the north chain, the south chain and the top's own late and early records, which arrive from the ingest strip along the central channel.
 
 Slice
 -----
@@ -310,9 +314,9 @@ E6                                                                         front
 
 An event with no contention writes its pane in E5, six cycles from E0. The hit, allocate or miss decision in E3 compares the tag with the key state after forwarding. Whether the slot is valid comes from the ``valid`` flops, read and updated in operation order. An allocating event reads its pane as zero. A miss writes nothing.
 
-The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed, so E3 selects between the E2 data and the result register (a two-way same-key select), adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
+The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed. E3 therefore selects the result register of the operation one ahead when it wrote the same slot and bank, zero when that operation was a step whose zero write went to this bank, and the E2 data otherwise. It then adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
 
-Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write lands in E5, so that is up to four operations back. E2 pre-selects the youngest matching write among the older ones, keyed on slot, bank and write enable, so that the select in E3 stays two-way. Totals and front stack are not forwarded. The issue rules keep a second step to one slot away from them instead.
+Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write is applied in E5 and seen by reads issued after that cycle, so the writes in E4, E5 and E6 are forwarded into E2 and the one in E4 again into E3, up to four operations back. E2 takes the youngest match, keyed on slot, bank and write enable, so that the select in E3 has a single forwarded input. The closed panes that a step reads besides the closing one, and the totals and front stack, are not forwarded. The issue rules keep every write to them out of flight when a step reads them.
 
 Issue rules
 ~~~~~~~~~~~
@@ -327,15 +331,15 @@ second step to one slot                the first step has written its totals (E4
 step to a slot freed by a step ahead   never, it is squashed
 event to a valid slot with lag > 0     never, that slot's steps are issued first, whatever the event's tag
 event                                  the spill queue has room, counting misses in flight
-close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E1 to E3
+close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E0 to E3
 clear                                  no close is pending and the pipeline is empty
 =====================================  ===============================================================================
 
-Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is between E1 and E3 because that event's pane, and for an allocation the slot's ``applied``, come from ``taken`` as it stood at issue. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
+Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is in E0 to E3 because that event's pane was chosen from the close count at issue, and an allocation in E3 sets the slot's ``applied`` to ``taken``, which must still be that count. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
 
-The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. After the last slot it issues an end marker through the record buffer, and ``swept`` and ``open_seq`` advance.
+The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. It is a find-first over a registered vector of those slots, from which a slot drops out in the cycle of its step. When no slot is left it issues an end marker, which passes the pipeline like a step and is queued in the record buffer in E4, and ``swept`` advances. The vector needs two cycles to follow a change of the pending closes, so the cursor, the marker and a clear wait two cycles after each close, marker or clear.
 
-An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
+The slot state of the head command and of the command behind it is looked up one cycle ahead, so events can issue in consecutive cycles. An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag, and these steps go ahead of the cursor's. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
 
 Step
 ~~~~
@@ -390,7 +394,9 @@ The record at close 3 is 3, the maximum of panes 1 to 3. Without the empty back 
 Clear
 ~~~~~
 
-A clear waits at the head of the input buffer until no close is pending and the pipeline is empty. The last step has then written its totals and front stack and queued its record, so a clear never discards a result that is due. It then clears every ``valid`` bit, sets W and ``open_seq`` from the command and sets ``taken``, ``swept`` and ``open_bank`` to zero. Nothing is written to a macro.
+A clear waits at the head of the input buffer until no close is pending and the pipeline is empty. The last step has then written its totals and front stack and queued its record, so a clear never discards a result that is due. It then clears every ``valid`` bit, sets W and ``open_seq`` from the command and ``open_bank`` to zero. ``taken`` and ``swept`` are equal at that point and keep their values. Nothing is written to a macro.
+
+An allocating event writes the key state with its tag, an empty front stack and a zero back-stack maximum, sets ``applied`` to ``taken``, ``age`` and ``idle`` to zero and ``hit_open``. Reset leaves W = 1, ``open_bank`` and ``open_seq`` zero and every slot free, which is the state of a clear with W = 1 and sequence 0.
 
 Buffers
 ~~~~~~~
@@ -399,18 +405,32 @@ Buffers
 Buffer             Entries  Notes
 =================  =======  =============================================================================
 input buffer       8        commands, one credit each
-record buffer      64       records and end markers, in flops with a clock gate per entry
+record buffer      64       records and end markers, in flops with a clock gate per entry, then the output register
 spill queue        8        tag misses
 =================  =======  =============================================================================
 
 Reset
 -----
 
-``rst_n`` is synchronous, active low, and registered next to its pin. The top's reset tree fans it out in registered levels to its own units and to the eight slice ``rst_n`` pins, and each slice registers it again before its own fan-out. Every queue, buffer, counter and valid bit is reset. SRAM contents and data registers behind a valid bit are not.
+``rst_n`` is synchronous and active low. The top registers it at the pin, then once more per region (ingest strip, emit strip, north strip, south strip) and once more per slice, and each slice registers it again at its own pin before fanning it out. Every queue, buffer, counter, credit count and valid bit is reset. SRAM contents, and data registers whose meaning depends on a valid bit, are not. The registers of ``s_axis_ingest_tready``, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` also take the pin itself as a reset, so they fall in the first cycle in which the pin is low.
 
-The minimum length of 16 cycles covers three things in turn. The reset must first reach the deepest register of the tree, which sets the difference in cycles between the first and the last flop to enter reset. It must then hold both ends of every handshake in reset at once for longer than the handshake's own pipeline, so that no command or credit still on the wires between the crossbar and a slice arrives after its receiver has been reset. The credit loop is four registers long (two on each side of the slice boundary). Finally the pipelines whose valid bits are not reset directly, if any, must drain.
+With edge 0 the first clock edge that samples ``rst_n`` low and N the number of cycles for which it is held low, the levels are in reset at these edges:
 
-The depth of the reset tree and the resulting sum are taken from the RTL as it lands. The Interface contract of 16 cycles is the bound that the reset tests of both benches use.
+==========================================================  =============  ============
+Flops                                                       First edge     Last edge
+==========================================================  =============  ============
+port registers of ``tready`` and ``tvalid``                 0              N - 1
+ingest, pane control, command queues and ports, merges      2              N + 1
+slice logic                                                 4              N + 3
+==========================================================  =============  ============
+
+The minimum length follows from the handshakes between the top and the slices, which enter reset two cycles apart:
+
+1. The last credit pulse or record that a slice launches before its reset is in its port register at edge 3 and is captured by the top at edge 4. The top must still be in reset at edge 4 to drop it, so N + 1 >= 4.
+2. A command that the top launched before its reset leaves the top's port register at edge 1 at the latest and is in the slice's input buffer by edge 3, which the slice's reset clears at edge 4. This sets no further bound.
+3. After reset the first command reaches a slice no earlier than edge N + 9 (the ingest pin register, skid buffer, three pane-control stages, the command queue and the port register), five edges after the slice has left reset.
+
+The tree and its handshakes therefore need three cycles, and the 16 cycles of Interface, section Reset, hold with a margin of 13 cycles for register levels that timing closure may add to the reset tree. Each such level delays the entry into and the exit from reset equally, so it adds one cycle to the need only where it stands between the top's logic and a slice. The benches hold ``rst_n`` low for 16 cycles.
 
 Throughput
 ----------

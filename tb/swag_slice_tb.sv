@@ -112,10 +112,11 @@ module swag_slice_tb;
         || $isunknown(expected_spills[0])) begin
       $display("BENCH FAIL: case files of %s missing or unreadable", test_name);
       $finish;
+    end else begin
+      load_segment(1'b0);
+      $display("case %s: %0d operations, %0d records and markers, %0d spills", test_name,
+               stimulus_count, record_count, spill_count);
     end
-    load_segment(1'b0);
-    $display("case %s: %0d operations, %0d records and markers, %0d spills", test_name,
-             stimulus_count, record_count, spill_count);
   end
 
   // error count

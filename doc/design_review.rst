@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds those findings and the fix that the specification now carries. The second holds the cases found when the slice was detailed for the RTL, which changed the plan in the places named there. A case marked "not yet run" has its test named but no passing run in the repository yet.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds those findings and the fix that the specification now carries. The second holds the cases found when the slice was detailed for the RTL, which changed the plan in the places named there. Tests are named by their testbench and case (the ``+test`` argument of the runs in the design descriptions). A test marked "not yet run" exists in the repository but has no recorded passing run yet.
 
 Findings on the plan
 --------------------
@@ -19,7 +19,7 @@ Findings on the plan
      - With 128 live keys in all eight slices a close makes 1,024 records, which the emit port takes 512 cycles to carry. A slice drains a quarter record per cycle against the half record its steps make, so a 4-entry result queue stretched the sweep to about 496 cycles and stalled the events waiting on it.
      - high
      - A record buffer of 64 entries per slice, in flops. Closes that come faster than the emit port drains are bounded by the emit port, as the specification states.
-     - Slice bench, case ``workload`` (``sweep_cycles``, ``sweep_events_per_cycle`` with result ready one cycle in four), not yet run. Engine stress run with every slot live, not yet written.
+     - Slice bench, case ``workload`` with result ready one cycle in four (``sweep_cycles``, ``sweep_events_per_cycle``). Engine bench, case ``stress`` with every slot live (``sweep_drain_cycles``, ``sweep_intake_events_per_cycle``). Both not yet run.
    * - 2
      - Steps come every other cycle. With the totals read in E1 and written in E5, the write of one step falls in the cycle of the next step's read from the third step on. A rebuild written four or six cycles after its read collides the same way.
      - high
@@ -44,12 +44,12 @@ Findings on the plan
      - A clear one cycle behind an event let the next event of the same key select the old result still in flight and hit on its tag, so old sums leaked into the new run.
      - high
      - A clear waits until the pipeline is empty, then clears the valid bits.
-     - Slice bench, case ``clear`` (a clear between two events of one key, 0 to 4 idle cycles on each side), not yet run.
+     - Slice bench, case ``clear`` (a clear between two events of one key, 0 to 4 idle cycles on each side). Engine bench, case ``clear`` (one key on both sides of a clear at distances 1 to 5 slots). Both not yet run.
    * - 7
      - A watermark crossing three panes left the second close command at the head of every slice's queue for about 262 cycles. The events behind it stalled, the queues filled and ingest stopped, for more than 2,000 cycles with W + 1 closes.
      - high
      - Close commands are taken at once into a pending count and swept one after another. An event whose key lags takes all its steps first. The top sends at most W closes for one watermark, then a clear.
-     - Slice bench, case ``lag`` (closes of 2 and 3 panes with events to unswept keys), not yet run. Engine bench with watermarks crossing 2, 3 and W + 2 panes in mid-traffic, not yet written.
+     - Slice bench, case ``lag`` (closes of 2 and 3 panes with events to unswept keys). Engine bench, cases ``stress`` (two closes from one watermark) and ``window1``, ``window3`` and ``window8`` (watermarks crossing several panes, back-to-back watermarks, far watermarks that end in a clear). All not yet run.
    * - 8
      - The back-stack maximum survived a rebuild. With W = 1 and maxima 50 then 7 the second close emitted 50, and with W = 3 and maxima 9, 1, 2, 3 the fourth emitted 9 instead of 3.
      - medium
@@ -59,12 +59,12 @@ Findings on the plan
      - 65,536 events to one key in one pane wrap its count to zero in the base revision, and the slot was freed with a live sum.
      - medium
      - A slot is freed after W panes in a row without an event, counted per slot, not on a zero count.
-     - Slice bench, case ``wrap`` (65,536 events to one key at W = 2, then further closes), not yet run.
+     - Slice bench, case ``wrap`` (65,536 events to one key at W = 2, then further closes). Engine bench, case ``wrap``. Both not yet run.
    * - 10
      - A slice with 10 keys finished its sweep and sent records of the next close while a full slice was still emitting the current one, so one ``tlast`` frame held two closes.
      - medium
      - The merge holds a slice's items once that slice's end marker of the current close has passed, and the packer releases them after the ``tlast`` beat. See case 1 of the second table for the one exception.
-     - Engine bench, check that the records between two ``tlast`` beats carry one sequence number apart from lagging keys, not yet written.
+     - Engine bench, every case: a record outside the frame of its close fails the run unless it is a lagging key's early record, and a ``tlast`` beat before the last record of its close fails it. Not yet run.
    * - 11
      - 96 macros at 3 mW on a 560 x 280 um top give 1.84 W/mm^2 before any logic, which scales to a 3.1% drop with one feed point per bump at 50 um.
      - medium
@@ -74,12 +74,12 @@ Findings on the plan
      - At the last slice the north strip carried the command lanes (about 280 wires), the result chain (131) and three slices' spill buses (390), about 800 wires against about 620 usable tracks in 20 um.
      - medium
      - The spill merge is a chain like the result merge, the top's late and early spills take the central channel, and the strips are 30 um.
-     - Congestion report of the top's first global route, not yet run.
+     - Congestion table of the top's global route (``make congestion-top``), not yet run.
    * - 13
      - Every macro has its pins on its west edge and a 115 um column holds only three pane banks, so about six macros would have landed on the south edge with their pins facing east or west.
      - medium
      - Two-deep columns on the west and east edges, each with its own pin channel, R0 and MY only.
-     - Macro check of the slice floorplan stage (placement status, orientation, overlap). The placed slice's picture, not yet made.
+     - Macro check of the slice floorplan stage (placement status, orientation, overlap), and the project's floorplan check of the placed slice (``make check-floorplan-slice``), not yet run.
    * - 14
      - ``cmd_credit`` was listed as a slice input, so no credit could return to the top.
      - low
@@ -102,12 +102,12 @@ Findings on the detailed slice
      - A key lagging by two closes has its step for close n + 1 run early, and its record is queued ahead of its slice's end marker of close n. A merge that holds every record of n + 1 until all end markers of n have passed then waits for a marker that sits behind the held record, and the engine deadlocks.
      - high
      - A merge stage holds its slice's items only after that slice's marker of the current close has passed. A lagging key's early records pass before the ``tlast`` beat of the earlier close, and Interface, section Emit framing, allows it.
-     - Slice bench, case ``lag`` (records of later closes ahead of the marker, compared in step order), not yet run. Engine bench, not yet written.
+     - Slice bench, case ``lag`` (records of later closes ahead of the marker). Engine bench, case ``stress`` (keys found two closes behind, whose early records may precede the earlier ``tlast`` beat). Both not yet run.
    * - 16
      - A clear soon after a watermark was taken while steps were still pending and discarded records that were due.
      - high
      - A clear waits until no close is pending and the last step has written its results and queued its record.
-     - Slice bench, case ``clear`` (a clear right behind a close of 128 live keys), not yet run.
+     - Slice bench, case ``clear`` (a clear right behind a close of 128 live keys). Engine bench, case ``clear`` (a clear right behind a watermark, in the same beat and in the next). Both not yet run.
    * - 17
      - With emit held low and sixteen watermarks, nothing kept the pending closes within the W panes that the per-slot pane count can tell apart.
      - high

@@ -79,7 +79,8 @@ State               Width                     Meaning
 ``open_bank``       3                         pane bank of the open pane
 ``open_seq``        12                        sequence number of the open pane
 ``window``          4                         W
-``cursor``          7                         next slot of the current sweep
+``needs_step``      128                       slots still to be stepped in the current sweep
+``cursor_slot``     7                         first of them, the slot of the next sweep step
 ==================  ========================  ==============================================================================
 
 The number of pending closes is ``taken`` - ``swept``, which is 0 to W. A slot's lag is ``taken`` - ``applied``, also 0 to W, so four bits modulo 16 are enough for both counts. The slot's open pane is in bank ``open_bank`` - lag, modulo 8. The count is kept in flops rather than as a pane pointer in the key-state macro, so that the issue stage knows a slot's lag before any SRAM read (Design review, case 20).
@@ -127,9 +128,9 @@ Stage  Event                                                               Step
 E0     issue register                                                      issue register, ``applied`` + 1
 E1     key state and the open pane's bank read                             key state, all eight banks, totals and both front-stack macros read
 E2     SRAM data registered, older forwards pre-selected                   SRAM data registered, older forwards pre-selected
-E3     hit, allocate or miss, pane combine into the result register        record, next totals, pop and push, rebuild maxima
-E4     write data registered, miss queued to the spill queue               totals written, record queued
-E5     pane and key state written                                          new open pane written as zero, key state written
+E3     hit, allocate or miss, pane combine into the result register        record, next totals, pop and push, counts
+E4     write data registered, miss queued to the spill queue               totals written, record queued, suffix maxima over pairs and fours
+E5     pane and key state written                                          new open pane written as zero, key state written, suffix maxima
 E6                                                                         front stack written on a rebuild
 =====  ==================================================================  ==================================================================
 
@@ -149,7 +150,7 @@ Operation                              Issued when
 =====================================  ===============================================================================
 step                                   only in cycles of one parity, and the record buffer has room for it counting records in flight
 second step to one slot                the first step has written its totals (E4) and its front stack (E6)
-step to a slot freed by a step ahead   never, it is squashed
+step to a slot freed by a step ahead   issued, then dropped in E3 with no write and no record
 event to a valid slot with lag > 0     never, that slot's steps are issued first, whatever the event's tag
 event                                  the spill queue has room, counting misses in flight
 close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E0 to E3
@@ -192,185 +193,6 @@ Close  Age before  Idle after  Totals read  Closing  Oldest  Record sum    Total
 2      2           1           7            0        7       7             0
 3      2           2           0            0        0       none          slot freed
 =====  ==========  ==========  ===========  =======  ======  ============  ==============
-
-Window maximum). In the base revision the pane sum and count wrap, modulo 2^32 and 2^16. The ECO revision saturates them and sets the record's overflow bit (see ECO).
-
-Formats
--------
-
-The ingest slot, emit record, spill record, slice command, slice record and slice spill layouts are given in Interface, sections Ingest slots, Keys and windows, Spill records and Slice ports. A command to a slice carries the slot, the tag and the value of an event, or the number of panes of a close, or the window length and sequence number of a clear. Records leave a slice with the slot and tag in place of the key, and the top inverts the hash to recover it.
-
-Top
----
-
-Units
-~~~~~
-
-=======================  ======================================================================================
-Unit                     Function
-=======================  ======================================================================================
-ingest                   pin register, a three-beat skid buffer and the split of a beat into groups
-key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
-pane control             three stages: panes crossed, late and early tests, queue writes; a divider for far watermarks
-credit crossbar          one command queue per slice with four write ports, and a command port with eight credits
-result merge             two chains of four stages, one stage per slice, along the north and south bus strips
-packer                   one item from each chain per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
-spill merge              two chains like the result merge, and the top's own late and early records
-reset tree               pin register, a register per region and a register per slice
-=======================  ======================================================================================
-
-Ingest and crossbar
-~~~~~~~~~~~~~~~~~~~
-
-The pin register feeds a skid buffer of three beats. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer can also take the beat that the pin register may catch in the following cycle. The buffer's head is split into groups of slots with at most one watermark or configuration slot each, so a beat with two of them takes two cycles.
-
-Pane control keeps the boundaries P + iL for i = 1 to 9 in registers, one cycle behind every change of P, and compares a watermark with all of them at once. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same group. A group is taken only when every queue lane that it may write has room, in the command queues of the slices and in the top's queue of late and early records. Each event reserves an entry in both, and the one that it does not use is returned. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
-
-Each slice's command queue has one bank of three entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps eight credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
-
-Result merge and emit framing
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Each slice's records and end markers enter its stage of a merge chain, which registers them at the slice boundary and adds the slice number. A stage passes its own item and the one from upstream in turn (round-robin) into a two-entry link, whose room is taken from its count, so that no ready path runs along the chain. The north chain takes slices 0 to 3 and the south chain slices 4 to 7, both from west to east, and they end at the packer in the emit strip. The packer takes one item from each chain per beat, so a beat carries up to two records, inverts the hash of each and places a lone record in the low half.
-
-Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
-
-The spill merge has the same two chains without the framing. At the emit strip it takes, round-robin, the north chain, the south chain and the top's own late and early records, which arrive from the ingest strip along the central channel.
-
-Slice
------
-
-A slice takes one command per cycle from an input buffer of eight commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
-
-State in flops
-~~~~~~~~~~~~~~
-
-==================  ========================  ==============================================================================
-State               Width                     Meaning
-==================  ========================  ==============================================================================
-``valid``           1 per slot                the slot holds a live key
-``applied``         4 per slot                closes applied to the slot, modulo 16
-``age``             4 per slot                closes since the key was allocated, saturating at W
-``idle``            4 per slot                consecutive closed panes without an event, saturating at W
-``hit_open``        1 per slot                an event has hit the slot's open pane
-``taken``           4                         close commands taken, in panes, modulo 16
-``swept``           4                         sweeps finished, modulo 16
-``open_bank``       3                         pane bank of the open pane
-``open_seq``        12                        sequence number of the open pane
-``window``          4                         W
-``cursor``          7                         next slot of the current sweep
-==================  ========================  ==============================================================================
-
-The number of pending closes is ``taken`` - ``swept``, which is 0 to W. A slot's lag is ``taken`` - ``applied``, also 0 to W, so four bits modulo 16 are enough for both counts. The slot's open pane is in bank ``open_bank`` - lag, modulo 8. The count is kept in flops rather than as a pane pointer in the key-state macro, so that the issue stage knows a slot's lag before any SRAM read (Design review, case 20).
-
-Memories
-~~~~~~~~
-
-======================  =====  =====  ==========================================
-Macro                   Count  Ports  Use
-======================  =====  =====  ==========================================
-``fakeregfile_128x64``  8      1R1W   pane banks, pane n in bank n modulo 8
-``fakeregfile_128x64``  1      1R1W   key state
-``fakeram7_128x64``     1      1RW    window totals
-``fakeram7_128x64``     2      1RW    front stack of suffix maxima
-======================  =====  =====  ==========================================
-
-Every macro is addressed by slot. The macros sit behind the wrappers ``sram_2p_128x64`` and ``sram_1p_128x64``. Their contents are never initialized. Reset and clear only change flops, and the age count decides which words are read as zero (see Fill rule).
-
-=============================  ==========  ==================================================================
-Word                           Bits        Field
-=============================  ==========  ==================================================================
-key state                      37:0        tag, h[44:7]
-key state                      40:38       front-stack depth, 0 to 7
-key state                      56:41       back-stack maximum
-key state                      57          open-pane overflow, kept for the ECO and 0 in the base
-key state                      63:58       reserved, 0
-pane entry                     31:0        sum
-pane entry                     47:32       count
-pane entry                     63:48       maximum
-window totals                  35:0        sum
-window totals                  55:36       count
-window totals                  63:56       saturated-pane mask, one bit per bank, for the ECO and 0 in the base
-front stack, first macro       63:0        F[0] to F[3], F[i] in bits 16i + 15 to 16i
-front stack, second macro      47:0        F[4] to F[6]
-=============================  ==========  ==================================================================
-
-The totals hold the W - 1 closed panes that stay in the window, so 36 and 20 bits never overflow for eight panes of 32 and 16 bits. The record takes their low 32 and 16 bits, which wrap exactly as the panes do.
-
-Pipeline
-~~~~~~~~
-
-=====  ==================================================================  ==================================================================
-Stage  Event                                                               Step
-=====  ==================================================================  ==================================================================
-E0     issue register                                                      issue register, ``applied`` + 1
-E1     key state and the open pane's bank read                             key state, all eight banks, totals and both front-stack macros read
-E2     SRAM data registered, older forwards pre-selected                   SRAM data registered, older forwards pre-selected
-E3     hit, allocate or miss, pane combine into the result register        record, next totals, pop and push, rebuild maxima
-E4     write data registered, miss queued to the spill queue               totals written, record queued
-E5     pane and key state written                                          new open pane written as zero, key state written
-E6                                                                         front stack written on a rebuild
-=====  ==================================================================  ==================================================================
-
-An event with no contention writes its pane in E5, six cycles from E0. The hit, allocate or miss decision in E3 compares the tag with the key state after forwarding. Whether the slot is valid comes from the ``valid`` flops, read and updated in operation order. An allocating event reads its pane as zero. A miss writes nothing.
-
-The pane combine is the one single-cycle loop of the design. A second event to the same slot and bank reads the macro before the first event's write has landed. E3 therefore selects the result register of the operation one ahead when it wrote the same slot and bank, zero when that operation was a step whose zero write went to this bank, and the E2 data otherwise. It then adds the value to the 32-bit sum, increments the 16-bit count and compares the 16-bit maximum, and loads the result register, which feeds the select in the next cycle.
-
-Every pane and key-state write in flight, from an event or a step (the step's zero write included), is forwarded to every later read of the same slot and bank whose address was sampled before the write landed. A write is applied in E5 and seen by reads issued after that cycle, so the writes in E4, E5 and E6 are forwarded into E2 and the one in E4 again into E3, up to four operations back. E2 takes the youngest match, keyed on slot, bank and write enable, so that the select in E3 has a single forwarded input. The closed panes that a step reads besides the closing one, and the totals and front stack, are not forwarded. The issue rules keep every write to them out of flight when a step reads them.
-
-Issue rules
-~~~~~~~~~~~
-
-The issue stage picks, in each cycle, one of a command from the head of the input buffer, a step, or nothing.
-
-=====================================  ===============================================================================
-Operation                              Issued when
-=====================================  ===============================================================================
-step                                   only in cycles of one parity, and the record buffer has room for it counting records in flight
-second step to one slot                the first step has written its totals (E4) and its front stack (E6)
-step to a slot freed by a step ahead   never, it is squashed
-event to a valid slot with lag > 0     never, that slot's steps are issued first, whatever the event's tag
-event                                  the spill queue has room, counting misses in flight
-close                                  ``taken`` - ``swept`` + the close's pane count <= W and no event is in E0 to E3
-clear                                  no close is pending and the pipeline is empty
-=====================================  ===============================================================================
-
-Steps come in cycles of one parity so that a step's writes to the single-port totals (three cycles after the read) and front stack (five cycles after) fall in the other parity and never meet a read. Events take every cycle that a step leaves. A close is taken into ``taken`` at once, so events never wait behind it. It is held off while an event is in E0 to E3 because that event's pane was chosen from the close count at issue, and an allocation in E3 sets the slot's ``applied`` to ``taken``, which must still be that count. A close that would make more than W closes pending waits at the head of the input buffer, and the credits then stop the crossbar.
-
-The cursor visits, in slot order, the slots that are valid and whose ``applied`` equals ``swept``, so a slot that has already taken this close's step out of order is skipped. It is a find-first over a registered vector of those slots, from which a slot drops out in the cycle of its step. When no slot is left it issues an end marker, which passes the pipeline like a step and is queued in the record buffer in E4, and ``swept`` advances. The vector needs two cycles to follow a change of the pending closes, so the cursor, the marker and a clear wait two cycles after each close, marker or clear.
-
-The slot state of the head command and of the command behind it is looked up one cycle ahead, so events can issue in consecutive cycles. An event to a valid slot that lags is held at the head of the input buffer while that slot's steps are issued, whatever the event's tag, and these steps go ahead of the cursor's. The decision between hit, allocation and miss is then made against the slot as every earlier close has left it, which is what Interface, section Keys and windows, requires. These early steps queue their records ahead of the slice's end marker of the current sweep.
-
-Step
-~~~~
-
-A step applies one close, of pane c, to one slot. It reads the key state, the closing pane (bank c mod 8), the oldest pane of the window (bank (c - W + 1) mod 8), the totals and the front stack, then:
-
-1. Queues the record. Sum and count are totals + closing pane, with the totals read as zero at age 0. The maximum is the largest of the front-stack top, the back-stack maximum and the closing pane's maximum.
-2. Writes the totals as totals + closing pane - oldest pane. The oldest pane reads as zero unless age >= W - 1.
-3. Pops the front stack and pushes the closing maximum onto the back stack (the back-stack maximum becomes the larger of the two).
-4. If the front stack is then empty, rebuilds it from the W - 1 panes c - W + 2 to c and empties the back stack. Panes older than the key read as zero.
-5. Updates the counts. ``age`` adds 1 up to W. ``idle`` adds 1 if ``hit_open`` is clear and returns to 0 otherwise, and ``hit_open`` is cleared.
-6. Frees the slot instead of queuing the record when ``idle`` reaches W. The window then holds no event.
-7. Writes zero to the new open pane (bank (c + 1) mod 8). With W = 8 this is the oldest pane's bank, which the step has already read.
-
-Fill rule
-~~~~~~~~~
-
-The age count plays the part of the fill flag of the boxcar filter article (section Reset). That filter pretends its memory is zero until it has been written once, so reset needs no memory initialization. Here the age of a key says which of its pane banks and which totals have been written since the key was allocated. Every pane older than the key reads as zero, the totals read as zero at age 0, and the oldest pane is subtracted only from age W - 1 on. No macro is written at a clear or when a slot is freed, and free slots need no visit.
-
-A slot is freed by its idle count, not by a zero count, because 65,536 events in one pane wrap the count to zero in the base revision. ``hit_open`` records that an event reached the open pane, whatever its value.
-
-The totals of one key over four closes, W = 2, with 5 in pane 0 and 7 in pane 1:
-
-=====  ===  ====  =============  =======  ======  ============  ====
-Close  Age  Idle  Totals read    Closing  Oldest  Record sum    Totals written
-=====  ===  ====  =============  =======  ======  ============  ====
-0      0    0     0 (age 0)      5        0       5             5
-1      1    0     5              7        5       12            7
-2      2    1     7              0        7       7             0
-3      2    2     0              0        0       none, freed   not written
-=====  ===  ====  =============  =======  ======  ============  ====
 
 Window maximum
 ~~~~~~~~~~~~~~
@@ -460,8 +282,8 @@ Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset).
 Floorplan
 ---------
 
-Slice
-~~~~~
+Slice outline and macros
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slice is near-square at 54% utilization, where utilization is (standard cells + macros) / core area. The 12 macros take 3,611 um^2:
 
@@ -489,8 +311,8 @@ Each outer column's pins face a 5 um pin channel before the inner column, where 
 
 The command pins are on the north edge above the key state, the result and spill pins on the north edge to the east, the scan pins between them, and ``clk``, ``rst_n`` and ``scan_en`` in the middle of the south edge. The slice routes signals on M2 to M6. Its supply pins are the M6 straps.
 
-Top
-~~~
+Top outline and pins
+~~~~~~~~~~~~~~~~~~~~
 
 The top is a 2:1 rectangle. The slices stand in two rows of four, 10 um apart in both directions (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). Each slice's command queue sits in the strip beside its pins.
 

@@ -1,0 +1,3 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+top_floorplan_1,swag,3_place,54.0,0.0,21.2,,,3714.3
+top_place_1,swag,3_place,-141.4,-3234.8,20.2,0,,10613.4

@@ -6,7 +6,7 @@ include tests/cases.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place eq-slice early-slice ci-slice FORCE
+.PHONY: synth floorplan place picture-slice eq-slice early-slice ci-slice FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 STAMP := python3 flow/common/stamp.py
@@ -63,6 +63,12 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_place.stamp
 	env $(SLICE_ENV) $(SLICE_PLACE_ENV) STAGE=3_place \
 		$(call PNR_RUN,flow/slice/place.tcl,$(SLICE_BUILD)/logs/3_place.log)
 	$(call draw,$(SLICE_BUILD)/3_place)
+
+# the placed slice for the documents, from the stage's own picture
+picture-slice: doc/images/swag_slice_placed.png
+doc/images/swag_slice_placed.png: $(SLICE_BUILD)/3_place.odb
+	convert $(SLICE_BUILD)/3_place.png -resize 480x480 -colors 64 -define png:exclude-chunks=date,time,bKGD \
+		-set comment "made by make picture-slice from the placed slice" $@
 
 # picture of a stage from its DEF
 draw = env MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(1).def IMAGE_PNG=$(1).png IMAGE_WIDTH=1000 \

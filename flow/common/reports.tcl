@@ -11,6 +11,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 set cells 0
 foreach inst [$block getInsts] {
@@ -18,6 +19,8 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cells
@@ -28,7 +31,7 @@ puts $summary [format "cells %d" $cells]
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "macro_area_um2 %.1f" $macro_area]
 puts $summary [format "core_area_um2 %.1f" $core_area]
-puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "utilization_pct %.1f" [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 puts $summary [format "setup_wns_ps %.1f" [worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [worst_slack -min]]

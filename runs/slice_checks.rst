@@ -9,12 +9,11 @@ Constraint that matches nothing
 -------------------------------
 
 A copy of the functional constraints with ``cmd_valid`` misspelt, through
-``make floorplan SLICE_BUILD=... SLICE_SDC=...``. Synthesis only warned, and the floorplan stopped
-while reading the constraints:
+``make floorplan SLICE_BUILD=... SLICE_SDC=...``. Synthesis only warned (tools notes, section Log
+excerpts), and the floorplan stopped while reading the constraints:
 
 .. code-block:: text
 
-   Warning: [SDC-002] misspelt.sdc:34: get_ports: nothing is named cmd_vaild
    [WARNING STA-0366] port 'cmd_vaild' not found. Near it: cmd_valid.
    Error: floorplan.tcl, 7 constraints: 1 warnings while reading misspelt.sdc, such as [WARNING STA-0366] ...
    make: *** [Makefile:53: .../misspelt/2_floorplan.odb] Error 1

@@ -5,13 +5,9 @@ The first run of the slice RTL through synthesis, floorplan and placement, as ``
 runs it from an empty build folder. It fixed the outline and showed that the flow's placement
 allowance is right.
 
-Synthesis gave 31,986 cells, 13,023 of them registers, and 279 inferred clock gates:
-
-.. code-block:: text
-
-   Note: [FLOW-040] 31986 cells, 13023 of them registers, area 9413.0; the clock of 1176 ps is met
-   with 1 ps to spare, by an estimate of the layout (wires, clock tree, buffers at the ports)
-   Note: [SEQ-011] module swag_slice: 279 clock gates for 2648 bits, of which 0 keep a multiplexer
+Synthesis gave 31,986 cells, 13,023 of them registers, and 279 inferred clock gates for 2,648
+register bits, with the clock met by 1 ps on its own estimate of the layout. Its log lines stand
+in the tools notes, section Log excerpts.
 
 The register count is about twice what the plan assumed: the 64-entry record buffer alone holds
 8,192 flops. The floorplan sizes the core from the netlist with the scan twins' area and the 5 %

@@ -18,7 +18,8 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$
 
 SLICE_BUILD := build/swag_slice
 SLICE_EQ := $(realpath build)/eq_slice
-COMMON_TCL := flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/reports.tcl
+FLOORPLAN_TCL := flow/slice/floorplan.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
+PLACE_TCL := flow/slice/place.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/reports.tcl
 
 SLICE_ENV := TOP=$(SLICE_TOP) BUILD=$(SLICE_BUILD) SDC=$(SLICE_SDC) MACROS="$(SLICE_MACROS)" \
 	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
@@ -46,7 +47,7 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.stamp
 
 # floorplan: outline, macros, pins, keep-outs, taps, power grid, scan swap
 $(SLICE_BUILD)/2_floorplan.stamp: FORCE $(SLICE_BUILD)/1_synth.v
-	@$(STAMP) $@ $(SLICE_BUILD)/1_synth.v flow/slice/floorplan.tcl $(COMMON_TCL) $(SLICE_SDC) \
+	@$(STAMP) $@ $(SLICE_BUILD)/1_synth.v $(FLOORPLAN_TCL) $(SLICE_SDC) \
 		$(SLICE_ENV) $(SLICE_FLOORPLAN_ENV)
 
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.stamp
@@ -56,7 +57,7 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.stamp
 
 # placement: global placement, scan chains, repair, detailed placement
 $(SLICE_BUILD)/3_place.stamp: FORCE $(SLICE_BUILD)/2_floorplan.odb
-	@$(STAMP) $@ $(SLICE_BUILD)/2_floorplan.odb flow/slice/place.tcl $(COMMON_TCL) $(SLICE_SDC) \
+	@$(STAMP) $@ $(SLICE_BUILD)/2_floorplan.odb $(PLACE_TCL) $(SLICE_SDC) \
 		$(SLICE_ENV) $(SLICE_PLACE_ENV)
 
 $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_place.stamp

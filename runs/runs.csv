@@ -1,7 +1,7 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
 top_floorplan_1,swag,3_place,54.0,0.0,21.2,,,3714.3
 top_place_1,swag,3_place,-141.4,-3234.8,20.2,0,,10613.4
-slice_place_1,swag_slice,3_place,84.7,0.0,,,,7115.5
+slice_place_1,swag_slice,3_place,84.7,0.0,,0,,7115.5
 slice_fault_misspelt,swag_slice,stopped in 2_floorplan,,,,,,
 slice_fault_unconstrained,swag_slice,stopped in 3_place,,,,,,
 slice_fault_overlap,swag_slice,stopped in 2_floorplan,,,,,,

@@ -57,4 +57,8 @@ exceptions, and the placed netlist was proved equal to the RTL with scan_en at 0
 ``make ci-slice`` took 3 min 50 s on 8 threads: synthesis 6 s, floorplan 4 s, placement 15 s,
 the early sign-off run 80 s and the equivalence check 150 s.
 
-Not checked here: hold (no clock tree yet), routing congestion, and the IR drop of the grid.
+A global route of the placed database on M2 to M6 left no overflow, at 19.6 % of the tracks
+(M4 the fullest at 28 %); the placement stage now runs that estimate itself after writing its
+database.
+
+Not checked here: hold (no clock tree yet) and the IR drop of the grid.

@@ -38,3 +38,17 @@ check_constrained
 source flow/common/reports.tcl
 write_db $::env(BUILD)/3_place.odb
 write_def $::env(BUILD)/3_place.def
+
+# routability estimate
+# The global route runs after the database is written, so that the next stage starts from a
+# placement without guides.
+utl::teeStringBegin
+global_route -allow_congestion -verbose
+set said [utl::teeStringEnd]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $said -> horizontal vertical overflow]} {
+    error "congestion: no total in the global route's report"
+}
+set summary [open $reports/$::env(STAGE).summary a]
+puts $summary "overflow $overflow"
+close $summary
+puts "overflow $overflow"

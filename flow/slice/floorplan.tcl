@@ -10,7 +10,6 @@ unset_case_analysis [get_ports scan_en]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} { expr {round($value * $::dbu)} }
 proc to_um {value} { expr {double($value) / $::dbu} }
 
 # outline from the netlist: cells after the scan swap and the growth that placement repair adds, plus macros
@@ -38,7 +37,6 @@ set sram [[ord::get_db] findMaster fakeram7_128x64]
 set regfile_width [to_um [$regfile getWidth]]
 set regfile_height [to_um [$regfile getHeight]]
 set sram_width [to_um [$sram getWidth]]
-set sram_height [to_um [$sram getHeight]]
 set column_height [expr {3 * $regfile_height + $::env(MACRO_HALO)}]
 
 set side [expr {max(sqrt($core_area), $column_height)}]

@@ -13,7 +13,7 @@ The core holds the standard cells after the scan swap, an allowance for what pla
 
 .. code-block:: text
 
-   core = (6,854 um2 x 1.05 + 3,612 um2) / 0.54 = 20,012 um2, so 141.5 um square
+   core = (6,854 um2 x 1.05 + 3,612 um2) / 0.54 = 20,015 um2, so 141.5 um square
 
 The allowance of 1.05 is a flow setting. The first placement came out at 54.0 %, so it stands.
 The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um

@@ -157,6 +157,11 @@ module swag_slice_tb;
     while (index <= record_count && expected_records[index] != SEPARATOR) begin
       matched[index] = 1'b0;
       if (expected_records[index][127]) begin
+        if (close_count == CLOSE_DEPTH) begin
+          $display("BENCH FAIL: more than %0d closes in one segment of %s", CLOSE_DEPTH, test_name);
+          $finish;
+          break;
+        end
         close_first[close_count] = first;
         close_last[close_count] = index - 1;
         close_sequence[close_count] = expected_records[index][120:109];
@@ -241,7 +246,6 @@ module swag_slice_tb;
   longint idle_left = 0;
   int reset_left = 20;
   bit reset_offer = 1'b0;
-  bit draining = 1'b0;
   bit finished = 1'b0;
   longint finish_cycle;
   longint last_progress = 0;
@@ -376,7 +380,6 @@ module swag_slice_tb;
         if (pc > stimulus_count) operation = '0;
         case (operation[71:64])
           OP_END: begin
-            draining = 1'b1;
             busy = 1'b1;
             if (credits == CREDITS && segment_done()) begin
               finished = 1'b1;

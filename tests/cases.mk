@@ -24,18 +24,15 @@ check-slice-cases:
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# file list and runs as the design description gives them to sign-off
-$(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt: $(SLICE_DESIGN) rtl/files.f
-	mkdir -p $(SLICE_VERIFY)
-	echo $(SLICE_KIT_CELLS) > $(SLICE_VERIFY)/files.f
-	$(PYTHON) -c 'import json; d = json.load(open("$(SLICE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(SLICE_VERIFY)/files.f
-	$(PYTHON) -c 'import json; d = json.load(open("$(SLICE_DESIGN)")); print("\n".join(d["bench"]["plusargs"]))' > $(SLICE_VERIFY)/runs.txt
-
-# every run in Verilator as sign-off builds it, then in the four-state simulator
-verify-slice: $(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt
+# every run in Verilator as sign-off builds it, then in the four-state simulator,
+# with the file list and runs that the design description gives to sign-off
+verify-slice: $(SLICE_DESIGN) rtl/files.f
 	@test -n '$(call SIM_BENCH,x,y,1)' || { echo "SIM_BENCH is not defined by tools/tools.mk"; exit 1; }
 	rm -rf $(SLICE_VERIFY)/verilator $(SLICE_VERIFY)/logs
 	mkdir -p $(SLICE_VERIFY)/logs
+	echo $(SLICE_KIT_CELLS) > $(SLICE_VERIFY)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(SLICE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(SLICE_VERIFY)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(SLICE_DESIGN)")); print("\n".join(d["bench"]["plusargs"]))' > $(SLICE_VERIFY)/runs.txt
 	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --top-module swag_slice_tb -f $(SLICE_VERIFY)/files.f \
 	  --Mdir $(SLICE_VERIFY)/verilator -o bench > $(SLICE_VERIFY)/logs/verilator_build.log 2>&1
 	@status=0; \
@@ -48,11 +45,12 @@ verify-slice: $(SLICE_VERIFY)/files.f $(SLICE_VERIFY)/runs.txt
 	    else \
 	      timeout 600 $(call SIM_BENCH,$(SLICE_VERIFY)/files.f,swag_slice_tb,1) $$args +period_ns=$(SLICE_PERIOD_NS) > $$log 2>&1; \
 	    fi; \
+	    code=$$?; \
 	    last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
-	    if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed\|\$$error' $$log; then \
+	    if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|%Error\|Assertion failed\|\$$error' $$log; then \
 	      echo "pass  $$simulator  $$name"; \
 	    else \
-	      echo "FAIL  $$simulator  $$name  ($$last)"; status=1; \
+	      echo "FAIL  $$simulator  $$name  (exit $$code: $$last)"; status=1; \
 	    fi; \
 	  done; \
 	done < $(SLICE_VERIFY)/runs.txt; \

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Write the slice testbench's case files from the reference model.
-
-Each case gives three files in tests/cases/slice/: NAME_stimulus.hex (the
-operations that the testbench runs), NAME_records.hex and NAME_spills.hex (the
-records, end markers and spills that the model expects, one segment per reset).
-The first word of every file is its entry count. Seeds are fixed, so a second
-run writes identical files.
-"""
+"""Write the slice testbench's case files from the reference model."""
 
 import argparse
 import random

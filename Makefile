@@ -6,7 +6,7 @@ include tests/cases.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture-slice eq-slice early-slice ci-slice FORCE
+.PHONY: synth floorplan place picture-slice ir-slice eq-slice early-slice ci-slice FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 STAMP := python3 flow/common/stamp.py
@@ -25,7 +25,7 @@ SLICE_ENV := TOP=$(SLICE_TOP) BUILD=$(SLICE_BUILD) SDC=$(SLICE_SDC) MACROS="$(SL
 	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
 SLICE_FLOORPLAN_ENV := CORE_UTILIZATION=$(CORE_UTILIZATION) PLACE_GROWTH=$(PLACE_GROWTH) \
 	CORE_MARGIN=$(CORE_MARGIN) MACRO_HALO=$(MACRO_HALO) PIN_CHANNEL=$(PIN_CHANNEL) \
-	TAP_DISTANCE=$(TAP_DISTANCE)
+	TAP_DISTANCE=$(TAP_DISTANCE) MACRO_STRAP_PITCH=$(MACRO_STRAP_PITCH)
 SLICE_PLACE_ENV := PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN) \
 	SCAN_CHAINS=$(SCAN_CHAINS) SCAN_COLUMNS=$(SCAN_COLUMNS)
 
@@ -74,6 +74,11 @@ doc/images/swag_slice_placed.png: $(SLICE_BUILD)/3_place.odb
 # picture of a stage from its DEF
 draw = env MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(1).def IMAGE_PNG=$(1).png IMAGE_WIDTH=1000 \
 	QT_QPA_PLATFORM=offscreen $(IMAGER) -no_init -no_splash -exit flow/common/image.tcl > $(1).image.log 2>&1
+
+# estimate of the grid's static drop on the placed slice
+ir-slice: $(SLICE_BUILD)/3_place.odb
+	env $(SLICE_ENV) CORNER=TT MACRO_POWER=$(MACRO_POWER) IR_LIMIT_PCT=$(IR_LIMIT_PCT) \
+		$(call PNR_RUN,flow/slice/ir.tcl,$(SLICE_BUILD)/logs/3_place_ir.log)
 
 # equivalence of the placed netlist with the RTL, scan held off
 eq-slice: $(SLICE_BUILD)/3_place.odb

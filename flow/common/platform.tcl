@@ -9,12 +9,13 @@ foreach macro $::env(MACROS) {
     read_lef $platform/lef/$macro.lef
 }
 
-# slow corner only up to placement; the macros come last so the cells set the units
+# the slow corner unless a stage asks for another; the macros come last so the cells set the units
+set corner SS
+if {[info exists ::env(CORNER)]} { set corner $::env(CORNER) }
 foreach vt {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-        foreach file [glob $nldm/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*] {
-            read_liberty $file
-        }
+        # FF has two dates of the RVT SIMPLE cells; the older one matches the other groups
+        read_liberty [lindex [lsort [glob $nldm/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }
 }
 foreach macro $::env(MACROS) {

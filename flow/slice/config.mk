@@ -15,6 +15,7 @@ CORE_MARGIN := 1.08
 MACRO_HALO := 1.0
 PIN_CHANNEL := 5.0
 TAP_DISTANCE := 30
+MACRO_STRAP_PITCH := 1.08
 SIGNAL_LAYERS := M2-M6
 CLOCK_LAYERS := M4-M6
 
@@ -23,3 +24,7 @@ PLACE_DENSITY := 0.65
 SETUP_MARGIN := 0
 SCAN_CHAINS := 4
 SCAN_COLUMNS := 2
+
+# grid estimate: watts per macro and the slice's share of the drop limit
+MACRO_POWER := 0.003
+IR_LIMIT_PCT := 0.5

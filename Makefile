@@ -6,7 +6,7 @@ include tests/cases.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place picture-slice ir-slice eq-slice early-slice ci-slice FORCE
+.PHONY: synth floorplan place picture-slice views-slice ir-slice eq-slice early-slice ci-slice FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 STAMP := python3 flow/common/stamp.py
@@ -74,6 +74,15 @@ doc/images/swag_slice_placed.png: $(SLICE_BUILD)/3_place.odb
 # picture of a stage from its DEF
 draw = env MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(1).def IMAGE_PNG=$(1).png IMAGE_WIDTH=1000 \
 	QT_QPA_PLATFORM=offscreen $(IMAGER) -no_init -no_splash -exit flow/common/image.tcl > $(1).image.log 2>&1
+
+# the slice as a block for the top: abstract and timing views of its latest stage
+SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE_TOP).lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/$(SLICE_TOP)_$(corner).lib)
+views-slice: $(SLICE_VIEWS)
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/3_place.odb flow/slice/views.tcl
+	for corner in SS TT FF; do \
+		env $(SLICE_ENV) CORNER=$$corner VIEW_STAGE=3_place \
+			$(call PNR_RUN,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_$$corner.log) || exit 1; \
+	done
 
 # estimate of the grid's static drop on the placed slice
 ir-slice: $(SLICE_BUILD)/3_place.odb

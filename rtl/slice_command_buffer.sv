@@ -1,0 +1,73 @@
+module slice_command_buffer (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        cmd_valid,
+  input  logic [62:0] cmd_data,
+  output logic        cmd_credit,
+  input  logic        pop,
+  output logic        head_valid,
+  output logic [62:0] head_data,
+  output logic        second_valid,
+  output logic [62:0] second_data
+);
+
+  logic        input_valid;
+  logic [62:0] input_data;
+  logic [62:0] entries [8];
+  logic [2:0]  read_pointer;
+  logic [2:0]  write_pointer;
+  logic [3:0]  count;
+  logic [2:0]  second_pointer;
+
+  // pin registers
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+      cmd_credit <= 1'b0;
+    end else begin
+      input_valid <= cmd_valid;
+      cmd_credit <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    input_data <= cmd_data;
+  end
+
+  // buffer
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      entries[write_pointer] <= input_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_pointer <= 3'd0;
+      write_pointer <= 3'd0;
+      count <= 4'd0;
+    end else begin
+      if (input_valid) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      count <= count + {3'd0, input_valid} - {3'd0, pop};
+    end
+  end
+
+  assign second_pointer = read_pointer + 3'd1;
+  assign head_valid = count != 4'd0;
+  assign second_valid = count > 4'd1;
+  assign head_data = entries[read_pointer];
+  assign second_data = entries[second_pointer];
+
+  // the top sends a command only with a credit
+  always @(posedge clk) begin
+    if (!reset && input_valid && count == 4'd8 && !pop) begin
+      assert (1'b0);
+    end
+  end
+
+endmodule

@@ -99,6 +99,7 @@ proc stitch_scan_chains {chain_count columns_per_chain chain_file} {
 
     set by_x [lsort -integer -index 1 $flops]
     set out [open $chain_file w]
+    puts $out "# each chain from scan_in to scan_out; every flop passes on its QN, the inverse of what it holds"
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set first [expr {$chain * $total / $chain_count}]
         set last [expr {($chain + 1) * $total / $chain_count - 1}]

@@ -99,7 +99,8 @@ proc stitch_scan_chains {chain_count columns_per_chain chain_file} {
 
     set by_x [lsort -integer -index 1 $flops]
     set out [open $chain_file w]
-    puts $out "# each chain from scan_in to scan_out; every flop passes on its QN, the inverse of what it holds"
+    puts $out "# each chain from scan_in to scan_out, flops by their netlist names; every flop passes on"
+    puts $out "# its QN, the inverse of what it holds"
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set first [expr {$chain * $total / $chain_count}]
         set last [expr {($chain + 1) * $total / $chain_count - 1}]
@@ -135,7 +136,7 @@ proc stitch_scan_chains {chain_count columns_per_chain chain_file} {
                 set previous [odb::dbNet_create $block "[$inst getName]_scan"]
                 [$inst findITerm QN] connect $previous
             }
-            lappend names [$inst getName]
+            lappend names [string map {\\ ""} [$inst getName]]
         }
 
         set tied [$scan_out getNet]

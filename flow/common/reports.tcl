@@ -6,6 +6,21 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap input fanou
 report_checks -path_delay min -group_path_count 10 -digits 1 > $base.hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $base.electrical.rpt
 
+# worst setup path of each pair of register families, bit indexes taken out
+set worst {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 2000 -sort_by_slack] {
+    set families {}
+    foreach side {startpoint endpoint} {
+        set name [regsub {/[A-Z]+$} [get_full_name [get_property $path_end $side]] ""]
+        lappend families [regsub -all {\\?\[[0-9]+\\?\]} $name {[*]}]
+    }
+    set key [join $families " -> "]
+    if {![dict exists $worst $key]} { dict set worst $key [get_property $path_end slack] }
+}
+set families [open $base.families.rpt w]
+dict for {key slack} $worst { puts $families [format "%8.1f  %s" $slack $key] }
+close $families
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -272,12 +272,12 @@ There is one clock, ``clk``. It enters at the middle of the north edge of the to
 
 The slices are identical, so their internal insertion delays are equal. The top's tree balances its own flops and the eight slice clock pins against that delay, so that a top flop sees the same insertion as a slice flop. The slice's tree is built first, and its measured insertion sets the target of the top's tree at the slice pins.
 
-Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper. The largest group is the record buffer, with one gate per entry.
+Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry through the ``clock_gate`` wrapper, and synthesis infers the others from register enables of eight bits or more, 279 in all in the slice (run record Slice placement 1).
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement. The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz.
+Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains of 3,255 or 3,256 flops (run record Slice placement 1) and the top's 18,686 flops into eight segments of 2,335 or 2,336, so every top chain holds 15,358 or 15,359 flops (run record Top placement on the placed slice). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of the longest chain takes about 154 us.
 
 Floorplan
 ---------
@@ -294,7 +294,13 @@ Macro                         Size                       Count  Area
 ``fakeram7_128x64``           16.72 x 21.6 um            3      1,083 um^2
 ============================  =========================  =====  ============
 
-The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a halo). Before the first synthesis the standard cells are estimated at 25,000 cells of about 0.12 um^2 each, 3,000 um^2, which gives a core of about 12,250 um^2 and a side of about 111 um. The flow computes the outline from the synthesized netlist, so this figure is replaced by the first synthesis run.
+The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a 1 um halo at each end). The standard cells are counted after the scan swap, with 5% added for what placement inserts (port buffers, the reset and ``scan_en`` trees, repair). The flow computes this from the synthesized netlist at every run. For the first full netlist (run record Slice placement 1: 31,986 cells, 13,023 of them flops) it gives:
+
+.. code-block:: text
+
+   core = (6,854 um2 x 1.05 + 3,612 um2) / 0.54 = 20,015 um2, 141.5 um square
+
+The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um lies between core and die, so the slice measures 143.7 x 143.6 um. The placed slice came out at 54.0% (run record Slice placement 1). The flops are about twice the early estimate, because the record buffer alone holds 64 entries of 123 bits, and the outline grew from the 130 um expected to 141.5 um with them.
 
 Every macro has its pins on its west edge, on M4, and its M4 supply stripes run horizontally. Only R0 and MY keep both, so the macros stand in two-deep columns along the west and east edges, flush with the top of the core:
 
@@ -307,7 +313,9 @@ east inner      R0            west         pane banks 5, 6, 7
 east outer      R0            west         window totals, front stack 0, front stack 1
 ==============  ============  ===========  ===================================================
 
-Each outer column's pins face a 5 um pin channel before the inner column, where hold buffers can be placed, and the inner columns face the logic. The key state is nearest the command pins at the north-west, the pane banks nearest the combine logic, and totals and front stacks beside the sweep logic at the east. Rows stop one halo short of every macro.
+Each outer column's pins face a 5 um pin channel before the inner column, and the inner columns face the logic. The key state is the first macro that an event reads, so it stands at the north end of the west inner column next to the command pins. The pane banks stand nearest the combine logic, and the totals and front stacks, which only steps use, next to the result and spill pins at the north-east. Rows stop 1 um short of every macro, which keeps cells off the macro pins.
+
+The channel is sized for hold buffers. The macros' inputs need about 50 ps of hold at every corner, up to five buffers per input. A register file has 80 timed inputs, so five ``BUFx2`` cells on each take 29 um^2, against the 100 um^2 of rows that a channel holds beside one register file (3 um of rows over 33.6 um). A single-port macro needs 27 um^2 of its 65 um^2. Row pieces in a channel are shorter than 14 um, so the tap cell serves as the endcap and each piece has a tap at both ends. Taps stand 30 um apart in each row, and every row ends in one.
 
 The command pins are on the north edge above the key state, the result and spill pins on the north edge to the east, the scan pins between them, and ``clk``, ``rst_n`` and ``scan_en`` in the middle of the south edge. The slice routes signals on M2 to M6. Its supply pins are the M6 straps.
 
@@ -316,42 +324,50 @@ Top outline and pins
 
 The top is a 2:1 rectangle. The slices stand in two rows of four, 10 um apart in both directions (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). Each slice's command queue sits in the strip beside its pins.
 
-For square slices of side S the height is 2 x 30 + 2S + 10 um and the width twice that, which leaves 4S + 140 - (4S + 30) = 110 um of width for the ingest and emit strips whatever S is. They are split evenly, 55 um each. With the 111 um estimate above the top is about 580 x 290 um.
+For square slices of side S the height is 2 x 30 + 2S + 10 um and the width twice that, which leaves 4S + 140 - (4S + 30) = 110 um of width for the ingest and emit strips whatever S is. They are split evenly, 55 um each. With the 143.7 um slice the top measures 714.42 x 357.21 um, with channels of 9.95 to 10.10 um, a central channel of 9.99 um and strips of 29.97 um after snapping to the site grid (run record Top placement on the placed slice).
 
-At the last slice a strip carries the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires. At the 31 usable horizontal tracks per micrometre assumed in the design review (case 12), 30 um give about 930 tracks, so about 58% of them are used by the buses.
+The strips were sized from the wires that cross them at the busiest slice column. The estimate counted the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires, against 31 usable horizontal tracks per micrometre (Design review, case 12). The global route of the first top placement found at most 626 wires on 1,869 horizontal tracks (33.5%) in the north strip at the second slice column, and 62.9% in the central channel above slice 4, where the clock net was still unbuffered (same run record).
 
 ``s_axis_ingest_*`` pins are on the west edge, between the strips. ``m_axis_emit_*`` and ``m_axis_spill_*`` pins are on the east edge, emit to the north. ``clk`` is in the middle of the north edge on M7, with ``rst_n`` and ``scan_en`` beside it, and each chain's scan pins face its slice. The top routes signals on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only power.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-============  =======================================  ============================================
-Level         Layer                                    Use
-============  =======================================  ============================================
-slice         M1, M2                                   cell rails
-slice         M5, 0.12 um on a 2.16 um pitch           straps, crossing the macros' M4 stripes
-slice         M6, 0.288 um on a 4.32 um pitch          straps and supply pins
-top           M1, M2                                   cell rails in the strips
-top           M5, M6 on a 10.8 um pitch                straps in the strips
-top           M7, 0.544 um on a 10.8 um pitch          straps, joined to the slices' M6 pins
-top           M8, M9, 1.6 um on a 5.4 um pitch         power only, fed from the bumps
-============  =======================================  ============================================
+=====  ==============================================  ========================================
+Level  Layer                                           Use
+=====  ==============================================  ========================================
+slice  M1, M2, 0.018 um, on every row                  cell rails
+slice  M5, 0.12 um, 2.16 um pitch (1.08 um on macros)  straps, joined to the macros' M4 stripes
+slice  M6, 0.288 um, 4.32 um pitch                     straps and supply pins
+top    M1, M2                                          cell rails in the strips
+top    M5, 0.12 um, and M6, 0.288 um, 10.8 um pitch    straps in the strips
+top    M7, 0.544 um, 10.8 um pitch                     straps, joined to the slices' M6 pins
+top    M8, M9, 1.6 um, 5.4 um pitch                    power only, fed from the bumps
+=====  ==============================================  ========================================
 
-The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps.
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps. A bump pad of 16 um covers three M9 straps, so each bump is given as three points 5.4 um apart.
+
+The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). It is an estimate: it rests on the typical-only SRAM views and on no extracted wire. The top's drop has not been analysed yet.
 
 Slice port budgets
 ------------------
 
-Every slice port is registered inside the slice, and the top registers the other side in its strip. A path across the boundary thus runs from a register in one level to a register in the other within one period less the 35 ps setup uncertainty, 1,141 ps. The slice constraints give the part spent outside the slice, against the mean clock arrival at the slice's registers:
+Every slice port is registered inside the slice next to its pin, and the top registers the other side in the bus strip beside the slice's north edge. A path across the boundary thus has one flop, one buffer and a few micrometres of wire outside the slice. The slice constraints give the outside exactly that share, counted from the mean clock arrival at the slice's registers, and leave the rest of the period to the slice. The sums use the RVT cells at SS with about 1 fF of load (run record Slice port budgets):
 
-==========================  ======  ===================================================================
-Slice port group            Budget  Basis
-==========================  ======  ===================================================================
-inputs                      200 ps  top register clock-to-output and the wire from the strip to the pin
-outputs                     120 ps  wire from the pin to the strip register and its setup
-==========================  ======  ===================================================================
+=====================================================  =========  ==========
+Share outside the slice                                Input, ps  Output, ps
+=====================================================  =========  ==========
+top flop, clock to output (``DFFHQNx2_ASAP7_75t_R``)   83
+top buffer (``BUFx4_ASAP7_75t_R``)                     47         47
+5 um of M4 or M5 wire                                  2          2
+setup of the top's capture flop                                   10
+5% late derate on the cells and wire                   7          3
+clock skew against the slice's mean arrival            30         30
+sum                                                    169        92
+budget in the constraints                              200        120
+=====================================================  =========  ==========
 
-In shift mode both are a quarter of the 10 ns period. These budgets are checked against the top's placed and routed wires once the top has been routed.
+The skew allowance is the sign-off window for registers on port paths on ASAP7 (30 ps from the mean arrival), which the top's tree must hold for its strip flops against the slice's clock pin. With 35 ps of setup uncertainty the slice keeps 941 ps from an input pin to its first register and 1,021 ps from its clock to an output pin. The minimum delays are 0 ps, so the slice meets hold at its own pins whatever the top launches. In shift mode every port has a quarter of the 10 ns period. The budgets are checked against the top's routed wires once the top has been routed.
 
 ECO
 ---
@@ -367,28 +383,27 @@ Any restructuring during closure keeps the slice ports cycle-exact with the RTL 
 Targets
 -------
 
-Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, and hold is also met at the fast corner.
+Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target, and a run record is named by its title.
 
-=======================================  ======================================  ==========================================
-Target                                   Limit                                   Status
-=======================================  ======================================  ==========================================
-core clock                               850 MHz, 1,176 ps                       not measured yet
-scan shift clock                         100 MHz                                 not measured yet
-clock uncertainty                        35 ps setup, 8 ps hold                  set in the constraints
-ingest input delay                       530 ps                                  set in the constraints
-emit output delay                        470 ps                                  set in the constraints
-spill output delay                       590 ps                                  set in the constraints
-clock insertion, top port to any pin     at most 595 ps                          not measured yet
-clock skew                               at most 100 ps                          not measured yet
-SLVT cells                               at most 25%                             not measured yet
-slice utilization                        54%, near-square, M1 to M6              not measured yet
-top outline                              2:1, channels at most 12 um, M1 to M7   about 580 x 290 um, estimate
-static IR drop                           0.5% slice, 2.5% top (3% in all)        not measured yet
-engine events per cycle                  4.00                                    not measured yet
-slice events per cycle                   1.0                                     not measured yet
-slice events per cycle in a sweep        at least 0.5                            not measured yet
-slice sweep length                       at most 300 cycles                      about 280 cycles, estimate
-ECO cells added or moved per slice       at most 300                             not built yet
-=======================================  ======================================  ==========================================
+====================================  =====================================  ==============================================  =================================
+Target                                Limit                                  Result                                          Run record
+====================================  =====================================  ==============================================  =================================
+core clock, slice                     1,176 ps, setup at SS                  +84.7 ps at placement, ideal clocks, estimate   Slice placement 1
+core clock, top                       1,176 ps, setup at SS                  -141.4 ps at placement, ideal clocks, estimate  Top placement on the placed slice
+hold                                  met at SS and FF                       not measured, no clock tree yet                 none
+scan shift clock                      100 MHz                                not measured                                    none
+clock insertion, top port to any pin  at most 595 ps                         not measured, no clock tree yet                 none
+clock skew                            at most 100 ps                         not measured, no clock tree yet                 none
+SLVT cells                            at most 25%                            2.9% of the slice                               Slice placement 1
+slice outline                         near-square, 54%, M1 to M6             141.5 um square core, 54.0%                     Slice placement 1
+top outline                           2:1, channels at most 12 um, M1 to M7  714.42 x 357.21 um, channels up to 10.10 um     Top placement on the placed slice
+static IR drop, slice                 0.5%                                   0.31% VDD, 0.39% VSS, estimate                  Slice grid 1
+static IR drop, top                   2.5%                                   not analysed                                    none
+engine events per cycle               4.00                                   not measured                                    none
+slice events per cycle                1.0                                    not measured                                    none
+slice events per cycle in a sweep     at least 0.5                           not measured                                    none
+slice sweep length                    at most 300 cycles                     about 280 cycles, estimate (see Throughput)     none
+ECO cells added or moved per slice    at most 300                            not built                                       none
+====================================  =====================================  ==============================================  =================================
 
 The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

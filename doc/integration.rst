@@ -17,7 +17,7 @@ SPEF               parasitics of the top and of the slice, per corner
 SDC                the functional and the shift-mode constraints of the top
 =================  =====================================================================
 
-The Makefile does not yet build these views. The target and the paths will be listed here once it does.
+The Makefile does not yet build the engine's views, since neither level has been routed. It builds the slice's abstract and its Liberty at SS, TT and FF from the slice's latest stage (``make views-slice``), which the top's floorplan and placement use. These slice views rest on estimated wires and on the typical-only SRAM views, so every figure taken from them is an estimate.
 
 Two revisions are delivered, the base and the ECO, each with its own set of views. They have the same outline, pins and clock tree.
 
@@ -67,7 +67,7 @@ Pins                                     Placement
 ``scan_in[j]``, ``scan_out[j]``          north edge above slices 0 to 3, south edge below slices 4 to 7, on M5
 =======================================  ===============================================
 
-The outline is a 2:1 rectangle. Its size comes from the slice outline and is given in the specification, section Floorplan.
+The outline is a 2:1 rectangle, 714.42 x 357.21 um with the present slice (Specification, section Floorplan). It follows the slice outline and may still change until the slice's outline is frozen.
 
 Power
 -----
@@ -91,4 +91,10 @@ Tag misses, late and early events leave on the spill port with their reason. Spi
 Open items
 ----------
 
-No open item has been recorded yet for either level.
+The open items of sign-off are listed, each with its figure, in the pending list of the ``signoff`` folder. At the time of writing they are:
+
+- The slice flow ends at placement. The clock tree, routing, parasitics, the final netlist and the GDS are still to come, so the checks that need them (gate-level simulation, equivalence of the final netlist, timing at every corner, clocks, electrical rules, routing, antennas, IR drop, DRC and LVS) are open for the slice.
+- The top misses setup at placement by 141.4 ps with ideal clocks, in the pane control and its divider, and has no pending list of its own yet.
+- The engine's hand-off views are not built.
+- The ECO revision is not built.
+- No testbench run of either level has been recorded yet, so the throughput figures are not measured.

@@ -69,17 +69,17 @@ Findings on the plan
      - 96 macros at 3 mW on a 560 x 280 um top give 1.84 W/mm^2 before any logic, which scales to a 3.1% drop with one feed point per bump at 50 um.
      - medium
      - The 3% limit is shared as 0.5% in the slice and 2.5% at the top, with pad-wide feed points on the straps and bumps 40 to 50 um apart.
-     - Sign-off IR-drop check of both levels, not yet run.
+     - Sign-off IR-drop check of both levels, not yet run. A first estimate on the placed slice gave 0.31% on VDD and 0.39% on VSS against its 0.5% share (run record Slice grid 1).
    * - 12
      - At the last slice the north strip carried the command lanes (about 280 wires), the result chain (131) and three slices' spill buses (390), about 800 wires against about 620 usable tracks in 20 um.
      - medium
      - The spill merge is a chain like the result merge, the top's late and early spills take the central channel, and the strips are 30 um.
-     - Congestion table of the top's global route (``make congestion-top``), not yet run.
+     - Congestion table of the top's global route (``make congestion-top``). On the first top placement the busiest strip cut carried 626 wires on 1,869 horizontal tracks (33.5%) with no overflow (run record Top placement on the placed slice). This rests on the slice abstract and is an estimate until the top is routed.
    * - 13
      - Every macro has its pins on its west edge and a 115 um column holds only three pane banks, so about six macros would have landed on the south edge with their pins facing east or west.
      - medium
      - Two-deep columns on the west and east edges, each with its own pin channel, R0 and MY only.
-     - Macro check of the slice floorplan stage (placement status, orientation, overlap), and the project's floorplan check of the placed slice (``make check-floorplan-slice``), not yet run.
+     - Macro check of the slice floorplan stage (placement status, orientation, overlap), which passed on the first full slice (run record Slice placement 1) and stops the flow on a turned, misplaced or overlapping macro (run record Slice flow checks on bad inputs). The project's floorplan check of the placed slice (``make check-floorplan-slice``), not yet recorded.
    * - 14
      - ``cmd_credit`` was listed as a slice input, so no credit could return to the top.
      - low

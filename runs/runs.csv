@@ -6,3 +6,4 @@ slice_fault_misspelt,swag_slice,stopped in 2_floorplan,,,,,,
 slice_fault_unconstrained,swag_slice,stopped in 3_place,,,,,,
 slice_fault_overlap,swag_slice,stopped in 2_floorplan,,,,,,
 slice_grid_1,swag_slice,3_place,65.8,0.0,,0,,
+slice_place_2,swag_slice,3_place,123.5,0.0,,0,,6985.9

@@ -272,6 +272,8 @@ There is one clock, ``clk``. It enters at the middle of the north edge of the to
 
 The slices are identical, so their internal insertion delays are equal. The top's tree balances its own flops and the eight slice clock pins against that delay, so that a top flop sees the same insertion as a slice flop. The slice's tree is built first, and its measured insertion sets the target of the top's tree at the slice pins.
 
+No tree has been built yet, so the split of the 595 ps is an estimate, at about 50 ps per buffer level at SS (the ``BUFx4`` delay of run record Slice port budgets). Inside a slice about 13,300 sinks (flops, clock gates and 21 macro clock pins) need four buffer levels at a fanout of about 12, and a gated flop adds its clock gate, about 260 ps in all. From the top's clock pin the farthest slice clock pin lies about 410 um away (180 um down to the central channel and 230 um along it), which takes about four buffer levels on M6 and M7, about 200 ps. The sum, about 460 ps, leaves about 135 ps under the cap. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume.
+
 Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry through the ``clock_gate`` wrapper, and synthesis infers the others from register enables of eight bits or more, 279 in all in the slice (run record Slice placement 1).
 
 Scan

@@ -6,6 +6,7 @@ include tests/cases.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
 .PHONY: synth floorplan place picture-slice views-slice ir-slice eq-slice early-slice ci-slice FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -17,7 +18,7 @@ NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
 SLICE_BUILD := build/swag_slice
-SLICE_EQ := $(realpath build)/eq_slice
+SLICE_EQ := $(shell mkdir -p build && readlink -f build)/eq_slice
 FLOORPLAN_TCL := flow/slice/floorplan.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 PLACE_TCL := flow/slice/place.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/reports.tcl
 

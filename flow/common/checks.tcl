@@ -1,5 +1,3 @@
-# Each check stops the stage with an error, so that make stops too.
-
 proc read_constraints {file} {
     utl::teeStringBegin
     read_sdc $file

@@ -27,7 +27,7 @@
       "+test=wrap",
       "+test=reset",
       "+test=reset +emit_ready_pct=70 +spill_ready_pct=70 +valid_pct=70 +seed=6",
-      "+test=stress +emit_ready_pct=50 +emit_stall=1500 +seed=7",
+      "+test=stress +emit_ready_pct=80 +emit_stall=1000 +seed=7",
       "+test=window3 +emit_ready_pct=30 +spill_ready_pct=30 +valid_pct=50 +seed=8"
     ]
   },

@@ -3,7 +3,7 @@
 module swag_tb;
 
   localparam int STIM_DEPTH = 16384;
-  localparam int EXPECT_DEPTH = 16384;
+  localparam int EXPECT_DEPTH = 32768;
   localparam int MINIMUM_RESET = 16;
   localparam int READY_AFTER_RESET = 9;
   // A close drains at two records a cycle; the allowance covers the path from the watermark

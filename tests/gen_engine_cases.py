@@ -200,6 +200,18 @@ def colliding_keys(rng, count, per_slot):
     return groups
 
 
+def value(rng):
+    """Values from several ranges, so that the low bits of sums and maxima decide some results."""
+    choice = rng.randrange(4)
+    if choice == 0:
+        return rng.getrandbits(4)
+    if choice == 1:
+        return rng.getrandbits(8)
+    if choice == 2:
+        return 0xFFFF - rng.getrandbits(4)
+    return rng.getrandbits(16)
+
+
 def open_time(case, rng):
     engine = case.engine
     return engine.pane_start + rng.randrange(engine.pane_length)
@@ -238,7 +250,7 @@ def stress(case):
         order = list(keys)
         rng.shuffle(order)
         for start in range(0, len(order), 4):
-            case.beat([event(key, rng.getrandbits(16), pane * length + rng.randrange(length))
+            case.beat([event(key, value(rng), pane * length + rng.randrange(length))
                        for key in order[start:start + 4]])
 
     # a single close gives the drain figure, with every key's next event during its sweep
@@ -251,6 +263,56 @@ def stress(case):
     case.beat([watermark(3 * length)])
     round_of_events(3)
     case.beat([watermark(4 * length)])
+    case.drain()
+
+    # events that follow each slice's sweep cursor: with one key on every fourth slot the
+    # cursor steps a key every other cycle, and the events of two beats, one for each slice,
+    # reach the key that the cursor steps at about the same time, shifted by lead keys
+    sparse = [[key_at(slice_index, 4 * index, rng.getrandbits(38)) for index in range(32)]
+              for slice_index in range(8)]
+    case.beat([set_window(3), set_pane_length(length), clear(0)])
+    for index in range(32):
+        case.beat([event(sparse[slice_index][index], value(rng), rng.randrange(length))
+                   for slice_index in range(4)])
+        case.beat([event(sparse[slice_index][index], value(rng), rng.randrange(length))
+                   for slice_index in range(4, 8)])
+    pane = 0
+    for lead in (-3, -2, -1, 0, 1, 2, 3):
+        for gap in (0, 1):
+            pane += 1
+            case.drain()
+            case.beat([watermark(pane * length)])
+            if gap:
+                case.idle(1)
+            for step in range(32):
+                index = step + lead
+                if not 0 <= index < 32:
+                    index %= 32
+                for half in (range(4), range(4, 8)):
+                    case.beat([event(sparse[slice_index][index], value(rng),
+                                     pane * length + rng.randrange(length)) for slice_index in half])
+
+    # every slot of every slice through its whole life at W = 8: allocated in pane 0, half of
+    # the keys seen again in pane 4, the rest freed at the ninth close, and new keys on every
+    # slot after that, which take the freed slots and miss on the others
+    case.drain()
+    case.beat([set_window(8), clear(0)])
+    owners = [key_at(slice_index, slot, rng.getrandbits(38))
+              for slot in range(128) for slice_index in range(8)]
+    later = [key_at(slice_index, slot, rng.getrandbits(38))
+             for slot in range(128) for slice_index in range(8)]
+    for start in range(0, 1024, 4):
+        case.beat([event(key, value(rng), rng.randrange(length)) for key in owners[start:start + 4]])
+    for pane in range(1, 10):
+        case.beat([watermark(pane * length)])
+        if pane == 4:
+            for start in range(0, 1024, 8):
+                case.beat([event(key, value(rng), 4 * length + rng.randrange(length))
+                           for key in owners[start:start + 8:2]])
+    for start in range(0, 1024, 4):
+        case.beat([event(key, value(rng), 9 * length + rng.randrange(length)) for key in later[start:start + 4]])
+    case.beat([watermark(10 * length)])
+    case.beat([watermark(12 * length)])
 
 
 def windowed(case, window):
@@ -281,14 +343,14 @@ def windowed(case, window):
                     slots.append(0)
                 elif choice < 0.07:
                     late = max(0, case.engine.pane_start - 1 - rng.randrange(3 * length))
-                    slots.append(event(rng.choice(candidates), rng.getrandbits(16), late))
+                    slots.append(event(rng.choice(candidates), value(rng), late))
                 elif choice < 0.10:
                     early = case.engine.pane_start + length + rng.randrange(2 * length)
-                    slots.append(event(rng.choice(candidates), rng.getrandbits(16), early))
+                    slots.append(event(rng.choice(candidates), value(rng), early))
                 elif choice < 0.25:
-                    slots.append(event(rng.choice(hot), rng.getrandbits(16), open_time(case, rng)))
+                    slots.append(event(rng.choice(hot), value(rng), open_time(case, rng)))
                 else:
-                    slots.append(event(rng.choice(candidates), rng.getrandbits(16), open_time(case, rng)))
+                    slots.append(event(rng.choice(candidates), value(rng), open_time(case, rng)))
             case.beat(slots)
 
         # falling maxima on one key, then the pane boundaries
@@ -302,26 +364,26 @@ def windowed(case, window):
         # the watermark lands in a random slot, between events of the closing and the next pane
         position = rng.randrange(4)
         mark = start + crossing * length + rng.randrange(length)
-        slots = [event(rng.choice(hot), rng.getrandbits(16), start + rng.randrange(length))
+        slots = [event(rng.choice(hot), value(rng), start + rng.randrange(length))
                  for _ in range(position)]
         slots.append(watermark(mark))
         after = start + crossing * length
-        slots += [event(rng.choice(hot), rng.getrandbits(16), after + rng.randrange(length))
+        slots += [event(rng.choice(hot), value(rng), after + rng.randrange(length))
                   for _ in range(3 - position)]
         case.beat(slots)
 
         # events right behind the watermark, to the keys that its sweeps are stepping
         for _ in range(12):
-            case.beat([event(rng.choice(candidates), rng.getrandbits(16), open_time(case, rng))
+            case.beat([event(rng.choice(candidates), value(rng), open_time(case, rng))
                        for _ in range(4)])
 
     # back-to-back watermarks hold more closes than the window in flight
     for _ in range(3 * window + 4):
         start = case.engine.pane_start
-        case.beat([event(rng.choice(hot), rng.getrandbits(16), start + rng.randrange(length)),
+        case.beat([event(rng.choice(hot), value(rng), start + rng.randrange(length)),
                    watermark(start + length),
-                   event(rng.choice(candidates), rng.getrandbits(16), start + length + rng.randrange(length)),
-                   event(rng.choice(hot), rng.getrandbits(16), start + length)])
+                   event(rng.choice(candidates), value(rng), start + length + rng.randrange(length)),
+                   event(rng.choice(hot), value(rng), start + length)])
     start = case.engine.pane_start
     case.beat([watermark(start + length), watermark(start + 2 * length), watermark(start + 3 * length),
                watermark(start + 4 * length)])
@@ -344,7 +406,7 @@ def clears(case):
 
     def traffic(beats):
         for _ in range(beats):
-            case.beat([event(rng.choice(pool), rng.getrandbits(16), open_time(case, rng))
+            case.beat([event(rng.choice(pool), value(rng), open_time(case, rng))
                        for _ in range(4)])
 
     traffic(40)
@@ -431,7 +493,7 @@ def spills(case):
         start = case.engine.pane_start
         times = [start - 1, start, start + length - 1, start + length,
                  rng.randrange(start), start + length + rng.getrandbits(20)]
-        case.beat([event(rng.choice(pool), rng.getrandbits(16), rng.choice(times)) for _ in range(4)])
+        case.beat([event(rng.choice(pool), value(rng), rng.choice(times)) for _ in range(4)])
     case.beat([watermark(case.engine.pane_start + length)])
 
     # every event of the storm lands on four slots of each slice
@@ -445,14 +507,14 @@ def spills(case):
         for _ in range(4):
             slice_index, slot = rng.choice(places)
             tag = owners[(slice_index, slot)] if rng.random() < 0.1 else rng.getrandbits(38)
-            slots.append(event(key_at(slice_index, slot, tag), rng.getrandbits(16), open_time(case, rng)))
+            slots.append(event(key_at(slice_index, slot, tag), value(rng), open_time(case, rng)))
         case.beat(slots)
     case.beat([watermark(case.engine.pane_start + length)])
 
     # one slice alone, back to back
     slice_index, slot = places[0]
     for _ in range(60):
-        case.beat([event(key_at(slice_index, slot, rng.getrandbits(38)), rng.getrandbits(16),
+        case.beat([event(key_at(slice_index, slot, rng.getrandbits(38)), value(rng),
                          open_time(case, rng)) for _ in range(4)])
     for _ in range(3):
         case.beat([watermark(case.engine.pane_start + length)])
@@ -485,7 +547,7 @@ def resets(case):
 
     def traffic(beats):
         for _ in range(beats):
-            case.beat([event(rng.choice(pool), rng.getrandbits(16), open_time(case, rng))
+            case.beat([event(rng.choice(pool), value(rng), open_time(case, rng))
                        for _ in range(4)])
 
     # the reset state: W = 1, L = 4,096, P = 0

@@ -1,9 +1,34 @@
 {
   "top": "swag_slice",
-  "files": [],
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sram_1p_128x64.sv",
+    "rtl/slice_command_buffer.sv",
+    "rtl/slice_slot_state.sv",
+    "rtl/slice_sweep_cursor.sv",
+    "rtl/slice_issue.sv",
+    "rtl/slice_forward.sv",
+    "rtl/slice_pane_combine.sv",
+    "rtl/slice_step_datapath.sv",
+    "rtl/slice_front_rebuild.sv",
+    "rtl/slice_record_buffer.sv",
+    "rtl/slice_spill_queue.sv",
+    "rtl/swag_slice.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "swag_slice_tb",
     "files": [
@@ -32,9 +57,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/swag_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/swag_slice_func.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/swag_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -95,3 +95,12 @@ ci-top: check-floorplan-test
 	$(MAKE) early-top
 	$(MAKE) check-floorplan-top
 	$(MAKE) check-floorplan-slice
+
+# static drop of both rails on the placed top, fed at the bump points; an estimate for sizing the grid
+IR_ACTIVITY ?= 0.2
+IR_SLICE_W ?= 0.075
+IR_VDD ?= 0.7
+ir-estimate-top: $(TOP_BUILD)/3_place.odb flow/top/ir_estimate.tcl signoff/swag.toml
+	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag.toml IR_ACTIVITY=$(IR_ACTIVITY) IR_SLICE_W=$(IR_SLICE_W) IR_VDD=$(IR_VDD) \
+		$(call PNR_RUN,flow/top/ir_estimate.tcl,$(TOP_BUILD)/logs/ir_estimate.log)
+	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_BUILD)/logs/ir_estimate.log

@@ -7,3 +7,4 @@ slice_fault_unconstrained,swag_slice,stopped in 3_place,,,,,,
 slice_fault_overlap,swag_slice,stopped in 2_floorplan,,,,,,
 slice_grid_1,swag_slice,3_place,65.8,0.0,,0,,
 slice_place_2,swag_slice,3_place,123.5,0.0,,0,,6985.9
+top_grid_1,swag,3_place,-182.2,-7900.3,20.2,,,10325.2

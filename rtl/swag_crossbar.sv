@@ -1,0 +1,48 @@
+module swag_crossbar #(
+  parameter int NUM_SLICES = 8,
+  parameter int BANK_DEPTH = 4
+) (
+  input  logic                             clk,
+  input  logic [NUM_SLICES-1:0]            strip_rst_n,
+  input  logic [NUM_SLICES-1:0][3:0]       queue_write,
+  input  logic [3:0][62:0]                 queue_data,
+  output logic [NUM_SLICES-1:0][3:0]       queue_full,
+  output logic [NUM_SLICES-1:0][3:0]       queue_nearly_full,
+  output logic [NUM_SLICES-1:0]            cmd_valid,
+  output logic [NUM_SLICES-1:0][62:0]      cmd_data,
+  input  logic [NUM_SLICES-1:0]            cmd_credit
+);
+
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_queue
+    logic        head_valid;
+    logic [62:0] head_data;
+    logic        head_pop;
+
+    swag_lane_queue #(
+      .WIDTH     (63),
+      .BANK_DEPTH(BANK_DEPTH)
+    ) u_queue (
+      .clk       (clk),
+      .rst_n     (strip_rst_n[slice]),
+      .write     (queue_write[slice]),
+      .write_data(queue_data),
+      .full      (queue_full[slice]),
+      .nearly_full(queue_nearly_full[slice]),
+      .head_valid(head_valid),
+      .head_data (head_data),
+      .head_pop  (head_pop)
+    );
+
+    swag_cmd_port u_port (
+      .clk       (clk),
+      .rst_n     (strip_rst_n[slice]),
+      .head_valid(head_valid),
+      .head_data (head_data),
+      .head_pop  (head_pop),
+      .cmd_valid (cmd_valid[slice]),
+      .cmd_data  (cmd_data[slice]),
+      .cmd_credit(cmd_credit[slice])
+    );
+  end
+
+endmodule

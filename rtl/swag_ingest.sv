@@ -1,0 +1,179 @@
+module swag_ingest (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             port_rst_n,
+  input  logic [511:0]     s_axis_ingest_tdata,
+  input  logic             s_axis_ingest_tvalid,
+  output logic             s_axis_ingest_tready,
+  output logic             group_valid,
+  output logic [3:0]       group_lane,
+  output logic [3:0][1:0]  group_kind,
+  output logic [3:0][47:0] group_field,
+  output logic [3:0][15:0] group_value,
+  output logic [3:0][31:0] group_time,
+  output logic [3:0]       group_after,
+  output logic [3:0]       group_control,
+  output logic [1:0]       group_control_kind,
+  output logic [1:0]       group_control_operation,
+  output logic [31:0]      group_control_argument,
+  output logic [31:0]      group_control_time,
+  input  logic             group_take
+);
+
+  localparam int DEPTH = 3;
+
+  localparam logic [1:0] KIND_EVENT = 2'd1;
+  localparam logic [1:0] KIND_WATERMARK = 2'd2;
+  localparam logic [1:0] KIND_CONFIG = 2'd3;
+
+  logic [3:0][99:0] pin_slot;
+  logic             pin_valid;
+
+  logic [3:0][1:0]  slot_kind;
+  logic [3:0][1:0]  slot_operation;
+  logic [3:0][47:0] slot_field;
+  logic [3:0][15:0] slot_value;
+  logic [3:0][31:0] slot_time;
+
+  logic [3:0][1:0]  fifo_kind [DEPTH];
+  logic [3:0][1:0]  fifo_operation [DEPTH];
+  logic [3:0][47:0] fifo_field [DEPTH];
+  logic [3:0][15:0] fifo_value [DEPTH];
+  logic [3:0][31:0] fifo_time [DEPTH];
+  logic [1:0]       write_pointer;
+  logic [1:0]       read_pointer;
+  logic [1:0]       count;
+  logic [1:0]       count_next;
+  logic             pop;
+
+  logic [3:0][1:0]  head_kind;
+  logic [3:0][1:0]  head_operation;
+  logic [3:0][47:0] head_field;
+  logic [3:0]       issued;
+  logic [3:0]       left;
+  logic [3:0]       control;
+  logic [3:0]       in_group;
+  logic [2:0]       controls_through [4];
+
+  // pin registers, reserved bits dropped
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pin
+    always_ff @(posedge clk) begin
+      pin_slot[lane] <= {s_axis_ingest_tdata[128*lane+16 +: 96], s_axis_ingest_tdata[128*lane +: 4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= 1'b0;
+    end else begin
+      pin_valid <= s_axis_ingest_tvalid && s_axis_ingest_tready;
+    end
+  end
+
+  // slot decode and key hash
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [47:0] hash;
+
+    swag_hash u_hash (
+      .key (pin_slot[lane][51:4]),
+      .hash(hash)
+    );
+
+    assign slot_kind[lane] = pin_slot[lane][1:0];
+    assign slot_operation[lane] = pin_slot[lane][3:2];
+    assign slot_field[lane] = slot_kind[lane] == KIND_EVENT ? hash : pin_slot[lane][51:4];
+    assign slot_value[lane] = pin_slot[lane][67:52];
+    assign slot_time[lane] = pin_slot[lane][99:68];
+  end
+
+  // skid buffer
+  always_ff @(posedge clk) begin
+    if (pin_valid) begin
+      fifo_kind[write_pointer] <= slot_kind;
+      fifo_operation[write_pointer] <= slot_operation;
+      fifo_field[write_pointer] <= slot_field;
+      fifo_value[write_pointer] <= slot_value;
+      fifo_time[write_pointer] <= slot_time;
+    end
+  end
+
+  assign count_next = count + {1'b0, pin_valid} - {1'b0, pop};
+
+  // Ready is raised only while the buffer can also take the beat that the
+  // pin register may catch in the cycle after, because ready is registered.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      count <= 2'd0;
+      s_axis_ingest_tready <= 1'b0;
+    end else begin
+      if (pin_valid) begin
+        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+      end
+      count <= count_next;
+      s_axis_ingest_tready <= 3'(count_next) + 3'(s_axis_ingest_tready) <= 3'(DEPTH - 1);
+    end
+  end
+
+  // group split: at most one watermark or configuration slot per group
+  assign head_kind = read_pointer == 2'd2 ? fifo_kind[2] : read_pointer == 2'd1 ? fifo_kind[1] : fifo_kind[0];
+  assign head_operation = read_pointer == 2'd2 ? fifo_operation[2] : read_pointer == 2'd1 ? fifo_operation[1] : fifo_operation[0];
+  assign head_field = read_pointer == 2'd2 ? fifo_field[2] : read_pointer == 2'd1 ? fifo_field[1] : fifo_field[0];
+  assign left = ~issued;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_split
+    assign control[lane] = left[lane] && (head_kind[lane] == KIND_WATERMARK || head_kind[lane] == KIND_CONFIG);
+    if (lane == 0) begin : g_first
+      assign controls_through[lane] = {2'd0, control[lane]};
+    end else begin : g_next
+      assign controls_through[lane] = controls_through[lane-1] + {2'd0, control[lane]};
+    end
+    assign in_group[lane] = left[lane] && controls_through[lane] <= 3'd1;
+  end
+
+  assign group_valid = count != 2'd0;
+  assign group_kind = head_kind;
+  assign group_field = head_field;
+  assign group_value = read_pointer == 2'd2 ? fifo_value[2] : read_pointer == 2'd1 ? fifo_value[1] : fifo_value[0];
+  assign group_time = read_pointer == 2'd2 ? fifo_time[2] : read_pointer == 2'd1 ? fifo_time[1] : fifo_time[0];
+  assign group_control = in_group & control;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_group
+    assign group_lane[lane] = in_group[lane] && head_kind[lane] != 2'd0;
+    if (lane == 0) begin : g_first
+      assign group_after[lane] = 1'b0;
+    end else begin : g_other
+      assign group_after[lane] = in_group[lane] && |group_control[lane-1:0];
+    end
+  end
+
+  always_comb begin
+    group_control_kind = 2'd0;
+    group_control_operation = 2'd0;
+    group_control_argument = 32'd0;
+    group_control_time = 32'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (group_control[lane]) begin
+        group_control_kind = head_kind[lane];
+        group_control_operation = head_operation[lane];
+        group_control_argument = head_field[lane][31:0];
+        group_control_time = group_time[lane];
+      end
+    end
+  end
+
+  assign pop = group_take && (left & ~in_group) == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issued <= 4'd0;
+    end else if (group_take) begin
+      issued <= pop ? 4'd0 : issued | in_group;
+    end
+  end
+
+endmodule

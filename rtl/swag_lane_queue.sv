@@ -1,0 +1,117 @@
+module swag_lane_queue #(
+  parameter int WIDTH = 63,
+  parameter int BANK_DEPTH = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic [3:0]            write,
+  input  logic [3:0][WIDTH-1:0] write_data,
+  output logic [3:0]            full,
+  output logic [3:0]            nearly_full,
+  output logic                  head_valid,
+  output logic [WIDTH-1:0]      head_data,
+  input  logic                  head_pop
+);
+
+  // bank and order pointers wrap by themselves, so both depths are powers of two
+  localparam int POINTER = $clog2(BANK_DEPTH);
+  localparam int COUNT = $clog2(BANK_DEPTH + 1);
+  localparam int ORDER_DEPTH = 4 * BANK_DEPTH;
+  localparam int ORDER_POINTER = $clog2(ORDER_DEPTH);
+
+  logic [WIDTH-1:0]         entry [4][BANK_DEPTH];
+  logic [POINTER-1:0]       write_pointer [4];
+  logic [POINTER-1:0]       read_pointer [4];
+  logic [COUNT-1:0]         count [4];
+  logic [WIDTH-1:0]         bank_head [4];
+
+  logic [3:0]               order [ORDER_DEPTH];
+  logic [ORDER_POINTER-1:0] order_write;
+  logic [ORDER_POINTER-1:0] order_read;
+  logic [ORDER_POINTER:0]   order_count;
+  logic [3:0]               current;
+  logic [3:0]               pending;
+  logic [3:0]               first;
+  logic                     from_order;
+  logic [3:0]               popped;
+
+  // one bank per lane, so every lane writes without steering
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic [COUNT-1:0] count_next;
+
+    always_ff @(posedge clk) begin
+      if (write[bank]) begin
+        entry[bank][write_pointer[bank]] <= write_data[bank];
+      end
+    end
+
+    // The writer checks both flags against the write it has in flight, so
+    // they are registered from the count after this cycle's write and pop.
+    assign count_next = count[bank] + COUNT'(write[bank]) - COUNT'(popped[bank]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_pointer[bank] <= '0;
+        read_pointer[bank] <= '0;
+        count[bank] <= '0;
+        full[bank] <= 1'b0;
+        nearly_full[bank] <= 1'b0;
+      end else begin
+        if (write[bank]) begin
+          write_pointer[bank] <= write_pointer[bank] + 1'b1;
+        end
+        if (popped[bank]) begin
+          read_pointer[bank] <= read_pointer[bank] + 1'b1;
+        end
+        count[bank] <= count_next;
+        full[bank] <= count_next == COUNT'(BANK_DEPTH);
+        nearly_full[bank] <= count_next == COUNT'(BANK_DEPTH - 1);
+      end
+    end
+
+    assign bank_head[bank] = entry[bank][read_pointer[bank]];
+  end
+
+  // lane masks of the groups, in arrival order
+  always_ff @(posedge clk) begin
+    if (|write) begin
+      order[order_write] <= write;
+    end
+  end
+
+  assign from_order = current == 4'd0;
+  assign pending = from_order ? (order_count != '0 ? order[order_read] : 4'd0) : current;
+  assign first = pending & (~pending + 4'd1);
+  assign head_valid = pending != 4'd0;
+  assign popped = head_pop ? first : 4'd0;
+
+  always_comb begin
+    head_data = bank_head[0];
+    for (int bank = 3; bank >= 1; bank--) begin
+      if (first[bank]) begin
+        head_data = bank_head[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write <= '0;
+      order_read <= '0;
+      order_count <= '0;
+      current <= 4'd0;
+    end else begin
+      if (|write) begin
+        order_write <= order_write + 1'b1;
+      end
+      if (head_pop && from_order) begin
+        order_read <= order_read + 1'b1;
+      end
+      order_count <= order_count + (ORDER_POINTER + 1)'(|write) - (ORDER_POINTER + 1)'(head_pop && from_order);
+      if (head_pop) begin
+        current <= pending & ~first;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,73 @@
+module swag_merge_stage #(
+  parameter int       SLICE_WIDTH = 8,
+  parameter bit [2:0] SLICE_ID = 3'd0,
+  parameter bit       FRAMED = 1'b0
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   slice_valid,
+  input  logic [SLICE_WIDTH-1:0] slice_data,
+  output logic                   slice_ready,
+  input  logic                   up_valid,
+  input  logic [SLICE_WIDTH+2:0] up_data,
+  output logic                   up_pop,
+  output logic                   out_valid,
+  output logic [SLICE_WIDTH+2:0] out_data,
+  input  logic                   out_pop,
+  input  logic                   advance
+);
+
+  logic [SLICE_WIDTH+2:0] entry [2];
+  logic                   write_pointer;
+  logic                   read_pointer;
+  logic [1:0]             count;
+  logic [1:0]             count_next;
+  logic                   capture;
+  logic                   write;
+  logic                   marker;
+  logic                   done;
+  logic                   done_next;
+
+  // The slice's item is written straight into the stage, so a raised ready
+  // is a promise of room at the next edge; ready is low after a slice item
+  // whenever the upstream item waits, which shares the stage evenly.
+  assign capture = slice_valid && slice_ready;
+  assign up_pop = up_valid && !capture && count != 2'd2;
+  assign write = capture || up_pop;
+  assign count_next = count + 2'(write) - 2'(out_pop);
+
+  // Once this slice's end marker is in the chain, its later items wait in
+  // the slice until every marker of the close has reached the packer.
+  assign marker = FRAMED && capture && slice_data[SLICE_WIDTH-1];
+  assign done_next = FRAMED && !advance && (done || marker);
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      entry[write_pointer] <= capture ? {SLICE_ID, slice_data} : up_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
+      count <= 2'd0;
+      done <= 1'b0;
+      slice_ready <= 1'b0;
+    end else begin
+      if (write) begin
+        write_pointer <= !write_pointer;
+      end
+      if (out_pop) begin
+        read_pointer <= !read_pointer;
+      end
+      count <= count_next;
+      done <= done_next;
+      slice_ready <= count_next != 2'd2 && !done_next && !(capture && up_valid);
+    end
+  end
+
+  assign out_valid = count != 2'd0;
+  assign out_data = read_pointer ? entry[1] : entry[0];
+
+endmodule

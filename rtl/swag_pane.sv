@@ -1,0 +1,381 @@
+module swag_pane #(
+  parameter int NUM_SLICES = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        group_valid,
+  input  logic [3:0]                  group_lane,
+  input  logic [3:0][1:0]             group_kind,
+  input  logic [3:0][47:0]            group_field,
+  input  logic [3:0][15:0]            group_value,
+  input  logic [3:0][31:0]            group_time,
+  input  logic [3:0]                  group_after,
+  input  logic [3:0]                  group_control,
+  input  logic [1:0]                  group_control_kind,
+  input  logic [1:0]                  group_control_operation,
+  input  logic [31:0]                 group_control_argument,
+  input  logic [31:0]                 group_control_time,
+  output logic                        group_take,
+  input  logic [NUM_SLICES-1:0][3:0]  queue_full,
+  input  logic [NUM_SLICES-1:0][3:0]  queue_nearly_full,
+  output logic [NUM_SLICES-1:0][3:0]  queue_write,
+  output logic [3:0][62:0]            queue_data,
+  input  logic [3:0]                  late_full,
+  input  logic [3:0]                  late_nearly_full,
+  output logic [3:0]                  late_write,
+  output logic [3:0][109:0]           late_data
+);
+
+  localparam logic [1:0] KIND_EVENT = 2'd1;
+  localparam logic [1:0] KIND_WATERMARK = 2'd2;
+  localparam logic [1:0] KIND_CONFIG = 2'd3;
+  localparam logic [1:0] SET_WINDOW = 2'd0;
+  localparam logic [1:0] SET_LENGTH = 2'd1;
+  localparam logic [1:0] CLEAR = 2'd2;
+
+  // pane state
+  logic [3:0]  window;
+  logic [31:0] pane_length;
+  logic [31:0] pane_start;
+  logic [31:0] pane_end;
+  logic        pane_end_beyond;
+  logic [11:0] sequence_number;
+  logic [3:0]  pending_window;
+  logic [31:0] pending_length;
+  logic [31:0] multiple [1:9];
+  logic        multiple_beyond [1:9];
+  logic [31:0] boundary [1:9];
+  logic        boundary_beyond [1:9];
+
+  // issue
+  logic                       group_broadcast;
+  logic [NUM_SLICES-1:0][3:0] need;
+  logic [3:0]                 late_need;
+  logic [NUM_SLICES-1:0][3:0] s2_need;
+  logic [3:0]                 s2_late_need;
+  logic                       room;
+  logic                       blocked;
+
+  // stage 1: watermark and configuration
+  logic             s1_valid;
+  logic [3:0]       s1_lane;
+  logic [3:0][1:0]  s1_kind;
+  logic [3:0][47:0] s1_field;
+  logic [3:0][15:0] s1_value;
+  logic [3:0][31:0] s1_time;
+  logic [3:0]       s1_after;
+  logic [3:0]       s1_control;
+  logic [1:0]       s1_control_kind;
+  logic [1:0]       s1_operation;
+  logic [31:0]      s1_argument;
+  logic [31:0]      s1_mark;
+  logic             s1_watermark;
+  logic             s1_clear;
+  logic             s1_set_window;
+  logic             s1_set_length;
+  logic             s1_broadcast;
+  logic [9:1]       reach;
+  logic [3:0]       crossed;
+  logic             need_divide;
+  logic             hold;
+  logic             advance;
+  logic             close_now;
+  logic [31:0]      crossed_start;
+  logic [31:0]      crossed_end;
+  logic             crossed_end_beyond;
+  logic [31:0]      next_start;
+  logic [31:0]      next_end;
+  logic             next_end_beyond;
+  logic [11:0]      next_sequence;
+  logic [3:0]       close_count;
+  logic             then_clear;
+  logic [32:0]      clear_end;
+  logic [35:0]      length_times [1:9];
+
+  logic             divide_busy;
+  logic             divide_done;
+  logic [11:0]      divide_quotient;
+  logic [31:0]      divide_start;
+  logic [31:0]      divide_end;
+  logic             divide_end_beyond;
+
+  // stage 2: queue writes
+  logic             s2_valid;
+  logic [3:0]       s2_lane;
+  logic [3:0][1:0]  s2_kind;
+  logic [3:0][47:0] s2_field;
+  logic [3:0][15:0] s2_value;
+  logic [3:0][31:0] s2_time;
+  logic [3:0]       s2_after;
+  logic [3:0]       s2_late;
+  logic [3:0]       s2_early;
+  logic [11:0]      s2_sequence;
+  logic [3:0]       s2_control;
+  logic             s2_close;
+  logic             s2_clear;
+  logic [3:0]       s2_close_count;
+  logic             s2_then_clear;
+  logic [3:0]       s2_command_window;
+  logic [11:0]      s2_command_sequence;
+  logic [3:0]       late;
+  logic [3:0]       early;
+  logic [3:0]       first_late;
+  logic [3:0]       first_early;
+
+  // issue
+  assign group_broadcast = group_control_kind == KIND_WATERMARK
+                        || (group_control_kind == KIND_CONFIG && group_control_operation == CLEAR);
+
+  // A watermark or clear reads the boundaries one cycle after the previous
+  // one has moved the pane start, so two of them never enter stage 1 back to back.
+  assign blocked = |group_control && group_broadcast && s1_valid && s1_broadcast;
+  assign group_take = group_valid && !hold && !blocked;
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      s1_lane <= group_lane;
+      s1_kind <= group_kind;
+      s1_field <= group_field;
+      s1_value <= group_value;
+      s1_time <= group_time;
+      s1_after <= group_after;
+      s1_control <= group_control;
+      s1_control_kind <= group_control_kind;
+      s1_operation <= group_control_operation;
+      s1_argument <= group_control_argument;
+      s1_mark <= group_control_time;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (!hold) begin
+      s1_valid <= group_take;
+    end
+  end
+
+  // Stage 1 waits until every queue lane that it may write has room, counting
+  // the write of the group in stage 2 as done.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_need
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign need[slice][lane] = s1_valid && s1_lane[lane]
+                              && ((s1_kind[lane] == KIND_EVENT && s1_field[lane][47:45] == 3'(slice))
+                               || (s1_control[lane] && s1_broadcast));
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_late_need
+    assign late_need[lane] = s1_valid && s1_lane[lane] && s1_kind[lane] == KIND_EVENT;
+  end
+
+  assign room = (need & (queue_full | (queue_nearly_full & s2_need))) == '0
+             && (late_need & (late_full | (late_nearly_full & s2_late_need))) == 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_need <= '0;
+      s2_late_need <= 4'd0;
+    end else begin
+      s2_need <= advance ? need : '0;
+      s2_late_need <= advance ? late_need : 4'd0;
+    end
+  end
+
+  // stage 1 decode
+  assign s1_watermark = s1_valid && |s1_control && s1_control_kind == KIND_WATERMARK;
+  assign s1_clear = s1_valid && |s1_control && s1_control_kind == KIND_CONFIG && s1_operation == CLEAR;
+  assign s1_set_window = s1_valid && |s1_control && s1_control_kind == KIND_CONFIG && s1_operation == SET_WINDOW
+                      && s1_argument >= 32'd1 && s1_argument <= 32'd8;
+  assign s1_set_length = s1_valid && |s1_control && s1_control_kind == KIND_CONFIG && s1_operation == SET_LENGTH
+                      && s1_argument != 32'd0;
+  assign s1_broadcast = |s1_control && (s1_control_kind == KIND_WATERMARK
+                                        || (s1_control_kind == KIND_CONFIG && s1_operation == CLEAR));
+
+  // panes crossed, against the boundaries P + i L
+  for (genvar index = 1; index <= 9; index++) begin : g_reach
+    assign reach[index] = !boundary_beyond[index] && s1_mark >= boundary[index];
+  end
+
+  always_comb begin
+    crossed = 4'd0;
+    crossed_start = pane_start;
+    crossed_end = pane_end;
+    crossed_end_beyond = pane_end_beyond;
+    for (int index = 1; index <= 8; index++) begin
+      if (reach[index]) begin
+        crossed = 4'(index);
+        crossed_start = boundary[index];
+        crossed_end = boundary[index+1];
+        crossed_end_beyond = boundary_beyond[index+1];
+      end
+    end
+  end
+
+  // nine panes or more go to the divider while ingest waits
+  assign need_divide = s1_watermark && reach[9];
+  assign hold = (need_divide && !divide_done) || !room;
+  assign advance = !hold;
+
+  swag_divider u_divider (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (need_divide && !divide_busy && !divide_done),
+    .accept        (advance),
+    .mark          (s1_mark),
+    .pane_start    (pane_start),
+    .pane_length   (pane_length),
+    .busy          (divide_busy),
+    .done          (divide_done),
+    .quotient      (divide_quotient),
+    .new_start     (divide_start),
+    .new_end       (divide_end),
+    .new_end_beyond(divide_end_beyond)
+  );
+
+  assign close_now = s1_watermark && advance && reach[1];
+  assign next_start = need_divide ? divide_start : crossed_start;
+  assign next_end = need_divide ? divide_end : crossed_end;
+  assign next_end_beyond = need_divide ? divide_end_beyond : crossed_end_beyond;
+  assign next_sequence = sequence_number + (need_divide ? divide_quotient : {8'd0, crossed});
+  assign close_count = need_divide || crossed > window ? window : crossed;
+  assign then_clear = need_divide || crossed > window;
+  assign clear_end = {1'b0, s1_mark} + {1'b0, pending_length};
+
+  // multiples of the new pane length, saturated at 2^32
+  assign length_times[1] = {4'd0, pending_length};
+  assign length_times[2] = {3'd0, pending_length, 1'b0};
+  assign length_times[4] = {2'd0, pending_length, 2'd0};
+  assign length_times[8] = {1'd0, pending_length, 3'd0};
+  assign length_times[3] = length_times[1] + length_times[2];
+  assign length_times[5] = length_times[1] + length_times[4];
+  assign length_times[6] = length_times[2] + length_times[4];
+  assign length_times[7] = length_times[8] - length_times[1];
+  assign length_times[9] = length_times[8] + length_times[1];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window <= 4'd1;
+      pane_length <= 32'd4096;
+      pane_start <= 32'd0;
+      pane_end <= 32'd4096;
+      pane_end_beyond <= 1'b0;
+      sequence_number <= 12'd0;
+      pending_window <= 4'd1;
+      pending_length <= 32'd4096;
+      for (int index = 1; index <= 9; index++) begin
+        multiple[index] <= 32'(index * 4096);
+        multiple_beyond[index] <= 1'b0;
+      end
+    end else begin
+      if (close_now) begin
+        pane_start <= next_start;
+        pane_end <= next_end;
+        pane_end_beyond <= next_end_beyond;
+        sequence_number <= next_sequence;
+      end
+      if (s1_clear && advance) begin
+        window <= pending_window;
+        pane_length <= pending_length;
+        pane_start <= s1_mark;
+        pane_end <= clear_end[31:0];
+        pane_end_beyond <= clear_end[32];
+        sequence_number <= 12'd0;
+        for (int index = 1; index <= 9; index++) begin
+          multiple[index] <= length_times[index][31:0];
+          multiple_beyond[index] <= |length_times[index][35:32];
+        end
+      end
+      if (s1_set_window && advance) begin
+        pending_window <= s1_argument[3:0];
+      end
+      if (s1_set_length && advance) begin
+        pending_length <= s1_argument;
+      end
+    end
+  end
+
+  // boundaries follow the pane start one cycle later
+  for (genvar index = 1; index <= 9; index++) begin : g_boundary
+    logic [32:0] sum;
+
+    assign sum = {1'b0, pane_start} + {1'b0, multiple[index]};
+
+    always_ff @(posedge clk) begin
+      boundary[index] <= sum[31:0];
+      boundary_beyond[index] <= sum[32] || multiple_beyond[index];
+    end
+  end
+
+  // lanes ahead of the control slot see the pane state left by earlier groups
+  for (genvar lane = 0; lane < 4; lane++) begin : g_first
+    assign first_late[lane] = s1_time[lane] < pane_start;
+    assign first_early[lane] = !pane_end_beyond && s1_time[lane] >= pane_end;
+  end
+
+  // stage 2
+  always_ff @(posedge clk) begin
+    s2_lane <= s1_lane;
+    s2_kind <= s1_kind;
+    s2_field <= s1_field;
+    s2_value <= s1_value;
+    s2_time <= s1_time;
+    s2_after <= s1_after;
+    s2_late <= first_late;
+    s2_early <= first_early;
+    s2_sequence <= sequence_number;
+    s2_control <= s1_control;
+    s2_close <= close_now;
+    s2_clear <= s1_clear;
+    s2_close_count <= close_count;
+    s2_then_clear <= then_clear;
+    s2_command_window <= s1_clear ? pending_window : window;
+    s2_command_sequence <= s1_clear ? 12'd0 : next_sequence;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= s1_valid && advance;
+    end
+  end
+
+  // commands and late or early spills
+  for (genvar lane = 0; lane < 4; lane++) begin : g_write
+    logic is_event;
+    logic accepted;
+    logic spilled;
+    logic broadcast;
+
+    // lanes behind the control slot see the state that it left
+    assign late[lane] = s2_after[lane] ? s2_time[lane] < pane_start : s2_late[lane];
+    assign early[lane] = s2_after[lane] ? !pane_end_beyond && s2_time[lane] >= pane_end : s2_early[lane];
+
+    assign is_event = s2_valid && s2_lane[lane] && s2_kind[lane] == KIND_EVENT;
+    assign spilled = is_event && (late[lane] || early[lane]);
+    assign accepted = is_event && !spilled;
+    assign broadcast = s2_valid && s2_control[lane] && (s2_close || s2_clear);
+
+    // a close carries its following clear in bits the slice never sees
+    always_comb begin
+      if (s2_kind[lane] == KIND_EVENT) begin
+        queue_data[lane] = {s2_value[lane], s2_field[lane][44:7], s2_field[lane][6:0], 2'd1};
+      end else if (s2_close) begin
+        queue_data[lane] = {40'd0, s2_then_clear, s2_command_sequence, s2_command_window, s2_close_count, 2'd2};
+      end else begin
+        queue_data[lane] = {45'd0, s2_command_sequence, s2_command_window, 2'd3};
+      end
+    end
+
+    for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
+      assign queue_write[slice][lane] = (accepted && s2_field[lane][47:45] == 3'(slice)) || broadcast;
+    end
+
+    assign late_write[lane] = spilled;
+    assign late_data[lane] = {late[lane] ? 2'd2 : 2'd3,
+                              s2_after[lane] ? sequence_number : s2_sequence,
+                              s2_time[lane], s2_value[lane], s2_field[lane]};
+  end
+
+endmodule

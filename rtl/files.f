@@ -12,3 +12,19 @@ rtl/slice_front_rebuild.sv
 rtl/slice_record_buffer.sv
 rtl/slice_spill_queue.sv
 rtl/swag_slice.sv
+rtl/swag_reset.sv
+rtl/swag_hash.sv
+rtl/swag_unhash.sv
+rtl/swag_ingest.sv
+rtl/swag_divider.sv
+rtl/swag_pane.sv
+rtl/swag_lane_queue.sv
+rtl/swag_cmd_port.sv
+rtl/swag_crossbar.sv
+rtl/swag_link.sv
+rtl/swag_merge_stage.sv
+rtl/swag_packer.sv
+rtl/swag_axis_out.sv
+rtl/swag_result_merge.sv
+rtl/swag_spill_merge.sv
+rtl/swag.sv

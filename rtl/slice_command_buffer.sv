@@ -17,7 +17,11 @@ module slice_command_buffer (
   logic [2:0]  read_pointer;
   logic [2:0]  write_pointer;
   logic [3:0]  count;
-  logic [2:0]  second_pointer;
+  logic [2:0]  read_plus_one;
+  logic [2:0]  read_plus_two;
+  logic [62:0] entry_at_read;
+  logic [62:0] entry_after_read;
+  logic [62:0] entry_two_after_read;
 
   // pin registers
   always_ff @(posedge clk) begin
@@ -57,11 +61,26 @@ module slice_command_buffer (
     end
   end
 
-  assign second_pointer = read_pointer + 3'd1;
+  // Head and second entry are registered for the issue logic, with the
+  // command written this cycle. Both choices are ready before the pop.
+  assign read_plus_one = read_pointer + 3'd1;
+  assign read_plus_two = read_pointer + 3'd2;
+  assign entry_at_read = input_valid && write_pointer == read_pointer ? input_data : entries[read_pointer];
+  assign entry_after_read = input_valid && write_pointer == read_plus_one ? input_data : entries[read_plus_one];
+  assign entry_two_after_read = input_valid && write_pointer == read_plus_two ? input_data : entries[read_plus_two];
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      head_data <= entry_after_read;
+      second_data <= entry_two_after_read;
+    end else begin
+      head_data <= entry_at_read;
+      second_data <= entry_after_read;
+    end
+  end
+
   assign head_valid = count != 4'd0;
   assign second_valid = count > 4'd1;
-  assign head_data = entries[read_pointer];
-  assign second_data = entries[second_pointer];
 
   // the top sends a command only with a credit
   always @(posedge clk) begin

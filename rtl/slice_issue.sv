@@ -76,8 +76,14 @@ module slice_issue (
   logic        take_event;
   logic        take_close;
   logic        take_clear;
-  logic [3:0]  issue_lag;
+  logic [2:0]  head_step_bank;
+  logic [11:0] head_step_sequence;
+  logic [2:0]  cursor_step_bank;
+  logic [11:0] cursor_step_sequence;
   logic [3:0]  taken_next;
+  logic [3:0]  stay_lag;
+  logic [3:0]  after_close_lag;
+  logic [3:0]  after_pop_lag;
 
   // head command
   assign head_slot = head_data[8:2];
@@ -108,8 +114,6 @@ module slice_issue (
 
   assign pending = taken - swept;
   assign sweeping = pending != 4'd0;
-  assign record_room = record_reserved != 7'd64;
-  assign spill_room = spill_reserved != 4'd8;
   assign pending_after_close = {1'b0, pending} + {1'b0, close_count};
 
   // decisions
@@ -135,13 +139,22 @@ module slice_issue (
     end
   end
 
+  // closed pane of each kind of step, ahead of the decision
+  assign head_step_bank = open_bank - head_lag[2:0];
+  assign head_step_sequence = open_sequence - {8'd0, head_lag};
+  assign cursor_step_bank = open_bank - pending[2:0];
+  assign cursor_step_sequence = open_sequence - {8'd0, pending};
+
   always_comb begin
     if (take_head_step) begin
-      issue_lag = head_lag;
+      issue_bank = head_step_bank;
+      issue_sequence = head_step_sequence;
     end else if (take_event) begin
-      issue_lag = 4'd0;
+      issue_bank = open_bank;
+      issue_sequence = open_sequence;
     end else begin
-      issue_lag = pending;
+      issue_bank = cursor_step_bank;
+      issue_sequence = cursor_step_sequence;
     end
   end
 
@@ -149,8 +162,6 @@ module slice_issue (
   assign issue_slot = take_cursor_step ? cursor_slot : head_slot;
   assign issue_tag = head_data[46:9];
   assign issue_value = head_data[62:47];
-  assign issue_bank = open_bank - issue_lag[2:0];
-  assign issue_sequence = open_sequence - {8'd0, issue_lag};
 
   assign taken_next = take_close ? taken + close_count : taken;
 
@@ -198,23 +209,34 @@ module slice_issue (
     end
   end
 
+  // lag of the next head for each way the head can move, so that the decision only selects
+  assign stay_lag = taken - head_slot_applied;
+  assign after_close_lag = taken + close_count - second_slot_applied;
+  assign after_pop_lag = taken - second_slot_applied;
+
   always_ff @(posedge clk) begin
     last_step_slot <= issue_slot;
-    if (pop) begin
-      head_known_valid <= second_slot_valid;
-      head_known_lag <= taken_next - second_slot_applied;
+    head_known_valid <= pop ? second_slot_valid : head_slot_valid;
+    if (take_close) begin
+      head_known_lag <= after_close_lag;
+    end else if (pop) begin
+      head_known_lag <= after_pop_lag;
     end else begin
-      head_known_valid <= head_slot_valid;
-      head_known_lag <= taken_next - head_slot_applied;
+      head_known_lag <= stay_lag;
     end
   end
 
-  // room for records and spills, counting those in flight
+  // Room for records and spills, counting those in flight. The room flags
+  // are registered, one entry short, so they wait for no decision.
   always_ff @(posedge clk) begin
     if (reset) begin
       record_reserved <= 7'd0;
       spill_reserved <= 4'd0;
+      record_room <= 1'b0;
+      spill_room <= 1'b0;
     end else begin
+      record_room <= record_reserved < 7'd63;
+      spill_room <= spill_reserved < 4'd7;
       record_reserved <= record_reserved + {6'd0, issue_step || take_marker} - {6'd0, record_release_pipeline} - {6'd0, record_release_output};
       spill_reserved <= spill_reserved + {3'd0, take_event} - {3'd0, spill_release_pipeline} - {3'd0, spill_release_output};
     end

@@ -18,9 +18,10 @@ module slice_slot_state (
   input  logic [6:0]   second_slot,
   output logic         second_valid,
   output logic [3:0]   second_applied,
+  input  logic [6:0]   e1_slot,
+  output logic [3:0]   e1_age,
   input  logic [6:0]   e2_slot,
   output logic         e2_valid,
-  output logic [3:0]   e2_age,
   input  logic [6:0]   e3_slot,
   output logic         e3_valid,
   output logic [3:0]   e3_age,
@@ -102,7 +103,7 @@ module slice_slot_state (
   assign second_valid = valid[second_slot];
   assign second_applied = applied[second_slot];
   assign e2_valid = valid[e2_slot];
-  assign e2_age = age[e2_slot];
+  assign e1_age = age[e1_slot];
   assign e3_valid = valid[e3_slot];
   assign e3_age = age[e3_slot];
   assign e3_idle = idle[e3_slot];

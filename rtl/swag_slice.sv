@@ -50,9 +50,11 @@ module swag_slice (
   logic [3:0]   head_slot_applied;
   logic         second_slot_valid;
   logic [3:0]   second_slot_applied;
+  logic [3:0]   e1_age;
   logic         e2_valid;
   logic [3:0]   e2_age;
   logic         e3_valid;
+  logic         e3_valid_now;
   logic [3:0]   e3_age_now;
   logic [3:0]   e3_idle;
   logic         e3_hit_open;
@@ -280,11 +282,12 @@ module swag_slice (
     .second_slot        (second_data[8:2]),
     .second_valid       (second_slot_valid),
     .second_applied     (second_slot_applied),
+    .e1_slot            (e1_slot),
+    .e1_age             (e1_age),
     .e2_slot            (e2_slot),
     .e2_valid           (e2_valid),
-    .e2_age             (e2_age),
     .e3_slot            (e3_slot),
-    .e3_valid           (e3_valid),
+    .e3_valid           (e3_valid_now),
     .e3_age             (e3_age_now),
     .e3_idle            (e3_idle),
     .e3_hit_open        (e3_hit_open),
@@ -323,6 +326,7 @@ module swag_slice (
     e2_value <= e1_value;
     e2_bank <= e1_bank;
     e2_sequence <= e1_sequence;
+    e2_age <= e1_age;
     e3_slot <= e2_slot;
     e3_tag <= e2_tag;
     e3_value <= e2_value;
@@ -453,6 +457,18 @@ module swag_slice (
 
     assign bank = e2_bank - 3'(distance);
     assign older_maxima[(distance - 1) * 16 +: 16] = e2_age >= 4'(distance) ? pane_read_data[bank][63:48] : 16'd0;
+  end
+
+  // The valid bit for E3 is registered here, with the change that the
+  // operation now in E3 makes to the same slot.
+  always_ff @(posedge clk) begin
+    if (e3_slot == e2_slot && e3_is_event && allocate) begin
+      e3_valid <= 1'b1;
+    end else if (e3_slot == e2_slot && step_live) begin
+      e3_valid <= keep;
+    end else begin
+      e3_valid <= e2_valid;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -614,12 +630,16 @@ module swag_slice (
     .released   (spill_released)
   );
 
-  // a step never has a same-slot write one operation ahead, and its age read in E2 is current
+  // A step never has a same-slot write one operation ahead, and the age read
+  // in E1 is still current in E3.
   always @(posedge clk) begin
     if (!reset && e3_is_step && (pane_take_previous || pane_take_zero || key_state_take_previous)) begin
       assert (1'b0);
     end
     if (!reset && step_live && e3_age != e3_age_now) begin
+      assert (1'b0);
+    end
+    if (!reset && e3_kind != KIND_NONE && e3_valid != e3_valid_now) begin
       assert (1'b0);
     end
   end

@@ -20,7 +20,7 @@ module swag #(
 );
 
   localparam int BANK_DEPTH = 4;
-  localparam int LATE_BANK_DEPTH = 2;
+  localparam int LATE_BANK_DEPTH = 1;
 
   logic                         ingest_rst_n;
   logic                         emit_rst_n;

@@ -20,7 +20,6 @@ module swag_ingest (
   input  logic             group_take
 );
 
-  localparam int DEPTH = 3;
 
   localparam logic [1:0] KIND_EVENT = 2'd1;
   localparam logic [1:0] KIND_WATERMARK = 2'd2;
@@ -35,20 +34,24 @@ module swag_ingest (
   logic [3:0][15:0] slot_value;
   logic [3:0][31:0] slot_time;
 
-  logic [3:0][1:0]  fifo_kind [DEPTH];
-  logic [3:0][1:0]  fifo_operation [DEPTH];
-  logic [3:0][47:0] fifo_field [DEPTH];
-  logic [3:0][15:0] fifo_value [DEPTH];
-  logic [3:0][31:0] fifo_time [DEPTH];
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
+  logic [3:0][1:0]  fifo_kind [2];
+  logic [3:0][1:0]  fifo_operation [2];
+  logic [3:0][47:0] fifo_field [2];
+  logic [3:0][15:0] fifo_value [2];
+  logic [3:0][31:0] fifo_time [2];
+  logic             write_pointer;
+  logic             read_pointer;
   logic [1:0]       count;
   logic [1:0]       count_next;
+  logic             from_pin;
+  logic             push;
   logic             pop;
 
   logic [3:0][1:0]  head_kind;
   logic [3:0][1:0]  head_operation;
   logic [3:0][47:0] head_field;
+  logic [3:0][15:0] head_value;
+  logic [3:0][31:0] head_time;
   logic [3:0]       issued;
   logic [3:0]       left;
   logic [3:0]       control;
@@ -86,9 +89,13 @@ module swag_ingest (
     assign slot_time[lane] = pin_slot[lane][99:68];
   end
 
-  // skid buffer
+  // skid buffer, passed by while it is empty
+  assign from_pin = count == 2'd0;
+  assign push = pin_valid && !(from_pin && pop);
+  assign count_next = count + 2'(push) - 2'(pop && !from_pin);
+
   always_ff @(posedge clk) begin
-    if (pin_valid) begin
+    if (push) begin
       fifo_kind[write_pointer] <= slot_kind;
       fifo_operation[write_pointer] <= slot_operation;
       fifo_field[write_pointer] <= slot_field;
@@ -97,32 +104,32 @@ module swag_ingest (
     end
   end
 
-  assign count_next = count + {1'b0, pin_valid} - {1'b0, pop};
-
-  // Ready is raised only while the buffer can also take the beat that the
-  // pin register may catch in the cycle after, because ready is registered.
+  // Ready is registered, so it is raised only while the buffer could still
+  // take the beat in the pin register and the one that ready lets in.
   always_ff @(posedge clk) begin
     if (!rst_n || !port_rst_n) begin
-      write_pointer <= 2'd0;
-      read_pointer <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
       count <= 2'd0;
       s_axis_ingest_tready <= 1'b0;
     end else begin
-      if (pin_valid) begin
-        write_pointer <= write_pointer == 2'(DEPTH - 1) ? 2'd0 : write_pointer + 2'd1;
+      if (push) begin
+        write_pointer <= !write_pointer;
       end
-      if (pop) begin
-        read_pointer <= read_pointer == 2'(DEPTH - 1) ? 2'd0 : read_pointer + 2'd1;
+      if (pop && !from_pin) begin
+        read_pointer <= !read_pointer;
       end
       count <= count_next;
-      s_axis_ingest_tready <= 3'(count_next) + 3'(s_axis_ingest_tready) <= 3'(DEPTH - 1);
+      s_axis_ingest_tready <= 2'(count_next) + 2'(s_axis_ingest_tready) <= 2'd1;
     end
   end
 
   // group split: at most one watermark or configuration slot per group
-  assign head_kind = read_pointer == 2'd2 ? fifo_kind[2] : read_pointer == 2'd1 ? fifo_kind[1] : fifo_kind[0];
-  assign head_operation = read_pointer == 2'd2 ? fifo_operation[2] : read_pointer == 2'd1 ? fifo_operation[1] : fifo_operation[0];
-  assign head_field = read_pointer == 2'd2 ? fifo_field[2] : read_pointer == 2'd1 ? fifo_field[1] : fifo_field[0];
+  assign head_kind = from_pin ? slot_kind : fifo_kind[read_pointer];
+  assign head_operation = from_pin ? slot_operation : fifo_operation[read_pointer];
+  assign head_field = from_pin ? slot_field : fifo_field[read_pointer];
+  assign head_value = from_pin ? slot_value : fifo_value[read_pointer];
+  assign head_time = from_pin ? slot_time : fifo_time[read_pointer];
   assign left = ~issued;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_split
@@ -135,11 +142,11 @@ module swag_ingest (
     assign in_group[lane] = left[lane] && controls_through[lane] <= 3'd1;
   end
 
-  assign group_valid = count != 2'd0;
+  assign group_valid = !from_pin || pin_valid;
   assign group_kind = head_kind;
   assign group_field = head_field;
-  assign group_value = read_pointer == 2'd2 ? fifo_value[2] : read_pointer == 2'd1 ? fifo_value[1] : fifo_value[0];
-  assign group_time = read_pointer == 2'd2 ? fifo_time[2] : read_pointer == 2'd1 ? fifo_time[1] : fifo_time[0];
+  assign group_value = head_value;
+  assign group_time = head_time;
   assign group_control = in_group & control;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_group

@@ -14,7 +14,7 @@ module swag_lane_queue #(
 );
 
   // bank and order pointers wrap by themselves, so both depths are powers of two
-  localparam int POINTER = $clog2(BANK_DEPTH);
+  localparam int POINTER = BANK_DEPTH > 1 ? $clog2(BANK_DEPTH) : 1;
   localparam int COUNT = $clog2(BANK_DEPTH + 1);
   localparam int ORDER_DEPTH = 4 * BANK_DEPTH;
   localparam int ORDER_POINTER = $clog2(ORDER_DEPTH);
@@ -39,9 +39,16 @@ module swag_lane_queue #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [COUNT-1:0] count_next;
 
+    logic [POINTER-1:0] write_index;
+    logic [POINTER-1:0] read_index;
+
+    // a bank of one entry keeps its pointers at zero
+    assign write_index = BANK_DEPTH > 1 ? write_pointer[bank] : '0;
+    assign read_index = BANK_DEPTH > 1 ? read_pointer[bank] : '0;
+
     always_ff @(posedge clk) begin
       if (write[bank]) begin
-        entry[bank][write_pointer[bank]] <= write_data[bank];
+        entry[bank][write_index] <= write_data[bank];
       end
     end
 
@@ -69,7 +76,7 @@ module swag_lane_queue #(
       end
     end
 
-    assign bank_head[bank] = entry[bank][read_pointer[bank]];
+    assign bank_head[bank] = entry[bank][read_index];
   end
 
   // lane masks of the groups, in arrival order

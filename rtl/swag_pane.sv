@@ -165,8 +165,11 @@ module swag_pane #(
     end
   end
 
+  // The late queue is reserved only by events that do spill, or may spill
+  // behind the control slot, so it never holds up ordinary traffic.
   for (genvar lane = 0; lane < 4; lane++) begin : g_late_need
-    assign late_need[lane] = s1_valid && s1_lane[lane] && s1_kind[lane] == KIND_EVENT;
+    assign late_need[lane] = s1_valid && s1_lane[lane] && s1_kind[lane] == KIND_EVENT
+                          && (s1_after[lane] || first_late[lane] || first_early[lane]);
   end
 
   assign room = (need & (queue_full | (queue_nearly_full & s2_need))) == '0

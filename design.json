@@ -1,9 +1,50 @@
 {
   "top": "swag",
-  "files": [],
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_128x64.sv",
+    "rtl/sram_1p_128x64.sv",
+    "rtl/slice_command_buffer.sv",
+    "rtl/slice_slot_state.sv",
+    "rtl/slice_sweep_cursor.sv",
+    "rtl/slice_issue.sv",
+    "rtl/slice_forward.sv",
+    "rtl/slice_pane_combine.sv",
+    "rtl/slice_step_datapath.sv",
+    "rtl/slice_front_rebuild.sv",
+    "rtl/slice_record_buffer.sv",
+    "rtl/slice_spill_queue.sv",
+    "rtl/swag_slice.sv",
+    "rtl/swag_reset.sv",
+    "rtl/swag_hash.sv",
+    "rtl/swag_unhash.sv",
+    "rtl/swag_ingest.sv",
+    "rtl/swag_divider.sv",
+    "rtl/swag_pane.sv",
+    "rtl/swag_lane_queue.sv",
+    "rtl/swag_cmd_port.sv",
+    "rtl/swag_crossbar.sv",
+    "rtl/swag_link.sv",
+    "rtl/swag_merge_stage.sv",
+    "rtl/swag_packer.sv",
+    "rtl/swag_axis_out.sv",
+    "rtl/swag_result_merge.sv",
+    "rtl/swag_spill_merge.sv",
+    "rtl/swag.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "swag_tb",
     "files": [
@@ -33,9 +74,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/swag_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_128x64", "swag_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_128x64",
+    "swag_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/swag_func.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/swag_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -50,7 +50,7 @@ Bits not named are reserved. They are ignored on input and must be sent as zero.
 =========  ===================  ==============================================================
 Operation  Name                 Effect
 =========  ===================  ==============================================================
-0          set window           the pending window length W becomes argument bits 3:0 (1 to 8)
+0          set window           the pending window length W becomes argument bits 3:0 (1 to 8), higher bits unread
 1          set pane length      the pending pane length L becomes the 32-bit argument (1 or more)
 2          clear                starts a new run at the start time (see below)
 3          reserved             ignored
@@ -188,7 +188,7 @@ Port                      Width  Direction  Function
 ``scan_out``              4      out        scan chain outputs
 ========================  =====  =========  ===============================================
 
-Every slice port is registered inside the slice. The slice has an input buffer of 8 commands. After reset the top holds 8 credits for each slice, spends one for each command it sends, and gets one back for each ``cmd_credit`` pulse. A command is sent only with a credit, so ``cmd_valid`` never meets a full buffer.
+Every slice port is registered inside the slice, and the slice registers ``rst_n`` once more before use. Its outputs are low from the second cycle in which ``rst_n`` is sampled low, and a command sent in the first cycle after reset is taken. The slice has an input buffer of 8 commands. After reset the top holds 8 credits for each slice, spends one for each command it sends, and gets one back for each ``cmd_credit`` pulse. A command is sent only with a credit, so ``cmd_valid`` never meets a full buffer.
 
 =====  =======  ====================================================================
 Type   Command  Fields of ``cmd_data`` (type in bits 1:0)
@@ -198,7 +198,7 @@ Type   Command  Fields of ``cmd_data`` (type in bits 1:0)
 3      clear    window length W in 5:2 (1 to 8), sequence number of the new open pane in 17:6
 =====  =======  ====================================================================
 
-Type 0 is not sent. A close that would take the number of pending closes above W waits at the head of the input buffer until enough sweeps have ended. A clear waits until every pending close has been swept, its last record is queued and every write in flight has landed, then frees every slot and sets W. A watermark that crosses more than W panes reaches each slice as a close of W followed by a clear with the same W.
+Type 0 is not sent, and a close never counts more than W panes. A close that would take the number of pending closes above W waits at the head of the input buffer until enough sweeps have ended. A clear waits until every pending close has been swept, its last record is queued and every write in flight has landed, then frees every slot and sets W. A watermark that crosses more than W panes reaches each slice as a close of W followed by a clear with the same W.
 
 The slice's record and end marker:
 

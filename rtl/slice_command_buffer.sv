@@ -61,8 +61,7 @@ module slice_command_buffer (
     end
   end
 
-  // Head and second entry are registered for the issue logic, with the
-  // command written this cycle. Both choices are ready before the pop.
+  // head and second entry are registered with the command written this cycle, both choices ready before the pop
   assign read_plus_one = read_pointer + 3'd1;
   assign read_plus_two = read_pointer + 3'd2;
   assign entry_at_read = input_valid && write_pointer == read_pointer ? input_data : entries[read_pointer];

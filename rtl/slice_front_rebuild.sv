@@ -35,8 +35,7 @@ module slice_front_rebuild (
     end
   end
 
-  // Entry i is the pane closed i panes before. Suffix maxima by prefix
-  // doubling: two levels in E4, the last in E5, written in E6.
+  // suffix maxima by prefix doubling, two levels in E4 and one in E5
   always_ff @(posedge clk) begin
     e4_slot <= start_slot;
     e5_slot <= e4_slot;

@@ -92,8 +92,7 @@ module slice_issue (
   assign head_is_close = head_valid && head_data[1:0] == COMMAND_CLOSE;
   assign head_is_clear = head_valid && head_data[1:0] == COMMAND_CLEAR;
 
-  // The slot lookups for the head are registered, so they are a cycle old.
-  // A step issued last cycle for the head slot is taken off here.
+  // the head lookups are a cycle old, so a step issued last cycle for the head slot is taken off here
   assign stepped_head = last_step && last_step_slot == head_slot;
   assign head_lag = head_known_lag - {3'd0, stepped_head};
   assign head_needs_step = head_known_valid && head_lag != 4'd0;
@@ -139,7 +138,7 @@ module slice_issue (
     end
   end
 
-  // closed pane of each kind of step, ahead of the decision
+  // closed pane of each step kind
   assign head_step_bank = open_bank - head_lag[2:0];
   assign head_step_sequence = open_sequence - {8'd0, head_lag};
   assign cursor_step_bank = open_bank - pending[2:0];
@@ -226,8 +225,7 @@ module slice_issue (
     end
   end
 
-  // Room for records and spills, counting those in flight. The room flags
-  // are registered, one entry short, so they wait for no decision.
+  // records and spills in flight hold room, and the room flags are registered one entry short
   always_ff @(posedge clk) begin
     if (reset) begin
       record_reserved <= 7'd0;

@@ -12,7 +12,7 @@ module slice_pane_combine (
   logic [15:0] count;
   logic [15:0] maximum;
 
-  // same-key select: the result of the operation one ahead, its zero write, or the stored pane
+  // same-key select
   always_comb begin
     if (take_previous) begin
       pane = previous;

@@ -39,7 +39,7 @@ module slice_record_buffer (
     assign entries[index] = entry;
   end
 
-  // output register; ready is only used to load it
+  // output register, loaded when empty or taken
   assign output_free = !result_valid || result_ready;
   assign released = output_free && count != 7'd0;
 

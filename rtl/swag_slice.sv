@@ -295,7 +295,7 @@ module swag_slice (
     .stepable           (stepable)
   );
 
-  // E0 to E2: operation registers
+  // E0 to E3 operation registers
   always_ff @(posedge clk) begin
     if (reset) begin
       e0_kind <= KIND_NONE;
@@ -334,7 +334,7 @@ module swag_slice (
     e3_sequence <= e2_sequence;
   end
 
-  // E1: reads. An event reads the open pane's bank, a step every bank.
+  // E1 reads, the open pane's bank for an event and every bank for a step
   for (genvar bank = 0; bank < 8; bank++) begin : g_pane
     logic pane_write_enable;
 
@@ -362,9 +362,8 @@ module swag_slice (
     .write_data   ({6'd0, e5_key_state})
   );
 
-  // Single-port macros: the totals are read in E1 and written in E4, the
-  // front stack read in E1 and written in E6. Steps issue on one phase only,
-  // so the odd distance keeps every write off every read.
+  // a step reads the single-port macros in E1 and writes the totals in E4 and
+  // the front stack in E6, and steps issue on one phase only, so no write meets a read
   assign totals_address = e4_totals_write ? e4_slot : e1_slot;
 
   sram_1p_128x64 u_window_totals (
@@ -396,7 +395,7 @@ module swag_slice (
     .read_data   (front_read_data_1)
   );
 
-  // E2: register the read data, with writes two to four operations ahead forwarded
+  // E2 forwarding of writes two to four ahead
   assign e4_pane_effective = e4_pane_zero ? 64'd0 : e4_pane;
   assign e3_write_bank = e3_kind == KIND_STEP ? e3_bank + 3'd1 : e3_bank;
 
@@ -438,8 +437,8 @@ module swag_slice (
     .data       (key_state_forwarded)
   );
 
-  // A step reads panes older than its key, and totals never written, as zero.
-  // For W = 1 the oldest pane is the closing one.
+  // panes older than the key and totals not yet written read as zero, and with
+  // W = 1 the oldest pane is the closing pane
   assign oldest_bank = e2_bank + 3'd1 - window[2:0];
 
   always_comb begin
@@ -459,8 +458,7 @@ module swag_slice (
     assign older_maxima[(distance - 1) * 16 +: 16] = e2_age >= 4'(distance) ? pane_read_data[bank][63:48] : 16'd0;
   end
 
-  // The valid bit for E3 is registered here, with the change that the
-  // operation now in E3 makes to the same slot.
+  // E3 valid bit, with the change made by the operation now in E3
   always_ff @(posedge clk) begin
     if (e3_slot == e2_slot && e3_is_event && allocate) begin
       e3_valid <= 1'b1;
@@ -490,7 +488,7 @@ module swag_slice (
     end
   end
 
-  // E3: tag compare and pane combine
+  // E3 tag compare and pane combine
   assign e3_is_event = e3_kind == KIND_EVENT;
   assign e3_is_step = e3_kind == KIND_STEP;
   assign e3_is_marker = e3_kind == KIND_MARKER;
@@ -514,7 +512,7 @@ module swag_slice (
     .combined     (combined)
   );
 
-  // E3: sweep step. A step to a slot freed ahead of it is dropped.
+  // E3 sweep step, dropped when a step ahead freed its slot
   assign step_live = e3_is_step && e3_valid;
 
   slice_step_datapath u_step_datapath (
@@ -549,7 +547,7 @@ module swag_slice (
     .suffix    (front_suffix)
   );
 
-  // E4 to E6: write data, records and spills
+  // E4 to E6 write data, records and spills
   always_ff @(posedge clk) begin
     if (reset) begin
       e4_kind <= KIND_NONE;
@@ -630,8 +628,7 @@ module swag_slice (
     .released   (spill_released)
   );
 
-  // A step never has a same-slot write one operation ahead, and the age read
-  // in E1 is still current in E3.
+  // a step never has a same-slot write one operation ahead, and the age read in E1 is still current in E3
   always @(posedge clk) begin
     if (!reset && e3_is_step && (pane_take_previous || pane_take_zero || key_state_take_previous)) begin
       assert (1'b0);

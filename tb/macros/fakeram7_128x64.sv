@@ -1,6 +1,3 @@
-// Simulation model of the kit's single-port RAM. Contents start unknown. The
-// read data is only good in the cycle after a read: an idle cycle makes it
-// unknown and a write cycle returns the old word, as the kit's own model does.
 module fakeram7_128x64 (
   input  logic        clk,
   input  logic        ce_in,
@@ -19,6 +16,7 @@ module fakeram7_128x64 (
     if (ce_in === 1'b1 && we_in === 1'b1) begin
       memory[addr_in] <= wd_in;
     end
+    // as in the kit's model, a write returns the old word and an idle cycle leaves the output unknown
     if (ce_in === 1'b1) begin
       rd_out <= memory[addr_in];
     end else begin

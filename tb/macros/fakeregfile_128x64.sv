@@ -1,4 +1,3 @@
-// Simulation model of the kit's two-port register file. Contents start unknown.
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,

@@ -30,7 +30,7 @@ Units
 =======================  ======================================================================================
 Unit                     Function
 =======================  ======================================================================================
-ingest                   pin register, a three-beat skid buffer and the split of a beat into groups
+ingest                   pin register, a two-beat skid buffer and the split of a beat into groups
 key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
 pane control             three stages: panes crossed, late and early tests, queue writes; a divider for far watermarks
 credit crossbar          one command queue per slice with four write ports, and a command port with eight credits
@@ -43,11 +43,11 @@ reset tree               pin register, a register per region and a register per 
 Ingest and crossbar
 ~~~~~~~~~~~~~~~~~~~
 
-The pin register feeds a skid buffer of three beats. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer can also take the beat that the pin register may catch in the following cycle. The buffer's head is split into groups of slots with at most one watermark or configuration slot each, so a beat with two of them takes two cycles.
+The pin register feeds a skid buffer of two beats, which is passed by while it is empty. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer could still take the beat in the pin register and the one that ready lets in. The buffer's head is split into groups of slots with at most one watermark or configuration slot each, so a beat with two of them takes two cycles.
 
-Pane control keeps the boundaries P + iL for i = 1 to 9 in registers, one cycle behind every change of P, and compares a watermark with all of them at once. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same group. A group is taken only when every queue lane that it may write has room, in the command queues of the slices and in the top's queue of late and early records. Each event reserves an entry in both, and the one that it does not use is returned. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+Pane control keeps the boundaries P + iL for i = 1 to 9 in registers, one cycle behind every change of P, and compares a watermark with all of them at once. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same group. A group is taken only when every command queue lane that it may write has room, and moves on from classification only when the top's queue of late and early records has room for its spills. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
 
-Each slice's command queue has one bank of three entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps eight credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
+Each slice's command queue has one bank of four entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps eight credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
 
 Result merge and emit framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ The minimum length follows from the handshakes between the top and the slices, w
 
 1. The last credit pulse or record that a slice launches before its reset is in its port register at edge 3 and is captured by the top at edge 4. The top must still be in reset at edge 4 to drop it, so N + 1 >= 4.
 2. A command that the top launched before its reset leaves the top's port register at edge 1 at the latest and is in the slice's input buffer by edge 3, which the slice's reset clears at edge 4. This sets no further bound.
-3. After reset the first command reaches a slice no earlier than edge N + 9 (the ingest pin register, skid buffer, three pane-control stages, the command queue and the port register), five edges after the slice has left reset.
+3. After reset the first command is on a slice's pins no earlier than after edge N + 8 (the ingest pin register, three pane-control stages, the command queue and the command port's register), four edges after the slice has left reset.
 
 The tree and its handshakes therefore need three cycles, and the 16 cycles of Interface, section Reset, hold with a margin of 13 cycles for register levels that timing closure may add to the reset tree. Each such level delays the entry into and the exit from reset equally, so it adds one cycle to the need only where it stands between the top's logic and a slice. The benches hold ``rst_n`` low for 16 cycles.
 
@@ -279,7 +279,7 @@ Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry th
 Scan
 ----
 
-Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains of 3,255 or 3,256 flops (run record Slice placement 1) and the top's 18,686 flops into eight segments of 2,335 or 2,336, so every top chain holds 15,358 or 15,359 flops (run record Top placement on the placed slice). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of the longest chain takes about 154 us.
+Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains of 3,273 or 3,274 flops (run record Slice placement 2) and the top's flops into eight segments of equal length, 2,335 or 2,336 flops on the first engine RTL, which with the slice chains of that run made top chains of 15,358 or 15,359 flops (run record Top placement on the placed slice). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of a chain of about 15,400 flops takes about 154 us.
 
 Floorplan
 ---------
@@ -296,13 +296,13 @@ Macro                         Size                       Count  Area
 ``fakeram7_128x64``           16.72 x 21.6 um            3      1,083 um^2
 ============================  =========================  =====  ============
 
-The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a 1 um halo at each end). The standard cells are counted after the scan swap, with 5% added for what placement inserts (port buffers, the reset and ``scan_en`` trees, repair). The flow computes this from the synthesized netlist at every run. For the first full netlist (run record Slice placement 1: 31,986 cells, 13,023 of them flops) it gives:
+The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a 1 um halo at each end). The standard cells are counted after the scan swap, with 5% added for what placement inserts (port buffers, the reset and ``scan_en`` trees, repair). The flow computes this from the synthesized netlist at every run. For the committed RTL (run record Slice placement 2: 31,207 cells, 13,094 of them flops) it gives:
 
 .. code-block:: text
 
-   core = (6,854 um2 x 1.05 + 3,612 um2) / 0.54 = 20,015 um2, 141.5 um square
+   core = (6,758 um2 x 1.05 + 3,612 um2) / 0.54 = 19,830 um2, 140.9 um square
 
-The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um lies between core and die, so the slice measures 143.7 x 143.6 um. The placed slice came out at 54.0% (run record Slice placement 1). The flops are about twice the early estimate, because the record buffer alone holds 64 entries of 123 bits, and the outline grew from the 130 um expected to 141.5 um with them.
+The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um lies between core and die. The placed slice came out at 53.8%, against 54.0% for the first netlist (run records Slice placement 1 and 2), so the 5% allowance stands. The flops are about twice the early estimate, because the record buffer alone holds 64 entries of 123 bits, and the outline grew with them from the 130 um first expected.
 
 Every macro has its pins on its west edge, on M4, and its M4 supply stripes run horizontally. Only R0 and MY keep both, so the macros stand in two-deep columns along the west and east edges, flush with the top of the core:
 
@@ -326,7 +326,7 @@ Top outline and pins
 
 The top is a 2:1 rectangle. The slices stand in two rows of four, 10 um apart in both directions (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). Each slice's command queue sits in the strip beside its pins.
 
-For square slices of side S the height is 2 x 30 + 2S + 10 um and the width twice that, which leaves 4S + 140 - (4S + 30) = 110 um of width for the ingest and emit strips whatever S is. They are split evenly, 55 um each. With the 143.7 um slice the top measures 714.42 x 357.21 um, with channels of 9.95 to 10.10 um, a central channel of 9.99 um and strips of 29.97 um after snapping to the site grid (run record Top placement on the placed slice).
+For square slices of side S the height is 2 x 30 + 2S + 10 um and the width twice that, which leaves 4S + 140 - (4S + 30) = 110 um of width for the ingest and emit strips whatever S is. They are split evenly, 55 um each. With the first placed slice (143.7 um outside) the top measures 714.42 x 357.21 um, with channels of 9.95 to 10.10 um, a central channel of 9.99 um and strips of 29.97 um after snapping to the site grid (run record Top placement on the placed slice).
 
 The strips were sized from the wires that cross them at the busiest slice column. The estimate counted the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires, against 31 usable horizontal tracks per micrometre (Design review, case 12). The global route of the first top placement found at most 626 wires on 1,869 horizontal tracks (33.5%) in the north strip at the second slice column, and 62.9% in the central channel above slice 4, where the clock net was still unbuffered (same run record).
 
@@ -341,15 +341,18 @@ Level  Layer                                           Use
 slice  M1, M2, 0.018 um, on every row                  cell rails
 slice  M5, 0.12 um, 2.16 um pitch (1.08 um on macros)  straps, joined to the macros' M4 stripes
 slice  M6, 0.288 um, 4.32 um pitch                     straps and supply pins
-top    M1, M2                                          cell rails in the strips
-top    M5, 0.12 um, and M6, 0.288 um, 10.8 um pitch    straps in the strips
+top    M1, M2                                          cell rails in the strips and channels
+top    M5, 0.12 um, 2.16 um pitch                      straps in the strips and channels
+top    M6, 0.288 um, 5.4 um pitch                      straps in the strips and channels
 top    M7, 0.544 um, 10.8 um pitch                     straps, joined to the slices' M6 pins
 top    M8, M9, 1.6 um, 5.4 um pitch                    power only, fed from the bumps
 =====  ==============================================  ========================================
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps. A bump pad of 16 um covers three M9 straps, so each bump is given as three points 5.4 um apart.
 
-The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). It is an estimate: it rests on the typical-only SRAM views and on no extracted wire. The top's drop has not been analysed yet.
+The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). It is an estimate: it rests on the typical-only SRAM views and on no extracted wire.
+
+At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. This too is an estimate, on the placed top without extracted wires.
 
 Slice port budgets
 ------------------
@@ -387,25 +390,25 @@ Targets
 
 Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target, and a run record is named by its title.
 
-====================================  =====================================  ==============================================  =================================
+====================================  =====================================  ==============================================  ==============================================
 Target                                Limit                                  Result                                          Run record
-====================================  =====================================  ==============================================  =================================
-core clock, slice                     1,176 ps, setup at SS                  +84.7 ps at placement, ideal clocks, estimate   Slice placement 1
-core clock, top                       1,176 ps, setup at SS                  -141.4 ps at placement, ideal clocks, estimate  Top placement on the placed slice
+====================================  =====================================  ==============================================  ==============================================
+core clock, slice                     1,176 ps, setup at SS                  +123.5 ps at placement, ideal clocks, estimate  Slice placement 2
+core clock, top                       1,176 ps, setup at SS                  -182.2 ps at placement, ideal clocks, estimate  Top supply grid against an early drop estimate
 hold                                  met at SS and FF                       not measured, no clock tree yet                 none
 scan shift clock                      100 MHz                                not measured                                    none
 clock insertion, top port to any pin  at most 595 ps                         not measured, no clock tree yet                 none
 clock skew                            at most 100 ps                         not measured, no clock tree yet                 none
-SLVT cells                            at most 25%                            2.9% of the slice                               Slice placement 1
-slice outline                         near-square, 54%, M1 to M6             141.5 um square core, 54.0%                     Slice placement 1
+SLVT cells                            at most 25%                            3.9% of the slice                               Slice placement 2
+slice outline                         near-square, 54%, M1 to M6             140.9 um square core, 53.8%                     Slice placement 2
 top outline                           2:1, channels at most 12 um, M1 to M7  714.42 x 357.21 um, channels up to 10.10 um     Top placement on the placed slice
 static IR drop, slice                 0.5%                                   0.31% VDD, 0.39% VSS, estimate                  Slice grid 1
-static IR drop, top                   2.5%                                   not analysed                                    none
+static IR drop, top                   2.5%                                   1.13% VDD, 1.23% VSS, estimate                  Top supply grid against an early drop estimate
 engine events per cycle               4.00                                   not measured                                    none
 slice events per cycle                1.0                                    not measured                                    none
 slice events per cycle in a sweep     at least 0.5                           not measured                                    none
 slice sweep length                    at most 300 cycles                     about 280 cycles, estimate (see Throughput)     none
 ECO cells added or moved per slice    at most 300                            not built                                       none
-====================================  =====================================  ==============================================  =================================
+====================================  =====================================  ==============================================  ==============================================
 
 The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

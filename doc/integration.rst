@@ -94,7 +94,7 @@ Open items
 The open items of sign-off are listed, each with its figure, in the pending list of the ``signoff`` folder. The items open now are:
 
 - The slice flow ends at placement. The clock tree, routing, parasitics, the final netlist and the GDS are still to come, so the checks that need them (gate-level simulation, equivalence of the final netlist, timing at every corner, clocks, electrical rules, routing, antennas, IR drop, DRC and LVS) are open for the slice.
-- The top misses setup at placement by 141.4 ps with ideal clocks, in the pane control and its divider, and has no pending list of its own yet.
+- The top misses setup at placement, by 182.2 ps with ideal clocks on its latest recorded run, and has no pending list of its own yet.
 - The engine's hand-off views are not built.
 - The ECO revision is not built.
 - No testbench run of either level has been recorded yet, so the throughput figures are not measured.

@@ -24,7 +24,7 @@ Two revisions are delivered, the base and the ECO, each with its own set of view
 Clock
 -----
 
-``clk`` is the only clock. Its pin is in the middle of the north edge, on M7. From that pin the insertion delay to every flop and SRAM clock pin inside the engine is at most 595 ps, with a skew of at most 100 ps, at every corner. The engine's ports have no retiming register on the outside, so the parser's and the egress DMA's clock trees must be balanced to the engine's insertion delay. Every data and valid port is registered next to its pin. ``m_axis_emit_tready`` and ``m_axis_spill_tready`` are the exception: each loads its port's output register directly, because that register must change at the edge of the transfer, and so fans out to every bit of it within the 530 ps input budget. ``rst_n`` also resets the registers of ``s_axis_ingest_tready`` and of both ``tvalid`` outputs directly.
+``clk`` is the only clock. Its pin is in the middle of the north edge, on M7. From that pin the insertion delay to every flop and SRAM clock pin inside the engine is at most 595 ps, with a skew of at most 100 ps, at every corner. The engine's ports have no retiming register on the outside, so the parser's and the egress DMA's clock trees must be balanced to the engine's insertion delay. Every data and valid port is registered next to its pin. ``m_axis_emit_tready`` and ``m_axis_spill_tready`` are the exception: each loads its port's output register directly, because that register must change at the edge of the transfer, and so fans out to every bit of it in the 611 ps that its 530 ps input budget leaves inside the engine. ``rst_n`` also resets the registers of ``s_axis_ingest_tready`` and of both ``tvalid`` outputs directly.
 
 In scan shift the same pin carries a 100 MHz clock.
 

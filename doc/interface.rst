@@ -29,7 +29,7 @@ Port                         Width  Direction  Function
 ``scan_out``                 8      out        scan chain outputs, low until the chains are stitched
 ===========================  =====  =========  ===================================================
 
-Every top port is registered next to its pin. A transfer happens on a rising edge of ``clk`` at which valid and ready are both high. Once raised, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` stay high, with their data unchanged, until the transfer.
+Every top output is driven from a register next to its pin, and the ingest data and valid go into registers next to theirs. The emit and spill ``tready`` inputs act directly as the load enables of their output registers. A transfer happens on a rising edge of ``clk`` at which valid and ready are both high. Once raised, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` stay high, with their data unchanged, until the transfer.
 
 Ingest slots
 ------------
@@ -161,7 +161,7 @@ events taken by the engine, hashed keys                four per cycle
 events taken by a slice outside a sweep                one per cycle, for any key sequence
 events taken by a slice during a sweep                 at least one every other cycle
 sweep of one close, 128 live keys, emit ready 1 in 4   at most 300 cycles
-records drained by the emit port                       two per cycle
+records drained by the emit port                       two per cycle, one from each row of slices
 =====================================================  =========================================
 
 A sweep is the time from the close command at the head of a slice's input buffer to its end marker. Closes that follow each other faster than the emit port drains their records are bounded by the emit port.
@@ -188,7 +188,7 @@ Port                      Width  Direction  Function
 ``scan_out``              4      out        scan chain outputs
 ========================  =====  =========  ===============================================
 
-Every slice port is registered inside the slice, and the slice registers ``rst_n`` once more before use. Its outputs are low from the second cycle in which ``rst_n`` is sampled low, and a command sent in the first cycle after reset is taken. The slice has an input buffer of 8 commands. After reset the top holds 8 credits for each slice, spends one for each command it sends, and gets one back for each ``cmd_credit`` pulse. A command is sent only with a credit, so ``cmd_valid`` never meets a full buffer.
+Every slice output is driven from a register, and ``cmd_valid`` and ``cmd_data`` go into registers next to their pins, while ``result_ready`` and ``spill_ready`` steer the output stages directly. The slice registers ``rst_n`` once more before use. Its outputs are low from the second cycle in which ``rst_n`` is sampled low, and a command sent in the first cycle after reset is taken. The slice has an input buffer of 8 commands. After reset the top holds 8 credits for each slice, spends one for each command it sends, and gets one back for each ``cmd_credit`` pulse. A command is sent only with a credit, so ``cmd_valid`` never meets a full buffer.
 
 =====  =======  ====================================================================
 Type   Command  Fields of ``cmd_data`` (type in bits 1:0)

@@ -6,8 +6,9 @@ module swag_tb;
   localparam int EXPECT_DEPTH = 32768;
   localparam int MINIMUM_RESET = 16;
   localparam int READY_AFTER_RESET = 9;
-  // A close drains at two records a cycle; the allowance covers the path from the watermark
-  // beat to the first record, and each further close the wait for every slice's end marker.
+  // A close drains at two records a cycle, or at one key every other cycle in its busiest
+  // slice if that is slower. The allowance covers the path from the watermark beat to the
+  // first record, and each further close the wait for every slice's end marker.
   localparam int DRAIN_SLACK = 64;
   localparam int DRAIN_SLACK_PER_CLOSE = 16;
   localparam int QUIET_LIMIT = 4000;
@@ -121,6 +122,7 @@ module swag_tb;
   int close_beat [$];
   int close_total [$];
   int close_seen [$];
+  int close_drain [$];
   logic [11:0] close_sequence [$];
   int expected_count [logic [159:0]];
   int early_beat [logic [159:0]];
@@ -148,6 +150,7 @@ module swag_tb;
   int batch_last_close = 0;
   int batch_closes = 0;
   int batch_records = 0;
+  int batch_bound = 0;
   longint batch_start = 0;
   longint batch_events = 0;
   longint batch_offered = 0;
@@ -179,9 +182,12 @@ module swag_tb;
   task automatic load_segment();
     logic [167:0] line;
     int current;
+    int place;
+    int per_slice [8];
     close_beat.delete();
     close_total.delete();
     close_seen.delete();
+    close_drain.delete();
     close_sequence.delete();
     expected_count.delete();
     early_beat.delete();
@@ -207,11 +213,18 @@ module swag_tb;
         close_beat.push_back(int'(line[159:128]));
         close_total.push_back(int'(line[47:16]));
         close_seen.push_back(0);
+        close_drain.push_back((int'(line[47:16]) + 1) / 2);
         close_sequence.push_back(line[11:0]);
+        for (int index = 0; index < 8; index++)
+          per_slice[index] = 0;
       end else if (operation(line) == EXPECT_RECORD || operation(line) == EXPECT_EARLY) begin
         if (current < 0)
           fail("expected emit file has a record before its close");
         else begin
+          place = int'(hash_key(line[47:0]) >> 45);
+          per_slice[place]++;
+          if (2 * per_slice[place] > close_drain[current])
+            close_drain[current] = 2 * per_slice[place];
           expected_count[{current[31:0], line[127:0]}] += 1;
           if (operation(line) == EXPECT_EARLY)
             early_beat[{current[31:0], line[127:0]}] = int'(line[159:128]);
@@ -406,20 +419,20 @@ module swag_tb;
       batch_offered = 0;
       batch_closes = 0;
       batch_records = 0;
+      batch_bound = DRAIN_SLACK;
     end
     for (int index = first; index <= last_close; index++) begin
       batch_closes++;
       batch_records += close_total[index] - close_seen[index];
+      batch_bound += close_drain[index] + DRAIN_SLACK_PER_CLOSE;
     end
     batch_last_close = last_close;
   endtask
 
   task automatic finish_batch();
     longint drain;
-    int bound;
     batch_active = 1'b0;
     drain = cycle - batch_start;
-    bound = (batch_records + 1) / 2 + DRAIN_SLACK + DRAIN_SLACK_PER_CLOSE * batch_closes;
     batches++;
     sweep_events += batch_events;
     sweep_offered += batch_offered;
@@ -430,8 +443,9 @@ module swag_tb;
     if (drain < batch_records / 2)
       fail($sformatf("%0d records drained in %0d cycles, faster than two a cycle", batch_records, drain));
     if (emit_ready_pct == 100 && emit_stall == 0 && spill_ready_pct == 100 && spill_stall == 0
-        && drain > bound)
-      fail($sformatf("%0d records drained in %0d cycles, over the bound of %0d", batch_records, drain, bound));
+        && drain > batch_bound)
+      fail($sformatf("%0d records drained in %0d cycles, over the bound of %0d", batch_records, drain,
+                     batch_bound));
   endtask
 
   // monitor

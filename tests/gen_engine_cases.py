@@ -226,6 +226,8 @@ def workload(case):
     length = 4096
     period = 4096
     closes = 2
+    # start once ingest is up, so that the figure counts no cycle of the reset's own wait
+    case.idle(10)
     case.beat([set_window(8), clear(0),
                event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length)),
                event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length))])

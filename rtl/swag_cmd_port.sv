@@ -11,28 +11,26 @@ module swag_cmd_port #(
   input  logic        cmd_credit
 );
 
-  logic        credit_return;
   localparam int COUNT = $clog2(CREDITS + 1);
 
+  logic             credit_return;
   logic [COUNT-1:0] credits;
-  logic        send;
-  logic        is_close;
-  logic        split;
-  logic        follow;
-  logic [62:0] command;
+  logic             send;
+  logic             is_close;
+  logic             follow;
+  logic [15:0]      follow_clear;
+  logic [62:0]      command;
 
-  // A close whose watermark crossed more than W panes carries a clear, which
-  // is sent from the same entry on the next credit.
+  // A close whose watermark crossed more than W panes carries a clear in
+  // bits 22:6. The port keeps that clear and sends it on the next credit,
+  // ahead of the rest of the queue, so the pop never waits on the data.
   assign is_close = head_data[1:0] == 2'd2;
-  assign split = is_close && head_data[22] && !follow;
-  assign send = head_valid && credits != '0;
-  assign head_pop = send && !split;
+  assign send = (follow || head_valid) && credits != '0;
+  assign head_pop = send && !follow;
 
-  // Only a close has bits to hide: its clear's window and sequence sit in
-  // 21:6, where the clear itself wants them in 17:2.
-  assign command[62:22] = is_close ? 41'd0 : head_data[62:22];
-  assign command[21:6] = follow ? {4'd0, head_data[21:10]} : is_close ? 16'd0 : head_data[21:6];
-  assign command[5:2] = follow ? head_data[9:6] : head_data[5:2];
+  assign command[62:18] = follow || is_close ? 45'd0 : head_data[62:18];
+  assign command[17:6] = follow ? follow_clear[15:4] : is_close ? 12'd0 : head_data[17:6];
+  assign command[5:2] = follow ? follow_clear[3:0] : head_data[5:2];
   assign command[1:0] = follow ? 2'd3 : head_data[1:0];
 
   always_ff @(posedge clk) begin
@@ -45,9 +43,15 @@ module swag_cmd_port #(
       credit_return <= cmd_credit;
       credits <= credits - COUNT'(send) + COUNT'(credit_return);
       if (send) begin
-        follow <= split;
+        follow <= !follow && is_close && head_data[22];
       end
       cmd_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      follow_clear <= head_data[21:6];
     end
   end
 

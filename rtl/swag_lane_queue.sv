@@ -30,9 +30,11 @@ module swag_lane_queue #(
   logic [ORDER_POINTER-1:0] order_read;
   logic [ORDER_POINTER:0]   order_count;
   logic [3:0]               current;
-  logic [3:0]               pending;
+  logic [3:0]               remaining;
   logic [3:0]               first;
-  logic                     from_order;
+  logic                     order_empty;
+  logic                     take_order;
+  logic                     push_order;
   logic [3:0]               popped;
 
   // one bank per lane, so every lane writes without steering
@@ -52,17 +54,17 @@ module swag_lane_queue #(
       end
     end
 
-    // The writer checks both flags against the write it has in flight, so
-    // they are registered from the count after this cycle's write and pop.
+    // The writer checks both flags against the write it has in flight. They
+    // already count this cycle's pop, which comes from registers alone.
     assign count_next = count[bank] + COUNT'(write[bank]) - COUNT'(popped[bank]);
+    assign full[bank] = count[bank] - COUNT'(popped[bank]) == COUNT'(BANK_DEPTH);
+    assign nearly_full[bank] = count[bank] - COUNT'(popped[bank]) == COUNT'(BANK_DEPTH - 1);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer[bank] <= '0;
         read_pointer[bank] <= '0;
         count[bank] <= '0;
-        full[bank] <= 1'b0;
-        nearly_full[bank] <= 1'b0;
       end else begin
         if (write[bank]) begin
           write_pointer[bank] <= write_pointer[bank] + 1'b1;
@@ -71,26 +73,21 @@ module swag_lane_queue #(
           read_pointer[bank] <= read_pointer[bank] + 1'b1;
         end
         count[bank] <= count_next;
-        full[bank] <= count_next == COUNT'(BANK_DEPTH);
-        nearly_full[bank] <= count_next == COUNT'(BANK_DEPTH - 1);
       end
     end
 
     assign bank_head[bank] = entry[bank][read_index];
   end
 
-  // lane masks of the groups, in arrival order
-  always_ff @(posedge clk) begin
-    if (|write) begin
-      order[order_write] <= write;
-    end
-  end
-
-  assign from_order = current == 4'd0;
-  assign pending = from_order ? (order_count != '0 ? order[order_read] : 4'd0) : current;
-  assign first = pending & (~pending + 4'd1);
-  assign head_valid = pending != 4'd0;
+  // The lane mask of the group at the head is kept in a register, and the
+  // masks of the groups behind it wait in arrival order.
+  assign first = current & (~current + 4'd1);
+  assign head_valid = current != 4'd0;
   assign popped = head_pop ? first : 4'd0;
+  assign remaining = current & ~popped;
+  assign order_empty = order_count == '0;
+  assign take_order = remaining == 4'd0 && !order_empty;
+  assign push_order = |write && !(remaining == 4'd0 && order_empty);
 
   always_comb begin
     head_data = bank_head[0];
@@ -102,21 +99,31 @@ module swag_lane_queue #(
   end
 
   always_ff @(posedge clk) begin
+    if (push_order) begin
+      order[order_write] <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       order_write <= '0;
       order_read <= '0;
       order_count <= '0;
       current <= 4'd0;
     end else begin
-      if (|write) begin
+      if (push_order) begin
         order_write <= order_write + 1'b1;
       end
-      if (head_pop && from_order) begin
+      if (take_order) begin
         order_read <= order_read + 1'b1;
       end
-      order_count <= order_count + (ORDER_POINTER + 1)'(|write) - (ORDER_POINTER + 1)'(head_pop && from_order);
-      if (head_pop) begin
-        current <= pending & ~first;
+      order_count <= order_count + (ORDER_POINTER + 1)'(push_order) - (ORDER_POINTER + 1)'(take_order);
+      if (remaining != 4'd0) begin
+        current <= remaining;
+      end else if (!order_empty) begin
+        current <= order[order_read];
+      end else begin
+        current <= write;
       end
     end
   end

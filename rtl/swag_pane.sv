@@ -156,7 +156,7 @@ module swag_pane #(
   end
 
   // Stage 1 waits until every queue lane that it may write has room, counting
-  // the write of the group in stage 2 as done.
+  // the write of the group in stage 2 as done and this cycle's pops.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_need
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       assign need[slice][lane] = s1_valid && s1_lane[lane]

@@ -225,7 +225,9 @@ module slice_issue (
     end
   end
 
-  // records and spills in flight hold room, and the room flags are registered one entry short
+  // Records and spills in flight hold room. The room flags are registered:
+  // steps and markers issue every other cycle, so last cycle's count bounds
+  // the records, while the spill flag is kept one entry short.
   always_ff @(posedge clk) begin
     if (reset) begin
       record_reserved <= 7'd0;
@@ -233,7 +235,7 @@ module slice_issue (
       record_room <= 1'b0;
       spill_room <= 1'b0;
     end else begin
-      record_room <= record_reserved < 7'd63;
+      record_room <= record_reserved < 7'd64;
       spill_room <= spill_reserved < 4'd7;
       record_reserved <= record_reserved + {6'd0, issue_step || take_marker} - {6'd0, record_release_pipeline} - {6'd0, record_release_output};
       spill_reserved <= spill_reserved + {3'd0, take_event} - {3'd0, spill_release_pipeline} - {3'd0, spill_release_output};

@@ -21,6 +21,7 @@ module swag #(
 
   localparam int BANK_DEPTH = 4;
   localparam int LATE_BANK_DEPTH = 1;
+  localparam int SLICE_CREDITS = 8;
 
   logic                         ingest_rst_n;
   logic                         emit_rst_n;
@@ -130,7 +131,8 @@ module swag #(
 
   swag_crossbar #(
     .NUM_SLICES(NUM_SLICES),
-    .BANK_DEPTH(BANK_DEPTH)
+    .BANK_DEPTH(BANK_DEPTH),
+    .CREDITS   (SLICE_CREDITS)
   ) u_crossbar (
     .clk          (clk),
     .strip_rst_n  (strip_rst_n),

@@ -1,6 +1,7 @@
 module swag_crossbar #(
   parameter int NUM_SLICES = 8,
-  parameter int BANK_DEPTH = 4
+  parameter int BANK_DEPTH = 4,
+  parameter int CREDITS = 8
 ) (
   input  logic                             clk,
   input  logic [NUM_SLICES-1:0]            strip_rst_n,
@@ -33,7 +34,9 @@ module swag_crossbar #(
       .head_pop  (head_pop)
     );
 
-    swag_cmd_port u_port (
+    swag_cmd_port #(
+      .CREDITS(CREDITS)
+    ) u_port (
       .clk       (clk),
       .rst_n     (strip_rst_n[slice]),
       .head_valid(head_valid),

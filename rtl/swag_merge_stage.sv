@@ -29,8 +29,8 @@ module swag_merge_stage #(
   logic                   done_next;
 
   // The slice's item is written straight into the stage, so a raised ready
-  // is a promise of room at the next edge; ready is low after a slice item
-  // whenever the upstream item waits, which shares the stage evenly.
+  // promises room at the next edge. Ready also drops for one cycle after a
+  // slice item while an upstream item waits, which shares the stage evenly.
   assign capture = slice_valid && slice_ready;
   assign up_pop = up_valid && !capture && count != 2'd2;
   assign write = capture || up_pop;

@@ -29,27 +29,24 @@ module swag_packer #(
   logic [127:0]     low_record;
   logic [127:0]     high_record;
   logic [31:0]      keep;
+  logic [47:0]      north_key;
+  logic [47:0]      south_key;
 
   // slice id from the chain position, slot and tag from the record
-  for (genvar side = 0; side < 2; side++) begin : g_side
-    logic [125:0] item;
-    logic [47:0]  key;
+  swag_unhash u_unhash_north (
+    .hash({north_item[125:123], north_item[44:0]}),
+    .key (north_key)
+  );
 
-    assign item = side == 0 ? north_item : south_item;
+  swag_unhash u_unhash_south (
+    .hash({south_item[125:123], south_item[44:0]}),
+    .key (south_key)
+  );
 
-    swag_unhash u_unhash (
-      .hash({item[125:123], item[44:7], item[6:0]}),
-      .key (key)
-    );
+  assign north_emit = {3'd0, north_item[121:45], north_key};
+  assign south_emit = {3'd0, south_item[121:45], south_key};
 
-    if (side == 0) begin : g_north
-      assign north_emit = {3'd0, item[121], item[120:109], item[108:93], item[92:77], item[76:45], key};
-    end else begin : g_south
-      assign south_emit = {3'd0, item[121], item[120:109], item[108:93], item[92:77], item[76:45], key};
-    end
-  end
-
-  // one item from each chain per beat; a lone record is not held back
+  // one item from each chain per beat, a lone record going out alone
   assign north_record = north_valid && !north_item[122];
   assign south_record = south_valid && !south_item[122];
   assign north_marker = north_valid && north_item[122];

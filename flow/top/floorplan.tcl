@@ -23,7 +23,12 @@ set site_width [ord::dbu_to_microns [$site_master getWidth]]
 set row_height [ord::dbu_to_microns [$site_master getHeight]]
 proc snap {value step} { expr {round($value / $step) * $step} }
 
-set die_height [snap [expr {2 * $strip_height + 2 * $slice_height + $center_channel}] $row_height]
+# The channel is cut down to whole rows, so that snapping never widens it past its setting.
+set strip_rows [expr {round(($strip_height - $core_margin) / $row_height)}]
+set channel_rows [expr {int(floor($center_channel / $row_height))}]
+set south_y [expr {$core_margin + $strip_rows * $row_height}]
+set north_y [expr {$south_y + $slice_height + $channel_rows * $row_height}]
+set die_height [expr {$north_y + $slice_height + $strip_rows * $row_height + $core_margin}]
 set die_width [snap [expr {$aspect_ratio * $die_height}] $site_width]
 set side_strips [expr {$die_width - 4 * $slice_width - 3 * $slice_channel}]
 if {$side_strips < 2 * $strip_height} { error "floorplan: the slices leave only $side_strips um for the ingest and emit strips" }
@@ -44,8 +49,6 @@ foreach inst [$block getInsts] {
 }
 set slices [lsort -integer -index 0 $slices]
 if {[llength $slices] != 8} { error "floorplan: found [llength $slices] slices, expected 8" }
-set south_y [expr {$core_margin + [snap [expr {$strip_height - $core_margin}] $row_height]}]
-set north_y [expr {$core_margin + [snap [expr {$strip_height + $slice_height + $center_channel - $core_margin}] $row_height]}]
 foreach entry $slices {
   lassign $entry index inst
   set column [expr {$index % 4}]

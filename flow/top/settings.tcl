@@ -5,7 +5,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 # floorplan
 set aspect_ratio 2.0
 set slice_channel 10.0
-set center_channel 10.0
+set center_channel 12.0
 set strip_height 30.0
 set ingest_share 0.5
 set core_margin 1.08
@@ -48,4 +48,6 @@ set chain_balance 0.10
 # placement
 set place_density 0.55
 set setup_margin 0
+set port_register_ports {s_axis_ingest_* m_axis_emit_* m_axis_spill_* rst_n}
+set port_register_inset 2.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* ICG*}

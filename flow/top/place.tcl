@@ -2,6 +2,7 @@ source flow/common/platform.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/top/scan_stitch.tcl
+source flow/top/port_flops.tcl
 source flow/top/settings.tcl
 
 read_lef $::env(SLICE_LEF)
@@ -12,8 +13,14 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# global placement
+# global placement, then every port register beside its pin
+# The buffers that timing-driven placement hung on a port's path stay where its flop was, so the
+# rest is placed again around the moved flops before they are let go.
+set port_flops [find_port_flops $port_register_ports]
 global_placement -timing_driven -density $place_density
+place_port_flops $port_flops $port_register_inset FIRM
+global_placement -incremental -density $place_density
+foreach {port flop} $port_flops { $flop setPlacementStatus PLACED }
 
 # scan chains
 stitch_top_chains $slice_master $chains $slice_chains $::env(BUILD)/3_place.chains

@@ -1,6 +1,7 @@
 # Writes the bump feed points of both rails into the [power] table that ends the sign-off
 # configuration. Bumps of each rail stand bump_pitch apart, the two rails staggered by half a
-# pitch, and every M9 strap of the rail under a pad gets a point at the pad's centre line.
+# pitch. A pad touches every M9 strap of its rail that it covers along the pad's whole height,
+# so each such strap gets three points, at the pad's centre line and 2 um inside its two edges.
 
 source flow/top/settings.tcl
 read_db $::env(BUILD)/2_floorplan.odb
@@ -51,9 +52,12 @@ foreach net {VDD VSS} offset [list 0 [expr {$bump_pitch / 2}]] {
   foreach site [bump_sites $offset] {
     lassign $site x y
     set under 0
+    set reach [expr {$bump_pad / 2 - 2.0}]
     foreach strap $straps {
       if {abs($strap - $x) > $bump_pad / 2} continue
-      lappend points [format {["%s", %.3f, %.3f]} $max_supply_layer $strap $y]
+      foreach offset [list -$reach 0 $reach] {
+        lappend points [format {["%s", %.3f, %.3f]} $max_supply_layer $strap [expr {$y + $offset}]]
+      }
       incr under
     }
     if {!$under} { error "bump_sources: no $net strap under the bump at $x $y" }

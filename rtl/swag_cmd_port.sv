@@ -61,4 +61,11 @@ module swag_cmd_port #(
     end
   end
 
+  // a credit returns only for a command that was sent
+  always @(posedge clk) begin
+    if (rst_n && credit_return && credits == COUNT'(CREDITS) && !send) begin
+      assert (1'b0);
+    end
+  end
+
 endmodule

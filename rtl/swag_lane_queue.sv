@@ -128,4 +128,13 @@ module swag_lane_queue #(
     end
   end
 
+  // the writer checks room before every write
+  for (genvar bank = 0; bank < 4; bank++) begin : g_check
+    always @(posedge clk) begin
+      if (rst_n && write[bank] && count[bank] == COUNT'(BANK_DEPTH) && !popped[bank]) begin
+        assert (1'b0);
+      end
+    end
+  end
+
 endmodule

@@ -43,4 +43,10 @@ module swag_link #(
   assign out_valid = count != 2'd0;
   assign out_data = entry[read_pointer];
 
+  always @(posedge clk) begin
+    if (rst_n && in_valid && count == 2'd2 && !out_pop) begin
+      assert (1'b0);
+    end
+  end
+
 endmodule

@@ -70,4 +70,10 @@ module swag_merge_stage #(
   assign out_valid = count != 2'd0;
   assign out_data = read_pointer ? entry[1] : entry[0];
 
+  always @(posedge clk) begin
+    if (rst_n && write && count == 2'd2 && !out_pop) begin
+      assert (1'b0);
+    end
+  end
+
 endmodule

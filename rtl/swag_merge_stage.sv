@@ -1,6 +1,7 @@
 module swag_merge_stage #(
   parameter int       SLICE_WIDTH = 8,
   parameter bit [2:0] SLICE_ID = 3'd0,
+  parameter int       UPSTREAM = 0,
   parameter bit       FRAMED = 1'b0
 ) (
   input  logic                   clk,
@@ -27,14 +28,18 @@ module swag_merge_stage #(
   logic                   marker;
   logic                   done;
   logic                   done_next;
+  logic [2:0]             owed;
+  logic [2:0]             owed_next;
 
   // The slice's item is written straight into the stage, so a raised ready
-  // promises room at the next edge. Ready also drops for one cycle after a
-  // slice item while an upstream item waits, which shares the stage evenly.
+  // promises room at the next edge. After a slice item, ready stays low
+  // while upstream items wait, until one has passed for each upstream
+  // slice, so every slice of the chain gets an equal share.
   assign capture = slice_valid && slice_ready;
   assign up_pop = up_valid && !capture && count != 2'd2;
   assign write = capture || up_pop;
   assign count_next = count + 2'(write) - 2'(out_pop);
+  assign owed_next = capture ? 3'(UPSTREAM) : up_pop && owed != 3'd0 ? owed - 3'd1 : owed;
 
   // Once this slice's end marker is in the chain, its later items wait in
   // the slice until every marker of the close has reached the packer.
@@ -53,6 +58,7 @@ module swag_merge_stage #(
       read_pointer <= 1'b0;
       count <= 2'd0;
       done <= 1'b0;
+      owed <= 3'd0;
       slice_ready <= 1'b0;
     end else begin
       if (write) begin
@@ -63,7 +69,8 @@ module swag_merge_stage #(
       end
       count <= count_next;
       done <= done_next;
-      slice_ready <= count_next != 2'd2 && !done_next && !(capture && up_valid);
+      owed <= owed_next;
+      slice_ready <= count_next != 2'd2 && !done_next && !(owed_next != 3'd0 && up_valid);
     end
   end
 

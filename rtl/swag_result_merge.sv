@@ -43,6 +43,7 @@ module swag_result_merge #(
     swag_merge_stage #(
       .SLICE_WIDTH(123),
       .SLICE_ID   (3'(slice)),
+      .UPSTREAM   (slice % HALF),
       .FRAMED     (1'b1)
     ) u_stage (
       .clk        (clk),

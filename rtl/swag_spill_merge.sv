@@ -50,6 +50,7 @@ module swag_spill_merge #(
     swag_merge_stage #(
       .SLICE_WIDTH(73),
       .SLICE_ID   (3'(slice)),
+      .UPSTREAM   (slice % HALF),
       .FRAMED     (1'b0)
     ) u_stage (
       .clk        (clk),

@@ -56,7 +56,7 @@ bumps-top: $(TOP_BUILD)/2_floorplan.odb flow/top/bump_sources.tcl
 	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag.toml $(call PNR_RUN,flow/top/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log)
 
 early-top: $(TOP_BUILD)/3_place.odb
-	signoff run signoff/swag.toml --early $(TOP_BUILD)/3_place.def -D slice=$(TOP_SLICE_VIEWS) --out $(TOP_BUILD)/early
+	signoff run signoff/swag.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/3_place.def -D slice=$(TOP_SLICE_VIEWS) --out $(TOP_BUILD)/early
 
 # floorplan and scan targets of both levels
 CHECK_FLOORPLAN := python3 scripts/check_floorplan.py

@@ -189,7 +189,7 @@ module swag_pane #(
   assign s1_watermark = s1_valid && |s1_control && s1_control_kind == KIND_WATERMARK;
   assign s1_clear = s1_valid && |s1_control && s1_control_kind == KIND_CONFIG && s1_operation == CLEAR;
   assign s1_set_window = s1_valid && |s1_control && s1_control_kind == KIND_CONFIG && s1_operation == SET_WINDOW
-                      && s1_argument >= 32'd1 && s1_argument <= 32'd8;
+                      && s1_argument[3:0] >= 4'd1 && s1_argument[3:0] <= 4'd8;
   assign s1_set_length = s1_valid && |s1_control && s1_control_kind == KIND_CONFIG && s1_operation == SET_LENGTH
                       && s1_argument != 32'd0;
   assign s1_broadcast = |s1_control && (s1_control_kind == KIND_WATERMARK

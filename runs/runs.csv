@@ -9,3 +9,6 @@ slice_grid_1,swag_slice,3_place,65.8,0.0,,0,,
 slice_place_2,swag_slice,3_place,123.5,0.0,,0,,6985.9
 top_grid_1,swag,3_place,-182.2,-7900.3,20.2,,,10325.2
 top_place_2,swag,3_place,-340.1,-23901.3,20.2,0,,10343.6
+top_fault_orient,swag,stopped in 2_floorplan,,,,,,
+top_fault_port,swag,stopped in 2_floorplan,,,,,,
+top_fault_unconstrained,swag,stopped in 3_place,,,,,,

@@ -12,3 +12,4 @@ top_place_2,swag,3_place,-340.1,-23901.3,20.2,0,,10343.6
 top_fault_orient,swag,stopped in 2_floorplan,,,,,,
 top_fault_port,swag,stopped in 2_floorplan,,,,,,
 top_fault_unconstrained,swag,stopped in 3_place,,,,,,
+top_grid_2,swag,3_place,-318.8,-24956.8,9.5,0,,10012.1

@@ -21,12 +21,12 @@ set pin_length 0.6
 
 # power grid
 set rail_width 0.018
-set m5_width 0.12
+set m5_width 0.216
 set m5_pitch 2.16
 set m6_width 0.288
 set m6_pitch 5.4
 set m7_width 0.544
-set m7_pitch 10.8
+set m7_pitch 5.4
 set m8_width 1.6
 set m8_pitch 5.4
 set m9_width 1.6

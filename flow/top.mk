@@ -1,5 +1,3 @@
-# top level: floorplan, power grid and placement on the slice abstract
-
 TOP_BUILD := build/swag
 TOP_THREADS ?= 4
 TOP_SLICE_VIEWS ?= build/swag_slice
@@ -33,7 +31,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) c
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) STAGE=2_floorplan $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/place.tcl flow/top/scan_stitch.tcl
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/place.tcl flow/top/scan_stitch.tcl \
+		flow/top/port_flops.tcl
 	$(TOP_ENV) STAGE=3_place $(call PNR_RUN,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
 
 $(TOP_BUILD)/reports/3_congestion.rpt: $(TOP_BUILD)/3_place.odb flow/top/congestion.tcl
@@ -100,6 +99,7 @@ ci-top: check-floorplan-test
 IR_ACTIVITY ?= 0.2
 IR_SLICE_W ?= 0.075
 IR_VDD ?= 0.7
+.PHONY: ir-estimate-top
 ir-estimate-top: $(TOP_BUILD)/3_place.odb flow/top/ir_estimate.tcl signoff/swag.toml
 	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag.toml IR_ACTIVITY=$(IR_ACTIVITY) IR_SLICE_W=$(IR_SLICE_W) IR_VDD=$(IR_VDD) \
 		$(call PNR_RUN,flow/top/ir_estimate.tcl,$(TOP_BUILD)/logs/ir_estimate.log)

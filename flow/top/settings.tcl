@@ -43,7 +43,6 @@ set max_supply_layer M9
 # scan
 set chains 8
 set slice_chains 4
-set chain_balance 0.10
 
 # placement
 set place_density 0.55

@@ -1,0 +1,120 @@
+CHECKS := build/checks
+CHECK_BAD := tests/cases/checks
+CHECK_THREADS := 3
+STAGE := $(PYTHON) scripts/checks/stages.py
+KIT_SIM_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+SRAM_MODELS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
+SLICE_RTL := $(filter-out rtl/swag%,$(RTL_FILES)) rtl/swag_slice.sv
+
+CHECK_TARGETS := check-vt check-reset-slice check-reset-engine check-scan-slice check-scan-top \
+	check-clock check-flat-timing
+.PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,check-vt check-reset check-scan check-clock check-flat-timing)
+
+check-vt check-reset-slice check-reset-engine check-scan-slice check-scan-top check-clock \
+	check-flat-timing check-clock-bad check-flat-timing-bad: THREADS = $(CHECK_THREADS)
+
+# every check in turn; one that can't run fails like one that misses
+checks:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target > $(CHECKS)/$$target.log 2>&1; then \
+	    echo "pass  $$target"; \
+	  else \
+	    echo "FAIL  $$target  ($(CHECKS)/$$target.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# every check on its bad input, each of which must fail
+checks-bad: check-vt-bad check-reset-bad check-scan-bad check-clock-bad check-flat-timing-bad
+
+# kit cell models in all three flavours
+$(CHECKS)/kit_cells.v: scripts/checks/kit_models.py $(KIT_SIM_MODELS)
+	mkdir -p $(CHECKS)
+	$(PYTHON) scripts/checks/kit_models.py $(KIT_SIM_MODELS) --out $@
+
+# SLVT share of the slice, the top's own cells and the engine, on each level's newest stage
+check-vt:
+	mkdir -p $(CHECKS)
+	slice=$$($(STAGE) $(SLICE_BUILD) .def .v) && top=$$($(STAGE) $(TOP_BUILD) .def .v) && \
+	$(PYTHON) scripts/checks/vt_share.py --slice $$slice --top $$top | tee $(CHECKS)/vt_share.txt
+
+check-vt-bad:
+	! $(PYTHON) scripts/checks/vt_share.py --slice $(CHECK_BAD)/vt_share_slvt_heavy.v > $(CHECKS)/vt_share_bad.txt
+	grep -q '^MISS  slice .*SLVT 4 (40.0%)' $(CHECKS)/vt_share_bad.txt
+	@echo "check-vt-bad: 40% SLVT fails as it must"
+
+# unknown control outputs after a 16-cycle reset from an unknown start, in four states
+reset_x = $(PYTHON) -c 'import sys; print("\n".join(sys.argv[1:]))' $(1) > $(CHECKS)/$(2)/files.f && \
+	$(call SIM_BENCH,$(CHECKS)/$(2)/files.f,$(3),1) > $(CHECKS)/$(2)/run.log 2>&1; \
+	code=$$?; grep -v -i warning $(CHECKS)/$(2)/run.log | tail -n 4; \
+	test $$code -eq 0 && test "$$(grep -v -i warning $(CHECKS)/$(2)/run.log | grep -v '^\s*$$' | tail -n 1)" = "RESET X PASS"
+
+check-reset-slice: $(CHECKS)/kit_cells.v
+	mkdir -p $(CHECKS)/reset_x_slice
+	test -f $(SLICE_BUILD)/1_synth.v
+	cp $(SLICE_BUILD)/1_synth.v $(CHECKS)/reset_x_slice/netlist.v
+	@echo "reset: synthesized slice netlist $(SLICE_BUILD)/1_synth.v"
+	@$(call reset_x,$< $(SRAM_MODELS) $(CHECKS)/reset_x_slice/netlist.v scripts/checks/reset_x_slice_tb.sv,reset_x_slice,reset_x_slice_tb)
+
+# the engine as RTL, the top's netlist over slice RTL, and both netlists
+check-reset-engine: $(CHECKS)/kit_cells.v
+	mkdir -p $(CHECKS)/reset_x_engine_rtl $(CHECKS)/reset_x_engine_top $(CHECKS)/reset_x_engine_gates
+	test -f $(TOP_BUILD)/1_synth.v && test -f $(SLICE_BUILD)/1_synth.v
+	cp $(TOP_BUILD)/1_synth.v $(CHECKS)/reset_x_engine_top/top.v
+	cp $(SLICE_BUILD)/1_synth.v $(CHECKS)/reset_x_engine_gates/slice.v
+	@status=0; \
+	echo "reset: engine RTL"; \
+	$(call reset_x,$< $(SRAM_MODELS) $(RTL_FILES) scripts/checks/reset_x_engine_tb.sv,reset_x_engine_rtl,reset_x_engine_tb) || status=1; \
+	echo "reset: synthesized top netlist $(TOP_BUILD)/1_synth.v over the slice RTL"; \
+	$(call reset_x,$< $(SRAM_MODELS) $(SLICE_RTL) $(CHECKS)/reset_x_engine_top/top.v scripts/checks/reset_x_engine_tb.sv,reset_x_engine_top,reset_x_engine_tb) || status=1; \
+	echo "reset: synthesized top netlist over the synthesized slice netlist $(SLICE_BUILD)/1_synth.v"; \
+	$(call reset_x,$< $(SRAM_MODELS) $(CHECKS)/reset_x_engine_gates/slice.v $(CHECKS)/reset_x_engine_top/top.v scripts/checks/reset_x_engine_tb.sv,reset_x_engine_gates,reset_x_engine_tb) || status=1; \
+	exit $$status
+
+check-reset-bad: $(CHECKS)/kit_cells.v
+	mkdir -p $(CHECKS)/reset_x_bad
+	! ( $(call reset_x,$< $(SRAM_MODELS) $(CHECK_BAD)/reset_x_slice_no_reset.v scripts/checks/reset_x_slice_tb.sv,reset_x_bad,reset_x_slice_tb) )
+	grep -q 'ERROR result_valid unknown' $(CHECKS)/reset_x_bad/run.log
+	@echo "check-reset-bad: a valid that reset never reaches fails as it must"
+
+# scan shift through every chain of the newest stitched netlist of each level
+scan_shift = $(PYTHON) -c 'import sys; print("\n".join(sys.argv[1:]))' $(1) > $(CHECKS)/$(2)/files.f && \
+	$(call SIM_BENCH,$(CHECKS)/$(2)/files.f,scan_shift_tb,1) > $(CHECKS)/$(2)/run.log 2>&1; \
+	code=$$?; grep '^chain\|^SCAN' $(CHECKS)/$(2)/run.log; \
+	test $$code -eq 0 && test "$$(grep -v -i warning $(CHECKS)/$(2)/run.log | grep -v '^\s*$$' | tail -n 1)" = "SCAN PASS"
+
+check-scan-slice: $(CHECKS)/kit_cells.v
+	mkdir -p $(CHECKS)/scan_slice
+	database=$$($(STAGE) $(SLICE_BUILD) .odb --first 3_place) && \
+	chains=$$($(STAGE) $(SLICE_BUILD) .chains --first 3_place) && \
+	echo "scan: slice netlist from $$database, chains from $$chains" && \
+	cp $$chains $(CHECKS)/scan_slice/chains && \
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$$database NETLIST_OUT=$(CHECKS)/scan_slice/netlist.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(CHECKS)/scan_slice/netlist.log) > /dev/null
+	$(PYTHON) scripts/checks/scan_shift.py --chains $(CHECKS)/scan_slice/chains --top $(SLICE_TOP) \
+		--out $(CHECKS)/scan_slice/bench.sv
+	@$(call scan_shift,$< scripts/checks/scan_macro_stubs.sv $(CHECKS)/scan_slice/netlist.v $(CHECKS)/scan_slice/bench.sv,scan_slice)
+
+# the top's chains run through the slices' chains, so the slice's netlist and chain file come along
+check-scan-top: check-scan-slice
+	mkdir -p $(CHECKS)/scan_top
+	database=$$($(STAGE) $(TOP_BUILD) .odb --first 3_place) && \
+	chains=$$($(STAGE) $(TOP_BUILD) .chains --first 3_place) && \
+	echo "scan: top netlist from $$database, chains from $$chains" && \
+	cp $$chains $(CHECKS)/scan_top/chains && \
+	env MACROS= NETLIST_DB=$$database NETLIST_OUT=$(CHECKS)/scan_top/netlist.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(CHECKS)/scan_top/netlist.log) > /dev/null
+	$(PYTHON) scripts/checks/scan_shift.py --chains $(CHECKS)/scan_top/chains \
+		--block-chains $(CHECKS)/scan_slice/chains --top swag --out $(CHECKS)/scan_top/bench.sv
+	@$(call scan_shift,$(CHECKS)/kit_cells.v scripts/checks/scan_macro_stubs.sv $(CHECKS)/scan_slice/netlist.v \
+		$(CHECKS)/scan_top/netlist.v $(CHECKS)/scan_top/bench.sv,scan_top)
+
+check-scan-bad: $(CHECKS)/kit_cells.v
+	mkdir -p $(CHECKS)/scan_bad
+	$(PYTHON) scripts/checks/scan_shift.py --chains $(CHECK_BAD)/scan_cut_link.chains --top swag_slice \
+		--out $(CHECKS)/scan_bad/bench.sv
+	! ( $(call scan_shift,$< $(CHECK_BAD)/scan_cut_link.v $(CHECKS)/scan_bad/bench.sv,scan_bad) )
+	grep -q '^chain 2: .* [1-9][0-9]* flipped' $(CHECKS)/scan_bad/run.log
+	@echo "check-scan-bad: the cut link of chain 2 fails as it must"

@@ -106,3 +106,4 @@ early-slice: $(SLICE_BUILD)/3_place.odb
 	signoff run signoff/swag_slice.toml --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early
 
 ci-slice: synth floorplan place early-slice eq-slice
+include checks.mk

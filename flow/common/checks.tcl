@@ -3,6 +3,10 @@ proc read_constraints {file} {
     read_sdc $file
     set said [utl::teeStringEnd]
     set warnings [regexp -all -inline {\[WARNING STA-[0-9]+\][^\n]*} $said]
+    # With the slow and fast corners loaded, the first timing update (which port budgets after the
+    # tree start) notes that the fast XOR and XNOR cells have an arc more than the slow ones. That
+    # is about the libraries, not the constraints.
+    set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
     if {[llength $warnings]} {
         error "constraints: [llength $warnings] warnings while reading $file, such as [lindex $warnings 0]"
     }

@@ -76,11 +76,58 @@ proc find_macro {master pattern} {
     return [lindex $found 0]
 }
 
-proc place_column {x orient members} {
-    set y $::top
+# Center of the first M4 pin of a master, in its own coordinates (dbu).
+proc pin_center {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] eq "M4"} {
+                    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                }
+            }
+        }
+    }
+    error "macros: [$master getName] has no M4 pin"
+}
+
+# The lowest y at or below the given one (um) that puts the macro's M4 pins on M4 tracks. Without
+# it the router finds no access point on the pins.
+proc on_pin_tracks {master y} {
+    lassign [[$::block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count step
+    set offset [lindex [pin_center $master] 1]
+    set pin [expr {round($y * $::dbu) + $offset}]
+    set pin [expr {$origin + (($pin - $origin) / $step) * $step}]
+    expr {double($pin - $offset) / $::dbu}
+}
+
+# The x nearest the given one (um), moved towards the core's middle (direction +1 or -1), that puts
+# the macro's pins midway between two M5 tracks. With an M5 track over the 24 nm pins the router
+# reaches them by a via whose M4 cover meets the macro's own M4 supply stripes 48 nm inside its
+# edge, and where logic crowds the pins it could not mend that (1,280 markers at the inner east
+# column, run record Slice route 1).
+proc between_m5_tracks {master orient x direction} {
+    lassign [[$::block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridPatternX 0] origin count step
+    set offset [lindex [pin_center $master] 0]
+    if {$orient eq "MY"} { set offset [expr {[$master getWidth] - $offset}] }
+    set left [expr {round($x * $::dbu)}]
+    set pin [expr {$left + $offset}]
+    set wanted [expr {$origin + $step / 2}]
+    set shift [expr {(($wanted - $pin) % $step + $step) % $step}]
+    if {$direction < 0 && $shift} { set shift [expr {$shift - $step}] }
+    expr {double($left + $shift) / $::dbu}
+}
+
+# Stacked macros stand four M4 tracks apart. Abutted, the wire into the lowest pin of the upper
+# macro came within 24 nm of the lower macro's obstruction, which the router could not mend.
+proc place_column {x orient direction members} {
+    lassign [[$::block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridPatternY 0] origin count step
+    set gap [to_um [expr {4 * $step}]]
+    set y [expr {$::top + $gap}]
     foreach {master pattern} $members {
         set inst [find_macro $master $pattern]
-        set y [expr {$y - [to_um [[$inst getMaster] getHeight]]}]
+        set x [between_m5_tracks [$inst getMaster] $orient $x $direction]
+        set y [on_pin_tracks [$inst getMaster] [expr {$y - $gap - [to_um [[$inst getMaster] getHeight]]}]]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
     }
@@ -89,10 +136,10 @@ proc place_column {x orient members} {
 # pins face east in the west columns (MY) and west in the east columns (R0)
 set bank fakeregfile_128x64
 set ram fakeram7_128x64
-place_column $west_outer MY [list $bank {g_pane\[0\]\.u_pane_bank\.} $bank {g_pane\[1\]\.u_pane_bank\.} $bank {g_pane\[2\]\.u_pane_bank\.}]
-place_column $west_inner MY [list $bank {u_key_state\.} $bank {g_pane\[3\]\.u_pane_bank\.} $bank {g_pane\[4\]\.u_pane_bank\.}]
-place_column $east_inner R0 [list $bank {g_pane\[5\]\.u_pane_bank\.} $bank {g_pane\[6\]\.u_pane_bank\.} $bank {g_pane\[7\]\.u_pane_bank\.}]
-place_column $east_outer R0 [list $ram {u_window_totals\.} $ram {u_front_stack_0\.} $ram {u_front_stack_1\.}]
+place_column $west_outer MY 1 [list $bank {g_pane\[0\]\.u_pane_bank\.} $bank {g_pane\[1\]\.u_pane_bank\.} $bank {g_pane\[2\]\.u_pane_bank\.}]
+place_column $west_inner MY 1 [list $bank {u_key_state\.} $bank {g_pane\[3\]\.u_pane_bank\.} $bank {g_pane\[4\]\.u_pane_bank\.}]
+place_column $east_inner R0 -1 [list $bank {g_pane\[5\]\.u_pane_bank\.} $bank {g_pane\[6\]\.u_pane_bank\.} $bank {g_pane\[7\]\.u_pane_bank\.}]
+place_column $east_outer R0 -1 [list $ram {u_window_totals\.} $ram {u_front_stack_0\.} $ram {u_front_stack_1\.}]
 check_macros
 
 # keep-outs and taps

@@ -7,7 +7,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan place picture-slice views-slice ir-slice eq-slice early-slice ci-slice FORCE
+.PHONY: synth floorplan place cts grt route final picture-slice views-slice ir-slice eq-slice early-slice \
+	signoff-slice ci-slice FORCE
 
 export FLOW_HOME ?= /opt/orfs/flow
 STAMP := python3 flow/common/stamp.py
@@ -21,6 +22,10 @@ SLICE_BUILD := build/swag_slice
 SLICE_EQ := $(shell mkdir -p build && readlink -f build)/eq_slice
 FLOORPLAN_TCL := flow/slice/floorplan.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl
 PLACE_TCL := flow/slice/place.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/reports.tcl
+CTS_TCL := flow/slice/cts.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl
+GRT_TCL := flow/slice/grt.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl
+ROUTE_TCL := flow/slice/route.tcl flow/common/platform.tcl flow/common/checks.tcl
+FINISH_TCL := flow/slice/finish.tcl flow/common/platform.tcl flow/common/checks.tcl flow/common/clock.tcl flow/common/reports.tcl
 
 SLICE_ENV := TOP=$(SLICE_TOP) BUILD=$(SLICE_BUILD) SDC=$(SLICE_SDC) MACROS="$(SLICE_MACROS)" \
 	DONT_USE="$(DONT_USE)" SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS)
@@ -29,10 +34,19 @@ SLICE_FLOORPLAN_ENV := CORE_UTILIZATION=$(CORE_UTILIZATION) PLACE_GROWTH=$(PLACE
 	TAP_DISTANCE=$(TAP_DISTANCE) MACRO_STRAP_PITCH=$(MACRO_STRAP_PITCH)
 SLICE_PLACE_ENV := PLACE_DENSITY=$(PLACE_DENSITY) SETUP_MARGIN=$(SETUP_MARGIN) \
 	SCAN_CHAINS=$(SCAN_CHAINS) SCAN_COLUMNS=$(SCAN_COLUMNS)
+SLICE_CTS_ENV := CORNERS="$(CTS_CORNERS)" CTS_BUFFER=$(CTS_BUFFER) CTS_MAX_SKEW=$(CTS_MAX_SKEW) \
+	CTS_MAX_SLEW=$(CTS_MAX_SLEW) CTS_CLUSTER_SIZE=$(CTS_CLUSTER_SIZE) CTS_CLUSTER_DIAMETER=$(CTS_CLUSTER_DIAMETER) \
+	SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+SLICE_ROUTE_ENV := CORNERS="$(CTS_CORNERS)" SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+	ROUTE_TOP_LAYER=$(ROUTE_TOP_LAYER) FILL_CELLS="$(FILL_CELLS)"
 
 synth: $(SLICE_BUILD)/1_synth.v
 floorplan: $(SLICE_BUILD)/2_floorplan.odb
 place: $(SLICE_BUILD)/3_place.odb
+cts: $(SLICE_BUILD)/4_cts.odb
+grt: $(SLICE_BUILD)/5_1_grt.odb
+route: $(SLICE_BUILD)/5_route.odb
+final: $(SLICE_BUILD)/6_final.gds
 
 # synthesis
 $(SLICE_BUILD)/1_synth.stamp: FORCE
@@ -66,22 +80,71 @@ $(SLICE_BUILD)/3_place.odb: $(SLICE_BUILD)/3_place.stamp
 		$(call PNR_RUN,flow/slice/place.tcl,$(SLICE_BUILD)/logs/3_place.log)
 	$(call draw,$(SLICE_BUILD)/3_place)
 
+# clock tree: macro clocks on the register tree, both corners repaired
+$(SLICE_BUILD)/4_cts.stamp: FORCE $(SLICE_BUILD)/3_place.odb
+	@$(STAMP) $@ $(SLICE_BUILD)/3_place.odb $(CTS_TCL) $(SLICE_SDC) $(SLICE_ENV) $(SLICE_CTS_ENV)
+
+$(SLICE_BUILD)/4_cts.odb: $(SLICE_BUILD)/4_cts.stamp
+	env $(SLICE_ENV) $(SLICE_CTS_ENV) STAGE=4_cts \
+		$(call PNR_RUN,flow/slice/cts.tcl,$(SLICE_BUILD)/logs/4_cts.log)
+
+# global route and repair on its wires
+$(SLICE_BUILD)/5_1_grt.stamp: FORCE $(SLICE_BUILD)/4_cts.odb
+	@$(STAMP) $@ $(SLICE_BUILD)/4_cts.odb $(GRT_TCL) $(SLICE_SDC) $(SLICE_ENV) $(SLICE_ROUTE_ENV)
+
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/5_1_grt.stamp
+	env $(SLICE_ENV) $(SLICE_ROUTE_ENV) STAGE=5_1_grt \
+		$(call PNR_RUN,flow/slice/grt.tcl,$(SLICE_BUILD)/logs/5_1_grt.log)
+
+# detailed route
+$(SLICE_BUILD)/5_route.stamp: FORCE $(SLICE_BUILD)/5_1_grt.odb
+	@$(STAMP) $@ $(SLICE_BUILD)/5_1_grt.odb $(ROUTE_TCL) $(SLICE_SDC) $(SLICE_ENV) $(SLICE_ROUTE_ENV)
+
+$(SLICE_BUILD)/5_route.odb: $(SLICE_BUILD)/5_route.stamp
+	env $(SLICE_ENV) $(SLICE_ROUTE_ENV) STAGE=5_route \
+		$(call PNR_RUN,flow/slice/route.tcl,$(SLICE_BUILD)/logs/5_route.log)
+
+# fill, the final database and DEF, and timing on extracted wires
+$(SLICE_BUILD)/6_final.stamp: FORCE $(SLICE_BUILD)/5_route.odb
+	@$(STAMP) $@ $(SLICE_BUILD)/5_route.odb $(FINISH_TCL) $(SLICE_SDC) $(SLICE_ENV) $(SLICE_ROUTE_ENV)
+
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def &: $(SLICE_BUILD)/6_final.stamp
+	env $(SLICE_ENV) $(SLICE_ROUTE_ENV) STAGE=6_final \
+		$(call PNR_RUN,flow/slice/finish.tcl,$(SLICE_BUILD)/logs/6_final.log)
+	$(call draw,$(SLICE_BUILD)/6_final)
+
+# GDS: the DEF with the cells' layouts merged in; the fake macros have no layout and stay empty
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(SLICE_MACROS),$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def flow/common/stream_gds.py
+	klayout -zz -rd def_file=$(SLICE_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+		-rd lefs="$(SLICE_LEFS)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
+		-r flow/common/stream_gds.py > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1; }
+
 # the placed slice for the documents, from the stage's own picture
 picture-slice: doc/images/swag_slice_placed.png
 doc/images/swag_slice_placed.png: $(SLICE_BUILD)/3_place.odb
 	convert $(SLICE_BUILD)/3_place.png -resize 480x480 -colors 64 -define png:exclude-chunks=date,time,bKGD \
 		-set comment "made by make picture-slice from the placed slice" $@
 
+picture-slice: doc/images/swag_slice_routed.png
+doc/images/swag_slice_routed.png: $(SLICE_BUILD)/6_final.odb
+	convert $(SLICE_BUILD)/6_final.png -resize 480x480 -colors 64 -define png:exclude-chunks=date,time,bKGD \
+		-set comment "made by make picture-slice from the routed slice" $@
+
 # picture of a stage from its DEF
 draw = env MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(1).def IMAGE_PNG=$(1).png IMAGE_WIDTH=1000 \
 	QT_QPA_PLATFORM=offscreen $(IMAGER) -no_init -no_splash -exit flow/common/image.tcl > $(1).image.log 2>&1
 
-# the slice as a block for the top: abstract and timing views of its latest stage
+# the slice as a block for the top: abstract and one timing view per corner of the routed slice,
+# each corner in a session of its own
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE_TOP).lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/$(SLICE_TOP)_$(corner).lib)
 views-slice: $(SLICE_VIEWS)
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/3_place.odb flow/slice/views.tcl
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/6_final.odb flow/slice/views.tcl flow/common/platform.tcl $(SLICE_SDC)
 	for corner in SS TT FF; do \
-		env $(SLICE_ENV) CORNER=$$corner VIEW_STAGE=3_place \
+		env $(SLICE_ENV) CORNER=$$corner VIEW_STAGE=6_final \
 			$(call PNR_RUN,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_$$corner.log) || exit 1; \
 	done
 
@@ -106,4 +169,8 @@ early-slice: $(SLICE_BUILD)/3_place.odb
 	signoff run signoff/swag_slice.toml --early $(SLICE_BUILD)/3_place.def --out $(SLICE_BUILD)/early
 
 ci-slice: synth floorplan place early-slice eq-slice
+
+# the whole sign-off run of the routed slice, every group, mode and corner
+signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
+	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff
 include checks.mk

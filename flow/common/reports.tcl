@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] eq "CORE_SPACER"} {
+        continue
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + $area}]
     } else {

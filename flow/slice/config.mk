@@ -25,6 +25,21 @@ SETUP_MARGIN := 0
 SCAN_CHAINS := 4
 SCAN_COLUMNS := 2
 
+# clock tree: the SLVT BUFx12f is the tree's only cell, since it takes 30 ps off the insertion
+# delay of the LVT one; clusters of up to 40 sinks over 40 um keep the tree at six levels
+CTS_CORNERS := SS FF
+CTS_BUFFER := BUFx12f_ASAP7_75t_SL
+CTS_MAX_SKEW := 40
+CTS_MAX_SLEW := 70
+CTS_CLUSTER_SIZE := 40
+CTS_CLUSTER_DIAMETER := 40
+# hold is repaired 10 ps past zero, since the slice's paths read 4 to 6 ps worse in flat timing
+HOLD_MARGIN := 10
+
+# routing
+ROUTE_TOP_LAYER := M6
+FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
 # grid estimate: watts per macro and the slice's share of the drop limit
 MACRO_POWER := 0.003
 IR_LIMIT_PCT := 0.5

@@ -20,7 +20,7 @@ module swag #(
 );
 
   localparam int BANK_DEPTH = 4;
-  localparam int LATE_BANK_DEPTH = 1;
+  localparam int LATE_BANK_DEPTH = 2;
   localparam int SLICE_CREDITS = 8;
 
   logic                         ingest_rst_n;
@@ -149,15 +149,16 @@ module swag #(
     .WIDTH     (110),
     .BANK_DEPTH(LATE_BANK_DEPTH)
   ) u_late_queue (
-    .clk       (clk),
-    .rst_n     (ingest_rst_n),
+    .clk        (clk),
+    .rst_n      (ingest_rst_n),
     .write      (late_write),
     .write_data (late_data),
     .full       (late_full),
     .nearly_full(late_nearly_full),
-    .head_valid(late_valid),
-    .head_data (late_head),
-    .head_pop  (late_pop)
+    .head_valid (late_valid),
+    .head_data  (late_head),
+    .head_pop   (late_pop),
+    .pop_next   (1'b0)
   );
 
   swag_result_merge #(

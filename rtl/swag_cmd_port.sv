@@ -6,6 +6,7 @@ module swag_cmd_port #(
   input  logic        head_valid,
   input  logic [62:0] head_data,
   output logic        head_pop,
+  output logic        pop_next,
   output logic        cmd_valid,
   output logic [62:0] cmd_data,
   input  logic        cmd_credit
@@ -14,7 +15,10 @@ module swag_cmd_port #(
   localparam int COUNT = $clog2(CREDITS + 1);
 
   logic             credit_return;
+  logic             credit_kept;
   logic [COUNT-1:0] credits;
+  logic [COUNT-1:0] credits_next;
+  logic             follow_next;
   logic             send;
   logic             is_close;
   logic             follow;
@@ -24,9 +28,16 @@ module swag_cmd_port #(
   // A close whose watermark crossed more than W panes carries a clear in
   // bits 22:6. The port keeps that clear and sends it on the next credit,
   // ahead of the rest of the queue, so the pop never waits on the data.
+  // An entry of type 0 takes its turn and a credit like any other but is
+  // not sent, and the credit comes back in the next cycle.
   assign is_close = head_data[1:0] == 2'd2;
   assign send = (follow || head_valid) && credits != '0;
   assign head_pop = send && !follow;
+  assign credits_next = credits - COUNT'(send) + COUNT'(credit_return) + COUNT'(credit_kept);
+  assign follow_next = send ? !follow && is_close && head_data[22] : follow;
+
+  // the queue pops in the next cycle if it has a head, as far as the port goes
+  assign pop_next = !follow_next && credits_next != '0;
 
   assign command[62:18] = follow || is_close ? 45'd0 : head_data[62:18];
   assign command[17:6] = follow ? follow_clear[15:4] : is_close ? 12'd0 : head_data[17:6];
@@ -36,16 +47,16 @@ module swag_cmd_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
+      credit_kept <= 1'b0;
       credits <= COUNT'(CREDITS);
       follow <= 1'b0;
       cmd_valid <= 1'b0;
     end else begin
       credit_return <= cmd_credit;
-      credits <= credits - COUNT'(send) + COUNT'(credit_return);
-      if (send) begin
-        follow <= !follow && is_close && head_data[22];
-      end
-      cmd_valid <= send;
+      credit_kept <= send && !follow && head_data[1:0] == 2'd0;
+      credits <= credits_next;
+      follow <= follow_next;
+      cmd_valid <= send && (follow || head_data[1:0] != 2'd0);
     end
   end
 
@@ -63,7 +74,7 @@ module swag_cmd_port #(
 
   // a credit returns only for a command that was sent
   always @(posedge clk) begin
-    if (rst_n && credit_return && credits == COUNT'(CREDITS) && !send) begin
+    if (rst_n && credits_next > COUNT'(CREDITS)) begin
       assert (1'b0);
     end
   end

@@ -18,20 +18,22 @@ module swag_crossbar #(
     logic        head_valid;
     logic [62:0] head_data;
     logic        head_pop;
+    logic        pop_next;
 
     swag_lane_queue #(
       .WIDTH     (63),
       .BANK_DEPTH(BANK_DEPTH)
     ) u_queue (
-      .clk       (clk),
-      .rst_n     (strip_rst_n[slice]),
-      .write     (queue_write[slice]),
-      .write_data(queue_data),
-      .full      (queue_full[slice]),
+      .clk        (clk),
+      .rst_n      (strip_rst_n[slice]),
+      .write      (queue_write[slice]),
+      .write_data (queue_data),
+      .full       (queue_full[slice]),
       .nearly_full(queue_nearly_full[slice]),
-      .head_valid(head_valid),
-      .head_data (head_data),
-      .head_pop  (head_pop)
+      .head_valid (head_valid),
+      .head_data  (head_data),
+      .head_pop   (head_pop),
+      .pop_next   (pop_next)
     );
 
     swag_cmd_port #(
@@ -42,6 +44,7 @@ module swag_crossbar #(
       .head_valid(head_valid),
       .head_data (head_data),
       .head_pop  (head_pop),
+      .pop_next  (pop_next),
       .cmd_valid (cmd_valid[slice]),
       .cmd_data  (cmd_data[slice]),
       .cmd_credit(cmd_credit[slice])

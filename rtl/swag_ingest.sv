@@ -56,7 +56,9 @@ module swag_ingest (
   logic [3:0]       left;
   logic [3:0]       control;
   logic [3:0]       in_group;
-  logic [2:0]       controls_through [4];
+  logic [3:1]       control_before;
+  logic [3:0]       second_control;
+  logic             last_group;
 
   // pin registers, reserved bits dropped
   for (genvar lane = 0; lane < 4; lane++) begin : g_pin
@@ -132,15 +134,20 @@ module swag_ingest (
   assign head_time = from_pin ? slot_time : fifo_time[read_pointer];
   assign left = ~issued;
 
+  // a slot stays in the group unless a second control slot comes at or before it
   for (genvar lane = 0; lane < 4; lane++) begin : g_split
     assign control[lane] = left[lane] && (head_kind[lane] == KIND_WATERMARK || head_kind[lane] == KIND_CONFIG);
-    if (lane == 0) begin : g_first
-      assign controls_through[lane] = {2'd0, control[lane]};
-    end else begin : g_next
-      assign controls_through[lane] = controls_through[lane-1] + {2'd0, control[lane]};
-    end
-    assign in_group[lane] = left[lane] && controls_through[lane] <= 3'd1;
   end
+
+  assign control_before[1] = control[0];
+  assign control_before[2] = control[0] || control[1];
+  assign control_before[3] = control[0] || control[1] || control[2];
+  assign second_control[0] = 1'b0;
+  assign second_control[1] = control[1] && control_before[1];
+  assign second_control[2] = second_control[1] || (control[2] && control_before[2]);
+  assign second_control[3] = second_control[2] || (control[3] && control_before[3]);
+  assign in_group = left & ~second_control;
+  assign last_group = !second_control[3];
 
   assign group_valid = !from_pin || pin_valid;
   assign group_kind = head_kind;
@@ -154,7 +161,7 @@ module swag_ingest (
     if (lane == 0) begin : g_first
       assign group_after[lane] = 1'b0;
     end else begin : g_other
-      assign group_after[lane] = in_group[lane] && |group_control[lane-1:0];
+      assign group_after[lane] = in_group[lane] && control_before[lane];
     end
   end
 
@@ -173,7 +180,7 @@ module swag_ingest (
     end
   end
 
-  assign pop = group_take && (left & ~in_group) == 4'd0;
+  assign pop = group_take && last_group;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -10,7 +10,8 @@ module swag_lane_queue #(
   output logic [3:0]            nearly_full,
   output logic                  head_valid,
   output logic [WIDTH-1:0]      head_data,
-  input  logic                  head_pop
+  input  logic                  head_pop,
+  input  logic                  pop_next
 );
 
   // bank and order pointers wrap by themselves, so both depths are powers of two
@@ -30,6 +31,8 @@ module swag_lane_queue #(
   logic [ORDER_POINTER-1:0] order_read;
   logic [ORDER_POINTER:0]   order_count;
   logic [3:0]               current;
+  logic [3:0]               current_next;
+  logic [3:0]               popped_next;
   logic [3:0]               remaining;
   logic [3:0]               first;
   logic                     order_empty;
@@ -39,8 +42,8 @@ module swag_lane_queue #(
 
   // one bank per lane, so every lane writes without steering
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    logic [COUNT-1:0] count_next;
-
+    logic [COUNT-1:0]   count_next;
+    logic [COUNT-1:0]   level_next;
     logic [POINTER-1:0] write_index;
     logic [POINTER-1:0] read_index;
 
@@ -55,16 +58,18 @@ module swag_lane_queue #(
     end
 
     // The writer checks both flags against the write it has in flight. They
-    // already count this cycle's pop, which comes from registers alone.
+    // are registered, yet already count the pop of the cycle in which they
+    // are read, because that pop follows from the next state alone.
     assign count_next = count[bank] + COUNT'(write[bank]) - COUNT'(popped[bank]);
-    assign full[bank] = count[bank] - COUNT'(popped[bank]) == COUNT'(BANK_DEPTH);
-    assign nearly_full[bank] = count[bank] - COUNT'(popped[bank]) == COUNT'(BANK_DEPTH - 1);
+    assign level_next = count_next - COUNT'(popped_next[bank]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         write_pointer[bank] <= '0;
         read_pointer[bank] <= '0;
         count[bank] <= '0;
+        full[bank] <= 1'b0;
+        nearly_full[bank] <= 1'b0;
       end else begin
         if (write[bank]) begin
           write_pointer[bank] <= write_pointer[bank] + 1'b1;
@@ -73,6 +78,8 @@ module swag_lane_queue #(
           read_pointer[bank] <= read_pointer[bank] + 1'b1;
         end
         count[bank] <= count_next;
+        full[bank] <= level_next == COUNT'(BANK_DEPTH);
+        nearly_full[bank] <= level_next == COUNT'(BANK_DEPTH - 1);
       end
     end
 
@@ -88,6 +95,8 @@ module swag_lane_queue #(
   assign order_empty = order_count == '0;
   assign take_order = remaining == 4'd0 && !order_empty;
   assign push_order = |write && !(remaining == 4'd0 && order_empty);
+  assign current_next = remaining != 4'd0 ? remaining : !order_empty ? order[order_read] : write;
+  assign popped_next = pop_next ? current_next & (~current_next + 4'd1) : 4'd0;
 
   always_comb begin
     head_data = bank_head[0];
@@ -118,13 +127,7 @@ module swag_lane_queue #(
         order_read <= order_read + 1'b1;
       end
       order_count <= order_count + (ORDER_POINTER + 1)'(push_order) - (ORDER_POINTER + 1)'(take_order);
-      if (remaining != 4'd0) begin
-        current <= remaining;
-      end else if (!order_empty) begin
-        current <= order[order_read];
-      end else begin
-        current <= write;
-      end
+      current <= current_next;
     end
   end
 

@@ -51,6 +51,7 @@ module swag_pane #(
   logic                       group_broadcast;
   logic [NUM_SLICES-1:0][3:0] need;
   logic [3:0]                 late_need;
+  logic [3:0]                 late_spill;
   logic [NUM_SLICES-1:0][3:0] s2_need;
   logic [3:0]                 s2_late_need;
   logic                       room;
@@ -165,11 +166,12 @@ module swag_pane #(
     end
   end
 
-  // The late queue is reserved only by events that do spill, or may spill
-  // behind the control slot, so it never holds up ordinary traffic.
+  // Any event of stage 1 waits for its late queue lane, but only events
+  // that spill, or may spill behind the control slot, count as in flight
+  // from stage 2. A lane of one entry thus holds up only real spills.
   for (genvar lane = 0; lane < 4; lane++) begin : g_late_need
-    assign late_need[lane] = s1_valid && s1_lane[lane] && s1_kind[lane] == KIND_EVENT
-                          && (s1_after[lane] || first_late[lane] || first_early[lane]);
+    assign late_need[lane] = s1_valid && s1_lane[lane] && s1_kind[lane] == KIND_EVENT;
+    assign late_spill[lane] = late_need[lane] && (s1_after[lane] || first_late[lane] || first_early[lane]);
   end
 
   assign room = (need & (queue_full | (queue_nearly_full & s2_need))) == '0
@@ -181,7 +183,7 @@ module swag_pane #(
       s2_late_need <= 4'd0;
     end else begin
       s2_need <= advance ? need : '0;
-      s2_late_need <= advance ? late_need : 4'd0;
+      s2_late_need <= advance ? late_spill : 4'd0;
     end
   end
 
@@ -347,7 +349,7 @@ module swag_pane #(
   // commands and late or early spills
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
     logic is_event;
-    logic accepted;
+    logic queued;
     logic spilled;
     logic broadcast;
 
@@ -355,15 +357,18 @@ module swag_pane #(
     assign late[lane] = s2_after[lane] ? s2_time[lane] < pane_start : s2_late[lane];
     assign early[lane] = s2_after[lane] ? !pane_end_beyond && s2_time[lane] >= pane_end : s2_early[lane];
 
+    // An event behind the control slot is queued before its compare is done,
+    // so the compare stays off the queue's write enables. One that turns out
+    // late or early is queued as type 0, which its port drops.
     assign is_event = s2_valid && s2_lane[lane] && s2_kind[lane] == KIND_EVENT;
     assign spilled = is_event && (late[lane] || early[lane]);
-    assign accepted = is_event && !spilled;
+    assign queued = is_event && (s2_after[lane] || !(s2_late[lane] || s2_early[lane]));
     assign broadcast = s2_valid && s2_control[lane] && (s2_close || s2_clear);
 
     // a close carries its following clear in bits the slice never sees
     always_comb begin
       if (s2_kind[lane] == KIND_EVENT) begin
-        queue_data[lane] = {s2_value[lane], s2_field[lane][44:7], s2_field[lane][6:0], 2'd1};
+        queue_data[lane] = {s2_value[lane], s2_field[lane][44:7], s2_field[lane][6:0], 1'b0, !spilled};
       end else if (s2_close) begin
         queue_data[lane] = {40'd0, s2_then_clear, s2_command_sequence, s2_command_window, s2_close_count, 2'd2};
       end else begin
@@ -372,7 +377,7 @@ module swag_pane #(
     end
 
     for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
-      assign queue_write[slice][lane] = (accepted && s2_field[lane][47:45] == 3'(slice)) || broadcast;
+      assign queue_write[slice][lane] = (queued && s2_field[lane][47:45] == 3'(slice)) || broadcast;
     end
 
     assign late_write[lane] = spilled;

@@ -14,7 +14,6 @@ module swag_lane_queue #(
   input  logic                  pop_next
 );
 
-  // bank and order pointers wrap by themselves, so both depths are powers of two
   localparam int POINTER = BANK_DEPTH > 1 ? $clog2(BANK_DEPTH) : 1;
   localparam int COUNT = $clog2(BANK_DEPTH + 1);
   localparam int ORDER_DEPTH = 4 * BANK_DEPTH;
@@ -27,6 +26,7 @@ module swag_lane_queue #(
   logic [WIDTH-1:0]         bank_head [4];
 
   logic [3:0]               order [ORDER_DEPTH];
+  logic [3:0]               order_head;
   logic [ORDER_POINTER-1:0] order_write;
   logic [ORDER_POINTER-1:0] order_read;
   logic [ORDER_POINTER:0]   order_count;
@@ -44,16 +44,21 @@ module swag_lane_queue #(
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     logic [COUNT-1:0]   count_next;
     logic [COUNT-1:0]   level_next;
-    logic [POINTER-1:0] write_index;
-    logic [POINTER-1:0] read_index;
+    // entries are selected by comparing pointers, so no index passes the end
+    for (genvar index = 0; index < BANK_DEPTH; index++) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (write[bank] && write_pointer[bank] == POINTER'(index)) begin
+          entry[bank][index] <= write_data[bank];
+        end
+      end
+    end
 
-    // a bank of one entry keeps its pointers at zero
-    assign write_index = BANK_DEPTH > 1 ? write_pointer[bank] : '0;
-    assign read_index = BANK_DEPTH > 1 ? read_pointer[bank] : '0;
-
-    always_ff @(posedge clk) begin
-      if (write[bank]) begin
-        entry[bank][write_index] <= write_data[bank];
+    always_comb begin
+      bank_head[bank] = entry[bank][0];
+      for (int index = 1; index < BANK_DEPTH; index++) begin
+        if (read_pointer[bank] == POINTER'(index)) begin
+          bank_head[bank] = entry[bank][index];
+        end
       end
     end
 
@@ -72,10 +77,10 @@ module swag_lane_queue #(
         nearly_full[bank] <= 1'b0;
       end else begin
         if (write[bank]) begin
-          write_pointer[bank] <= write_pointer[bank] + 1'b1;
+          write_pointer[bank] <= write_pointer[bank] == POINTER'(BANK_DEPTH - 1) ? '0 : write_pointer[bank] + 1'b1;
         end
         if (popped[bank]) begin
-          read_pointer[bank] <= read_pointer[bank] + 1'b1;
+          read_pointer[bank] <= read_pointer[bank] == POINTER'(BANK_DEPTH - 1) ? '0 : read_pointer[bank] + 1'b1;
         end
         count[bank] <= count_next;
         full[bank] <= level_next == COUNT'(BANK_DEPTH);
@@ -83,7 +88,6 @@ module swag_lane_queue #(
       end
     end
 
-    assign bank_head[bank] = entry[bank][read_index];
   end
 
   // The lane mask of the group at the head is kept in a register, and the
@@ -95,7 +99,7 @@ module swag_lane_queue #(
   assign order_empty = order_count == '0;
   assign take_order = remaining == 4'd0 && !order_empty;
   assign push_order = |write && !(remaining == 4'd0 && order_empty);
-  assign current_next = remaining != 4'd0 ? remaining : !order_empty ? order[order_read] : write;
+  assign current_next = remaining != 4'd0 ? remaining : !order_empty ? order_head : write;
   assign popped_next = pop_next ? current_next & (~current_next + 4'd1) : 4'd0;
 
   always_comb begin
@@ -107,9 +111,20 @@ module swag_lane_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_order) begin
-      order[order_write] <= write;
+  for (genvar index = 0; index < ORDER_DEPTH; index++) begin : g_order
+    always_ff @(posedge clk) begin
+      if (push_order && order_write == ORDER_POINTER'(index)) begin
+        order[index] <= write;
+      end
+    end
+  end
+
+  always_comb begin
+    order_head = order[0];
+    for (int index = 1; index < ORDER_DEPTH; index++) begin
+      if (order_read == ORDER_POINTER'(index)) begin
+        order_head = order[index];
+      end
     end
   end
 
@@ -121,10 +136,10 @@ module swag_lane_queue #(
       current <= 4'd0;
     end else begin
       if (push_order) begin
-        order_write <= order_write + 1'b1;
+        order_write <= order_write == ORDER_POINTER'(ORDER_DEPTH - 1) ? '0 : order_write + 1'b1;
       end
       if (take_order) begin
-        order_read <= order_read + 1'b1;
+        order_read <= order_read == ORDER_POINTER'(ORDER_DEPTH - 1) ? '0 : order_read + 1'b1;
       end
       order_count <= order_count + (ORDER_POINTER + 1)'(push_order) - (ORDER_POINTER + 1)'(take_order);
       current <= current_next;

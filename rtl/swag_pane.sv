@@ -42,8 +42,6 @@ module swag_pane #(
   logic [11:0] sequence_number;
   logic [3:0]  pending_window;
   logic [31:0] pending_length;
-  logic [31:0] multiple [1:9];
-  logic        multiple_beyond [1:9];
   logic [31:0] boundary [1:9];
   logic        boundary_beyond [1:9];
 
@@ -91,7 +89,7 @@ module swag_pane #(
   logic [3:0]       close_count;
   logic             then_clear;
   logic [32:0]      clear_end;
-  logic [35:0]      length_times [1:9];
+  logic [35:0]      start_plus [1:9];
 
   logic             divide_busy;
   logic             divide_done;
@@ -247,17 +245,6 @@ module swag_pane #(
   assign then_clear = need_divide || crossed > window;
   assign clear_end = {1'b0, s1_mark} + {1'b0, pending_length};
 
-  // multiples of the new pane length, saturated at 2^32
-  assign length_times[1] = {4'd0, pending_length};
-  assign length_times[2] = {3'd0, pending_length, 1'b0};
-  assign length_times[4] = {2'd0, pending_length, 2'd0};
-  assign length_times[8] = {1'd0, pending_length, 3'd0};
-  assign length_times[3] = length_times[1] + length_times[2];
-  assign length_times[5] = length_times[1] + length_times[4];
-  assign length_times[6] = length_times[2] + length_times[4];
-  assign length_times[7] = length_times[8] - length_times[1];
-  assign length_times[9] = length_times[8] + length_times[1];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window <= 4'd1;
@@ -268,10 +255,6 @@ module swag_pane #(
       sequence_number <= 12'd0;
       pending_window <= 4'd1;
       pending_length <= 32'd4096;
-      for (int index = 1; index <= 9; index++) begin
-        multiple[index] <= 32'(index * 4096);
-        multiple_beyond[index] <= 1'b0;
-      end
     end else begin
       if (close_now) begin
         pane_start <= next_start;
@@ -286,10 +269,6 @@ module swag_pane #(
         pane_end <= clear_end[31:0];
         pane_end_beyond <= clear_end[32];
         sequence_number <= 12'd0;
-        for (int index = 1; index <= 9; index++) begin
-          multiple[index] <= length_times[index][31:0];
-          multiple_beyond[index] <= |length_times[index][35:32];
-        end
       end
       if (s1_set_window && advance) begin
         pending_window <= s1_argument[3:0];
@@ -300,15 +279,23 @@ module swag_pane #(
     end
   end
 
-  // boundaries follow the pane start one cycle later
+  // Boundaries P + i L follow the pane state one cycle later. Each is a sum
+  // of the start and at most two shifted copies of the length, and one that
+  // passes 2^32 is marked beyond every time.
+  assign start_plus[1] = {4'd0, pane_start} + {4'd0, pane_length};
+  assign start_plus[2] = {4'd0, pane_start} + {3'd0, pane_length, 1'd0};
+  assign start_plus[3] = {4'd0, pane_start} + {4'd0, pane_length} + {3'd0, pane_length, 1'd0};
+  assign start_plus[4] = {4'd0, pane_start} + {2'd0, pane_length, 2'd0};
+  assign start_plus[5] = {4'd0, pane_start} + {4'd0, pane_length} + {2'd0, pane_length, 2'd0};
+  assign start_plus[6] = {4'd0, pane_start} + {3'd0, pane_length, 1'd0} + {2'd0, pane_length, 2'd0};
+  assign start_plus[7] = {4'd0, pane_start} + {1'd0, pane_length, 3'd0} - {4'd0, pane_length};
+  assign start_plus[8] = {4'd0, pane_start} + {1'd0, pane_length, 3'd0};
+  assign start_plus[9] = {4'd0, pane_start} + {1'd0, pane_length, 3'd0} + {4'd0, pane_length};
+
   for (genvar index = 1; index <= 9; index++) begin : g_boundary
-    logic [32:0] sum;
-
-    assign sum = {1'b0, pane_start} + {1'b0, multiple[index]};
-
     always_ff @(posedge clk) begin
-      boundary[index] <= sum[31:0];
-      boundary_beyond[index] <= sum[32] || multiple_beyond[index];
+      boundary[index] <= start_plus[index][31:0];
+      boundary_beyond[index] <= |start_plus[index][35:32];
     end
   end
 

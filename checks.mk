@@ -118,3 +118,77 @@ check-scan-bad: $(CHECKS)/kit_cells.v
 	! ( $(call scan_shift,$< $(CHECK_BAD)/scan_cut_link.v $(CHECKS)/scan_bad/bench.sv,scan_bad) )
 	grep -q '^chain 2: .* [1-9][0-9]* flipped' $(CHECKS)/scan_bad/run.log
 	@echo "check-scan-bad: the cut link of chain 2 fails as it must"
+
+# flat inputs: both levels routed and extracted, and their netlists written from the final databases
+FLAT := $(CHECKS)/flat
+flat_inputs = \
+	for level in $(SLICE_BUILD) $(TOP_BUILD); do \
+	  for suffix in .odb .spef; do \
+	    $(STAGE) $$level $$suffix --first 6_final > /dev/null 2>&1 || \
+	      { echo "FAIL  flat: no routed and extracted $$level/6_final$$suffix newer than its synthesis"; exit 1; }; \
+	  done; \
+	done && \
+	mkdir -p $(FLAT) && \
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(SLICE_BUILD)/6_final.odb NETLIST_OUT=$(FLAT)/slice.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(FLAT)/slice_netlist.log) > /dev/null && \
+	env MACROS= NETLIST_DB=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(FLAT)/top.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(FLAT)/top_netlist.log) > /dev/null
+FLAT_ENV := FLAT_TOP_NETLIST=$(FLAT)/top.v FLAT_SLICE_NETLIST=$(FLAT)/slice.v \
+	FLAT_TOP_SPEF=$(TOP_BUILD)/6_final.spef FLAT_SLICE_SPEF=$(SLICE_BUILD)/6_final.spef
+
+# clock insertion and skew at SS and FF: flat from the top's clk port once both levels are routed,
+# until then the slice from its own clk pin and the top's placed database
+CLOCK := $(CHECKS)/clock
+check-clock:
+	mkdir -p $(CLOCK)
+	@if ( $(flat_inputs) ) > $(CLOCK)/flat_inputs.log 2>&1; then \
+	  echo "clock: flat, from $(FLAT)/top.v and $(FLAT)/slice.v with both levels' 6_final.spef"; \
+	  for corner in SS FF; do \
+	    env $(FLAT_ENV) FLAT_SDC=constraints/swag_func.sdc CORNER=$$corner CLOCK_VIEW=flat CLOCK_OUT=$(CLOCK)/flat_$$corner.tsv \
+	      $(call PNR_RUN,scripts/checks/clock_insertion.tcl,$(CLOCK)/flat_$$corner.log) > /dev/null || exit 1; \
+	  done; \
+	  $(PYTHON) scripts/checks/clock_tree.py --flat '$(CLOCK)/flat_{corner}.tsv' | tee $(CLOCK)/result.txt; \
+	  exit $${PIPESTATUS[0]}; \
+	fi; \
+	echo "clock: not flat yet: $$(grep FAIL $(CLOCK)/flat_inputs.log | head -n 1 | sed 's/^FAIL  flat: //')"; \
+	slice=$$($(STAGE) $(SLICE_BUILD) .odb --first 3_place) && top=$$($(STAGE) $(TOP_BUILD) .odb --first 3_place) || exit 1; \
+	slice_spef=$$($(STAGE) $(SLICE_BUILD) .spef --first 6_final 2>/dev/null); \
+	top_spef=$$($(STAGE) $(TOP_BUILD) .spef --first 6_final 2>/dev/null); \
+	for corner in SS FF; do \
+	  env MACROS="$(SLICE_MACROS)" CORNER=$$corner CLOCK_VIEW=level CLOCK_DB=$$slice CLOCK_SDC=$(SLICE_SDC) \
+	    CLOCK_BLOCK_LEFS= CLOCK_BLOCK_LIBS= CLOCK_SPEF=$$slice_spef CLOCK_OUT=$(CLOCK)/slice_$$corner.tsv \
+	    $(call PNR_RUN,scripts/checks/clock_insertion.tcl,$(CLOCK)/slice_$$corner.log) > /dev/null || exit 1; \
+	  env MACROS= CORNER=$$corner CLOCK_VIEW=level CLOCK_DB=$$top CLOCK_SDC=constraints/swag_func.sdc \
+	    CLOCK_BLOCK_LEFS=$(TOP_SLICE_LEF) CLOCK_BLOCK_LIBS=$(TOP_SLICE_VIEWS)/swag_slice_$$corner.lib \
+	    CLOCK_SPEF=$$top_spef CLOCK_OUT=$(CLOCK)/top_$$corner.tsv \
+	    $(call PNR_RUN,scripts/checks/clock_insertion.tcl,$(CLOCK)/top_$$corner.log) > /dev/null || exit 1; \
+	done; \
+	$(PYTHON) scripts/checks/clock_tree.py --slice '$(CLOCK)/slice_{corner}.tsv' --slice-stage $$(basename $$slice .odb) \
+	  --top '$(CLOCK)/top_{corner}.tsv' --top-stage $$(basename $$top .odb) | tee $(CLOCK)/result.txt; \
+	exit $${PIPESTATUS[0]}
+
+check-clock-bad:
+	! $(PYTHON) scripts/checks/clock_tree.py --corners SS --flat $(CHECK_BAD)/clock_sinks_late_{corner}.tsv \
+		> $(CHECKS)/clock_bad.txt
+	grep -q '^MISS  SS .* insertion 641.0 ps' $(CHECKS)/clock_bad.txt
+	grep -q '^MISS  SS .* skew 122.5 ps' $(CHECKS)/clock_bad.txt
+	@echo "check-clock-bad: a flop 641 ps from the clk port fails as it must"
+
+# setup and hold of the flat engine in both modes at SS and FF; it needs both levels routed
+check-flat-timing:
+	@$(flat_inputs)
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    env $(FLAT_ENV) FLAT_SDC=constraints/swag_$$mode.sdc FLAT_MODE=$$mode CORNER=$$corner \
+	      FLAT_OUT=$(FLAT)/$${mode}_$$corner.txt \
+	      $(call PNR_RUN,scripts/checks/flat_timing.tcl,$(FLAT)/$${mode}_$$corner.log) > /dev/null || exit 1; \
+	  done; \
+	done
+	$(PYTHON) scripts/checks/flat_report.py $(FLAT) | tee $(FLAT)/result.txt
+
+check-flat-timing-bad:
+	! $(PYTHON) scripts/checks/flat_report.py $(CHECK_BAD)/flat_hold_miss > $(CHECKS)/flat_bad.txt
+	grep -q '^MISS  func   FF  hold   worst      -3.2 ps' $(CHECKS)/flat_bad.txt
+	! $(PYTHON) scripts/checks/flat_report.py $(CHECK_BAD)/missing > $(CHECKS)/flat_missing.txt
+	grep -q 'func_SS.txt is missing' $(CHECKS)/flat_missing.txt
+	@echo "check-flat-timing-bad: a hold miss and a missing result fail as they must"

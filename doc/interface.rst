@@ -188,7 +188,7 @@ Port                      Width  Direction  Function
 ``scan_out``              4      out        scan chain outputs
 ========================  =====  =========  ===============================================
 
-Every slice output is driven from a register, and ``cmd_valid`` and ``cmd_data`` go into registers next to their pins, while ``result_ready`` and ``spill_ready`` steer the output stages directly. The slice registers ``rst_n`` once more before use. Its outputs are low from the second cycle in which ``rst_n`` is sampled low, and a command sent in the first cycle after reset is taken. The slice has an input buffer of 8 commands. After reset the top holds 8 credits for each slice, spends one for each command it sends, and gets one back for each ``cmd_credit`` pulse. A command is sent only with a credit, so ``cmd_valid`` never meets a full buffer.
+Every slice output is driven from a register, and ``cmd_valid`` and ``cmd_data`` go into registers next to their pins, while ``result_ready`` and ``spill_ready`` steer the output stages directly. The slice registers ``rst_n`` once more before use. Its outputs are low from the second cycle in which ``rst_n`` is sampled low, and a command sent in the first cycle after reset is taken. The slice has an input buffer of 16 commands. After reset the top holds 16 credits for each slice, spends one for each command it sends, and gets one back for each ``cmd_credit`` pulse. A command is sent only with a credit, so ``cmd_valid`` never meets a full buffer.
 
 =====  =======  ====================================================================
 Type   Command  Fields of ``cmd_data`` (type in bits 1:0)

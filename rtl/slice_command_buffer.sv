@@ -13,12 +13,12 @@ module slice_command_buffer (
 
   logic        input_valid;
   logic [62:0] input_data;
-  logic [62:0] entries [8];
-  logic [2:0]  read_pointer;
-  logic [2:0]  write_pointer;
-  logic [3:0]  count;
-  logic [2:0]  read_plus_one;
-  logic [2:0]  read_plus_two;
+  logic [62:0] entries [16];
+  logic [3:0]  read_pointer;
+  logic [3:0]  write_pointer;
+  logic [4:0]  count;
+  logic [3:0]  read_plus_one;
+  logic [3:0]  read_plus_two;
   logic [62:0] entry_at_read;
   logic [62:0] entry_after_read;
   logic [62:0] entry_two_after_read;
@@ -47,23 +47,23 @@ module slice_command_buffer (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_pointer <= 3'd0;
-      write_pointer <= 3'd0;
-      count <= 4'd0;
+      read_pointer <= 4'd0;
+      write_pointer <= 4'd0;
+      count <= 5'd0;
     end else begin
       if (input_valid) begin
-        write_pointer <= write_pointer + 3'd1;
+        write_pointer <= write_pointer + 4'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 3'd1;
+        read_pointer <= read_pointer + 4'd1;
       end
-      count <= count + {3'd0, input_valid} - {3'd0, pop};
+      count <= count + {4'd0, input_valid} - {4'd0, pop};
     end
   end
 
   // head and second entry are registered with the command written this cycle, both choices ready before the pop
-  assign read_plus_one = read_pointer + 3'd1;
-  assign read_plus_two = read_pointer + 3'd2;
+  assign read_plus_one = read_pointer + 4'd1;
+  assign read_plus_two = read_pointer + 4'd2;
   assign entry_at_read = input_valid && write_pointer == read_pointer ? input_data : entries[read_pointer];
   assign entry_after_read = input_valid && write_pointer == read_plus_one ? input_data : entries[read_plus_one];
   assign entry_two_after_read = input_valid && write_pointer == read_plus_two ? input_data : entries[read_plus_two];
@@ -78,12 +78,12 @@ module slice_command_buffer (
     end
   end
 
-  assign head_valid = count != 4'd0;
-  assign second_valid = count > 4'd1;
+  assign head_valid = count != 5'd0;
+  assign second_valid = count > 5'd1;
 
   // the top sends a command only with a credit
   always @(posedge clk) begin
-    if (!reset && input_valid && count == 4'd8 && !pop) begin
+    if (!reset && input_valid && count == 5'd16 && !pop) begin
       assert (1'b0);
     end
   end

@@ -21,7 +21,7 @@ module swag #(
 
   localparam int BANK_DEPTH = 4;
   localparam int LATE_BANK_DEPTH = 2;
-  localparam int SLICE_CREDITS = 8;
+  localparam int SLICE_CREDITS = 16;
 
   logic                         ingest_rst_n;
   logic                         emit_rst_n;

@@ -170,7 +170,9 @@ early-slice: $(SLICE_BUILD)/3_place.odb
 
 ci-slice: synth floorplan place early-slice eq-slice
 
-# the whole sign-off run of the routed slice, every group, mode and corner
+# the whole sign-off run of the routed slice, every group, mode and corner; SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
-	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff
+	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
 include checks.mk

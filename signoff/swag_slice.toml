@@ -22,6 +22,22 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = [
+    "result_data[122]", "result_data[123]", "result_data[124]", "result_data[125]", "result_data[126]", "spill_data[73]",
+    "spill_data[74]", "spill_data[75]", "spill_data[76]", "spill_data[77]", "spill_data[78]", "spill_data[79]",
+    "spill_data[80]", "spill_data[81]", "spill_data[82]", "spill_data[83]", "spill_data[84]", "spill_data[85]",
+    "spill_data[86]", "spill_data[87]", "spill_data[88]", "spill_data[89]", "spill_data[90]", "spill_data[91]",
+    "spill_data[92]", "spill_data[93]", "spill_data[94]", "spill_data[95]", "spill_data[96]", "spill_data[97]",
+    "spill_data[98]", "spill_data[99]", "spill_data[100]", "spill_data[101]", "spill_data[102]", "spill_data[103]",
+    "spill_data[104]", "spill_data[105]", "spill_data[106]", "spill_data[107]", "spill_data[108]", "spill_data[109]",
+    "spill_data[110]", "spill_data[111]", "spill_data[112]", "spill_data[113]", "spill_data[114]", "spill_data[115]",
+    "spill_data[116]", "spill_data[117]", "spill_data[118]", "spill_data[119]", "spill_data[120]", "spill_data[121]",
+    "spill_data[122]", "spill_data[123]", "spill_data[124]", "spill_data[125]", "spill_data[126]", "spill_data[127]",
+]
+reason = "unused bits of the slice's record (122 to 126) and spill record (73 to 127), which are 0 by Interface, section Slice ports"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

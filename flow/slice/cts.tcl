@@ -7,8 +7,8 @@ read_constraints $::env(SDC)
 # layout times the shift paths too, so that they get their hold repair
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-# The platform's clock wire estimate is an M3 figure of about 51 ohm/um. The tree is routed on
-# M4 to M6, so it is estimated as M5 (19 ohm/um), or the builder adds levels for wire it won't see.
+# The platform estimates clock wires at about 51 ohm/um, more than any of its routing layers. The
+# tree is routed on M4 to M6, so it is estimated as M5 (19 ohm/um), or the builder adds levels.
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)

@@ -493,6 +493,22 @@ def case_reuse():
             case.event(newcomer)
             case.fill([s for s in range(0, 128, 7) if s not in idle_slots])
         case.close(window)
+
+    # slots freed by sweeps that have ended, each in its cursor's own order, then taken by a new
+    # key or by the old one again
+    for window in (2, 5):
+        case.clear(window)
+        owners = [case.new_key(slot) for slot in range(128)]
+        for key in owners:
+            case.event(key)
+        for _ in range(window + 1):
+            case.close()
+        case.drain()
+        for slot in range(128):
+            case.event(owners[slot] if slot % 3 == 0 else case.new_key(slot))
+        case.close()
+        case.drain()
+        case.close(window)
     return case
 
 

@@ -2,7 +2,8 @@ CHECKS := build/checks
 CHECK_BAD := tests/cases/checks
 CHECK_THREADS := 3
 STAGE := $(PYTHON) scripts/checks/stages.py
-KIT_SIM_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+KIT_SIM_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v \
+	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 SRAM_MODELS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
 SLICE_RTL := $(filter-out rtl/swag%,$(RTL_FILES)) rtl/swag_slice.sv
 
@@ -30,7 +31,7 @@ checks:
 checks-bad: check-vt-bad check-reset-bad check-scan-bad check-clock-bad check-flat-timing-bad
 
 # kit cell models in all three flavours
-$(CHECKS)/kit_cells.v: scripts/checks/kit_models.py $(KIT_SIM_MODELS)
+$(CHECKS)/kit_cells.v: scripts/checks/kit_models.py checks.mk $(KIT_SIM_MODELS)
 	mkdir -p $(CHECKS)
 	$(PYTHON) scripts/checks/kit_models.py $(KIT_SIM_MODELS) --out $@
 
@@ -125,7 +126,7 @@ flat_inputs = \
 	for level in $(SLICE_BUILD) $(TOP_BUILD); do \
 	  for suffix in .odb .spef; do \
 	    $(STAGE) $$level $$suffix --first 6_final > /dev/null 2>&1 || \
-	      { echo "FAIL  flat: no routed and extracted $$level/6_final$$suffix newer than its synthesis"; exit 1; }; \
+	      { echo "FAIL  flat: no current $$level/6_final$$suffix, so that level is not routed and extracted"; exit 1; }; \
 	  done; \
 	done && \
 	mkdir -p $(FLAT) && \

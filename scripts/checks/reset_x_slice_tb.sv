@@ -6,7 +6,7 @@ module reset_x_slice_tb;
   localparam int IDLE_CYCLES = 300;
   localparam int TRAFFIC_CYCLES = 400;
   localparam int DRAIN_CYCLES = 500;
-  localparam int CREDITS = 8;
+  localparam int CREDITS = 16;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

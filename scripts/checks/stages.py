@@ -1,4 +1,4 @@
-"""Pick the newest stage of a level's build that is not older than its synthesis."""
+"""Pick the newest current stage of a level's build."""
 
 import argparse
 import os
@@ -14,28 +14,38 @@ class CheckError(Exception):
 
 
 def newest(build, suffixes, first="1_synth", last="6_final"):
-    """The file of the latest stage between first and last that exists with one of the suffixes.
+    """The file of the latest current stage between first and last with one of the suffixes.
 
-    A later stage's file that is older than the synthesized netlist is left from an earlier build
-    and is skipped.
+    Stages are current while each database is not older than the one before it, so a rerun in
+    progress leaves the later stages of the last run out. A stage's other files (DEF, chains,
+    parasitics) count when they are not older than the previous stage's database.
     """
     build = Path(build)
-    synth = build / "1_synth.v"
-    if not synth.exists():
-        raise CheckError("%s is missing, so no stage of %s can be trusted" % (synth, build))
-    floor = synth.stat().st_mtime
-    stages = STAGES[STAGES.index(last):STAGES.index(first) + 1]
-    skipped = []
-    for stage in stages:
+    order = list(reversed(STAGES))
+    databases = [(stage, build / (stage + ".odb")) for stage in order[1:]]
+    current = ["1_synth"]
+    floor = {"1_synth": 0.0}
+    previous = None
+    for stage, database in databases:
+        if not database.exists():
+            continue
+        stamp = database.stat().st_mtime
+        if previous is not None and stamp < previous:
+            break
+        floor[stage] = previous if previous is not None else 0.0
+        current.append(stage)
+        previous = stamp
+    skipped = [str(build / (stage + ".odb")) for stage, _ in databases
+               if stage not in current and (build / (stage + ".odb")).exists()]
+    allowed = order[order.index(first):order.index(last) + 1]
+    for stage in reversed(current):
+        if stage not in allowed:
+            continue
         for suffix in suffixes:
             path = build / (stage + suffix)
-            if not path.exists():
-                continue
-            if stage != "1_synth" and path.stat().st_mtime < floor:
-                skipped.append(str(path))
-                continue
-            return stage, path, skipped
-    raise CheckError("no file of %s with suffix %s from %s to %s"
+            if path.exists() and path.stat().st_mtime >= floor[stage]:
+                return stage, path, skipped
+    raise CheckError("no current file of %s with suffix %s from %s to %s"
                      % (build, " or ".join(suffixes), first, last))
 
 
@@ -51,7 +61,7 @@ def main():
         print("stages: " + str(error), file=sys.stderr)
         return 1
     for name in skipped:
-        print("stages: skipped %s, older than the synthesized netlist" % name, file=sys.stderr)
+        print("stages: skipped %s, older than the stage before it" % name, file=sys.stderr)
     print(os.path.relpath(path))
     return 0
 

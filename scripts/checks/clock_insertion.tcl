@@ -1,6 +1,3 @@
-# Arrival of clk at every flop, SRAM and block clock pin, written one pin a line for
-# scripts/checks/clock_tree.py. One corner a session, from CORNER.
-
 proc require {path} {
     if {![file isfile $path]} { error "clock_insertion: $path is missing" }
 }

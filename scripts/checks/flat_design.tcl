@@ -1,6 +1,3 @@
-# The engine flat: the top's netlist over the slice's, each level with its own parasitics (every
-# slice instance from the one slice SPEF), then the top's constraints. One corner, from CORNER.
-
 set missing {}
 foreach name {FLAT_TOP_NETLIST FLAT_SLICE_NETLIST FLAT_TOP_SPEF FLAT_SLICE_SPEF FLAT_SDC} {
     if {![info exists ::env($name)] || ![file isfile $::env($name)]} {

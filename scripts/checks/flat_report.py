@@ -8,6 +8,7 @@ from pathlib import Path
 
 HEADER = re.compile(r"^mode (\S+) corner (\S+) from (.+)$")
 SLACK = re.compile(r"^(setup|hold) (-?[0-9.]+|INF|-INF) (-?[0-9.]+)$")
+UNANNOTATED = re.compile(r"^unannotated (\d+) (\d+)$")
 
 
 def read(path, mode, corner):
@@ -21,7 +22,12 @@ def read(path, mode, corner):
     if header is None or header.group(1) != mode or header.group(2) != corner:
         raise ValueError("%s: first line is not 'mode %s corner %s from ...'" % (path, mode, corner))
     slacks = {}
+    unannotated = None
     for line in lines[1:]:
+        annotation = UNANNOTATED.match(line)
+        if annotation:
+            unannotated = int(annotation.group(1)) + int(annotation.group(2))
+            continue
         match = SLACK.match(line)
         if match is None:
             raise ValueError("%s: unreadable line: %s" % (path, line))
@@ -30,6 +36,10 @@ def read(path, mode, corner):
         slacks[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     if set(slacks) != {"setup", "hold"}:
         raise ValueError("%s lacks setup or hold" % path)
+    if unannotated is None:
+        raise ValueError("%s lacks the count of drivers without parasitics" % path)
+    if unannotated:
+        raise ValueError("%s: %d drivers have no or partial parasitics" % (path, unannotated))
     return header.group(3), slacks
 
 

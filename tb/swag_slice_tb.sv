@@ -6,7 +6,7 @@ module swag_slice_tb;
   localparam int RECORD_DEPTH = 32768;
   localparam int SPILL_DEPTH = 16384;
   localparam int CLOSE_DEPTH = 4096;
-  localparam int CREDITS = 8;
+  localparam int CREDITS = 16;
   localparam int STALL_LIMIT = 6000;
   localparam logic [127:0] SEPARATOR = '1;
 

@@ -16,3 +16,4 @@ top_grid_2,swag,3_place,-318.8,-24956.8,9.5,0,,10012.1
 slice_cts_1,swag_slice,4_cts,35.3,0.0,9.2,,,7651.8
 slice_route_1,swag_slice,6_final,46.8,0.0,5.3,0,0,7680.3
 slice_signoff_1,swag_slice,signoff,63.7,0.0,5.0,0,0,7680.3
+slice_signoff_2,swag_slice,signoff,51.2,0.0,5.5,0,0,8121.6

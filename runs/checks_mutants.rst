@@ -18,6 +18,8 @@ with four survivors, one in the draw over all modules and three more in the whol
 Each was worked through against the specification. One is now caught. The other three change no
 value that reaches a port, and the design was not changed for them.
 
+The second run was on the RTL with the 16-command input buffer, and drew the same mutants.
+
 =============================  ==============  ===============  ===========
 Draw                           Before          After            Bar
 =============================  ==============  ===============  ===========
@@ -74,16 +76,9 @@ Other finding
 
 Runs of the slice testbench in four states from a random start state of the slice
 (``test=reset``, eight seeds) fail in three of them on assertions before the slice's registered
-reset has acted, at the first clock edge:
-
-.. code-block:: text
-
-   ERROR: rtl/swag_slice.sv:640: [ProcAssertFail] immediate assertion failed
-          Time: 588  Scope: swag_slice_tb.dut
-   ERROR: rtl/sram_1p_128x64.sv:26: [ProcAssertFail] immediate assertion failed
-          Time: 588  Scope: swag_slice_tb.dut.u_window_totals
-
-The assertions test the internal ``reset`` register, which starts random, and the single-port
-wrapper's assertion has no reset term at all. The runs end with BENCH PASS, but the failed
-assertions make them fail. Sign-off's gate-level runs start from random states, though its
+reset has acted, at the first clock edge (588 ps): the step checks at ``rtl/swag_slice.sv`` lines
+637 and 640 in two seeds, and the single-port check at ``rtl/sram_1p_128x64.sv`` line 26 in the
+third. The assertions test the internal ``reset`` register, which starts random, and the
+single-port wrapper's assertion has no reset term at all. The runs end with BENCH PASS, but the
+failed assertions make them fail. Sign-off's gate-level runs start from random states, though its
 netlists hold no assertions. The RTL is left as it is here.

@@ -23,13 +23,13 @@ The slice had been routed, the top only placed:
    pass  FF     slice from its clk pin skew 38.1 ps, earliest 122.0 ps at u_record_buffer.g_entry[40].entry[115]$_DFF_P_/CLK (limit 100)
    FAIL  clock_tree: the top at stage 3_place has no clock tree, so no insertion through it is measured
 
-==================================  ================  ===========  ==========
-Path                                Stage, wires      SS           FF
-==================================  ================  ===========  ==========
-slice ``clk`` pin to its sinks      6_final, SPEF     199 to 250   122 to 160
-slice skew                          6_final, SPEF     50.8         38.1
-top ``clk`` port to slice pins      3_place, no tree  not measured
-==================================  ================  ===========  ==========
+==================================  ================  =============  =============
+Path                                Stage, wires      SS, ps         FF, ps
+==================================  ================  =============  =============
+slice ``clk`` pin to its sinks      6_final, SPEF     199 to 250     122 to 160
+slice skew                          6_final, SPEF     50.8           38.1
+top ``clk`` port to slice pins      3_place, no tree  not measured   not measured
+==================================  ================  =============  =============
 
 The slice's 13,607 flops and 21 SRAM clock pins sit within 250 ps of its pin at SS, which leaves
 345 ps for the top's tree to the slice pins, against the 200 ps estimated in the specification

@@ -14,12 +14,12 @@ zero outputs, since their inputs carry shifted data that the project's models re
 First runs
 ----------
 
-=======  ================================  =====================  ===========  =======
-Level    Netlist from                      Chains                 Flops        Verdict
-=======  ================================  =====================  ===========  =======
-slice    ``build/swag_slice/6_final.odb``  4, from 3_place        3,401-3,402  pass
-top      ``build/swag/3_place.odb``        8, each with 4 slice   15,784-15,785  pass
-=======  ================================  =====================  ===========  =======
+=======  ================================  ==========================  ================  =======
+Level    Netlist from                      Chains                      Flops per chain   Verdict
+=======  ================================  ==========================  ================  =======
+slice    ``build/swag_slice/6_final.odb``  4, stitched at 3_place      3,401 to 3,402    pass
+top      ``build/swag/3_place.odb``        8, each through 4 slice     15,784 to 15,785  pass
+=======  ================================  ==========================  ================  =======
 
 .. code-block:: text
 

@@ -54,7 +54,7 @@ reset_x = $(PYTHON) -c 'import sys; print("\n".join(sys.argv[1:]))' $(1) > $(CHE
 
 check-reset-slice: $(CHECKS)/kit_cells.v
 	mkdir -p $(CHECKS)/reset_x_slice
-	test -f $(SLICE_BUILD)/1_synth.v
+	test -f $(SLICE_BUILD)/1_synth.v || { echo "FAIL  reset: $(SLICE_BUILD)/1_synth.v is missing"; exit 1; }
 	cp $(SLICE_BUILD)/1_synth.v $(CHECKS)/reset_x_slice/netlist.v
 	@echo "reset: synthesized slice netlist $(SLICE_BUILD)/1_synth.v"
 	@$(call reset_x,$< $(SRAM_MODELS) $(CHECKS)/reset_x_slice/netlist.v scripts/checks/reset_x_slice_tb.sv,reset_x_slice,reset_x_slice_tb)
@@ -62,7 +62,9 @@ check-reset-slice: $(CHECKS)/kit_cells.v
 # the engine as RTL, the top's netlist over slice RTL, and both netlists
 check-reset-engine: $(CHECKS)/kit_cells.v
 	mkdir -p $(CHECKS)/reset_x_engine_rtl $(CHECKS)/reset_x_engine_top $(CHECKS)/reset_x_engine_gates
-	test -f $(TOP_BUILD)/1_synth.v && test -f $(SLICE_BUILD)/1_synth.v
+	for netlist in $(TOP_BUILD)/1_synth.v $(SLICE_BUILD)/1_synth.v; do \
+	  test -f $$netlist || { echo "FAIL  reset: $$netlist is missing"; exit 1; }; \
+	done
 	cp $(TOP_BUILD)/1_synth.v $(CHECKS)/reset_x_engine_top/top.v
 	cp $(SLICE_BUILD)/1_synth.v $(CHECKS)/reset_x_engine_gates/slice.v
 	@status=0; \

@@ -142,9 +142,11 @@ draw = env MACROS="$(SLICE_MACROS)" IMAGE_DEF=$(1).def IMAGE_PNG=$(1).png IMAGE_
 # each corner in a session of its own
 SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE_TOP).lef $(foreach corner,SS TT FF,$(SLICE_BUILD)/$(SLICE_TOP)_$(corner).lib)
 views-slice: $(SLICE_VIEWS)
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/6_final.odb flow/slice/views.tcl flow/common/platform.tcl $(SLICE_SDC)
+# CI builds the top on views of the placed slice, since it does not route
+SLICE_VIEW_STAGE ?= 6_final
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl flow/common/platform.tcl $(SLICE_SDC)
 	for corner in SS TT FF; do \
-		env $(SLICE_ENV) CORNER=$$corner VIEW_STAGE=6_final \
+		env $(SLICE_ENV) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 			$(call PNR_RUN,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_$$corner.log) || exit 1; \
 	done
 
@@ -176,3 +178,4 @@ SIGNOFF_FLAGS ?=
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
 	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
 include checks.mk
+include ci.mk

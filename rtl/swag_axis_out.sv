@@ -1,5 +1,6 @@
 module swag_axis_out #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CONTROL_BITS = 0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -25,9 +26,22 @@ module swag_axis_out #(
     end
   end
 
+  // control bits at the top of the word are reset, so they are never unknown
+  localparam int DATA_BITS = WIDTH - CONTROL_BITS;
+
   always_ff @(posedge clk) begin
     if (in_ready && in_valid) begin
-      tdata <= in_data;
+      tdata[DATA_BITS-1:0] <= in_data[DATA_BITS-1:0];
+    end
+  end
+
+  if (CONTROL_BITS > 0) begin : g_control
+    always_ff @(posedge clk) begin
+      if (!rst_n || !port_rst_n) begin
+        tdata[WIDTH-1:DATA_BITS] <= '0;
+      end else if (in_ready && in_valid) begin
+        tdata[WIDTH-1:DATA_BITS] <= in_data[WIDTH-1:DATA_BITS];
+      end
     end
   end
 

@@ -79,7 +79,8 @@ module swag_result_merge #(
   );
 
   swag_axis_out #(
-    .WIDTH(289)
+    .WIDTH(289),
+    .CONTROL_BITS(33)
   ) u_emit_port (
     .clk       (clk),
     .rst_n     (emit_rst_n),

@@ -1,5 +1,6 @@
 module sram_1p_128x64 (
   input  logic        clk,
+  input  logic        check_enable,
   input  logic        read_enable,
   input  logic        write_enable,
   input  logic [6:0]  address,
@@ -22,7 +23,7 @@ module sram_1p_128x64 (
 
   // the macro has one port, so a read that meets a write is lost
   always @(posedge clk) begin
-    if (read_enable && write_enable) begin
+    if (check_enable && read_enable && write_enable) begin
       assert (1'b0);
     end
   end

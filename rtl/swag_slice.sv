@@ -22,6 +22,7 @@ module swag_slice (
 
   logic         reset_n_q;
   logic         reset;
+  logic         checks_on;
 
   logic         pop;
   logic         head_valid;
@@ -368,6 +369,7 @@ module swag_slice (
 
   sram_1p_128x64 u_window_totals (
     .clk         (clk),
+    .check_enable(checks_on),
     .read_enable (e1_kind == KIND_STEP),
     .write_enable(e4_totals_write),
     .address     (totals_address),
@@ -379,6 +381,7 @@ module swag_slice (
 
   sram_1p_128x64 u_front_stack_0 (
     .clk         (clk),
+    .check_enable(checks_on),
     .read_enable (e1_kind == KIND_STEP),
     .write_enable(front_write),
     .address     (front_address),
@@ -388,6 +391,7 @@ module swag_slice (
 
   sram_1p_128x64 u_front_stack_1 (
     .clk         (clk),
+    .check_enable(checks_on),
     .read_enable (e1_kind == KIND_STEP),
     .write_enable(front_write),
     .address     (front_address),
@@ -628,15 +632,18 @@ module swag_slice (
     .released   (spill_released)
   );
 
+  // the pin term keeps the checks off at the first edges, before the reset register has taken the pin
+  assign checks_on = rst_n && !reset;
+
   // a step never has a same-slot write one operation ahead, and the age read in E1 is still current in E3
   always @(posedge clk) begin
-    if (!reset && e3_is_step && (pane_take_previous || pane_take_zero || key_state_take_previous)) begin
+    if (checks_on && e3_is_step && (pane_take_previous || pane_take_zero || key_state_take_previous)) begin
       assert (1'b0);
     end
-    if (!reset && step_live && e3_age != e3_age_now) begin
+    if (checks_on && step_live && e3_age != e3_age_now) begin
       assert (1'b0);
     end
-    if (!reset && e3_kind != KIND_NONE && e3_valid != e3_valid_now) begin
+    if (checks_on && e3_kind != KIND_NONE && e3_valid != e3_valid_now) begin
       assert (1'b0);
     end
   end

@@ -8,7 +8,7 @@ SRAM_MODELS := tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv
 SLICE_RTL := $(filter-out rtl/swag%,$(RTL_FILES)) rtl/swag_slice.sv
 
 CHECK_TARGETS := check-vt check-reset-slice check-reset-engine check-scan-slice check-scan-top \
-	check-clock check-flat-timing
+	check-clock check-flat-timing check-reset-random
 .PHONY: checks checks-bad $(CHECK_TARGETS) $(addsuffix -bad,check-vt check-reset check-scan check-clock check-flat-timing)
 
 check-vt check-reset-slice check-reset-engine check-scan-slice check-scan-top check-clock \
@@ -195,3 +195,31 @@ check-flat-timing-bad:
 	! $(PYTHON) scripts/checks/flat_report.py $(CHECK_BAD)/missing > $(CHECKS)/flat_missing.txt
 	grep -q 'func_SS.txt is missing' $(CHECKS)/flat_missing.txt
 	@echo "check-flat-timing-bad: a hold miss and a missing result fail as they must"
+
+# reset from random start states: each bench's reset runs with the slice's registers started at
+# random, at the reset's minimum length of 16 cycles. In the engine the top starts unknown instead,
+# because its reset tree takes a few edges to reach the slices and assertions below it would judge
+# random state before any reset has arrived.
+RANDOM_SEEDS := 1 2 3 4
+check-reset-random:
+	@mkdir -p $(CHECKS)/reset_random
+	@status=0; \
+	for level in slice engine; do \
+	  if [ $$level = slice ]; then design=designs/swag_slice.json; else design=design.json; fi; \
+	  list=$(CHECKS)/reset_random/$$level.f; \
+	  echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$list; \
+	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $$design >> $$list; \
+	  top=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $$design); \
+	  $(PYTHON) -c 'import json, sys; print("\n".join(a for a in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "test=reset" in a))' $$design > $(CHECKS)/reset_random/$$level.runs; \
+	  test -s $(CHECKS)/reset_random/$$level.runs || { echo "FAIL  $$level: the bench has no reset run"; status=1; continue; }; \
+	  while read -r args; do \
+	    for seed in $(RANDOM_SEEDS); do \
+	      log=$(CHECKS)/reset_random/$$level.$$seed.$$(echo "$$args" | tr -c 'a-z0-9' '_').log; \
+	      timeout 900 $(call SIM_BENCH_RANDOM,$$list,$$top,$$seed,swag_slice) $$args +period_ns=1.176 > $$log 2>&1; \
+	      code=$$?; last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
+	      if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$level  seed $$seed  $$args"; \
+	      else echo "FAIL  $$level  seed $$seed  $$args  (exit $$code: $$last)"; status=1; fi; \
+	    done; \
+	  done < $(CHECKS)/reset_random/$$level.runs; \
+	done; \
+	exit $$status

@@ -34,7 +34,6 @@ module swag #(
   logic [3:0][47:0]             group_field;
   logic [3:0][15:0]             group_value;
   logic [3:0][31:0]             group_time;
-  logic [3:0]                   group_after;
   logic [3:0]                   group_control;
   logic [1:0]                   group_control_kind;
   logic [1:0]                   group_control_operation;
@@ -42,8 +41,8 @@ module swag #(
   logic [31:0]                  group_control_time;
   logic                         group_take;
 
-  logic [NUM_SLICES-1:0][3:0]   queue_full;
-  logic [NUM_SLICES-1:0][3:0]   queue_nearly_full;
+  logic [NUM_SLICES-1:0][3:0]   queue_pop_ahead;
+  logic [NUM_SLICES-1:0][3:0]   queue_pop_return;
   logic [NUM_SLICES-1:0][3:0]   queue_write;
   logic [3:0][62:0]             queue_data;
   logic [3:0]                   late_full;
@@ -92,7 +91,6 @@ module swag #(
     .group_field            (group_field),
     .group_value            (group_value),
     .group_time             (group_time),
-    .group_after            (group_after),
     .group_control          (group_control),
     .group_control_kind     (group_control_kind),
     .group_control_operation(group_control_operation),
@@ -102,7 +100,8 @@ module swag #(
   );
 
   swag_pane #(
-    .NUM_SLICES(NUM_SLICES)
+    .NUM_SLICES(NUM_SLICES),
+    .BANK_DEPTH(BANK_DEPTH)
   ) u_pane (
     .clk                    (clk),
     .rst_n                  (ingest_rst_n),
@@ -112,15 +111,14 @@ module swag #(
     .group_field            (group_field),
     .group_value            (group_value),
     .group_time             (group_time),
-    .group_after            (group_after),
     .group_control          (group_control),
     .group_control_kind     (group_control_kind),
     .group_control_operation(group_control_operation),
     .group_control_argument (group_control_argument),
     .group_control_time     (group_control_time),
     .group_take             (group_take),
-    .queue_full             (queue_full),
-    .queue_nearly_full      (queue_nearly_full),
+    .queue_pop_ahead        (queue_pop_ahead),
+    .queue_pop_return       (queue_pop_return),
     .queue_write            (queue_write),
     .queue_data             (queue_data),
     .late_full              (late_full),
@@ -134,15 +132,15 @@ module swag #(
     .BANK_DEPTH(BANK_DEPTH),
     .CREDITS   (SLICE_CREDITS)
   ) u_crossbar (
-    .clk          (clk),
-    .strip_rst_n  (strip_rst_n),
-    .queue_write      (queue_write),
-    .queue_data       (queue_data),
-    .queue_full       (queue_full),
-    .queue_nearly_full(queue_nearly_full),
-    .cmd_valid    (cmd_valid),
-    .cmd_data     (cmd_data),
-    .cmd_credit   (cmd_credit)
+    .clk             (clk),
+    .strip_rst_n     (strip_rst_n),
+    .queue_write     (queue_write),
+    .queue_data      (queue_data),
+    .queue_pop_ahead (queue_pop_ahead),
+    .queue_pop_return(queue_pop_return),
+    .cmd_valid       (cmd_valid),
+    .cmd_data        (cmd_data),
+    .cmd_credit      (cmd_credit)
   );
 
   swag_lane_queue #(
@@ -158,7 +156,9 @@ module swag #(
     .head_valid (late_valid),
     .head_data  (late_head),
     .head_pop   (late_pop),
-    .pop_next   (1'b0)
+    .pop_next   (1'b0),
+    .pop_ahead  (),
+    .pop_return ()
   );
 
   swag_result_merge #(

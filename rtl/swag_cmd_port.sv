@@ -15,7 +15,6 @@ module swag_cmd_port #(
   localparam int COUNT = $clog2(CREDITS + 1);
 
   logic             credit_return;
-  logic             credit_kept;
   logic [COUNT-1:0] credits;
   logic [COUNT-1:0] credits_next;
   logic             follow_next;
@@ -28,12 +27,10 @@ module swag_cmd_port #(
   // A close whose watermark crossed more than W panes carries a clear in
   // bits 22:6. The port keeps that clear and sends it on the next credit,
   // ahead of the rest of the queue, so the pop never waits on the data.
-  // An entry of type 0 takes its turn and a credit like any other but is
-  // not sent, and the credit comes back in the next cycle.
   assign is_close = head_data[1:0] == 2'd2;
   assign send = (follow || head_valid) && credits != '0;
   assign head_pop = send && !follow;
-  assign credits_next = credits - COUNT'(send) + COUNT'(credit_return) + COUNT'(credit_kept);
+  assign credits_next = credits - COUNT'(send) + COUNT'(credit_return);
   assign follow_next = send ? !follow && is_close && head_data[22] : follow;
 
   // the queue pops in the next cycle if it has a head, as far as the port goes
@@ -47,16 +44,14 @@ module swag_cmd_port #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_return <= 1'b0;
-      credit_kept <= 1'b0;
       credits <= COUNT'(CREDITS);
       follow <= 1'b0;
       cmd_valid <= 1'b0;
     end else begin
       credit_return <= cmd_credit;
-      credit_kept <= send && !follow && head_data[1:0] == 2'd0;
       credits <= credits_next;
       follow <= follow_next;
-      cmd_valid <= send && (follow || head_data[1:0] != 2'd0);
+      cmd_valid <= send;
     end
   end
 

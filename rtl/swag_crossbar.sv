@@ -7,8 +7,8 @@ module swag_crossbar #(
   input  logic [NUM_SLICES-1:0]            strip_rst_n,
   input  logic [NUM_SLICES-1:0][3:0]       queue_write,
   input  logic [3:0][62:0]                 queue_data,
-  output logic [NUM_SLICES-1:0][3:0]       queue_full,
-  output logic [NUM_SLICES-1:0][3:0]       queue_nearly_full,
+  output logic [NUM_SLICES-1:0][3:0]       queue_pop_ahead,
+  output logic [NUM_SLICES-1:0][3:0]       queue_pop_return,
   output logic [NUM_SLICES-1:0]            cmd_valid,
   output logic [NUM_SLICES-1:0][62:0]      cmd_data,
   input  logic [NUM_SLICES-1:0]            cmd_credit
@@ -28,12 +28,14 @@ module swag_crossbar #(
       .rst_n      (strip_rst_n[slice]),
       .write      (queue_write[slice]),
       .write_data (queue_data),
-      .full       (queue_full[slice]),
-      .nearly_full(queue_nearly_full[slice]),
+      .full       (),
+      .nearly_full(),
       .head_valid (head_valid),
       .head_data  (head_data),
       .head_pop   (head_pop),
-      .pop_next   (pop_next)
+      .pop_next   (pop_next),
+      .pop_ahead  (queue_pop_ahead[slice]),
+      .pop_return (queue_pop_return[slice])
     );
 
     swag_cmd_port #(

@@ -11,7 +11,6 @@ module swag_ingest (
   output logic [3:0][47:0] group_field,
   output logic [3:0][15:0] group_value,
   output logic [3:0][31:0] group_time,
-  output logic [3:0]       group_after,
   output logic [3:0]       group_control,
   output logic [1:0]       group_control_kind,
   output logic [1:0]       group_control_operation,
@@ -55,9 +54,9 @@ module swag_ingest (
   logic [3:0]       issued;
   logic [3:0]       left;
   logic [3:0]       control;
+  logic [3:0]       occupied;
   logic [3:0]       in_group;
   logic [3:1]       control_before;
-  logic [3:0]       second_control;
   logic             last_group;
 
   // pin registers, reserved bits dropped
@@ -126,7 +125,9 @@ module swag_ingest (
     end
   end
 
-  // group split: at most one watermark or configuration slot per group
+  // Groups end at a watermark or configuration slot, so an event never
+  // shares a group with a pane change ahead of it and is classified against
+  // registered pane state.
   assign head_kind = from_pin ? slot_kind : fifo_kind[read_pointer];
   assign head_operation = from_pin ? slot_operation : fifo_operation[read_pointer];
   assign head_field = from_pin ? slot_field : fifo_field[read_pointer];
@@ -134,36 +135,24 @@ module swag_ingest (
   assign head_time = from_pin ? slot_time : fifo_time[read_pointer];
   assign left = ~issued;
 
-  // a slot stays in the group unless a second control slot comes at or before it
   for (genvar lane = 0; lane < 4; lane++) begin : g_split
+    assign occupied[lane] = left[lane] && head_kind[lane] != 2'd0;
     assign control[lane] = left[lane] && (head_kind[lane] == KIND_WATERMARK || head_kind[lane] == KIND_CONFIG);
   end
 
   assign control_before[1] = control[0];
   assign control_before[2] = control[0] || control[1];
   assign control_before[3] = control[0] || control[1] || control[2];
-  assign second_control[0] = 1'b0;
-  assign second_control[1] = control[1] && control_before[1];
-  assign second_control[2] = second_control[1] || (control[2] && control_before[2]);
-  assign second_control[3] = second_control[2] || (control[3] && control_before[3]);
-  assign in_group = left & ~second_control;
-  assign last_group = !second_control[3];
+  assign in_group = left & ~{control_before, 1'b0};
+  assign last_group = (occupied & ~in_group) == 4'd0;
 
   assign group_valid = !from_pin || pin_valid;
+  assign group_lane = occupied & in_group;
   assign group_kind = head_kind;
   assign group_field = head_field;
   assign group_value = head_value;
   assign group_time = head_time;
   assign group_control = in_group & control;
-
-  for (genvar lane = 0; lane < 4; lane++) begin : g_group
-    assign group_lane[lane] = in_group[lane] && head_kind[lane] != 2'd0;
-    if (lane == 0) begin : g_first
-      assign group_after[lane] = 1'b0;
-    end else begin : g_other
-      assign group_after[lane] = in_group[lane] && control_before[lane];
-    end
-  end
 
   always_comb begin
     group_control_kind = 2'd0;

@@ -11,7 +11,9 @@ module swag_lane_queue #(
   output logic                  head_valid,
   output logic [WIDTH-1:0]      head_data,
   input  logic                  head_pop,
-  input  logic                  pop_next
+  input  logic                  pop_next,
+  output logic [3:0]            pop_ahead,
+  output logic [3:0]            pop_return
 );
 
   localparam int POINTER = BANK_DEPTH > 1 ? $clog2(BANK_DEPTH) : 1;
@@ -32,6 +34,8 @@ module swag_lane_queue #(
   logic [ORDER_POINTER:0]   order_count;
   logic [3:0]               current;
   logic [3:0]               current_next;
+  logic [3:0]               waiting_next;
+  logic                     through;
   logic [3:0]               popped_next;
   logic [3:0]               remaining;
   logic [3:0]               first;
@@ -99,7 +103,9 @@ module swag_lane_queue #(
   assign order_empty = order_count == '0;
   assign take_order = remaining == 4'd0 && !order_empty;
   assign push_order = |write && !(remaining == 4'd0 && order_empty);
-  assign current_next = remaining != 4'd0 ? remaining : !order_empty ? order_head : write;
+  assign through = remaining == 4'd0 && order_empty;
+  assign waiting_next = remaining != 4'd0 ? remaining : order_head;
+  assign current_next = through ? write : waiting_next;
   assign popped_next = pop_next ? current_next & (~current_next + 4'd1) : 4'd0;
 
   always_comb begin
@@ -143,6 +149,20 @@ module swag_lane_queue #(
       end
       order_count <= order_count + (ORDER_POINTER + 1)'(push_order) - (ORDER_POINTER + 1)'(take_order);
       current <= current_next;
+    end
+  end
+
+  // A writer that keeps credits gets one back a cycle ahead of the pop of
+  // its entry, which the next state already decides. A group written into an
+  // empty queue is popped before the writer could learn of it, so its pop is
+  // returned at the pop itself, from a register.
+  assign pop_ahead = pop_next && !through ? waiting_next & (~waiting_next + 4'd1) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_return <= 4'd0;
+    end else begin
+      pop_return <= pop_next && through ? write & (~write + 4'd1) : 4'd0;
     end
   end
 

@@ -1,5 +1,6 @@
 module swag_pane #(
-  parameter int NUM_SLICES = 8
+  parameter int NUM_SLICES = 8,
+  parameter int BANK_DEPTH = 4
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -9,15 +10,14 @@ module swag_pane #(
   input  logic [3:0][47:0]            group_field,
   input  logic [3:0][15:0]            group_value,
   input  logic [3:0][31:0]            group_time,
-  input  logic [3:0]                  group_after,
   input  logic [3:0]                  group_control,
   input  logic [1:0]                  group_control_kind,
   input  logic [1:0]                  group_control_operation,
   input  logic [31:0]                 group_control_argument,
   input  logic [31:0]                 group_control_time,
   output logic                        group_take,
-  input  logic [NUM_SLICES-1:0][3:0]  queue_full,
-  input  logic [NUM_SLICES-1:0][3:0]  queue_nearly_full,
+  input  logic [NUM_SLICES-1:0][3:0]  queue_pop_ahead,
+  input  logic [NUM_SLICES-1:0][3:0]  queue_pop_return,
   output logic [NUM_SLICES-1:0][3:0]  queue_write,
   output logic [3:0][62:0]            queue_data,
   input  logic [3:0]                  late_full,
@@ -32,6 +32,7 @@ module swag_pane #(
   localparam logic [1:0] SET_WINDOW = 2'd0;
   localparam logic [1:0] SET_LENGTH = 2'd1;
   localparam logic [1:0] CLEAR = 2'd2;
+  localparam int CREDIT = $clog2(BANK_DEPTH + 1);
 
   // pane state
   logic [3:0]  window;
@@ -55,6 +56,11 @@ module swag_pane #(
   logic                       room;
   logic                       blocked;
 
+  // queue bank credits
+  logic [CREDIT-1:0]          credit [NUM_SLICES][4];
+  logic [NUM_SLICES-1:0][3:0] has_one;
+  logic [NUM_SLICES-1:0][3:0] has_two;
+
   // stage 1: watermark and configuration
   logic             s1_valid;
   logic [3:0]       s1_lane;
@@ -62,7 +68,6 @@ module swag_pane #(
   logic [3:0][47:0] s1_field;
   logic [3:0][15:0] s1_value;
   logic [3:0][31:0] s1_time;
-  logic [3:0]       s1_after;
   logic [3:0]       s1_control;
   logic [1:0]       s1_control_kind;
   logic [1:0]       s1_operation;
@@ -105,19 +110,15 @@ module swag_pane #(
   logic [3:0][47:0] s2_field;
   logic [3:0][15:0] s2_value;
   logic [3:0][31:0] s2_time;
-  logic [3:0]       s2_after;
   logic [3:0]       s2_late;
-  logic [3:0]       s2_early;
+  logic [3:0]       s2_skip;
   logic [11:0]      s2_sequence;
-  logic [3:0]       s2_control;
   logic             s2_close;
   logic             s2_clear;
   logic [3:0]       s2_close_count;
   logic             s2_then_clear;
   logic [3:0]       s2_command_window;
   logic [11:0]      s2_command_sequence;
-  logic [3:0]       late;
-  logic [3:0]       early;
   logic [3:0]       first_late;
   logic [3:0]       first_early;
 
@@ -137,7 +138,6 @@ module swag_pane #(
       s1_field <= group_field;
       s1_value <= group_value;
       s1_time <= group_time;
-      s1_after <= group_after;
       s1_control <= group_control;
       s1_control_kind <= group_control_kind;
       s1_operation <= group_control_operation;
@@ -154,8 +154,11 @@ module swag_pane #(
     end
   end
 
-  // Stage 1 waits until every queue lane that it may write has room, counting
-  // the write of the group in stage 2 as done and this cycle's pops.
+  // Stage 1 waits until every queue bank that it may write has a credit left
+  // after the write of the group in stage 2. A credit is spent by the write
+  // and given back by the queue a cycle ahead of the pop, straight into the
+  // count, so the wires from the far queues end at a register here and not
+  // on the path to the hold of stage 1.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_need
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       assign need[slice][lane] = s1_valid && s1_lane[lane]
@@ -164,15 +167,30 @@ module swag_pane #(
     end
   end
 
-  // Any event of stage 1 waits for its late queue lane, but only events
-  // that spill, or may spill behind the control slot, count as in flight
-  // from stage 2. A lane of one entry thus holds up only real spills.
+  // Any event of stage 1 waits for its late queue lane, so the compares stay
+  // off this path, but only events that spill count as in flight from stage 2.
   for (genvar lane = 0; lane < 4; lane++) begin : g_late_need
     assign late_need[lane] = s1_valid && s1_lane[lane] && s1_kind[lane] == KIND_EVENT;
-    assign late_spill[lane] = late_need[lane] && (s1_after[lane] || first_late[lane] || first_early[lane]);
+    assign late_spill[lane] = late_need[lane] && (first_late[lane] || first_early[lane]);
   end
 
-  assign room = (need & (queue_full | (queue_nearly_full & s2_need))) == '0
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      assign has_one[slice][lane] = credit[slice][lane] != CREDIT'(0);
+      assign has_two[slice][lane] = credit[slice][lane] > CREDIT'(1);
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          credit[slice][lane] <= CREDIT'(BANK_DEPTH);
+        end else begin
+          credit[slice][lane] <= credit[slice][lane] - CREDIT'(queue_write[slice][lane])
+                               + CREDIT'(queue_pop_ahead[slice][lane]) + CREDIT'(queue_pop_return[slice][lane]);
+        end
+      end
+    end
+  end
+
+  assign room = (need & ~(has_two | (has_one & ~queue_write))) == '0
              && (late_need & (late_full | (late_nearly_full & s2_late_need))) == 4'd0;
 
   always_ff @(posedge clk) begin
@@ -299,7 +317,7 @@ module swag_pane #(
     end
   end
 
-  // lanes ahead of the control slot see the pane state left by earlier groups
+  // a group ends at its control slot, so every event sees the pane state left by earlier groups
   for (genvar lane = 0; lane < 4; lane++) begin : g_first
     assign first_late[lane] = s1_time[lane] < pane_start;
     assign first_early[lane] = !pane_end_beyond && s1_time[lane] >= pane_end;
@@ -312,11 +330,8 @@ module swag_pane #(
     s2_field <= s1_field;
     s2_value <= s1_value;
     s2_time <= s1_time;
-    s2_after <= s1_after;
     s2_late <= first_late;
-    s2_early <= first_early;
     s2_sequence <= sequence_number;
-    s2_control <= s1_control;
     s2_close <= close_now;
     s2_clear <= s1_clear;
     s2_close_count <= close_count;
@@ -333,29 +348,25 @@ module swag_pane #(
     end
   end
 
-  // commands and late or early spills
+  // lanes that write no command: late and early events, and a watermark that closes no pane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_skip
+    always_ff @(posedge clk) begin
+      if (s1_kind[lane] == KIND_EVENT) begin
+        s2_skip[lane] <= first_late[lane] || first_early[lane];
+      end else begin
+        s2_skip[lane] <= s1_control_kind == KIND_WATERMARK && !reach[1];
+      end
+    end
+  end
+
+  // commands and late or early spills, straight from registers
+  assign queue_write = s2_need & ~{NUM_SLICES{s2_skip}};
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_write
-    logic is_event;
-    logic queued;
-    logic spilled;
-    logic broadcast;
-
-    // lanes behind the control slot see the state that it left
-    assign late[lane] = s2_after[lane] ? s2_time[lane] < pane_start : s2_late[lane];
-    assign early[lane] = s2_after[lane] ? !pane_end_beyond && s2_time[lane] >= pane_end : s2_early[lane];
-
-    // An event behind the control slot is queued before its compare is done,
-    // so the compare stays off the queue's write enables. One that turns out
-    // late or early is queued as type 0, which its port drops.
-    assign is_event = s2_valid && s2_lane[lane] && s2_kind[lane] == KIND_EVENT;
-    assign spilled = is_event && (late[lane] || early[lane]);
-    assign queued = is_event && (s2_after[lane] || !(s2_late[lane] || s2_early[lane]));
-    assign broadcast = s2_valid && s2_control[lane] && (s2_close || s2_clear);
-
     // a close carries its following clear in bits the slice never sees
     always_comb begin
       if (s2_kind[lane] == KIND_EVENT) begin
-        queue_data[lane] = {s2_value[lane], s2_field[lane][44:7], s2_field[lane][6:0], 1'b0, !spilled};
+        queue_data[lane] = {s2_value[lane], s2_field[lane][44:7], s2_field[lane][6:0], 2'd1};
       end else if (s2_close) begin
         queue_data[lane] = {40'd0, s2_then_clear, s2_command_sequence, s2_command_window, s2_close_count, 2'd2};
       end else begin
@@ -363,14 +374,8 @@ module swag_pane #(
       end
     end
 
-    for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_slice
-      assign queue_write[slice][lane] = (queued && s2_field[lane][47:45] == 3'(slice)) || broadcast;
-    end
-
-    assign late_write[lane] = spilled;
-    assign late_data[lane] = {late[lane] ? 2'd2 : 2'd3,
-                              s2_after[lane] ? sequence_number : s2_sequence,
-                              s2_time[lane], s2_value[lane], s2_field[lane]};
+    assign late_write[lane] = s2_valid && s2_lane[lane] && s2_kind[lane] == KIND_EVENT && s2_skip[lane];
+    assign late_data[lane] = {s2_late[lane] ? 2'd2 : 2'd3, s2_sequence, s2_time[lane], s2_value[lane], s2_field[lane]};
   end
 
 endmodule

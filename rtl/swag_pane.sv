@@ -95,6 +95,11 @@ module swag_pane #(
   logic             then_clear;
   logic [32:0]      clear_end;
   logic [35:0]      start_plus [1:9];
+  logic [35:0]      length_times [1:9];
+  logic [33:0]      times_three;
+  logic [34:0]      times_five;
+  logic [34:0]      times_seven;
+  logic [35:0]      times_nine;
 
   logic             divide_busy;
   logic             divide_done;
@@ -127,8 +132,10 @@ module swag_pane #(
                         || (group_control_kind == KIND_CONFIG && group_control_operation == CLEAR);
 
   // A watermark or clear reads the boundaries one cycle after the previous
-  // one has moved the pane start, so two of them never enter stage 1 back to back.
-  assign blocked = |group_control && group_broadcast && s1_valid && s1_broadcast;
+  // one has moved the pane start, and two cycles after a clear, whose new
+  // length reaches the boundaries through the registered multiples.
+  assign blocked = |group_control && group_broadcast
+                && ((s1_valid && s1_broadcast) || (s2_valid && s2_clear));
   assign group_take = group_valid && !hold && !blocked;
 
   always_ff @(posedge clk) begin
@@ -297,20 +304,29 @@ module swag_pane #(
     end
   end
 
-  // Boundaries P + i L follow the pane state one cycle later. Each is a sum
-  // of the start and at most two shifted copies of the length, and one that
-  // passes 2^32 is marked beyond every time.
-  assign start_plus[1] = {4'd0, pane_start} + {4'd0, pane_length};
-  assign start_plus[2] = {4'd0, pane_start} + {3'd0, pane_length, 1'd0};
-  assign start_plus[3] = {4'd0, pane_start} + {4'd0, pane_length} + {3'd0, pane_length, 1'd0};
-  assign start_plus[4] = {4'd0, pane_start} + {2'd0, pane_length, 2'd0};
-  assign start_plus[5] = {4'd0, pane_start} + {4'd0, pane_length} + {2'd0, pane_length, 2'd0};
-  assign start_plus[6] = {4'd0, pane_start} + {3'd0, pane_length, 1'd0} + {2'd0, pane_length, 2'd0};
-  assign start_plus[7] = {4'd0, pane_start} + {1'd0, pane_length, 3'd0} - {4'd0, pane_length};
-  assign start_plus[8] = {4'd0, pane_start} + {1'd0, pane_length, 3'd0};
-  assign start_plus[9] = {4'd0, pane_start} + {1'd0, pane_length, 3'd0} + {4'd0, pane_length};
+  // The odd multiples of the length are registered, so each boundary P + i L
+  // is a single add. It follows the pane start one cycle later and the length
+  // two cycles later, and one that passes 2^32 is marked beyond every time.
+  always_ff @(posedge clk) begin
+    times_three <= {2'd0, pane_length} + {1'd0, pane_length, 1'd0};
+    times_five <= {3'd0, pane_length} + {1'd0, pane_length, 2'd0};
+    times_seven <= {pane_length, 3'd0} - {3'd0, pane_length};
+    times_nine <= {4'd0, pane_length} + {1'd0, pane_length, 3'd0};
+  end
+
+  assign length_times[1] = {4'd0, pane_length};
+  assign length_times[2] = {3'd0, pane_length, 1'd0};
+  assign length_times[3] = {2'd0, times_three};
+  assign length_times[4] = {2'd0, pane_length, 2'd0};
+  assign length_times[5] = {1'd0, times_five};
+  assign length_times[6] = {1'd0, times_three, 1'd0};
+  assign length_times[7] = {1'd0, times_seven};
+  assign length_times[8] = {1'd0, pane_length, 3'd0};
+  assign length_times[9] = times_nine;
 
   for (genvar index = 1; index <= 9; index++) begin : g_boundary
+    assign start_plus[index] = {4'd0, pane_start} + length_times[index];
+
     always_ff @(posedge clk) begin
       boundary[index] <= start_plus[index][31:0];
       boundary_beyond[index] <= |start_plus[index][35:32];

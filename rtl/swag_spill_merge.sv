@@ -21,7 +21,12 @@ module swag_spill_merge #(
   logic [NUM_SLICES-1:0]        stage_valid;
   logic [NUM_SLICES-1:0][75:0]  stage_data;
   logic [NUM_SLICES-1:0]        stage_pop;
-  logic                         late_room;
+  logic [1:0]                   end_room;
+  logic [1:0]                   end_valid;
+  logic [1:0][75:0]             end_data;
+  logic [1:0]                   end_pop;
+  logic [1:0]                   late_credits;
+  logic                         late_return;
   logic                         top_valid;
   logic [109:0]                 top_data;
   logic                         top_pop;
@@ -68,8 +73,41 @@ module swag_spill_merge #(
     );
   end
 
-  // late and early spills arrive along the central channel
-  assign late_pop = late_valid && late_room;
+  // Each chain ends in a link beside the spill port, so the wire from the
+  // chain's last stage has a cycle of its own.
+  for (genvar chain = 0; chain < 2; chain++) begin : g_end
+    localparam int LAST = chain == 0 ? HALF - 1 : NUM_SLICES - 1;
+
+    assign stage_pop[LAST] = stage_valid[LAST] && end_room[chain];
+
+    swag_link #(
+      .WIDTH(76)
+    ) u_end_link (
+      .clk      (clk),
+      .rst_n    (emit_rst_n),
+      .in_valid (stage_pop[LAST]),
+      .in_data  (stage_data[LAST]),
+      .room     (end_room[chain]),
+      .out_valid(end_valid[chain]),
+      .out_data (end_data[chain]),
+      .out_pop  (end_pop[chain])
+    );
+  end
+
+  // Late and early spills arrive along the central channel. The late queue
+  // keeps a credit for each entry of the link and gets it back a cycle after
+  // the link's pop, so no ready crosses the die.
+  assign late_pop = late_valid && late_credits != 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (!emit_rst_n) begin
+      late_credits <= 2'd2;
+      late_return <= 1'b0;
+    end else begin
+      late_credits <= late_credits - 2'(late_pop) + 2'(late_return);
+      late_return <= top_pop;
+    end
+  end
 
   swag_link #(
     .WIDTH(110)
@@ -78,14 +116,14 @@ module swag_spill_merge #(
     .rst_n    (emit_rst_n),
     .in_valid (late_pop),
     .in_data  (late_data),
-    .room     (late_room),
+    .room     (),
     .out_valid(top_valid),
     .out_data (top_data),
     .out_pop  (top_pop)
   );
 
   // round robin over the north chain, the south chain and the top's own spills
-  assign source_valid = {top_valid, stage_valid[NUM_SLICES-1], stage_valid[HALF-1]};
+  assign source_valid = {top_valid, end_valid};
 
   always_comb begin
     case (turn)
@@ -97,17 +135,14 @@ module swag_spill_merge #(
 
   always_comb begin
     case (pick)
-      2'd0: picked = {2'd1, stage_data[HALF-1][72:61], 32'd0, stage_data[HALF-1][60:45],
-                      stage_data[HALF-1][75:73], stage_data[HALF-1][44:0]};
-      2'd1: picked = {2'd1, stage_data[NUM_SLICES-1][72:61], 32'd0, stage_data[NUM_SLICES-1][60:45],
-                      stage_data[NUM_SLICES-1][75:73], stage_data[NUM_SLICES-1][44:0]};
+      2'd0: picked = {2'd1, end_data[0][72:61], 32'd0, end_data[0][60:45], end_data[0][75:73], end_data[0][44:0]};
+      2'd1: picked = {2'd1, end_data[1][72:61], 32'd0, end_data[1][60:45], end_data[1][75:73], end_data[1][44:0]};
       default: picked = top_data;
     endcase
   end
 
   assign source_pop = record_ready && |source_valid ? 3'b001 << pick : 3'b000;
-  assign stage_pop[HALF-1] = source_pop[0];
-  assign stage_pop[NUM_SLICES-1] = source_pop[1];
+  assign end_pop = source_pop[1:0];
   assign top_pop = source_pop[2];
 
   always_ff @(posedge clk) begin
@@ -124,7 +159,8 @@ module swag_spill_merge #(
   );
 
   swag_axis_out #(
-    .WIDTH(128)
+    .WIDTH(128),
+    .SKID (1'b1)
   ) u_spill_port (
     .clk       (clk),
     .rst_n     (emit_rst_n),

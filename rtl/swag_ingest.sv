@@ -105,14 +105,11 @@ module swag_ingest (
     end
   end
 
-  // Ready is registered, so it is raised only while the buffer could still
-  // take the beat in the pin register and the one that ready lets in.
   always_ff @(posedge clk) begin
-    if (!rst_n || !port_rst_n) begin
+    if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
       count <= 2'd0;
-      s_axis_ingest_tready <= 1'b0;
     end else begin
       if (push) begin
         write_pointer <= !write_pointer;
@@ -121,6 +118,17 @@ module swag_ingest (
         read_pointer <= !read_pointer;
       end
       count <= count_next;
+    end
+  end
+
+  // Ready is registered, so it is raised only while the buffer could still
+  // take the beat in the pin register and the one that ready lets in. The
+  // reset pin reaches this register alone, because the pin lies far from
+  // the ingest edge. What the buffer takes before its own reset is dropped.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_rst_n) begin
+      s_axis_ingest_tready <= 1'b0;
+    end else begin
       s_axis_ingest_tready <= 2'(count_next) + 2'(s_axis_ingest_tready) <= 2'd1;
     end
   end

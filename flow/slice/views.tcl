@@ -17,9 +17,14 @@ close $filtered
 set ::clock_tree_built 1
 read_sdc $::env(BUILD)/views_$::env(CORNER).sdc
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(BUILD)/views_$::env(CORNER).spef
-read_spef $::env(BUILD)/views_$::env(CORNER).spef
+# a placed database has no wires to extract, so its views take estimated parasitics
+if {[string match 3_place* $::env(VIEW_STAGE)]} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $::env(BUILD)/views_$::env(CORNER).spef
+    read_spef $::env(BUILD)/views_$::env(CORNER).spef
+}
 
 write_timing_model -library_name $::env(TOP)_$::env(CORNER) $::env(BUILD)/$::env(TOP)_$::env(CORNER).lib
 if {$::env(CORNER) eq "SS"} {

@@ -17,3 +17,9 @@ slice_cts_1,swag_slice,4_cts,35.3,0.0,9.2,,,7651.8
 slice_route_1,swag_slice,6_final,46.8,0.0,5.3,0,0,7680.3
 slice_signoff_1,swag_slice,signoff,63.7,0.0,5.0,0,0,7680.3
 slice_signoff_2,swag_slice,signoff,51.2,0.0,5.5,0,0,8121.6
+top_rtl_1,swag,3_place,-173.2,-5941.6,17.7,,,10115.2
+top_rtl_2,swag,3_place,-279.1,-20347.3,20.9,,,9857.2
+top_rtl_3,swag,3_place,-128.0,-9574.3,20.8,,,10065.1
+top_rtl_4,swag,3_place,-97.4,-1379.9,16.7,,,10278.0
+top_rtl_5,swag,3_place,-12.0,-12.0,20.9,,,10306.8
+top_rtl_6,swag,3_place,-28.4,-57.5,19.8,1,,10259.7

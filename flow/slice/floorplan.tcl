@@ -61,9 +61,7 @@ set right [to_um [$core xMax]]
 set top [to_um [$core yMax]]
 set channel $::env(PIN_CHANNEL)
 set west_outer $left
-set west_inner [expr {$west_outer + $regfile_width + $channel}]
 set east_outer [expr {$right - $sram_width}]
-set east_inner [expr {$east_outer - $channel - $regfile_width}]
 
 # a macro by its master and a pattern of its instance path, escapes taken out
 proc find_macro {master pattern} {
@@ -131,15 +129,18 @@ proc place_column {x orient direction members} {
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
     }
+    return $x
 }
 
 # pins face east in the west columns (MY) and west in the east columns (R0)
 set bank fakeregfile_128x64
 set ram fakeram7_128x64
-place_column $west_outer MY 1 [list $bank {g_pane\[0\]\.u_pane_bank\.} $bank {g_pane\[1\]\.u_pane_bank\.} $bank {g_pane\[2\]\.u_pane_bank\.}]
-place_column $west_inner MY 1 [list $bank {u_key_state\.} $bank {g_pane\[3\]\.u_pane_bank\.} $bank {g_pane\[4\]\.u_pane_bank\.}]
-place_column $east_inner R0 -1 [list $bank {g_pane\[5\]\.u_pane_bank\.} $bank {g_pane\[6\]\.u_pane_bank\.} $bank {g_pane\[7\]\.u_pane_bank\.}]
-place_column $east_outer R0 -1 [list $ram {u_window_totals\.} $ram {u_front_stack_0\.} $ram {u_front_stack_1\.}]
+# Each inner column is set from where its outer column landed, since the snap to the M5 tracks
+# can move an outer column inwards and would take a few nm off the pin channel between them.
+set west_outer [place_column $west_outer MY 1 [list $bank {g_pane\[0\]\.u_pane_bank\.} $bank {g_pane\[1\]\.u_pane_bank\.} $bank {g_pane\[2\]\.u_pane_bank\.}]]
+set west_inner [place_column [expr {$west_outer + $regfile_width + $channel}] MY 1 [list $bank {u_key_state\.} $bank {g_pane\[3\]\.u_pane_bank\.} $bank {g_pane\[4\]\.u_pane_bank\.}]]
+set east_outer [place_column $east_outer R0 -1 [list $ram {u_window_totals\.} $ram {u_front_stack_0\.} $ram {u_front_stack_1\.}]]
+set east_inner [place_column [expr {$east_outer - $channel - $regfile_width}] R0 -1 [list $bank {g_pane\[5\]\.u_pane_bank\.} $bank {g_pane\[6\]\.u_pane_bank\.} $bank {g_pane\[7\]\.u_pane_bank\.}]]
 check_macros
 
 # keep-outs and taps

@@ -12,7 +12,9 @@ TOP_SCRIPTS := flow/top/settings.tcl flow/common/platform.tcl flow/common/checks
 $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/reports/3_congestion.rpt: \
 	THREADS = $(TOP_THREADS)
 
-# synthesis, with the slice as a black box
+# synthesis, with the slice as a black box; the file list is read here too, because make
+# expands a rule's inputs where it stands and this file is included ahead of the slice's settings
+RTL_FILES ?= $(shell sed -e 's/#.*//' rtl/files.f)
 TOP_RTL_FILES = $(filter-out rtl/swag_slice.sv,$(RTL_FILES)) $(TOP_BUILD)/swag_slice_blackbox.sv
 
 $(TOP_BUILD)/swag_slice_blackbox.sv: rtl/swag_slice.sv flow/top/slice_blackbox.py

@@ -142,7 +142,7 @@ Each round is invertible, so the mix is a bijection. The slice is h[47:45], the 
 Flow control and back-pressure
 ------------------------------
 
-The top accepts an ingest beat only when every slice command queue that the beat writes has room for it. ``s_axis_ingest_tready`` is driven from a register, so a beat can be refused for one cycle after room appears. A beat that holds more than one watermark or configuration slot takes one extra cycle for each additional one. A watermark that crosses more than eight panes takes up to 40 extra cycles while the top computes the new pane start. With hashed keys and no back-pressure, the engine takes four events every cycle.
+The top accepts an ingest beat only when every slice command queue that the beat writes has room for it. ``s_axis_ingest_tready`` is driven from a register, so a beat can be refused for one cycle after room appears. A watermark or configuration slot that is followed by more slots in its beat takes one extra cycle, since the slots behind it are taken in the next cycle. A watermark or clear right behind a clear takes one cycle more. A watermark that crosses more than eight panes takes up to 40 extra cycles while the top computes the new pane start. With hashed keys and no back-pressure, the engine takes four events every cycle.
 
 Low ``m_axis_emit_tready`` fills the record buffers of the slices. Once a slice's buffer is full its sweep waits, events of keys that it has already stepped continue, and its command queue fills once an event needs a step that cannot run. Ingest then stops. Low ``m_axis_spill_tready`` stops a slice as soon as it has a tag miss that it cannot queue, and stops ingest at the next late or early event that the top cannot queue. No record is lost or duplicated under any back-pressure, and raising ready again resumes the engine from where it stopped.
 

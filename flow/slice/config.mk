@@ -13,7 +13,9 @@ CORE_UTILIZATION := 0.54
 PLACE_GROWTH := 1.05
 CORE_MARGIN := 1.08
 MACRO_HALO := 1.0
-PIN_CHANNEL := 5.0
+# The columns snap to the 48 nm M5 tracks, so the channel comes out between this and one track more.
+# A full 5.0 moves the east inner column one track west, where its pins left 22 router markers.
+PIN_CHANNEL := 4.95
 TAP_DISTANCE := 30
 MACRO_STRAP_PITCH := 1.08
 SIGNAL_LAYERS := M2-M6

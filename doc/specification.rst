@@ -7,6 +7,8 @@ The engine is a top, ``swag``, over eight identical hardened slices, ``swag_slic
 
 The ports, the record fields and the outcome of every request are specified in the Interface chapter. This chapter says how the engine produces them.
 
+The RTL is frozen at commit ef5b8f5 ("Reset the ingest buffer from the ingest's own reset and leave only the ready register on the reset pin"). From that commit on, an RTL change needs a reason from a run record, from the design review or from a failing test, and the slice ports keep the cycle behaviour of the frozen RTL (see ECO).
+
 Function
 --------
 
@@ -32,22 +34,25 @@ Unit                     Function
 =======================  ======================================================================================
 ingest                   pin register, a two-beat skid buffer and the split of a beat into groups
 key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
-pane control             three stages: panes crossed, late and early tests, queue writes; a divider for far watermarks
-credit crossbar          one command queue per slice with four write ports, and a command port with eight credits
+pane control             three stages (panes crossed with late and early tests, queue writes), bank credits and a divider
+credit crossbar          one command queue per slice with four write ports, and a command port with 16 credits
+late queue               two entries per ingest lane for the top's late and early records
 result merge             two chains of four stages, one stage per slice, along the north and south bus strips
 packer                   one item from each chain per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
-spill merge              two chains like the result merge, and the top's own late and early records
+spill merge              two chains like the result merge, each ending in a two-entry link, and a skid register at the port
 reset tree               pin register, a register per region and a register per slice
 =======================  ======================================================================================
 
 Ingest and crossbar
 ~~~~~~~~~~~~~~~~~~~
 
-The pin register feeds a skid buffer of two beats, which is passed by while it is empty. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer could still take the beat in the pin register and the one that ready lets in. The buffer's head is split into groups of slots with at most one watermark or configuration slot each, so a beat with two of them takes two cycles.
+The pin register feeds a skid buffer of two beats, which is passed by while it is empty. ``s_axis_ingest_tready`` is registered, so it is raised only while the buffer could still take the beat in the pin register and the one that ready lets in. The buffer's head is split into groups of slots, and a group ends at its watermark or configuration slot. A control slot followed by more slots in its beat therefore costs one cycle, because the slots behind it form the next group. Every event is then classified against pane state that earlier groups have left in registers, which keeps the late and early compares off the path from a control slot into the queue writes (run record Top placement: the engine's long paths closed in the RTL).
 
-Pane control keeps the boundaries P + iL for i = 1 to 9 in registers, one cycle behind every change of P, and compares a watermark with all of them at once. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. Events are classified against P and L in slot order, so a watermark or clear in slot 1 acts on the event in slot 2 of the same group. A group is taken only when every command queue lane that it may write has room, and moves on from classification only when the top's queue of late and early records has room for its spills. A late or early event goes straight to the spill merge. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+Pane control keeps the boundaries P + iL for i = 1 to 9 in registers and compares a watermark with all of them at once. The odd multiples 3L, 5L, 7L and 9L are registered as well, so that each boundary is a single add of P and one multiple. The boundaries follow a change of P one cycle later and a change of L two cycles later. A watermark or clear therefore waits one cycle behind a watermark or clear ahead of it, and one cycle more behind a clear. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. A watermark or clear acts on every event of later groups.
 
-Each slice's command queue has one bank of four entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps eight credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
+The first stage takes a group only when every command queue bank that it may write has a credit. The pane control keeps one credit count per bank of every slice's queue. A write spends a credit, and the queue returns it from a register one cycle ahead of its pop, so the full flags of the queues in the bus strips never reach the hold of the first stage. A group moves on from classification only when the late queue has room for its spills. A late or early event goes to the late queue. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+
+Each slice's command queue has one bank of four entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps 16 credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
 
 Result merge and emit framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -56,12 +61,12 @@ Each slice's records and end markers enter its stage of a merge chain, which reg
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 
-The spill merge has the same two chains without the framing. At the emit strip it takes, round-robin, the north chain, the south chain and the top's own late and early records, which arrive from the ingest strip along the central channel.
+The spill merge has the same two chains without the framing. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, because its ready pin loads the output register alone (see Reset for the bits of that register that are reset).
 
 Slice
 -----
 
-A slice takes one command per cycle from an input buffer of eight commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
+A slice takes one command per cycle from an input buffer of 16 commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
 
 State in flops
 ~~~~~~~~~~~~~~
@@ -223,10 +228,12 @@ An allocating event writes the key state with its tag, an empty front stack and 
 Buffers
 ~~~~~~~
 
+The input buffer held eight commands until the sustained workload of the engine bench reached only 3.99 events per cycle with it. Sixteen commands, with 16 credits per slice at the top, take it to 4.00 (run record Cell counts and the slice count).
+
 =================  =======  =============================================================================
 Buffer             Entries  Notes
 =================  =======  =============================================================================
-input buffer       8        commands, one credit each
+input buffer       16       commands, one credit each, sized for the sustained workload
 record buffer      64       records and end markers, in flops with a clock gate per entry, then the output register
 spill queue        8        tag misses
 =================  =======  =============================================================================
@@ -234,14 +241,16 @@ spill queue        8        tag misses
 Reset
 -----
 
-``rst_n`` is synchronous and active low. The top registers it at the pin, then once more per region (ingest strip, emit strip, north strip, south strip) and once more per slice, and each slice registers it again at its own pin before fanning it out. Every queue, buffer, counter, credit count and valid bit is reset. SRAM contents, and data registers whose meaning depends on a valid bit, are not. The registers of ``s_axis_ingest_tready``, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` also take the pin itself as a reset, so they fall in the first cycle in which the pin is low.
+``rst_n`` is synchronous and active low. The top registers it at the pin, then once more per region (ingest strip, emit strip, north strip, south strip) and once more per slice, and each slice registers it again at its own pin before fanning it out. Every queue, buffer, counter, credit count and valid bit is reset from its region's register. SRAM contents, and data registers whose meaning depends on a valid bit, are not reset. The ``tkeep`` and ``tlast`` bits of the emit port's output register are reset, so that no control output is unknown before the first emit beat.
+
+Only the port registers take the pin itself as well as their region's reset: ``s_axis_ingest_tready``, ``m_axis_emit_tvalid``, ``m_axis_spill_tvalid``, and the ``tkeep`` and ``tlast`` bits of the emit port. They fall in the first cycle in which the pin is low. The ingest skid buffer takes the ingest region's reset, because the pin at the middle of the north edge is too far from the ingest on the west edge to reach its pointers in one cycle. A beat that is still in the buffer when the buffer's own reset acts is dropped. A registered copy of the pin was tried for the port registers and made them fall one edge late, which the engine testbench's reset runs fail (run record Top placement: the engine's long paths closed in the RTL).
 
 With edge 0 the first clock edge that samples ``rst_n`` low and N the number of cycles for which it is held low, the levels are in reset at these edges:
 
 ==========================================================  =============  ============
 Flops                                                       First edge     Last edge
 ==========================================================  =============  ============
-port registers of ``tready`` and ``tvalid``                 0              N - 1
+port registers at the pins                                  0              N + 1
 ingest, pane control, command queues and ports, merges      2              N + 1
 slice logic                                                 4              N + 3
 ==========================================================  =============  ============
@@ -252,18 +261,20 @@ The minimum length follows from the handshakes between the top and the slices, w
 2. A command that the top launched before its reset leaves the top's port register at edge 1 at the latest and is in the slice's input buffer by edge 3, which the slice's reset clears at edge 4. This sets no further bound.
 3. After reset the first command is on a slice's pins no earlier than after edge N + 8 (the ingest pin register, three pane-control stages, the command queue and the command port's register), four edges after the slice has left reset.
 
-The tree and its handshakes therefore need three cycles, and the 16 cycles of Interface, section Reset, hold with a margin of 13 cycles for register levels that timing closure may add to the reset tree. Each such level delays the entry into and the exit from reset equally, so it adds one cycle to the need only where it stands between the top's logic and a slice. The benches hold ``rst_n`` low for 16 cycles.
+The tree and its handshakes therefore need three cycles, and the 16 cycles of Interface, section Reset, hold with a margin of 13 cycles for register levels that timing closure may add to the reset tree. Each such level delays the entry into and the exit from reset equally, so it adds one cycle to the need only where it stands between the top's logic and a slice. The benches hold ``rst_n`` low for 16 cycles, and their reset runs also start every slice register from a random value (run record Reset from a random start).
+
+The slice's assertions, including the single-port check in ``sram_1p_128x64``, are enabled only while the pin is high and the slice's reset register has been released. At the first edges of a random start the reset register itself is random, and the assertions fired on state that the reset was about to clear.
 
 Throughput
 ----------
 
 With hashed keys each slice gets on average a quarter of the events (one of eight slices, four events per cycle), that is half an event per cycle. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle. Eight slices are therefore enough for four events per cycle, with the input buffers absorbing the bursts of a random hash.
 
-The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimated sweep is about 280 cycles, under the 300 of the targets. With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
+The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimate is about 280 cycles, and the slice bench measured 276 with 128 live keys and its result output ready one cycle in four (run record Slice sign-off 2: SIGNOFF PASS). With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
 
 A close of 1,024 live keys takes 512 cycles to drain through the emit port. Closes that follow each other faster than that are bounded by the emit port and not by the slices, as Interface, section Throughput and latency, states.
 
-The figures are measured by the benches: the slice bench reports ``events_per_cycle``, ``sweep_events_per_cycle`` and ``sweep_cycles``, and the engine bench's sustained workload reports ``events_per_cycle`` (see Targets).
+The slice bench reports ``events_per_cycle``, ``sweep_events_per_cycle`` and ``sweep_cycles``, and the engine bench's sustained workload reports ``events_per_cycle``. Their results are given under Targets.
 
 Clocking
 --------
@@ -272,14 +283,16 @@ There is one clock, ``clk``. It enters at the middle of the north edge of the to
 
 The slices are identical, so their internal insertion delays are equal. The top's tree balances its own flops and the eight slice clock pins against that delay, so that a top flop sees the same insertion as a slice flop. The slice's tree is built first, and its measured insertion sets the target of the top's tree at the slice pins.
 
-No tree has been built yet, so the split of the 595 ps is an estimate, at about 50 ps per buffer level at SS (the ``BUFx4`` delay of run record Slice port budgets). Inside a slice about 13,300 sinks (flops, clock gates and 21 macro clock pins) need four buffer levels at a fanout of about 12, and a gated flop adds its clock gate, about 260 ps in all. From the top's clock pin the farthest slice clock pin lies about 410 um away (180 um down to the central channel and 230 um along it), which takes about four buffer levels on M6 and M7, about 200 ps. The sum, about 460 ps, leaves about 135 ps under the cap. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume.
+The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sinks over 40 um, six levels deep. The macros' 21 clock pins are taken off the net while the tree is built and then each gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, because a macro clock pin loads as much as a whole leaf of flops (run record Slice clock tree 1: macro clocks and tree cells). On the routed slice the late arrivals from its ``clk`` pin are 199 to 250 ps at SS and 122 to 160 ps at FF, a spread of 50.8 ps at SS (run record Clock insertion and skew).
+
+That leaves 345 ps of the 595 ps for the top's tree from its port to the slice clock pins, where about 200 ps was estimated (four buffer levels on M6 and M7 over the 410 um from the port to the farthest slice pin). The slice's spread already takes about half of the 100 ps of skew, so the top's tree must land every slice clock pin and its own flops within about 49 ps of each other at the slice's mean. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume. The top's tree is being built, and until it is routed the insertion and skew through it are not measured.
 
 Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry through the ``clock_gate`` wrapper, and synthesis infers the others from register enables of eight bits or more, 279 in all in the slice (run record Slice placement 1).
 
 Scan
 ----
 
-Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains of 3,273 or 3,274 flops (run record Slice placement 2) and the top's flops into eight segments of equal length, 2,335 or 2,336 flops on the first engine RTL, which with the slice chains of that run made top chains of 15,358 or 15,359 flops (run record Top placement on the placed slice). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of a chain of about 15,400 flops takes about 154 us.
+Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains and the top's flops into eight segments of equal length. On the routed slice the chains hold 3,401 or 3,402 flops, and the top chains, each through its slice's four, hold 15,784 or 15,785 flops (run record Scan shift through every chain). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of a top chain takes 158 us.
 
 Floorplan
 ---------
@@ -296,15 +309,17 @@ Macro                         Size                       Count  Area
 ``fakeram7_128x64``           16.72 x 21.6 um            3      1,083 um^2
 ============================  =========================  =====  ============
 
-The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a 1 um halo at each end). The standard cells are counted after the scan swap, with 5% added for what placement inserts (port buffers, the reset and ``scan_en`` trees, repair). The flow computes this from the synthesized netlist at every run. For the committed RTL (run record Slice placement 2: 31,207 cells, 13,094 of them flops) it gives:
+The core area is (standard cells + macros) / 0.54, and the side is its square root, but at least the height of a column of three pane banks (100.8 um plus a 1 um halo at each end). The standard cells are counted after the scan swap, with 5% added for what placement inserts (port buffers, the reset and ``scan_en`` trees, repair). The flow computes this from the synthesized netlist at every run. The first committed RTL (run record Slice placement 2: 31,207 cells, 13,094 of them flops) gave:
 
 .. code-block:: text
 
    core = (6,758 um2 x 1.05 + 3,612 um2) / 0.54 = 19,830 um2, 140.9 um square
 
-The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um lies between core and die. The placed slice came out at 53.8%, against 54.0% for the first netlist (run records Slice placement 1 and 2), so the 5% allowance stands. The flops are about twice the early estimate, because the record buffer alone holds 64 entries of 123 bits, and the outline grew with them from the 130 um first expected.
+The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um lies between core and die. That slice placed at 53.8%, against 54.0% for the first netlist (run records Slice placement 1 and 2), so the 5% allowance stands. The flops are about twice the early estimate, because the record buffer alone holds 64 entries of 123 bits, and the outline grew with them from the 130 um first expected.
 
-Every macro has its pins on its west edge, on M4, and its M4 supply stripes run horizontally. Only R0 and MY keep both, so the macros stand in two-deep columns along the west and east edges, flush with the top of the core:
+The 16-command input buffer added about 900 cells. With it the core is 20,408 um^2, 142.88 x 142.83 um, in a die of 145.04 x 144.99 um, and the routed slice, with its clock tree, hold buffers and repair, fills 58.0% of the core (run records Slice sign-off 2: SIGNOFF PASS and Top placement: the engine's long paths closed in the RTL).
+
+Every macro has its pins on its west edge, on M4, and its M4 supply stripes run horizontally. Only R0 and MY keep both, so the macros stand in two-deep columns along the west and east edges, at the top of the core:
 
 ==============  ============  ===========  ===================================================
 Column          Orientation   Pins face    Macros, north to south
@@ -315,7 +330,7 @@ east inner      R0            west         pane banks 5, 6, 7
 east outer      R0            west         window totals, front stack 0, front stack 1
 ==============  ============  ===========  ===================================================
 
-Each outer column's pins face a 5 um pin channel before the inner column, and the inner columns face the logic. The key state is the first macro that an event reads, so it stands at the north end of the west inner column next to the command pins. The pane banks stand nearest the combine logic, and the totals and front stacks, which only steps use, next to the result and spill pins at the north-east. Rows stop 1 um short of every macro, which keeps cells off the macro pins.
+Each outer column's pins face a pin channel before the inner column, and the inner columns face the logic. The macros are then moved by less than one track for the router. Each is moved down until its M4 pins lie on M4 tracks, stacked macros stand four M4 tracks (0.192 um) apart, and every column is moved towards the middle of the core until its pins lie midway between two M5 tracks (run record Slice route 1: macro pin access). Each inner column is placed from where its outer column landed. The channel is set to 4.95 um, which the snap to the 48 nm M5 tracks builds at 4.98 um on both sides and which keeps the column positions that routed without markers. A setting of 5.0 um would move the east inner column one track west. The key state is the first macro that an event reads, so it stands at the north end of the west inner column next to the command pins. The pane banks stand nearest the combine logic, and the totals and front stacks, which only steps use, next to the result and spill pins at the north-east. Rows stop 1 um short of every macro, which keeps cells off the macro pins.
 
 The channel is sized for hold buffers. The macros' inputs need about 50 ps of hold at every corner, up to five buffers per input. A register file has 80 timed inputs, so five ``BUFx2`` cells on each take 29 um^2, against the 100 um^2 of rows that a channel holds beside one register file (3 um of rows over 33.6 um). A single-port macro needs 27 um^2 of its 65 um^2. Row pieces in a channel are shorter than 14 um, so the tap cell serves as the endcap and each piece has a tap at both ends. Taps stand 30 um apart in each row, and every row ends in one.
 
@@ -324,11 +339,9 @@ The command pins are on the north edge above the key state, the result and spill
 Top outline and pins
 ~~~~~~~~~~~~~~~~~~~~
 
-The top is a 2:1 rectangle. The slices stand in two rows of four, 10 um apart in both directions (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). Each slice's command queue sits in the strip beside its pins.
+The top is a 2:1 rectangle. The slices stand in two rows of four, about 10 um apart within a row, with a central channel of 11.88 um between the rows (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). For square slices of side S the height is 2 x 29.97 + 2S + 11.88 um and the width twice that, which leaves 4S + 143.64 - (4S + 30) = 113.64 um of width for the ingest and emit strips whatever S is. They are split evenly. The central channel was widened from 10 um to relieve its congestion and is cut to whole rows (11.88 um), since the nearest row gave 12.15 um, above the limit (run record Top placement: queue fences, the central channel and port registers). With the slice of 145.04 x 144.99 um the top measures 723.60 x 361.80 um, with ingest and emit strips of 56.71 um, channels of about 10 um within the rows and bus strips of 29.97 um (run record Top placement: the engine's long paths closed in the RTL). The views of the earlier placed slice (143.91 um square) gave 719.28 x 359.64 um.
 
-For square slices of side S the height is 2 x 30 + 2S + 10 um and the width twice that, which leaves 4S + 140 - (4S + 30) = 110 um of width for the ingest and emit strips whatever S is. They are split evenly, 55 um each. With the first placed slice (143.7 um outside) the top measures 714.42 x 357.21 um, with channels of 9.95 to 10.10 um, a central channel of 9.99 um and strips of 29.97 um after snapping to the site grid (run record Top placement on the placed slice).
-
-The strips were sized from the wires that cross them at the busiest slice column. The estimate counted the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires, against 31 usable horizontal tracks per micrometre (Design review, case 12). The global route of the first top placement found at most 626 wires on 1,869 horizontal tracks (33.5%) in the north strip at the second slice column, and 62.9% in the central channel above slice 4, where the clock net was still unbuffered (same run record).
+The strips were sized from the wires that cross them at the busiest slice column. The estimate counted the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires, against 31 usable horizontal tracks per micrometre (Design review, case 12). The global route of the first top placement found at most 626 wires on 1,869 horizontal tracks (33.5%) in the north strip at the second slice column (run record Top placement on the placed slice). With the port registers at their pins the strips are at most 35% full where they pass the slices, and the central channel is the busiest part of the die, 55 to 62% full where it passes the first three slice columns. The latest placement leaves one track of overflow there (run records Top placement: queue fences, the central channel and port registers and Top placement: the engine's long paths closed in the RTL). Each slice's command queue was tried in a placement region beside its slice and made the routed demand 2.5 times larger, because a queue's four 63-bit write ports come from the ingest strip, so the queues stay where placement puts them.
 
 ``s_axis_ingest_*`` pins are on the west edge, between the strips. ``m_axis_emit_*`` and ``m_axis_spill_*`` pins are on the east edge, emit to the north. ``clk`` is in the middle of the north edge on M7, with ``rst_n`` and ``scan_en`` beside it, and each chain's scan pins face its slice. The top routes signals on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only power.
 
@@ -342,17 +355,17 @@ slice  M1, M2, 0.018 um, on every row                  cell rails
 slice  M5, 0.12 um, 2.16 um pitch (1.08 um on macros)  straps, joined to the macros' M4 stripes
 slice  M6, 0.288 um, 4.32 um pitch                     straps and supply pins
 top    M1, M2                                          cell rails in the strips and channels
-top    M5, 0.12 um, 2.16 um pitch                      straps in the strips and channels
+top    M5, 0.216 um, 2.16 um pitch                     straps in the strips and channels
 top    M6, 0.288 um, 5.4 um pitch                      straps in the strips and channels
-top    M7, 0.544 um, 10.8 um pitch                     straps, joined to the slices' M6 pins
+top    M7, 0.544 um, 5.4 um pitch                      straps, joined to the slices' M6 pins
 top    M8, M9, 1.6 um, 5.4 um pitch                    power only, fed from the bumps
 =====  ==============================================  ========================================
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps. A bump pad of 16 um covers three M9 straps, so each bump is given as three points 5.4 um apart.
 
-The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). It is an estimate: it rests on the typical-only SRAM views and on no extracted wire.
+The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice with the 16-command input buffer read 0.34% (run record Slice sign-off 2: SIGNOFF PASS). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
 
-At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. This too is an estimate, on the placed top without extracted wires.
+At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires, and sign-off's drop check of the top has not run.
 
 Slice port budgets
 ------------------
@@ -385,30 +398,69 @@ The ECO is a script on the frozen routed slice database, with the RTL change as 
 
 Any restructuring during closure keeps the slice ports cycle-exact with the RTL frozen at the start of closure. A comparison of the port traces of both over the sustained workload shows it.
 
+Verification
+------------
+
+The slice testbench and the engine testbench check the ports against the reference model. Their runs are listed, with their arguments, in the design descriptions of the two levels. Both are run by sign-off's bench and gate-level groups, and CI runs each level's bench, coverage and mutant checks.
+
+=======================================  ==============================================================  ====================================================================
+Check                                    Result                                                          Run record
+=======================================  ==============================================================  ====================================================================
+slice bench, 11 runs, RTL                pass                                                            Slice sign-off 2
+slice bench, gate level                  pass                                                            Slice sign-off 2
+slice coverage and mutants               pass, 28 of 30 and 19 of 20 mutants caught                      Slice sign-off 2, Surviving mutants of the slice testbench
+engine bench, 12 runs, RTL               pass, workload 4.00 events per cycle                            Top placement: the engine's long paths closed in the RTL
+engine coverage and mutants              run by CI, no result recorded                                   none
+reset runs from a random start           pass, slice 4 seeds, engine 8 runs                              Reset from a random start
+slice netlists against the RTL           equivalent                                                      Slice sign-off 2
+=======================================  ==============================================================  ====================================================================
+
+The mutant figures are those of the second mutant run, on the RTL with the 16-command input buffer. The surviving mutants are worked through in that record, and none of them changes a value that reaches a port. The engine runs of the reset check used the top RTL of the same hour, which was being changed for timing.
+
+The project's own checks cover what the sign-off command does not measure:
+
+=======================================  ==============================================================  ====================================================================
+Check                                    Status                                                          Run record
+=======================================  ==============================================================  ====================================================================
+SLVT share                               pass at both levels and for the engine                          SLVT share of the slice, the top and the engine
+no unknown control output after reset    slice pass, engine fail, open                                   Unknown control outputs after reset
+scan shift through every chain           pass at both levels                                             Scan shift through every chain
+clock insertion and skew                 slice pass from its own pin, engine fail, open                  Clock insertion and skew
+flat timing across the hierarchy         not run, the top is not routed, open                            Flat timing across the hierarchy
+=======================================  ==============================================================  ====================================================================
+
+The reset check failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), but the check has not been repeated since, so its row stays open. The open rows stand in the sign-off pending list with their figures. The SLVT share was counted on the slice's synthesized netlist and the placed top, and the routed top has not been counted.
+
 Targets
 -------
 
-Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target, and a run record is named by its title.
+Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and "Slice sign-off 2" is the record "Slice sign-off 2: SIGNOFF PASS".
 
-====================================  =====================================  ==============================================  ==============================================
-Target                                Limit                                  Result                                          Run record
-====================================  =====================================  ==============================================  ==============================================
-core clock, slice                     1,176 ps, setup at SS                  +123.5 ps at placement, ideal clocks, estimate  Slice placement 2
-core clock, top                       1,176 ps, setup at SS                  -182.2 ps at placement, ideal clocks, estimate  Top supply grid against an early drop estimate
-hold                                  met at SS and FF                       not measured, no clock tree yet                 none
-scan shift clock                      100 MHz                                not measured                                    none
-clock insertion, top port to any pin  at most 595 ps                         not measured, no clock tree yet                 none
-clock skew                            at most 100 ps                         not measured, no clock tree yet                 none
-SLVT cells                            at most 25%                            3.9% of the slice                               Slice placement 2
-slice outline                         near-square, 54%, M1 to M6             140.9 um square core, 53.8%                     Slice placement 2
-top outline                           2:1, channels at most 12 um, M1 to M7  714.42 x 357.21 um, channels up to 10.10 um     Top placement on the placed slice
-static IR drop, slice                 0.5%                                   0.31% VDD, 0.39% VSS, estimate                  Slice grid 1
-static IR drop, top                   2.5%                                   1.13% VDD, 1.23% VSS, estimate                  Top supply grid against an early drop estimate
-engine events per cycle               4.00                                   not measured                                    none
-slice events per cycle                1.0                                    not measured                                    none
-slice events per cycle in a sweep     at least 0.5                           not measured                                    none
-slice sweep length                    at most 300 cycles                     about 280 cycles, estimate (see Throughput)     none
-ECO cells added or moved per slice    at most 300                            not built                                       none
-====================================  =====================================  ==============================================  ==============================================
+The slice's sign-off run was made on the RTL with the 16-command input buffer, before commit 64397ba gated the slice's assertions by the reset pin. The slice's RTL differs from the frozen RTL only in those assertions and in the assertion's enable input of ``sram_1p_128x64``. A sign-off run of the slice on the frozen RTL has been started and has no run record yet. The top has been placed but has no clock tree, routing or sign-off run yet.
+
+====================================  =====================================  ==================================================  ====================================================================
+Target                                Limit                                  Result                                              Run record
+====================================  =====================================  ==================================================  ====================================================================
+core clock, slice                     1,176 ps, setup at SS                  +51.2 ps, routed and extracted, estimate            Slice sign-off 2
+core clock, top                       1,176 ps, setup at SS                  -28.4 ps at placement, ideal clocks, estimate       Top placement: the engine's long paths closed in the RTL
+hold, slice                           met at SS and FF                       +5.5 ps at FF                                       Slice sign-off 2
+hold, top                             met at SS and FF                       not measured, no clock tree yet                     none
+scan shift clock                      100 MHz                                slice met in shift mode, top not measured           Slice sign-off 2
+clock insertion, top port to any pin  at most 595 ps                         slice 249.8 ps from its own pin, top not measured   Clock insertion and skew
+clock skew                            at most 100 ps                         slice 50.8 ps from its own pin, top not measured    Clock insertion and skew
+slice port register skew              30 ps from the mean arrival            21.8 ps                                             Slice sign-off 2
+SLVT cells                            at most 25%                            slice 1.5%, top 8.4%, engine 2.6%                   SLVT share of the slice, the top and the engine
+slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 58.0% routed               Slice sign-off 2
+top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um         Top placement: the engine's long paths closed in the RTL
+static IR drop, slice                 0.5%                                   0.34%, estimate                                     Slice sign-off 2
+static IR drop, top                   2.5%                                   1.39% VDD, 1.61% VSS at placement, estimate         Top supply grid, second pass
+engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)          Top placement: the engine's long paths closed in the RTL
+slice events per cycle                1.0                                    1.00                                                Slice sign-off 2
+slice events per cycle in a sweep     at least 0.5                           0.51                                                Slice sign-off 2
+slice sweep length                    at most 300 cycles                     276 cycles                                          Slice sign-off 2
+ECO cells added or moved per slice    at most 300                            not built                                           none
+====================================  =====================================  ==================================================  ====================================================================
+
+The scan shift result is sign-off's timing of the slice in shift mode. The project's own scan shift simulation passes every chain of both levels (run record Scan shift through every chain). The clock figures of the slice are taken from its own clock pin. The engine's flat figures need the top's clock tree.
 
 The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

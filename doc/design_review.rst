@@ -162,7 +162,7 @@ The cases below were found by runs of the RTL and its placement, and each change
      - Each pane boundary P + iL was a three-input add of the start and up to two shifted copies of the length (-63.5 ps, and -140.3 ps in the next netlist).
      - medium
      - The odd multiples of L are registered, so each boundary is one add. A watermark or clear right behind a clear waits one cycle more.
-     - Top placement at SS and engine bench, every run: pass for this path (run record Top placement: the engine's long paths closed in the RTL).
+     - Top placement at SS: the boundary adds are no longer among the failing paths, and the worst slack, -28.4 ps, lies on the late and early compares of the first stage. Engine bench, every run: pass. Both in run record Top placement: the engine's long paths closed in the RTL.
    * - 25
      - The count of the last spill-merge stage, beside slices 3 and 7, drove the spill port register through the round robin and the inverse hash (-74.6 ps), and with end links alone the spill ready pin reached the links' counts (-97.4 ps).
      - medium

@@ -17,14 +17,14 @@ SPEF               parasitics of the top and of the slice, per corner
 SDC                the functional and the shift-mode constraints of the top
 =================  =====================================================================
 
-The Makefile does not yet build the engine's views, since neither level has been routed. It builds the slice's abstract and its Liberty at SS, TT and FF from the slice's latest stage (``make views-slice``), which the top's floorplan and placement use. These slice views rest on estimated wires and on the typical-only SRAM views, so every figure taken from them is an estimate.
+The Makefile does not yet build the engine's views, since the top has not been routed. It builds the slice's abstract and its Liberty at SS, TT and FF (``make views-slice``), which the top's floorplan and placement use. They are written from the routed slice with extracted parasitics, or in CI from the placed slice with estimated parasitics. Both rest on the typical-only SRAM views, so every figure taken from them is an estimate.
 
 Two revisions are delivered, the base and the ECO, each with its own set of views. They have the same outline, pins and clock tree.
 
 Clock
 -----
 
-``clk`` is the only clock. Its pin is in the middle of the north edge, on M7. From that pin the insertion delay to every flop and SRAM clock pin inside the engine is at most 595 ps, with a skew of at most 100 ps, at every corner. The engine's ports have no retiming register on the outside, so the parser's and the egress DMA's clock trees must be balanced to the engine's insertion delay. Every data and valid port is registered next to its pin. ``m_axis_emit_tready`` and ``m_axis_spill_tready`` are the exception: each loads its port's output register directly, because that register must change at the edge of the transfer, and so fans out to every bit of it in the 611 ps that its 530 ps input budget leaves inside the engine. ``rst_n`` also resets the registers of ``s_axis_ingest_tready`` and of both ``tvalid`` outputs directly.
+``clk`` is the only clock. Its pin is in the middle of the north edge, on M7. From that pin the insertion delay to every flop and SRAM clock pin inside the engine is at most 595 ps, with a skew of at most 100 ps, at every corner. The engine's ports have no retiming register on the outside, so the parser's and the egress DMA's clock trees must be balanced to the engine's insertion delay. Every data and valid port is registered next to its pin. ``m_axis_emit_tready`` and ``m_axis_spill_tready`` are the exception: each loads its port's output register directly, because that register must change at the edge of the transfer, and so fans out to every bit of it in the 611 ps that its 530 ps input budget leaves inside the engine. ``m_axis_spill_tready`` also loads a skid register of the same width behind the spill port, and reaches no other logic. ``rst_n`` resets the registers of ``s_axis_ingest_tready``, of both ``tvalid`` outputs and of ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast`` directly, besides its reset tree.
 
 In scan shift the same pin carries a 100 MHz clock.
 
@@ -67,7 +67,7 @@ Pins                                     Placement
 ``scan_in[j]``, ``scan_out[j]``          north edge above slices 0 to 3, south edge below slices 4 to 7, on M5
 =======================================  ===============================================
 
-The outline is a 2:1 rectangle, 714.42 x 357.21 um with the present slice (Specification, section Floorplan). It follows the slice outline and may still change until the slice's outline is frozen.
+The outline is a 2:1 rectangle, 723.60 x 361.80 um with the slice of the frozen RTL (Specification, section Floorplan). It follows the slice outline, which is set by the slice's netlist, and changes only if that netlist changes.
 
 Power
 -----
@@ -77,7 +77,7 @@ The engine's power is carried on M8 and M9, which hold no signal. The supply mus
 Scan
 ----
 
-The engine has eight scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the top's flops nearest slice j and then the four chains of slice j. Shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` must be held low, and the clock gates then follow their functional enables.
+The engine has eight scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the top's flops nearest slice j and then the four chains of slice j, 15,784 or 15,785 flops in all (Specification, section Scan). Shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` must be held low, and the clock gates then follow their functional enables.
 
 The host's view
 ---------------
@@ -91,10 +91,21 @@ Tag misses, late and early events leave on the spill port with their reason. Spi
 Open items
 ----------
 
-The open items of sign-off are listed, each with its figure, in the pending list of the ``signoff`` folder. The items open now are:
+The engine is not signed off. The slice passed sign-off on the RTL with the 16-command input buffer, which differs from the frozen RTL only in the slice's assertions, and its sign-off run on the frozen RTL has been started. The top has been placed with a worst setup slack of -28.4 ps at SS and ideal clocks, and its clock tree, routing and sign-off run are under way (Specification, section Targets).
 
-- The slice flow ends at placement. The clock tree, routing, parasitics, the final netlist and the GDS are still to come, so the checks that need them (gate-level simulation, equivalence of the final netlist, timing at every corner, clocks, electrical rules, routing, antennas, IR drop, DRC and LVS) are open for the slice.
-- The top misses setup at placement, by 182.2 ps with ideal clocks on its latest recorded run, and has no pending list of its own yet.
+The sign-off pending list holds these rows:
+
+==========================  =========================================================================================
+Row                         Figure and cause
+==========================  =========================================================================================
+``reset_unknown_outputs``   ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast`` unknown for 370 cycles after reset. The bits are now reset in the RTL, and the check has not been repeated.
+``insertion_delay``         not measured through the top, which has no clock tree yet. The routed slice reads 249.8 ps and 50.8 ps of skew at SS from its own clock pin.
+``flat_timing``             cannot run until the top is routed and extracted.
+==========================  =========================================================================================
+
+Beyond the list, these items are open:
+
 - The engine's hand-off views are not built.
-- The ECO revision is not built.
-- No testbench run of either level has been recorded yet, so the throughput figures are not measured.
+- The ECO revision is not built, nor its sign-off configuration.
+- No restructuring has changed the slice since the RTL freeze, so the comparison of its port traces with the frozen RTL over the sustained workload has not been run.
+- The top's mutant and coverage checks run in CI, and no run record holds their result.

@@ -29,19 +29,19 @@ Top
 Units
 ~~~~~
 
-=======================  ======================================================================================
+=======================  ==================================================================================================
 Unit                     Function
-=======================  ======================================================================================
+=======================  ==================================================================================================
 ingest                   pin register, a two-beat skid buffer and the split of a beat into groups
 key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
-pane control             three stages (panes crossed with late and early tests, queue writes), bank credits and a divider
+pane control             three stages, a credit count per command-queue bank, and a divider for far watermarks
 credit crossbar          one command queue per slice with four write ports, and a command port with 16 credits
 late queue               two entries per ingest lane for the top's late and early records
 result merge             two chains of four stages, one stage per slice, along the north and south bus strips
 packer                   one item from each chain per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
 spill merge              two chains like the result merge, each ending in a two-entry link, and a skid register at the port
 reset tree               pin register, a register per region and a register per slice
-=======================  ======================================================================================
+=======================  ==================================================================================================
 
 Ingest and crossbar
 ~~~~~~~~~~~~~~~~~~~
@@ -61,7 +61,7 @@ Each slice's records and end markers enter its stage of a merge chain, which reg
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 
-The spill merge has the same two chains without the framing. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, because its ready pin loads the output register alone (see Reset for the bits of that register that are reset).
+The spill merge has the same two chains without the framing. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, and ``m_axis_emit_tready`` loads its output register directly.
 
 Slice
 -----
@@ -443,7 +443,7 @@ Target                                Limit                                  Res
 ====================================  =====================================  ==================================================  ====================================================================
 core clock, slice                     1,176 ps, setup at SS                  +51.2 ps, routed and extracted, estimate            Slice sign-off 2
 core clock, top                       1,176 ps, setup at SS                  -28.4 ps at placement, ideal clocks, estimate       Top placement: the engine's long paths closed in the RTL
-hold, slice                           met at SS and FF                       +5.5 ps at FF                                       Slice sign-off 2
+hold, slice                           met at SS and FF                       +5.5 ps at FF, estimate                             Slice sign-off 2
 hold, top                             met at SS and FF                       not measured, no clock tree yet                     none
 scan shift clock                      100 MHz                                slice met in shift mode, top not measured           Slice sign-off 2
 clock insertion, top port to any pin  at most 595 ps                         slice 249.8 ps from its own pin, top not measured   Clock insertion and skew

@@ -43,7 +43,7 @@ Ports                                                    Direction  Budget
 =======================================================  =========  ============
 ``s_axis_ingest_tdata``, ``s_axis_ingest_tvalid``        in         530 ps
 ``s_axis_ingest_tready``                                 out        470 ps
-``m_axis_emit_tdata``, ``tkeep``, ``tlast``, ``tvalid``     out        470 ps
+``m_axis_emit_tdata``, ``tkeep``, ``tlast``, ``tvalid``  out        470 ps
 ``m_axis_emit_tready``                                   in         530 ps
 ``m_axis_spill_tdata``, ``m_axis_spill_tvalid``          out        590 ps
 ``m_axis_spill_tready``                                  in         530 ps

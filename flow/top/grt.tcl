@@ -1,0 +1,49 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+source flow/top/clock_tree.tcl
+
+read_lef $::env(SLICE_LEF)
+read_slice_libs $corners
+read_db $::env(BUILD)/4_cts.odb
+read_constraints_on_tree $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 0 [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# global route
+set reports $::env(BUILD)/reports
+file mkdir $reports
+utl::teeStringBegin
+global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
+set said [utl::teeStringEnd]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $said -> horizontal vertical overflow]} {
+  error "congestion: no total in the global route's report"
+}
+if {$overflow > 0} { error "congestion: the global route overflows by $overflow" }
+
+# repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_connect
+detailed_placement
+global_route -end_incremental
+
+# checks and reports
+estimate_parasitics -global_routing
+check_placement -verbose
+check_supplies
+check_constrained
+report_top_insertion [slice_clock_pins_by_master $slice_master] \
+  [read_slice_insertion $::env(SLICE_INSERTION)] $reports/5_1_grt.insertion.rpt 0
+source flow/common/reports.tcl
+set summary [open $reports/$::env(STAGE).summary a]
+puts $summary "overflow $overflow"
+close $summary
+write_db $::env(BUILD)/5_1_grt.odb

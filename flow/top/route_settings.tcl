@@ -1,0 +1,29 @@
+# clock tree
+# The trunk, the slice branches and the register tree use the slice's own tree cell, so that the
+# top's share of the insertion scales from corner to corner as the slice's does.
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_max_skew 30
+set clock_max_slew 60
+set clock_cluster_size 30
+set clock_cluster_diameter 40
+# buffers of the register tree stand up to 120 um apart; the default spacing made it 14 to 20 deep
+set clock_buffer_distance 120
+set clock_repeater_distance 110
+set clock_balance_corner SS
+# half a tree buffer; the register branch is padded until it lands within this of its target
+set clock_balance_tolerance 8
+set clock_delay_limit 20
+# the whole insertion from the top's clk port is held under this at SS
+set clock_insertion_cap 595
+set clock_insertion_margin 0
+
+# repair
+set setup_margin 0
+set hold_margin 5
+
+# routing
+set route_top_layer M7
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# iterations of each detailed route call; past about 30 the count no longer fell on the top
+set route_iterations 30

@@ -23,3 +23,4 @@ top_rtl_3,swag,3_place,-128.0,-9574.3,20.8,,,10065.1
 top_rtl_4,swag,3_place,-97.4,-1379.9,16.7,,,10278.0
 top_rtl_5,swag,3_place,-12.0,-12.0,20.9,,,10306.8
 top_rtl_6,swag,3_place,-28.4,-57.5,19.8,1,,10259.7
+top_cts_1,swag,4_cts,2.2,0.0,7.1,,,11225.0

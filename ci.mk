@@ -1,7 +1,7 @@
 CI_OUT := build/ci
-CI_STEPS := model-test check-slice-cases check-engine-cases ci-function-slice ci-function-top ci-slice ci-views-slice ci-top
+CI_STEPS := model-test check-slice-cases check-engine-cases ci-function-slice ci-function-top ci-slice ci-top-placed
 
-.PHONY: ci ci-function-slice ci-function-top ci-views-slice
+.PHONY: ci ci-function-slice ci-function-top ci-top-placed
 
 ci-function-slice:
 	signoff run signoff/swag_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_slice
@@ -26,5 +26,6 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-views-slice:
-	$(MAKE) views-slice SLICE_VIEW_STAGE=3_place
+# the top is placed on views of the placed slice, since CI does not route
+ci-top-placed:
+	$(MAKE) ci-top SLICE_VIEW_STAGE=3_place

@@ -43,3 +43,15 @@ loading it whenever it is free, would mend it. The miss stands in signoff/pendin
 The check fails on ``tests/cases/checks/reset_x_slice_no_reset.v``, a slice whose
 ``result_valid`` register is never reset (``make check-reset-bad``). Not run here: a reset in
 mid-traffic and a second reset, which the functional testbenches cover.
+
+After the fix
+-------------
+
+The emit port's ``tkeep`` and ``tlast`` bits are now reset with its valid (commit "Reset the emit port's tkeep and tlast, which were unknown until the first beat"). ``make check-reset-engine`` then passed on the engine RTL, on the synthesized top over the slice RTL, and on both synthesized netlists (the top's of the frozen RTL, the slice's of Slice sign-off 3)::
+
+   reset: engine RTL
+   RESET X PASS
+   reset: synthesized top netlist build/swag/1_synth.v over the slice RTL
+   RESET X PASS
+   reset: synthesized top netlist over the synthesized slice netlist build/swag_slice/1_synth.v
+   RESET X PASS

@@ -1,0 +1,65 @@
+# Amber-SWAG
+
+Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload ASIC. It takes events, watermarks and configuration packets on a 512-bit AXI4-Stream ingest, keeps a sum, a count and a maximum per key over a window of one to eight panes, and emits one result record per live key on a 256-bit AXI4-Stream each time a pane closes, with tag misses and late or early events on a 128-bit spill stream. It is built in ASAP7 for 850 MHz as a top, `swag`, over eight hardened slices, `swag_slice`, each holding 128 keys in 12 SRAM macros (96 in all).
+
+![Placed top: eight slices in two rows, bus strips north and south](doc/images/swag_placed.png)
+
+## Targets and results
+
+Figures are from commit `ef5b8f5` (the frozen RTL) and the runs named beside them, whose records are in `runs/`. Figures that rest on the SRAMs' typical-only views, and every top figure before routing, are estimates.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); top -28.4 ps at placement, ideal clocks | Slice sign-off 3; Top placement: the engine's long paths |
+| Hold at FF | slack >= 0 | slice +5.7 ps (signed off); top not yet timed at FF | Slice sign-off 3 |
+| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | slice alone 198 ps mean at SS, skew 38 ps; through the top not yet measured | Slice sign-off 3 |
+| SLVT share | <= 25% of cells | slice 1.5%, top 8.4%, engine 2.6% | SLVT share of the slice, the top and the engine |
+| Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 |
+| Slice outline | near square | 145.0 x 145.0 um die | Slice sign-off 3 |
+| Top outline | 2:1 | 719.28 x 359.64 um | Top placement: queue fences, the central channel and port registers |
+| Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement: queue fences, the central channel and port registers |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.22% (signed off); top 1.39% VDD and 1.61% VSS, placed estimate | Slice sign-off 3; Top supply grid, second pass |
+| Engine throughput, hashed keys | 4.00 events per cycle | 4.00 | engine testbench, workload run |
+| Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run |
+| Planned size | slice 50,000, top 28,000 cells (up to 1.5 times) | slice 32,249, top 41,524 | Slice sign-off 3; Top placement: the engine's long paths |
+
+## What is closed and what is open
+
+Closed:
+
+- The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5`.
+- Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels, and the reset runs pass from random start states.
+- The slice is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS swag_slice`, run record Slice sign-off 3).
+- The top is placed on the slice's views within the placement target of -59 ps.
+
+Open (each with its figure in `signoff/pending`):
+
+- The top's clock tree, routing, GDS and whole sign-off run, and with them the flat timing across the hierarchy and the insertion delay through the top.
+- The functional ECO (saturating sums and counts) and the port-trace comparison that it needs.
+- The hand-off views of the top.
+
+Neither level of the engine is signed off as a whole until the top passes.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
+
+`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off. `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
+
+The project needs the `signoff` command on the machine, which is its sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, plus OpenROAD, Verilator, KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, design review, integration notes |
+| `rtl/` | SystemVerilog of the top and the slice, file list in `rtl/files.f` |
+| `tb/` | testbenches and the project's SRAM models |
+| `model/` | transaction-level reference model |
+| `tests/` | case generators and their cases, model tests |
+| `constraints/` | timing constraints by level and mode |
+| `flow/` | floorplan, power grid, placement, clock tree, routing and finishing scripts |
+| `tools/` | tool include, synthesis script, tool notes |
+| `scripts/` | the floorplan check and the project's own checks |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `runs/` | run table, run records and report excerpts |

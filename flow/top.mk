@@ -106,3 +106,77 @@ ir-estimate-top: $(TOP_BUILD)/3_place.odb flow/top/ir_estimate.tcl signoff/swag.
 	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag.toml IR_ACTIVITY=$(IR_ACTIVITY) IR_SLICE_W=$(IR_SLICE_W) IR_VDD=$(IR_VDD) \
 		$(call PNR_RUN,flow/top/ir_estimate.tcl,$(TOP_BUILD)/logs/ir_estimate.log)
 	grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_BUILD)/logs/ir_estimate.log
+
+# clock tree, routing and the GDS of the top, with both corners loaded; each stage's stamp holds
+# the content of its inputs, so a stage reruns only when one of them changes
+TOP_CORNERS := SS FF
+TOP_SLICE_INSERTION ?= $(TOP_SLICE_VIEWS)/reports/6_final.insertion.rpt
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/6_final.gds
+TOP_SLICE_FILES = $(TOP_SLICE_LEF) $(foreach corner,$(TOP_CORNERS),$(TOP_SLICE_VIEWS)/swag_slice_$(corner).lib) \
+	$(TOP_SLICE_INSERTION)
+TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS="$(TOP_CORNERS)" SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_INSERTION=$(TOP_SLICE_INSERTION)
+TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/route_settings.tcl flow/top/clock_tree.tcl \
+	flow/common/platform.tcl flow/common/checks.tcl flow/common/reports.tcl constraints/swag_func.sdc
+
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_final.odb: \
+	THREADS = $(TOP_THREADS)
+
+top_stage = $(TOP_LAYOUT_ENV) STAGE=$(1) $(call PNR_RUN,flow/top/$(2).tcl,$(TOP_BUILD)/logs/$(1).log)
+
+$(TOP_BUILD)/4_cts.stamp: FORCE $(TOP_BUILD)/3_place.odb
+	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
+	$(call top_stage,4_cts,cts)
+
+$(TOP_BUILD)/5_1_grt.stamp: FORCE $(TOP_BUILD)/4_cts.odb
+	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb flow/top/grt.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
+	$(call top_stage,5_1_grt,grt)
+
+$(TOP_BUILD)/5_route.stamp: FORCE $(TOP_BUILD)/5_1_grt.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
+	$(call top_stage,5_route,route)
+
+$(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/5_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+
+$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/6_final.stamp
+	$(call top_stage,6_final,finish)
+
+# GDS: the routed DEF with the slice's own GDS and the cells' layouts; the fake macros inside the
+# slice have no layout and stay empty
+TOP_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_SLICE_LEF)
+
+$(TOP_BUILD)/6_final_gds.stamp: FORCE $(TOP_BUILD)/6_final.def
+	@$(STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/top/stream_gds.py
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
+	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+		-rd lefs="$(TOP_LEFS)" -rd blocks="$(TOP_SLICE_GDS)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
+		-r flow/top/stream_gds.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
+	tail -1 $(TOP_BUILD)/logs/6_final_gds.log
+
+# the routed top for the documents
+doc/images/swag_routed.png: $(TOP_BUILD)/6_final.def flow/top/routed_picture.tcl
+	mkdir -p doc/images
+	$(TOP_ENV) PICTURE_DEF=$(abspath $(TOP_BUILD)/6_final.def) PICTURE_PNG=$(abspath $(TOP_BUILD)/6_final.png) \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/top/routed_picture.tcl > $(TOP_BUILD)/logs/routed_picture.log 2>&1
+	convert $(TOP_BUILD)/6_final.png -resize 720x360 -colors 64 -define png:exclude-chunks=date,time,bKGD \
+		-set comment "made by make picture-routed-top from the routed top" $@
+
+# the whole sign-off run of the routed top, every group, mode and corner; run it alone, since it
+# needs much memory
+signoff-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v
+	signoff run signoff/swag.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff $(SIGNOFF_FLAGS)
+
+.PHONY: cts-top grt-top route-top final-top picture-routed-top signoff-top
+cts-top: $(TOP_BUILD)/4_cts.odb
+grt-top: $(TOP_BUILD)/5_1_grt.odb
+route-top: $(TOP_BUILD)/5_route.odb
+final-top: $(TOP_BUILD)/6_final.gds
+picture-routed-top: doc/images/swag_routed.png

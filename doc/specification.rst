@@ -270,7 +270,7 @@ Throughput
 
 With hashed keys each slice gets on average a quarter of the events (one of eight slices, four events per cycle), that is half an event per cycle. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle. Eight slices are therefore enough for four events per cycle, with the input buffers absorbing the bursts of a random hash.
 
-The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimate is about 280 cycles, and the slice bench measured 276 with 128 live keys and its result output ready one cycle in four (run record Slice sign-off 2: SIGNOFF PASS). With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
+The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimate is about 280 cycles, and the slice bench measured 284 on the frozen RTL with 128 live keys and its result output ready one cycle in four (run record Slice sign-off 3: the frozen RTL). With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
 
 A close of 1,024 live keys takes 512 cycles to drain through the emit port. Closes that follow each other faster than that are bounded by the emit port and not by the slices, as Interface, section Throughput and latency, states.
 
@@ -283,9 +283,11 @@ There is one clock, ``clk``. It enters at the middle of the north edge of the to
 
 The slices are identical, so their internal insertion delays are equal. The top's tree balances its own flops and the eight slice clock pins against that delay, so that a top flop sees the same insertion as a slice flop. The slice's tree is built first, and its measured insertion sets the target of the top's tree at the slice pins.
 
-The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sinks over 40 um, six levels deep. The macros' 21 clock pins are taken off the net while the tree is built and then each gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, because a macro clock pin loads as much as a whole leaf of flops (run record Slice clock tree 1: macro clocks and tree cells). On the routed slice the late arrivals from its ``clk`` pin are 199 to 250 ps at SS and 122 to 160 ps at FF, a spread of 50.8 ps at SS (run record Clock insertion and skew).
+The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sinks over 40 um, six levels deep. The macros' 21 clock pins are taken off the net while the tree is built and then each gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, because a macro clock pin loads as much as a whole leaf of flops (run record Slice clock tree 1: macro clocks and tree cells). On the routed slice of the frozen RTL the arrivals from its ``clk`` pin are 196.2 to 240.1 ps at SS and 120.0 to 147.3 ps at FF (run record Top clock tree 1: a register tree per region, balanced at the root).
 
-That leaves 345 ps of the 595 ps for the top's tree from its port to the slice clock pins, where about 200 ps was estimated (four buffer levels on M6 and M7 over the 410 um from the port to the farthest slice pin). The slice's spread already takes about half of the 100 ps of skew, so the top's tree must land every slice clock pin and its own flops within about 49 ps of each other at the slice's mean. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume. The top's tree is being built, and until it is routed the insertion and skew through it are not measured.
+The top's tree starts at a trunk buffer under the ``clk`` pin, which drives one span down the channel between the second and third slice columns to a root in the central channel. From the root a branch buffer between each pair of slice columns feeds a tap at each column, and the tap drives the clock pins of the north and south slice across the channel. The top's own registers are cut into eight regions (the north strip, the south strip and the central channel, each halved at the middle of the die, and the ingest and emit strips). Each region has its own tree from a root at the middle of its sinks, fed along the channel with a repeater every 110 um. Every branch except the latest is padded with tree buffers beside the root until the mean arrival at its sinks equals the slice pins' arrival plus the slice's own mean insertion, to within 8 ps. A top flop then sees the same insertion as a slice flop.
+
+On the placed top with estimated wires the flat insertion is 547.4 to 592.9 ps at SS, with 45.5 ps of skew, and 365.8 to 433.6 ps at FF, with 67.9 ps of skew (run record Top clock tree 1: a register tree per region, balanced at the root). That meets the 595 ps cap by 2 ps, with no margin. The south-west strip's tree, 8 to 11 buffers deep, sets it, and the other branches are padded to meet it. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume. These figures rest on estimated wires, and the insertion and skew on the routed top are not measured yet.
 
 Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry through the ``clock_gate`` wrapper, and synthesis infers the others from register enables of eight bits or more, 279 in all in the slice (run record Slice placement 1).
 
@@ -317,7 +319,7 @@ The core area is (standard cells + macros) / 0.54, and the side is its square ro
 
 The core is rounded up to whole rows (0.27 um) and sites (0.054 um), and a margin of 1.08 um lies between core and die. That slice placed at 53.8%, against 54.0% for the first netlist (run records Slice placement 1 and 2), so the 5% allowance stands. The flops are about twice the early estimate, because the record buffer alone holds 64 entries of 123 bits, and the outline grew with them from the 130 um first expected.
 
-The 16-command input buffer added about 900 cells. With it the core is 20,408 um^2, 142.88 x 142.83 um, in a die of 145.04 x 144.99 um, and the routed slice, with its clock tree, hold buffers and repair, fills 58.0% of the core (run records Slice sign-off 2: SIGNOFF PASS and Top placement: the engine's long paths closed in the RTL).
+The 16-command input buffer added about 900 cells. With it the core is 20,408 um^2, 142.88 x 142.83 um, in a die of 145.04 x 144.99 um, and the routed slice of the frozen RTL, with its clock tree, hold buffers and repair, fills 57.2% of the core (run records Slice sign-off 3: the frozen RTL and Top placement: the engine's long paths closed in the RTL).
 
 Every macro has its pins on its west edge, on M4, and its M4 supply stripes run horizontally. Only R0 and MY keep both, so the macros stand in two-deep columns along the west and east edges, at the top of the core:
 
@@ -330,7 +332,7 @@ east inner      R0            west         pane banks 5, 6, 7
 east outer      R0            west         window totals, front stack 0, front stack 1
 ==============  ============  ===========  ===================================================
 
-Each outer column's pins face a pin channel before the inner column, and the inner columns face the logic. The macros are then moved by less than one track for the router. Each is moved down until its M4 pins lie on M4 tracks, stacked macros stand four M4 tracks (0.192 um) apart, and every column is moved towards the middle of the core until its pins lie midway between two M5 tracks (run record Slice route 1: macro pin access). Each inner column is placed from where its outer column landed. The channel is set to 4.95 um, which the snap to the 48 nm M5 tracks builds at 4.98 um on both sides and which keeps the column positions that routed without markers. A setting of 5.0 um would move the east inner column one track west. The key state is the first macro that an event reads, so it stands at the north end of the west inner column next to the command pins. The pane banks stand nearest the combine logic, and the totals and front stacks, which only steps use, next to the result and spill pins at the north-east. Rows stop 1 um short of every macro, which keeps cells off the macro pins.
+Each outer column's pins face a pin channel before the inner column, and the inner columns face the logic. The macros are then moved by less than one track for the router. Each is moved down until its M4 pins lie on M4 tracks, stacked macros stand four M4 tracks (0.192 um) apart, and every column is moved towards the middle of the core until its pins lie midway between two M5 tracks (run record Slice route 1: macro pin access). Each inner column is placed from where its outer column landed. The channel is set to 4.95 um, which the snap to the 48 nm M5 tracks builds at 4.98 um on both sides and which keeps the column positions that routed without markers. A setting of 5.0 um moved both inner columns one M5 track, and the router then left 22 markers at the pins of the east inner column (run record Slice sign-off 3: the frozen RTL). The key state is the first macro that an event reads, so it stands at the north end of the west inner column next to the command pins. The pane banks stand nearest the combine logic, and the totals and front stacks, which only steps use, next to the result and spill pins at the north-east. Rows stop 1 um short of every macro, which keeps cells off the macro pins.
 
 The channel is sized for hold buffers. The macros' inputs need about 50 ps of hold at every corner, up to five buffers per input. A register file has 80 timed inputs, so five ``BUFx2`` cells on each take 29 um^2, against the 100 um^2 of rows that a channel holds beside one register file (3 um of rows over 33.6 um). A single-port macro needs 27 um^2 of its 65 um^2. Row pieces in a channel are shorter than 14 um, so the tap cell serves as the endcap and each piece has a tap at both ends. Taps stand 30 um apart in each row, and every row ends in one.
 
@@ -363,7 +365,7 @@ top    M8, M9, 1.6 um, 5.4 um pitch                    power only, fed from the 
 
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps. A bump pad of 16 um covers three M9 straps, so each bump is given as three points 5.4 um apart.
 
-The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice with the 16-command input buffer read 0.34% (run record Slice sign-off 2: SIGNOFF PASS). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
+The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice read 0.34% with the 16-command input buffer and 0.22% on the frozen RTL (run records Slice sign-off 2: SIGNOFF PASS and Slice sign-off 3: the frozen RTL). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
 
 At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires, and sign-off's drop check of the top has not run.
 
@@ -403,64 +405,64 @@ Verification
 
 The slice testbench and the engine testbench check the ports against the reference model. Their runs are listed, with their arguments, in the design descriptions of the two levels. Both are run by sign-off's bench and gate-level groups, and CI runs each level's bench, coverage and mutant checks.
 
-=======================================  ==============================================================  ====================================================================
-Check                                    Result                                                          Run record
-=======================================  ==============================================================  ====================================================================
-slice bench, 11 runs, RTL                pass                                                            Slice sign-off 2
-slice bench, gate level                  pass                                                            Slice sign-off 2
-slice coverage and mutants               pass, 28 of 30 and 19 of 20 mutants caught                      Slice sign-off 2, Surviving mutants of the slice testbench
-engine bench, 12 runs, RTL               pass, workload 4.00 events per cycle                            Top placement: the engine's long paths closed in the RTL
-engine coverage and mutants              run by CI, no result recorded                                   none
-reset runs from a random start           pass, slice 4 seeds, engine 8 runs                              Reset from a random start
-slice netlists against the RTL           equivalent                                                      Slice sign-off 2
-=======================================  ==============================================================  ====================================================================
+==============================  ====================================  ========================================================
+Check                           Result                                Run record
+==============================  ====================================  ========================================================
+slice bench, 11 runs, RTL       pass                                  Slice sign-off 3
+slice bench, gate level         pass                                  Slice sign-off 3
+slice coverage and mutants      pass                                  Slice sign-off 3
+slice netlists against the RTL  equivalent                            Slice sign-off 3
+engine bench, 12 runs, RTL      pass, workload 4.00 events per cycle  Top placement: the engine's long paths closed in the RTL
+engine coverage and mutants     run by CI, no result recorded         none
+reset runs from a random start  pass, slice 4 seeds, engine 8 runs    Reset from a random start
+==============================  ====================================  ========================================================
 
-The mutant figures are those of the second mutant run, on the RTL with the 16-command input buffer. The surviving mutants are worked through in that record, and none of them changes a value that reaches a port. The engine runs of the reset check used the top RTL of the same hour, which was being changed for timing.
+The surviving mutants of the slice are worked through in run record Surviving mutants of the slice testbench, and none of them changes a value that reaches a port. The engine runs of the reset check from a random start used the top RTL of the same hour, which was being changed for timing.
 
 The project's own checks cover what the sign-off command does not measure:
 
-=======================================  ==============================================================  ====================================================================
-Check                                    Status                                                          Run record
-=======================================  ==============================================================  ====================================================================
-SLVT share                               pass at both levels and for the engine                          SLVT share of the slice, the top and the engine
-no unknown control output after reset    slice pass, engine fail, open                                   Unknown control outputs after reset
-scan shift through every chain           pass at both levels                                             Scan shift through every chain
-clock insertion and skew                 slice pass from its own pin, engine fail, open                  Clock insertion and skew
-flat timing across the hierarchy         not run, the top is not routed, open                            Flat timing across the hierarchy
-=======================================  ==============================================================  ====================================================================
+=====================================  ========================================  ===============================================
+Check                                  Status                                    Run record
+=====================================  ========================================  ===============================================
+SLVT share                             pass at both levels and for the engine    SLVT share of the slice, the top and the engine
+no unknown control output after reset  pass at both levels, RTL and netlists     Unknown control outputs after reset
+scan shift through every chain         pass at both levels                       Scan shift through every chain
+clock insertion and skew               slice pass from its own pin, engine open  Clock insertion and skew
+flat timing across the hierarchy       not run, the top is not routed, open      Flat timing across the hierarchy
+=====================================  ========================================  ===============================================
 
-The reset check failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), but the check has not been repeated since, so its row stays open. The open rows stand in the sign-off pending list with their figures. The SLVT share was counted on the slice's synthesized netlist and the placed top, and the routed top has not been counted.
+The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check has measured the slice from its own pin only, and its engine row stays open in the sign-off pending list until the check runs through the top's tree. The flat timing row stays open until the top is routed and extracted. The SLVT share was counted on the slice's synthesized netlist and the placed top, and the routed top has not been counted.
 
 Targets
 -------
 
-Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and "Slice sign-off 2" is the record "Slice sign-off 2: SIGNOFF PASS".
+Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and the table gives only the part before the colon where that part alone names the record.
 
-The slice's sign-off run was made on the RTL with the 16-command input buffer, before commit 64397ba gated the slice's assertions by the reset pin. The slice's RTL differs from the frozen RTL only in those assertions and in the assertion's enable input of ``sram_1p_128x64``. A sign-off run of the slice on the frozen RTL has been started and has no run record yet. The top has been placed but has no clock tree, routing or sign-off run yet.
+The slice passes its whole sign-off run on the frozen RTL (run record Slice sign-off 3: the frozen RTL). The top has its clock tree on placed cells, and its routing and sign-off run are in progress, so every top figure below rests on estimated wires.
 
-====================================  =====================================  ==================================================  ====================================================================
-Target                                Limit                                  Result                                              Run record
-====================================  =====================================  ==================================================  ====================================================================
-core clock, slice                     1,176 ps, setup at SS                  +51.2 ps, routed and extracted, estimate            Slice sign-off 2
-core clock, top                       1,176 ps, setup at SS                  -28.4 ps at placement, ideal clocks, estimate       Top placement: the engine's long paths closed in the RTL
-hold, slice                           met at SS and FF                       +5.5 ps at FF, estimate                             Slice sign-off 2
-hold, top                             met at SS and FF                       not measured, no clock tree yet                     none
-scan shift clock                      100 MHz                                slice met in shift mode, top not measured           Slice sign-off 2
-clock insertion, top port to any pin  at most 595 ps                         slice 249.8 ps from its own pin, top not measured   Clock insertion and skew
-clock skew                            at most 100 ps                         slice 50.8 ps from its own pin, top not measured    Clock insertion and skew
-slice port register skew              30 ps from the mean arrival            21.8 ps                                             Slice sign-off 2
-SLVT cells                            at most 25%                            slice 1.5%, top 8.4%, engine 2.6%                   SLVT share of the slice, the top and the engine
-slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 58.0% routed               Slice sign-off 2
-top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um         Top placement: the engine's long paths closed in the RTL
-static IR drop, slice                 0.5%                                   0.34%, estimate                                     Slice sign-off 2
-static IR drop, top                   2.5%                                   1.39% VDD, 1.61% VSS at placement, estimate         Top supply grid, second pass
-engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)          Top placement: the engine's long paths closed in the RTL
-slice events per cycle                1.0                                    1.00                                                Slice sign-off 2
-slice events per cycle in a sweep     at least 0.5                           0.51                                                Slice sign-off 2
-slice sweep length                    at most 300 cycles                     276 cycles                                          Slice sign-off 2
-ECO cells added or moved per slice    at most 300                            not built                                           none
-====================================  =====================================  ==================================================  ====================================================================
+====================================  =====================================  =======================================================  ========================================================
+Target                                Limit                                  Result                                                   Run record
+====================================  =====================================  =======================================================  ========================================================
+core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Slice sign-off 3
+core clock, top                       1,176 ps, setup at SS                  +2.2 ps after the clock tree, estimated wires, estimate  Top clock tree 1
+hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Slice sign-off 3
+hold, top                             met at SS and FF                       +7.1 ps after the clock tree, estimated wires, estimate  Top clock tree 1
+scan shift clock                      100 MHz                                slice met in shift mode, top not timed                   Slice sign-off 3
+clock insertion, top port to any pin  at most 595 ps                         592.9 ps flat at SS, estimated wires, estimate           Top clock tree 1
+clock skew                            at most 100 ps                         45.5 ps flat at SS, 67.9 ps at FF, estimate              Top clock tree 1
+slice port register skew              30 ps from the mean arrival            17.8 ps                                                  Slice sign-off 3
+SLVT cells                            at most 25%                            slice 1.5%, top 8.4%, engine 2.6%                        SLVT share of the slice, the top and the engine
+slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 57.2% routed                    Slice sign-off 3
+top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um              Top placement: the engine's long paths closed in the RTL
+static IR drop, slice                 0.5%                                   0.22%, estimate                                          Slice sign-off 3
+static IR drop, top                   2.5%                                   1.39% VDD, 1.61% VSS at placement, estimate              Top supply grid, second pass
+engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)               Top placement: the engine's long paths closed in the RTL
+slice events per cycle                1.0                                    1.00                                                     Slice sign-off 3
+slice events per cycle in a sweep     at least 0.5                           0.51                                                     Slice sign-off 3
+slice sweep length                    at most 300 cycles                     284 cycles                                               Slice sign-off 3
+ECO cells added or moved per slice    at most 300                            not built                                                none
+====================================  =====================================  =======================================================  ========================================================
 
-The scan shift result is sign-off's timing of the slice in shift mode. The project's own scan shift simulation passes every chain of both levels (run record Scan shift through every chain). The clock figures of the slice are taken from its own clock pin. The engine's flat figures need the top's clock tree.
+The scan shift result is sign-off's timing of the slice in shift mode. The project's own scan shift simulation passes every chain of both levels (run record Scan shift through every chain). The flat clock figures are those of the layout tool's report on the top's tree, with the slice's own insertion added at each slice pin.
 
 The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds those findings and the fix that the specification now carries. The second holds the cases found when the slice was detailed for the RTL, which changed the plan in the places named there. Tests are named by their testbench and case (the ``+test`` argument of the runs in the design descriptions), and each result is taken from the run record named beside it. Every run of the slice bench passed on the RTL and at gate level in the slice's sign-off run (run record Slice sign-off 2: SIGNOFF PASS), and every run of the engine bench passed on the RTL (run record Top placement: the engine's long paths closed in the RTL). A check marked "not yet run" has not been run on the design, and one marked "no result recorded" has been run without a run record of its result.
+The plan was reviewed against the requirements before any design work, by working concrete cases through it. The first table holds those findings and the fix that the specification now carries. The second holds the cases found when the slice was detailed for the RTL, which changed the plan in the places named there. Tests are named by their testbench and case (the ``+test`` argument of the runs in the design descriptions), and each result is taken from the run record named beside it. Every run of the slice bench passed on the frozen RTL and at gate level in the slice's sign-off run (run record Slice sign-off 3: the frozen RTL), and every run of the engine bench passed on the RTL (run record Top placement: the engine's long paths closed in the RTL). A check marked "not yet run" has not been run on the design, and one marked "no result recorded" has been run without a run record of its result.
 
 Findings on the plan
 --------------------
@@ -19,47 +19,47 @@ Findings on the plan
      - With 128 live keys in all eight slices a close makes 1,024 records, which the emit port takes 512 cycles to carry. A slice drains a quarter record per cycle against the half record its steps make, so a 4-entry result queue stretched the sweep to about 496 cycles and stalled the events waiting on it.
      - high
      - A record buffer of 64 entries per slice, in flops. Closes that come faster than the emit port drains are bounded by the emit port, as the specification states.
-     - Slice bench, case ``workload`` with result ready one cycle in four: pass, ``sweep_cycles`` 276 and ``sweep_events_per_cycle`` 0.51 (Slice sign-off 2: SIGNOFF PASS). Engine bench, case ``stress`` with every slot live: pass (Top placement: the engine's long paths closed in the RTL), its ``sweep_drain_cycles`` and ``sweep_intake_events_per_cycle`` not recorded.
+     - Slice bench, case ``workload`` with result ready one cycle in four: pass, ``sweep_cycles`` 284 and ``sweep_events_per_cycle`` 0.51 (Slice sign-off 3: the frozen RTL). Engine bench, case ``stress`` with every slot live: pass (Top placement: the engine's long paths closed in the RTL), its ``sweep_drain_cycles`` and ``sweep_intake_events_per_cycle`` not recorded.
    * - 2
      - Steps come every other cycle. With the totals read in E1 and written in E5, the write of one step falls in the cycle of the next step's read from the third step on. A rebuild written four or six cycles after its read collides the same way.
      - high
      - Every single-port write comes an odd number of cycles after its read: totals in E4, front stack in E6, with steps in cycles of one parity.
-     - Assertion in the single-port SRAM wrapper on a read and a write in one cycle, active in every slice bench case once reset has been taken. Slice bench, case ``workload`` (full 128-key sweeps against the model): pass, with no assertion failed (Slice sign-off 2: SIGNOFF PASS).
+     - Assertion in the single-port SRAM wrapper on a read and a write in one cycle, active in every slice bench case once reset has been taken. Slice bench, case ``workload`` (full 128-key sweeps against the model): pass, with no assertion failed (Slice sign-off 3: the frozen RTL).
    * - 3
      - Forwarding missed sweep steps and the third and fourth events ahead. A step read its closing pane three cycles before an event's write landed, so the record and totals were short by that event. An event right behind its key's step read the new pane before the step's zero landed and carried a seven-pane-old entry. An event three commands behind another of its key read its pane after that write had left the in-flight list.
      - high
      - Every pane and key-state write in flight, zero writes of steps included, is forwarded to every later read of the same slot and bank sampled before it landed, up to four operations back. E2 pre-selects the older writes so that the select of the loop stays two-way.
-     - Slice bench, case ``same_key`` (one key at distances 1 to 5, a close right behind an event, an event right behind its key's step): pass (Slice sign-off 2: SIGNOFF PASS).
+     - Slice bench, case ``same_key`` (one key at distances 1 to 5, a close right behind an event, an event right behind its key's step): pass (Slice sign-off 3: the frozen RTL).
    * - 4
      - The totals were written as totals - oldest. With W = 2 and values 5 then 7, the second close emitted 7 instead of 12, and the third a wrapped sum.
      - high
      - Totals are written as totals + closing - oldest.
-     - Slice bench, case ``windows`` (W = 1, 2, 3, 5 and 8, and the worked W = 2 case): pass (Slice sign-off 2: SIGNOFF PASS). Model tests ``tests/test_model.py``, run by CI, no result recorded.
+     - Slice bench, case ``windows`` (W = 1, 2, 3, 5 and 8, and the worked W = 2 case): pass (Slice sign-off 3: the frozen RTL). Model tests ``tests/test_model.py``, run by CI, no result recorded.
    * - 5
      - Pane entries survived a clear and the reuse of a slot. After a clear a key first seen in pane 1 subtracted the 700 that an old key had left in bank 0. A slot freed and skipped by the cursor kept its entries, and the next key on it subtracted them and was freed early.
      - high
      - A per-slot age count reads every pane older than the key as zero, and the totals as zero at age 0. No macro is written at a clear, and free slots need no visit.
-     - Slice bench, cases ``clear`` (keys first seen in panes 1 to W - 1 after a clear), ``reuse`` (slots freed and reused at W = 2 and 8) and ``reset`` (slots that held entries before a reset): pass on the RTL and at gate level, where sign-off starts each netlist from random states (Slice sign-off 2: SIGNOFF PASS). The ``reuse`` case catches a slot kept valid after its freeing step (run record Surviving mutants of the slice testbench). The ``reset`` runs from random register states: pass (run record Reset from a random start).
+     - Slice bench, cases ``clear`` (keys first seen in panes 1 to W - 1 after a clear), ``reuse`` (slots freed and reused at W = 2 and 8) and ``reset`` (slots that held entries before a reset): pass on the RTL and at gate level, where sign-off starts each netlist from random states (Slice sign-off 3: the frozen RTL). The ``reuse`` case catches a slot kept valid after its freeing step (run record Surviving mutants of the slice testbench). The ``reset`` runs from random register states: pass (run record Reset from a random start).
    * - 6
      - A clear one cycle behind an event let the next event of the same key select the old result still in flight and hit on its tag, so old sums leaked into the new run.
      - high
      - A clear waits until the pipeline is empty, then clears the valid bits.
-     - Slice bench, case ``clear`` (a clear between two events of one key, 0 to 4 idle cycles on each side): pass (Slice sign-off 2: SIGNOFF PASS). Engine bench, case ``clear`` (one key on both sides of a clear at distances 1 to 5 slots): pass (Top placement: the engine's long paths closed in the RTL).
+     - Slice bench, case ``clear`` (a clear between two events of one key, 0 to 4 idle cycles on each side): pass (Slice sign-off 3: the frozen RTL). Engine bench, case ``clear`` (one key on both sides of a clear at distances 1 to 5 slots): pass (Top placement: the engine's long paths closed in the RTL).
    * - 7
      - A watermark crossing three panes left the second close command at the head of every slice's queue for about 262 cycles. The events behind it stalled, the queues filled and ingest stopped, for more than 2,000 cycles with W + 1 closes.
      - high
      - Close commands are taken at once into a pending count and swept one after another. An event whose key lags takes all its steps first. The top sends at most W closes for one watermark, then a clear.
-     - Slice bench, case ``lag`` (closes of 2 and 3 panes with events to unswept keys): pass (Slice sign-off 2: SIGNOFF PASS). Engine bench, cases ``stress`` (two closes from one watermark) and ``window1``, ``window3`` and ``window8`` (watermarks crossing several panes, back-to-back watermarks, far watermarks that end in a clear): pass (Top placement: the engine's long paths closed in the RTL).
+     - Slice bench, case ``lag`` (closes of 2 and 3 panes with events to unswept keys): pass (Slice sign-off 3: the frozen RTL). Engine bench, cases ``stress`` (two closes from one watermark) and ``window1``, ``window3`` and ``window8`` (watermarks crossing several panes, back-to-back watermarks, far watermarks that end in a clear): pass (Top placement: the engine's long paths closed in the RTL).
    * - 8
      - The back-stack maximum survived a rebuild. With W = 1 and maxima 50 then 7 the second close emitted 50, and with W = 3 and maxima 9, 1, 2, 3 the fourth emitted 9 instead of 3.
      - medium
      - A rebuild empties the back stack.
-     - Slice bench, case ``windows`` (falling maxima at W = 1, 2, 3, 5 and 8, and both worked cases): pass (Slice sign-off 2: SIGNOFF PASS). Model tests ``tests/test_model.py``, no result recorded.
+     - Slice bench, case ``windows`` (falling maxima at W = 1, 2, 3, 5 and 8, and both worked cases): pass (Slice sign-off 3: the frozen RTL). Model tests ``tests/test_model.py``, no result recorded.
    * - 9
      - 65,536 events to one key in one pane wrap its count to zero in the base revision, and the slot was freed with a live sum.
      - medium
      - A slot is freed after W panes in a row without an event, counted per slot, not on a zero count.
-     - Slice bench, case ``wrap`` (65,536 events to one key at W = 2, then further closes): pass (Slice sign-off 2: SIGNOFF PASS). Engine bench, case ``wrap``: pass (Top placement: the engine's long paths closed in the RTL).
+     - Slice bench, case ``wrap`` (65,536 events to one key at W = 2, then further closes): pass (Slice sign-off 3: the frozen RTL). Engine bench, case ``wrap``: pass (Top placement: the engine's long paths closed in the RTL).
    * - 10
      - A slice with 10 keys finished its sweep and sent records of the next close while a full slice was still emitting the current one, so one ``tlast`` frame held two closes.
      - medium
@@ -69,7 +69,7 @@ Findings on the plan
      - 96 macros at 3 mW on a 560 x 280 um top give 1.84 W/mm^2 before any logic, which scales to a 3.1% drop with one feed point per bump at 50 um.
      - medium
      - The 3% limit is shared as 0.5% in the slice and 2.5% at the top, with pad-wide feed points on the straps and bumps 40 to 50 um apart.
-     - Sign-off IR-drop check: slice pass at 0.34% against its 0.5% share, an estimate on 3 mW per macro (Slice sign-off 2: SIGNOFF PASS). Top not yet run. The top's estimate on its placement reads 1.39% on VDD and 1.61% on VSS against its 2.5% share (run record Top supply grid, second pass).
+     - Sign-off IR-drop check: slice pass at 0.22% against its 0.5% share, an estimate on 3 mW per macro (Slice sign-off 3: the frozen RTL). Top not yet run. The top's estimate on its placement reads 1.39% on VDD and 1.61% on VSS against its 2.5% share (run record Top supply grid, second pass).
    * - 12
      - At the last slice the north strip carried the command lanes (about 280 wires), the result chain (131) and three slices' spill buses (390), about 800 wires against about 620 usable tracks in 20 um.
      - medium
@@ -79,12 +79,12 @@ Findings on the plan
      - Every macro has its pins on its west edge and a 115 um column holds only three pane banks, so about six macros would have landed on the south edge with their pins facing east or west.
      - medium
      - Two-deep columns on the west and east edges, each with its own pin channel, R0 and MY only.
-     - Macro check of the slice floorplan stage (placement status, orientation, overlap): pass on the first full slice (run record Slice placement 1), and it stops the flow on a turned, misplaced or overlapping macro (run record Slice flow checks on bad inputs). Sign-off's placement and macro groups: pass (Slice sign-off 2: SIGNOFF PASS). The project's floorplan check of the placed slice (``make check-floorplan-slice``), no result recorded.
+     - Macro check of the slice floorplan stage (placement status, orientation, overlap): pass on the first full slice (run record Slice placement 1), and it stops the flow on a turned, misplaced or overlapping macro (run record Slice flow checks on bad inputs). Sign-off's placement and macro groups: pass (Slice sign-off 3: the frozen RTL). The project's floorplan check of the placed slice (``make check-floorplan-slice``), no result recorded.
    * - 14
      - ``cmd_credit`` was listed as a slice input, so no credit could return to the top.
      - low
      - ``cmd_credit`` is a slice output (Interface, section Slice ports).
-     - Design check: slice pass (Slice sign-off 2: SIGNOFF PASS). Top, run by CI, no result recorded.
+     - Design check: slice pass (Slice sign-off 3: the frozen RTL). Top, run by CI, no result recorded.
 
 Findings on the detailed slice
 ------------------------------
@@ -102,32 +102,32 @@ Findings on the detailed slice
      - A key lagging by two closes has its step for close n + 1 run early, and its record is queued ahead of its slice's end marker of close n. A merge that holds every record of n + 1 until all end markers of n have passed then waits for a marker that sits behind the held record, and the engine deadlocks.
      - high
      - A merge stage holds its slice's items only after that slice's marker of the current close has passed. A lagging key's early records pass before the ``tlast`` beat of the earlier close, and Interface, section Emit framing, allows it.
-     - Slice bench, case ``lag`` (records of later closes ahead of the marker): pass (Slice sign-off 2: SIGNOFF PASS). Engine bench, case ``stress`` (keys found two closes behind, whose early records may precede the earlier ``tlast`` beat): pass (Top placement: the engine's long paths closed in the RTL).
+     - Slice bench, case ``lag`` (records of later closes ahead of the marker): pass (Slice sign-off 3: the frozen RTL). Engine bench, case ``stress`` (keys found two closes behind, whose early records may precede the earlier ``tlast`` beat): pass (Top placement: the engine's long paths closed in the RTL).
    * - 16
      - A clear soon after a watermark was taken while steps were still pending and discarded records that were due.
      - high
      - A clear waits until no close is pending and the last step has written its results and queued its record.
-     - Slice bench, case ``clear`` (a clear right behind a close of 128 live keys): pass (Slice sign-off 2: SIGNOFF PASS). Engine bench, case ``clear`` (a clear right behind a watermark, in the same beat and in the next): pass (Top placement: the engine's long paths closed in the RTL).
+     - Slice bench, case ``clear`` (a clear right behind a close of 128 live keys): pass (Slice sign-off 3: the frozen RTL). Engine bench, case ``clear`` (a clear right behind a watermark, in the same beat and in the next): pass (Top placement: the engine's long paths closed in the RTL).
    * - 17
      - With emit held low and sixteen watermarks, nothing kept the pending closes within the W panes that the per-slot pane count can tell apart.
      - high
      - A close that would take the pending count above W waits at the head of the slice's input buffer, and the credits stop ingest.
-     - Slice bench, case ``lag`` (W + 1 closes with result ready low at W = 1 and 2): pass (Slice sign-off 2: SIGNOFF PASS).
+     - Slice bench, case ``lag`` (W + 1 closes with result ready low at W = 1 and 2): pass (Slice sign-off 3: the frozen RTL).
    * - 18
      - With W = 2 and a key lagging by two closes, the second step read the totals and front stack before the first step had written them.
      - high
      - A second step to one slot waits until the first has written its totals (E4) and front stack (E6). Forwarding the totals and front stack would also fix it, but is not needed with this rule.
-     - Slice bench, case ``lag`` (W = 2 with keys two closes behind): pass (Slice sign-off 2: SIGNOFF PASS).
+     - Slice bench, case ``lag`` (W = 2 with keys two closes behind): pass (Slice sign-off 3: the frozen RTL).
    * - 19
      - The ECO had no stored bit to tell a saturated pane from one whose count is exactly 65,535.
      - medium
      - The base revision reserves the state. With eight slices the tag is 38 bits, so key-state bit 57 holds the open pane's overflow, and the totals' eight reserved bits hold a mask of saturated panes, one per bank, set at the close and cleared when the pane leaves the window. The base writes them as zero.
-     - The base: every slice bench case compares the overflow bit with the model's 0, and every run passes (Slice sign-off 2: SIGNOFF PASS). The ECO is not built, and its bench cases for saturation are not yet run.
+     - The base: every slice bench case compares the overflow bit with the model's 0, and every run passes (Slice sign-off 3: the frozen RTL). The ECO is not built, and its bench cases for saturation are not yet run.
    * - 20
      - Whether a new key was stored or spilled depended on how far the sweep had gone, since a slot due to be freed by a pending close was still valid until its step ran.
      - high
      - A slot's pending steps run before any event addressed to that slot, whatever its tag, using the lag that the issue stage reads from the ``applied`` flops.
-     - Slice bench, cases ``reuse`` (a new key on a slot freed by a pending close) and ``lag``: pass (Slice sign-off 2: SIGNOFF PASS).
+     - Slice bench, cases ``reuse`` (a new key on a slot freed by a pending close) and ``lag``: pass (Slice sign-off 3: the frozen RTL).
 
 Changes found by runs
 ---------------------
@@ -177,7 +177,7 @@ The cases below were found by runs of the RTL and its placement, and each change
      - ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast`` were unknown for 370 cycles after a 16-cycle reset, until the first emit beat, in the engine RTL and both netlists.
      - low
      - The 33 control bits of the emit port's output register are reset.
-     - Project reset check of the engine (``make check-reset-engine``): failed before the fix (run record Unknown control outputs after reset), not yet run since.
+     - Project reset check of the engine (``make check-reset-engine``): failed before the fix, and passes since on the engine RTL and on both synthesized netlists (run record Unknown control outputs after reset).
    * - 28
      - The slice's assertions fired at the first clock edge of a run from a random start state, before the slice's reset register had taken the pin, although the bench passed.
      - low

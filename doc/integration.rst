@@ -91,17 +91,20 @@ Tag misses, late and early events leave on the spill port with their reason. Spi
 Open items
 ----------
 
-The engine is not signed off. The slice passed sign-off on the RTL with the 16-command input buffer, which differs from the frozen RTL only in the slice's assertions, and its sign-off run on the frozen RTL has been started. The top has been placed with a worst setup slack of -28.4 ps at SS and ideal clocks, and its clock tree, routing and sign-off run are under way (Specification, section Targets).
+The engine is not signed off. The slice passes its whole sign-off run on the frozen RTL. The top has its clock tree on placed cells, with +2.2 ps of setup at SS, +7.1 ps of hold and a flat insertion of 592.9 ps at SS on estimated wires, and its routing and sign-off run are in progress (Specification, section Targets).
 
 The sign-off pending list holds these rows:
 
-==========================  =========================================================================================
-Row                         Figure and cause
-==========================  =========================================================================================
-``reset_unknown_outputs``   ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast`` unknown for 370 cycles after reset. The bits are now reset in the RTL, and the check has not been repeated.
-``insertion_delay``         not measured through the top, which has no clock tree yet. The routed slice reads 249.8 ps and 50.8 ps of skew at SS from its own clock pin.
-``flat_timing``             cannot run until the top is routed and extracted.
-==========================  =========================================================================================
+=====================  ==================================================================================
+Row                    Figure and cause
+=====================  ==================================================================================
+``insertion_delay``    The project's clock check has measured the routed slice from its own clock pin only
+                       (249.8 ps, 50.8 ps of skew at SS). It has not run through the top's tree.
+``flat_timing``        Cannot run until the top is routed and extracted.
+``planned_size``       The locked planned sizes (slice 50,000 cells, top 28,000) are twice the estimates
+                       of the requirements (25,000 and 14,000). The netlists measure 32,249 and 41,524
+                       cells.
+=====================  ==================================================================================
 
 Beyond the list, these items are open:
 

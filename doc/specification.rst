@@ -283,9 +283,9 @@ There is one clock, ``clk``. It enters at the middle of the north edge of the to
 
 The slices are identical, so their internal insertion delays are equal. The top's tree balances its own flops and the eight slice clock pins against that delay, so that a top flop sees the same insertion as a slice flop. The slice's tree is built first, and its measured insertion sets the target of the top's tree at the slice pins.
 
-The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sinks over 40 um, six levels deep. The macros' 21 clock pins are taken off the net while the tree is built and then each gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, because a macro clock pin loads as much as a whole leaf of flops (run record Slice clock tree 1: macro clocks and tree cells). On the routed slice of the frozen RTL the arrivals from its ``clk`` pin are 196.2 to 240.1 ps at SS and 120.0 to 147.3 ps at FF (run record Top clock tree 1: a register tree per region, balanced at the root).
+The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sinks over 40 um, six levels deep. The macros' 21 clock pins are taken off the net while the tree is built and then each gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, because a macro clock pin loads as much as a whole leaf of flops (run record Slice clock tree 1: macro clocks and tree cells). On the routed slice the arrivals from its ``clk`` pin are 196.2 to 240.1 ps at SS and 120.0 to 147.3 ps at FF (run record Top clock tree 1: a register tree per region, balanced at the root).
 
-The top's tree starts at a trunk buffer under the ``clk`` pin, which drives one span down the channel between the second and third slice columns to a root in the central channel. From the root a branch buffer between each pair of slice columns feeds a tap at each column, and the tap drives the clock pins of the north and south slice across the channel. The top's own registers are cut into eight regions (the north strip, the south strip and the central channel, each halved at the middle of the die, and the ingest and emit strips). Each region has its own tree from a root at the middle of its sinks, fed along the channel with a repeater every 110 um. Every branch except the latest is padded with tree buffers beside the root until the mean arrival at its sinks equals the slice pins' arrival plus the slice's own mean insertion, to within 8 ps. A top flop then sees the same insertion as a slice flop.
+The top's tree starts at a trunk buffer under the ``clk`` pin, which drives one span down the channel between the second and third slice columns to a root in the central channel. From the root a branch buffer between each pair of slice columns feeds a tap at each column, and the tap drives the clock pins of the north and south slice across the channel. The top's own registers are cut into eight regions (the north strip, the south strip and the central channel, each halved at the middle of the die, and the ingest and emit strips). Each region has its own tree from a root at the middle of its sinks, fed along the channel with a repeater every 110 um. Every branch except the latest is padded with tree buffers beside the root until the mean arrival at its sinks equals the slice pins' arrival plus the slice's own mean insertion, to within 8 ps.
 
 On the placed top with estimated wires the flat insertion is 547.4 to 592.9 ps at SS, with 45.5 ps of skew, and 365.8 to 433.6 ps at FF, with 67.9 ps of skew (run record Top clock tree 1: a register tree per region, balanced at the root). That meets the 595 ps cap by 2 ps, with no margin. The south-west strip's tree, 8 to 11 buffers deep, sets it, and the other branches are padded to meet it. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume. These figures rest on estimated wires, and the insertion and skew on the routed top are not measured yet.
 

@@ -29,7 +29,7 @@ Port                         Width  Direction  Function
 ``scan_out``                 8      out        scan chain outputs, low until the chains are stitched
 ===========================  =====  =========  ===================================================
 
-Every top output is driven from a register next to its pin, and the ingest data and valid go into registers next to theirs. The emit and spill ``tready`` inputs act directly as the load enables of their output registers. A transfer happens on a rising edge of ``clk`` at which valid and ready are both high. Once raised, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` stay high, with their data unchanged, until the transfer.
+Every top output is driven from a register next to its pin, and the ingest data and valid go into registers next to theirs. The emit ``tready`` input acts directly as the load enable of its output register, and the spill ``tready`` as that of the spill output register and the skid register behind it. A transfer happens on a rising edge of ``clk`` at which valid and ready are both high. Once raised, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` stay high, with their data unchanged, until the transfer.
 
 Ingest slots
 ------------
@@ -142,7 +142,7 @@ Each round is invertible, so the mix is a bijection. The slice is h[47:45], the 
 Flow control and back-pressure
 ------------------------------
 
-The top accepts an ingest beat only when every slice command queue that the beat writes has room for it. ``s_axis_ingest_tready`` is driven from a register, so a beat can be refused for one cycle after room appears. A watermark or configuration slot that is followed by more slots in its beat takes one extra cycle, since the slots behind it are taken in the next cycle. A watermark or clear right behind a clear takes one cycle more. A watermark that crosses more than eight panes takes up to 40 extra cycles while the top computes the new pane start. With hashed keys and no back-pressure, the engine takes four events every cycle.
+The top accepts an ingest beat only when every slice command queue that the beat writes has room for it. ``s_axis_ingest_tready`` is driven from a register, so a beat can be refused for one cycle after room appears. A watermark or configuration slot that is followed by more slots in its beat takes one extra cycle, since the slots behind it are taken in the next cycle. A watermark or clear right behind another watermark or clear takes one cycle more. A watermark that crosses more than eight panes takes up to 40 extra cycles while the top computes the new pane start. With hashed keys and no back-pressure, the engine takes four events every cycle.
 
 Low ``m_axis_emit_tready`` fills the record buffers of the slices. Once a slice's buffer is full its sweep waits, events of keys that it has already stepped continue, and its command queue fills once an event needs a step that cannot run. Ingest then stops. Low ``m_axis_spill_tready`` stops a slice as soon as it has a tag miss that it cannot queue, and stops ingest at the next late or early event that the top cannot queue. No record is lost or duplicated under any back-pressure, and raising ready again resumes the engine from where it stopped.
 

@@ -1,7 +1,7 @@
 Slice sign-off 3: the frozen RTL
 ================================
 
-The slice was rebuilt from synthesis to GDS on the RTL frozen at commit ef5b8f5, which holds the 16-entry input buffer, and run through the whole sign-off (both modes, SS, TT and FF). The floorplan first moved the two inner macro columns one M5 track to give a full 5.0 um pin channel, and the router then left 22 markers at the east inner column's pins::
+The slice was rebuilt from synthesis to GDS on the RTL frozen at commit ef5b8f5 (the same slice RTL as Slice sign-off 2 but for the gating of its assertions), and run through the whole sign-off (both modes, SS, TT and FF). The floorplan first moved the two inner macro columns one M5 track to give a full 5.0 um pin channel, and the router then left 22 markers at the east inner column's pins::
 
    [WARNING DRT-9910] 22 violations are left after 4 rounds; this layout does not close.
    violation type: Lef58SpacingEndOfLine  srcs: net:_14152_ inst:g_pane\[7\].u_pane_bank.u_macro
@@ -13,7 +13,7 @@ The pin channel setting is now 4.95 um, which with the 48 nm column snap keeps t
 =====================================  ==================  ==================
 Figure                                 Slice sign-off 2    Slice sign-off 3
 =====================================  ==================  ==================
-synthesized cells                      31,207              32,249
+synthesized cells                      32,249              32,249
 setup slack, SS (ps)                   51.2                82.1
 hold slack, FF (ps)                    5.5                 5.7
 clock latency, mean at SS (ps)         203                 198

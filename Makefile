@@ -177,5 +177,16 @@ ci-slice: synth floorplan place early-slice eq-slice
 SIGNOFF_FLAGS ?=
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
 	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
+
+# every level from synthesis to GDS and its whole sign-off run, then the project's own checks;
+# each step runs even after a miss, so one pass shows them all
+.PHONY: signoff
+signoff:
+	@status=0; \
+	for step in signoff-slice signoff-top checks; do \
+	  $(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	exit $$status
+
 include checks.mk
 include ci.mk

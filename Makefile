@@ -178,6 +178,29 @@ SIGNOFF_FLAGS ?=
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
 	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
 
+# hand-off views of a level: GDS, LEF, Liberty per corner, final netlist, SPEF and the constraints
+HANDOFF := build/handoff
+.PHONY: handoff handoff-slice handoff-top
+handoff: handoff-slice handoff-top
+
+handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
+	rm -rf $(HANDOFF)/swag_slice
+	mkdir -p $(HANDOFF)/swag_slice
+	env BUILD=$(SLICE_BUILD) NETLIST_OUT=$(HANDOFF)/swag_slice/swag_slice.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag_slice/netlist.log)
+	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/swag_slice/swag_slice.gds
+	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/swag_slice/swag_slice.spef
+	cp $(SLICE_VIEWS) constraints/swag_slice_func.sdc constraints/swag_slice_shift.sdc $(HANDOFF)/swag_slice/
+
+handoff-top: $(TOP_BUILD)/6_final.gds
+	rm -rf $(HANDOFF)/swag
+	mkdir -p $(HANDOFF)/swag
+	env BUILD=$(TOP_BUILD) NETLIST_OUT=$(HANDOFF)/swag/swag.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag/netlist.log)
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/swag/swag.gds
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/swag/swag.spef
+	cp constraints/swag_func.sdc constraints/swag_shift.sdc $(HANDOFF)/swag/
+
 # every level from synthesis to GDS and its whole sign-off run, then the project's own checks;
 # each step runs even after a miss, so one pass shows them all
 .PHONY: signoff

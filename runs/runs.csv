@@ -26,3 +26,4 @@ top_rtl_6,swag,3_place,-28.4,-57.5,19.8,1,,10259.7
 top_cts_1,swag,4_cts,2.2,0.0,7.1,,,11225.0
 slice_signoff_3,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
 top_route_1,swag,stopped in 5_route,-116.6,-3556.8,8.9,3032,148,11767.3
+top_place_3,swag,3_place,38.0,0.0,19.4,2,,10319.4

@@ -34,7 +34,14 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 
-# detailed placement
+# legalize, then repair again on legal places
+# Repair puts the cells it builds between their pins, and on a path from a strip to the central
+# channel that is over a slice. Legalization then drops each of them at the nearer edge of the
+# slice, up to 77 um away, so a path crosses the slice row several times. The second repair sees
+# the legal places and builds its cells beside them.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

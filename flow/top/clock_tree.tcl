@@ -118,8 +118,10 @@ proc slice_pin_objects {slice_pins} {
 }
 
 # Boxes of the regions that hold the top's cells, in um: the strips on the four sides, cut at the
-# slice rows and columns, and the central channel. The long strips and the channel are halved at
-# the middle of the die, since a tree along the whole south strip came out 9 to 11 buffers deep.
+# slice rows and columns, and the central channel, halved at the middle of the die. The north and
+# south strips are cut at the middle of each channel between slice columns, because the sinks of
+# a strip gather under each slice's pins. A tree over half the south strip, with its sinks in
+# three groups up to 300 um apart, came out 8 to 11 buffers deep.
 proc region_boxes {master} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -132,15 +134,25 @@ proc region_boxes {master} {
   set height [expr {[$die yMax] / $::dbu}]
   set middle [expr {$width / 2.0}]
   lassign [channel_box $master] channel_low channel_high
-  dict create \
-    north_west [list 0 $north $middle $height] \
-    north_east [list $middle $north $width $height] \
-    south_west [list 0 0 $middle $south] \
-    south_east [list $middle 0 $width $south] \
+
+  set lefts [lsort -real -unique [lmap box $boxes { expr {[$box xMin] / $::dbu} }]]
+  set rights [lsort -real -unique [lmap box $boxes { expr {[$box xMax] / $::dbu} }]]
+  set cuts [list 0]
+  foreach right [lrange $rights 0 end-1] left [lrange $lefts 1 end] { lappend cuts [expr {($right + $left) / 2.0}] }
+  lappend cuts $width
+
+  set regions [dict create \
     west [list 0 $south $west $north] \
     east [list $east $south $width $north] \
     channel_west [list $west $channel_low $middle $channel_high] \
-    channel_east [list $middle $channel_low $east $channel_high]
+    channel_east [list $middle $channel_low $east $channel_high]]
+  for {set column 0} {$column < [llength $cuts] - 1} {incr column} {
+    set x1 [lindex $cuts $column]
+    set x2 [lindex $cuts [expr {$column + 1}]]
+    dict set regions north_$column [list $x1 $north $x2 $height]
+    dict set regions south_$column [list $x1 0 $x2 $south]
+  }
+  return $regions
 }
 
 proc region_of {regions x y} {

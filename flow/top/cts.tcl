@@ -68,10 +68,10 @@ foreach side {west east} columns [list [lrange $pin_xs 0 1] [lrange $pin_xs 2 3]
 
 # register branches
 # The top's registers lie in the north and south bus strips, the ingest strip on the west, the
-# emit strip on the east and the central channel, which are cut into eight regions. Each region gets a root of its own at
-# the middle of its sinks, fed from the root along the channel with a repeater every
-# clock_repeater_distance, and then up or down in one span. One tree over the whole die from the
-# root was 12 to 19 buffers deep.
+# emit strip on the east and the central channel, which are cut into twelve regions. Each region
+# gets a root of its own, midway along the spread of its sinks and at their mean height, fed from
+# the root along the channel with a repeater every clock_repeater_distance, and then up or down
+# in one span. One tree over the whole die from the root was 12 to 19 buffers deep.
 set regions [region_boxes $slice_master]
 set sinks {}
 foreach iterm $register_pins {
@@ -80,7 +80,8 @@ foreach iterm $register_pins {
 dict for {region members} $sinks {
   set xs [lmap iterm $members { lindex [iterm_microns $iterm] 0 }]
   set ys [lmap iterm $members { lindex [iterm_microns $iterm] 1 }]
-  lassign [clamp_into [dict get $regions $region] [mean $xs] [mean $ys]] x y
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+  lassign [clamp_into [dict get $regions $region] $x [mean $ys]] x y
   clock_buffer clkbuf_${region}_feed [expr {$root_x + 2.0}] $channel_y clknet_root clknet_${region}_feed
   set feed [feed_along_channel $region clknet_${region}_feed $root_x $channel_y $x]
   clock_buffer clkbuf_region_$region $x $y $feed clknet_region_$region
@@ -112,9 +113,11 @@ global_connect
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 # Case analysis holds scan_en constant in both modes at sign-off. It is left free here only so
-# that shift paths get their hold repair, so its own tree is given the whole period rather than
-# the functional input budget.
-set_input_delay -clock clk 0 [get_ports scan_en]
+# that shift paths get their hold repair, so its own tree is given the whole period from the
+# mean arrival rather than the functional input budget. The delay keeps the reference pin of the
+# constraints: without it scan_en counted from time 0, and hold repair hung chains of up to 443 ps
+# on its way to every scan flop.
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -125,7 +128,7 @@ balance_branches $regions $slice_pins $slice_insertion
 # the port budgets follow the balanced tree's mean arrival
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_top_insertion $slice_pins $slice_insertion $::env(BUILD)/reports/4_cts_tree.insertion.rpt

@@ -9,7 +9,7 @@ read_slice_libs $corners
 read_db $::env(BUILD)/5_1_grt.odb
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

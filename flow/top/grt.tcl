@@ -15,25 +15,37 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# a whole global route, which stops on overflow
+proc route_all {report} {
+  utl::teeStringBegin
+  global_route -congestion_report_file $report -verbose
+  set said [utl::teeStringEnd]
+  if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $said -> horizontal vertical overflow]} {
+    error "congestion: no total in the global route's report"
+  }
+  if {$overflow > 0} { error "congestion: the global route overflows by $overflow" }
+  return $overflow
+}
+
 # global route
 set reports $::env(BUILD)/reports
 file mkdir $reports
-utl::teeStringBegin
-global_route -congestion_report_file $reports/5_1_grt.congestion.rpt -verbose
-set said [utl::teeStringEnd]
-if {![regexp {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $said -> horizontal vertical overflow]} {
-  error "congestion: no total in the global route's report"
-}
-if {$overflow > 0} { error "congestion: the global route overflows by $overflow" }
+route_all $reports/5_1_grt.congestion.rpt
 
 # repair on the global routes
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# Only the ends below the hold margin are padded. Without -hold_missed_only, 141 ends that missed
+# the margin by 5 ps at most took 2,324 buffers, as the repair kept slack in hand at the others.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 global_connect
 detailed_placement
 global_route -end_incremental
+
+# The incremental update reports the overflow that it starts from but not where it ends, so the
+# guides for the router come from a whole route again.
+set overflow [route_all $reports/5_1_grt.congestion.rpt]
 
 # checks and reports
 estimate_parasitics -global_routing

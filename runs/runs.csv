@@ -27,3 +27,5 @@ top_cts_1,swag,4_cts,2.2,0.0,7.1,,,11225.0
 slice_signoff_3,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
 top_route_1,swag,stopped in 5_route,-116.6,-3556.8,8.9,3032,148,11767.3
 top_place_3,swag,3_place,38.0,0.0,19.4,2,,10319.4
+top_cts_2,swag,4_cts,1.9,0.0,6.7,,,10970.1
+top_grt_2,swag,5_1_grt,-106.5,-1166.6,-7.6,0,,11237.0

@@ -184,7 +184,8 @@ proc feed_along_channel {region net x0 y x} {
 # offset, comes within the tolerance of the latest branch as first measured at the balancing
 # corner. A target that moved with the latest branch would climb with every overshoot. The slice pins' offset is the
 # slice's own mean insertion, so that a top register sees what a slice flop sees.
-proc balance_branches {regions slice_pins slice_insertion} {
+# On global routes each round of buffers is routed before the arrivals are taken again.
+proc balance_branches {regions slice_pins slice_insertion {estimate placement}} {
   set scene $::clock_balance_corner
   set branches [dict create slices [list [slice_pin_objects $slice_pins] \
     [lindex [dict get $slice_insertion $scene] 1] {clkbuf_slices/A}]]
@@ -208,6 +209,7 @@ proc balance_branches {regions slice_pins slice_insertion} {
     set early [dict filter $means script {name value} { expr {$latest - $value > $::clock_balance_tolerance} }]
     if {![dict size $early]} return
     unset_dont_touch [get_cells $::clock_tree_cells]
+    if {$estimate eq "global_routing"} { global_route -start_incremental }
     dict for {name value} $early {
       set loads [lindex [dict get $branches $name] 2]
       lassign [pin_microns [get_pins [lindex $loads 0]]] load_x load_y
@@ -217,7 +219,8 @@ proc balance_branches {regions slice_pins slice_insertion} {
       lappend ::clock_delay_cells [get_name $buffer]
     }
     legalize_clock_buffers
-    estimate_parasitics -placement
+    if {$estimate eq "global_routing"} { global_route -end_incremental }
+    estimate_parasitics -$estimate
   }
   error "clock: the branches are not balanced after $::clock_delay_limit rounds"
 }

@@ -32,8 +32,20 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 route_all $reports/5_1_grt.congestion.rpt
 
-# repair on the global routes
+# balance on the global routes
+# The clock of the channel's regions and of the ingest and emit strips came 31 to 60 ps later on
+# the global routes than on the estimate of the clock stage, and the registers spread over
+# 120 ps, so the branches are padded again to the latest of them as routed.
 estimate_parasitics -global_routing
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set clock_tree_cells [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set slice_insertion [read_slice_insertion $::env(SLICE_INSERTION)]
+balance_branches [region_boxes $slice_master] [slice_clock_pins_by_master $slice_master] $slice_insertion global_routing
+report_top_insertion [slice_clock_pins_by_master $slice_master] $slice_insertion $reports/5_1_grt_tree.insertion.rpt 0
+
+# repair on the global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 # Only the ends below the hold margin are padded. Without -hold_missed_only, 141 ends that missed
@@ -44,7 +56,14 @@ detailed_placement
 global_route -end_incremental
 
 # The incremental update reports the overflow that it starts from but not where it ends, so the
-# guides for the router come from a whole route again.
+# guides for the router come from a whole route again. That route moves wires enough to lose
+# about 12 ps of hold, which a second hold repair and route take back.
+set overflow [route_all $reports/5_1_grt.congestion.rpt]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+detailed_placement
+global_route -end_incremental
 set overflow [route_all $reports/5_1_grt.congestion.rpt]
 
 # checks and reports
@@ -52,8 +71,7 @@ estimate_parasitics -global_routing
 check_placement -verbose
 check_supplies
 check_constrained
-report_top_insertion [slice_clock_pins_by_master $slice_master] \
-  [read_slice_insertion $::env(SLICE_INSERTION)] $reports/5_1_grt.insertion.rpt 0
+report_top_insertion [slice_clock_pins_by_master $slice_master] $slice_insertion $reports/5_1_grt.insertion.rpt 0
 source flow/common/reports.tcl
 set summary [open $reports/$::env(STAGE).summary a]
 puts $summary "overflow $overflow"

@@ -84,42 +84,62 @@ which ends with no overflow:
    Total         19810166       1971700            9.95%             0 /  0 /  0
    [INFO GRT-9011] Tightest area (339.7, 176.7) (342.0, 179.0) um: 130% of what detailed routing can fill; 2.1% of the die is above 100%.
 
+On this first global route stage the top's registers spread over 120.3 ps at SS (436.4 to
+556.6 ps), against 46.4 ps on the placement estimate, which is over the 100 ps skew target. The
+regions of the central channel and of the ingest and emit strips came 31 to 60 ps later than
+estimated, where the north and south strips stayed within 17 ps. Along one late branch, to
+``u_spill_merge.u_late_link`` in the central channel, every net below the region's root carries
+1.3 to 1.8 times the estimated load (38.7 fF against 26.3 fF into its clock gate), which points
+to detours where the channel is congested. The routes themselves were not inspected.
+
+Two tries to balance the tree on global routes in the clock stage were dropped. With repair on
+the global routes too, setup fell to -281.4 ps and hold repair took 4,995 buffers. With repair
+on the estimate, the stage's own global route put the slice pins 41 ps later than the global
+route stage did, so setup ended at -190.6 ps and the update left 4,634 tracks of overflow.
+
+The global route stage now pads the branches again on its own first route, routing each round of
+padding before the arrivals are taken again. The branches came in at 444.3 to 521.9 ps at SS,
+and 38 buffers brought them to 515.2 to 526.6 ps. The whole route after repair then lost 11.3 ps
+of hold (``u_ingest.s_axis_ingest_tready`` into ``u_ingest.pin_slot``), so hold is repaired once
+more on it and routed again.
+
 ======  =====================  ==============  ==============  ==============  ========
 Corner  Sinks                  Min (ps)        Mean (ps)       Max (ps)        Skew
 ======  =====================  ==============  ==============  ==============  ========
-SS      top registers          436.4           488.4           556.6           120.3
-SS      slice clock pins       292.2           296.9           304.2           11.9
-FF      top registers          304.4           342.4           390.9           86.5
+SS      top registers          497.3           524.4           551.9           54.6
+SS      slice clock pins       317.2           326.0           335.2           18.0
+SS      flat, both levels      497.3           543.9           575.3           78.1
+FF      top registers          335.2           367.1           392.9           57.7
+FF      slice clock pins       229.8           238.1           246.8           17.0
+FF      flat, both levels      335.2           370.8           394.1           58.9
 ======  =====================  ==============  ==============  ==============  ========
 
-================================  ==================  ==================
-Figure on the global routes       Top route 1         Now
-================================  ==================  ==================
-overflow after repair             3,032               0
-hold buffers added                4,379               426
-setup WNS / TNS at SS, ps         -116.6 / -3,557     -106.5 / -1,167
-hold WNS, ps                      +8.9                -7.6
-latest register at SS, ps         715                 556.6
-cells                             61,780              56,670
-================================  ==================  ==================
+======================================  ================  ================  ================
+Figure on the global routes             Top route 1       First stage       Balanced again
+======================================  ================  ================  ================
+overflow after repair                   3,032             0                 0
+hold buffers added                      4,379             426               637
+setup WNS / TNS at SS, ps               -116.6 / -3,557   -106.5 / -1,167   -81.0 / -824
+hold WNS, ps                            +8.9              -7.6              +1.4
+top register skew at SS, ps             168               120.3             54.6
+flat insertion at SS, worst, ps         715               556.6             575.3
+cells                                   61,780            56,670            57,076
+======================================  ================  ================  ================
 
-On the global routes the top's registers spread over 120.3 ps at SS, against 46.4 ps on the
-placement estimate, which is over the 100 ps skew target. The regions of the central channel
-and of the ingest and emit strips come 31 to 60 ps later than estimated, where the north and
-south strips stay within 17 ps. Along one late branch, to ``u_spill_merge.u_late_link`` in the
-central channel, every net below the region's root carries 1.3 to 1.8 times the estimated load
-(38.7 fF against 26.3 fF into its clock gate), which points to detours where the channel is
-congested. The routes themselves were not inspected. Two
-tries to balance the tree on global routes in the clock stage were dropped: with repair on the
-global routes too, setup fell to -281.4 ps and hold repair took 4,995 buffers, and with repair
-on the estimate the stage's own global route put the slice pins 41 ps later than the global
-route stage did, so setup ended at -190.6 ps and the update left 4,634 tracks of overflow.
+The slice clock pins came later with every whole route that the stage gained (277.9 ps at SS
+with none, 296.9 ps with one, and 326.0 ps with the padding and two), since their branch runs
+along the congested channel. With the slice's own 240.1 ps they now set the flat insertion at
+575.3 ps, 19.7 ps under the cap. The flat skew of 78.1 ps
+is within the 100 ps target.
 
 The worst setup paths run from the spill merge's round robin ``turn`` through the record select
-and the inverse hash into the spill port's data register, one cycle of logic about 1,150 ps long
-(-106.5 ps), and from ``m_axis_spill_tready`` into the spill port's clock gates (-56.8 ps). The
-worst hold path (-7.6 ps) runs from a spill end link into the late link. It appeared with the
-whole route after repair, which moves the clock wires again.
+and the inverse hash into the spill port's data register (-81.0 ps). That path is about 1,140 ps
+of logic in one cycle, and the port register's clock comes 47 ps before that of ``turn``. Next
+come the paths from ``m_axis_spill_tready`` into the spill port's clock gates (-28.7 ps), whose
+clock pins sit above the registers in the tree, and the pane control's divider (-25.7 ps). The
+two spill paths need a register more between the merge and the port in the RTL
+(``rtl/swag_spill_merge.sv``) or an earlier enable for the port's clock gates, and the RTL is
+frozen.
 
-Not run: the detailed route, since setup misses by 106.5 ps, and the fill, extraction, GDS and
-sign-off run behind it.
+Not run: the detailed route, since setup still misses by 81.0 ps on the global routes, and the
+fill, extraction, GDS and sign-off run behind it.

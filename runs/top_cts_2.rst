@@ -130,7 +130,9 @@ The slice clock pins came later with every whole route that the stage gained (27
 with none, 296.9 ps with one, and 326.0 ps with the padding and two), since their branch runs
 along the congested channel. With the slice's own 240.1 ps they now set the flat insertion at
 575.3 ps, 19.7 ps under the cap. The flat skew of 78.1 ps
-is within the 100 ps target.
+is within the 100 ps target. Keeping the trunk nets on M6 and M7 brought the slice pins within
+4.5 ps of each other but left the registers 83.4 ps apart and setup at -126.1 ps, so the trunk
+stays on M4 to M7.
 
 The worst setup paths run from the spill merge's round robin ``turn`` through the record select
 and the inverse hash into the spill port's data register (-81.0 ps). That path is about 1,140 ps

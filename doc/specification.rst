@@ -285,9 +285,9 @@ The slices are identical, so their internal insertion delays are equal. The top'
 
 The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sinks over 40 um, six levels deep. The macros' 21 clock pins are taken off the net while the tree is built and then each gets a buffer of its own, fed from the net that feeds the nearest leaf buffer, because a macro clock pin loads as much as a whole leaf of flops (run record Slice clock tree 1: macro clocks and tree cells). On the routed slice the arrivals from its ``clk`` pin are 196.2 to 240.1 ps at SS and 120.0 to 147.3 ps at FF (run record Top clock tree 1: a register tree per region, balanced at the root).
 
-The top's tree starts at a trunk buffer under the ``clk`` pin, which drives one span down the channel between the second and third slice columns to a root in the central channel. From the root a branch buffer between each pair of slice columns feeds a tap at each column, and the tap drives the clock pins of the north and south slice across the channel. The top's own registers are cut into eight regions (the north strip, the south strip and the central channel, each halved at the middle of the die, and the ingest and emit strips). Each region has its own tree from a root at the middle of its sinks, fed along the channel with a repeater every 110 um. Every branch except the latest is padded with tree buffers beside the root until the mean arrival at its sinks equals the slice pins' arrival plus the slice's own mean insertion, to within 8 ps.
+The top's tree starts at a trunk buffer under the ``clk`` pin, which drives one span down the channel between the second and third slice columns to a root in the central channel. From the root a branch buffer between each pair of slice columns feeds a tap at each column, and the tap drives the clock pins of the north and south slice across the channel. The top's own registers are cut into twelve regions: the north and south strips at the middle of each channel between slice columns, and the central channel, the ingest strip and the emit strip. Each region has its own tree from a root midway along the spread of its sinks, fed along the channel with a repeater every 110 um (run record Top clock tree 2: a clock region per slice column). Every branch except the latest is padded with tree buffers beside the root until the mean arrival at its sinks equals the slice pins' arrival plus the slice's own mean insertion, to within 8 ps.
 
-On the placed top with estimated wires the flat insertion is 547.4 to 592.9 ps at SS, with 45.5 ps of skew, and 365.8 to 433.6 ps at FF, with 67.9 ps of skew (run record Top clock tree 1: a register tree per region, balanced at the root). That meets the 595 ps cap by 2 ps, with no margin. The south-west strip's tree, 8 to 11 buffers deep, sets it, and the other branches are padded to meet it. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume. These figures rest on estimated wires, and the insertion and skew on the routed top are not measured yet.
+After the clock tree on the placed top the flat insertion is 436.9 to 483.3 ps at SS, with 46.4 ps of skew, and 291.3 to 352.8 ps at FF, with 61.5 ps of skew (run record Top clock tree 2: a clock region per slice column). On the global routes the slice clock pins arrive later with every full route, and after the branches were balanced again on the routed wires the flat insertion is 497.3 to 575.3 ps at SS with 78.1 ps of skew, and at most 394.1 ps at FF with 58.9 ps of skew, 19.7 ps under the 595 ps cap. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume, which is not yet measured. These figures rest on estimated or globally routed wires, and the insertion and skew on the detailed-routed top are not measured yet.
 
 Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry through the ``clock_gate`` wrapper, and synthesis infers the others from register enables of eight bits or more, 279 in all in the slice (run record Slice placement 1).
 

@@ -186,7 +186,7 @@ handoff: handoff-slice handoff-top
 handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)/swag_slice
 	mkdir -p $(HANDOFF)/swag_slice
-	env BUILD=$(SLICE_BUILD) NETLIST_OUT=$(HANDOFF)/swag_slice/swag_slice.v \
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(SLICE_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/swag_slice/swag_slice.v \
 		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag_slice/netlist.log)
 	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/swag_slice/swag_slice.gds
 	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/swag_slice/swag_slice.spef
@@ -195,7 +195,7 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
 handoff-top: $(TOP_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)/swag
 	mkdir -p $(HANDOFF)/swag
-	env BUILD=$(TOP_BUILD) NETLIST_OUT=$(HANDOFF)/swag/swag.v \
+	env MACROS= NETLIST_DB=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/swag/swag.v \
 		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag/netlist.log)
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/swag/swag.gds
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/swag/swag.spef

@@ -6,18 +6,18 @@ Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload AS
 
 ## Targets and results
 
-Figures are from commit `ef5b8f5` (the frozen RTL) and the runs named beside them, whose records are in `runs/`. Figures that rest on the SRAMs' typical-only views, and every top figure before routing, are estimates.
+Figures are from the RTL frozen at commit `ef5b8f5` and the runs named beside them, whose records are in `runs/`. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); top -28.4 ps at placement, ideal clocks | Slice sign-off 3; Top placement: the engine's long paths |
-| Hold at FF | slack >= 0 | slice +5.7 ps (signed off); top not yet timed at FF | Slice sign-off 3 |
-| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | slice alone 198 ps mean at SS, skew 38 ps; through the top not yet measured | Slice sign-off 3 |
+| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); flat across both levels -22.2 ps | Slice sign-off 3; Top route 2 |
+| Hold at FF | slack >= 0 | slice +5.7 ps (signed off); flat across both levels -24.7 ps | Slice sign-off 3; Top route 2 |
+| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 536.5 ps at SS with 83.9 ps of skew, 383.4 ps at FF with 79.4 ps, flat | Top route 2 |
 | SLVT share | <= 25% of cells | slice 1.5%, top 8.4%, engine 2.6% | SLVT share of the slice, the top and the engine |
 | Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 |
 | Slice outline | near square | 145.0 x 145.0 um die | Slice sign-off 3 |
-| Top outline | 2:1 | 719.28 x 359.64 um | Top placement: queue fences, the central channel and port registers |
-| Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement: queue fences, the central channel and port registers |
+| Top outline | 2:1 | 723.60 x 361.80 um | Top placement 3 |
+| Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement 3 |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.22% (signed off); top 1.39% VDD and 1.61% VSS, placed estimate | Slice sign-off 3; Top supply grid, second pass |
 | Engine throughput, hashed keys | 4.00 events per cycle | 4.00 | engine testbench, workload run |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run |

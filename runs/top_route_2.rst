@@ -22,4 +22,6 @@ drivers without parasitics       466                       466
 
 Insertion and skew meet the 595 ps and 100 ps limits (``make check-clock``). Flat timing fails (``make check-flat-timing``): setup misses at SS, hold misses at FF, and 466 drivers of the flat read have no parasitics, which fails the check by itself until their nets are matched to the extracted files. Hold inside a block reads a few ps worse flat than alone, as the slice's run records expected, and its 5.7 ps of margin at FF does not cover that. The causes were not traced further in this run.
 
+The scan shift simulation of the routed top (``make check-scan-top``) shifted a pattern through all eight chains, each through the top's own flops and its slice's four chains, and passed. On the routed netlists the SLVT share is 5.8% of the slice's 41,513 cells, 12.5% of the top's 57,076 and 6.8% of the engine's 389,180 (``make check-vt``), against 25%.
+
 The whole sign-off run of this layout follows below.

@@ -13,7 +13,7 @@ Figures are from the RTL frozen at commit `ef5b8f5` and the runs named beside th
 | Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); flat across both levels -22.2 ps | Slice sign-off 3; Top route 2 |
 | Hold at FF | slack >= 0 | slice +5.7 ps (signed off); flat across both levels -24.7 ps | Slice sign-off 3; Top route 2 |
 | Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 536.5 ps at SS with 83.9 ps of skew, 383.4 ps at FF with 79.4 ps, flat | Top route 2 |
-| SLVT share | <= 25% of cells | slice 1.5%, top 8.4%, engine 2.6% | SLVT share of the slice, the top and the engine |
+| SLVT share | <= 25% of cells | slice 5.8%, top 12.5%, engine 6.8% of 389,180 cells, routed | Top route 2 |
 | Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 |
 | Slice outline | near square | 145.0 x 145.0 um die | Slice sign-off 3 |
 | Top outline | 2:1 | 723.60 x 361.80 um | Top placement 3 |

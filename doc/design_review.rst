@@ -69,7 +69,7 @@ Findings on the plan
      - 96 macros at 3 mW on a 560 x 280 um top give 1.84 W/mm^2 before any logic, which scales to a 3.1% drop with one feed point per bump at 50 um.
      - medium
      - The 3% limit is shared as 0.5% in the slice and 2.5% at the top, with pad-wide feed points on the straps and bumps 40 to 50 um apart.
-     - Sign-off IR-drop check: slice pass at 0.22% against its 0.5% share, an estimate on 3 mW per macro (Slice sign-off 3: the frozen RTL). Top not yet run. The top's estimate on its placement reads 1.39% on VDD and 1.61% on VSS against its 2.5% share (run record Top supply grid, second pass).
+     - Sign-off IR-drop check: slice pass at 0.22% against its 0.5% share, an estimate on 3 mW per macro (Slice sign-off 3: the frozen RTL). Top pass at 2.35% on VDD and 1.87% on VSS against its 2.5% share, with the bump feed points of the floorplan (run record Top route 2: the first routed top).
    * - 12
      - At the last slice the north strip carried the command lanes (about 280 wires), the result chain (131) and three slices' spill buses (390), about 800 wires against about 620 usable tracks in 20 um.
      - medium

@@ -10,15 +10,15 @@ Figures are from the RTL frozen at commit `ef5b8f5` and the runs named beside th
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); flat across both levels -22.2 ps | Slice sign-off 3; Top route 2 |
-| Hold at FF | slack >= 0 | slice +5.7 ps (signed off); flat across both levels -24.7 ps | Slice sign-off 3; Top route 2 |
+| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); top -12.5 ps on 2 endpoints; flat across both levels -22.2 ps | Slice sign-off 3; Top route 2 |
+| Hold at FF | slack >= 0 | slice +5.7 ps (signed off); top -15.9 ps on 20 scan-input endpoints; flat -24.7 ps | Slice sign-off 3; Top route 2 |
 | Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 536.5 ps at SS with 83.9 ps of skew, 383.4 ps at FF with 79.4 ps, flat | Top route 2 |
 | SLVT share | <= 25% of cells | slice 5.8%, top 12.5%, engine 6.8% of 389,180 cells, routed | Top route 2 |
 | Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 |
 | Slice outline | near square | 145.0 x 145.0 um die | Slice sign-off 3 |
 | Top outline | 2:1 | 723.60 x 361.80 um | Top placement 3 |
 | Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement 3 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.22% (signed off); top 1.39% VDD and 1.61% VSS, placed estimate | Slice sign-off 3; Top supply grid, second pass |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.22%, top 2.35% VDD and 1.87% VSS at the bump feed points, both passing sign-off | Slice sign-off 3; Top route 2 |
 | Engine throughput, hashed keys | 4.00 events per cycle | 4.00 | engine testbench, workload run |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run |
 | Planned size | slice 50,000, top 28,000 cells (up to 1.5 times) | slice 32,249, top 41,524 | Slice sign-off 3; Top placement: the engine's long paths |
@@ -28,17 +28,18 @@ Figures are from the RTL frozen at commit `ef5b8f5` and the runs named beside th
 Closed:
 
 - The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5`.
-- Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels, and the reset runs pass from random start states.
+- Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels (run record CI function checks 1), and the reset runs pass from random start states.
 - The slice is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS swag_slice`, run record Slice sign-off 3).
-- The top is placed on the slice's views within the placement target of -59 ps.
+- The top is routed to GDS on the slice's signed-off views with no router marker, and its whole sign-off run passes layout, DRC, LVS, power and static drop (run record Top route 2). The clock reaches every flop and SRAM within 536.5 ps of the top's port with 83.9 ps of skew, measured flat.
 
 Open (each with its figure in `signoff/pending`):
 
-- The top's clock tree, routing, GDS and whole sign-off run, and with them the flat timing across the hierarchy and the insertion delay through the top.
-- The functional ECO (saturating sums and counts) and the port-trace comparison that it needs.
-- The hand-off views of the top.
+- Top timing: setup misses by 12.5 ps on 2 endpoints of the spill merge and hold by 15.9 ps on 20 scan-input endpoints; flat across both levels setup misses by 22.2 ps and hold by 24.7 ps, and 466 drivers have no parasitics in the flat read.
+- The top's gate-level runs, which fail on the slice RTL's assertions before reset reaches the slices, and the equivalence checks, which report the slices' stitched scan inputs.
+- The functional ECO (saturating sums and counts), its sign-off variant and the port-trace comparison that it needs, which have not been started.
+- The locked planned sizes, which are twice the requirements' estimates.
 
-Neither level of the engine is signed off as a whole until the top passes.
+The engine is not signed off: only the slice level has a SIGNOFF PASS.
 
 ## Building and testing
 

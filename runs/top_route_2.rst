@@ -36,7 +36,7 @@ The whole sign-off run of this layout (both modes, SS, TT and FF, with the slice
    PASS  coverage     3 of 3 items passed
    PASS  mutants      2 of 2 items passed
 
-Grid, LVS, power, placement, macros, DRC, parasitics, electrical, corners and the static drop passed too, and their rows left the pending list. The drop is 2.35% on VDD and 1.87% on VSS at the bump feed points, against the top's share of 2.5% (design review finding 11). What fails:
+Grid, LVS, power, placement, macros, DRC, parasitics, electrical, corners, the static drop, clocks, sdc, constrained and exceptions passed too, and their rows left the pending list. The routing, levels and goals checks were still running, in the routing check's tiles, when this record was written, and the run was then stopped, so those three have no result from it. The drop is 2.35% on VDD and 1.87% on VSS at the bump feed points, against the top's share of 2.5% (design review finding 11). What fails:
 
 - slack: setup -12.5 ps at SS in functional mode on 2 of 37,849 endpoints, from the spill merge's ``turn`` register through the record select into the spill port's data register, the path that the global route already showed at -81 ps; hold -15.9 ps at FF in both modes on 20 endpoints, from ``scan_in[0]`` into the first scan flops of command queue 0.
 - gatesim: every run fails from random starts on the slice RTL's own assertions, which see random state before the top's reset tree has reached the slices.

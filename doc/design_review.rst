@@ -183,3 +183,8 @@ The cases below were found by runs of the RTL and its placement, and each change
      - low
      - The assertions are enabled only while the pin is high and the reset register has been released.
      - Reset runs of both benches from random register states: pass, slice 4 seeds and engine 8 runs (run record Reset from a random start).
+   * - 29
+     - Every gate-level run of the top failed from random starts on the slice's E3 consistency checks, which judged random state while the top's reset tree had not yet brought the reset pin low at the slices.
+     - low
+     - The slice's checks also wait for a flag that starts low and is set at the first edge that sees the reset pin low. The flag feeds the assertions alone, and the synthesized slice is unchanged byte for byte.
+     - Sign-off's gatesim check of the routed top: 25 of 25 items pass (run record Top ECO 1). The slice's whole sign-off on the new RTL: pass (run record Slice sign-off 4: assertions armed at the first reset).

@@ -634,10 +634,7 @@ module swag_slice (
 
   // The checks arm at the first clock edge that sees the reset pin low, so that a start from
   // random state, before an enclosing design's reset has reached the pin, is not judged. The
-  // flag exists in simulation alone; synthesis reads no assertion and drops the checks.
-`ifdef SYNTHESIS
-  assign checks_on = rst_n && !reset;
-`else
+  // flag feeds the assertions alone, so synthesis, which reads no assertion, drops it.
   logic checks_armed = 1'b0;
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -646,7 +643,6 @@ module swag_slice (
   end
   // the pin term keeps the checks off at the first edges, before the reset register has taken the pin
   assign checks_on = checks_armed && rst_n && !reset;
-`endif
 
   // a step never has a same-slot write one operation ahead, and the age read in E1 is still current in E3
   always @(posedge clk) begin

@@ -194,7 +194,9 @@ check-flat-timing-bad:
 	grep -q '^MISS  func   FF  hold   worst      -3.2 ps' $(CHECKS)/flat_bad.txt
 	! $(PYTHON) scripts/checks/flat_report.py $(CHECK_BAD)/missing > $(CHECKS)/flat_missing.txt
 	grep -q 'func_SS.txt is missing' $(CHECKS)/flat_missing.txt
-	@echo "check-flat-timing-bad: a hold miss and a missing result fail as they must"
+	! $(PYTHON) scripts/checks/flat_report.py $(CHECK_BAD)/flat_unannotated > $(CHECKS)/flat_unannotated.txt
+	grep -q 'func_SS.txt: 3 drivers with loads have no or partial parasitics' $(CHECKS)/flat_unannotated.txt
+	@echo "check-flat-timing-bad: a hold miss, a missing result and loaded drivers without parasitics fail as they must"
 
 # reset from random start states: each bench's reset runs with the slice's registers started at
 # random, at the reset's minimum length of 16 cycles. In the engine the top starts unknown instead,

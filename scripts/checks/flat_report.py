@@ -9,6 +9,7 @@ from pathlib import Path
 HEADER = re.compile(r"^mode (\S+) corner (\S+) from (.+)$")
 SLACK = re.compile(r"^(setup|hold) (-?[0-9.]+|INF|-INF) (-?[0-9.]+)$")
 UNANNOTATED = re.compile(r"^unannotated (\d+) (\d+)$")
+UNLOADED = re.compile(r"^unloaded (\d+)$")
 
 
 def read(path, mode, corner):
@@ -23,10 +24,15 @@ def read(path, mode, corner):
         raise ValueError("%s: first line is not 'mode %s corner %s from ...'" % (path, mode, corner))
     slacks = {}
     unannotated = None
+    unloaded = None
     for line in lines[1:]:
         annotation = UNANNOTATED.match(line)
         if annotation:
             unannotated = int(annotation.group(1)) + int(annotation.group(2))
+            continue
+        without_loads = UNLOADED.match(line)
+        if without_loads:
+            unloaded = int(without_loads.group(1))
             continue
         match = SLACK.match(line)
         if match is None:
@@ -36,11 +42,11 @@ def read(path, mode, corner):
         slacks[match.group(1)] = (float(match.group(2)), float(match.group(3)))
     if set(slacks) != {"setup", "hold"}:
         raise ValueError("%s lacks setup or hold" % path)
-    if unannotated is None:
-        raise ValueError("%s lacks the count of drivers without parasitics" % path)
+    if unannotated is None or unloaded is None:
+        raise ValueError("%s lacks the counts of drivers without parasitics" % path)
     if unannotated:
-        raise ValueError("%s: %d drivers have no or partial parasitics" % (path, unannotated))
-    return header.group(3), slacks
+        raise ValueError("%s: %d drivers with loads have no or partial parasitics" % (path, unannotated))
+    return header.group(3), slacks, unloaded
 
 
 def main():
@@ -54,7 +60,8 @@ def main():
     try:
         for mode in args.modes:
             for corner in args.corners:
-                source, slacks = read(Path(args.folder) / ("%s_%s.txt" % (mode, corner)), mode, corner)
+                source, slacks, unloaded = read(Path(args.folder) / ("%s_%s.txt" % (mode, corner)), mode, corner)
+                print("note  %-6s %-3s %d drivers without loads have no parasitics, as they have no wire" % (mode, corner, unloaded))
                 for check in ("setup", "hold"):
                     worst, total = slacks[check]
                     verdict = "pass" if worst >= 0 else "MISS"

@@ -118,7 +118,7 @@ TOP_LAYOUT_ENV = $(TOP_ENV) CORNERS="$(TOP_CORNERS)" SLICE_VIEWS=$(TOP_SLICE_VIE
 TOP_LAYOUT_TCL := flow/top/settings.tcl flow/top/route_settings.tcl flow/top/clock_tree.tcl \
 	flow/common/platform.tcl flow/common/checks.tcl flow/common/reports.tcl constraints/swag_func.sdc
 
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/6_final.odb: \
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_BUILD)/5_2_eco.odb $(TOP_BUILD)/6_final.odb: \
 	THREADS = $(TOP_THREADS)
 
 top_stage = $(TOP_LAYOUT_ENV) STAGE=$(1) $(call PNR_RUN,flow/top/$(2).tcl,$(TOP_BUILD)/logs/$(1).log)
@@ -141,8 +141,15 @@ $(TOP_BUILD)/5_route.stamp: FORCE $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
 	$(call top_stage,5_route,route)
 
-$(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/5_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb flow/top/finish.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+# timing ECO on the routed database: the last setup and hold misses, repaired and routed again
+$(TOP_BUILD)/5_2_eco.stamp: FORCE $(TOP_BUILD)/5_route.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb flow/top/eco.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.stamp
+	$(call top_stage,5_2_eco,eco)
+
+$(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/5_2_eco.odb
+	@$(STAMP) $@ $(TOP_BUILD)/5_2_eco.odb flow/top/finish.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/6_final.stamp
 	$(call top_stage,6_final,finish)
@@ -174,9 +181,11 @@ doc/images/swag_routed.png: $(TOP_BUILD)/6_final.def flow/top/routed_picture.tcl
 signoff-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v
 	signoff run signoff/swag.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff $(SIGNOFF_FLAGS)
 
-.PHONY: cts-top grt-top route-top final-top picture-routed-top signoff-top
+.PHONY: cts-top grt-top route-top eco-top final-top views-top picture-routed-top signoff-top
 cts-top: $(TOP_BUILD)/4_cts.odb
 grt-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_route.odb
+eco-top: $(TOP_BUILD)/5_2_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
+views-top: $(TOP_VIEWS)
 picture-routed-top: doc/images/swag_routed.png

@@ -6,7 +6,7 @@ source flow/top/clock_tree.tcl
 
 read_lef $::env(SLICE_LEF)
 read_slice_libs $corners
-read_db $::env(BUILD)/5_route.odb
+read_db $::env(BUILD)/5_2_eco.odb
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]

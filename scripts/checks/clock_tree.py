@@ -13,7 +13,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from stages import CheckError  # noqa: E402
 
-TREE_STAGES = ("4_cts", "5_1_grt", "5_route", "6_final")
+TREE_STAGES = ("4_cts", "5_1_grt", "5_route", "5_2_eco", "6_final")
 
 
 def read_sinks(path, corner):

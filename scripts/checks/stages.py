@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 # stage order of both flows, last first
-STAGES = ["6_final", "5_route", "5_1_grt", "4_cts", "3_place", "2_floorplan", "1_synth"]
+STAGES = ["6_final", "5_2_eco", "5_route", "5_1_grt", "4_cts", "3_place", "2_floorplan", "1_synth"]
 
 
 class CheckError(Exception):

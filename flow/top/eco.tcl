@@ -1,0 +1,82 @@
+source flow/common/platform.tcl
+source flow/common/checks.tcl
+source flow/top/settings.tcl
+source flow/top/route_settings.tcl
+source flow/top/clock_tree.tcl
+
+# Timing ECO on the routed top: the last setup and hold misses are repaired on extracted wires,
+# routed again where cells changed, and extracted again, in rounds that are undone when they lose.
+# The functional constraints stay as written, with scan_en held at 0, so that setup repair does
+# not chase the shift enable, which sign-off holds in both modes; the scan inputs of the flops
+# are still timed for hold in this mode.
+read_lef $::env(SLICE_LEF)
+read_slice_libs $corners
+read_db $::env(BUILD)/5_route.odb
+read_constraints_on_tree $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+# The port budgets count from the mean clock arrival of the registers that the session sees. With
+# the slices as blocks that mean takes in the top's own registers alone; read flat, with the
+# slices' registers too, it came 14 ps earlier at FF, and the scan inputs' hold 25 ps worse than
+# in this view after the first ECO (-9.8 ps flat against +15 ps here). The inputs' early arrival
+# is therefore taken 25 ps sooner here, so that hold repair pads the port paths for the flat read.
+set eco_port_hold_shift -25
+set_input_delay {*}[at_mean_arrival clk] -min $eco_port_hold_shift [all_inputs -no_clocks]
+# The platform leaves M8 and M9 without resistance; they hold supply straps alone.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+set extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+
+# worst slacks on this flow's own extraction; the timer takes it by a SPEF file
+proc eco_slacks {tag} {
+  extract_parasitics {*}$::extract_args
+  write_spef $::env(BUILD)/5_2_eco.$tag.spef
+  foreach scene $::corners { read_spef -corner $scene $::env(BUILD)/5_2_eco.$tag.spef }
+  set line $tag
+  foreach scene $::corners {
+    append line [format "  %s setup %.1f hold %.1f" $scene \
+      [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  puts "eco: $line"
+  return $line
+}
+
+set before [eco_slacks before]
+set cells_before [llength [[ord::get_db_block] getInsts]]
+
+# Margins against this flow's own extraction, in ps. On the first routed top it read the worst setup
+# path 9.7 ps worse than sign-off did (-22.2 against -12.5 ps), and the worst hold path 2.3 ps
+# better (-13.6 against -15.9 ps at FF). The flat read across both levels put the scan inputs'
+# hold 11 ps below this view of the slices, since the port budgets follow the mean clock arrival,
+# which the slices' own flops move; the hold margin covers that.
+set eco_setup_margin 5
+set eco_hold_margin 15
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+  -extract_args $extract_args \
+  -repair_args {-skip_last_gasp} \
+  -hold_args {-hold_missed_only} \
+  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $route_top_layer \
+                 -droute_end_iter $route_iterations] \
+  -skip_antennas
+
+set after [eco_slacks after]
+set cells_after [llength [[ord::get_db_block] getInsts]]
+
+# the router's markers after the ECO
+set violations [finish_route]
+set summary [open $reports/5_2_eco.summary w]
+puts $summary "before $before"
+puts $summary "after $after"
+puts $summary "cells_added [expr {$cells_after - $cells_before}]"
+puts $summary "router_violations $violations"
+close $summary
+puts "router_violations $violations"
+if {$violations > 0} { error "eco: $violations router markers left after the ECO" }
+
+check_placement -verbose
+write_db $::env(BUILD)/5_2_eco.odb

@@ -192,14 +192,14 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
 	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/swag_slice/swag_slice.spef
 	cp $(SLICE_VIEWS) constraints/swag_slice_func.sdc constraints/swag_slice_shift.sdc $(HANDOFF)/swag_slice/
 
-handoff-top: $(TOP_BUILD)/6_final.gds
+handoff-top: $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)/swag
 	mkdir -p $(HANDOFF)/swag
 	env MACROS= NETLIST_DB=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/swag/swag.v \
 		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag/netlist.log)
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/swag/swag.gds
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/swag/swag.spef
-	cp constraints/swag_func.sdc constraints/swag_shift.sdc $(HANDOFF)/swag/
+	cp $(TOP_VIEWS) constraints/swag_func.sdc constraints/swag_shift.sdc $(HANDOFF)/swag/
 
 # every level from synthesis to GDS and its whole sign-off run, then the project's own checks;
 # each step runs even after a miss, so one pass shows them all

@@ -17,7 +17,7 @@ SPEF               parasitics of the top and of the slice, per corner
 SDC                the functional and the shift-mode constraints of the top
 =================  =====================================================================
 
-The Makefile does not yet build the engine's views, since the top has not been routed. It builds the slice's abstract and its Liberty at SS, TT and FF (``make views-slice``), which the top's floorplan and placement use. They are written from the routed slice with extracted parasitics, or in CI from the placed slice with estimated parasitics. Both rest on the typical-only SRAM views, so every figure taken from them is an estimate.
+``make handoff`` gathers these views of both levels in ``build/handoff/``. The engine's abstract and its Liberty at SS, TT and FF are written from the routed top with its extracted parasitics, each corner in a session of its own with the slices' views of the same corner, and from constraints without the port drivers, so that the chip's own drivers count once (``make views-top``). The slice's views are written the same way from the routed slice (``make views-slice``), and the top's floorplan and placement use them; in CI they come from the placed slice with estimated parasitics. All rest on the typical-only SRAM views, so every figure taken from them is an estimate.
 
 Two revisions are delivered, the base and the ECO, each with its own set of views. They have the same outline, pins and clock tree.
 
@@ -77,7 +77,7 @@ The engine's power is carried on M8 and M9, which hold no signal. The supply mus
 Scan
 ----
 
-The engine has eight scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the top's flops nearest slice j and then the four chains of slice j, 15,784 or 15,785 flops in all (Specification, section Scan). Shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` must be held low, and the clock gates then follow their functional enables.
+The engine has eight scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the top's flops nearest slice j and then the four chains of slice j, 15,851 or 15,852 flops in all on the routed engine (Specification, section Scan). Shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` must be held low, and the clock gates then follow their functional enables.
 
 The host's view
 ---------------

@@ -294,7 +294,7 @@ Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry th
 Scan
 ----
 
-Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains and the top's flops into eight segments of equal length. On the routed slice the chains hold 3,401 or 3,402 flops, and the top chains, each through its slice's four, hold 15,784 or 15,785 flops (run record Scan shift through every chain). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of a top chain takes 158 us.
+Every flop is a scan flop (``SDFH*``, with QN output and no asynchronous reset). A slice has four chains and the top eight. Top chain j runs from ``scan_in[j]`` through the top flops nearest slice j, then through the four chains of slice j in series, to ``scan_out[j]``. The chains are stitched by location after global placement, each slice's into four chains and the top's flops into eight segments of equal length. On the routed slice the chains hold 3,401 or 3,402 flops, and on the routed top the top chains, each through its slice's four, hold 15,851 or 15,852 flops (run record Scan shift through every chain). The test enable of every clock gate is driven by ``scan_en``, which is low in functional mode. Shift runs at 100 MHz, so one full shift of a top chain takes 159 us.
 
 Floorplan
 ---------

@@ -168,6 +168,16 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
 		-r flow/top/stream_gds.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
 	tail -1 $(TOP_BUILD)/logs/6_final_gds.log
 
+# the routed top as a block for the chip: its abstract and a timing view for each corner, each
+# corner in a session of its own
+TOP_VIEWS := $(TOP_BUILD)/swag.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/swag_$(corner).lib)
+$(TOP_VIEWS) &: $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_LEF) \
+		$(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/swag_slice_$(corner).lib)
+	for corner in SS TT FF; do \
+		env $(TOP_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) CORNER=$$corner \
+			$(call PNR_RUN,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log) || exit 1; \
+	done
+
 # the routed top for the documents
 doc/images/swag_routed.png: $(TOP_BUILD)/6_final.def flow/top/routed_picture.tcl
 	mkdir -p doc/images

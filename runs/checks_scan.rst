@@ -43,3 +43,19 @@ link into the second flop of chain 2 tied low (``make check-scan-bad``):
 
 Not checked: shift timing, which sign-off's shift mode covers, and capture, which needs
 patterns from an ATPG run.
+
+The routed top
+--------------
+
+On the final database of Top ECO 1 (its second run), whose hold buffers sit on many scan
+links, all eight top chains and the slice's four pass (``make check-scan-slice``, ``make
+check-scan-top``). The chains come from the stitching of Top placement 3, which the routed top
+keeps; they hold 15,851 or 15,852 flops, against 15,784 or 15,785 in the first run above, which
+read an earlier placement of the top. The cause of the difference was not traced:
+
+.. code-block:: text
+
+   chain 0: 15852 flops, 256 of 256 bits out after 15852 cycles, 0 flipped, 0 unknown
+   ...
+   chain 7: 15851 flops, 256 of 256 bits out after 15851 cycles, 0 flipped, 0 unknown
+   SCAN PASS

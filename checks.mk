@@ -198,16 +198,16 @@ check-flat-timing-bad:
 	grep -q 'func_SS.txt: 3 drivers with loads have no or partial parasitics' $(CHECKS)/flat_unannotated.txt
 	@echo "check-flat-timing-bad: a hold miss, a missing result and loaded drivers without parasitics fail as they must"
 
-# reset from random start states: each bench's reset runs with the slice's registers started at
-# random, at the reset's minimum length of 16 cycles. In the engine the top starts unknown instead,
-# because its reset tree takes a few edges to reach the slices and assertions below it would judge
-# random state before any reset has arrived.
+# reset from random start states: each bench's reset runs with every register of its design
+# started at random, at the reset's minimum length of 16 cycles: the slice alone, and the whole
+# engine, whose slices' assertions wait for the reset that the top's reset tree brings them.
 RANDOM_SEEDS := 1 2 3 4
 check-reset-random:
 	@mkdir -p $(CHECKS)/reset_random
 	@status=0; \
 	for level in slice engine; do \
-	  if [ $$level = slice ]; then design=designs/swag_slice.json; else design=design.json; fi; \
+	  if [ $$level = slice ]; then design=designs/swag_slice.json; module=swag_slice; \
+	  else design=design.json; module=swag; fi; \
 	  list=$(CHECKS)/reset_random/$$level.f; \
 	  echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$list; \
 	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $$design >> $$list; \
@@ -217,7 +217,7 @@ check-reset-random:
 	  while read -r args; do \
 	    for seed in $(RANDOM_SEEDS); do \
 	      log=$(CHECKS)/reset_random/$$level.$$seed.$$(echo "$$args" | tr -c 'a-z0-9' '_').log; \
-	      timeout 900 $(call SIM_BENCH_RANDOM,$$list,$$top,$$seed,swag_slice) $$args +period_ns=1.176 > $$log 2>&1; \
+	      timeout 900 $(call SIM_BENCH_RANDOM,$$list,$$top,$$seed,$$module) $$args +period_ns=1.176 > $$log 2>&1; \
 	      code=$$?; last=$$(grep -v '^\s*$$' $$log | tail -n 1); \
 	      if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then echo "pass  $$level  seed $$seed  $$args"; \
 	      else echo "FAIL  $$level  seed $$seed  $$args  (exit $$code: $$last)"; status=1; fi; \

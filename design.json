@@ -1,6 +1,7 @@
 {
   "top": "swag",
   "files": [
+    "rtl/check_arm.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_128x64.sv",
     "rtl/sram_1p_128x64.sv",

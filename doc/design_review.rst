@@ -184,7 +184,7 @@ The cases below were found by runs of the RTL and its placement, and each change
      - The assertions are enabled only while the pin is high and the reset register has been released.
      - Reset runs of both benches from random register states: pass, slice 4 seeds and engine 8 runs (run record Reset from a random start).
    * - 29
-     - Every gate-level run of the top failed from random starts on the slice's E3 consistency checks, which judged random state while the top's reset tree had not yet brought the reset pin low at the slices.
+     - Every gate-level run of the top failed from random starts on the slice's E3 consistency checks, which judged random state while the top's reset tree had not yet brought the reset pin low at the slices. Once those waited for the first reset, runs from other random starts failed on the slice's command buffer check and the top's command port check, after a reset register had read as active for a few edges by chance.
      - low
-     - The slice's checks also wait for a flag that starts low and is set at the first edge that sees the reset pin low. The flag feeds the assertions alone, and the synthesized slice is unchanged byte for byte.
-     - Sign-off's gatesim check of the routed top: 25 of 25 items pass (run record Top ECO 1). The slice's whole sign-off on the new RTL: pass (run record Slice sign-off 4: assertions armed at the first reset).
+     - Every module with an assertion arms it through a shared simulation aid, ``check_arm``, once its reset has held for eight edges: longer than the four register stages from the reset pin to a slice's own reset register, shorter than the 16-cycle minimum reset. The flag feeds the assertions alone, and the synthesized slice and top are unchanged byte for byte.
+     - Reset runs of both benches with the whole design started at random: 12 of 12 pass (run record Reset from a random start). Sign-off's gatesim check of the routed top and the slice's whole sign-off on this RTL: run record Top sign-off 1.

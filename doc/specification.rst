@@ -7,7 +7,7 @@ The engine is a top, ``swag``, over eight identical hardened slices, ``swag_slic
 
 The ports, the record fields and the outcome of every request are specified in the Interface chapter. This chapter says how the engine produces them.
 
-The RTL is frozen at commit ef5b8f5 ("Reset the ingest buffer from the ingest's own reset and leave only the ready register on the reset pin"). From that commit on, an RTL change needs a reason from a run record, from the design review or from a failing test, and the slice ports keep the cycle behaviour of the frozen RTL (see ECO). One change has been made since, in simulation alone: the slice's assertions wait for the first reset (design review, change 29), which leaves the synthesized netlists as they were.
+The RTL is frozen at commit ef5b8f5 ("Reset the ingest buffer from the ingest's own reset and leave only the ready register on the reset pin"). From that commit on, an RTL change needs a reason from a run record, from the design review or from a failing test, and the slice ports keep the cycle behaviour of the frozen RTL (see ECO). One change has been made since, in simulation alone: every assertion waits for a reset of eight edges (design review, change 29), which leaves the synthesized netlists as they were.
 
 Function
 --------

@@ -81,9 +81,17 @@ module slice_command_buffer (
   assign head_valid = count != 5'd0;
   assign second_valid = count > 5'd1;
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(reset),
+    .armed   (checks_armed)
+  );
+
   // the top sends a command only with a credit
   always @(posedge clk) begin
-    if (!reset && input_valid && count == 5'd16 && !pop) begin
+    if (checks_armed && !reset && input_valid && count == 5'd16 && !pop) begin
       assert (1'b0);
     end
   end

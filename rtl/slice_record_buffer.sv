@@ -67,8 +67,16 @@ module slice_record_buffer (
 
   assign result_data = {output_record[122], 5'd0, output_record[121:0]};
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(reset),
+    .armed   (checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (!reset && write && count == 7'd64 && !released) begin
+    if (checks_armed && !reset && write && count == 7'd64 && !released) begin
       assert (1'b0);
     end
   end

@@ -37,6 +37,14 @@ module slice_slot_state (
   logic [3:0]   age [128];
   logic [3:0]   idle [128];
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic         checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(reset),
+    .armed   (checks_armed)
+  );
+
   for (genvar slot = 0; slot < 128; slot++) begin : g_slot
     logic       slot_valid;
     logic       slot_hit_open;
@@ -91,7 +99,7 @@ module slice_slot_state (
 
     // an allocation and a step issue never meet on one slot
     always @(posedge clk) begin
-      if (!reset && issued && update_allocate && updated) begin
+      if (checks_armed && !reset && issued && update_allocate && updated) begin
         assert (1'b0);
       end
     end

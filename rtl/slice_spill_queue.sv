@@ -49,8 +49,16 @@ module slice_spill_queue (
 
   assign spill_data = {55'd0, output_record};
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(reset),
+    .armed   (checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (!reset && write && count == 4'd8 && !released) begin
+    if (checks_armed && !reset && write && count == 4'd8 && !released) begin
       assert (1'b0);
     end
   end

@@ -67,9 +67,17 @@ module swag_cmd_port #(
     end
   end
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(!rst_n),
+    .armed   (checks_armed)
+  );
+
   // a credit returns only for a command that was sent
   always @(posedge clk) begin
-    if (rst_n && credits_next > COUNT'(CREDITS)) begin
+    if (checks_armed && rst_n && credits_next > COUNT'(CREDITS)) begin
       assert (1'b0);
     end
   end

@@ -166,10 +166,18 @@ module swag_lane_queue #(
     end
   end
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(!rst_n),
+    .armed   (checks_armed)
+  );
+
   // the writer checks room before every write
   for (genvar bank = 0; bank < 4; bank++) begin : g_check
     always @(posedge clk) begin
-      if (rst_n && write[bank] && count[bank] == COUNT'(BANK_DEPTH) && !popped[bank]) begin
+      if (checks_armed && rst_n && write[bank] && count[bank] == COUNT'(BANK_DEPTH) && !popped[bank]) begin
         assert (1'b0);
       end
     end

@@ -43,8 +43,16 @@ module swag_link #(
   assign out_valid = count != 2'd0;
   assign out_data = entry[read_pointer];
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(!rst_n),
+    .armed   (checks_armed)
+  );
+
   always @(posedge clk) begin
-    if (rst_n && in_valid && count == 2'd2 && !out_pop) begin
+    if (checks_armed && rst_n && in_valid && count == 2'd2 && !out_pop) begin
       assert (1'b0);
     end
   end

@@ -632,15 +632,14 @@ module swag_slice (
     .released   (spill_released)
   );
 
-  // The checks arm at the first clock edge that sees the reset pin low, so that a start from
-  // random state, before an enclosing design's reset has reached the pin, is not judged. The
-  // flag feeds the assertions alone, so synthesis, which reads no assertion, drops it.
-  logic checks_armed = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
+  // The checks wait for a reset of eight edges at the pin, and judge no random state before one,
+  // such as that of a start before an enclosing design's reset has reached the pin.
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(!rst_n),
+    .armed   (checks_armed)
+  );
   // the pin term keeps the checks off at the first edges, before the reset register has taken the pin
   assign checks_on = checks_armed && rst_n && !reset;
 

@@ -24,3 +24,18 @@ at FF +5.7 ps, as before. The mutant run drew three survivors, listed in its not
 clock gate input, an inverted idle count bit and a kind compare stuck at 1 that feeds only the
 age check's operand. They are the survivors 9, 17 and 109 of run record Surviving mutants of the
 slice testbench, which argues that none of them changes a port; that argument is not a proof.
+
+Second run
+----------
+
+The slice's other assertions, in its command buffer, slot state, record buffer and spill queue,
+were still gated by the slice's reset alone, and the top's gate-level runs failed on one of them
+from another random start (run record Top sign-off 1). Every assertion now arms through the
+shared ``check_arm``, once its reset has held for eight edges, and ``swag_slice.sv`` uses it too
+in place of its own flag (design review, change 29). The synthesized slice is again the same
+file byte for byte. The whole sign-off ran again on this RTL, with 10 threads, into the folder
+that the top's configuration reads, and passed with its figures within 2% of the record::
+
+   SIGNOFF PASS swag_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The file of the same name ending in .txt now holds the main lines of this second run.

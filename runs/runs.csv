@@ -30,3 +30,5 @@ top_place_3,swag,3_place,38.0,0.0,19.4,2,,10319.4
 top_cts_2,swag,4_cts,1.9,0.0,6.7,,,10970.1
 top_grt_2,swag,5_1_grt,-106.5,-1166.6,-7.6,0,,11237.0
 top_grt_3,swag,5_1_grt,-81.0,-824.2,1.4,0,,11283.8
+top_eco_1_first,swag,6_final,9.0,0.0,15.1,,0,11474.7
+top_eco_1,swag,6_final,10.5,0.0,15.1,,0,11508.3

@@ -91,24 +91,19 @@ Tag misses, late and early events leave on the spill port with their reason. Spi
 Open items
 ----------
 
-The engine is not signed off. The slice passes its whole sign-off run on the frozen RTL. The top has its clock tree on placed cells, with +2.2 ps of setup at SS, +7.1 ps of hold and a flat insertion of 592.9 ps at SS on estimated wires, and its routing and sign-off run are in progress (Specification, section Targets).
+Both levels pass their whole sign-off runs: the slice (run record Slice sign-off 4) and the engine, with the slices as hardened blocks, after a timing ECO on its routed database (run record Top sign-off 2). Flat across both levels setup has +10.5 ps at SS and hold +6.1 ps at FF, and the insertion is 536.5 ps at SS with 83.9 ps of skew (Specification, section Targets).
 
-The sign-off pending list holds these rows:
+The sign-off pending list holds one row:
 
 =====================  ==================================================================================
 Row                    Figure and cause
 =====================  ==================================================================================
-``insertion_delay``    The project's clock check has measured the routed slice from its own clock pin only
-                       (249.8 ps, 50.8 ps of skew at SS). It has not run through the top's tree.
-``flat_timing``        Cannot run until the top is routed and extracted.
 ``planned_size``       The locked planned sizes (slice 50,000 cells, top 28,000) are twice the estimates
-                       of the requirements (25,000 and 14,000). The netlists measure 32,249 and 41,524
+                       of the requirements (25,000 and 14,000). The netlists measure 32,249 and 41,516
                        cells.
 =====================  ==================================================================================
 
 Beyond the list, these items are open:
 
-- The engine's hand-off views are not built.
 - The ECO revision is not built, nor its sign-off configuration.
 - No restructuring has changed the slice since the RTL freeze, so the comparison of its port traces with the frozen RTL over the sustained workload has not been run.
-- The top's mutant and coverage checks run in CI, and no run record holds their result.

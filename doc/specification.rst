@@ -408,16 +408,18 @@ The slice testbench and the engine testbench check the ports against the referen
 ==============================  ====================================  ========================================================
 Check                           Result                                Run record
 ==============================  ====================================  ========================================================
-slice bench, 11 runs, RTL       pass                                  Slice sign-off 3
-slice bench, gate level         pass                                  Slice sign-off 3
-slice coverage and mutants      pass                                  Slice sign-off 3
-slice netlists against the RTL  equivalent                            Slice sign-off 3
-engine bench, 12 runs, RTL      pass, workload 4.00 events per cycle  Top placement: the engine's long paths closed in the RTL
-engine coverage and mutants     run by CI, no result recorded         none
+slice bench, 11 runs, RTL       pass                                  Slice sign-off 4
+slice bench, gate level         pass                                  Slice sign-off 4
+slice coverage and mutants      pass                                  Slice sign-off 4
+slice netlists against the RTL  equivalent                            Slice sign-off 4
+engine bench, 12 runs, RTL      pass, workload 4.00 events per cycle  Top sign-off 2
+engine bench, gate level        pass                                  Top sign-off 2
+engine coverage and mutants     pass                                  Top sign-off 2
+top netlists against the RTL    equivalent, slices' scan inputs held  Top sign-off 2
 reset runs from a random start  pass, slice 4 seeds, engine 8 runs    Reset from a random start
 ==============================  ====================================  ========================================================
 
-The surviving mutants of the slice are worked through in run record Surviving mutants of the slice testbench, and none of them changes a value that reaches a port. The engine runs of the reset check from a random start used the top RTL of the same hour, which was being changed for timing.
+The surviving mutants of the slice are worked through in run record Surviving mutants of the slice testbench, and none of them changes a value that reaches a port. The engine runs of the reset check from a random start now start the whole engine at random. The top's equivalence checks hold the slices' scan inputs at 0 beside ``scan_en``, since the layout stitches them into the top's chains; the chains themselves rest on the scan shift simulation.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -427,35 +429,35 @@ Check                                  Status                                   
 SLVT share                             pass at both levels and for the engine    SLVT share of the slice, the top and the engine
 no unknown control output after reset  pass at both levels, RTL and netlists     Unknown control outputs after reset
 scan shift through every chain         pass at both levels                       Scan shift through every chain
-clock insertion and skew               slice pass from its own pin, engine open  Clock insertion and skew
-flat timing across the hierarchy       not run, the top is not routed, open      Flat timing across the hierarchy
+clock insertion and skew               pass, flat from the top's port            Top ECO 1
+flat timing across the hierarchy       pass, both modes at SS and FF             Flat timing across the hierarchy
 =====================================  ========================================  ===============================================
 
-The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check has measured the slice from its own pin only, and its engine row stays open in the sign-off pending list until the check runs through the top's tree. The flat timing row stays open until the top is routed and extracted. The SLVT share was counted on the slice's synthesized netlist and the placed top, and the routed top has not been counted.
+The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check and the flat timing check read both routed levels flat, the slices with their own parasitics. Flat timing first failed (setup -22.2 ps, hold -24.7 ps), and passes since the top's timing ECO (run record Top ECO 1). The SLVT share is counted on both routed levels.
 
 Targets
 -------
 
 Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and the table gives only the part before the colon where that part alone names the record.
 
-The slice passes its whole sign-off run on the frozen RTL (run record Slice sign-off 3: the frozen RTL). The top has its clock tree on placed cells, and its routing and sign-off run are in progress, so every top figure below rests on estimated wires.
+The slice passes its whole sign-off run (run record Slice sign-off 4). The top is routed, with a timing ECO on the routed database, and its figures below come from its whole sign-off run (run record Top sign-off 2) and the project's flat checks (run record Top ECO 1).
 
 ====================================  =====================================  =======================================================  ========================================================
 Target                                Limit                                  Result                                                   Run record
 ====================================  =====================================  =======================================================  ========================================================
-core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Slice sign-off 3
-core clock, top                       1,176 ps, setup at SS                  +2.2 ps after the clock tree, estimated wires, estimate  Top clock tree 1
-hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Slice sign-off 3
-hold, top                             met at SS and FF                       +7.1 ps after the clock tree, estimated wires, estimate  Top clock tree 1
-scan shift clock                      100 MHz                                slice met in shift mode, top not timed                   Slice sign-off 3
-clock insertion, top port to any pin  at most 595 ps                         592.9 ps flat at SS, estimated wires, estimate           Top clock tree 1
-clock skew                            at most 100 ps                         45.5 ps flat at SS, 67.9 ps at FF, estimate              Top clock tree 1
+core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Slice sign-off 4
+core clock, top                       1,176 ps, setup at SS                  +19.2 ps routed, +10.5 ps flat, estimate                 Top sign-off 2; Top ECO 1
+hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Slice sign-off 4
+hold, top                             met at SS and FF                       +11.4 ps at FF routed, +6.1 ps flat, estimate            Top sign-off 2; Top ECO 1
+scan shift clock                      100 MHz                                met in shift mode at both levels                         Slice sign-off 4; Top sign-off 2
+clock insertion, top port to any pin  at most 595 ps                         536.5 ps flat at SS, routed, estimate                    Top ECO 1
+clock skew                            at most 100 ps                         83.9 ps flat at SS, 79.1 ps at FF, estimate              Top ECO 1
 slice port register skew              30 ps from the mean arrival            17.8 ps                                                  Slice sign-off 3
-SLVT cells                            at most 25%                            slice 1.5%, top 8.4%, engine 2.6%                        SLVT share of the slice, the top and the engine
+SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Top ECO 1
 slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 57.2% routed                    Slice sign-off 3
 top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um              Top placement: the engine's long paths closed in the RTL
 static IR drop, slice                 0.5%                                   0.22%, estimate                                          Slice sign-off 3
-static IR drop, top                   2.5%                                   1.39% VDD, 1.61% VSS at placement, estimate              Top supply grid, second pass
+static IR drop, top                   2.5%                                   passes at the bump feed points, routed, estimate          Top sign-off 2
 engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)               Top placement: the engine's long paths closed in the RTL
 slice events per cycle                1.0                                    1.00                                                     Slice sign-off 3
 slice events per cycle in a sweep     at least 0.5                           0.51                                                     Slice sign-off 3
@@ -463,6 +465,6 @@ slice sweep length                    at most 300 cycles                     284
 ECO cells added or moved per slice    at most 300                            not built                                                none
 ====================================  =====================================  =======================================================  ========================================================
 
-The scan shift result is sign-off's timing of the slice in shift mode. The project's own scan shift simulation passes every chain of both levels (run record Scan shift through every chain). The flat clock figures are those of the layout tool's report on the top's tree, with the slice's own insertion added at each slice pin.
+The scan shift result is sign-off's timing of both levels in shift mode. The project's own scan shift simulation passes every chain of both routed levels (run record Scan shift through every chain). The flat clock figures come from the project's clock check on both routed levels read flat, to every flop and SRAM clock pin.
 
 The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

@@ -6,46 +6,44 @@ Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload AS
 
 ## Targets and results
 
-Figures are from the RTL frozen at commit `ef5b8f5` and the runs named beside them, whose records are in `runs/`. Figures that rest on the SRAMs' typical-only views are estimates.
+Figures are from the RTL at commit `a5b9f98` (the RTL frozen at `ef5b8f5`, with every assertion armed once its reset has held, which leaves both synthesized netlists unchanged) and the runs named beside them, whose records are in `runs/`. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps (signed off); top -12.5 ps on 2 endpoints; flat across both levels -22.2 ps | Slice sign-off 3; Top route 2 |
-| Hold at FF | slack >= 0 | slice +5.7 ps (signed off); top -15.9 ps on 20 scan-input endpoints; flat -24.7 ps | Slice sign-off 3; Top route 2 |
-| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 536.5 ps at SS with 83.9 ps of skew, 383.4 ps at FF with 79.4 ps, flat | Top route 2 |
-| SLVT share | <= 25% of cells | slice 5.8%, top 12.5%, engine 6.8% of 389,180 cells, routed | Top route 2 |
+| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps; top +19.2 ps; flat across both levels +10.5 ps | Slice sign-off 4; Top sign-off 2; Top ECO 1 |
+| Hold at FF | slack >= 0 | slice +5.7 ps; top +11.4 ps; flat +6.1 ps | Slice sign-off 4; Top sign-off 2; Top ECO 1 |
+| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 536.5 ps at SS with 83.9 ps of skew, 383.5 ps at FF with 79.1 ps, flat | Top ECO 1 |
+| SLVT share | <= 25% of cells | slice 5.8%, top 11.9%, engine 6.7% of 391,867 cells, routed | Top route 2; Top ECO 1 |
 | Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 |
 | Slice outline | near square | 145.0 x 145.0 um die | Slice sign-off 3 |
 | Top outline | 2:1 | 723.60 x 361.80 um | Top placement 3 |
 | Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement 3 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.22%, top 2.35% VDD and 1.87% VSS at the bump feed points, both passing sign-off | Slice sign-off 3; Top route 2 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.22%; top passes sign-off's drop check at the bump feed points (2.35% VDD and 1.87% VSS on the layout before the ECO) | Slice sign-off 3; Top route 2; Top sign-off 2 |
 | Engine throughput, hashed keys | 4.00 events per cycle | 4.00 | engine testbench, workload run |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run |
-| Planned size | slice 50,000, top 28,000 cells (up to 1.5 times) | slice 32,249, top 41,524 | Slice sign-off 3; Top placement: the engine's long paths |
+| Planned size | slice 50,000, top 28,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Slice sign-off 4; Top sign-off 2 |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5`.
-- Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels (run record CI function checks 1), and the reset runs pass from random start states.
-- The slice is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS swag_slice`, run record Slice sign-off 3).
-- The top is routed to GDS on the slice's signed-off views with no router marker, and its whole sign-off run passes layout, DRC, LVS, power and static drop (run record Top route 2). The clock reaches every flop and SRAM within 536.5 ps of the top's port with 83.9 ps of skew, measured flat.
+- The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5` but for the arming of its assertions in simulation (design review, change 29).
+- Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels (run record CI function checks 1), and the reset runs pass with the whole slice and the whole engine started at random (run record Reset from a random start).
+- The slice is routed to GDS and passes its whole sign-off run (`SIGNOFF PASS swag_slice`, run record Slice sign-off 4).
+- The top is routed to GDS on the slice's signed-off views, with a scripted timing ECO on the routed database (`make eco-top`, run record Top ECO 1). Its whole sign-off run passes: `SIGNOFF PASS swag`, 29 checks passed (run record Top sign-off 2).
+- The project's own checks pass on both routed levels: flat timing in both modes at SS and FF, flat insertion and skew, SLVT share, the scan shift of every chain of both levels, and unknown outputs after reset (`make checks`).
+- Hand-off views of both levels: GDS, LEF, Liberty at SS, TT and FF written one corner to a session, the final netlist, SPEF and constraints (`make handoff`).
 
 Open (each with its figure in `signoff/pending`):
 
-- Top timing: setup misses by 12.5 ps on 2 endpoints of the spill merge and hold by 15.9 ps on 20 scan-input endpoints; flat across both levels setup misses by 22.2 ps and hold by 24.7 ps, and 466 drivers have no parasitics in the flat read.
-- The top's gate-level runs, which fail on the slice RTL's assertions before reset reaches the slices, and the equivalence checks, which report the slices' stitched scan inputs.
-- The functional ECO (saturating sums and counts), its sign-off variant and the port-trace comparison that it needs, which have not been started.
-- The locked planned sizes, which are twice the requirements' estimates.
-
-The engine is not signed off: only the slice level has a SIGNOFF PASS.
+- The locked planned sizes, which are twice the requirements' estimates; the top's own logic is 41,516 cells, 99% of the 42,000 that the size check allows.
+- The functional ECO (saturating sums and counts and the overflow bit), its sign-off variant and the port-trace comparison that it needs, which have not been started.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
 
-`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off. `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
+`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off, and `make signoff-top` does the same for the top, whose flow ends with the timing ECO and the final stage. `make signoff` runs both and the project's own checks. `make handoff` gathers the views of both levels in `build/handoff/`. `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
 
 The project needs the `signoff` command on the machine, which is its sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, plus OpenROAD, Verilator, KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 

@@ -33,7 +33,7 @@ Every hold miss left sat on an input port: ``scan_in[3]``, ``[0]``, ``[5]`` and 
 first scan flops of their chains, and one ingest data bit, all in the flat read, and
 ``scan_in[5]`` alone in sign-off (``signoff run signoff/swag.toml --only slack``, 1 of 37,849
 endpoints, 1,421 s). The port budgets count from the mean clock arrival of the registers that the
-timer sees (the sign-off helper ``at_mean_arrival``). With the slices as blocks that mean takes in
+timer sees (the sign-off command's procedure ``at_mean_arrival``). With the slices as blocks that mean takes in
 the top's own registers alone; read flat it takes in the slices' registers too, and the reference
 arrival for the input ports came 14 ps earlier at FF (290.2 against 304.1 ps), which moves the
 ports' hold by as much.

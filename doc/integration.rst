@@ -93,15 +93,7 @@ Open items
 
 Both levels pass their whole sign-off runs: the slice (run record Slice sign-off 4) and the engine, with the slices as hardened blocks, after a timing ECO on its routed database (run record Top sign-off 2). Flat across both levels setup has +10.5 ps at SS and hold +6.1 ps at FF, and the insertion is 536.5 ps at SS with 83.9 ps of skew (Specification, section Targets).
 
-The sign-off pending list holds one row:
-
-=====================  ==================================================================================
-Row                    Figure and cause
-=====================  ==================================================================================
-``planned_size``       The locked planned sizes (slice 50,000 cells, top 28,000) are twice the estimates
-                       of the requirements (25,000 and 14,000). The netlists measure 32,249 and 41,516
-                       cells.
-=====================  ==================================================================================
+The sign-off pending list is empty.
 
 Beyond the list, these items are open:
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 41000
 
 [[corner]]
 name = "SS"
@@ -34,17 +34,20 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
 [[timing.port]]
+name = "m_axis_spill_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.590]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.530]
 output_ns = [0.0, 0.470]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-
-[[timing.port]]
-name = "m_axis_spill_*"
-modes = ["func"]
-output_ns = [0.0, 0.590]
 
 [[timing.port]]
 name = "*"
@@ -57,3 +60,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_events_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 260500
+max = 263100

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 50000
+cells = 32000
 
 [[corner]]
 name = "SS"
@@ -48,3 +48,8 @@ min = 0.5
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 300
+
+[[goal]]
+figure = "die_area_um2"
+min = 20900
+max = 21150

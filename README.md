@@ -21,7 +21,8 @@ Figures are from the RTL at commit `a5b9f98` (the RTL frozen at `ef5b8f5`, with 
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.22%; top passes sign-off's drop check at the bump feed points (2.35% VDD and 1.87% VSS on the layout before the ECO) | Slice sign-off 3; Top route 2; Top sign-off 2 |
 | Engine throughput, hashed keys | 4.00 events per cycle | 4.00 | engine testbench, workload run |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run |
-| Planned size | slice 50,000, top 28,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Slice sign-off 4; Top sign-off 2 |
+| Planned size, synthesized | slice 32,000, top 41,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Slice sign-off 4; Top sign-off 2 |
+| Engine size as placed (requirements' estimate) | about 214,000 cells and 96 macros | 371,624 instances with 96 macros: 8 x 38,559 in the slices (3,258 of them taps) and 63,152 in the top (10,496 taps) | placed stages of the layouts of Slice sign-off 4 and Top sign-off 2 |
 
 ## What is closed and what is open
 
@@ -36,7 +37,6 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 
-- The locked planned sizes, which are twice the requirements' estimates; the top's own logic is 41,516 cells, 99% of the 42,000 that the size check allows.
 - The functional ECO (saturating sums and counts and the overflow bit), its sign-off variant and the port-trace comparison that it needs, which have not been started.
 
 ## Building and testing

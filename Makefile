@@ -118,10 +118,14 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 SLICE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(SLICE_MACROS),$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final.def flow/common/stream_gds.py
+$(SLICE_BUILD)/6_final_gds.stamp: FORCE $(SLICE_BUILD)/6_final.def
+	@$(STAMP) $@ $(SLICE_BUILD)/6_final.def $(SLICE_LEFS) $(CELL_GDS) flow/common/stream_gds.py
+
+$(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final_gds.stamp
 	klayout -zz -rd def_file=$(SLICE_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(SLICE_LEFS)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
+		-rd lefs="$(SLICE_LEFS)" -rd blocks="" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
 		-r flow/common/stream_gds.py > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1; }
+	tail -1 $(SLICE_BUILD)/logs/6_final_gds.log
 
 # the placed slice for the documents, from the stage's own picture
 picture-slice: doc/images/swag_slice_placed.png
@@ -144,7 +148,11 @@ SLICE_VIEWS := $(SLICE_BUILD)/$(SLICE_TOP).lef $(foreach corner,SS TT FF,$(SLICE
 views-slice: $(SLICE_VIEWS)
 # CI builds the top on views of the placed slice, since it does not route
 SLICE_VIEW_STAGE ?= 6_final
-$(SLICE_VIEWS) &: $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl flow/common/platform.tcl $(SLICE_SDC)
+$(SLICE_BUILD)/views.stamp: FORCE $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb
+	@$(STAMP) $@ $(SLICE_BUILD)/$(SLICE_VIEW_STAGE).odb flow/slice/views.tcl flow/common/platform.tcl $(SLICE_SDC) \
+		$(SLICE_ENV) VIEW_STAGE=$(SLICE_VIEW_STAGE)
+
+$(SLICE_VIEWS) &: $(SLICE_BUILD)/views.stamp
 	for corner in SS TT FF; do \
 		env $(SLICE_ENV) CORNER=$$corner VIEW_STAGE=$(SLICE_VIEW_STAGE) \
 			$(call PNR_RUN,flow/slice/views.tcl,$(SLICE_BUILD)/logs/views_$$corner.log) || exit 1; \
@@ -175,8 +183,9 @@ ci-slice: synth floorplan place early-slice eq-slice
 # the whole sign-off run of the routed slice, every group, mode and corner; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 10
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
-	signoff run signoff/swag_slice.toml --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/swag_slice.toml -j $(SIGNOFF_THREADS) --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
 
 # hand-off views of a level: GDS, LEF, Liberty per corner, final netlist, SPEF and the constraints
 HANDOFF := build/handoff
@@ -212,4 +221,7 @@ signoff:
 	exit $$status
 
 include checks.mk
+include trace.mk
+include tests/slice_proofs.mk
+include tests/engine_proofs.mk
 include ci.mk

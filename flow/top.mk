@@ -1,5 +1,5 @@
 TOP_BUILD := build/swag
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_SLICE_VIEWS ?= build/swag_slice
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/swag_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/swag_slice_SS.lib
@@ -13,31 +13,48 @@ $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_place.odb $(T
 	THREADS = $(TOP_THREADS)
 
 # synthesis, with the slice as a black box; the file list is read here too, because make
-# expands a rule's inputs where it stands and this file is included ahead of the slice's settings
+# expands a rule's inputs where it stands and this file is included ahead of the slice's settings.
+# Every stage of the top keeps a stamp of its inputs' content, the RTL and file list included, and
+# runs again only when that content changes.
 RTL_FILES ?= $(shell sed -e 's/#.*//' rtl/files.f)
 TOP_RTL_FILES = $(filter-out rtl/swag_slice.sv,$(RTL_FILES)) $(TOP_BUILD)/swag_slice_blackbox.sv
+TOP_SYNTH_ENV = TOP=swag SDC=constraints/swag_func.sdc MACROS= DONT_USE="$(DONT_USE)" $(SYNTH_SETTINGS)
 
-$(TOP_BUILD)/swag_slice_blackbox.sv: rtl/swag_slice.sv flow/top/slice_blackbox.py
-	mkdir -p $(TOP_BUILD)
+$(TOP_BUILD)/swag_slice_blackbox.stamp: FORCE
+	@$(STAMP) $@ rtl/swag_slice.sv flow/top/slice_blackbox.py
+
+$(TOP_BUILD)/swag_slice_blackbox.sv: $(TOP_BUILD)/swag_slice_blackbox.stamp
 	python3 flow/top/slice_blackbox.py rtl/swag_slice.sv swag_slice > $@
 
-$(TOP_BUILD)/1_synth.v: $(TOP_RTL_FILES) rtl/files.f constraints/swag_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+$(TOP_BUILD)/1_synth.stamp: FORCE $(TOP_BUILD)/swag_slice_blackbox.sv
+	@$(STAMP) $@ rtl/files.f $(TOP_RTL_FILES) constraints/swag_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(TOP_SYNTH_ENV)
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	mkdir -p $(TOP_BUILD)/logs
 	rm -rf $(TOP_BUILD)/synth_stages $(TOP_BUILD)/synth_hints
-	env TOP=swag SDC=constraints/swag_func.sdc MACROS= DONT_USE="$(DONT_USE)" $(SYNTH_SETTINGS) RTL_FILES="$(TOP_RTL_FILES)" SYNTH_OUT=$@ \
+	env $(TOP_SYNTH_ENV) RTL_FILES="$(TOP_RTL_FILES)" SYNTH_OUT=$@ \
 		SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_HINTS=$(TOP_BUILD)/synth_hints \
 		$(call SYNTH_RUN,$@) 2>&1 | tee $(TOP_BUILD)/logs/1_synth.log
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) constraints/swag_func.sdc \
-		$(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl
+$(TOP_BUILD)/2_floorplan.stamp: FORCE $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB)
+	@$(STAMP) $@ $(TOP_NETLIST) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) constraints/swag_func.sdc \
+		$(TOP_SCRIPTS) flow/top/floorplan.tcl flow/top/pins.tcl flow/top/pdn.tcl $(TOP_ENV) THREADS=$(TOP_THREADS)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_ENV) STAGE=2_floorplan $(call PNR_RUN,flow/top/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log)
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCRIPTS) flow/top/place.tcl flow/top/scan_stitch.tcl \
-		flow/top/port_flops.tcl
+$(TOP_BUILD)/3_place.stamp: FORCE $(TOP_BUILD)/2_floorplan.odb
+	@$(STAMP) $@ $(TOP_BUILD)/2_floorplan.odb $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) constraints/swag_func.sdc \
+		$(TOP_SCRIPTS) flow/top/place.tcl flow/top/scan_stitch.tcl flow/top/port_flops.tcl $(TOP_ENV) THREADS=$(TOP_THREADS)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 	$(TOP_ENV) STAGE=3_place $(call PNR_RUN,flow/top/place.tcl,$(TOP_BUILD)/logs/3_place.log)
 
-$(TOP_BUILD)/reports/3_congestion.rpt: $(TOP_BUILD)/3_place.odb flow/top/congestion.tcl
+$(TOP_BUILD)/3_congestion.stamp: FORCE $(TOP_BUILD)/3_place.odb
+	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/congestion.tcl $(TOP_SCRIPTS) $(TOP_ENV)
+
+$(TOP_BUILD)/reports/3_congestion.rpt: $(TOP_BUILD)/3_congestion.stamp
 	$(TOP_ENV) $(call PNR_RUN,flow/top/congestion.tcl,$(TOP_BUILD)/logs/3_congestion.log)
 
 doc/images/swag_placed.png: $(TOP_BUILD)/3_place.odb flow/top/picture.tcl
@@ -123,7 +140,7 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_B
 
 top_stage = $(TOP_LAYOUT_ENV) STAGE=$(1) $(call PNR_RUN,flow/top/$(2).tcl,$(TOP_BUILD)/logs/$(1).log)
 
-$(TOP_BUILD)/4_cts.stamp: FORCE $(TOP_BUILD)/3_place.odb
+$(TOP_BUILD)/4_cts.stamp: FORCE $(TOP_BUILD)/3_place.odb $(TOP_SLICE_FILES)
 	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
@@ -159,20 +176,23 @@ $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $
 TOP_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(TOP_SLICE_LEF)
 
-$(TOP_BUILD)/6_final_gds.stamp: FORCE $(TOP_BUILD)/6_final.def
-	@$(STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_SLICE_LEF) flow/top/stream_gds.py
+$(TOP_BUILD)/6_final_gds.stamp: FORCE $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS)
+	@$(STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_LEFS) $(CELL_GDS) flow/common/stream_gds.py
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
 	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
 		-rd lefs="$(TOP_LEFS)" -rd blocks="$(TOP_SLICE_GDS)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
-		-r flow/top/stream_gds.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
+		-r flow/common/stream_gds.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
 	tail -1 $(TOP_BUILD)/logs/6_final_gds.log
 
 # the routed top as a block for the chip: its abstract and a timing view for each corner, each
 # corner in a session of its own
 TOP_VIEWS := $(TOP_BUILD)/swag.lef $(foreach corner,SS TT FF,$(TOP_BUILD)/swag_$(corner).lib)
-$(TOP_VIEWS) &: $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_LEF) \
-		$(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/swag_slice_$(corner).lib)
+$(TOP_BUILD)/views.stamp: FORCE $(TOP_BUILD)/6_final.odb
+	@$(STAMP) $@ $(TOP_BUILD)/6_final.odb flow/top/views.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_LEF) \
+		$(foreach corner,SS TT FF,$(TOP_SLICE_VIEWS)/swag_slice_$(corner).lib) $(TOP_ENV)
+
+$(TOP_VIEWS) &: $(TOP_BUILD)/views.stamp
 	for corner in SS TT FF; do \
 		env $(TOP_ENV) SLICE_VIEWS=$(TOP_SLICE_VIEWS) CORNER=$$corner \
 			$(call PNR_RUN,flow/top/views.tcl,$(TOP_BUILD)/logs/views_$$corner.log) || exit 1; \
@@ -189,7 +209,7 @@ doc/images/swag_routed.png: $(TOP_BUILD)/6_final.def flow/top/routed_picture.tcl
 # the whole sign-off run of the routed top, every group, mode and corner; run it alone, since it
 # needs much memory
 signoff-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v
-	signoff run signoff/swag.toml -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/swag.toml -j $(SIGNOFF_THREADS) --out $(TOP_BUILD)/signoff $(SIGNOFF_FLAGS)
 
 .PHONY: cts-top grt-top route-top eco-top final-top views-top picture-routed-top signoff-top
 cts-top: $(TOP_BUILD)/4_cts.odb

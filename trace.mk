@@ -1,0 +1,96 @@
+# port traces of the engine and its slices
+TRACE := build/trace
+TRACE_FROZEN ?= ef5b8f5
+TRACE_TOP_DB ?= $(TOP_BUILD)/6_final.odb
+TRACE_SLICE_DB ?= $(SLICE_BUILD)/6_final.odb
+TRACE_RUN := +test=workload +period_ns=1.176
+TRACE_MONITOR := tb/trace/port_trace_pkg.sv tb/trace/swag_port_trace.sv tb/trace/swag_slice_port_trace.sv \
+	tb/trace/trace_bind.sv
+TRACE_BENCH := $(SRAM_MODELS) $(TRACE_MONITOR) tb/swag_tb.sv
+TRACE_COMPARE := $(PYTHON) scripts/trace/compare_traces.py
+
+# The netlists carry the scan chains, which in functional mode still shift the flops' values
+# through the slices' scan inputs and every scan output, so those ports are left out there.
+TRACE_SCAN_PORTS := --skip '*.scan_out' --skip '*.u_slice.scan_in'
+
+.PHONY: trace-compare trace-compare-bad trace-netlists FORCE
+
+$(TRACE)/%: THREADS = 3
+
+$(TRACE)/kit_cells.v: scripts/checks/kit_models.py $(KIT_SIM_MODELS)
+	mkdir -p $(TRACE)
+	$(PYTHON) scripts/checks/kit_models.py $(KIT_SIM_MODELS) --out $@
+
+# frozen RTL from the repository's history
+$(TRACE)/frozen/files.f: FORCE
+	rm -rf $(TRACE)/frozen/rtl
+	mkdir -p $(TRACE)/frozen
+	git archive $(TRACE_FROZEN) rtl | tar -x -C $(TRACE)/frozen
+	sed -e 's/#.*//' -e '/^\s*$$/d' -e 's|^|$(TRACE)/frozen/|' $(TRACE)/frozen/rtl/files.f > $@
+
+$(TRACE)/rtl/files.f: FORCE
+	mkdir -p $(TRACE)/rtl
+	printf '%s\n' $(RTL_FILES) > $@
+
+# netlists written from the routed databases, the top without the slice inside it
+$(TRACE)/netlist/slice.stamp: FORCE
+	@$(STAMP) $@ $(TRACE_SLICE_DB) flow/common/netlist.tcl
+
+$(TRACE)/netlist/top.stamp: FORCE
+	@$(STAMP) $@ $(TRACE_TOP_DB) flow/common/netlist.tcl
+
+$(TRACE)/netlist/slice.v: $(TRACE)/netlist/slice.stamp
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(TRACE_SLICE_DB) NETLIST_OUT=$@ \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(TRACE)/netlist/slice.log) > /dev/null
+
+$(TRACE)/netlist/top.v: $(TRACE)/netlist/top.stamp
+	env MACROS= NETLIST_DB=$(TRACE_TOP_DB) NETLIST_OUT=$@ \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(TRACE)/netlist/top.log) > /dev/null
+
+$(TRACE)/netlist/files.f: $(TRACE)/netlist/slice.v $(TRACE)/netlist/top.v
+	printf '%s\n' $^ > $@
+
+trace-netlists: $(TRACE)/netlist/files.f
+
+# one workload run of the engine bench with the port monitors bound in; the run must end
+# with its own verdict, which is kept beside the trace
+$(TRACE)/%/workload.trace: $(TRACE)/%/files.f $(TRACE)/kit_cells.v $(TRACE_BENCH)
+	rm -f $@ $(@D)/bench.txt
+	{ echo $(TRACE)/kit_cells.v; cat $<; printf '%s\n' $(TRACE_BENCH); } > $(@D)/bench.f
+	start=$$(date +%s); \
+	$(call SIM_BENCH,$(@D)/bench.f,swag_tb,1) $(TRACE_RUN) +trace=$@ > $(@D)/run.log 2>&1; \
+	code=$$?; echo "$$(( $$(date +%s) - start )) s" > $(@D)/run.time; \
+	last=$$(grep -v -i warning $(@D)/run.log | grep -v '^\s*$$' | tail -n 1); \
+	echo "$(@D): exit $$code, $$last, $$(cat $(@D)/run.time)" | tee $(@D)/bench.txt; \
+	test $$code -eq 0 && test -s $@
+
+# the routed netlists and the current RTL, each against the frozen RTL; both comparisons run
+trace-compare: $(TRACE)/frozen/workload.trace $(TRACE)/netlist/workload.trace $(TRACE)/rtl/workload.trace
+	@status=0; \
+	echo "netlists $(TRACE_TOP_DB) and $(TRACE_SLICE_DB) against the RTL at $(TRACE_FROZEN)"; \
+	$(TRACE_COMPARE) $(TRACE_SCAN_PORTS) $(TRACE)/frozen/workload.trace $(TRACE)/netlist/workload.trace \
+		| tee $(TRACE)/netlist/compare.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	echo "current RTL against the RTL at $(TRACE_FROZEN)"; \
+	$(TRACE_COMPARE) $(TRACE)/frozen/workload.trace $(TRACE)/rtl/workload.trace \
+		| tee $(TRACE)/rtl/compare.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	for run in frozen netlist rtl; do \
+	  grep -q 'BENCH PASS' $(TRACE)/$$run/bench.txt || { echo "FAIL  the $$run bench run: $$(cat $(TRACE)/$$run/bench.txt)"; status=1; }; \
+	done; \
+	exit $$status
+
+# one record of slice 5 taken a cycle later must fail at the cycle that it left,
+# and a trace whose run did not finish must fail as unreadable
+TRACE_BAD := $(TRACE)/bad
+trace-compare-bad: $(TRACE)/frozen/workload.trace
+	mkdir -p $(TRACE_BAD)
+	$(PYTHON) scripts/trace/move_transfer.py $< $(TRACE_BAD)/moved.trace \
+		--handshake 'dut.g_slice[5].u_slice.result' --index 40 | tee $(TRACE_BAD)/moved.txt
+	! $(TRACE_COMPARE) $< $(TRACE_BAD)/moved.trace > $(TRACE_BAD)/moved_compare.txt
+	cat $(TRACE_BAD)/moved_compare.txt
+	cycle=$$(sed -n 's/^moved .* from cycle \([0-9]*\) to .*/\1/p' $(TRACE_BAD)/moved.txt) && test -n "$$cycle" && \
+	grep -q "^TRACE DIFF cycle $$cycle port dut.g_slice\[5\].u_slice.result_valid: 1 in $<, 0 in " \
+		$(TRACE_BAD)/moved_compare.txt
+	! $(TRACE_COMPARE) $< tests/cases/trace/unfinished.trace > $(TRACE_BAD)/unfinished_compare.txt
+	cat $(TRACE_BAD)/unfinished_compare.txt
+	grep -q '^TRACE ERROR tests/cases/trace/unfinished.trace: no end line' $(TRACE_BAD)/unfinished_compare.txt
+	@echo "trace-compare-bad: a record moved by one cycle and an unfinished trace fail as they must"

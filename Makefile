@@ -181,11 +181,13 @@ early-slice: $(SLICE_BUILD)/3_place.odb
 ci-slice: synth floorplan place early-slice eq-slice
 
 # the whole sign-off run of the routed slice, every group, mode and corner; SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# renews runs/signoff.csv, and SLICE_SIGNOFF_FLAGS or TOP_SIGNOFF_FLAGS does so for one level
 SIGNOFF_FLAGS ?=
+SLICE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+TOP_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_THREADS ?= 10
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
-	signoff run signoff/swag_slice.toml -j $(SIGNOFF_THREADS) --out $(SLICE_BUILD)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/swag_slice.toml -j $(SIGNOFF_THREADS) --out $(SLICE_BUILD)/signoff $(SLICE_SIGNOFF_FLAGS)
 
 # hand-off views of a level: GDS, LEF, Liberty per corner, final netlist, SPEF and the constraints
 HANDOFF := build/handoff

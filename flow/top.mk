@@ -209,7 +209,7 @@ doc/images/swag_routed.png: $(TOP_BUILD)/6_final.def flow/top/routed_picture.tcl
 # the whole sign-off run of the routed top, every group, mode and corner; run it alone, since it
 # needs much memory
 signoff-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v
-	signoff run signoff/swag.toml -j $(SIGNOFF_THREADS) --out $(TOP_BUILD)/signoff $(SIGNOFF_FLAGS)
+	signoff run signoff/swag.toml -j $(SIGNOFF_THREADS) --out $(TOP_BUILD)/signoff $(TOP_SIGNOFF_FLAGS)
 
 .PHONY: cts-top grt-top route-top eco-top final-top views-top picture-routed-top signoff-top
 cts-top: $(TOP_BUILD)/4_cts.odb

@@ -262,6 +262,14 @@ proc report_top_insertion {slice_pins slice_insertion file {strict 1}} {
   puts [exec cat $file]
 }
 
+# inputs' early arrival moved by the port shift; scan_en is held at sign-off, so it keeps its own
+proc shift_port_hold {shift} {
+  set inputs [lmap port [all_inputs -no_clocks] {
+    expr {[get_full_name $port] eq "scan_en" ? [continue] : $port}
+  }]
+  set_input_delay {*}[at_mean_arrival clk] -min $shift $inputs
+}
+
 # The constraints once more, now that the tree stands, in place of the clock of the build. The
 # reset register of each slice also starts its scan chain, so one net reaches two pins of the
 # slice's model, which the timer notes (STA-3792); that says nothing about the constraints.

@@ -129,6 +129,7 @@ balance_branches $regions $slice_pins $slice_insertion
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+shift_port_hold $port_hold_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_top_insertion $slice_pins $slice_insertion $::env(BUILD)/reports/4_cts_tree.insertion.rpt
@@ -136,7 +137,7 @@ report_top_insertion $slice_pins $slice_insertion $::env(BUILD)/reports/4_cts_tr
 # repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 global_connect
 
 # detailed placement

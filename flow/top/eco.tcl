@@ -15,13 +15,7 @@ read_db $::env(BUILD)/5_route.odb
 read_constraints_on_tree $::env(SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-# The port budgets count from the mean clock arrival of the registers that the session sees. With
-# the slices as blocks that mean takes in the top's own registers alone; read flat, with the
-# slices' registers too, it came 14 ps earlier at FF, and the scan inputs' hold 25 ps worse than
-# in this view after the first ECO (-9.8 ps flat against +15 ps here). The inputs' early arrival
-# is therefore taken 25 ps sooner here, so that hold repair pads the port paths for the flat read.
-set eco_port_hold_shift -25
-set_input_delay {*}[at_mean_arrival clk] -min $eco_port_hold_shift [all_inputs -no_clocks]
+shift_port_hold $port_hold_shift
 # The platform leaves M8 and M9 without resistance; they hold supply straps alone.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
@@ -49,14 +43,11 @@ proc eco_slacks {tag} {
 set before [eco_slacks before]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
-# Margins against this flow's own extraction, in ps. On the first routed top it read the worst setup
-# path 9.7 ps worse than sign-off did (-22.2 against -12.5 ps), and the worst hold path 2.3 ps
-# better (-13.6 against -15.9 ps at FF). The flat read across both levels put the scan inputs'
-# hold 11 ps below this view of the slices, since the port budgets follow the mean clock arrival,
-# which the slices' own flops move; the hold margin covers that.
+# The setup margin is against this flow's own extraction, which read the first routed top's worst
+# setup path 9.7 ps worse than sign-off did (-22.2 against -12.5 ps). Hold keeps the margin and
+# port shift of the earlier stages, so only what routing moved is repaired here.
 set eco_setup_margin 5
-set eco_hold_margin 15
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
   -extract_args $extract_args \
   -repair_args {-skip_last_gasp} \
   -hold_args {-hold_missed_only} \

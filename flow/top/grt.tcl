@@ -10,6 +10,7 @@ read_db $::env(BUILD)/4_cts.odb
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+shift_port_hold $port_hold_shift
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $dont_use

@@ -19,7 +19,15 @@ set clock_insertion_margin 0
 
 # repair
 set setup_margin 0
-set hold_margin 5
+# Hold is repaired to 15 ps at every stage after the tree. The flow's own extraction read the
+# routed top's worst hold 2.3 ps better than sign-off, and the flat read across both levels put
+# the port paths about 11 ps below this view of the slices.
+set hold_margin 15
+# The port budgets count from the mean clock arrival of the registers that a session sees. With
+# the slices as blocks that mean takes in the top's own registers alone; read flat, with the
+# slices' registers too, it came 14 ps earlier at FF, and the inputs' hold 25 ps worse than in
+# this view. Hold repair therefore takes the inputs' early arrival 25 ps sooner.
+set port_hold_shift -25
 
 # routing
 set route_top_layer M7

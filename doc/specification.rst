@@ -367,7 +367,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
 
 The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice read 0.34% with the 16-command input buffer and 0.22% on the frozen RTL (run records Slice sign-off 2: SIGNOFF PASS and Slice sign-off 3: the frozen RTL). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
 
-At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires, and sign-off's drop check of the top has not run.
+At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires. Sign-off's drop check on the final routed top, after its timing ECO, read 2.35% on VDD and 1.87% on VSS at the bump feed points (run record Top sign-off 2), and on the final slice 0.21% on VDD and 0.22% on VSS (run record Slice sign-off 4).
 
 Slice port budgets
 ------------------
@@ -456,8 +456,8 @@ slice port register skew              30 ps from the mean arrival            17.
 SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Top ECO 1
 slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 57.2% routed                    Slice sign-off 3
 top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um              Top placement: the engine's long paths closed in the RTL
-static IR drop, slice                 0.5%                                   0.22%, estimate                                          Slice sign-off 3
-static IR drop, top                   2.5%                                   passes at the bump feed points, routed, estimate          Top sign-off 2
+static IR drop, slice                 0.5%                                   0.21% VDD, 0.22% VSS, estimate                           Slice sign-off 4
+static IR drop, top                   2.5%                                   2.35% VDD, 1.87% VSS at the bumps, estimate              Top sign-off 2
 engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)               Top placement: the engine's long paths closed in the RTL
 slice events per cycle                1.0                                    1.00                                                     Slice sign-off 3
 slice events per cycle in a sweep     at least 0.5                           0.51                                                     Slice sign-off 3

@@ -18,3 +18,11 @@ timed endpoints, 41,516 synthesized cells of the top's own, 781.1 mW), since the
 synthesized netlist are the same. The record check wrote the 15 figures into runs/signoff.csv
 and compared none, as a first record of the top does. The main lines are in the file of the
 same name ending in .txt.
+
+The static drop check read, from its report::
+
+   drop/VDD  2.35 % (at most 2.5), 16.4 mV at g_slice[1].u_slice (284.346, 258.024)
+   drop/VSS  1.872 % (at most 2.5), 13.1 mV at g_slice[3].u_slice (594.378, 257.64)
+
+These equal the figures of Top route 2 on the layout before the ECO, since the ECO's hold
+buffers draw too little current to move the drop at the second decimal.

@@ -18,7 +18,7 @@ Figures are from the RTL at commit `a5b9f98` (the RTL frozen at `ef5b8f5`, with 
 | Slice outline | near square | 145.0 x 145.0 um die | Slice sign-off 3 |
 | Top outline | 2:1 | 723.60 x 361.80 um | Top placement 3 |
 | Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement 3 |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.22%; top passes sign-off's drop check at the bump feed points (2.35% VDD and 1.87% VSS on the layout before the ECO) | Slice sign-off 3; Top route 2; Top sign-off 2 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.21% VDD and 0.22% VSS; top 2.35% VDD and 1.87% VSS at the bump feed points, on the final layout | Slice sign-off 4; Top sign-off 2 |
 | Engine throughput, hashed keys | 4.00 events per cycle | 4.00 | engine testbench, workload run |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run |
 | Planned size, synthesized | slice 32,000, top 41,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Slice sign-off 4; Top sign-off 2 |

@@ -51,7 +51,7 @@ On the final database of Top ECO 1 (its second run), whose hold buffers sit on m
 links, all eight top chains and the slice's four pass (``make check-scan-slice``, ``make
 check-scan-top``). The chains come from the stitching of Top placement 3, which the routed top
 keeps; they hold 15,851 or 15,852 flops, against 15,784 or 15,785 in the first run above, which
-read an earlier placement of the top. The cause of the difference was not traced:
+read an earlier placement of the top:
 
 .. code-block:: text
 
@@ -59,3 +59,12 @@ read an earlier placement of the top. The cause of the difference was not traced
    ...
    chain 7: 15851 flops, 256 of 256 bits out after 15851 cycles, 0 flipped, 0 unknown
    SCAN PASS
+
+The difference lies in the top's own flops. Each top chain holds an eighth of them and then the
+slice's four chains (3,401 + 3 x 3,402 = 13,607 flops in both runs). The first run read a
+placement of the RTL of commit 60b0306, which synthesizes to 17,423 flops (2,177 or 2,178 a
+chain); the frozen RTL synthesizes to 17,955 (2,244 or 2,245 a chain), 532 more. The RTL changes
+between the two added them: the registered odd multiples of the pane length, the spill chains'
+links and skid register beside the spill port, and the queue credits kept in the pane control.
+Both counts come from the synthesized netlists of the top (``make synth-top`` at commit 60b0306,
+and the netlist of Top sign-off 2), and both chain sets match them exactly.

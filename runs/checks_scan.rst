@@ -63,8 +63,9 @@ read an earlier placement of the top:
 The difference lies in the top's own flops. Each top chain holds an eighth of them and then the
 slice's four chains (3,401 + 3 x 3,402 = 13,607 flops in both runs). The first run read a
 placement of the RTL of commit 60b0306, which synthesizes to 17,423 flops (2,177 or 2,178 a
-chain); the frozen RTL synthesizes to 17,955 (2,244 or 2,245 a chain), 532 more. The RTL changes
-between the two added them: the registered odd multiples of the pane length, the spill chains'
-links and skid register beside the spill port, and the queue credits kept in the pane control.
+chain); the frozen RTL synthesizes to 17,955 (2,244 or 2,245 a chain), 532 more. Between the
+two commits the top's RTL gained the registered odd multiples of the pane length, the spill
+chains' end links and the skid register behind the spill port, and the queue credits kept in the
+pane control. How the 532 flops divide among these changes was not counted.
 Both counts come from the synthesized netlists of the top (``make synth-top`` at commit 60b0306,
 and the netlist of Top sign-off 2), and both chain sets match them exactly.

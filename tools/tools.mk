@@ -15,10 +15,11 @@ SYNTH_CLOCK_GATE_MIN_BITS := 8
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1)
 SYNTH_SETTINGS = CLOCK_GATE=$(SYNTH_CLOCK_GATE) CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) SYNTH_THREADS=$(THREADS)
 
-# a testbench run in four states: file list, top, seed
-SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(3)
+# a testbench run in four states: file list, top, seed; the simulator takes every core unless told
+SIM_THREADS ?= 4
+SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS)
 # the same run with every register of module $(4) started from a random two-state value
-SIM_BENCH_RANDOM = $(SIM) sim -f $(1) --top $(2) --seed $(3) --two-state=random:$(3) --two-state-module $(4)
+SIM_BENCH_RANDOM = $(SIM_BENCH) --two-state=random:$(3) --two-state-module $(4)
 
 # Equivalence of a netlist with the RTL in functional mode: $(call EQ_RUN,folder,top,libraries,sources).
 # The folder holds in/netlist.v and in/hints already, and must be no link: the checker refuses paths

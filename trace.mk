@@ -54,7 +54,7 @@ trace-netlists: $(TRACE)/netlist/files.f
 
 # one workload run of the engine bench with the port monitors bound in; the run must end
 # with its own verdict, which is kept beside the trace
-$(TRACE)/%/workload.trace: $(TRACE)/%/files.f $(TRACE)/kit_cells.v $(TRACE_BENCH)
+$(TRACE)/%/ports.trace: $(TRACE)/%/files.f $(TRACE)/kit_cells.v $(TRACE_BENCH)
 	rm -f $@ $(@D)/bench.txt
 	{ echo $(TRACE)/kit_cells.v; cat $<; printf '%s\n' $(TRACE_BENCH); } > $(@D)/bench.f
 	start=$$(date +%s); \
@@ -65,32 +65,45 @@ $(TRACE)/%/workload.trace: $(TRACE)/%/files.f $(TRACE)/kit_cells.v $(TRACE_BENCH
 	test $$code -eq 0 && test -s $@
 
 # the routed netlists and the current RTL, each against the frozen RTL; both comparisons run
-trace-compare: $(TRACE)/frozen/workload.trace $(TRACE)/netlist/workload.trace $(TRACE)/rtl/workload.trace
+trace-compare: $(TRACE)/frozen/ports.trace $(TRACE)/netlist/ports.trace $(TRACE)/rtl/ports.trace
 	@status=0; \
 	echo "netlists $(TRACE_TOP_DB) and $(TRACE_SLICE_DB) against the RTL at $(TRACE_FROZEN)"; \
-	$(TRACE_COMPARE) $(TRACE_SCAN_PORTS) $(TRACE)/frozen/workload.trace $(TRACE)/netlist/workload.trace \
+	$(TRACE_COMPARE) $(TRACE_SCAN_PORTS) $(TRACE)/frozen/ports.trace $(TRACE)/netlist/ports.trace \
 		| tee $(TRACE)/netlist/compare.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	echo "current RTL against the RTL at $(TRACE_FROZEN)"; \
-	$(TRACE_COMPARE) $(TRACE)/frozen/workload.trace $(TRACE)/rtl/workload.trace \
+	$(TRACE_COMPARE) $(TRACE)/frozen/ports.trace $(TRACE)/rtl/ports.trace \
 		| tee $(TRACE)/rtl/compare.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for run in frozen netlist rtl; do \
 	  grep -q 'BENCH PASS' $(TRACE)/$$run/bench.txt || { echo "FAIL  the $$run bench run: $$(cat $(TRACE)/$$run/bench.txt)"; status=1; }; \
 	done; \
 	exit $$status
 
-# one record of slice 5 taken a cycle later must fail at the cycle that it left,
-# and a trace whose run did not finish must fail as unreadable
+# The check on bad inputs: the first record of slice 5 taken a cycle later must fail at the
+# cycle that it left, a slice netlist with the output buffer of one result bit made an inverter
+# (bit 98) must fail on that bit, and a trace whose run did not finish must fail as unreadable.
 TRACE_BAD := $(TRACE)/bad
-trace-compare-bad: $(TRACE)/frozen/workload.trace
-	mkdir -p $(TRACE_BAD)
+TRACE_BAD_GATE ?= output2760
+TRACE_BAD_CELL ?= INVx3_ASAP7_75t_SL
+
+$(TRACE_BAD)/gate/files.f: $(TRACE)/netlist/slice.v $(TRACE)/netlist/top.v scripts/trace/alter_gate.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/trace/alter_gate.py $< $(@D)/slice.v --instance $(TRACE_BAD_GATE) --cell $(TRACE_BAD_CELL) \
+		| tee $(@D)/altered.txt
+	printf '%s\n' $(@D)/slice.v $(TRACE)/netlist/top.v > $@
+
+trace-compare-bad: $(TRACE)/frozen/ports.trace $(TRACE_BAD)/gate/ports.trace
 	$(PYTHON) scripts/trace/move_transfer.py $< $(TRACE_BAD)/moved.trace \
-		--handshake 'dut.g_slice[5].u_slice.result' --index 40 | tee $(TRACE_BAD)/moved.txt
+		--handshake 'dut.g_slice[5].u_slice.result' --index 0 | tee $(TRACE_BAD)/moved.txt
 	! $(TRACE_COMPARE) $< $(TRACE_BAD)/moved.trace > $(TRACE_BAD)/moved_compare.txt
 	cat $(TRACE_BAD)/moved_compare.txt
 	cycle=$$(sed -n 's/^moved .* from cycle \([0-9]*\) to .*/\1/p' $(TRACE_BAD)/moved.txt) && test -n "$$cycle" && \
 	grep -q "^TRACE DIFF cycle $$cycle port dut.g_slice\[5\].u_slice.result_valid: 1 in $<, 0 in " \
 		$(TRACE_BAD)/moved_compare.txt
+	! $(TRACE_COMPARE) $(TRACE_SCAN_PORTS) $< $(TRACE_BAD)/gate/ports.trace > $(TRACE_BAD)/gate_compare.txt
+	cat $(TRACE_BAD)/gate_compare.txt
+	grep -q '^TRACE DIFF cycle [0-9]* port dut.g_slice\[[0-7]\].u_slice.result_data: 0\{32\} in $<, 0\{7\}40\{24\} in ' \
+		$(TRACE_BAD)/gate_compare.txt
 	! $(TRACE_COMPARE) $< tests/cases/trace/unfinished.trace > $(TRACE_BAD)/unfinished_compare.txt
 	cat $(TRACE_BAD)/unfinished_compare.txt
 	grep -q '^TRACE ERROR tests/cases/trace/unfinished.trace: no end line' $(TRACE_BAD)/unfinished_compare.txt
-	@echo "trace-compare-bad: a record moved by one cycle and an unfinished trace fail as they must"
+	@echo "trace-compare-bad: a moved record, an altered gate and an unfinished trace fail as they must"

@@ -188,3 +188,53 @@ The cases below were found by runs of the RTL and its placement, and each change
      - low
      - Every module with an assertion arms it through a shared simulation aid, ``check_arm``, once its reset has held for eight edges: longer than the four register stages from the reset pin to a slice's own reset register, shorter than the 16-cycle minimum reset. The flag feeds the assertions alone, and the synthesized slice and top are unchanged byte for byte.
      - Reset runs of both benches with the whole design started at random: 12 of 12 pass (run record Reset from a random start). Sign-off's gatesim check of the routed top and the slice's whole sign-off on this RTL: run record Top sign-off 1.
+
+Review of the ECO plan
+----------------------
+
+The ECO plan (Specification, section ECO, and Interface, section Saturation in the ECO revision) was reviewed by a reviewer who had no part in it and read only the requirements, the specification and the interface chapter. The reviewer worked the cases through by hand and with a small model of the plan's rules (1,500 random runs over W = 1 to 8, clears, stale macro contents, tag misses and slot reuse, with no mismatch against the interface). The plan was then fixed as below. The ECO's RTL and its bench cases are not built yet, so every test below is not yet run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - The plan gave about 110 gates with no derivation. Counted unit by unit, the four saturating fields alone need 96 OR cells, since the scan flops have no set input, and the change came to about 185 cells, more if the record buffer's constant bit-121 column had been removed by synthesis.
+     - medium
+     - The ECO section now gives the budget unit by unit, about 190 cells. A query of the frozen slice netlist shows the bit-121 column with its read select and the key-state bit-57 registers present, since synthesis keeps every register. The record's sum saturation, off the loop, is the first to rework if synthesis gives more.
+     - ECO synthesis of the patched RTL with its cell count, and the ECO stage's count of cells added or moved against 300 (not yet run).
+   * - 31
+     - "The other fields as read" in a hit's key-state write would write back a stale depth and back-stack maximum. W = 3, maxima 9, 1, 2, 3, 1: the step closing pane 1 leaves depth 1 and back-stack maximum 1 in E4, an event one cycle behind writes depth 2 and 0 from the macro read, and the record of close 3 carries 9 instead of 3.
+     - medium
+     - A hit writes the whole key-state word as the E2 and E3 forwards give it, with bit 57 updated.
+     - ECO slice bench, a step followed by an event to the same key at distances 1 to 4 with the later closes checked, at W = 3 and 8 (not yet run).
+   * - 32
+     - The sum's carry out fanned out to 32 OR gates ahead of the result register, two more gate stages on the one single-cycle loop, with no slack given for it.
+     - medium
+     - The result register holds the sum as added and a sticky carry bit. The largest value replaces the sum on the E4 write data, outside the loop, and the flag comes from the count test alone. The loop gains one OR gate on the carry and a hold on the count.
+     - Sign-off's timing of the ECO slice at SS, with the loop's slack before and after the change in its run record (not yet run).
+   * - 33
+     - Two terms of the plan could never change a result: the sum's carry in the pane flag (65,535 values of at most 65,535 stay below 2^32 - 1, so the count stops first), and the sum test in the record's overflow bit (with no pane flagged and at most 65,535 events, the sum fits). Mutants of them could not be killed.
+     - low
+     - Both terms are dropped, with the reason in the ECO section.
+     - Mutant check of the ECO slice bench (not yet run).
+   * - 34
+     - The new flops (the mask registers, and any register that the change adds) were not planned into scan.
+     - low
+     - They are scan flops, stitched into the nearest chain of the slice by the ECO script, and the scan shift simulation runs again on the ECO revision with the new chain lengths.
+     - Scan shift through every chain of the ECO revision (not yet run).
+   * - 35
+     - The ECO table put the key-state write in E4, while the pipeline writes it in E5 with its data registered in E4.
+     - low
+     - The table now says the data is registered in E4 and written in E5.
+     - Not a test matter.
+   * - 36
+     - A testbench written from the interface chapter could not tell which revision it faces, the slice record's sum and count did not say that they saturate, no case saturated a pane sum (65,536 events of 65,535 stay below 2^32 - 1), and the plan did not say what the ECO revision's port traces are compared against.
+     - low
+     - The interface chapter names the revision as a build choice, which the benches and the model take as a setting, gives the slice record's fields as the engine's, and lists a case of 65,538 events of 65,535 and a window past 65,535 events. The sustained workload sends 32,768 events in all, so it never saturates, and its traces on the ECO revision are compared with the frozen base RTL.
+     - Model tests of the ECO revision (``tests/test_model.py``, the ``test_eco_*`` cases): 28 of 28 model tests pass by hand. ECO slice and engine bench cases and the trace comparison of the ECO revision (not yet run).

@@ -88,15 +88,32 @@ A key is live from its first event in a run until W consecutive panes have close
 Field      Bits     Value
 =========  =======  ============================================================================
 key        47:0     the key
-sum        79:48    sum of the values of the key's events in the window, modulo 2^32
-count      95:80    number of those events, modulo 2^16
+sum        79:48    sum of the values of the key's events in the window, modulo 2^32 (ECO revision: see below)
+count      95:80    number of those events, modulo 2^16 (ECO revision: see below)
 maximum    111:96   largest of those values, 0 if none
 sequence   123:112  S of the closed pane n
-overflow   124      0 in the base revision
+overflow   124      0 in the base revision, set as below in the ECO revision
 spare      127:125  0
 =========  =======  ============================================================================
 
 A key with no event in the window emits nothing at that close, and a key is freed at the close after which its last W panes have been empty. Events of panes that closed before the key became live, or before the clear that started the run, never contribute.
+
+Saturation in the ECO revision
+------------------------------
+
+The revision is chosen when the engine is built, and nothing at the ports tells it. The base revision wraps each pane's sum modulo 2^32 and count modulo 2^16, and the record's sum and count are the low 32 and 16 bits of the window's totals of those wrapped values. The ECO revision keeps a pane's sum and count from wrapping, and the record tells when a value was lost. For one key and one pane, with its events taken in stream order:
+
+- The pane sum is the running sum of the event values, except that it stays at 2^32 - 1 once the running sum would exceed that. The pane count likewise stays at 65,535. Each stops on its own, so the sum of a pane whose count has stopped goes on growing.
+- A pane saturates when an event takes its sum or count past the largest value. One that reaches 2^32 - 1 or 65,535 exactly has not saturated.
+
+For the record of the close of pane n, over the panes n - W + 1 to n:
+
+- The sum is the sum of the panes' sums as just defined, replaced by 2^32 - 1 if it exceeds that. The count is the sum of the panes' counts, replaced by 65,535 if it exceeds that. The maximum is as in the base revision.
+- The overflow bit is 1 when a pane of the window saturated or when the sum or count of the window was replaced, and 0 otherwise.
+
+The slice's record carries the same sum, count and overflow bit (bit 121). A pane's sum can pass 2^32 - 1 only after 65,538 events, so a sum is never replaced in a record whose overflow bit has no other cause.
+
+So the record's sum and count are exact whenever its overflow bit is 0, and are the largest values of their fields, or the sums of saturated panes, when it is 1. A saturated pane sets the overflow bit of every record whose window holds it, W records at most, and the bit clears at the first close whose window no longer holds it, unless another cause remains. Panes of several keys never mix. A clear, and a key freed by W empty panes, discard the key's panes with their saturation, so a key that becomes live afterwards starts with the bit clear. An end marker's overflow bit is 0 in both revisions.
 
 Keys are hashed into slices and slots (see Key hash below). A slice holds 128 slots. When an event's key is not live and its slot is held by another live key, the event is spilled with reason tag miss and changes nothing else. When the slot is free, the key becomes live in it. Whether a slot is free is decided after every close ahead of the event in stream order has been applied to that slot, so the outcome depends only on the input stream, never on the progress of a sweep.
 
@@ -207,11 +224,11 @@ Field       Bits     Value
 ==========  =======  ====================================================
 slot        6:0      slot of the key
 tag         44:7     tag of the key
-sum         76:45    window sum
-count       92:77    window count
+sum         76:45    window sum, as in the record of the engine
+count       92:77    window count, as in the record of the engine
 maximum     108:93   window maximum
 sequence    120:109  sequence number of the closed pane
-overflow    121      0 in the base revision
+overflow    121      0 in the base revision, the record's overflow bit in the ECO revision
 marker      127      1 for the end marker of the sweep of close ``sequence``, with every other field 0
 ==========  =======  ====================================================
 
@@ -237,5 +254,8 @@ a watermark crossing several panes                    each close in order, as if
 more than W closes pending in a slice                 the next close command waits, and credits stop ingest
 full slice input buffer                               the top's queue holds commands, then ingest stops
 back-pressured emit or spill                          nothing is lost or reordered within a slice, the engine waits
-65,536 events to one key in one pane                  count wraps to 0 and the sum modulo 2^32, the key stays live
+65,536 events to one key in one pane                  base: count wraps to 0 and the sum modulo 2^32, the key stays live
+65,536 events to one key in one pane, ECO revision    the pane count stays at 65,535, overflow is 1 while the pane is in the window, the key stays live
+65,538 events of 65,535 to one key, ECO revision      the pane sum stays at 2^32 - 1 and the count at 65,535, overflow 1
+a window past 65,535 events, no pane saturated, ECO   the record's count is 65,535 and its overflow bit 1, exact again once the window falls back
 ====================================================  ===============================================================

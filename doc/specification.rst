@@ -122,7 +122,7 @@ front stack, first macro       63:0        F[0] to F[3], F[i] in bits 16i + 15 t
 front stack, second macro      47:0        F[4] to F[6]
 =============================  ==========  ==================================================================
 
-The totals hold the W - 1 closed panes that stay in the window, so 36 and 20 bits never overflow for eight panes of 32 and 16 bits. The record takes their low 32 and 16 bits, which wrap exactly as the panes do.
+The totals hold the W - 1 closed panes that stay in the window, so 36 and 20 bits never overflow for eight panes of 32 and 16 bits. In the base revision the record takes their low 32 and 16 bits, which wrap exactly as the panes do. The ECO revision's saturated fields are given under ECO.
 
 Pipeline
 ~~~~~~~~
@@ -392,9 +392,54 @@ The skew allowance is the sign-off window for registers on port paths on ASAP7 (
 ECO
 ---
 
-The ECO revision saturates the pane sum and count at their largest values instead of wrapping, and sets the overflow bit of the record when a pane of the window saturated or when the window's sum or count does not fit its 32-bit or 16-bit field. The change is about 110 gates in the slice, some on the pane-combine loop (the add and increment become saturating), and none at the top, which passes the overflow bit through.
+The ECO revision saturates the pane sum and count at their largest values instead of wrapping, and sets the overflow bit of the record when a value that the record covers went past its field. It is built as a change of the frozen slice (about 110 gates, some on the pane-combine loop) and leaves the top as it is, since the top passes the record's bits 121:45 to the emit record's bits 124:48 unchanged. The base revision already reserves the state that the ECO needs, so the ECO adds no macro bit and no port. Interface, section Saturation in the ECO revision, gives the outcome at the ports.
 
-The base revision already reserves the state the ECO needs, so the ECO adds no macro bit and no port. Key-state bit 57 holds the open pane's overflow, since the pane entry has no spare bit. At each step it moves into the totals' saturated-pane mask at the closing pane's bank, and the mask bit is cleared when that pane leaves the window. The record's overflow bit is the OR of the mask bits of the window, the closing pane's overflow and the two field tests. The base writes these bits as zero.
+Pane
+~~~~
+
+An event adds its value to the pane sum and 1 to the pane count as before, but a result above 2^32 - 1 or 65,535 is replaced by that largest value. A pane count of 65,535 therefore takes one more event with its count unchanged, and the sum then goes on adding until it reaches 2^32 - 1. The maximum never saturates. The pane's overflow flag is set by the event that finds the count at 65,535. The sum needs no test of its own: 65,535 values of at most 65,535 stay below 2^32 - 1, so a pane sum can pass its largest value only after 65,538 events, when the count has already stopped. A pane that reaches 65,535 events exactly, with none lost, keeps the flag clear.
+
+The pane entry has no spare bit, so the open pane's flag is kept in key-state bit 57. An allocating event writes it as 0. In the base revision only allocations and steps write the key state. In the ECO revision every event that hits writes it too: the whole word as the E2 and E3 forwards give it (the same select that gives the tag, so that a step's new depth and back-stack maximum one to four operations ahead are kept), with bit 57 set to the forwarded flag OR the count test. The data is registered in E4 and written in E5, as for an allocation. The flag thus rides the key-state forwarding, and a second event to the same slot sees the first one's flag at every distance, as it sees its pane.
+
+The loop keeps the added gates off its path. The result register holds the 32-bit sum as added and one sticky bit, the sum's carry out ORed with the sticky bit of the pane that was selected. The largest value replaces the sum on the E4 write data, from which the E2 forwards and the macro take it, and not in E3. A sum already at 2^32 - 1 stays there under any later add, so a pane that took the sticky path once is written as 2^32 - 1 from then on. The count's test for 65,535 runs beside the 16-bit increment and holds the count. In E3 the loop thus gains one OR gate on the carry and a hold on the count.
+
+Step
+~~~~
+
+The window totals keep the exact sum of the stored pane values, saturated ones included, so a saturated pane adds its largest values when it enters the totals and subtracts the same values when it leaves. Their 36 and 20 bits hold eight saturated panes. Bits 63:56 of the totals word hold a mask with one bit per pane bank, set for each closed pane of the window whose flag was set. The mask is read as zero at age 0, like the totals. A step that closes pane c, with flag f read from the key state:
+
+1. Sets the record's sum and count to the totals plus the closing pane, each replaced by its largest value when it does not fit 32 or 16 bits.
+2. Sets the record's overflow bit when f is set, when any mask bit is set, or when the count in step 1 did not fit. The sum can not exceed 2^32 - 1 on its own: with no pane flagged and at most 65,535 events in the window, the window sum is at most 65,535 x 65,535.
+3. Writes the mask with bit c mod 8 set to f, and then bit (c - W + 1) mod 8 cleared when the oldest pane is subtracted (age >= W - 1). With W = 1 both are the same bit, so the mask stays zero.
+4. Writes key-state bit 57 as 0, since the new open pane holds no event.
+
+A step reads the flag without forwarding from an event: a close waits until no event is in E0 to E3, so a step follows any event to its slot by at least five cycles, by when the event's key-state write has landed.
+
+The mask then holds exactly the flags of the W - 1 closed panes in the totals. A bank of a pane older than the key never has its bit set, because the mask starts from zero at the key's first step. The maximum, the stacks, the counts and the freeing rule are as in the base revision. An end marker carries overflow 0.
+
+A clear writes no macro, as in the base revision. A key allocated after it writes bit 57 as 0, and its age of 0 reads the totals and the mask as zero, so no flag of the earlier run reaches its records. A slot freed by its idle count and allocated again behaves the same way.
+
+The change by unit, with the cells estimated before synthesis. The frozen netlist already holds the record buffer's bit-121 column with its read select and the key-state bit-57 registers in E4 and E5, since synthesis keeps every register, so the ECO drives their inputs and adds no column.
+
+============================================  ================================================  ================================================  =====
+Unit                                          Base revision                                     ECO revision                                      Cells
+============================================  ================================================  ================================================  =====
+pane combine (E3, the loop)                   wrapping add and increment                        sticky carry, count hold, flag OR                 25
+pane write data (E4)                          the combined pane                                 sum replaced by 2^32 - 1 when sticky              35
+key-state write data (registered in E4)       allocations and steps                             every hit as well, the forwarded word, bit 57     25
+step datapath (E3)                            record fields take the low 32 and 16 bits         saturated fields, overflow bit, mask update       85
+mask registers (E3 read, E4 write)            none                                              16 flops                                          16
+record (registered in E4)                     bit 121 written as 0                              overflow bit                                      2
+============================================  ================================================  ================================================  =====
+
+That is about 190 cells, more than the requirements' 110 gates, against the limit of 300 added or moved per slice. The hold buffers that the new paths need and the cells that legalization moves count against the rest. Where synthesis of the patched RTL gives more, the record's sum saturation in the step datapath is the first candidate to rework, since it lies off the loop. The new flops are scan flops, stitched into the nearest chain of the slice, which changes that chain's length. The scan shift simulation is run again on the ECO revision.
+
+Flow and sign-off
+~~~~~~~~~~~~~~~~~
+
+The revision is chosen when the slice is built. Nothing at the ports tells it, so the testbenches and the reference model take it as a setting (``+revision=eco``), and only the records' sum, count and overflow bit differ.
+
+The sustained workload never saturates: it sends 32,768 events in all, so no pane or window holds 65,536 of them, and their sum stays below 2^32 - 1. Its port traces on the ECO revision are therefore compared with those of the frozen base RTL, and a saturating workload is compared with the model of the ECO revision.
 
 The ECO is a script on the frozen routed slice database, with the RTL change as a patch applied to a copy. The clock tree, the outlines and the pins stay as they are, and at most 300 cells are added or moved per slice. The placement density beside the combine and sweep logic is kept low enough to take the added cells. Both revisions are signed off at both levels with the same targets.
 

@@ -36,6 +36,13 @@ REASON_EARLY = 3
 RESET_WINDOW = 1
 RESET_PANE_LENGTH = 4096
 
+# revisions: the base wraps pane sums and counts, the ECO saturates them
+BASE = "base"
+ECO = "eco"
+REVISIONS = (BASE, ECO)
+SUM_MAX = (1 << 32) - 1
+COUNT_MAX = (1 << 16) - 1
+
 
 def field(word, low, width):
     return (word >> low) & ((1 << width) - 1)
@@ -100,13 +107,14 @@ def clear_command(window, sequence):
 
 # slice records
 
-def slice_record(slot, tag, total, count, maximum, sequence):
+def slice_record(slot, tag, total, count, maximum, sequence, overflow=0):
     return (slot
             | (tag << 7)
             | ((total & 0xFFFFFFFF) << 45)
             | ((count & 0xFFFF) << 77)
             | (maximum << 93)
-            | (sequence << 109))
+            | (sequence << 109)
+            | (overflow << 121))
 
 
 def end_marker(sequence):
@@ -147,12 +155,13 @@ def beat(slots):
     return word
 
 
-def emit_record(key, total, count, maximum, sequence):
+def emit_record(key, total, count, maximum, sequence, overflow=0):
     return ((key & MASK48)
             | ((total & 0xFFFFFFFF) << 48)
             | ((count & 0xFFFF) << 80)
             | (maximum << 96)
-            | (sequence << 112))
+            | (sequence << 112)
+            | (overflow << 124))
 
 
 def spill_record(key, value, time, sequence, reason):
@@ -174,15 +183,32 @@ class _Key:
         entry[1] += 1
         entry[2] = max(entry[2], value)
 
-    def window(self, newest, window):
+    def window(self, newest, window, revision=BASE):
+        """Sum, count, maximum and overflow bit of the record at the close of pane newest.
+
+        The panes hold true sums and counts. The base revision's record takes their low bits,
+        which equal the sums of the wrapped panes. The ECO revision stops each pane at the
+        largest value, marks it saturated if it went past, and saturates the window's sums too.
+        """
         total = count = maximum = 0
+        overflow = 0
         for pane in range(newest - window + 1, newest + 1):
             if pane in self.panes:
-                entry = self.panes[pane]
-                total += entry[0]
-                count += entry[1]
-                maximum = max(maximum, entry[2])
-        return total, count, maximum
+                pane_sum, pane_count, pane_maximum = self.panes[pane]
+                if revision == ECO:
+                    if pane_sum > SUM_MAX or pane_count > COUNT_MAX:
+                        overflow = 1
+                    pane_sum = min(pane_sum, SUM_MAX)
+                    pane_count = min(pane_count, COUNT_MAX)
+                total += pane_sum
+                count += pane_count
+                maximum = max(maximum, pane_maximum)
+        if revision == ECO:
+            if total > SUM_MAX or count > COUNT_MAX:
+                overflow = 1
+            total = min(total, SUM_MAX)
+            count = min(count, COUNT_MAX)
+        return total, count, maximum, overflow
 
     def forget_before(self, oldest):
         for pane in [p for p in self.panes if p < oldest]:
@@ -192,7 +218,10 @@ class _Key:
 class Slice:
     """One slice at the level of its commands, records and spills."""
 
-    def __init__(self):
+    def __init__(self, revision=BASE):
+        if revision not in REVISIONS:
+            raise ValueError("revision %r" % revision)
+        self.revision = revision
         self.reset()
 
     def reset(self):
@@ -231,13 +260,13 @@ class Slice:
         for slot, key in enumerate(self.keys):
             if key is None:
                 continue
-            total, count, maximum = key.window(self.pane, self.window)
+            total, count, maximum, overflow = key.window(self.pane, self.window, self.revision)
             events = sum(entry[1] for pane, entry in key.panes.items()
                          if self.pane - self.window < pane <= self.pane)
             if events == 0:
                 self.keys[slot] = None
                 continue
-            records.append(slice_record(slot, key.tag, total, count, maximum, self.sequence))
+            records.append(slice_record(slot, key.tag, total, count, maximum, self.sequence, overflow))
             key.forget_before(self.pane - self.window + 2)
         self.records.extend(records)
         self.records.append(end_marker(self.sequence))
@@ -260,15 +289,16 @@ class Slice:
 class Engine:
     """The engine at the level of its ingest slots, emit records and spills."""
 
-    def __init__(self, num_slices=8):
+    def __init__(self, num_slices=8, revision=BASE):
         # the key hash of the specification selects a slice from h[47:45]
         if num_slices != 8:
             raise ValueError("the key hash is specified for eight slices only")
         self.num_slices = num_slices
+        self.revision = revision
         self.reset()
 
     def reset(self):
-        self.slices = [Slice() for _ in range(self.num_slices)]
+        self.slices = [Slice(self.revision) for _ in range(self.num_slices)]
         self.window = RESET_WINDOW
         self.pane_length = RESET_PANE_LENGTH
         self.pending_window = RESET_WINDOW
@@ -341,4 +371,4 @@ class Engine:
         tag = field(record, 7, 38)
         key = unhash_key(join_hash(slice_index, slot, tag))
         return emit_record(key, field(record, 45, 32), field(record, 77, 16),
-                           field(record, 93, 16), field(record, 109, 12))
+                           field(record, 93, 16), field(record, 109, 12), field(record, 121, 1))

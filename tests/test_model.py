@@ -260,3 +260,97 @@ def test_engine_reset_state():
     assert (engine.window, engine.pane_length, engine.pane_start, engine.sequence) == (1, 4096, 0, 0)
     assert (engine.pending_window, engine.pending_pane_length) == (1, 4096)
     assert engine.closes == [] and engine.spills == []
+
+
+# ECO revision: saturating panes and the overflow bit
+
+def eco_slice_with(window):
+    part = m.Slice(m.ECO)
+    part.command(m.clear_command(window, 0))
+    return part
+
+
+def overflow(record):
+    return m.field(record, 121, 1)
+
+
+def test_eco_count_stops_at_its_largest_value():
+    part = eco_slice_with(1)
+    for _ in range(65535):
+        part.command(m.event_command(3, 9, 1))
+    record = close(part)[0]
+    assert window_fields(record) == (65535, 65535, 1) and overflow(record) == 0
+    for _ in range(65536):
+        part.command(m.event_command(3, 9, 1))
+    record = close(part)[0]
+    assert window_fields(record) == (65536, 65535, 1) and overflow(record) == 1
+
+
+def test_eco_sum_stops_after_the_count():
+    # 65,537 values of 65,535 reach 2^32 - 1 exactly, the count having stopped two events before
+    part = eco_slice_with(1)
+    for _ in range(65537):
+        part.command(m.event_command(0, 1, 0xFFFF))
+    record = close(part)[0]
+    assert window_fields(record) == (m.SUM_MAX, 65535, 0xFFFF) and overflow(record) == 1
+    for _ in range(65538):
+        part.command(m.event_command(0, 1, 0xFFFF))
+    assert window_fields(close(part)[0]) == (m.SUM_MAX, 65535, 0xFFFF)
+
+
+def test_eco_saturated_pane_leaves_the_window():
+    part = eco_slice_with(2)
+    for _ in range(65536):
+        part.command(m.event_command(5, 2, 1))
+    first = close(part)[0]
+    part.command(m.event_command(5, 2, 7))
+    second = close(part)[0]
+    part.command(m.event_command(5, 2, 7))
+    third = close(part)[0]
+    assert overflow(first) == 1 and overflow(second) == 1 and overflow(third) == 0
+    assert window_fields(second) == (65536 + 7, 65535, 7)
+    assert window_fields(third) == (14, 2, 7)
+
+
+def test_eco_window_past_its_fields_without_a_saturated_pane():
+    part = eco_slice_with(2)
+    for _ in range(40000):
+        part.command(m.event_command(1, 4, 2))
+    first = close(part)[0]
+    for _ in range(40000):
+        part.command(m.event_command(1, 4, 2))
+    second = close(part)[0]
+    third = close(part)[0]
+    assert overflow(first) == 0 and window_fields(first) == (80000, 40000, 2)
+    assert overflow(second) == 1 and window_fields(second) == (160000, 65535, 2)
+    assert overflow(third) == 0 and window_fields(third) == (80000, 40000, 2)
+
+
+def test_eco_clear_discards_saturation():
+    part = eco_slice_with(8)
+    for _ in range(65536):
+        part.command(m.event_command(2, 3, 1))
+    part.command(m.clear_command(8, 0))
+    part.command(m.event_command(2, 3, 1))
+    record = close(part)[0]
+    assert window_fields(record) == (1, 1, 1) and overflow(record) == 0
+
+
+def test_base_revision_never_sets_overflow():
+    part = slice_with(1)
+    for _ in range(65536):
+        part.command(m.event_command(3, 9, 1))
+    record = close(part)[0]
+    assert window_fields(record) == (65536, 0, 1) and overflow(record) == 0
+
+
+def test_eco_engine_passes_the_overflow_bit():
+    engine = m.Engine(revision=m.ECO)
+    engine.slot(m.config_slot(m.CONFIG_PANE_LENGTH, 100))
+    engine.slot(m.config_slot(m.CONFIG_CLEAR, 0, 0))
+    for _ in range(65536):
+        engine.slot(m.event_slot(77, 1, 10))
+    engine.slot(m.watermark_slot(100))
+    record = engine.closes[-1][0]
+    assert m.field(record, 0, 48) == 77 and m.field(record, 80, 16) == 65535
+    assert m.field(record, 124, 1) == 1

@@ -226,4 +226,5 @@ include checks.mk
 include trace.mk
 include tests/slice_proofs.mk
 include tests/engine_proofs.mk
+include eco/eco.mk
 include ci.mk

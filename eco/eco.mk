@@ -1,0 +1,1 @@
+# saturation ECO: patched copy, synthesis and bench

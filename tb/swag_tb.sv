@@ -2,7 +2,7 @@
 
 module swag_tb;
 
-  localparam int STIM_DEPTH = 16384;
+  localparam int STIM_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 32768;
   localparam int MINIMUM_RESET = 16;
   localparam int READY_AFTER_RESET = 9;
@@ -63,6 +63,7 @@ module swag_tb;
 
   // run settings
   string test = "workload";
+  string cases = "tests/cases/engine/";
   real period_ns = 1.176;
   int seed = 1;
   int valid_pct = 100;
@@ -71,6 +72,7 @@ module swag_tb;
   int emit_stall = 0;
   int spill_stall = 0;
   longint max_cycles = 0;
+  bit refusal_report = 1'b0;
 
   logic [543:0] stimulus [STIM_DEPTH];
   logic [167:0] expected_emit [EXPECT_DEPTH];
@@ -158,6 +160,14 @@ module swag_tb;
   longint sweep_offered = 0;
   int batches = 0;
   longint first_drain = -1;
+
+  // refused cycles, each after the last close whose watermark was taken
+  int closes_taken = 0;
+  longint first_offer = -1;
+  longint close_taken_cycle [$];
+  longint close_taken_beat [$];
+  int refusal_interval [$];
+  longint refusal_offset [$];
 
   // stall checks
   bit emit_held = 1'b0;
@@ -448,6 +458,33 @@ module swag_tb;
                      batch_bound));
   endtask
 
+  // refused cycles by close, as cycles after the watermark beat of the close before them
+
+  task automatic report_refusals();
+    int count;
+    string offsets;
+    $display("refused cycles: %0d of %0d offered, %0d events in %0d offered cycles (%0.4f a cycle)",
+             refusal_interval.size(), offered_cycles, accepted_events, offered_cycles,
+             real'(accepted_events) / real'(offered_cycles));
+    for (int interval = 0; interval <= closes_taken; interval++) begin
+      count = 0;
+      offsets = "";
+      foreach (refusal_interval[index])
+        if (refusal_interval[index] == interval) begin
+          count++;
+          if (count <= 12)
+            offsets = {offsets, $sformatf(" %0d", refusal_offset[index])};
+        end
+      if (count > 12)
+        offsets = {offsets, " ..."};
+      if (interval == 0)
+        $display("before the first close: %0d refused, at cycles after the first offer:%s", count, offsets);
+      else
+        $display("after close %0d (watermark beat %0d, cycle %0d): %0d refused, at cycles after it:%s", interval,
+                 close_taken_beat[interval - 1], close_taken_cycle[interval - 1], count, offsets);
+    end
+  endtask
+
   // monitor
 
   always @(posedge clk) begin
@@ -514,6 +551,13 @@ module swag_tb;
       offered_cycles++;
       if (batch_active)
         batch_offered++;
+      if (first_offer < 0)
+        first_offer = cycle;
+      if (ingest_tready !== 1'b1) begin
+        refusal_interval.push_back(closes_taken);
+        refusal_offset.push_back(closes_taken == 0 ? cycle - first_offer
+                                                   : cycle - close_taken_cycle[closes_taken - 1]);
+      end
     end
     if (ingest_tvalid && ingest_tready === 1'b1) begin
       beat = ingest_tdata;
@@ -525,8 +569,12 @@ module swag_tb;
         end
       last_close = -1;
       for (int index = frame; index < close_beat.size(); index++)
-        if (close_beat[index] == accepted_beats)
+        if (close_beat[index] == accepted_beats) begin
           last_close = index;
+          closes_taken++;
+          close_taken_cycle.push_back(cycle);
+          close_taken_beat.push_back(accepted_beats);
+        end
       accepted_beats++;
       quiet = 0;
       if (last_close >= 0)
@@ -627,6 +675,8 @@ module swag_tb;
     void'($value$plusargs("emit_stall=%d", emit_stall));
     void'($value$plusargs("spill_stall=%d", spill_stall));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", cases));
+    refusal_report = $test$plusargs("refusal_report");
     valid_random = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     emit_random = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) << 8);
     spill_random = 64'h1656_67B1_9E37_79F9 ^ (longint'(seed) << 16);
@@ -637,9 +687,9 @@ module swag_tb;
       expected_emit[index] = '0;
       expected_spill[index] = '0;
     end
-    $readmemh({"tests/cases/engine/", test, "_stimulus.hex"}, stimulus);
-    $readmemh({"tests/cases/engine/", test, "_records.hex"}, expected_emit);
-    $readmemh({"tests/cases/engine/", test, "_spills.hex"}, expected_spill);
+    $readmemh({cases, test, "_stimulus.hex"}, stimulus);
+    $readmemh({cases, test, "_records.hex"}, expected_emit);
+    $readmemh({cases, test, "_spills.hex"}, expected_spill);
 
     // the files must end with their end lines
     beats = 0;
@@ -713,11 +763,13 @@ module swag_tb;
     repeat (400)
       @(negedge clk);
 
-    if (test == "workload") begin
+    if (test == "workload" || test == "workload_long") begin
       $display("FIGURE events_per_cycle %0.2f", real'(accepted_events) / real'(offered_cycles));
       if (real'(accepted_events) / real'(offered_cycles) < 3.995)
         fail("the sustained workload took fewer than 4.00 events per cycle");
     end
+    if (refusal_report)
+      report_refusals();
     if (first_drain >= 0 && test == "stress")
       $display("FIGURE sweep_drain_cycles %0d", first_drain);
     if (sweep_offered > 0)

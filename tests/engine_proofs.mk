@@ -18,3 +18,34 @@ engine-throughput-long:
 	status=$$?; \
 	grep -v '^- ' $(ENGINE_LONG)/workload_long.log | grep -v '^sweep '; \
 	test $$status -eq 0 && test "$$(grep -v '^- ' $(ENGINE_LONG)/workload_long.log | tail -n 1)" = "BENCH PASS"
+
+# proofs that a surviving mutant of the engine changes no port of its slice; outside CI
+ENGINE_PROOFS := $(ENGINE_TESTS)/proofs
+ENGINE_PROOF_DEPTH ?= 4
+ENGINE_PROOF_ARGS_settle_reset := --differ u_issue.settle
+# pane data registers that load in every cycle and are used only after a read of their bank
+ENGINE_PROOF_ARGS_pane_read_enable := $(foreach flop,e3_pane e4_pane e5_pane e6_pane e4_totals e4_record \
+  u_front_rebuild.suffix $(foreach stage,4 5,$(foreach entry,0 1 2 3 4 5 6,u_front_rebuild.e$(stage)_maximum[$(entry)])),--differ $(flop))
+
+.PHONY: engine-proofs engine-proof-bad-input
+
+engine-proofs: engine-proof-settle_reset engine-proof-pane_read_enable
+
+engine-proof-%:
+	rm -rf $(ENGINE_PROOFS)/$*
+	mkdir -p $(ENGINE_PROOFS)/$*/gate
+	cp -r rtl $(ENGINE_PROOFS)/$*/gate/
+	patch -d $(ENGINE_PROOFS)/$*/gate -p1 < tests/proofs/engine_$*.patch
+	$(PYTHON) tests/proofs/engine_slice_equiv.py --gate $(ENGINE_PROOFS)/$*/gate/rtl --out $(ENGINE_PROOFS)/$*/proof \
+	  --depth $(ENGINE_PROOF_DEPTH) $(ENGINE_PROOF_ARGS_$*)
+
+# the proof must fail when a compared flop differs: the settle change, with settle compared
+engine-proof-bad-input:
+	rm -rf $(ENGINE_PROOFS)/bad_input
+	mkdir -p $(ENGINE_PROOFS)/bad_input/gate
+	cp -r rtl $(ENGINE_PROOFS)/bad_input/gate/
+	patch -d $(ENGINE_PROOFS)/bad_input/gate -p1 < tests/proofs/engine_settle_reset.patch
+	if $(PYTHON) tests/proofs/engine_slice_equiv.py --gate $(ENGINE_PROOFS)/bad_input/gate/rtl \
+	  --out $(ENGINE_PROOFS)/bad_input/proof --depth $(ENGINE_PROOF_DEPTH); then \
+	  echo "the proof passed a copy whose settle count differs after reset"; exit 1; \
+	fi

@@ -219,13 +219,12 @@ def open_time(case, rng):
 
 # cases
 
-def workload(case):
+def workload(case, closes=2):
     """Four events per beat from 256 hashed keys, a watermark every 4,096 beats, W = 8."""
     rng = case.rng
     keys = random_keys(rng, 256)
     length = 4096
     period = 4096
-    closes = 2
     # start once ingest is up, so that the figure counts no cycle of the reset's own wait
     case.idle(10)
     case.beat([set_window(8), clear(0),
@@ -521,6 +520,21 @@ def spills(case):
     for _ in range(3):
         case.beat([watermark(case.engine.pane_start + length)])
 
+    # tag misses on slices 4, 5 and 6 alone, four a beat, so that every stage of the south
+    # chain has a backlog and must let the records of the slices before it take turns
+    case.drain()
+    owned = {slice_index: (rng.randrange(128), rng.getrandbits(38)) for slice_index in (4, 5, 6)}
+    case.beat([event(key_at(slice_index, slot, tag), 1, open_time(case, rng))
+               for slice_index, (slot, tag) in sorted(owned.items())])
+    for index in range(360):
+        slots = []
+        for lane in range(4):
+            slice_index = 4 + (4 * index + lane) % 3
+            slot, _ = owned[slice_index]
+            slots.append(event(key_at(slice_index, slot, rng.getrandbits(38)), value(rng), open_time(case, rng)))
+        case.beat(slots)
+    case.beat([watermark(case.engine.pane_start + length)])
+
 
 def wrap(case):
     """65,536 events to one key in one pane wrap its count to zero, and the key stays live."""
@@ -594,16 +608,22 @@ CASES = {
     "reset": (resets, 9),
 }
 
+# Cases run outside the sign-off bench, written only when named. The long workload has the same
+# seed as the workload, so its first 8,191 beats are the workload's own.
+LONG_CASES = {
+    "workload_long": (lambda case: workload(case, closes=8), 1),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--out", default=str(ROOT / "tests" / "cases" / "engine"))
-    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("cases", nargs="*", help="cases to write (default: every case of the sign-off bench)")
     arguments = parser.parse_args()
     folder = Path(arguments.out)
     folder.mkdir(parents=True, exist_ok=True)
     for name in arguments.cases or CASES:
-        build, seed = CASES[name]
+        build, seed = CASES[name] if name in CASES else LONG_CASES[name]
         case = Case(name, seed)
         build(case)
         case.write(folder)

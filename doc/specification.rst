@@ -399,7 +399,7 @@ Pane
 
 An event adds its value to the pane sum and 1 to the pane count as before, but a result above 2^32 - 1 or 65,535 is replaced by that largest value. A pane count of 65,535 therefore takes one more event with its count unchanged, and the sum then goes on adding until it reaches 2^32 - 1. The maximum never saturates. The pane's overflow flag is set by the event that finds the count at 65,535. The sum needs no test of its own: 65,535 values of at most 65,535 stay below 2^32 - 1, so a pane sum can pass its largest value only after 65,538 events, when the count has already stopped. A pane that reaches 65,535 events exactly, with none lost, keeps the flag clear.
 
-The pane entry has no spare bit, so the open pane's flag is kept in key-state bit 57. An allocating event writes it as 0. In the base revision only allocations and steps write the key state. In the ECO revision every event that hits writes it too: the whole word as the E2 and E3 forwards give it (the same select that gives the tag, so that a step's new depth and back-stack maximum one to four operations ahead are kept), with bit 57 set to the forwarded flag OR the count test. The data is registered in E4 and written in E5, as for an allocation. The flag thus rides the key-state forwarding, and a second event to the same slot sees the first one's flag at every distance, as it sees its pane.
+The pane entry has no spare bit, so the open pane's flag is kept in key-state bit 57. An allocating event writes it as 0. In the base revision only allocations and steps write the key state. In the ECO revision every event that hits writes it too: the whole word as the E2 and E3 forwards give it (the same select that gives the tag, so that a step's new depth and back-stack maximum one to four operations ahead are kept), with bit 57 set to the count test. The flag needs no OR with its earlier value: once a pane's count has stopped at 65,535 every later event finds it there and sets the flag again. The data is registered in E4 and written in E5, as for an allocation. A step reads the flag as the key-state macro gives it, since a step follows every event to its slot by at least five cycles (see below), so the forwarding paths carry bits 56:0 only.
 
 The loop keeps the added gates off its path. The result register holds the 32-bit sum as added and one sticky bit, the sum's carry out ORed with the sticky bit of the pane that was selected. The largest value replaces the sum on the E4 write data, from which the E2 forwards and the macro take it, and not in E3. A sum already at 2^32 - 1 stays there under any later add, so a pane that took the sticky path once is written as 2^32 - 1 from then on. The count's test for 65,535 runs beside the 16-bit increment and holds the count. In E3 the loop thus gains one OR gate on the carry and a hold on the count.
 
@@ -410,7 +410,7 @@ The window totals keep the exact sum of the stored pane values, saturated ones i
 
 1. Sets the record's sum and count to the totals plus the closing pane, each replaced by its largest value when it does not fit 32 or 16 bits.
 2. Sets the record's overflow bit when f is set, when any mask bit is set, or when the count in step 1 did not fit. The sum can not exceed 2^32 - 1 on its own: with no pane flagged and at most 65,535 events in the window, the window sum is at most 65,535 x 65,535.
-3. Writes the mask with bit c mod 8 set to f, and then bit (c - W + 1) mod 8 cleared when the oldest pane is subtracted (age >= W - 1). With W = 1 both are the same bit, so the mask stays zero.
+3. Writes the mask with bit c mod 8 set to f, and then bit (c - W + 1) mod 8 cleared. With W = 1 both are the same bit, so the mask stays zero. Before age W - 1 the oldest pane is older than the key and its bit is already clear, so the clear needs no age test.
 4. Writes key-state bit 57 as 0, since the new open pane holds no event.
 
 A step reads the flag without forwarding from an event: a close waits until no event is in E0 to E3, so a step follows any event to its slot by at least five cycles, by when the event's key-state write has landed.

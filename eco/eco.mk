@@ -1,1 +1,102 @@
 # saturation ECO: patched copy, synthesis and bench
+
+ECO_BUILD ?= build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SYNTH := $(ECO_BUILD)/swag_slice
+ECO_VERIFY := $(ECO_BUILD)/verify
+ECO_DESIGN := eco/swag_slice.json
+ECO_BASE_DESIGN := designs/swag_slice.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN := rtl tb tests model designs
+ECO_FROZEN_FILES = $(shell find $(ECO_FROZEN) -type f -not -name '*.pyc' | sort)
+ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell sed -e 's/#.*//' $(ECO_SRC)/rtl/files.f))
+ECO_BASE_NETLIST ?= $(SLICE_BUILD)/1_synth.v
+ECO_THREADS ?= 3
+
+.PHONY: eco eco-src eco-synth eco-cells eco-bench eco-cases-base eco-apart
+
+eco: eco-cells eco-cases-base eco-bench eco-apart
+
+# the frozen sources with every patch applied, and the slice cases written for the ECO revision;
+# a hunk that does not apply exactly, without fuzz, fails
+$(ECO_BUILD)/src.stamp: FORCE
+	@$(STAMP) $@ $(ECO_FROZEN_FILES) $(ECO_PATCHES) eco/eco.mk
+
+$(ECO_SRC)/applied: $(ECO_BUILD)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_FROZEN) $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -d $(ECO_SRC) -p1 --fuzz=0 --forward --batch --no-backup-if-mismatch --reject-file=- < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && $(PYTHON) tests/gen_slice_cases.py --revision eco
+	touch $@
+
+eco-src: $(ECO_SRC)/applied
+
+# synthesis with the slice's script, constraints and settings
+$(ECO_SYNTH)/1_synth.v: THREADS = $(ECO_THREADS)
+$(ECO_SYNTH)/1_synth.v: $(ECO_SRC)/applied $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	@mkdir -p $(ECO_SYNTH)/logs
+	rm -rf $(ECO_SYNTH)/synth_stages $(ECO_SYNTH)/synth_hints
+	env $(SLICE_ENV) BUILD=$(ECO_SYNTH) $(SYNTH_SETTINGS) RTL_FILES="$(ECO_RTL_FILES)" SYNTH_OUT=$@ \
+		SYNTH_STAGES=$(ECO_SYNTH)/synth_stages SYNTH_HINTS=$(ECO_SYNTH)/synth_hints \
+		$(call SYNTH_RUN,$@) 2>&1 | tee $(ECO_SYNTH)/logs/1_synth.log
+
+eco-synth: $(ECO_SYNTH)/1_synth.v
+
+# cells by type, registers and units against the base netlist, which is read here and never rebuilt
+eco-cells: $(ECO_SYNTH)/1_synth.v
+	@test -s $(ECO_BASE_NETLIST) || { echo "no base netlist $(ECO_BASE_NETLIST): run make synth first"; exit 1; }
+	$(PYTHON) eco/cell_count.py $(ECO_BASE_NETLIST) $(ECO_SYNTH)/1_synth.v | tee $(ECO_BUILD)/cells.txt
+
+# the patched generator must still write the committed base cases
+eco-cases-base: $(ECO_SRC)/applied
+	rm -rf $(ECO_BUILD)/cases_base
+	cd $(ECO_SRC) && $(PYTHON) tests/gen_slice_cases.py --revision base --out $(abspath $(ECO_BUILD))/cases_base > /dev/null
+	diff -r -x README.rst tests/cases/slice $(ECO_BUILD)/cases_base
+
+# Every run of the ECO description, then each base run whose case it lacks on that case's ECO
+# records, in Verilator as sign-off builds it and in the four-state simulator.
+$(ECO_BUILD)/bench.json: $(ECO_SRC)/applied $(ECO_DESIGN) $(ECO_BASE_DESIGN) eco/bench_design.py
+	$(PYTHON) eco/bench_design.py $(ECO_DESIGN) $(ECO_BASE_DESIGN) --source $(ECO_SRC) -o $@
+
+eco-bench: $(ECO_BUILD)/bench.json
+	$(MAKE) --no-print-directory verify-slice SLICE_DESIGN=$< SLICE_VERIFY=$(ECO_VERIFY) SIM_THREADS=$(ECO_THREADS)
+
+# The revisions must tell each other apart: the ECO RTL fails the base wrap case, read by the base
+# bench, and the base RTL fails the ECO cases that saturate, read by the patched bench from the copy.
+# A run counts here only when the bench ends on its own verdict with a record error, so a crash or
+# a time-out is no pass.
+ECO_APART := $(ECO_BUILD)/apart
+ECO_APART_RUNS := eco:wrap base:saturate base:wrap
+
+eco-apart: $(ECO_SRC)/applied
+	rm -rf $(ECO_APART)
+	mkdir -p $(ECO_APART)/logs
+	for revision in base eco; do \
+	  if [ $$revision = eco ]; then rtl=$(ECO_SRC); bench=tb/swag_slice_tb.sv; \
+	  else rtl=.; bench=$(ECO_SRC)/tb/swag_slice_tb.sv; fi; \
+	  echo $(SLICE_KIT_CELLS) > $(ECO_APART)/$$revision.f; \
+	  $(PYTHON) -c 'import json; d = json.load(open("$(ECO_BASE_DESIGN)")); print("\n".join(d["files"]))' \
+	    | sed "s|^|$$rtl/|" >> $(ECO_APART)/$$revision.f; \
+	  printf '%s\n' tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv $$bench >> $(ECO_APART)/$$revision.f; \
+	  $(VERILATOR) --binary --timing -j $(ECO_THREADS) -Wno-fatal --top-module swag_slice_tb -f $(ECO_APART)/$$revision.f \
+	    --Mdir $(ECO_APART)/$$revision -o bench > $(ECO_APART)/logs/build_$$revision.log 2>&1 || exit 1; \
+	done
+	@status=0; \
+	for run in $(ECO_APART_RUNS); do \
+	  revision=$${run%%:*}; name=$${run#*:}; \
+	  if [ $$revision = eco ]; then cases=base; else cases=ECO; fi; \
+	  log=$(ECO_APART)/logs/$$revision.$$name.log; \
+	  timeout 300 $(ECO_APART)/$$revision/bench +test=$$name +max_cycles=1000000 +period_ns=$(SLICE_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	  if [ $$code -eq 0 ] && echo "$$last" | grep -q '^BENCH FAIL' && grep -q '^ERROR cycle [0-9]*: .*record' $$log; then \
+	    echo "fails as it must  $$revision RTL, $$cases case $$name: $$(grep -m 1 '^ERROR' $$log | cut -c 1-100)"; \
+	  else \
+	    echo "FAIL  $$revision RTL, $$cases case $$name was not told apart (exit $$code: $$last)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

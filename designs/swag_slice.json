@@ -53,7 +53,8 @@
       "+test=wrap",
       "+test=reset +result_percent=60 +spill_percent=60 +seed=6",
       "+test=random_1 +result_percent=75 +spill_percent=50 +seed=7",
-      "+test=random_2 +result_every=3 +spill_every=2"
+      "+test=random_2 +result_every=3 +spill_every=2",
+      "+test=reuse_tag +result_percent=60 +seed=8"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,3 +60,32 @@ input_pct = [0.0, 25.0]
 output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# pane-combine loop: each fault removes one forwarding distance or issue rule
+[[fault]]
+patch = "tests/faults/slice_forward_distance_1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slice_forward_distance_2.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slice_forward_distance_3.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slice_forward_distance_4.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slice_step_wait_totals.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slice_step_wait_front.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/slice_pending_steps.patch"
+fails = "bench"

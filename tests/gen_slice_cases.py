@@ -512,6 +512,61 @@ def case_reuse():
     return case
 
 
+def case_reuse_tag():
+    case = Case("reuse_tag", 10)
+    slots = (0, 13, 64, 100, 127)
+    filler = case.new_key(1)
+    for window in (1, 2, 3, 5, 8):
+        case.clear(window)
+
+        # first owners with large values, their last events in different panes
+        owners = {slot: case.new_key(slot) for slot in slots}
+        last_pane = {slot: index % window for index, slot in enumerate(slots)}
+        for pane in range(window):
+            for slot in slots:
+                if pane <= last_pane[slot]:
+                    case.event(owners[slot], 60000 + case.random.getrandbits(12))
+                    case.event(owners[slot], 50000 + case.random.getrandbits(12))
+            case.event(filler, 1)
+            case.close()
+
+        # newcomers take each slot once it is free: right behind the freeing close, after the
+        # sweep has ended, or one empty pane later
+        newcomers = {}
+        waiting = {}
+        closes = 0
+        while len(newcomers) < len(slots) and closes < 3 * window + 4:
+            for index, slot in enumerate(slots):
+                if slot in newcomers or case.holder(slot) is not None:
+                    continue
+                delay = index % 3
+                if delay == 1 and slot not in waiting:
+                    case.drain()
+                if delay == 2 and waiting.get(slot, 0) < 1:
+                    waiting[slot] = waiting.get(slot, 0) + 1
+                    continue
+                waiting[slot] = 0
+                newcomer = case.new_key(slot)
+                assert newcomer.tag != owners[slot].tag
+                newcomers[slot] = newcomer
+                for value in (3, 1, 2):
+                    case.event(newcomer, value)
+            case.event(filler, 1)
+            case.close()
+            closes += 1
+        assert len(newcomers) == len(slots)
+
+        # the newcomers' windows over panes with and without events, until they idle out
+        for pane in range(window + 2):
+            for index, slot in enumerate(slots):
+                if (pane + index) % 2 == 0:
+                    case.event(newcomers[slot], 4 + pane)
+            case.close()
+        for _ in range(window):
+            case.close()
+    return case
+
+
 def case_miss_storm():
     case = Case("miss_storm", 7)
     case.clear(4)
@@ -631,6 +686,7 @@ CASES = {
     "lag": case_lag,
     "clear": case_clear,
     "reuse": case_reuse,
+    "reuse_tag": case_reuse_tag,
     "miss_storm": case_miss_storm,
     "wrap": case_wrap,
     "reset": case_reset,

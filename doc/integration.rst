@@ -91,11 +91,19 @@ Tag misses, late and early events leave on the spill port with their reason. Spi
 Open items
 ----------
 
-Both levels pass their whole sign-off runs: the slice (run record Slice sign-off 4) and the engine, with the slices as hardened blocks, after a timing ECO on its routed database (run record Top sign-off 2). Flat across both levels setup has +10.5 ps at SS and hold +6.1 ps at FF, and the insertion is 536.5 ps at SS with 83.9 ps of skew (Specification, section Targets).
+The design is not signed off. A clean rebuild from an empty build folder gives both levels' whole sign-off runs a pass (run record Clean rebuild 1): flat across both levels setup has +7.3 ps at SS and hold +6.1 ps at FF, and the insertion is 530.9 ps at SS, but the flat skew is 100.1 ps against 100 ps. The views in the hand-off are those of that rebuild. The sign-off pending list holds two rows of the project's own:
 
-The sign-off pending list is empty.
+============================  ==================================================================================
+Row                           Figure and cause
+============================  ==================================================================================
+``clock_skew``                Flat skew 100.1 ps at SS. The central channel's registers arrive 50 to 60 ps sooner
+                              on extracted wires than on the global routes on which the branches are balanced.
+``engine_throughput_long``    The sustained workload four times over takes 3.9937 events per cycle. Keys that
+                              hash unevenly give two slices more events than a sweep takes.
+============================  ==================================================================================
 
 Beyond the list, these items are open:
 
-- The ECO revision is not built, nor its sign-off configuration.
-- No restructuring has changed the slice since the RTL freeze, so the comparison of its port traces with the frozen RTL over the sustained workload has not been run.
+- The netlist freeze, which waits for a clean rebuild that passes every check.
+- The ECO revision's RTL and tests stand as patches in ``eco/`` and pass the slice bench (run record ECO RTL 1). Its layout stage on the frozen slice, its sign-off configurations at both levels and its hand-off views are not built, so only base views are delivered.
+- The port traces of the routed base netlists and of the current RTL match the frozen RTL over the sustained workload (run record Trace comparison 1).

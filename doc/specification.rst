@@ -268,7 +268,7 @@ The slice's assertions, including the single-port check in ``sram_1p_128x64``, a
 Throughput
 ----------
 
-With hashed keys each slice gets on average a quarter of the events (one of eight slices, four events per cycle), that is half an event per cycle. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle. Eight slices are therefore enough for four events per cycle, with the input buffers absorbing the bursts of a random hash.
+With hashed keys each slice gets on average a quarter of the events (one of eight slices, four events per cycle), that is half an event per cycle. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle. Eight slices are therefore enough for four events per cycle, with the input buffers absorbing the bursts of a random hash. The average leaves no margin for a slice that holds more than its share of the live keys. In the sustained workload, run four times over, two slices held 44 and 40 of 256 keys, took 0.69 and 0.62 events per cycle against the half event a sweep takes, and stopped ingest in four of seven sweeps, which brought the engine to 3.99 events per cycle (run record Engine throughput 1).
 
 The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimate is about 280 cycles, and the slice bench measured 284 on the frozen RTL with 128 live keys and its result output ready one cycle in four (run record Slice sign-off 3: the frozen RTL). With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
 
@@ -453,18 +453,21 @@ The slice testbench and the engine testbench check the ports against the referen
 ==============================  ====================================  ========================================================
 Check                           Result                                Run record
 ==============================  ====================================  ========================================================
-slice bench, 11 runs, RTL       pass                                  Slice sign-off 4
-slice bench, gate level         pass                                  Slice sign-off 4
-slice coverage and mutants      pass                                  Slice sign-off 4
-slice netlists against the RTL  equivalent                            Slice sign-off 4
-engine bench, 12 runs, RTL      pass, workload 4.00 events per cycle  Top sign-off 2
-engine bench, gate level        pass                                  Top sign-off 2
-engine coverage and mutants     pass                                  Top sign-off 2
-top netlists against the RTL    equivalent, slices' scan inputs held  Top sign-off 2
+slice bench, 11 runs, RTL       pass                                  Clean rebuild 1
+slice bench, gate level         pass                                  Clean rebuild 1
+slice coverage and mutants      pass                                  Clean rebuild 1
+slice netlists against the RTL  equivalent                            Clean rebuild 1
+slice faults of the loop        7 of 7 fail the bench                 Slice faults 1
+engine bench, 12 runs, RTL      pass, workload 4.00 events per cycle  Clean rebuild 1
+engine bench, gate level        pass                                  Clean rebuild 1
+engine coverage and mutants     pass                                  Clean rebuild 1
+top netlists against the RTL    equivalent, slices' scan inputs held  Clean rebuild 1
+long workload, four times over  3.99 events per cycle, a miss         Engine throughput 1
+port traces against frozen RTL  match, netlists and current RTL       Trace comparison 1
 reset runs from a random start  pass, slice 4 seeds, engine 8 runs    Reset from a random start
 ==============================  ====================================  ========================================================
 
-The surviving mutants of the slice are worked through in run record Surviving mutants of the slice testbench, and none of them changes a value that reaches a port. The engine runs of the reset check from a random start now start the whole engine at random. The top's equivalence checks hold the slices' scan inputs at 0 beside ``scan_en``, since the layout stitches them into the top's chains; the chains themselves rest on the scan shift simulation.
+The slice's twelfth run, ``reuse_tag`` (slots freed and taken by a key with another tag), was added after that rebuild and passes in the sign-off command's bench check. Of the slice's three surviving mutants, the inverted idle count bit is proved equal to the RTL at the slice's ports, and the proofs of the other two were stopped undecided (run record Surviving mutants of the slice testbench). Of the engine's four, two are proved equal at the slice's ports, and two change only outcomes that the interface leaves free (run record Engine mutants 1). The engine runs of the reset check from a random start now start the whole engine at random. The top's equivalence checks hold the slices' scan inputs at 0 beside ``scan_en``, since the layout stitches them into the top's chains; the chains themselves rest on the scan shift simulation.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -474,40 +477,41 @@ Check                                  Status                                   
 SLVT share                             pass at both levels and for the engine    SLVT share of the slice, the top and the engine
 no unknown control output after reset  pass at both levels, RTL and netlists     Unknown control outputs after reset
 scan shift through every chain         pass at both levels                       Scan shift through every chain
-clock insertion and skew               pass, flat from the top's port            Top ECO 1
+clock insertion and skew               skew 100.1 ps at SS, a miss               Clean rebuild 1
 flat timing across the hierarchy       pass, both modes at SS and FF             Flat timing across the hierarchy
 =====================================  ========================================  ===============================================
 
-The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check and the flat timing check read both routed levels flat, the slices with their own parasitics. Flat timing first failed (setup -22.2 ps, hold -24.7 ps), and passes since the top's timing ECO (run record Top ECO 1). The SLVT share is counted on both routed levels.
+The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check and the flat timing check read both routed levels flat, the slices with their own parasitics. Flat timing first failed (setup -22.2 ps, hold -24.7 ps), and passes since the top's timing ECO (run record Top ECO 1). The clock check passed on that layout (83.9 ps of skew) and misses on the clean rebuild, whose top repairs hold before routing (run record Clean rebuild 1). The SLVT share is counted on both routed levels.
 
 Targets
 -------
 
 Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and the table gives only the part before the colon where that part alone names the record.
 
-The slice passes its whole sign-off run (run record Slice sign-off 4). The top is routed, with a timing ECO on the routed database, and its figures below come from its whole sign-off run (run record Top sign-off 2) and the project's flat checks (run record Top ECO 1).
+Both levels pass their whole sign-off runs in a clean rebuild from an empty build folder (run record Clean rebuild 1), from which the figures below come unless another record is named. The design is not signed off, because the flat clock skew misses its limit by 0.1 ps and the engine misses 4.00 events per cycle over a workload four times the sustained one.
 
 ====================================  =====================================  =======================================================  ========================================================
 Target                                Limit                                  Result                                                   Run record
 ====================================  =====================================  =======================================================  ========================================================
-core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Slice sign-off 4
-core clock, top                       1,176 ps, setup at SS                  +19.2 ps routed, +10.5 ps flat, estimate                 Top sign-off 2; Top ECO 1
-hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Slice sign-off 4
-hold, top                             met at SS and FF                       +11.4 ps at FF routed, +6.1 ps flat, estimate            Top sign-off 2; Top ECO 1
-scan shift clock                      100 MHz                                met in shift mode at both levels                         Slice sign-off 4; Top sign-off 2
-clock insertion, top port to any pin  at most 595 ps                         536.5 ps flat at SS, routed, estimate                    Top ECO 1
-clock skew                            at most 100 ps                         83.9 ps flat at SS, 79.1 ps at FF, estimate              Top ECO 1
+core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Clean rebuild 1
+core clock, top                       1,176 ps, setup at SS                  +7.5 ps routed, +7.3 ps flat, estimate                   Clean rebuild 1
+hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Clean rebuild 1
+hold, top                             met at SS and FF                       +9.2 ps at FF routed, +6.1 ps flat, estimate             Clean rebuild 1
+scan shift clock                      100 MHz                                met in shift mode at both levels                         Clean rebuild 1
+clock insertion, top port to any pin  at most 595 ps                         530.9 ps flat at SS, routed, estimate                    Clean rebuild 1
+clock skew                            at most 100 ps                         100.1 ps flat at SS (a miss), 86.7 ps at FF, estimate    Clean rebuild 1
 slice port register skew              30 ps from the mean arrival            17.8 ps                                                  Slice sign-off 3
-SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Top ECO 1
+SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Clean rebuild 1
 slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 57.2% routed                    Slice sign-off 3
 top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um              Top placement: the engine's long paths closed in the RTL
-static IR drop, slice                 0.5%                                   0.21% VDD, 0.22% VSS, estimate                           Slice sign-off 4
-static IR drop, top                   2.5%                                   2.35% VDD, 1.87% VSS at the bumps, estimate              Top sign-off 2
+static IR drop, slice                 0.5%                                   0.21% VDD, 0.22% VSS, estimate                           Clean rebuild 1
+static IR drop, top                   2.5%                                   2.35% VDD, 1.87% VSS at the bumps, estimate              Clean rebuild 1
 engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)               Top placement: the engine's long paths closed in the RTL
+engine events per cycle, long run     4.00                                   3.99 (131,062 events in 32,818 offered cycles), a miss   Engine throughput 1
 slice events per cycle                1.0                                    1.00                                                     Slice sign-off 3
 slice events per cycle in a sweep     at least 0.5                           0.51                                                     Slice sign-off 3
 slice sweep length                    at most 300 cycles                     284 cycles                                               Slice sign-off 3
-ECO cells added or moved per slice    at most 300                            not built                                                none
+ECO cells added or moved per slice    at most 300                            stage not built, the patched RTL synthesizes 130 more    ECO RTL 1
 ====================================  =====================================  =======================================================  ========================================================
 
 The scan shift result is sign-off's timing of both levels in shift mode. The project's own scan shift simulation passes every chain of both routed levels (run record Scan shift through every chain). The flat clock figures come from the project's clock check on both routed levels read flat, to every flop and SRAM clock pin.

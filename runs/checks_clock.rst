@@ -50,3 +50,20 @@ from the port (``make check-clock-bad``):
 The flat view was tried on the routed slice with a test top netlist, and linked eight slices
 with the slice's SPEF at each instance in 18 s a corner. Its figures were not judged, since the
 top was neither routed nor given a tree.
+
+The clean rebuild
+-----------------
+
+On the layouts of Clean rebuild 1, whose top repairs hold to 15 ps before routing (run record Top
+ECO 2), the flat read misses the skew limit at SS by 0.1 ps:
+
+.. code-block:: text
+
+   pass  SS     engine insertion 530.9 ps at u_crossbar.g_queue[0].u_queue.entry[2][1][53]$_DFFE_PP_/CLK (limit 595)
+   MISS  SS     engine skew 100.1 ps, earliest 430.9 ps at u_crossbar.g_queue[7].u_queue.current[1]$_SDFF_PP0_/CLK (limit 100)
+   pass  FF     engine insertion 383.0 ps at u_crossbar.g_queue[0].u_queue.entry[2][1][53]$_DFFE_PP_/CLK (limit 595)
+   pass  FF     engine skew 86.7 ps, earliest 296.4 ps at u_crossbar.g_queue[6].u_queue.entry[3][0][49]$_DFFE_PP_/CLK (limit 100)
+
+The earliest register arrives 21.7 ps sooner than on the layout of Top ECO 1, while the latest
+is 5.6 ps sooner. The miss stands in the pending list as ``clock_skew`` (run record Clean rebuild
+1 gives the cause as far as it was traced).

@@ -32,3 +32,8 @@ top_grt_2,swag,5_1_grt,-106.5,-1166.6,-7.6,0,,11237.0
 top_grt_3,swag,5_1_grt,-81.0,-824.2,1.4,0,,11283.8
 top_eco_1_first,swag,6_final,9.0,0.0,15.1,,0,11474.7
 top_eco_1,swag,6_final,10.5,0.0,15.1,,0,11508.3
+top_cts_3,swag,4_cts,9.1,0.0,14.1,,,11139.0
+top_grt_4,swag,5_1_grt,-90.7,-807.1,-3.8,0,,11481.4
+top_eco_2,swag,6_final,7.3,0.0,15.1,,0,11576.1
+clean_rebuild_1_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
+clean_rebuild_1_top,swag,signoff,7.5,0.0,9.2,0,0,11576.1

@@ -3,13 +3,13 @@ Cell counts and the slice count
 
 The first synthesis of each level was run at full size, at the SS corner, with scan-ready flops and clock gating (the slice as recorded in Slice placement 1, the top with the slice as a black box as recorded in Top placement 1).
 
-=========================  ===============  ==============  ============================================
-Level                      Planned cells    First synthesis Main contents
-=========================  ===============  ==============  ============================================
-``swag_slice``             about 25,000     31,986          13,023 registers, 7,872 of them the record buffer
-``swag`` (own cells)       about 14,000     41,524          18,686 registers, most of them the command queues
-engine, eight slices       about 214,000    297,412         8 x 31,986 + 41,524
-=========================  ===============  ==============  ============================================
+=========================  ===============  ===============  ============================================
+Level                      Planned cells    First synthesis  Main contents
+=========================  ===============  ===============  ============================================
+``swag_slice``             about 25,000     31,986           13,023 registers, 7,872 of them the record buffer
+``swag`` (own cells)       about 14,000     41,524           18,686 registers, most of them the command queues
+engine, eight slices       about 214,000    297,412          8 x 31,986 + 41,524
+=========================  ===============  ===============  ============================================
 
 Both levels came out above their estimates, and neither was padded or cut to meet them. The slice's record buffer of 64 entries holds 7,872 flops on its own, and the per-slot valid, applied, age, idle and open-pane flags another 1,792. At the top, eight command queues of sixteen 63-bit entries with four write ports each take about 18,000 cells, and the result and spill merge chains about 7,300. The corrected planned sizes are therefore about 32,000 cells for a slice, about 41,000 for the top's own logic and about 297,000 for the engine.
 

@@ -105,6 +105,19 @@ Run                                                                             
 ``+test=reset +emit_ready_pct=70 +spill_ready_pct=70 +valid_pct=70 +seed=6``      1,683   1,780
 ================================================================================  ======  =========
 
+The rebuilt netlists
+--------------------
+
+The layouts of Clean rebuild 1, whose top repairs hold before routing, were compared the same way
+(``make trace-compare TRACE=build/trace_clean TRACE_TOP_DB=.../clean/build/swag/6_final.odb
+TRACE_SLICE_DB=.../clean/build/swag_slice/6_final.odb``, with the testbench of commit 8d2d14e),
+and both comparisons match::
+
+   not compared: 17 ports (*.scan_out, *.u_slice.scan_in)
+   TRACE MATCH 8768 cycles, 102 ports of 3561 bits, 16510 transfers on 19 handshakes compared
+   current RTL against the RTL at ef5b8f5
+   TRACE MATCH 8768 cycles, 119 ports of 3633 bits, 16510 transfers on 19 handshakes compared
+
 Not compared
 ------------
 

@@ -201,7 +201,12 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
 		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag_slice/netlist.log)
 	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/swag_slice/swag_slice.gds
 	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/swag_slice/swag_slice.spef
-	cp $(SLICE_VIEWS) constraints/swag_slice_func.sdc constraints/swag_slice_shift.sdc $(HANDOFF)/swag_slice/
+	cp $(SLICE_VIEWS) $(HANDOFF)/swag_slice/
+	for mode in func shift; do \
+		env MACROS="$(SLICE_MACROS)" SLICE_LEF= SLICE_LIB= NETLIST_DB=$(SLICE_BUILD)/6_final.odb SDC=constraints/swag_slice_$$mode.sdc \
+			SDC_OUT=$(HANDOFF)/swag_slice/swag_slice_$$mode.sdc \
+			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(HANDOFF)/swag_slice/sdc_$$mode.log) > /dev/null || exit 1; \
+	done
 
 handoff-top: $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)/swag
@@ -210,7 +215,12 @@ handoff-top: $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
 		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag/netlist.log)
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/swag/swag.gds
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/swag/swag.spef
-	cp $(TOP_VIEWS) constraints/swag_func.sdc constraints/swag_shift.sdc $(HANDOFF)/swag/
+	cp $(TOP_VIEWS) $(HANDOFF)/swag/
+	for mode in func shift; do \
+		env MACROS= SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) NETLIST_DB=$(TOP_BUILD)/6_final.odb SDC=constraints/swag_$$mode.sdc \
+			SDC_OUT=$(HANDOFF)/swag/swag_$$mode.sdc \
+			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(HANDOFF)/swag/sdc_$$mode.log) > /dev/null || exit 1; \
+	done
 
 # every level from synthesis to GDS and its whole sign-off run, then the project's own checks;
 # each step runs even after a miss, so one pass shows them all

@@ -17,7 +17,7 @@ SPEF               parasitics of the top and of the slice, per corner
 SDC                the functional and the shift-mode constraints of the top
 =================  =====================================================================
 
-``make handoff`` gathers these views of both levels in ``build/handoff/``. The engine's abstract and its Liberty at SS, TT and FF are written from the routed top with its extracted parasitics, each corner in a session of its own with the slices' views of the same corner, and from constraints without the port drivers, so that the chip's own drivers count once (``make views-top``). The slice's views are written the same way from the routed slice (``make views-slice``), and the top's floorplan and placement use them; in CI they come from the placed slice with estimated parasitics. All rest on the typical-only SRAM views, so every figure taken from them is an estimate.
+``make handoff`` gathers these views of both levels in ``build/handoff/``. The engine's abstract and its Liberty at SS, TT and FF are written from the routed top with its extracted parasitics, each corner in a session of its own with the slices' views of the same corner, and from constraints without the port drivers, so that the chip's own drivers count once (``make views-top``). The slice's views are written the same way from the routed slice (``make views-slice``), and the top's floorplan and placement use them; in CI they come from the placed slice with estimated parasitics. All rest on the typical-only SRAM views, so every figure taken from them is an estimate. The constraints of each mode are written by the timer from the routed database once the tree is built, so that the port budgets stand as plain delays with their reference pins resolved and the files source nothing of a tool installation.
 
 Two revisions are delivered, the base and the ECO, each with its own set of views. They have the same outline, pins and clock tree.
 
@@ -98,6 +98,8 @@ Row                           Figure and cause
 ============================  ==================================================================================
 ``clock_skew``                Flat skew 100.1 ps at SS. The central channel's registers arrive 50 to 60 ps sooner
                               on extracted wires than on the global routes on which the branches are balanced.
+                              The ECO stage now pads the early branch on extracted wires (85.4 ps, run record
+                              Top ECO 3), without a whole sign-off run yet.
 ``engine_throughput_long``    The sustained workload four times over takes 3.9937 events per cycle. Keys that
                               hash unevenly give two slices more events than a sweep takes.
 ============================  ==================================================================================

@@ -37,3 +37,4 @@ top_grt_4,swag,5_1_grt,-90.7,-807.1,-3.8,0,,11481.4
 top_eco_2,swag,6_final,7.3,0.0,15.1,,0,11576.1
 clean_rebuild_1_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
 clean_rebuild_1_top,swag,signoff,7.5,0.0,9.2,0,0,11576.1
+top_eco_3,swag,6_final,6.2,0.0,15.1,,0,11573.4

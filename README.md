@@ -6,7 +6,7 @@ Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload AS
 
 ## Targets and results
 
-The design is not signed off. The last clean rebuild, `make signoff` from an empty build folder at commit `f9ec908` (run record Clean rebuild 1), gives `SIGNOFF PASS` at both levels, but the project's own flat clock check misses the 100 ps skew limit by 0.1 ps, and the engine misses 4.00 events per cycle on a workload four times the sustained one. Figures below are from that rebuild unless another run is named. The RTL is the one frozen at `ef5b8f5`, with every assertion armed once its reset has held (design review, change 29), which leaves both synthesized netlists unchanged. Figures that rest on the SRAMs' typical-only views are estimates.
+The design is not signed off. The last clean rebuild, `make signoff` from an empty build folder at commit `f9ec908` (run record Clean rebuild 1), gives `SIGNOFF PASS` at both levels, but the project's own flat clock check misses the 100 ps skew limit by 0.1 ps, and the engine misses 4.00 events per cycle on a workload four times the sustained one. Figures below are from that rebuild unless another run is named. The flow at `92573f1` balances the clock after routing and passes the clock check (run record Top ECO 3), without a whole sign-off run yet. The RTL is the one frozen at `ef5b8f5`, with every assertion armed once its reset has held (design review, change 29), which leaves both synthesized netlists unchanged. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Closed:
 
 Open (the first two with their figures in `signoff/pending`):
 
-- The flat clock skew at SS, 100.1 ps against 100 ps. The central channel's registers arrive 50 to 60 ps sooner on extracted wires than on the global routes on which the branches are balanced (run record Clean rebuild 1).
+- The flat clock skew at SS, 100.1 ps against 100 ps on the clean rebuild. The central channel's registers arrive 50 to 60 ps sooner on extracted wires than on the global routes on which the branches are balanced (run record Clean rebuild 1). The ECO stage now balances the clock on extracted wires, and on the rebuilt top the check reads 85.4 ps (commit `92573f1`, run record Top ECO 3), but that layout has had no whole sign-off run and no clean rebuild yet.
 - The engine's throughput over a long run, 3.9937 events per cycle: keys that hash unevenly give two slices more than a sweep takes (run record Engine throughput 1).
 - The netlist freeze, which waits for a clean rebuild that passes every own check.
 - Surviving mutants: slice survivors 9 and 109 have no finished proof, and engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free (run records Surviving mutants of the slice testbench and Engine mutants 1).

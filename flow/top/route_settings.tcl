@@ -16,9 +16,9 @@ set clock_delay_limit 20
 # the whole insertion from the top's clk port is held under this at SS
 set clock_insertion_cap 595
 set clock_insertion_margin 0
-# Flat skew that the ECO stage aims for on extracted wires, against the 100 ps limit. On the
-# layout of the clean rebuild this estimate read 75.8 ps where the project's flat check, with the
-# slice's own parasitics, read 85.5 ps.
+# Flat skew that the ECO stage aims for on extracted wires, against the 100 ps limit. Once met on
+# the routed top, this estimate read 75.8 ps where the project's flat check, with the slice's own
+# parasitics, read 85.4 ps.
 set clock_skew_target 80
 
 # repair

@@ -188,11 +188,21 @@ The cases below were found by runs of the RTL and its placement, and each change
      - low
      - Every module with an assertion arms it through a shared simulation aid, ``check_arm``, once its reset has held for eight edges: longer than the four register stages from the reset pin to a slice's own reset register, shorter than the 16-cycle minimum reset. The flag feeds the assertions alone, and the synthesized slice and top are unchanged byte for byte.
      - Reset runs of both benches with the whole design started at random: 12 of 12 pass (run record Reset from a random start). Sign-off's gatesim check of the routed top and the slice's whole sign-off on this RTL: run record Top sign-off 1.
+   * - 37
+     - The clean rebuild's top, whose hold was repaired to 15 ps before routing, came out with 100.1 ps of flat clock skew at SS against 100 ps. The central channel's registers arrived 50 to 60 ps sooner on extracted wires than on the global routes on which their branches were balanced.
+     - medium
+     - The ECO stage pads the branch of the earliest register with a tree buffer at its feed, on its own extraction, until its flat estimate meets 80 ps.
+     - Project clock check on the rebuilt top: 85.4 ps at SS, and flat timing passes (run record Top ECO 3). The whole sign-off run of that layout is not yet run.
+   * - 38
+     - The sustained workload run four times over took 3.9937 events per cycle. Its keys hash unevenly, so two slices take 0.69 and 0.62 events per cycle against the half event a cycle of a sweep, and ingest stops in four of seven sweeps.
+     - medium
+     - None yet. The plan's eight slices carry the mean load with no margin for a slice that holds more than its share of keys.
+     - Engine bench, long workload (``make engine-throughput-long``): fails at 3.99 (run record Engine throughput 1).
 
 Review of the ECO plan
 ----------------------
 
-The ECO plan (Specification, section ECO, and Interface, section Saturation in the ECO revision) was reviewed by a reviewer who had no part in it and read only the requirements, the specification and the interface chapter. The reviewer worked the cases through by hand and with a small model of the plan's rules (1,500 random runs over W = 1 to 8, clears, stale macro contents, tag misses and slot reuse, with no mismatch against the interface). The plan was then fixed as below. The ECO's RTL and its bench cases are not built yet, so every test below is not yet run.
+The ECO plan (Specification, section ECO, and Interface, section Saturation in the ECO revision) was reviewed by a reviewer who had no part in it and read only the requirements, the specification and the interface chapter. The reviewer worked the cases through by hand and with a small model of the plan's rules (1,500 random runs over W = 1 to 8, clears, stale macro contents, tag misses and slot reuse, with no mismatch against the interface). The plan was then fixed as below. The ECO's RTL and its slice case have since been written and simulated (run record ECO RTL 1); its layout and sign-off are not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -207,12 +217,12 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - The plan gave about 110 gates with no derivation. Counted unit by unit, the four saturating fields alone need 96 OR cells, since the scan flops have no set input, and the change came to about 185 cells, more if the record buffer's constant bit-121 column had been removed by synthesis.
      - medium
      - The ECO section now gives the budget unit by unit, about 190 cells. A query of the frozen slice netlist shows the bit-121 column with its read select and the key-state bit-57 registers present, since synthesis keeps every register. The record's sum saturation, off the loop, is the first to rework if synthesis gives more.
-     - ECO synthesis of the patched RTL with its cell count, and the ECO stage's count of cells added or moved against 300 (not yet run).
+     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1). The ECO stage's count of cells added or moved against 300: not yet run.
    * - 31
      - "The other fields as read" in a hit's key-state write would write back a stale depth and back-stack maximum. W = 3, maxima 9, 1, 2, 3, 1: the step closing pane 1 leaves depth 1 and back-stack maximum 1 in E4, an event one cycle behind writes depth 2 and 0 from the macro read, and the record of close 3 carries 9 instead of 3.
      - medium
      - A hit writes the whole key-state word as the E2 and E3 forwards give it, with bit 57 updated.
-     - ECO slice bench, a step followed by an event to the same key at distances 1 to 4 with the later closes checked, at W = 3 and 8 (not yet run).
+     - ECO slice bench, case ``saturate`` (a step followed by an event to the same key at distances 1 to 4 with the later closes checked, at W = 3 and 8): pass on the ECO RTL (run record ECO RTL 1).
    * - 32
      - The sum's carry out fanned out to 32 OR gates ahead of the result register, two more gate stages on the one single-cycle loop, with no slack given for it.
      - medium

@@ -44,5 +44,15 @@ byte for byte. ``doc/images/swag_routed.png`` is drawn from it.
 A first trial with a fixed pad of two buffers and 4 threads gave the same skew and +15.7 ps of
 setup with 92 cells added, so the timing repair after the pad moves with the thread count.
 
-Not run on this layout: the whole sign-off run and a clean rebuild of the commit that carries the
-change. Until both pass, the pending row ``clock_skew`` stays.
+Sign-off's slack group alone (``signoff run signoff/swag.toml --only slack,clocks -j 12``) passed
+on this layout, with the slices timed by their views::
+
+   PASS  slack        36 of 36 items passed, 1697 s
+
+   func SS setup    0.0180   slack (MET)
+   func FF hold     0.0092   slack (MET)
+
+That is setup +18.0 ps at SS (+7.5 ps on Clean rebuild 1) and hold +9.2 ps at FF (the same). The
+clocks group of that run had not ended when this record was written. Not run on this layout: the
+whole sign-off run and a clean rebuild of the commit that carries the change. Until both pass, the
+pending row ``clock_skew`` stays.

@@ -18,8 +18,9 @@ with four survivors, one in the draw over all modules and three more in the whol
 Survivor 22 was caught by a better ``reuse`` case. The other three were first argued in words to
 change no value at a port. Later sign-off runs draw them at the lines of the current RTL
 (``slice_slot_state.sv:79`` and ``swag_slice.sv:486``). Survivor 17 is now proved equal to the RTL
-at the slice's ports. The proofs of 109 and 9 were started but not decided, so for those two the
-argument below is still all that stands. The design was not changed for any of them.
+at the slice's ports. Survivor 9 is proved for a single-clock reading of the mutant that was
+derived by hand, and the proof of 109 is undecided, so for those two the argument below still
+stands beside what was proved. The design was not changed for any of them.
 
 The second run was on the RTL with the 16-command input buffer, and drew the same mutants.
 
@@ -84,8 +85,8 @@ Survivor  What is claimed                                                   Resu
 17        ports equal, with bit 3 of slot 100's stored idle count equal to  proved
           the RTL's bit XOR the issue phase while the slot is valid and
           ``hit_open`` is clear, and bits 2 to 0 always equal
-9         ports equal for the single-clock reading of the mutant below,     undecided
-          with ``scan_en`` held low
+9         ports equal for the single-clock reading of the mutant below,     proved for that
+          with ``scan_en`` held low                                         reading
 ========  ================================================================  =========
 
 Survivor 17 was proved in 1,023 s (``successful proof by k-induction``, base case and induction
@@ -101,9 +102,14 @@ Survivor 9 failed its induction twice on states that cannot be reached, first wi
 records counted (the sums wrapped at 7 bits) and then with 32 records in the buffer while its read
 and write pointers were equal. Each time an invariant was added: the count at most 64, and the
 pointers' difference equal to the count modulo 64. The third run passed its base case and had
-spent about 28 minutes in the induction step when it was stopped, with no answer. An
-undecided run is no proof, so survivors 9 and 109 stay open. A run of ``make slice-proof-109`` or
-``slice-proof-9`` with no time limit is the next step.
+spent about 28 minutes in the induction step when it was stopped, with no answer. A
+later run of ``make slice-proof-9`` with no time limit, from the committed script, passed both
+the base case and the induction step in 4,543 s (``successful proof by k-induction``). That proves
+the single-clock reading of the mutant, a write-through of entry 13, which was derived by hand from
+the two-edge design; no tool was run on the two-edge design itself, so the reading is an argument
+and survivor 9 stays open on it. Survivor 109 was run again with no time limit from the same
+commit and had not ended when this record was written; an undecided run is no proof, so it stays
+open.
 
 The script was seen to fail on a bad input. With the fault that removes the forward of the write
 in E4 (``tests/faults/slice_forward_distance_2.patch``, run as ``slice_mutant_proof.py plain

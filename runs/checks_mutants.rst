@@ -18,9 +18,9 @@ with four survivors, one in the draw over all modules and three more in the whol
 Survivor 22 was caught by a better ``reuse`` case. The other three were first argued in words to
 change no value at a port. Later sign-off runs draw them at the lines of the current RTL
 (``slice_slot_state.sv:79`` and ``swag_slice.sv:486``). Survivor 17 is now proved equal to the RTL
-at the slice's ports. Survivor 9 is proved for a single-clock reading of the mutant that was
-derived by hand, and the proof of 109 is undecided, so for those two the argument below still
-stands beside what was proved. The design was not changed for any of them.
+at the slice's ports. Survivor 109 is proved equal at the ports in functional mode.
+Survivor 9 is proved for a single-clock reading of the mutant that was derived by hand, so for it
+the argument below still stands beside what was proved. The design was not changed for any of them.
 
 The second run was on the RTL with the 16-command input buffer, and drew the same mutants.
 
@@ -78,7 +78,7 @@ without a record.
 ========  ================================================================  =========
 Survivor  What is claimed                                                   Result
 ========  ================================================================  =========
-109       ports equal, with ``e3_age``, ``e3_totals``, ``e3_front``,        undecided
+109       ports equal, with ``e3_age``, ``e3_totals``, ``e3_front``,        proved
           ``e3_older``, ``e3_oldest`` and their E4 to E6 followers equal
           whenever a step is in E3 or their write is enabled, ``scan_en``
           held low
@@ -108,8 +108,10 @@ the base case and the induction step in 4,543 s (``successful proof by k-inducti
 the single-clock reading of the mutant, a write-through of entry 13, which was derived by hand from
 the two-edge design; no tool was run on the two-edge design itself, so the reading is an argument
 and survivor 9 stays open on it. Survivor 109 was run again with no time limit from the same
-commit and had not ended when this record was written; an undecided run is no proof, so it stays
-open.
+commit and passed the base case and the induction step in 6,054 s of process time (``successful
+proof by k-induction``), with ``scan_en`` held low as in functional mode. In shift mode its claim
+was not proved: the record buffer entries load in every cycle there, and the earlier run with
+``scan_en`` free failed its induction on them.
 
 The script was seen to fail on a bad input. With the fault that removes the forward of the write
 in E4 (``tests/faults/slice_forward_distance_2.patch``, run as ``slice_mutant_proof.py plain

@@ -48,11 +48,12 @@ Sign-off's slack group alone (``signoff run signoff/swag.toml --only slack,clock
 on this layout, with the slices timed by their views::
 
    PASS  slack        36 of 36 items passed, 1697 s
+   PASS  clocks       10 of 10 items passed, 2968 s
 
    func SS setup    0.0180   slack (MET)
    func FF hold     0.0092   slack (MET)
 
-That is setup +18.0 ps at SS (+7.5 ps on Clean rebuild 1) and hold +9.2 ps at FF (the same). The
-clocks group of that run had not ended when this record was written. Not run on this layout: the
+That is setup +18.0 ps at SS (+7.5 ps on Clean rebuild 1) and hold +9.2 ps at FF (the same).  Its
+clocks group passed too. Not run on this layout: the
 whole sign-off run and a clean rebuild of the commit that carries the change. Until both pass, the
 pending row ``clock_skew`` stays.

@@ -41,10 +41,10 @@ Closed:
 
 Open (the first two with their figures in `signoff/pending`):
 
-- The flat clock skew at SS, 100.1 ps against 100 ps on the clean rebuild. The central channel's registers arrive 50 to 60 ps sooner on extracted wires than on the global routes on which the branches are balanced (run record Clean rebuild 1). The ECO stage now balances the clock on extracted wires, and on the rebuilt top the check reads 85.4 ps (commit `92573f1`, run record Top ECO 3), with sign-off's slack group passing at +18.0 ps setup and +9.2 ps hold, but that layout has had no whole sign-off run and no clean rebuild yet.
+- The flat clock skew at SS, 100.1 ps against 100 ps on the clean rebuild. The central channel's registers arrive 50 to 60 ps sooner on extracted wires than on the global routes on which the branches are balanced (run record Clean rebuild 1). The ECO stage now balances the clock on extracted wires, and on the rebuilt top the check reads 85.4 ps (commit `92573f1`, run record Top ECO 3), with sign-off's slack and clocks groups passing (+18.0 ps setup, +9.2 ps hold), but that layout has had no whole sign-off run and no clean rebuild yet.
 - The engine's throughput over a long run, 3.9937 events per cycle: keys that hash unevenly give two slices more than a sweep takes (run record Engine throughput 1).
 - The netlist freeze, which waits for a clean rebuild that passes every own check.
-- Surviving mutants: slice survivor 9 is proved only for a single-clock reading of it derived by hand, 109 has no finished proof, and engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free (run records Surviving mutants of the slice testbench and Engine mutants 1).
+- Surviving mutants: slice survivor 9 is proved only for a single-clock reading of it derived by hand (17 and 109 are proved at the slice's ports, 109 in functional mode), and engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free (run records Surviving mutants of the slice testbench and Engine mutants 1).
 - The ECO revision's layout stage on the frozen slice, its sign-off configurations at both levels, their hand-off views and release 1.0.
 
 ## Building and testing

@@ -191,6 +191,12 @@ signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
 
 # hand-off views of a level: GDS, LEF, Liberty per corner, final netlist, SPEF and the constraints
 HANDOFF := build/handoff
+
+# each mode's constraints of a level, written by the timer: level, build folder, settings
+handoff_sdc = for mode in func shift; do \
+		env $(3) NETLIST_DB=$(2)/6_final.odb SDC=constraints/$(1)_$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(HANDOFF)/$(1)/sdc_$$mode.log) > /dev/null || exit 1; \
+	done
 .PHONY: handoff handoff-slice handoff-top
 handoff: handoff-slice handoff-top
 
@@ -202,11 +208,7 @@ handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
 	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/swag_slice/swag_slice.gds
 	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/swag_slice/swag_slice.spef
 	cp $(SLICE_VIEWS) $(HANDOFF)/swag_slice/
-	for mode in func shift; do \
-		env MACROS="$(SLICE_MACROS)" SLICE_LEF= SLICE_LIB= NETLIST_DB=$(SLICE_BUILD)/6_final.odb SDC=constraints/swag_slice_$$mode.sdc \
-			SDC_OUT=$(HANDOFF)/swag_slice/swag_slice_$$mode.sdc \
-			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(HANDOFF)/swag_slice/sdc_$$mode.log) > /dev/null || exit 1; \
-	done
+	$(call handoff_sdc,swag_slice,$(SLICE_BUILD),MACROS="$(SLICE_MACROS)" SLICE_LEF= SLICE_LIB=)
 
 handoff-top: $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
 	rm -rf $(HANDOFF)/swag
@@ -216,11 +218,7 @@ handoff-top: $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/swag/swag.gds
 	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/swag/swag.spef
 	cp $(TOP_VIEWS) $(HANDOFF)/swag/
-	for mode in func shift; do \
-		env MACROS= SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB) NETLIST_DB=$(TOP_BUILD)/6_final.odb SDC=constraints/swag_$$mode.sdc \
-			SDC_OUT=$(HANDOFF)/swag/swag_$$mode.sdc \
-			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(HANDOFF)/swag/sdc_$$mode.log) > /dev/null || exit 1; \
-	done
+	$(call handoff_sdc,swag,$(TOP_BUILD),MACROS= SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB))
 
 # every level from synthesis to GDS and its whole sign-off run, then the project's own checks;
 # each step runs even after a miss, so one pass shows them all

@@ -30,3 +30,6 @@ EQ_RUN = $(SYNTH) ref --top $(2) $(addprefix --lib ,$(3)) --remove-port scan_out
 		-e "s|@LIBERTY@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(3),'$(lib)'))|" tools/eq_job.yaml > $(1)/job.yaml \
 	&& cd $(1) && $(EQCHECK) --config job.yaml
 comma := ,
+
+# the layout tool's own steps of the ECO on the routed slice
+ECO_HOOKS := tools/eco_layout.tcl

@@ -415,6 +415,8 @@ The window totals keep the exact sum of the stored pane values, saturated ones i
 
 A step reads the flag without forwarding from an event: a close waits until no event is in E0 to E3, so a step follows any event to its slot by at least five cycles, by when the event's key-state write has landed.
 
+The record keeps the low 32 and 16 bits in E3, as in the base revision, because its path from the totals adder into E4 leaves no room for the test (run record ECO layout 1). Beside the record, E4 registers whether the count fits and the sum's top bits: the totals' bits 35:32 as one OR, and bit 31 of both operands. The sum's carry out then follows from those two bits and the record's own bit 31, and each field takes its largest value on the record buffer's write data. An end marker takes neither.
+
 The mask then holds exactly the flags of the W - 1 closed panes in the totals. A bank of a pane older than the key never has its bit set, because the mask starts from zero at the key's first step. The maximum, the stacks, the counts and the freeing rule are as in the base revision. An end marker carries overflow 0.
 
 A clear writes no macro, as in the base revision. A key allocated after it writes bit 57 as 0, and its age of 0 reads the totals and the mask as zero, so no flag of the earlier run reaches its records. A slot freed by its idle count and allocated again behaves the same way.
@@ -427,12 +429,13 @@ Unit                                          Base revision                     
 pane combine (E3, the loop)                   wrapping add and increment                        sticky carry, count hold, flag OR                 25
 pane write data (E4)                          the combined pane                                 sum replaced by 2^32 - 1 when sticky              35
 key-state write data (registered in E4)       allocations and steps                             every hit as well, the forwarded word, bit 57     25
-step datapath (E3)                            record fields take the low 32 and 16 bits         saturated fields, overflow bit, mask update       85
+step datapath (E3)                            record fields take the low 32 and 16 bits         overflow bit, count fit, mask update              37
 mask registers (E3 read, E4 write)            none                                              16 flops                                          16
 record (registered in E4)                     bit 121 written as 0                              overflow bit                                      2
+record fit (E4, record buffer write data)     none                                              4 flops, largest values on the write data         60
 ============================================  ================================================  ================================================  =====
 
-That is about 190 cells, more than the requirements' 110 gates, against the limit of 300 added or moved per slice. The hold buffers that the new paths need and the cells that legalization moves count against the rest. Where synthesis of the patched RTL gives more, the record's sum saturation in the step datapath is the first candidate to rework, since it lies off the loop. The new flops are scan flops, stitched into the nearest chain of the slice, which changes that chain's length. The scan shift simulation is run again on the ECO revision.
+That is about 200 cells, more than the requirements' 110 gates, against the limit of 300 added or moved per slice. The hold buffers that the new paths need and the cells that legalization moves count against the rest. The record's saturation behind E4 adds four registers and takes the place of the E3 test. The new flops are scan flops, stitched into the nearest chain of the slice, which changes that chain's length. The scan shift simulation is run again on the ECO revision.
 
 Flow and sign-off
 ~~~~~~~~~~~~~~~~~
@@ -442,6 +445,17 @@ The revision is chosen when the slice is built. Nothing at the ports tells it, s
 The sustained workload never saturates: it sends 32,768 events in all, so no pane or window holds 65,536 of them, and their sum stays below 2^32 - 1. Its port traces on the ECO revision are therefore compared with those of the frozen base RTL, and a saturating workload is compared with the model of the ECO revision.
 
 The ECO is a script on the frozen routed slice database, with the RTL change as a patch applied to a copy. The clock tree, the outlines and the pins stay as they are, and at most 300 cells are added or moved per slice. The placement density beside the combine and sweep logic is kept low enough to take the added cells. Both revisions are signed off at both levels with the same targets.
+
+The script takes the patched slice's synthesized netlist into the routed database in these steps:
+
+1. The patched netlist gets the base's scan flops and chain order, its clock gates the names of the base gates that clock the same registers, and the record buffer the base's write data.
+2. The router's netlist update gives registers, macros and ports the patched netlist's signals and keeps every cell that still serves.
+3. The inverter at the root of each write-data tree of the record's sum and count becomes a NAND with the field's inverted saturation, so the trees stay as they are.
+4. The two new clock gates, which hold the key-state bits 38 to 56 when a hit writes back the word that they hold, take their clock two levels above their registers' leaf, so that they add no skew at the leaves.
+5. New flops follow the nearest base flop in its chain. New cells go to the nearest free sites, and the change is routed, timed on extracted wires and repaired. A router marker fails the stage.
+6. The base fillers come back where they still fit, under their own names.
+
+The top of the ECO revision is the base top's routed layout around the ECO slice, so only its GDS and its timing views are built again.
 
 Any restructuring during closure keeps the slice ports cycle-exact with the RTL frozen at the start of closure. A comparison of the port traces of both over the sustained workload shows it.
 

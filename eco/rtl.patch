@@ -39,7 +39,7 @@
  endmodule
 --- a/rtl/slice_step_datapath.sv
 +++ b/rtl/slice_step_datapath.sv
-@@ -5,13 +5,17 @@
+@@ -5,13 +5,19 @@
    input  logic         hit_open,
    input  logic [57:0]  key_state,
    input  logic [55:0]  totals,
@@ -52,12 +52,14 @@
    output logic [15:0]  record_count,
    output logic [15:0]  record_maximum,
 +  output logic         record_overflow,
++  output logic         sum_high,
++  output logic         count_over,
    output logic [55:0]  totals_next,
 +  output logic [7:0]   mask_next,
    output logic [57:0]  key_state_next,
    output logic         rebuild,
    output logic [3:0]   age_next,
-@@ -22,6 +26,7 @@
+@@ -22,6 +28,7 @@
    logic [37:0] tag;
    logic [2:0]  depth;
    logic [15:0] back_maximum;
@@ -65,21 +67,18 @@
    logic [35:0] totals_sum;
    logic [19:0] totals_count;
    logic [31:0] closing_sum;
-@@ -29,6 +34,13 @@
+@@ -29,6 +36,10 @@
    logic [15:0] closing_maximum;
    logic [31:0] oldest_sum;
    logic [15:0] oldest_count;
 +  logic [31:0] window_sum;
 +  logic [15:0] window_count;
-+  logic        sum_carry;
 +  logic        count_carry;
-+  logic        sum_over;
-+  logic        count_over;
 +  logic [2:0]  oldest_bank;
    logic [15:0] front_top;
    logic [15:0] older_maximum;
    logic [2:0]  depth_next;
-@@ -39,6 +51,7 @@
+@@ -39,6 +50,7 @@
    assign tag = key_state[37:0];
    assign depth = key_state[40:38];
    assign back_maximum = key_state[56:41];
@@ -87,20 +86,20 @@
    assign totals_sum = totals[35:0];
    assign totals_count = totals[55:36];
    assign closing_sum = closing[31:0];
-@@ -47,9 +60,17 @@
+@@ -47,9 +59,17 @@
    assign oldest_sum = oldest[31:0];
    assign oldest_count = oldest[47:32];
  
 -  // window record
 -  assign record_sum = totals_sum[31:0] + closing_sum;
 -  assign record_count = totals_count[15:0] + closing_count;
-+  // window record, each field at its largest value when the window's total does not fit
-+  assign {sum_carry, window_sum} = {1'b0, totals_sum[31:0]} + {1'b0, closing_sum};
++  // window record; a field that does not fit is set to its largest value behind E4
++  assign window_sum = totals_sum[31:0] + closing_sum;
 +  assign {count_carry, window_count} = {1'b0, totals_count[15:0]} + {1'b0, closing_count};
-+  assign sum_over = sum_carry || totals_sum[35:32] != 4'd0;
++  assign sum_high = totals_sum[35:32] != 4'd0;
 +  assign count_over = count_carry || totals_count[19:16] != 4'd0;
-+  assign record_sum = window_sum | {32{sum_over}};
-+  assign record_count = window_count | {16{count_over}};
++  assign record_sum = window_sum;
++  assign record_count = window_count;
 +
 +  // The sum needs no term of its own, because a window sum past 32 bits takes more than 65,535
 +  // events, and a pane's flag or the count has then set the bit already.
@@ -108,7 +107,7 @@
  
    always_comb begin
      case (depth)
-@@ -72,6 +93,17 @@
+@@ -72,6 +92,17 @@
    assign count_next = totals_count + {4'd0, closing_count} - {4'd0, oldest_count};
    assign totals_next = {count_next, sum_next};
  
@@ -159,7 +158,7 @@
    logic         tag_equal;
    logic         hit;
    logic         allocate;
-@@ -163,12 +167,16 @@
+@@ -163,12 +167,24 @@
    logic         pane_take_previous;
    logic         pane_take_zero;
    logic [63:0]  combined;
@@ -171,12 +170,20 @@
    logic [15:0]  record_count;
    logic [15:0]  record_maximum;
 +  logic         record_overflow;
++  logic         record_sum_high;
++  logic         record_count_over;
++  logic         e4_record_sum_high;
++  logic [1:0]   e4_record_sum_tops;
++  logic         e4_record_count_over;
++  logic         record_sum_full;
++  logic         record_count_full;
++  logic [122:0] record_write_data;
    logic [55:0]  totals_next;
 +  logic [7:0]   mask_next;
    logic [57:0]  step_key_state;
    logic         rebuild;
    logic [3:0]   age_next;
-@@ -373,7 +381,7 @@
+@@ -373,7 +389,7 @@
      .read_enable (e1_kind == KIND_STEP),
      .write_enable(e4_totals_write),
      .address     (totals_address),
@@ -185,7 +192,7 @@
      .read_data   (totals_read_data)
    );
  
-@@ -400,7 +408,7 @@
+@@ -400,7 +416,7 @@
    );
  
    // E2 forwarding of writes two to four ahead
@@ -194,7 +201,7 @@
    assign e3_write_bank = e3_kind == KIND_STEP ? e3_bank + 3'd1 : e3_bank;
  
    slice_forward #(.WIDTH(64)) u_pane_forward (
-@@ -422,25 +430,29 @@
+@@ -422,25 +438,29 @@
      .data       (primary_forwarded)
    );
  
@@ -230,7 +237,7 @@
    // panes older than the key and totals not yet written read as zero, and with
    // W = 1 the oldest pane is the closing pane
    assign oldest_bank = e2_bank + 3'd1 - window[2:0];
-@@ -486,6 +498,7 @@
+@@ -486,6 +506,7 @@
      if (e2_kind == KIND_STEP) begin
        e3_age <= e2_age;
        e3_totals <= e2_age == 4'd0 ? 56'd0 : totals_read_data[55:0];
@@ -238,7 +245,7 @@
        e3_front <= {front_read_data_1[47:0], front_read_data_0};
        e3_older <= older_maxima;
        e3_oldest <= oldest_pane;
-@@ -508,36 +521,46 @@
+@@ -508,36 +529,48 @@
    assign pane_take_zero = e3_step_ahead && e4_pane_write;
  
    slice_pane_combine u_pane_combine (
@@ -299,6 +306,8 @@
 +    .record_count   (record_count),
 +    .record_maximum (record_maximum),
 +    .record_overflow(record_overflow),
++    .sum_high       (record_sum_high),
++    .count_over     (record_count_over),
 +    .totals_next    (totals_next),
 +    .mask_next      (mask_next),
 +    .key_state_next (step_key_state),
@@ -309,7 +318,7 @@
    );
  
    slice_front_rebuild u_front_rebuild (
-@@ -571,7 +594,7 @@
+@@ -571,7 +604,7 @@
      end else begin
        e4_kind <= e3_kind;
        e4_pane_write <= (e3_is_event && !miss) || step_live;
@@ -318,7 +327,7 @@
        e4_totals_write <= step_live;
        e4_record_valid <= (step_live && keep) || e3_is_marker;
        e4_record_release <= e3_is_step && !(e3_valid && keep);
-@@ -589,14 +612,25 @@
+@@ -589,15 +622,29 @@
    always_ff @(posedge clk) begin
      e4_slot <= e3_slot;
      e4_pane <= combined;
@@ -344,5 +353,32 @@
 -      e4_record <= {1'b0, 1'b0, e3_sequence, record_maximum, record_count, record_sum, e3_key_state[37:0], e3_slot};
 +      e4_record <= {1'b0, record_overflow, e3_sequence, record_maximum, record_count, record_sum, e3_key_state[37:0], e3_slot};
      end
++    e4_record_sum_high <= record_sum_high;
++    e4_record_sum_tops <= {e3_totals[31], e3_pane[31]};
++    e4_record_count_over <= record_count_over;
      e4_spill <= {e3_sequence, e3_value, e3_tag, e3_slot};
      e5_slot <= e4_slot;
+     e5_pane <= e4_pane_effective;
+@@ -609,12 +656,21 @@
+     e6_key_state <= e5_key_state;
+   end
+ 
++  // The record's sum and count take their largest value on the way into the record buffer, which
++  // keeps the test off the totals adder's path into E4. The sum's carry out comes from the top bits
++  // of both operands and of the sum, and an end marker (bit 122) takes neither.
++  assign record_sum_full = !e4_record[122] && (e4_record_sum_high || e4_record_sum_tops[1] && e4_record_sum_tops[0]
++                           || (e4_record_sum_tops[1] || e4_record_sum_tops[0]) && !e4_record[76]);
++  assign record_count_full = !e4_record[122] && e4_record_count_over;
++  assign record_write_data = {e4_record[122:93], e4_record[92:77] | {16{record_count_full}},
++                              e4_record[76:45] | {32{record_sum_full}}, e4_record[44:0]};
++
+   slice_record_buffer u_record_buffer (
+     .clk         (clk),
+     .reset       (reset),
+     .scan_en     (scan_en),
+     .write       (e4_record_valid),
+-    .write_data  (e4_record),
++    .write_data  (record_write_data),
+     .result_valid(result_valid),
+     .result_ready(result_ready),
+     .result_data (result_data),

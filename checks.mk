@@ -202,12 +202,14 @@ check-flat-timing-bad:
 # started at random, at the reset's minimum length of 16 cycles: the slice alone, and the whole
 # engine, whose slices' assertions wait for the reset that the top's reset tree brings them.
 RANDOM_SEEDS := 1 2 3 4
+RESET_SLICE_DESIGN ?= designs/swag_slice.json
+RESET_ENGINE_DESIGN ?= design.json
 check-reset-random:
 	@mkdir -p $(CHECKS)/reset_random
 	@status=0; \
 	for level in slice engine; do \
-	  if [ $$level = slice ]; then design=designs/swag_slice.json; module=swag_slice; \
-	  else design=design.json; module=swag; fi; \
+	  if [ $$level = slice ]; then design=$(RESET_SLICE_DESIGN); module=swag_slice; \
+	  else design=$(RESET_ENGINE_DESIGN); module=swag; fi; \
 	  list=$(CHECKS)/reset_random/$$level.f; \
 	  echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$list; \
 	  $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $$design >> $$list; \

@@ -100,3 +100,42 @@ eco-apart: $(ECO_SRC)/applied
 	  fi; \
 	done; \
 	exit $$status
+include eco/layout.mk
+include eco/engine.mk
+
+# Port traces of the ECO revision's routed netlists: the sustained workload, which never
+# saturates, against the frozen base RTL; the saturating engine workload checked by the engine
+# bench against the ECO model's records, which the base netlists must fail.
+ECO_TRACE := $(ECO_BUILD)/trace
+ECO_SATURATE := $(ECO_BUILD)/trace_saturate
+ECO_SATURATE_RUN = +test=saturate_workload +emit_ready_pct=70 +spill_ready_pct=70 +valid_pct=90 +seed=11 \
+	+cases=$(ECO_SRC)/tests/cases/engine/ +period_ns=1.176
+
+.PHONY: eco-trace eco-trace-saturate eco-trace-saturate-bad
+
+eco-trace: $(ECO_LAYOUT)/6_final.odb
+	$(MAKE) --no-print-directory trace-compare TRACE=$(ECO_TRACE) TRACE_SLICE_DB=$(ECO_LAYOUT)/6_final.odb
+
+eco-trace-saturate: $(ECO_LAYOUT)/6_final.odb $(ECO_SRC)/engine_cases
+	$(MAKE) --no-print-directory $(ECO_SATURATE)/eco/netlist/ports.trace TRACE=$(ECO_SATURATE)/eco \
+		TRACE_SLICE_DB=$(ECO_LAYOUT)/6_final.odb TRACE_RUN="$(ECO_SATURATE_RUN)"
+	grep -q 'BENCH PASS' $(ECO_SATURATE)/eco/netlist/bench.txt
+
+eco-trace-saturate-bad: $(ECO_SRC)/engine_cases
+	rm -f $(ECO_SATURATE)/base/netlist/bench.txt
+	-$(MAKE) --no-print-directory $(ECO_SATURATE)/base/netlist/ports.trace TRACE=$(ECO_SATURATE)/base \
+		TRACE_SLICE_DB=$(SLICE_BUILD)/6_final.odb TRACE_RUN="$(ECO_SATURATE_RUN)"
+	grep -q 'BENCH FAIL: [0-9]* errors' $(ECO_SATURATE)/base/netlist/bench.txt
+	@echo "eco-trace-saturate-bad: the base netlists fail the saturating workload as they must"
+
+# The project's own checks on the ECO revision: its routed slice in the base top, its synthesized
+# netlist for the reset checks, its RTL and descriptions for the engine's.
+ECO_CHECKS := $(ECO_BUILD)/checks
+.PHONY: eco-checks
+
+$(ECO_LAYOUT)/1_synth.v: $(ECO_SYNTH)/1_synth.v
+	cp $< $@
+
+eco-checks: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/1_synth.v $(ECO_SRC)/engine_cases
+	$(MAKE) --no-print-directory checks SLICE_BUILD=$(ECO_LAYOUT) TOP_SLICE_VIEWS=$(ECO_LAYOUT) CHECKS=$(ECO_CHECKS) \
+		RTL_FILES="$(ECO_RTL_FILES)" RESET_SLICE_DESIGN=$(ECO_DESIGN) RESET_ENGINE_DESIGN=$(ECO_ENGINE_DESIGN)

@@ -1,0 +1,60 @@
+# saturation ECO on the routed base slice: the patched netlist taken into the database, placed and
+# routed by the change alone, then its GDS and views
+
+ECO_LAYOUT := $(ECO_BUILD)/slice
+ECO_LAYOUT_ENV := $(SLICE_ENV) BUILD=$(ECO_LAYOUT) BASE_BUILD=$(SLICE_BUILD) ECO_HOOKS=$(ECO_HOOKS) \
+	CORNERS="$(CTS_CORNERS)" FILL_CELLS="$(FILL_CELLS)"
+
+.PHONY: eco-layout eco-views
+
+# the change repeats exactly at a fixed thread count
+ECO_LAYOUT_THREADS := 4
+$(ECO_LAYOUT)/%: THREADS = $(ECO_LAYOUT_THREADS)
+
+eco-layout: $(ECO_LAYOUT)/6_final.gds
+
+# the patched netlist with the base's clock gates, scan and record write data
+$(ECO_LAYOUT)/eco_gates.map: $(ECO_SYNTH)/1_synth.v $(SLICE_BUILD)/1_synth.v flow/slice/eco_gates.py
+	@mkdir -p $(ECO_LAYOUT)/logs
+	$(PYTHON) flow/slice/eco_gates.py $(SLICE_BUILD)/1_synth.v $(ECO_SYNTH)/1_synth.v > $@
+
+$(ECO_LAYOUT)/eco_netlist.stamp: FORCE $(ECO_LAYOUT)/eco_gates.map
+	@$(STAMP) $@ $(ECO_SYNTH)/1_synth.v $(ECO_LAYOUT)/eco_gates.map $(SLICE_BUILD)/3_place.chains \
+		flow/slice/eco_netlist.tcl flow/common/platform.tcl flow/common/scan.tcl
+
+$(ECO_LAYOUT)/eco_netlist.v: $(ECO_LAYOUT)/eco_netlist.stamp
+	env $(ECO_LAYOUT_ENV) ECO_NETLIST=$(ECO_SYNTH)/1_synth.v GATE_MAP=$(ECO_LAYOUT)/eco_gates.map \
+		BASE_CHAINS=$(SLICE_BUILD)/3_place.chains ECO_SCAN_NETLIST=$@ \
+		$(call PNR_RUN,flow/slice/eco_netlist.tcl,$(ECO_LAYOUT)/logs/eco_netlist.log)
+
+# the change on the final base database; any router violation fails the stage
+$(ECO_LAYOUT)/6_final.stamp: FORCE $(ECO_LAYOUT)/eco_netlist.v $(SLICE_BUILD)/6_final.odb
+	@$(STAMP) $@ $(ECO_LAYOUT)/eco_netlist.v $(SLICE_BUILD)/6_final.odb flow/slice/eco.tcl $(ECO_HOOKS) \
+		$(FINISH_TCL) $(SLICE_SDC) $(ECO_LAYOUT_ENV)
+
+$(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def &: $(ECO_LAYOUT)/6_final.stamp
+	@mkdir -p $(ECO_LAYOUT)/reports
+	env $(ECO_LAYOUT_ENV) ECO_SCAN_NETLIST=$(ECO_LAYOUT)/eco_netlist.v STAGE=6_final \
+		$(call PNR_RUN,flow/slice/eco.tcl,$(ECO_LAYOUT)/logs/6_final.log)
+	$(call draw,$(ECO_LAYOUT)/6_final)
+
+$(ECO_LAYOUT)/6_final_gds.stamp: FORCE $(ECO_LAYOUT)/6_final.def
+	@$(STAMP) $@ $(ECO_LAYOUT)/6_final.def $(SLICE_LEFS) $(CELL_GDS) flow/common/stream_gds.py
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final_gds.stamp
+	klayout -zz -rd def_file=$(ECO_LAYOUT)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+		-rd lefs="$(SLICE_LEFS)" -rd blocks="" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
+		-r flow/common/stream_gds.py > $(ECO_LAYOUT)/logs/6_final_gds.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/6_final_gds.log; exit 1; }
+	tail -1 $(ECO_LAYOUT)/logs/6_final_gds.log
+
+# the ECO slice as a block for the top, each corner in a session of its own
+ECO_SLICE_VIEWS := $(ECO_LAYOUT)/$(SLICE_TOP).lef $(foreach corner,SS TT FF,$(ECO_LAYOUT)/$(SLICE_TOP)_$(corner).lib)
+eco-views: $(ECO_SLICE_VIEWS)
+$(ECO_LAYOUT)/views.stamp: FORCE $(ECO_LAYOUT)/6_final.odb
+	@$(STAMP) $@ $(ECO_LAYOUT)/6_final.odb flow/slice/views.tcl flow/common/platform.tcl $(SLICE_SDC) $(SLICE_ENV)
+
+$(ECO_SLICE_VIEWS) &: $(ECO_LAYOUT)/views.stamp
+	for corner in SS TT FF; do \
+		env $(SLICE_ENV) BUILD=$(ECO_LAYOUT) CORNER=$$corner VIEW_STAGE=6_final \
+			$(call PNR_RUN,flow/slice/views.tcl,$(ECO_LAYOUT)/logs/views_$$corner.log) || exit 1; \
+	done

@@ -189,43 +189,64 @@ SIGNOFF_THREADS ?= 10
 signoff-slice: $(SLICE_BUILD)/6_final.gds $(SLICE_BUILD)/1_synth.v
 	signoff run signoff/swag_slice.toml -j $(SIGNOFF_THREADS) --out $(SLICE_BUILD)/signoff $(SLICE_SIGNOFF_FLAGS)
 
-# hand-off views of a level: GDS, LEF, Liberty per corner, final netlist, SPEF and the constraints
+# hand-off views of both revisions at both levels: GDS, LEF, Liberty and SPEF per corner, final
+# netlist and the constraints of each mode
 HANDOFF := build/handoff
 
-# each mode's constraints of a level, written by the timer: level, build folder, settings
+# each mode's constraints of a level, written by the timer: level, build folder, settings, output folder
 handoff_sdc = for mode in func shift; do \
-		env $(3) NETLIST_DB=$(2)/6_final.odb SDC=constraints/$(1)_$$mode.sdc SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
-			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(HANDOFF)/$(1)/sdc_$$mode.log) > /dev/null || exit 1; \
+		env $(3) NETLIST_DB=$(2)/6_final.odb SDC=constraints/$(1)_$$mode.sdc SDC_OUT=$(4)/$(1)_$$mode.sdc \
+			$(call PNR_RUN,flow/common/handoff_sdc.tcl,$(4)/sdc_$$mode.log) > /dev/null || exit 1; \
 	done
 .PHONY: handoff handoff-slice handoff-top
 handoff: handoff-slice handoff-top
 
+# the ECO's own files come in as prerequisites from its rules in eco/top.mk
 handoff-slice: $(SLICE_VIEWS) $(SLICE_BUILD)/6_final.gds
-	rm -rf $(HANDOFF)/swag_slice
-	mkdir -p $(HANDOFF)/swag_slice
-	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(SLICE_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/swag_slice/swag_slice.v \
-		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag_slice/netlist.log)
-	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/swag_slice/swag_slice.gds
-	cp $(SLICE_BUILD)/6_final.spef $(HANDOFF)/swag_slice/swag_slice.spef
-	cp $(SLICE_VIEWS) $(HANDOFF)/swag_slice/
-	$(call handoff_sdc,swag_slice,$(SLICE_BUILD),MACROS="$(SLICE_MACROS)" SLICE_LEF= SLICE_LIB=)
+	rm -rf $(HANDOFF)/base/swag_slice $(HANDOFF)/eco/swag_slice
+	mkdir -p $(HANDOFF)/base/swag_slice $(HANDOFF)/eco/swag_slice
 
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(SLICE_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/base/swag_slice/swag_slice.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/base/swag_slice/netlist.log)
+	cp $(SLICE_BUILD)/6_final.gds $(HANDOFF)/base/swag_slice/swag_slice.gds
+	cp $(SLICE_VIEWS) $(HANDOFF)/base/swag_slice/
+	env MACROS="$(SLICE_MACROS)" SLICE_LEF= NETLIST_DB=$(SLICE_BUILD)/6_final.odb SPEF_OUT=$(HANDOFF)/base/swag_slice/swag_slice \
+		$(call PNR_RUN,flow/common/handoff_spef.tcl,$(HANDOFF)/base/swag_slice/spef.log) > /dev/null
+	$(call handoff_sdc,swag_slice,$(SLICE_BUILD),MACROS="$(SLICE_MACROS)" SLICE_LEF= SLICE_LIB=,$(HANDOFF)/base/swag_slice)
+
+	env MACROS="$(SLICE_MACROS)" NETLIST_DB=$(ECO_TOP_SLICE_VIEWS)/6_final.odb NETLIST_OUT=$(HANDOFF)/eco/swag_slice/swag_slice.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/eco/swag_slice/netlist.log)
+	cp $(ECO_TOP_SLICE_GDS) $(HANDOFF)/eco/swag_slice/swag_slice.gds
+	cp $(ECO_TOP_SLICE_LEF) $(ECO_TOP_SLICE_LIBS) $(HANDOFF)/eco/swag_slice/
+	env MACROS="$(SLICE_MACROS)" SLICE_LEF= NETLIST_DB=$(ECO_TOP_SLICE_VIEWS)/6_final.odb SPEF_OUT=$(HANDOFF)/eco/swag_slice/swag_slice \
+		$(call PNR_RUN,flow/common/handoff_spef.tcl,$(HANDOFF)/eco/swag_slice/spef.log) > /dev/null
+	$(call handoff_sdc,swag_slice,$(ECO_TOP_SLICE_VIEWS),MACROS="$(SLICE_MACROS)" SLICE_LEF= SLICE_LIB=,$(HANDOFF)/eco/swag_slice)
+
+# The ECO top is the base top's routed layout around the ECO slice, so its netlist and parasitics
+# are the base top's files, and only its GDS, its views and its constraints are its own.
 handoff-top: $(TOP_VIEWS) $(TOP_BUILD)/6_final.gds
-	rm -rf $(HANDOFF)/swag
-	mkdir -p $(HANDOFF)/swag
-	env MACROS= NETLIST_DB=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/swag/swag.v \
-		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/swag/netlist.log)
-	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/swag/swag.gds
-	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/swag/swag.spef
-	cp $(TOP_VIEWS) $(HANDOFF)/swag/
-	$(call handoff_sdc,swag,$(TOP_BUILD),MACROS= SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB))
+	rm -rf $(HANDOFF)/base/swag $(HANDOFF)/eco/swag
+	mkdir -p $(HANDOFF)/base/swag $(HANDOFF)/eco/swag
 
-# every level from synthesis to GDS and its whole sign-off run, then the project's own checks;
-# each step runs even after a miss, so one pass shows them all
+	env MACROS= NETLIST_DB=$(TOP_BUILD)/6_final.odb NETLIST_OUT=$(HANDOFF)/base/swag/swag.v \
+		$(call PNR_RUN,flow/common/netlist.tcl,$(HANDOFF)/base/swag/netlist.log)
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/base/swag/swag.gds
+	cp $(TOP_VIEWS) $(HANDOFF)/base/swag/
+	env MACROS= SLICE_LEF=$(TOP_SLICE_LEF) NETLIST_DB=$(TOP_BUILD)/6_final.odb SPEF_OUT=$(HANDOFF)/base/swag/swag \
+		$(call PNR_RUN,flow/common/handoff_spef.tcl,$(HANDOFF)/base/swag/spef.log) > /dev/null
+	$(call handoff_sdc,swag,$(TOP_BUILD),MACROS= SLICE_LEF=$(TOP_SLICE_LEF) SLICE_LIB=$(TOP_SLICE_LIB),$(HANDOFF)/base/swag)
+
+	cp $(HANDOFF)/base/swag/swag.v $(foreach corner,SS TT FF,$(HANDOFF)/base/swag/swag_$(corner).spef) $(HANDOFF)/eco/swag/
+	cp $(ECO_TOP_BUILD)/6_final.gds $(HANDOFF)/eco/swag/swag.gds
+	cp $(ECO_TOP_VIEWS) $(HANDOFF)/eco/swag/
+	$(call handoff_sdc,swag,$(TOP_BUILD),MACROS= SLICE_LEF=$(ECO_TOP_SLICE_LEF) SLICE_LIB=$(ECO_TOP_SLICE_VIEWS)/swag_slice_SS.lib,$(HANDOFF)/eco/swag)
+
+# both revisions, every level from synthesis to GDS and its whole sign-off run, then the
+# project's own checks; each step runs even after a miss, so one pass shows them all
 .PHONY: signoff
 signoff:
 	@status=0; \
-	for step in signoff-slice signoff-top checks; do \
+	for step in signoff-slice signoff-top checks eco signoff-eco-slice signoff-eco-top eco-checks; do \
 	  $(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	exit $$status
@@ -236,3 +257,4 @@ include tests/slice_proofs.mk
 include tests/engine_proofs.mk
 include eco/eco.mk
 include ci.mk
+include eco/top.mk

@@ -17,9 +17,9 @@ SPEF               parasitics of the top and of the slice, per corner
 SDC                the functional and the shift-mode constraints of the top
 =================  =====================================================================
 
-``make handoff`` gathers these views of both levels in ``build/handoff/``. The engine's abstract and its Liberty at SS, TT and FF are written from the routed top with its extracted parasitics, each corner in a session of its own with the slices' views of the same corner, and from constraints without the port drivers, so that the chip's own drivers count once (``make views-top``). The slice's views are written the same way from the routed slice (``make views-slice``), and the top's floorplan and placement use them; in CI they come from the placed slice with estimated parasitics. All rest on the typical-only SRAM views, so every figure taken from them is an estimate. The constraints of each mode are written by the timer from the routed database once the tree is built, so that the port budgets stand as plain delays with their reference pins resolved and the files source nothing of a tool installation.
+``make handoff`` gathers these views of both revisions at both levels in ``build/handoff/`` (see Revisions). The engine's abstract and its Liberty at SS, TT and FF are written from the routed top with its extracted parasitics, each corner in a session of its own with the slices' views of the same corner, and from constraints without the port drivers, so that the chip's own drivers count once (``make views-top``). The slice's views are written the same way from the routed slice (``make views-slice``), and the top's floorplan and placement use them; in CI they come from the placed slice with estimated parasitics. All rest on the typical-only SRAM views, so every figure taken from them is an estimate. The constraints of each mode are written by the timer from the routed database once the tree is built, so that the port budgets stand as plain delays with their reference pins resolved and the files source nothing of a tool installation.
 
-Two revisions are delivered, the base and the ECO, each with its own set of views. They have the same outline, pins and clock tree.
+The PDK gives one set of extraction rules, a single model with no temperature term, and the sign-off command times every corner with it. Each corner's SPEF is extracted from that model in an extraction of its own, so the three files of a level hold the same resistances and capacitances, and the corners differ only in the Liberty of the cells and blocks. No RC corner is derived from it by scaling.
 
 Clock
 -----
@@ -84,9 +84,68 @@ The host's view
 
 Records leave in frames, one per pane close, each ended by a beat with ``tlast`` high. A host groups records by their sequence number, not by frame, since a key that lagged behind the sweeps can send its records for a later close before the ``tlast`` beat of the earlier one (Interface, section Emit framing). A close with no live key still gives a ``tlast`` beat, with ``tkeep`` all zeros.
 
-The base revision wraps the window sum modulo 2^32 and the count modulo 2^16, as today's host library expects, and always sends the overflow bit as 0. The ECO revision saturates pane sums and counts and sets the overflow bit when a pane of the window saturated or the window's sum or count does not fit its field. Both revisions are delivered, and the host library must read the overflow bit only with the ECO revision.
-
 Tag misses, late and early events leave on the spill port with their reason. Spill records of one slice keep the order of their events, and there is no order between slices.
+
+Revisions
+---------
+
+Two revisions of the engine are delivered. The base revision wraps pane sums and counts, as today's host library expects. The ECO revision saturates them and reports the loss in the record's overflow bit. The ECO changes only the slice's logic and is made on the frozen routed slice, so both revisions have the same outlines, pins and clock tree at both levels, and the top's own layout is the same in both.
+
+Views by revision
+~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes one folder per revision and level under ``build/handoff/``:
+
+=====================  ==========================================================================
+Folder                 Views of
+=====================  ==========================================================================
+``base/swag_slice``    the routed base slice
+``base/swag``          the routed base top, timed with the base slice's views
+``eco/swag_slice``     the ECO slice, made by the ECO script on the routed base slice
+``eco/swag``           the base top's layout around the ECO slice, as in the table below
+=====================  ==========================================================================
+
+Every folder holds the same set of files, named after its level (``swag_slice`` or ``swag`` in place of ``LEVEL``):
+
+=======================================================  ================================
+File                                                     View
+=======================================================  ================================
+``LEVEL.gds``                                            layout
+``LEVEL.lef``                                            abstract
+``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``     timing model per corner
+``LEVEL.v``                                              final netlist, without tap cells
+``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``  parasitics per corner
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``                  constraints per mode
+=======================================================  ================================
+
+The top of the ECO revision is not laid out again. Its views are made from the base top's routed database as follows (``make eco-top-layout`` builds the GDS and the block views in ``build/eco/top``):
+
+=======  ==========================================================================================
+View     Source in the ECO revision
+=======  ==========================================================================================
+GDS      the base top's routed DEF, streamed with the ECO slice's GDS in place of the base slice's
+LEF      the base top's routed database, with the ECO slice's abstract
+Liberty  the base top's routed database and parasitics, with the ECO slice's timing model of the
+         same corner
+netlist  the base top's netlist, unchanged
+SPEF     the base top's parasitics, unchanged, since none of the top's own wires moved
+SDC      the base top's routed database, with the ECO slice's slow timing model
+=======  ==========================================================================================
+
+The overflow bit
+~~~~~~~~~~~~~~~~
+
+Nothing at the ports tells the revisions apart, so the host library must know which revision it reads. In the base revision the overflow bit (record bit 124) is always 0, and the window's sum and count wrap modulo 2^32 and 2^16. In the ECO revision they never wrap. While the overflow bit is 0 they are exact. When it is 1, a pane of the window saturated or the window's sum or count did not fit its field, and both are then lower bounds of the true values. The maximum is exact in both revisions. Interface, section Saturation in the ECO revision, gives when the bit is set and when it clears. The host library must read the overflow bit only with the ECO revision.
+
+Open for the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision is not signed off at either level. These items are open:
+
+- The ECO slice's layout on the frozen routed slice, and its whole sign-off run.
+- The ECO top's whole sign-off run. Its frozen check stops, because the top's layout is unchanged and so equals its own start.
+- The ECO folders of the hand-off, which have not been built from an ECO slice.
+- Flat timing, the clock insertion and skew check and the scan shift simulation on the ECO revision.
 
 Open items
 ----------
@@ -107,5 +166,5 @@ Row                           Figure and cause
 Beyond the list, these items are open:
 
 - The netlist freeze, which waits for a clean rebuild that passes every check.
-- The ECO revision's RTL and tests stand as patches in ``eco/`` and pass the slice bench (run record ECO RTL 1). Its layout stage on the frozen slice, its sign-off configurations at both levels and its hand-off views are not built, so only base views are delivered.
+- The ECO revision's RTL and tests stand as patches in ``eco/`` and pass the slice bench (run record ECO RTL 1). The rest of it is listed under Revisions.
 - The port traces of the routed base netlists and of the current RTL match the frozen RTL over the sustained workload (run record Trace comparison 1).

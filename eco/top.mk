@@ -62,3 +62,20 @@ signoff-eco-slice: $(ECO_LAYOUT)/6_final.gds $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/a
 
 signoff-eco-top: $(ECO_TOP_BUILD)/6_final.gds $(ECO_SLICE_VIEWS) $(ECO_SRC)/engine_cases
 	signoff run signoff/swag_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_TOP_BUILD)/signoff $(ECO_TOP_SIGNOFF_FLAGS)
+
+# The ECO top's own layout against the base top's, in place of the frozen check that sign-off
+# refuses when the layout is its own start: the top cell's own shapes and its placements.
+TOP_LAYOUT_DIFF := $(PYTHON_EXE) scripts/checks/top_layout_diff.py
+.PHONY: eco-top-frozen eco-top-frozen-bad
+
+eco-top-frozen: $(ECO_TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
+	$(TOP_LAYOUT_DIFF) $(TOP_BUILD)/6_final.gds $(ECO_TOP_BUILD)/6_final.gds --top swag | tee $(ECO_TOP_BUILD)/frozen.txt
+
+# two small layouts whose top cells differ by one box grown one grid step
+eco-top-frozen-bad:
+	mkdir -p $(ECO_TOP_BUILD)/frozen_bad
+	$(PYTHON_EXE) scripts/checks/top_layout_pair.py $(ECO_TOP_BUILD)/frozen_bad
+	! $(TOP_LAYOUT_DIFF) $(ECO_TOP_BUILD)/frozen_bad/same.gds $(ECO_TOP_BUILD)/frozen_bad/moved.gds --top swag \
+		> $(ECO_TOP_BUILD)/frozen_bad/result.txt
+	grep -q '^MISS  layer 1/0: 1 differing polygons' $(ECO_TOP_BUILD)/frozen_bad/result.txt
+	@echo "eco-top-frozen-bad: a box grown by one step fails as it must"

@@ -122,7 +122,7 @@ eco-trace-saturate: $(ECO_LAYOUT)/6_final.odb $(ECO_SRC)/engine_cases
 	grep -q 'BENCH PASS' $(ECO_SATURATE)/eco/netlist/bench.txt
 
 eco-trace-saturate-bad: $(ECO_SRC)/engine_cases
-	rm -f $(ECO_SATURATE)/base/netlist/bench.txt
+	rm -f $(ECO_SATURATE)/base/netlist/bench.txt $(ECO_SATURATE)/base/netlist/ports.trace
 	-$(MAKE) --no-print-directory $(ECO_SATURATE)/base/netlist/ports.trace TRACE=$(ECO_SATURATE)/base \
 		TRACE_SLICE_DB=$(SLICE_BUILD)/6_final.odb TRACE_RUN="$(ECO_SATURATE_RUN)"
 	grep -q 'BENCH FAIL: [0-9]* errors' $(ECO_SATURATE)/base/netlist/bench.txt

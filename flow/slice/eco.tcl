@@ -232,22 +232,73 @@ foreach inst [new_cells $block $base] {
     puts "eco: clock gate [$inst getName] takes [$net getName], $level levels above [$leaf getName], for $count registers"
 }
 
+# New flops on the free clock go to the nearest leaf of its tree. The update may hang one on a net
+# of the tree that still feeds buffers, whose clock comes about 100 ps early.
+proc feeds_clock_cells {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
+    set net [output_net $inst Y]
+    if {![feeds_clock_cells $net]} { lappend leaves $inst $net }
+}
+foreach inst [new_cells $block $base] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    if {![string match clknet_*_clk [$net getName]] || ![feeds_clock_cells $net]} continue
+    lassign [$inst getLocation] x y
+    set nearest ""
+    set best 0
+    foreach {buffer leaf} $leaves {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    $clock_pin disconnect
+    $clock_pin connect $nearest
+    puts "eco: [$inst getName] clocked from leaf [$nearest getName] in place of [$net getName]"
+}
+
 # new flops into the nearest chain position
-# Each new flop leaves the place the netlist gave it in its chain and follows the nearest base flop.
+# Each new flop leaves the place that the netlist gave it in its chain and follows the nearest base
+# flop. A link of a chain may run through the buffers of hold repair, which move with it.
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $iterm
+        } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [llength [scan_loads [output_net $inst Y]]]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+proc move_scan_loads {from to} {
+    foreach iterm [scan_loads $from] {
+        $iterm disconnect
+        $iterm connect $to
+    }
+    foreach bterm [$from getBTerms] {
+        $bterm disconnect
+        $bterm connect $to
+    }
+}
 foreach inst [new_cells $block $base] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set scan_input [$inst findITerm SI]
     set from [$scan_input getNet]
     set to [output_net $inst QN]
-    foreach iterm [$to getITerms] {
-        if {[[$iterm getMTerm] getName] ne "SI"} continue
-        $iterm disconnect
-        $iterm connect $from
-    }
-    foreach bterm [$to getBTerms] {
-        $bterm disconnect
-        $bterm connect $from
-    }
+    move_scan_loads $to $from
     lassign [$inst getLocation] x y
     set nearest ""
     set best 0
@@ -260,15 +311,7 @@ foreach inst [new_cells $block $base] {
         }
     }
     set after [output_net $nearest QN]
-    foreach iterm [$after getITerms] {
-        if {[[$iterm getMTerm] getName] ne "SI"} continue
-        $iterm disconnect
-        $iterm connect $to
-    }
-    foreach bterm [$after getBTerms] {
-        $bterm disconnect
-        $bterm connect $to
-    }
+    move_scan_loads $after $to
     $scan_input disconnect
     $scan_input connect $after
     lappend base_flops $inst
@@ -419,7 +462,22 @@ puts "eco: cells $counts"
 write_db $::env(BUILD)/6_final.odb
 write_def $::env(BUILD)/6_final.def
 
-# scan chains as stitched, from each scan input
+# scan chains as stitched, from each scan input, through the buffers and inverter pairs that
+# repair put in
+proc scan_successor {net {inverted 0} {depth 0}} {
+    if {$depth > 4} { return "" }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && !$inverted} { return $inst }
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set next [scan_successor [output_net $inst Y] [expr {$inverted ^ [string match INV* $master]}] [expr {$depth + 1}]]
+            if {$next ne ""} { return $next }
+        }
+    }
+    return ""
+}
 set out [open $::env(BUILD)/6_final.chains w]
 puts $out "# each chain from scan_in to scan_out, flops by their netlist names; every flop passes on"
 puts $out "# its QN, the inverse of what it holds"
@@ -427,10 +485,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     set names {}
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     while {1} {
-        set next ""
-        foreach iterm [$net getITerms] {
-            if {[[$iterm getMTerm] getName] eq "SI"} { set next [$iterm getInst] }
-        }
+        set next [scan_successor $net]
         if {$next eq ""} break
         lappend names [string map {\\ ""} [$next getName]]
         set net [output_net $next QN]

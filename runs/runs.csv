@@ -40,3 +40,5 @@ clean_rebuild_1_top,swag,signoff,7.5,0.0,9.2,0,0,11576.1
 top_eco_3,swag,6_final,6.2,0.0,15.1,,0,11573.4
 eco_layout_1,swag_slice,6_final,20.5,0.0,2.3,0,0,7994.8
 eco_slice_signoff_2,swag_slice,signoff,31.4,0.0,1.4,0,0,7994.8
+clean_rebuild_2_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
+clean_rebuild_2_top,swag,signoff,18.0,0.0,9.2,0,0,11573.4

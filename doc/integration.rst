@@ -165,6 +165,5 @@ Row                           Figure and cause
 
 Beyond the list, these items are open:
 
-- The netlist freeze, which waits for a clean rebuild that passes every check.
 - The ECO revision's RTL and tests stand as patches in ``eco/`` and pass the slice bench (run record ECO RTL 1). The rest of it is listed under Revisions.
 - The port traces of the routed base netlists and of the current RTL match the frozen RTL over the sustained workload (run record Trace comparison 1).

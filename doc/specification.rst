@@ -9,6 +9,8 @@ The ports, the record fields and the outcome of every request are specified in t
 
 The RTL is frozen at commit ef5b8f5 ("Reset the ingest buffer from the ingest's own reset and leave only the ready register on the reset pin"). From that commit on, an RTL change needs a reason from a run record, from the design review or from a failing test, and the slice ports keep the cycle behaviour of the frozen RTL (see ECO). One change has been made since, in simulation alone: every assertion waits for a reset of eight edges (design review, change 29), which leaves the synthesized netlists as they were.
 
+The base revision's netlists are frozen at commit a229a55, whose clean rebuild passes sign-off at both levels and every own check (run record Clean rebuild 2). The base layouts that ``make`` rebuilds from that commit are the start of the ECO. Later commits change no base RTL, constraint or layout script, and a synthesis rerun on them gives both netlists byte for byte.
+
 Function
 --------
 

@@ -43,3 +43,11 @@ top's figures that differ from Clean rebuild 1 differ as run record Top ECO 3 ex
 Not checked: the DEF and GDS of Clean rebuild 1 were on a machine that has since been replaced, so
 this run's layouts were compared with the recorded figures and the earlier run record only, not byte
 for byte.
+
+``make trace-compare`` on this run's layouts, copied into the working build folder, matches the
+RTL frozen at ``ef5b8f5``:
+
+.. code-block:: text
+
+   netlists build/swag/6_final.odb and build/swag_slice/6_final.odb against the RTL at ef5b8f5
+   TRACE MATCH 8768 cycles, 102 ports of 3561 bits, 16510 transfers on 19 handshakes compared

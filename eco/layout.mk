@@ -5,7 +5,7 @@ ECO_LAYOUT := $(ECO_BUILD)/slice
 ECO_LAYOUT_ENV := $(SLICE_ENV) BUILD=$(ECO_LAYOUT) BASE_BUILD=$(SLICE_BUILD) ECO_HOOKS=$(ECO_HOOKS) \
 	CORNERS="$(CTS_CORNERS)" FILL_CELLS="$(FILL_CELLS)"
 
-.PHONY: eco-layout eco-views
+.PHONY: eco-layout eco-views picture-eco
 
 # the change repeats exactly at a fixed thread count
 ECO_LAYOUT_THREADS := 4
@@ -58,3 +58,9 @@ $(ECO_SLICE_VIEWS) &: $(ECO_LAYOUT)/views.stamp
 		env $(SLICE_ENV) BUILD=$(ECO_LAYOUT) CORNER=$$corner VIEW_STAGE=6_final \
 			$(call PNR_RUN,flow/slice/views.tcl,$(ECO_LAYOUT)/logs/views_$$corner.log) || exit 1; \
 	done
+
+# the ECO slice for the documents, from the stage's own picture
+picture-eco: doc/images/swag_slice_eco_routed.png
+doc/images/swag_slice_eco_routed.png: $(ECO_LAYOUT)/6_final.odb
+	convert $(ECO_LAYOUT)/6_final.png -resize 480x480 -colors 64 -define png:exclude-chunks=date,time,bKGD \
+		-set comment "made by make picture-eco from the ECO slice" $@

@@ -122,7 +122,7 @@ Findings on the detailed slice
      - The ECO had no stored bit to tell a saturated pane from one whose count is exactly 65,535.
      - medium
      - The base revision reserves the state. With eight slices the tag is 38 bits, so key-state bit 57 holds the open pane's overflow, and the totals' eight reserved bits hold a mask of saturated panes, one per bank, set at the close and cleared when the pane leaves the window. The base writes them as zero.
-     - The base: every slice bench case compares the overflow bit with the model's 0, and every run passes (Slice sign-off 3: the frozen RTL). The ECO is not built, and its bench cases for saturation are not yet run.
+     - The base: every slice bench case compares the overflow bit with the model's 0, and every run passes (Slice sign-off 3: the frozen RTL). The ECO revision's slice and engine cases for saturation pass on its RTL and its routed netlists (run records ECO engine 1 and ECO layout 1).
    * - 20
      - Whether a new key was stored or spilled depended on how far the sweep had gone, since a slot due to be freed by a pending close was still valid until its step ran.
      - high
@@ -192,7 +192,7 @@ The cases below were found by runs of the RTL and its placement, and each change
      - The clean rebuild's top, whose hold was repaired to 15 ps before routing, came out with 100.1 ps of flat clock skew at SS against 100 ps. The central channel's registers arrived 50 to 60 ps sooner on extracted wires than on the global routes on which their branches were balanced.
      - medium
      - The ECO stage pads the branch of the earliest register with a tree buffer at its feed, on its own extraction, until its flat estimate meets 80 ps.
-     - Project clock check on the rebuilt top: 85.4 ps at SS, and flat timing passes (run record Top ECO 3). The whole sign-off run of that layout is not yet run.
+     - Project clock check on the rebuilt top: 85.4 ps at SS, and flat timing passes (run record Top ECO 3). The clean rebuild of that flow passes sign-off and reads 85.4 ps (run record Clean rebuild 2).
    * - 38
      - The sustained workload run four times over took 3.9937 events per cycle. Its keys hash unevenly, so two slices take 0.69 and 0.62 events per cycle against the half event a cycle of a sweep, and ingest stops in four of seven sweeps.
      - medium
@@ -202,7 +202,7 @@ The cases below were found by runs of the RTL and its placement, and each change
 Review of the ECO plan
 ----------------------
 
-The ECO plan (Specification, section ECO, and Interface, section Saturation in the ECO revision) was reviewed by a reviewer who had no part in it and read only the requirements, the specification and the interface chapter. The reviewer worked the cases through by hand and with a small model of the plan's rules (1,500 random runs over W = 1 to 8, clears, stale macro contents, tag misses and slot reuse, with no mismatch against the interface). The plan was then fixed as below. The ECO's RTL and its slice case have since been written and simulated (run record ECO RTL 1); its layout and sign-off are not yet run.
+The ECO plan (Specification, section ECO, and Interface, section Saturation in the ECO revision) was reviewed by a reviewer who had no part in it and read only the requirements, the specification and the interface chapter. The reviewer worked the cases through by hand and with a small model of the plan's rules (1,500 random runs over W = 1 to 8, clears, stale macro contents, tag misses and slot reuse, with no mismatch against the interface). The plan was then fixed as below. The ECO's RTL and its slice case have since been written and simulated (run record ECO RTL 1); its layout and sign-off are in run record ECO layout 1.
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - The plan gave about 110 gates with no derivation. Counted unit by unit, the four saturating fields alone need 96 OR cells, since the scan flops have no set input, and the change came to about 185 cells, more if the record buffer's constant bit-121 column had been removed by synthesis.
      - medium
      - The ECO section now gives the budget unit by unit, about 190 cells. A query of the frozen slice netlist shows the bit-121 column with its read select and the key-state bit-57 registers present, since synthesis keeps every register. The record's sum saturation, off the loop, is the first to rework if synthesis gives more.
-     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1). The ECO stage's count of cells added or moved against 300: not yet run.
+     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1), 137 and 22 with the record's fit behind E4. The ECO stage adds 292 cells and moves 73 by sign-off's count, 365 against 300: a miss, listed in the pending list (run record ECO layout 1).
    * - 31
      - "The other fields as read" in a hit's key-state write would write back a stale depth and back-stack maximum. W = 3, maxima 9, 1, 2, 3, 1: the step closing pane 1 leaves depth 1 and back-stack maximum 1 in E4, an event one cycle behind writes depth 2 and 0 from the macro read, and the record of close 3 carries 9 instead of 3.
      - medium
@@ -227,17 +227,17 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - The sum's carry out fanned out to 32 OR gates ahead of the result register, two more gate stages on the one single-cycle loop, with no slack given for it.
      - medium
      - The result register holds the sum as added and a sticky carry bit. The largest value replaces the sum on the E4 write data, outside the loop, and the flag comes from the count test alone. The loop gains one OR gate on the carry and a hold on the count.
-     - Sign-off's timing of the ECO slice at SS, with the loop's slack before and after the change in its run record (not yet run).
+     - Sign-off's slack group of the ECO slice passes with +31.4 ps at SS, and the loop's own path keeps +115.8 ps against +130.6 ps in the base (run record ECO layout 1).
    * - 33
      - Two terms of the plan could never change a result: the sum's carry in the pane flag (65,535 values of at most 65,535 stay below 2^32 - 1, so the count stops first), and the sum test in the record's overflow bit (with no pane flagged and at most 65,535 events, the sum fits). Mutants of them could not be killed.
      - low
      - Both terms are dropped, with the reason in the ECO section.
-     - Mutant check of the ECO slice bench (not yet run).
+     - Mutant check of the ECO slice bench in its sign-off run: pass, with the base's three survivors (run record ECO layout 1).
    * - 34
      - The new flops (the mask registers, and any register that the change adds) were not planned into scan.
      - low
      - They are scan flops, stitched into the nearest chain of the slice by the ECO script, and the scan shift simulation runs again on the ECO revision with the new chain lengths.
-     - Scan shift through every chain of the ECO revision (not yet run).
+     - Scan shift through every chain of the ECO revision, in the slice and through the top: 3,401 to 3,421 flops a chain, 256 of 256 bits out, none flipped (run record ECO layout 1).
    * - 35
      - The ECO table put the key-state write in E4, while the pipeline writes it in E5 with its data registered in E4.
      - low
@@ -247,4 +247,4 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - A testbench written from the interface chapter could not tell which revision it faces, the slice record's sum and count did not say that they saturate, no case saturated a pane sum (65,536 events of 65,535 stay below 2^32 - 1), and the plan did not say what the ECO revision's port traces are compared against.
      - low
      - The interface chapter names the revision as a build choice, which the benches and the model take as a setting, gives the slice record's fields as the engine's, and lists a case of 65,538 events of 65,535 and a window past 65,535 events. The sustained workload sends 32,768 events in all, so it never saturates, and its traces on the ECO revision are compared with the frozen base RTL.
-     - Model tests of the ECO revision (``tests/test_model.py``, the ``test_eco_*`` cases): 28 of 28 model tests pass by hand. ECO slice and engine bench cases and the trace comparison of the ECO revision (not yet run).
+     - Model tests of the ECO revision (``tests/test_model.py``, the ``test_eco_*`` cases): 28 of 28 model tests pass by hand. ECO slice and engine bench cases pass, and each revision fails the other's (run records ECO RTL 1 and ECO engine 1). The ECO revision's routed netlists match the frozen RTL over the sustained workload and the ECO model over a saturating one (run record ECO layout 1).

@@ -74,7 +74,7 @@ Findings on the plan
      - At the last slice the north strip carried the command lanes (about 280 wires), the result chain (131) and three slices' spill buses (390), about 800 wires against about 620 usable tracks in 20 um.
      - medium
      - The spill merge is a chain like the result merge, the top's late and early spills take the central channel, and the strips are 30 um.
-     - Congestion table of the top's global route (``make congestion-top``). On the first top placement the busiest strip cut carried 626 wires on 1,869 horizontal tracks (33.5%) with no overflow (run record Top placement on the placed slice). With the port registers at their pins the strips are at most 35% full (run record Top placement: queue fences, the central channel and port registers), and the latest placement leaves one track of overflow in the central channel (Top placement: the engine's long paths closed in the RTL). These rest on the slice's views and are estimates. The top's detailed route is not yet run.
+     - Congestion table of the top's global route (``make congestion-top``). On the first top placement the busiest strip cut carried 626 wires on 1,869 horizontal tracks (33.5%) with no overflow (run record Top placement on the placed slice). With the port registers at their pins the strips are at most 35% full (run record Top placement: queue fences, the central channel and port registers), and the latest placement leaves one track of overflow in the central channel (Top placement: the engine's long paths closed in the RTL). These rest on the slice's views and are estimates. The routed top passes sign-off's routing group (run record Clean rebuild 2).
    * - 13
      - Every macro has its pins on its west edge and a 115 um column holds only three pane banks, so about six macros would have landed on the south edge with their pins facing east or west.
      - medium

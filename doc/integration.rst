@@ -140,30 +140,20 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Open for the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is not signed off at either level. These items are open:
-
-- The ECO slice's layout on the frozen routed slice, and its whole sign-off run.
-- The ECO top's whole sign-off run. Its frozen check stops, because the top's layout is unchanged and so equals its own start.
-- The ECO folders of the hand-off, which have not been built from an ECO slice.
-- Flat timing, the clock insertion and skew check and the scan shift simulation on the ECO revision.
+The ECO revision is not signed off. Its slice passes every sign-off group but the goal of at most 300 cells added or moved (365, run record ECO layout 1), and every own check passes on it. Its top ECO_TOP_INTEGRATION. The top's frozen check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +1.4 ps.
 
 Open items
 ----------
 
-The design is not signed off. A clean rebuild from an empty build folder gives both levels' whole sign-off runs a pass (run record Clean rebuild 1): flat across both levels setup has +7.3 ps at SS and hold +6.1 ps at FF, and the insertion is 530.9 ps at SS, but the flat skew is 100.1 ps against 100 ps. The views in the hand-off are those of that rebuild. The sign-off pending list holds two rows of the project's own:
+The design is not signed off. The base revision passes sign-off at both levels and every own check from a clean rebuild at commit ``a229a55`` (run record Clean rebuild 2): flat across both levels setup has +6.2 ps at SS and hold +6.1 ps at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild and of the ECO stage on it. The sign-off pending list holds these rows:
 
-============================  ==================================================================================
-Row                           Figure and cause
-============================  ==================================================================================
-``clock_skew``                Flat skew 100.1 ps at SS. The central channel's registers arrive 50 to 60 ps sooner
-                              on extracted wires than on the global routes on which the branches are balanced.
-                              The ECO stage now pads the early branch on extracted wires (85.4 ps, run record
-                              Top ECO 3), without a whole sign-off run yet.
-``engine_throughput_long``    The sustained workload four times over takes 3.9937 events per cycle. Keys that
-                              hash unevenly give two slices more events than a sweep takes.
-============================  ==================================================================================
+=================================================  ==================================================================================
+Row                                                Figure and cause
+=================================================  ==================================================================================
+``engine_throughput_long``                         The sustained workload four times over takes 3.9937 events per cycle. Keys that
+                                                   hash unevenly give two slices more events than a sweep takes.
+``swag_slice_eco:goals:eco_cells_added_or_moved``  365 cells added or moved per slice against 300 (see Revisions).
+``swag_eco:frozen``                                The sign-off command's frozen check refuses a layout that is its own start.
+=================================================  ==================================================================================
 
-Beyond the list, these items are open:
-
-- The ECO revision's RTL and tests stand as patches in ``eco/`` and pass the slice bench (run record ECO RTL 1). The rest of it is listed under Revisions.
-- The port traces of the routed base netlists and of the current RTL match the frozen RTL over the sustained workload (run record Trace comparison 1).
+Beyond the list, the release bars (``signoff run --release``) have not been run, and the two revisions have not been rebuilt together by one ``make signoff`` from a clean clone.

@@ -140,7 +140,7 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Open for the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is not signed off. Its slice passes every sign-off group but the goal of at most 300 cells added or moved (365, run record ECO layout 1), and every own check passes on it. Its top ECO_TOP_INTEGRATION. The top's frozen check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +1.4 ps.
+The ECO revision is not signed off. Its slice passes every sign-off group but the goal of at most 300 cells added or moved (365, run record ECO layout 1), and every own check passes on it. Its top passes 28 sign-off groups with the base top's setup and hold slack and is open on two items only (run record ECO top sign-off 1). The top's frozen check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +1.4 ps.
 
 Open items
 ----------

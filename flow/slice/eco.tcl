@@ -20,6 +20,20 @@ proc register_instance {block name} {
     if {$inst eq "NULL"} { error "eco: no register $name" }
     return $inst
 }
+# the instance nearest to a point, within reach, or "" if none is
+proc nearest_instance {candidates x y {reach 1e300}} {
+    set nearest ""
+    set best $reach
+    foreach candidate $candidates {
+        lassign [$candidate getLocation] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$distance < $best} {
+            set nearest $candidate
+            set best $distance
+        }
+    }
+    return $nearest
+}
 proc output_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] eq "NULL"} { $iterm connect [odb::dbNet_create [$inst getBlock] "[$inst getName]_$pin"] }
@@ -92,16 +106,7 @@ foreach inst [new_cells $block $base] {
     set master [[$inst getMaster] getName]
     if {![string match TIE* $master]} continue
     lassign [$inst getLocation] x y
-    set nearest ""
-    set best $tie_reach
-    foreach tie [expr {[dict exists $ties $master] ? [dict get $ties $master] : {}}] {
-        lassign [$tie getLocation] tx ty
-        set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-        if {$distance < $best} {
-            set nearest $tie
-            set best $distance
-        }
-    }
+    set nearest [nearest_instance [expr {[dict exists $ties $master] ? [dict get $ties $master] : {}}] $x $y $tie_reach]
     if {$nearest eq ""} {
         dict lappend ties $master $inst
         continue
@@ -242,9 +247,7 @@ proc feeds_clock_cells {net} {
 }
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_clk [$inst getName]]} continue
-    set net [output_net $inst Y]
-    if {![feeds_clock_cells $net]} { lappend leaves $inst $net }
+    if {[string match clkbuf_leaf_*_clk [$inst getName]] && ![feeds_clock_cells [output_net $inst Y]]} { lappend leaves $inst }
 }
 foreach inst [new_cells $block $base] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -252,16 +255,7 @@ foreach inst [new_cells $block $base] {
     set net [$clock_pin getNet]
     if {![string match clknet_*_clk [$net getName]] || ![feeds_clock_cells $net]} continue
     lassign [$inst getLocation] x y
-    set nearest ""
-    set best 0
-    foreach {buffer leaf} $leaves {
-        lassign [$buffer getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $leaf
-            set best $distance
-        }
-    }
+    set nearest [output_net [nearest_instance $leaves $x $y] Y]
     $clock_pin disconnect
     $clock_pin connect $nearest
     puts "eco: [$inst getName] clocked from leaf [$nearest getName] in place of [$net getName]"
@@ -300,17 +294,7 @@ foreach inst [new_cells $block $base] {
     set to [output_net $inst QN]
     move_scan_loads $to $from
     lassign [$inst getLocation] x y
-    set nearest ""
-    set best 0
-    foreach flop $base_flops {
-        lassign [$flop getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $flop
-            set best $distance
-        }
-    }
-    set after [output_net $nearest QN]
+    set after [output_net [nearest_instance $base_flops $x $y] QN]
     move_scan_loads $after $to
     $scan_input disconnect
     $scan_input connect $after
@@ -320,11 +304,14 @@ foreach inst [new_cells $block $base] {
 # New cells go to the nearest free sites before the router places them, so that it has no base
 # cell to push aside. Fillers count as free.
 proc occupied_rows {block} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set rows {}
     foreach inst [$block getInsts] {
         if {[is_fill $inst] || ![$inst isPlaced]} continue
         set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            dict lappend rows $y [list [$box xMin] [$box xMax]]
+        }
     }
     return $rows
 }
@@ -393,14 +380,7 @@ if {[dict get $said violations] > 0 || [dict get $said overflow] > 0} {
 }
 
 # fill: base fillers where they still fit, under their own names, then the gaps
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set rows {}
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-        dict lappend rows $y [list [$box xMin] [$box xMax]]
-    }
-}
+set rows [occupied_rows $block]
 set restored 0
 foreach entry $base_fill {
     lassign $entry name master x y orient

@@ -122,10 +122,13 @@ $(SLICE_BUILD)/6_final_gds.stamp: FORCE $(SLICE_BUILD)/6_final.def
 	@$(STAMP) $@ $(SLICE_BUILD)/6_final.def $(SLICE_LEFS) $(CELL_GDS) flow/common/stream_gds.py
 
 $(SLICE_BUILD)/6_final.gds: $(SLICE_BUILD)/6_final_gds.stamp
-	klayout -zz -rd def_file=$(SLICE_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(SLICE_LEFS)" -rd blocks="" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
-		-r flow/common/stream_gds.py > $(SLICE_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(SLICE_BUILD)/logs/6_final_gds.log; exit 1; }
-	tail -1 $(SLICE_BUILD)/logs/6_final_gds.log
+	$(call stream_gds,$(SLICE_BUILD)/6_final.def,$(SLICE_LEFS),,$(SLICE_BUILD)/logs/6_final_gds.log)
+
+# the GDS of a level: DEF, LEF files, the blocks' GDS, log
+stream_gds = klayout -zz -rd def_file=$(1) -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
+		-rd lefs="$(2)" -rd blocks="$(3)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
+		-r flow/common/stream_gds.py > $(4) 2>&1 || { tail -5 $(4); exit 1; }; \
+	tail -1 $(4)
 
 # the placed slice for the documents, from the stage's own picture
 picture-slice: doc/images/swag_slice_placed.png

@@ -42,10 +42,7 @@ $(ECO_LAYOUT)/6_final_gds.stamp: FORCE $(ECO_LAYOUT)/6_final.def
 	@$(STAMP) $@ $(ECO_LAYOUT)/6_final.def $(SLICE_LEFS) $(CELL_GDS) flow/common/stream_gds.py
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final_gds.stamp
-	klayout -zz -rd def_file=$(ECO_LAYOUT)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(SLICE_LEFS)" -rd blocks="" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
-		-r flow/common/stream_gds.py > $(ECO_LAYOUT)/logs/6_final_gds.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/6_final_gds.log; exit 1; }
-	tail -1 $(ECO_LAYOUT)/logs/6_final_gds.log
+	$(call stream_gds,$(ECO_LAYOUT)/6_final.def,$(SLICE_LEFS),,$(ECO_LAYOUT)/logs/6_final_gds.log)
 
 # the ECO slice as a block for the top, each corner in a session of its own
 ECO_SLICE_VIEWS := $(ECO_LAYOUT)/$(SLICE_TOP).lef $(foreach corner,SS TT FF,$(ECO_LAYOUT)/$(SLICE_TOP)_$(corner).lib)

@@ -14,10 +14,7 @@ $(ECO_TOP_BUILD)/6_final_gds.stamp: FORCE $(TOP_BUILD)/6_final.def $(ECO_TOP_SLI
 
 $(ECO_TOP_BUILD)/6_final.gds: $(ECO_TOP_BUILD)/6_final_gds.stamp
 	mkdir -p $(ECO_TOP_BUILD)/logs
-	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(ECO_TOP_LEFS)" -rd blocks="$(ECO_TOP_SLICE_GDS)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
-		-r flow/common/stream_gds.py > $(ECO_TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(ECO_TOP_BUILD)/logs/6_final_gds.log; exit 1; }
-	tail -1 $(ECO_TOP_BUILD)/logs/6_final_gds.log
+	$(call stream_gds,$(TOP_BUILD)/6_final.def,$(ECO_TOP_LEFS),$(ECO_TOP_SLICE_GDS),$(ECO_TOP_BUILD)/logs/6_final_gds.log)
 
 # abstract and one timing view per corner, each corner in a session of its own
 ECO_TOP_VIEWS := $(ECO_TOP_BUILD)/swag.lef $(foreach corner,SS TT FF,$(ECO_TOP_BUILD)/swag_$(corner).lib)

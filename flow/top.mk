@@ -180,10 +180,7 @@ $(TOP_BUILD)/6_final_gds.stamp: FORCE $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS)
 	@$(STAMP) $@ $(TOP_BUILD)/6_final.def $(TOP_SLICE_GDS) $(TOP_LEFS) $(CELL_GDS) flow/common/stream_gds.py
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
-	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd out=$@ -rd tech=$(PLATFORM)/KLayout/asap7.lyt \
-		-rd lefs="$(TOP_LEFS)" -rd blocks="$(TOP_SLICE_GDS)" -rd layouts="$(CELL_GDS)" -rd allow_empty='fake(ram|regfile).*' \
-		-r flow/common/stream_gds.py > $(TOP_BUILD)/logs/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/logs/6_final_gds.log; exit 1; }
-	tail -1 $(TOP_BUILD)/logs/6_final_gds.log
+	$(call stream_gds,$(TOP_BUILD)/6_final.def,$(TOP_LEFS),$(TOP_SLICE_GDS),$(TOP_BUILD)/logs/6_final_gds.log)
 
 # the routed top as a block for the chip: its abstract and a timing view for each corner, each
 # corner in a session of its own

@@ -9,7 +9,8 @@ ECO_LAYOUT_ENV := $(SLICE_ENV) BUILD=$(ECO_LAYOUT) BASE_BUILD=$(SLICE_BUILD) ECO
 
 # the change repeats exactly at a fixed thread count
 ECO_LAYOUT_THREADS := 4
-$(ECO_LAYOUT)/%: THREADS = $(ECO_LAYOUT_THREADS)
+# private: the base stages that it needs keep their own thread count, which their stamps hold
+$(ECO_LAYOUT)/%: private THREADS = $(ECO_LAYOUT_THREADS)
 
 eco-layout: $(ECO_LAYOUT)/6_final.gds
 
@@ -29,7 +30,7 @@ $(ECO_LAYOUT)/eco_netlist.v: $(ECO_LAYOUT)/eco_netlist.stamp
 
 # the change on the final base database; any router violation fails the stage
 $(ECO_LAYOUT)/6_final.stamp: FORCE $(ECO_LAYOUT)/eco_netlist.v $(SLICE_BUILD)/6_final.odb
-	@$(STAMP) $@ $(ECO_LAYOUT)/eco_netlist.v $(SLICE_BUILD)/6_final.odb flow/slice/eco.tcl $(ECO_HOOKS) \
+	@$(STAMP) $@ $(ECO_LAYOUT)/eco_netlist.v $(SLICE_BUILD)/6_final.odb flow/slice/eco.tcl flow/slice/eco_polarity.tcl $(ECO_HOOKS) \
 		$(FINISH_TCL) $(SLICE_SDC) $(ECO_LAYOUT_ENV)
 
 $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/6_final.def &: $(ECO_LAYOUT)/6_final.stamp

@@ -47,16 +47,16 @@ swag_slice,wire_length_um,386000
 swag_slice_eco,bench_events_per_cycle,1
 swag_slice_eco,bench_sweep_cycles,284
 swag_slice_eco,bench_sweep_events_per_cycle,0.51
-swag_slice_eco,cell_area_um2,7994.8
+swag_slice_eco,cell_area_um2,7994.51
 swag_slice_eco,core_area_um2,20408.1
 swag_slice_eco,die_area_um2,21029.9
-swag_slice_eco,eco_cells_added_or_moved,365
+swag_slice_eco,eco_cells_added_or_moved,299
 swag_slice_eco,excepted_endpoints,0
 swag_slice_eco,exceptions,2
-swag_slice_eco,hold_slack_ns,0.001435
+swag_slice_eco,hold_slack_ns,0.004267
 swag_slice_eco,period_ns,1.176
-swag_slice_eco,power_mw,94.0356
-swag_slice_eco,setup_slack_ns,0.031351
+swag_slice_eco,power_mw,94.0396
+swag_slice_eco,setup_slack_ns,0.029263
 swag_slice_eco,synth_cells,32386
 swag_slice_eco,timed_endpoints,57542
-swag_slice_eco,wire_length_um,391103
+swag_slice_eco,wire_length_um,391494

@@ -42,12 +42,14 @@ proc output_net {inst pin} {
 
 # the base as it stands
 set base {}
+set base_orient {}
 set base_fill {}
 foreach inst [$block getInsts] {
     if {[is_fill $inst]} {
         lappend base_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
     } else {
         dict set base [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        dict set base_orient [$inst getName] [$inst getOrient]
     }
 }
 set base_flops {}
@@ -66,68 +68,45 @@ proc new_cells {block base} {
     return $cells
 }
 
-# An inverter behind a new gate that feeds nothing else is taken into the gate, as its complement.
-set complements {AND NAND NAND AND OR NOR NOR OR XOR XNOR XNOR XOR AO AOI AOI AO OA OAI OAI OA}
-set absorbed 0
-foreach inst [new_cells $block $base] {
-    if {![string match INVx* [[$inst getMaster] getName]]} continue
-    set input [output_net $inst A]
-    if {[llength [$input getITerms]] != 2 || [llength [$input getBTerms]]} continue
-    set driver [[net_driver $input] getInst]
-    if {[dict exists $base [$driver getName]]} continue
-    if {![regexp {^([A-Z]+?)([0-9]*)x[0-9a-z]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind inputs vt]} continue
-    if {![dict exists $complements $kind]} continue
-    set twin NULL
-    foreach drive {1 2 3} {
-        set twin [$db findMaster "[dict get $complements $kind]${inputs}x${drive}_ASAP7_75t_$vt"]
-        if {$twin ne "NULL"} break
+# rows: for each row, the spans that cells take; fillers count as free
+proc occupied_rows {block {only_base 0}} {
+    global base
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set rows {}
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst] || ![$inst isPlaced]} continue
+        if {$only_base && ![dict exists $base [$inst getName]]} continue
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+            dict lappend rows $y [list [$box xMin] [$box xMax]]
+        }
     }
-    if {$twin eq "NULL"} continue
-    set output [output_net $inst Y]
-    $driver swapMaster $twin
-    set driver_output [net_driver $input]
-    odb::dbInst_destroy $inst
-    $driver_output disconnect
-    $driver_output connect $output
-    odb::dbNet_destroy $input
-    incr absorbed
+    return $rows
 }
-puts "eco: $absorbed inverters taken into their gates"
-
-# New ties share the nearest tie of their kind within reach, so that the update adds few.
-set tie_reach [expr {15 * [$block getDbUnitsPerMicron]}]
-set ties {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match TIE* $master] && [dict exists $base [$inst getName]]} { dict lappend ties $master $inst }
-}
-set shared 0
-foreach inst [new_cells $block $base] {
-    set master [[$inst getMaster] getName]
-    if {![string match TIE* $master]} continue
-    lassign [$inst getLocation] x y
-    set nearest [nearest_instance [expr {[dict exists $ties $master] ? [dict get $ties $master] : {}}] $x $y $tie_reach]
-    if {$nearest eq ""} {
-        dict lappend ties $master $inst
-        continue
+proc span_free {rows row_segments y left right} {
+    set inside 0
+    foreach segment $row_segments {
+        lassign $segment row_y row_left row_right
+        if {$row_y == $y && $row_left <= $left && $right <= $row_right} { set inside 1 }
     }
-    set from [output_net $inst [expr {[string match TIEHI* $master] ? "H" : "L"}]]
-    set to [output_net $nearest [expr {[string match TIEHI* $master] ? "H" : "L"}]]
-    foreach iterm [$from getITerms] {
-        if {[$iterm getInst] eq $inst} continue
-        $iterm disconnect
-        $iterm connect $to
+    if {!$inside} { return 0 }
+    if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $left} { return 0 }
+        }
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $from
-    incr shared
+    return 1
 }
-puts "eco: $shared new ties share a nearby tie"
+set row_segments {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_segments [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+}
 
 # record saturation
-# Each write-data tree of the record buffer starts at an inverter behind its e4_record bit. That
-# inverter becomes a NAND with the inverted saturation of its field, so the trees stay as they are.
-# The sum's carry out comes from the top bits of both operands and of the sum.
+# Each write-data tree of the record buffer starts at an inverter behind its e4_record bit. The bit
+# is forced to one, when its field saturates, at that inverter or just ahead of it, so the trees stay
+# as they are. The sum's carry out comes from the top bits of both operands and of the sum.
 proc place_cell {inst inputs} {
     set xs 0
     set ys 0
@@ -181,27 +160,179 @@ for {set bit 45} {$bit <= 92} {incr bit} {
 set sum_bit [add_cell $block INVx1_ASAP7_75t_R eco_record_sum_top [list $sum_top]]
 set no_carry [add_cell $block MAJx2_ASAP7_75t_R eco_record_no_carry [list $totals_top $closing_top $sum_bit]]
 set sum_over [add_cell $block NAND2x1_ASAP7_75t_R eco_record_sum_over [list $sum_high $no_carry]]
-set sum_not_full [add_cell $block NAND2x1_ASAP7_75t_R eco_record_sum_not_full [list $marker $sum_over]]
+set sum_not_full [add_cell $block NAND2x2_ASAP7_75t_R eco_record_sum_not_full [list $marker $sum_over]]
 set count_bit [add_cell $block INVx1_ASAP7_75t_R eco_record_count_over [list $count_over]]
-set count_not_full [add_cell $block NAND2x1_ASAP7_75t_R eco_record_count_not_full [list $marker $count_bit]]
-# an inverter can't change master into a gate with one pin more, so a NAND of its name replaces it
+set count_not_full [add_cell $block NAND2x2_ASAP7_75t_R eco_record_count_not_full [list $marker $count_bit]]
+# Each bit saturates at its roots where every root can turn into a NAND in its own place, over free
+# sites to its right (a strong NAND for a strong inverter): an inverter can't change master into a
+# gate with one pin more, so a NAND of its name replaces it. Any other bit keeps its inverters as
+# they are, and one AND of the bit and its fit feeds them, so that one new cell serves the bit.
+set base_rows [occupied_rows $block 1]
+set taken $base_rows
+set by_bit {}
+foreach {bit inst} $roots { dict lappend by_bit $bit $inst }
 set write_roots {}
-foreach {bit inst} $roots {
-    regexp {INVx([0-9]+)} [[$inst getMaster] getName] -> drive
-    set master [expr {$drive >= 2 ? "NAND2x2_ASAP7_75t_R" : "NAND2x1_ASAP7_75t_R"}]
-    set name [$inst getName]
-    set location [$inst getLocation]
-    set input [output_net $inst A]
-    set output [output_net $inst Y]
-    odb::dbInst_destroy $inst
-    set gate [odb::dbInst_create $block [$db findMaster $master] $name]
-    [$gate findITerm A] connect $input
-    [$gate findITerm B] connect [expr {$bit <= 76 ? $sum_not_full : $count_not_full}]
-    [$gate findITerm Y] connect $output
-    $gate setLocation {*}$location
-    lappend write_roots $gate
+set root_home {}
+set fit_loads {}
+set gated_bits 0
+dict for {bit insts} $by_bit {
+    set fit [expr {$bit <= 76 ? $sum_not_full : $count_not_full}]
+    set plan {}
+    foreach inst $insts {
+        regexp {INVx([0-9]+)} [[$inst getMaster] getName] -> drive
+        if {$drive >= 4} {
+            set candidates NAND2x2_ASAP7_75t_R
+        } elseif {$drive >= 2} {
+            set candidates {NAND2x2_ASAP7_75t_R NAND2x1_ASAP7_75t_R}
+        } else {
+            set candidates NAND2x1_ASAP7_75t_R
+        }
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set others $taken
+        dict set others $y [lsearch -all -inline -not -exact [dict get $taken $y] [list $x [expr {$x + $width}]]]
+        set chosen ""
+        foreach master $candidates {
+            if {[span_free $others $row_segments $y $x [expr {$x + [[$db findMaster $master] getWidth]}]]} {
+                set chosen $master
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            set plan {}
+            break
+        }
+        lappend plan $inst $chosen
+        dict lappend taken $y [list $x [expr {$x + [[$db findMaster $chosen] getWidth]}]]
+    }
+    if {[llength $plan]} {
+        foreach {inst master} $plan {
+            set name [$inst getName]
+            set location [$inst getLocation]
+            dict set root_home $name [list {*}$location [$inst getOrient] [list $master] [[$inst getMaster] getWidth]]
+            set input [output_net $inst A]
+            set output [output_net $inst Y]
+            odb::dbInst_destroy $inst
+            set gate [odb::dbInst_create $block [$db findMaster $master] $name]
+            [$gate findITerm A] connect $input
+            [$gate findITerm B] connect $fit
+            [$gate findITerm Y] connect $output
+            $gate setLocation {*}$location
+            lappend write_roots $gate
+            lappend fit_loads $gate
+        }
+        continue
+    }
+    # one AND for each net that feeds the bit's inverters
+    set feeds {}
+    foreach inst $insts { dict lappend feeds [[[$inst findITerm A] getNet] getName] $inst }
+    dict for {feed inverters} $feeds {
+        set gate [odb::dbInst_create $block [$db findMaster AND2x4_ASAP7_75t_R] "eco_record_gate_${bit}_$gated_bits"]
+        set net [odb::dbNet_create $block "eco_record_gate_${bit}_${gated_bits}_out"]
+        [$gate findITerm A] connect [$block findNet $feed]
+        [$gate findITerm B] connect $fit
+        [$gate findITerm Y] connect $net
+        set xs 0
+        set ys 0
+        foreach inst $inverters {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $net
+            lassign [$inst getLocation] x y
+            incr xs $x
+            incr ys $y
+        }
+        $gate setLocation [expr {$xs / [llength $inverters]}] [expr {$ys / [llength $inverters]}]
+        $gate setPlacementStatus PLACED
+        lappend fit_loads $gate
+        incr gated_bits
+    }
 }
-puts "eco: [expr {[llength $roots] / 2}] write-data roots saturate the record"
+puts "eco: [dict size $by_bit] bits saturate the record: [llength $write_roots] roots turn into NANDs, $gated_bits ANDs feed the others"
+
+# Each fit reaches its NANDs and ANDs through one buffer for each group of at most 32 of them, the
+# groups split in halves across their longer side, so that repair need not string buffers along
+# the record buffer.
+proc fit_groups {gates limit} {
+    if {[llength $gates] <= $limit} { return [list $gates] }
+    set xs [lmap gate $gates { lindex [$gate getLocation] 0 }]
+    set ys [lmap gate $gates { lindex [$gate getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $gates]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [fit_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [fit_groups [lrange $sorted $half end] $limit]]
+}
+set fit_buffers 0
+foreach fit [list $sum_not_full $count_not_full] {
+    set gates {}
+    foreach iterm [$fit getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] in $fit_loads} { lappend gates [$iterm getInst] }
+    }
+    foreach group [fit_groups $gates 32] {
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_R] "eco_record_fit_$fit_buffers"]
+        set net [odb::dbNet_create $block "eco_record_fit_${fit_buffers}_out"]
+        [$buffer findITerm A] connect $fit
+        [$buffer findITerm Y] connect $net
+        set xs 0
+        set ys 0
+        foreach gate $group {
+            [$gate findITerm B] disconnect
+            [$gate findITerm B] connect $net
+            lassign [$gate getLocation] x y
+            incr xs $x
+            incr ys $y
+        }
+        $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        incr fit_buffers
+    }
+}
+puts "eco: $fit_buffers buffers carry the fits to the roots"
+
+# the polarity of the new logic, the record saturation's included
+source flow/slice/eco_polarity.tcl
+
+# A new register with many loads is made strong, so that repair need not buffer it.
+set strong 0
+foreach inst [new_cells $block $base] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^SDFHx1_ASAP7_75t_(\w+)$} $master -> vt]} continue
+    if {[llength [[output_net $inst QN] getITerms]] <= 12} continue
+    $inst swapMaster [$db findMaster SDFHx4_ASAP7_75t_$vt]
+    incr strong
+}
+puts "eco: $strong new registers with many loads made strong"
+
+# New ties share the nearest tie of their kind within reach, so that the update adds few.
+set tie_reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set ties {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master] && [dict exists $base [$inst getName]]} { dict lappend ties $master $inst }
+}
+set shared 0
+foreach inst [new_cells $block $base] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master]} continue
+    lassign [$inst getLocation] x y
+    set nearest [nearest_instance [expr {[dict exists $ties $master] ? [dict get $ties $master] : {}}] $x $y $tie_reach]
+    if {$nearest eq ""} {
+        dict lappend ties $master $inst
+        continue
+    }
+    set from [output_net $inst [expr {[string match TIEHI* $master] ? "H" : "L"}]]
+    set to [output_net $nearest [expr {[string match TIEHI* $master] ? "H" : "L"}]]
+    foreach iterm [$from getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $to
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $from
+    incr shared
+}
+puts "eco: $shared new ties share a nearby tie"
 
 # new clock gates
 # A new gate adds its own delay and an unbuffered net ahead of its registers, so it takes its clock
@@ -260,6 +391,33 @@ foreach inst [new_cells $block $base] {
     $clock_pin connect $nearest
     puts "eco: [$inst getName] clocked from leaf [$nearest getName] in place of [$net getName]"
 }
+# A new flop that drives a memory's input, straight or through one inverter or buffer, takes the
+# memory's own clock, which comes later than the register tree's leaves, so that the memory's hold
+# time is met without delay cells.
+foreach inst [new_cells $block $base] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set memory_clock ""
+    set loads [[output_net $inst QN] getITerms]
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+            lappend loads {*}[[output_net $load Y] getITerms]
+        }
+    }
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$load getMaster] isBlock]} continue
+        foreach pin [$load getITerms] {
+            if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] eq "clk"} { set memory_clock [$pin getNet] }
+        }
+    }
+    if {$memory_clock eq "" || $memory_clock eq "NULL"} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $memory_clock
+    puts "eco: [$inst getName] drives a memory and takes its clock [$memory_clock getName] in place of [$net getName]"
+}
 
 # new flops into the nearest chain position
 # Each new flop leaves the place that the netlist gave it in its chain and follows the nearest base
@@ -303,18 +461,6 @@ foreach inst [new_cells $block $base] {
 
 # New cells go to the nearest free sites before the router places them, so that it has no base
 # cell to push aside. Fillers count as free.
-proc occupied_rows {block} {
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set rows {}
-    foreach inst [$block getInsts] {
-        if {[is_fill $inst] || ![$inst isPlaced]} continue
-        set box [$inst getBBox]
-        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
-            dict lappend rows $y [list [$box xMin] [$box xMax]]
-        }
-    }
-    return $rows
-}
 proc nearest_site {rows row_segments width x y} {
     set best ""
     set best_cost 0
@@ -342,14 +488,47 @@ proc nearest_site {rows row_segments width x y} {
     }
     return $best
 }
-set row_segments {}
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend row_segments [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
-}
 set cells [concat [new_cells $block $base] $write_roots]
 foreach inst $cells { $inst setPlacementStatus UNPLACED }
+# Base cells that the update gave another master stay in their place too, where they fit.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $base $name] || [dict exists $root_home $name]} continue
+    lassign [dict get $base $name] master location
+    if {$master eq [[$inst getMaster] getName]} continue
+    dict set root_home $name [list {*}$location [dict get $base_orient $name] [list [[$inst getMaster] getName]] \
+        [[$db findMaster $master] getWidth]]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus UNPLACED
+    lappend cells $inst
+}
+# Each keeps what it stood on, so that none grows over another's place.
 set rows [occupied_rows $block]
+set reserved $rows
+dict for {name home} $root_home {
+    lassign $home x y orient candidates width
+    dict lappend reserved $y [list $x [expr {$x + $width}]]
+}
+set kept {}
+foreach gate [lsort -unique [concat $write_roots [lmap inst $cells { expr {[dict exists $root_home [$inst getName]] ? $inst : [continue]} }]]] {
+    lassign [dict get $root_home [$gate getName]] x y orient candidates old_width
+    set others $reserved
+    dict set others $y [lsearch -all -inline -not -exact [dict get $reserved $y] [list $x [expr {$x + $old_width}]]]
+    foreach master $candidates {
+        set width [[$db findMaster $master] getWidth]
+        if {![span_free $others $row_segments $y $x [expr {$x + $width}]]} continue
+        $gate swapMaster [$db findMaster $master]
+        $gate setOrient $orient
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+        dict lappend rows $y [list $x [expr {$x + $width}]]
+        dict lappend reserved $y [list $x [expr {$x + $width}]]
+        lappend kept $gate
+        break
+    }
+}
+puts "eco: [llength $kept] of [dict size $root_home] write-data roots and resized base cells keep their place"
+set cells [lmap inst $cells { expr {$inst in $kept ? [continue] : $inst} }]
 foreach inst $cells {
     lassign [$inst getLocation] x y
     set spot [nearest_site $rows $row_segments [[$inst getMaster] getWidth] $x $y]
@@ -365,8 +544,11 @@ puts "eco: [llength $cells] new cells on free sites"
 # place, route and time the change, then repair what it broke
 set said [eco_follow $platform/rcx_patterns.rules]
 puts "eco: first route $said"
+# the cells kept in place stay there through repair
+foreach inst $kept { $inst setDoNotTouch 1 }
 repair_design
 repair_timing -setup -setup_margin 0 -match_cell_footprint
+foreach inst $kept { $inst setDoNotTouch 0 }
 set said [eco_follow $platform/rcx_patterns.rules]
 puts "eco: after repair $said"
 if {[dict get $said hold] < 0} {

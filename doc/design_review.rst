@@ -217,7 +217,7 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - The plan gave about 110 gates with no derivation. Counted unit by unit, the four saturating fields alone need 96 OR cells, since the scan flops have no set input, and the change came to about 185 cells, more if the record buffer's constant bit-121 column had been removed by synthesis.
      - medium
      - The ECO section now gives the budget unit by unit, about 190 cells. A query of the frozen slice netlist shows the bit-121 column with its read select and the key-state bit-57 registers present, since synthesis keeps every register. The record's sum saturation, off the loop, is the first to rework if synthesis gives more.
-     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1), 137 and 22 with the record's fit behind E4. The ECO stage adds 292 cells and moves 73 by sign-off's count, 365 against 300: a miss, listed in the pending list (run record ECO layout 1).
+     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1), 137 and 22 with the record's fit behind E4. The ECO stage first added 292 cells and moved 73 by sign-off's count, 365 against 300 (run record ECO layout 1); reworked, it adds 294 and moves 5, 299 against 300, and the ECO slice passes sign-off (run record ECO layout 2).
    * - 31
      - "The other fields as read" in a hit's key-state write would write back a stale depth and back-stack maximum. W = 3, maxima 9, 1, 2, 3, 1: the step closing pane 1 leaves depth 1 and back-stack maximum 1 in E4, an event one cycle behind writes depth 2 and 0 from the macro read, and the record of close 3 carries 9 instead of 3.
      - medium
@@ -227,17 +227,17 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - The sum's carry out fanned out to 32 OR gates ahead of the result register, two more gate stages on the one single-cycle loop, with no slack given for it.
      - medium
      - The result register holds the sum as added and a sticky carry bit. The largest value replaces the sum on the E4 write data, outside the loop, and the flag comes from the count test alone. The loop gains one OR gate on the carry and a hold on the count.
-     - Sign-off's slack group of the ECO slice passes with +31.4 ps at SS, and the loop's own path keeps +115.8 ps against +130.6 ps in the base (run record ECO layout 1).
+     - Sign-off's slack group of the ECO slice passes with +31.4 ps at SS, and the loop's own path keeps +115.8 ps against +130.6 ps in the base (run record ECO layout 1); the reworked stage passes with +29.3 ps at SS and +4.3 ps of hold at FF (run record ECO layout 2).
    * - 33
      - Two terms of the plan could never change a result: the sum's carry in the pane flag (65,535 values of at most 65,535 stay below 2^32 - 1, so the count stops first), and the sum test in the record's overflow bit (with no pane flagged and at most 65,535 events, the sum fits). Mutants of them could not be killed.
      - low
      - Both terms are dropped, with the reason in the ECO section.
-     - Mutant check of the ECO slice bench in its sign-off run: pass, with the base's three survivors (run record ECO layout 1).
+     - Mutant check of the ECO slice bench in its sign-off run: pass, with the base's three survivors (run records ECO layout 1 and 2).
    * - 34
      - The new flops (the mask registers, and any register that the change adds) were not planned into scan.
      - low
      - They are scan flops, stitched into the nearest chain of the slice by the ECO script, and the scan shift simulation runs again on the ECO revision with the new chain lengths.
-     - Scan shift through every chain of the ECO revision, in the slice and through the top: 3,401 to 3,421 flops a chain, 256 of 256 bits out, none flipped (run record ECO layout 1).
+     - Scan shift through every chain of the ECO revision, in the slice and through the top: 3,401 to 3,421 flops a chain, 256 of 256 bits out, none flipped (run records ECO layout 1 and 2).
    * - 35
      - The ECO table put the key-state write in E4, while the pipeline writes it in E5 with its data registered in E4.
      - low

@@ -140,20 +140,19 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Open for the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is not signed off. Its slice passes every sign-off group but the goal of at most 300 cells added or moved (365, run record ECO layout 1), and every own check passes on it. Its top passes 28 sign-off groups with the base top's setup and hold slack and is open on two items only (run record ECO top sign-off 1). The top's frozen check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +1.4 ps.
+The ECO revision is not signed off. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), also under the release bars, and every own check passes on it (run records ECO layout 2 and Release runs 1). Its top passes every sign-off group with the base top's setup and hold slack but the frozen check (run record Clean rebuild 3). That check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
 
 Open items
 ----------
 
-The design is not signed off. The base revision passes sign-off at both levels and every own check from a clean rebuild at commit ``a229a55`` (run record Clean rebuild 2): flat across both levels setup has +6.2 ps at SS and hold +6.1 ps at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild and of the ECO stage on it. The sign-off pending list holds these rows:
+The design is not signed off. One ``make signoff`` from a clean clone rebuilt both revisions at both levels (run record Clean rebuild 3): the base slice, the base top and the ECO slice give ``SIGNOFF PASS``, the ECO top ``SIGNOFF OPEN`` on its frozen check alone, and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them. The sign-off pending list holds these rows:
 
 =================================================  ==================================================================================
 Row                                                Figure and cause
 =================================================  ==================================================================================
 ``engine_throughput_long``                         The sustained workload four times over takes 3.9937 events per cycle. Keys that
                                                    hash unevenly give two slices more events than a sweep takes.
-``swag_slice_eco:goals:eco_cells_added_or_moved``  365 cells added or moved per slice against 300 (see Revisions).
 ``swag_eco:frozen``                                The sign-off command's frozen check refuses a layout that is its own start.
 =================================================  ==================================================================================
 
-Beyond the list, the release bars (``signoff run --release``) have not been run, and the two revisions have not been rebuilt together by one ``make signoff`` from a clean clone.
+Beyond the list, the release bars (``signoff run --release``) pass on both slice configurations and have not been run on the two tops (run record Release runs 1).

@@ -43,3 +43,9 @@ eco_slice_signoff_2,swag_slice,signoff,31.4,0.0,1.4,0,0,7994.8
 clean_rebuild_2_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
 clean_rebuild_2_top,swag,signoff,18.0,0.0,9.2,0,0,11573.4
 eco_top_signoff_1,swag,signoff,18.0,0.0,9.2,0,0,11573.4
+eco_layout_2,swag_slice,6_final,14.5,0.0,5.0,0,0,7994.5
+eco_slice_signoff_5,swag_slice,signoff,29.3,0.0,4.3,0,0,7994.5
+clean_rebuild_3_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
+clean_rebuild_3_top,swag,signoff,18.0,0.0,9.2,0,0,11573.4
+clean_rebuild_3_eco_slice,swag_slice,signoff,29.3,0.0,4.3,0,0,7994.5
+clean_rebuild_3_eco_top,swag,signoff,18.0,0.0,9.2,0,0,11573.4

@@ -97,6 +97,26 @@ proc span_free {rows row_segments y left right} {
     }
     return 1
 }
+# whether a cell at x, y that stood on old_width can take width there, its own place counted free
+proc fits_in_place {rows row_segments x y old_width width} {
+    dict set rows $y [lsearch -all -inline -not -exact [expr {[dict exists $rows $y] ? [dict get $rows $y] : {}}] \
+        [list $x [expr {$x + $old_width}]]]
+    return [span_free $rows $row_segments $y $x [expr {$x + $width}]]
+}
+# a new driver takes over one input pin of its loads and stands at their centre
+proc feed_loads {driver net loads pin} {
+    set xs 0
+    set ys 0
+    foreach load $loads {
+        [$load findITerm $pin] disconnect
+        [$load findITerm $pin] connect $net
+        lassign [$load getLocation] x y
+        incr xs $x
+        incr ys $y
+    }
+    $driver setLocation [expr {$xs / [llength $loads]}] [expr {$ys / [llength $loads]}]
+    $driver setPlacementStatus PLACED
+}
 set row_segments {}
 foreach row [$block getRows] {
     set box [$row getBBox]
@@ -189,11 +209,9 @@ dict for {bit insts} $by_bit {
         }
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
-        set others $taken
-        dict set others $y [lsearch -all -inline -not -exact [dict get $taken $y] [list $x [expr {$x + $width}]]]
         set chosen ""
         foreach master $candidates {
-            if {[span_free $others $row_segments $y $x [expr {$x + [[$db findMaster $master] getWidth]}]]} {
+            if {[fits_in_place $taken $row_segments $x $y $width [[$db findMaster $master] getWidth]]} {
                 set chosen $master
                 break
             }
@@ -232,17 +250,7 @@ dict for {bit insts} $by_bit {
         [$gate findITerm A] connect [$block findNet $feed]
         [$gate findITerm B] connect $fit
         [$gate findITerm Y] connect $net
-        set xs 0
-        set ys 0
-        foreach inst $inverters {
-            [$inst findITerm A] disconnect
-            [$inst findITerm A] connect $net
-            lassign [$inst getLocation] x y
-            incr xs $x
-            incr ys $y
-        }
-        $gate setLocation [expr {$xs / [llength $inverters]}] [expr {$ys / [llength $inverters]}]
-        $gate setPlacementStatus PLACED
+        feed_loads $gate $net $inverters A
         lappend fit_loads $gate
         incr gated_bits
     }
@@ -274,17 +282,7 @@ foreach fit [list $sum_not_full $count_not_full] {
         set net [odb::dbNet_create $block "eco_record_fit_${fit_buffers}_out"]
         [$buffer findITerm A] connect $fit
         [$buffer findITerm Y] connect $net
-        set xs 0
-        set ys 0
-        foreach gate $group {
-            [$gate findITerm B] disconnect
-            [$gate findITerm B] connect $net
-            lassign [$gate getLocation] x y
-            incr xs $x
-            incr ys $y
-        }
-        $buffer setLocation [expr {$xs / [llength $group]}] [expr {$ys / [llength $group]}]
-        $buffer setPlacementStatus PLACED
+        feed_loads $buffer $net $group B
         incr fit_buffers
     }
 }
@@ -368,6 +366,38 @@ foreach inst [new_cells $block $base] {
     puts "eco: clock gate [$inst getName] takes [$net getName], $level levels above [$leaf getName], for $count registers"
 }
 
+# A new flop that drives a memory's input, straight or through one inverter or buffer, takes the
+# memory's own clock, which comes later than the register tree's leaves, so that the memory's hold
+# time is met without delay cells.
+proc memory_clock {inst} {
+    set loads [[output_net $inst QN] getITerms]
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
+            lappend loads {*}[[output_net $load Y] getITerms]
+        }
+    }
+    set clock ""
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        if {![$iterm isInputSignal] || ![[$load getMaster] isBlock]} continue
+        foreach pin [$load getITerms] {
+            if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] eq "clk"} { set clock [$pin getNet] }
+        }
+    }
+    return [expr {$clock eq "NULL" ? "" : $clock}]
+}
+foreach inst [new_cells $block $base] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [memory_clock $inst]
+    if {$clock eq ""} continue
+    set clock_pin [$inst findITerm CLK]
+    set net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $clock
+    puts "eco: [$inst getName] drives a memory and takes its clock [$clock getName] in place of [$net getName]"
+}
+
 # New flops on the free clock go to the nearest leaf of its tree. The update may hang one on a net
 # of the tree that still feeds buffers, whose clock comes about 100 ps early.
 proc feeds_clock_cells {net} {
@@ -391,34 +421,6 @@ foreach inst [new_cells $block $base] {
     $clock_pin connect $nearest
     puts "eco: [$inst getName] clocked from leaf [$nearest getName] in place of [$net getName]"
 }
-# A new flop that drives a memory's input, straight or through one inverter or buffer, takes the
-# memory's own clock, which comes later than the register tree's leaves, so that the memory's hold
-# time is met without delay cells.
-foreach inst [new_cells $block $base] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set memory_clock ""
-    set loads [[output_net $inst QN] getITerms]
-    foreach iterm $loads {
-        set load [$iterm getInst]
-        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
-            lappend loads {*}[[output_net $load Y] getITerms]
-        }
-    }
-    foreach iterm $loads {
-        set load [$iterm getInst]
-        if {![$iterm isInputSignal] || ![[$load getMaster] isBlock]} continue
-        foreach pin [$load getITerms] {
-            if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] eq "clk"} { set memory_clock [$pin getNet] }
-        }
-    }
-    if {$memory_clock eq "" || $memory_clock eq "NULL"} continue
-    set clock_pin [$inst findITerm CLK]
-    set net [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $memory_clock
-    puts "eco: [$inst getName] drives a memory and takes its clock [$memory_clock getName] in place of [$net getName]"
-}
-
 # new flops into the nearest chain position
 # Each new flop leaves the place that the netlist gave it in its chain and follows the nearest base
 # flop. A link of a chain may run through the buffers of hold repair, which move with it.
@@ -512,11 +514,9 @@ dict for {name home} $root_home {
 set kept {}
 foreach gate [lsort -unique [concat $write_roots [lmap inst $cells { expr {[dict exists $root_home [$inst getName]] ? $inst : [continue]} }]]] {
     lassign [dict get $root_home [$gate getName]] x y orient candidates old_width
-    set others $reserved
-    dict set others $y [lsearch -all -inline -not -exact [dict get $reserved $y] [list $x [expr {$x + $old_width}]]]
     foreach master $candidates {
         set width [[$db findMaster $master] getWidth]
-        if {![span_free $others $row_segments $y $x [expr {$x + $width}]]} continue
+        if {![fits_in_place $reserved $row_segments $x $y $old_width $width]} continue
         $gate swapMaster [$db findMaster $master]
         $gate setOrient $orient
         $gate setLocation $x $y

@@ -79,6 +79,8 @@ Scan
 
 The engine has eight scan chains, ``scan_in[j]`` to ``scan_out[j]``. Chain j runs through the top's flops nearest slice j and then the four chains of slice j, 15,851 or 15,852 flops in all on the routed engine (Specification, section Scan). Shift runs at 100 MHz with ``scan_en`` high. In functional mode ``scan_en`` must be held low, and the clock gates then follow their functional enables.
 
+``scan_en`` is static in both modes: sign-off holds it at 1 in shift mode and at 0 in functional mode, so its change between shift and capture is not timed, and its 530 ps budget in the table above is not met by a change of ``scan_en`` within one functional cycle. On the routed base top it reaches the farthest scan flop 729 ps after the port at SS, through its buffer tree (the top's final stage report, run record Clean rebuild 4, whose ``setup_wns_ps`` of -281 ps is this path, timed there with the functional port budget). A tester changes ``scan_en`` at least one shift cycle (10 ns) before the next clock edge.
+
 The host's view
 ---------------
 

@@ -64,7 +64,9 @@ two cycles, holds in the next one from any state. The relation asserted is this:
 
 The patches re-create each mutant in the RTL from sign-off's description of it; sign-off's own
 mutated design was not compared with them. Reading a clock gate as an enable is the reading that
-the project's equivalence checks use, and is not itself proved here. Registers that Yosys leaves
+the project's equivalence checks use; for the record buffer, whose 64 gates are the only clock
+gates of the RTL, it is proved with the gates on both clock edges in the section Survivor 9 on
+both clock edges below, in functional mode. Registers that Yosys leaves
 unnamed after flattening are not held equal by an assertion of their own, which weakens only the
 induction, not the result.
 
@@ -85,8 +87,9 @@ Survivor  What is claimed                                                   Resu
 17        ports equal, with bit 3 of slot 100's stored idle count equal to  proved
           the RTL's bit XOR the issue phase while the slot is valid and
           ``hit_open`` is clear, and bits 2 to 0 always equal
-9         ports equal for the single-clock reading of the mutant below,     proved for that
-          with ``scan_en`` held low                                         reading
+9         ports equal for the single-clock reading of the mutant below,     proved, with
+          with ``scan_en`` held low; that reading equal to the mutant on    the reading
+          both clock edges at the record buffer's ports                     proved below
 ========  ================================================================  =========
 
 Survivor 17 was proved in 1,023 s (``successful proof by k-induction``, base case and induction
@@ -154,13 +157,72 @@ mutant is the RTL with a write-through of entry 13 at that edge. With ``scan_en`
 entry loads in every cycle, and this mutant then differs, which is why the pin is held low as in
 functional mode.
 
-No tool here was run on the two-edge design itself. The proof is set up on that single-clock
-reading, whose derivation above stands in for it, and it was not decided. The write-through can
+The slice proof is set up on that single-clock reading, which was first derived by hand as above
+and is now proved from the two-edge design at the record buffer's ports (section Survivor 9 on
+both clock edges). The write-through can
 be seen only when the entry being written is the one being read, that is with 64 records in the
 buffer and a write in the same cycle. The proof's invariants state why this never happens,
 through the issue stage's reservation of room:
 the records reserved equal those in E0 to E4 and in the buffer, they are at most 64, and a step
 or marker issues only in a high-phase cycle after a cycle that saw at most 63.
+
+Survivor 9 on both clock edges
+------------------------------
+
+``make record-buffer-proofs`` (outside CI) runs ``tests/proofs/record_buffer_clock_proof.py`` on
+the record buffer alone. One copy is the buffer as the RTL has it, with its 64 clock gates, each
+the kit's latch-based gate modelled from its Liberty view (``tests/proofs/icg_model.sv``: the
+latch takes ``ENA`` or ``SE`` while ``CLK`` is low, and ``GCLK = CLK & IQ``). The other copy is
+the reading that the slice proofs use, every entry loaded at the rising edge by its enable. Yosys
+and SymbiYosys run the two copies with ``multiclock on``: each solver step is half a clock cycle,
+the clock toggles in every step, and every latch and flop acts on its own edges. The buffer's
+inputs change only in steps after a rising edge, since registers of the rising edge drive them
+and the design has one clock; ``scan_en`` is held low; both copies start with every register at
+zero, as in the slice proofs, and take no write in the first half cycle, which stands for the low
+half of a cycle whose high half is not modelled. The three ports and all 68 registers of the two
+copies are compared in every half cycle (71 assertions), with one exception for mutant 9 below.
+The proof is by k-induction at depth 4 (``smtbmc`` on Yices).
+
+==================================  =====================================================  ========================
+Case                                Compared                                               Result
+==================================  =====================================================  ========================
+``record-buffer-proof-rtl``         the RTL's buffer on its gates against the reading      proved, 1,112 s
+                                    with enables
+``record-buffer-proof-9``           mutant 9's buffer (``slice_mutant_9.patch``) on its    proved, 661 s
+                                    gates against the reading with the write-through of
+                                    entry 13 that ``slice-proof-9`` uses; entry 13
+                                    compared in the high half cycles, and in the low ones
+                                    with what the reading's write-through passes on
+``record-buffer-proof-bad-input``   entry 0's gate on the inverted clock                   counterexample at step 2
+                                    (``record_buffer_bad_entry_0.patch``) against the
+                                    same reading
+==================================  =====================================================  ========================
+
+Both proofs end with ``successful proof by k-induction``. The bad input fails its base case in
+the third half cycle on entry 0's register, which the changed gate loads at the falling edge of
+the cycle that writes it, half a cycle before the reading does; the make target passes only on
+such a counterexample. Comparing mutant 9's buffer with the plain reading instead was also run,
+with the script before it held the first half cycle free of writes: it passed its base case at
+depths 4 and 32 and failed its induction (``UNKNOWN``), since at the
+buffer's ports the write-through shows only when the buffer is full and entry 13 is read and
+written in one cycle, more than 64 writes from the start.
+
+Mutant 9 is therefore proved equal to the RTL at the slice's ports in functional mode in two steps
+that both ran here: at the record buffer's ports, mutant 9 on both edges equals the reading with
+the write-through (``record-buffer-proof-9``), and the RTL's buffer equals the plain reading
+(``record-buffer-proof-rtl``); at the slice's ports, the slice with the write-through reading
+equals the slice with the plain reading (``slice-proof-9``, from the same zero start with
+``scan_en`` low). ``slice-proof-9`` was run again from its committed script, which is unchanged since its
+first pass; its result is below. The three runs above and this one were made on the commit that
+adds the record buffer proof, each with an output folder of its own. Shift mode is not covered: with ``scan_en`` high every entry loads in
+every cycle, and entry 13 of the mutant then loads at the falling edge.
+
+.. code-block:: text
+
+   make record-buffer-proof-rtl         successful proof by k-induction   1,112 s
+   make record-buffer-proof-9           successful proof by k-induction     661 s
+   make record-buffer-proof-bad-input   counterexample, base case, step 2     3 s
+   make slice-proof-9                   successful proof by k-induction   4,165 s
 
 Latest run
 ----------

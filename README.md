@@ -46,7 +46,7 @@ Open (with their figures in `signoff/pending`):
 
 - The ECO top's frozen check, which the sign-off command refuses because the top's layout is its own start; signoff 1.6d gives the same stop, also on a copy of the base DEF at another path. A comparison of the top cell's own shapes and placements stands in and finds them the same (`make eco-top-frozen`). The ECO top is therefore `SIGNOFF OPEN`, with every other group passing (run record Clean rebuild 3).
 - The engine's throughput over a long run, 3.9937 events per cycle: keys that hash unevenly give two slices more than a sweep takes (run record Engine throughput 1).
-- Surviving mutants: slice survivor 9 is proved only for a single-clock reading of it derived by hand (17 and 109 are proved at the slice's ports, 109 in functional mode), and engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free (run records Surviving mutants of the slice testbench and Engine mutants 1).
+- Surviving mutants: engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free, so no test from the specification catches them (run record Engine mutants 1). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 - `signoff run --release` has not been run on the two top configurations (run record Release runs 1).
 
 ## Building and testing

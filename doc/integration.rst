@@ -142,12 +142,12 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Open for the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is not signed off. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), also under the release bars, and every own check passes on it (run records ECO layout 2 and Release runs 1). Its top passes every sign-off group with the base top's setup and hold slack but the frozen check (run record Clean rebuild 3). That check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
+The ECO revision is not signed off. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), also under the release bars, and every own check passes on it (run records ECO layout 2 and Clean rebuild 4). Its top passes every sign-off group with the base top's setup and hold slack but the frozen check (run records Clean rebuild 3 and Clean rebuild 4). That check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
 
 Open items
 ----------
 
-The design is not signed off. One ``make signoff`` from a clean clone rebuilt both revisions at both levels (run record Clean rebuild 3): the base slice, the base top and the ECO slice give ``SIGNOFF PASS``, the ECO top ``SIGNOFF OPEN`` on its frozen check alone, and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them. The sign-off pending list holds these rows:
+The design is not signed off. One ``make signoff`` from a clean clone, with the release bars on every sign-off run, rebuilt both revisions at both levels (run record Clean rebuild 4): the base slice, the base top and the ECO slice give ``SIGNOFF PASS`` under the release bars, the ECO top fails on its frozen check alone (``SIGNOFF FAIL`` under the release bars, ``SIGNOFF OPEN`` in a normal run, run record Clean rebuild 3), and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them. The sign-off pending list holds these rows:
 
 =================================================  ==================================================================================
 Row                                                Figure and cause
@@ -157,4 +157,4 @@ Row                                                Figure and cause
 ``swag_eco:frozen``                                The sign-off command's frozen check refuses a layout that is its own start.
 =================================================  ==================================================================================
 
-Beyond the list, the release bars (``signoff run --release``) pass on both slice configurations and have not been run on the two tops (run record Release runs 1).
+The release bars (``signoff run --release``) were run on all four configurations in that rebuild; under them a pending row does not count, so the ECO top's frozen check fails there.

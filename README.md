@@ -8,27 +8,27 @@ Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload AS
 
 Release 1.0 delivers two revisions of the engine: the base revision, whose pane sums and counts wrap as today's host library expects, and the ECO revision, which saturates them and sets the record's overflow bit. The ECO is made on the frozen routed base slice, and both revisions share the top's layout.
 
-**The design is not signed off.** One `make signoff` from a clean clone (run record Clean rebuild 3) rebuilt both revisions at both levels and gave `SIGNOFF PASS` for the base slice, the base top and the ECO slice, with every own check passing on both revisions; the ECO top gives `SIGNOFF OPEN` on one item, its frozen check, which the sign-off command refuses because the ECO top's own layout is its start (a `tool:` row in the pending list, with the project's own comparison standing in). The release bars (`signoff run --release`) pass on both slice configurations and were not run on the two tops (run record Release runs 1). The base revision also misses one target of its own list, the engine's throughput over a workload four times the sustained one. The release goes on from these routed databases, which `make handoff` turns into the views of both revisions. Figures that rest on the SRAMs' typical-only views are estimates.
+**The design is not signed off.** One `make signoff` from a clean clone at commit `18a3d93`, from an empty build folder and with the release bars (`--release`) on every sign-off run (run record Clean rebuild 4), rebuilt both revisions at both levels and gave `SIGNOFF PASS` under the release bars for the base slice, the base top and the ECO slice, with every own check passing on both revisions. The ECO top passes every other group but fails on one item, its frozen check, which the sign-off command refuses because the ECO top's own layout is its start: `SIGNOFF FAIL` under the release bars, where a pending row does not count, and `SIGNOFF OPEN` in a normal run (a `tool:` row in the pending list, with the project's own comparison standing in). The base revision also misses one target of its own list, the engine's throughput over a workload four times the sustained one. The release goes on from these routed databases, which `make handoff` turns into the views of both revisions. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps; top +18.0 ps; flat across both levels +6.2 ps | Clean rebuild 2 | slice +29.3 ps; top +18.0 ps; flat +6.2 ps | ECO layout 2; Clean rebuild 3 |
-| Hold at FF | slack >= 0 | slice +5.7 ps; top +9.2 ps; flat +6.1 ps | Clean rebuild 2 | slice +4.3 ps; top +9.2 ps; flat +5.0 ps | ECO layout 2; Clean rebuild 3 |
-| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 531.0 ps at SS with 85.4 ps of skew, 383.1 ps at FF with 79.0 ps, flat | Clean rebuild 2 | 531.0 ps at SS with 86.0 ps, 383.1 ps at FF with 79.0 ps, flat | ECO layout 2 |
-| SLVT share | <= 25% of cells | slice 5.8%, top 11.9%, engine 6.7% of 393,001 cells, routed | Clean rebuild 2 | slice 5.8%, engine 6.7% of 394,641 cells | ECO layout 2 |
+| Setup at SS, 0.63 V, 100 C, with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps; top +18.0 ps; flat across both levels +6.2 ps | Clean rebuild 4 | slice +29.3 ps; top +18.0 ps; flat +6.2 ps | ECO layout 2; Clean rebuild 4 |
+| Hold at FF | slack >= 0 | slice +5.7 ps; top +9.2 ps; flat +6.1 ps | Clean rebuild 4 | slice +4.3 ps; top +9.2 ps; flat +5.0 ps | ECO layout 2; Clean rebuild 4 |
+| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 531.0 ps at SS with 85.4 ps of skew, 383.1 ps at FF with 79.0 ps, flat | Clean rebuild 4 | 531.0 ps at SS with 86.0 ps, 383.1 ps at FF with 79.0 ps, flat | ECO layout 2 |
+| SLVT share | <= 25% of cells | slice 5.8%, top 11.9%, engine 6.7% of 393,001 cells, routed | Clean rebuild 4 | slice 5.8%, engine 6.7% of 394,641 cells | ECO layout 2 |
 | Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 | the base's, with 294 cells added and 89 removed | ECO layout 2 |
-| Slice outline | near square, frozen at 20,900 to 21,150 um2 | 145.0 x 145.0 um die, 21,030 um2 | Clean rebuild 2 | the same outline, pins and clock tree (frozen check) | ECO layout 2 |
-| Top outline | 2:1, frozen at 260,500 to 263,100 um2 | 723.60 x 361.80 um, 261,798 um2 | Clean rebuild 2 | the base top's layout | Clean rebuild 3 |
+| Slice outline | near square, frozen at 20,900 to 21,150 um2 | 145.0 x 145.0 um die, 21,030 um2 | Clean rebuild 4 | the same outline, pins and clock tree (frozen check) | ECO layout 2 |
+| Top outline | 2:1, frozen at 260,500 to 263,100 um2 | 723.60 x 361.80 um, 261,798 um2 | Clean rebuild 4 | the base top's layout | Clean rebuild 4 |
 | Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement 3 | the same | |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.21% VDD and 0.22% VSS; top 2.35% VDD and 1.87% VSS at the bump feed points | Clean rebuild 2 | slice 0.21% and 0.22%; top 2.35% VDD and 1.87% VSS | ECO layout 2; Clean rebuild 3 |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.21% VDD and 0.22% VSS; top 2.35% VDD and 1.87% VSS at the bump feed points | Clean rebuild 4 | slice 0.21% and 0.22%; top 2.35% VDD and 1.87% VSS | ECO layout 2; Clean rebuild 4 |
 | Engine throughput, hashed keys | 4.00 events per cycle | 4.00 on the sustained workload (8,192 beats in 8,199 offered cycles); **3.99** over four times its length (miss) | engine testbench; Engine throughput 1 | 4.00 on the sustained workload | ECO engine 1 |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run | 1.00, 0.51, 284 cycles | ECO layout 2 |
-| Planned size, synthesized | slice 32,000, top 41,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Clean rebuild 2 | slice 32,386 | ECO layout 2 |
+| Planned size, synthesized | slice 32,000, top 41,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Clean rebuild 4 | slice 32,386 | ECO layout 2 |
 | Engine size as placed (requirements' estimate) | about 214,000 cells and 96 macros | 371,624 instances with 96 macros: 8 x 38,559 in the slices (3,258 of them taps) and 63,152 in the top (10,496 taps) | Clean rebuild 1 | 8 x 205 cells more (294 added, 89 removed) | ECO layout 2 |
 | Slice ports cycle-exact with the frozen RTL | every port, sustained workload | match over 8,768 cycles and 16,510 transfers, routed netlists and current RTL | Trace comparison 1 | match, routed netlists; a saturating workload matches the ECO model | ECO layout 2 |
 | ECO cells added or moved per slice | <= 300 | | | 299 (294 added, 5 moved) | ECO layout 2 |
 
-The figures come from the layouts that Clean rebuild 3 made from a clean clone: its base layouts equal those of Clean rebuild 2 (commit `a229a55`, at which the base netlists are frozen), and its ECO slice equals the one of ECO layout 2 (commit `6642d6b`) byte for byte in its DEF. The clone was brought forward from `ca2d9fa` to `6642d6b` during the run, after the base steps and before the ECO steps; the commits between them change only the ECO stage, its records and the pending list (run record Clean rebuild 3).
+The figures come from the layouts that Clean rebuild 4 made from a clean clone of commit `18a3d93`, whose sign-off runs and own checks gave again every figure that the table names with Clean rebuild 4: its base layouts equal those of Clean rebuild 2 (commit `a229a55`, at which the base netlists are frozen), and its ECO slice equals the one of ECO layout 2 (commit `6642d6b`), byte for byte in their DEF and shape for shape in their GDS. The commits after `18a3d93` add proofs outside CI and change records and documents only.
 
 ## What is closed and what is open
 
@@ -37,17 +37,16 @@ Closed:
 - The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`, which takes the revision as a setting) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5` but for the arming of its assertions in simulation.
 - Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels, and the reset runs pass with the whole slice and the whole engine started at random (run record Reset from a random start).
 - Seven faults of the pane-combine loop each fail the slice bench, in every whole sign-off run of the base slice (run records Slice faults 1 and Clean rebuild 2).
-- A clean `make signoff` rebuilds both revisions at both levels with no hand step and gives `SIGNOFF PASS swag_slice`, `SIGNOFF PASS swag` and `SIGNOFF PASS swag_slice_eco`, with every own check passing on both revisions; the base netlists are frozen at `a229a55` (run records Clean rebuild 2 and Clean rebuild 3).
+- A clean `make signoff` rebuilds both revisions at both levels with no hand step and gives `SIGNOFF PASS swag_slice`, `SIGNOFF PASS swag` and `SIGNOFF PASS swag_slice_eco`, also under the release bars, with every own check passing on both revisions; the base netlists are frozen at `a229a55` (run records Clean rebuild 2 and Clean rebuild 4).
 - The port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the current RTL (`make trace-compare`, `make eco-trace`).
-- The ECO revision: planned and reviewed (design review, third table), written as patches in `eco/`, with slice and engine cases that each revision fails on the other's RTL (run records ECO RTL 1 and ECO engine 1), made by a scripted stage on the routed base slice with its clock tree, pins and outline frozen (`make eco-layout`), with 299 cells added or moved against the goal of 300, signed off at the slice under the release bars too, with every own check passing (run records ECO layout 2 and Release runs 1).
+- The ECO revision: planned and reviewed (design review, third table), written as patches in `eco/`, with slice and engine cases that each revision fails on the other's RTL (run records ECO RTL 1 and ECO engine 1), made by a scripted stage on the routed base slice with its clock tree, pins and outline frozen (`make eco-layout`), with 299 cells added or moved against the goal of 300, signed off at the slice under the release bars too, with every own check passing (run records ECO layout 2 and Clean rebuild 4).
 - Hand-off views of both revisions at both levels, with Liberty and SPEF per corner and constraints per mode written by the timer (`make handoff`, `doc/integration.rst`).
 
 Open (with their figures in `signoff/pending`):
 
-- The ECO top's frozen check, which the sign-off command refuses because the top's layout is its own start; signoff 1.6d gives the same stop, also on a copy of the base DEF at another path. A comparison of the top cell's own shapes and placements stands in and finds them the same (`make eco-top-frozen`). The ECO top is therefore `SIGNOFF OPEN`, with every other group passing (run record Clean rebuild 3).
+- The ECO top's frozen check, which the sign-off command refuses because the top's layout is its own start; signoff 1.6d gives the same stop, also on a copy of the base DEF at another path. A comparison of the top cell's own shapes and placements stands in and finds them the same (`make eco-top-frozen`). The ECO top is therefore `SIGNOFF OPEN` in a normal run and `SIGNOFF FAIL` under the release bars, with every other group passing (run records Clean rebuild 3 and Clean rebuild 4).
 - The engine's throughput over a long run, 3.9937 events per cycle: keys that hash unevenly give two slices more than a sweep takes (run record Engine throughput 1).
 - Surviving mutants: engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free, so no test from the specification catches them (run record Engine mutants 1). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
-- `signoff run --release` has not been run on the two top configurations (run record Release runs 1).
 
 ## Building and testing
 

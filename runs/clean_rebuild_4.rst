@@ -14,8 +14,9 @@ was run by hand, and nothing was built before it: this is the make of the whole 
 folder at one commit that run record Clean rebuild 3 did not make. ``--release`` runs every check of
 a whole run and holds it to the release bars, under which nothing may be open on the pending list;
 so these four runs are also the release runs of every configuration (run record Release runs 1 had
-them on the slices only). The commits after ``18a3d93`` add the record buffer proofs outside CI
-and change records and documents; no file that ``make signoff`` reads.
+them on the slices only). The commits after ``18a3d93`` add the record buffer proofs, whose make
+rules (``tests/slice_proofs.mk``) no step of ``make signoff`` runs, and change records and
+documents, none of which ``make signoff`` reads.
 
 .. code-block:: text
 

@@ -16,7 +16,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from slice_mutant_proof import ENABLED_ENTRY, GATED_ENTRY, MUTANTS, ROOT, PROOFS, escape, ports, run  # noqa: E402
+from slice_mutant_proof import ENABLED_ENTRY, GATED_ENTRY, MUTANTS, ROOT, PROOFS, escape, ports, prove, run  # noqa: E402
 
 FILES = ["rtl/check_arm.sv", "rtl/clock_gate.sv", "rtl/slice_record_buffer.sv"]
 WRITE_THROUGH = 13
@@ -143,14 +143,7 @@ def main():
     if latches != 64:
         sys.exit("expected the 64 latches of the entries' clock gates, found %d" % latches)
 
-    (folder / "proof.sby").write_text(
-        "[options]\nmode prove\ndepth %d\nmulticlock on\n\n[engines]\nsmtbmc yices\n\n[script]\n"
-        "read_rtlil exposed.il\nread_verilog -sv -formal proof_top.sv\nprep -top proof_top\n\n"
-        "[files]\nexposed.il\nproof_top.sv\n" % args.depth)
-    code = run(["sby", "-f", "proof.sby"], folder, folder / "sby.log")
-    status = (folder / "proof" / "status").read_text().strip() if (folder / "proof" / "status").exists() else "none"
-    print("sby exit %d, status %s, log %s" % (code, status, folder / "sby.log"))
-    sys.exit(0 if code == 0 and status.startswith("PASS") else 1)
+    sys.exit(prove(folder, args.depth, "multiclock on\n"))
 
 
 if __name__ == "__main__":

@@ -129,6 +129,18 @@ def ports(rtlil, module):
     return found
 
 
+def prove(folder, depth, options=""):
+    """Run SymbiYosys on exposed.il and proof_top.sv in folder; 0 only on a passed proof."""
+    (folder / "proof.sby").write_text(
+        "[options]\nmode prove\ndepth %d\n%s\n[engines]\nsmtbmc yices\n\n[script]\n"
+        "read_rtlil exposed.il\nread_verilog -sv -formal proof_top.sv\nprep -top proof_top\n\n"
+        "[files]\nexposed.il\nproof_top.sv\n" % (depth, options))
+    code = run(["sby", "-f", "proof.sby"], folder, folder / "sby.log")
+    status = (folder / "proof" / "status").read_text().strip() if (folder / "proof" / "status").exists() else "none"
+    print("sby exit %d, status %s, log %s" % (code, status, folder / "sby.log"))
+    return 0 if code == 0 and status.startswith("PASS") else 1
+
+
 def escape(name):
     return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", name) else "\\" + name + " "
 
@@ -233,14 +245,7 @@ def main():
     held, free, invariants = write_top(folder, gold_ports, mutant)
     print("%d registers and ports held equal in every cycle, %d under %d invariants" % (held, free, invariants))
 
-    (folder / "proof.sby").write_text(
-        "[options]\nmode prove\ndepth %d\n\n[engines]\nsmtbmc yices\n\n[script]\n"
-        "read_rtlil exposed.il\nread_verilog -sv -formal proof_top.sv\nprep -top proof_top\n\n"
-        "[files]\nexposed.il\nproof_top.sv\n" % args.depth)
-    code = run(["sby", "-f", "proof.sby"], folder, folder / "sby.log")
-    status = (folder / "proof" / "status").read_text().strip() if (folder / "proof" / "status").exists() else "none"
-    print("sby exit %d, status %s, log %s" % (code, status, folder / "sby.log"))
-    sys.exit(0 if code == 0 and status.startswith("PASS") else 1)
+    sys.exit(prove(folder, args.depth))
 
 
 if __name__ == "__main__":

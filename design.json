@@ -23,6 +23,7 @@
     "rtl/swag_divider.sv",
     "rtl/swag_pane.sv",
     "rtl/swag_lane_queue.sv",
+    "rtl/swag_command_queue.sv",
     "rtl/swag_cmd_port.sv",
     "rtl/swag_crossbar.sv",
     "rtl/swag_link.sv",

@@ -23,6 +23,7 @@
     "build/eco/src/rtl/swag_divider.sv",
     "build/eco/src/rtl/swag_pane.sv",
     "build/eco/src/rtl/swag_lane_queue.sv",
+    "build/eco/src/rtl/swag_command_queue.sv",
     "build/eco/src/rtl/swag_cmd_port.sv",
     "build/eco/src/rtl/swag_crossbar.sv",
     "build/eco/src/rtl/swag_link.sv",

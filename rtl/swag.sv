@@ -19,7 +19,7 @@ module swag #(
   output logic [7:0]   scan_out
 );
 
-  localparam int BANK_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 32;
   localparam int LATE_BANK_DEPTH = 2;
   localparam int SLICE_CREDITS = 16;
 
@@ -41,8 +41,8 @@ module swag #(
   logic [31:0]                  group_control_time;
   logic                         group_take;
 
-  logic [NUM_SLICES-1:0][3:0]   queue_pop_ahead;
-  logic [NUM_SLICES-1:0][3:0]   queue_pop_return;
+  logic [NUM_SLICES-1:0]        queue_pop_ahead;
+  logic [NUM_SLICES-1:0]        queue_pop_return;
   logic [NUM_SLICES-1:0][3:0]   queue_write;
   logic [3:0][62:0]             queue_data;
   logic [3:0]                   late_full;
@@ -100,8 +100,8 @@ module swag #(
   );
 
   swag_pane #(
-    .NUM_SLICES(NUM_SLICES),
-    .BANK_DEPTH(BANK_DEPTH)
+    .NUM_SLICES (NUM_SLICES),
+    .QUEUE_DEPTH(QUEUE_DEPTH)
   ) u_pane (
     .clk                    (clk),
     .rst_n                  (ingest_rst_n),
@@ -128,9 +128,9 @@ module swag #(
   );
 
   swag_crossbar #(
-    .NUM_SLICES(NUM_SLICES),
-    .BANK_DEPTH(BANK_DEPTH),
-    .CREDITS   (SLICE_CREDITS)
+    .NUM_SLICES (NUM_SLICES),
+    .QUEUE_DEPTH(QUEUE_DEPTH),
+    .CREDITS    (SLICE_CREDITS)
   ) u_crossbar (
     .clk             (clk),
     .strip_rst_n     (strip_rst_n),

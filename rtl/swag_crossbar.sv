@@ -1,14 +1,14 @@
 module swag_crossbar #(
   parameter int NUM_SLICES = 8,
-  parameter int BANK_DEPTH = 4,
+  parameter int QUEUE_DEPTH = 32,
   parameter int CREDITS = 8
 ) (
   input  logic                             clk,
   input  logic [NUM_SLICES-1:0]            strip_rst_n,
   input  logic [NUM_SLICES-1:0][3:0]       queue_write,
   input  logic [3:0][62:0]                 queue_data,
-  output logic [NUM_SLICES-1:0][3:0]       queue_pop_ahead,
-  output logic [NUM_SLICES-1:0][3:0]       queue_pop_return,
+  output logic [NUM_SLICES-1:0]            queue_pop_ahead,
+  output logic [NUM_SLICES-1:0]            queue_pop_return,
   output logic [NUM_SLICES-1:0]            cmd_valid,
   output logic [NUM_SLICES-1:0][62:0]      cmd_data,
   input  logic [NUM_SLICES-1:0]            cmd_credit
@@ -20,22 +20,19 @@ module swag_crossbar #(
     logic        head_pop;
     logic        pop_next;
 
-    swag_lane_queue #(
-      .WIDTH     (63),
-      .BANK_DEPTH(BANK_DEPTH)
+    swag_command_queue #(
+      .DEPTH(QUEUE_DEPTH)
     ) u_queue (
-      .clk        (clk),
-      .rst_n      (strip_rst_n[slice]),
-      .write      (queue_write[slice]),
-      .write_data (queue_data),
-      .full       (),
-      .nearly_full(),
-      .head_valid (head_valid),
-      .head_data  (head_data),
-      .head_pop   (head_pop),
-      .pop_next   (pop_next),
-      .pop_ahead  (queue_pop_ahead[slice]),
-      .pop_return (queue_pop_return[slice])
+      .clk       (clk),
+      .rst_n     (strip_rst_n[slice]),
+      .write     (queue_write[slice]),
+      .write_data(queue_data),
+      .head_valid(head_valid),
+      .head_data (head_data),
+      .head_pop  (head_pop),
+      .pop_next  (pop_next),
+      .pop_ahead (queue_pop_ahead[slice]),
+      .pop_return(queue_pop_return[slice])
     );
 
     swag_cmd_port #(

@@ -1,6 +1,6 @@
 module swag_pane #(
   parameter int NUM_SLICES = 8,
-  parameter int BANK_DEPTH = 4
+  parameter int QUEUE_DEPTH = 32
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -16,8 +16,8 @@ module swag_pane #(
   input  logic [31:0]                 group_control_argument,
   input  logic [31:0]                 group_control_time,
   output logic                        group_take,
-  input  logic [NUM_SLICES-1:0][3:0]  queue_pop_ahead,
-  input  logic [NUM_SLICES-1:0][3:0]  queue_pop_return,
+  input  logic [NUM_SLICES-1:0]       queue_pop_ahead,
+  input  logic [NUM_SLICES-1:0]       queue_pop_return,
   output logic [NUM_SLICES-1:0][3:0]  queue_write,
   output logic [3:0][62:0]            queue_data,
   input  logic [3:0]                  late_full,
@@ -32,7 +32,7 @@ module swag_pane #(
   localparam logic [1:0] SET_WINDOW = 2'd0;
   localparam logic [1:0] SET_LENGTH = 2'd1;
   localparam logic [1:0] CLEAR = 2'd2;
-  localparam int CREDIT = $clog2(BANK_DEPTH + 1);
+  localparam int CREDIT = $clog2(QUEUE_DEPTH + 1);
 
   // pane state
   logic [3:0]  window;
@@ -56,10 +56,10 @@ module swag_pane #(
   logic                       room;
   logic                       blocked;
 
-  // queue bank credits
-  logic [CREDIT-1:0]          credit [NUM_SLICES][4];
-  logic [NUM_SLICES-1:0][3:0] has_one;
-  logic [NUM_SLICES-1:0][3:0] has_two;
+  // queue credits
+  logic [CREDIT-1:0]          credit [NUM_SLICES];
+  logic [NUM_SLICES-1:0][8:1] enough;
+  logic [NUM_SLICES-1:0]      slice_room;
 
   // stage 1: watermark and configuration
   logic             s1_valid;
@@ -116,6 +116,7 @@ module swag_pane #(
   logic [3:0][15:0] s2_value;
   logic [3:0][31:0] s2_time;
   logic [3:0]       s2_late;
+  logic [3:0]       s1_skip;
   logic [3:0]       s2_skip;
   logic [11:0]      s2_sequence;
   logic             s2_close;
@@ -161,8 +162,8 @@ module swag_pane #(
     end
   end
 
-  // Stage 1 waits until every queue bank that it may write has a credit left
-  // after the write of the group in stage 2. A credit is spent by the write
+  // Stage 1 waits until each slice's queue has a credit for every write of
+  // the group after the writes of stage 2. A credit is spent by the write
   // and given back by the queue a cycle ahead of the pop, straight into the
   // count, so the wires from the far queues end at a register here and not
   // on the path to the hold of stage 1.
@@ -181,23 +182,65 @@ module swag_pane #(
     assign late_spill[lane] = late_need[lane] && (first_late[lane] || first_early[lane]);
   end
 
+  // The count is registered with the flags enough[k] (count >= k), and the
+  // hold reads only the flags and a one-hot count of the writes of stage 2,
+  // which equals the popcount of queue_write. The returns come late from the
+  // strips, so the sums for zero, one and two returns are formed ahead and
+  // the returns select.
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit
-    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-      assign has_one[slice][lane] = credit[slice][lane] != CREDIT'(0);
-      assign has_two[slice][lane] = credit[slice][lane] > CREDIT'(1);
+    logic [4:0]        s2_written;
+    logic [CREDIT-1:0] spent;
+    logic [CREDIT-1:0] after [3];
+    logic [8:1]        enough_after [3];
+    logic [1:0]        returned;
+    logic [4:0]        covered;
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          credit[slice][lane] <= CREDIT'(BANK_DEPTH);
-        end else begin
-          credit[slice][lane] <= credit[slice][lane] - CREDIT'(queue_write[slice][lane])
-                               + CREDIT'(queue_pop_ahead[slice][lane]) + CREDIT'(queue_pop_return[slice][lane]);
+    always_comb begin
+      spent = credit[slice];
+      for (int writes = 1; writes <= 4; writes++) begin
+        if (s2_written[writes]) begin
+          spent = credit[slice] - CREDIT'(writes);
         end
       end
     end
+
+    for (genvar returns = 0; returns < 3; returns++) begin : g_after
+      assign after[returns] = spent + CREDIT'(returns);
+      for (genvar k = 1; k <= 8; k++) begin : g_enough
+        assign enough_after[returns][k] = after[returns] >= CREDIT'(k);
+      end
+    end
+
+    assign returned = 2'(queue_pop_ahead[slice]) + 2'(queue_pop_return[slice]);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        credit[slice] <= CREDIT'(QUEUE_DEPTH);
+        enough[slice] <= '1;
+      end else begin
+        credit[slice] <= after[returned];
+        enough[slice] <= enough_after[returned];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        s2_written <= 5'd1;
+      end else begin
+        s2_written <= advance ? 5'd1 << $countones(need[slice] & ~s1_skip) : 5'd1;
+      end
+    end
+
+    // covered[n]: the credits cover n writes of stage 1 on top of those of stage 2
+    assign covered[0] = 1'b1;
+    for (genvar writes = 1; writes <= 4; writes++) begin : g_covered
+      assign covered[writes] = |(s2_written & enough[slice][writes+4:writes]);
+    end
+
+    assign slice_room[slice] = covered[$countones(need[slice])];
   end
 
-  assign room = (need & ~(has_two | (has_one & ~queue_write))) == '0
+  assign room = &slice_room
              && (late_need & (late_full | (late_nearly_full & s2_late_need))) == 4'd0;
 
   always_ff @(posedge clk) begin
@@ -366,13 +409,12 @@ module swag_pane #(
 
   // lanes that write no command: late and early events, and a watermark that closes no pane
   for (genvar lane = 0; lane < 4; lane++) begin : g_skip
-    always_ff @(posedge clk) begin
-      if (s1_kind[lane] == KIND_EVENT) begin
-        s2_skip[lane] <= first_late[lane] || first_early[lane];
-      end else begin
-        s2_skip[lane] <= s1_control_kind == KIND_WATERMARK && !reach[1];
-      end
-    end
+    assign s1_skip[lane] = s1_kind[lane] == KIND_EVENT ? first_late[lane] || first_early[lane]
+                                                       : s1_control_kind == KIND_WATERMARK && !reach[1];
+  end
+
+  always_ff @(posedge clk) begin
+    s2_skip <= s1_skip;
   end
 
   // commands and late or early spills, straight from registers

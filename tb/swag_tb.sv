@@ -3,7 +3,7 @@
 module swag_tb;
 
   localparam int STIM_DEPTH = 65536;
-  localparam int EXPECT_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 65536;
   localparam int MINIMUM_RESET = 16;
   localparam int READY_AFTER_RESET = 9;
   // A close drains at two records a cycle, or at one key every other cycle in its busiest
@@ -15,10 +15,19 @@ module swag_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int TOP_SOURCE = 8;
 
+  // A slice counts as backlogged at the spill merge while at least SHARE_BACKLOG of its tag
+  // misses have been taken at the ingest and not yet seen at the spill port. That is more than its
+  // pipeline, its spill queue and the merge beyond it hold, so commands then wait in front of the
+  // slice and its spill queue stays full. Shares are judged over at least SHARE_WINDOW records.
+  localparam int SHARE_BACKLOG = 24;
+  localparam int SHARE_WINDOW = 300;
+  localparam int SHARE_TOLERANCE_PCT = 5;
+
   localparam logic [3:0] STIM_BEAT = 4'd0;
   localparam logic [3:0] STIM_IDLE = 4'd1;
   localparam logic [3:0] STIM_RESET = 4'd2;
   localparam logic [3:0] STIM_DRAIN = 4'd3;
+  localparam logic [3:0] STIM_SHARE = 4'd4;
   localparam logic [3:0] STIM_END = 4'd15;
 
   localparam logic [3:0] EXPECT_CLOSE = 4'd1;
@@ -134,6 +143,12 @@ module swag_tb;
   int spill_tail [TOP_SOURCE + 1];
   int spills_left = 0;
   int frame = 0;
+  int spill_due [TOP_SOURCE + 1];
+  int spill_seen [TOP_SOURCE + 1];
+
+  // spill share of the slices in the mask, counted while every one of them is backlogged
+  logic [7:0] share_mask = '0;
+  int share_count [8];
 
   // progress
   longint accepted_beats = 0;
@@ -161,6 +176,17 @@ module swag_tb;
   int batches = 0;
   longint first_drain = -1;
 
+  // The figure's window opens with the first beat offered after the configuration beat and closes
+  // with the last beat taken.
+  bit sustained = 1'b0;
+  bit window_armed = 1'b0;
+  bit window_open = 1'b0;
+  longint window_cycles = 0;
+  longint window_refused = 0;
+  longint window_beats = 0;
+  longint window_events = 0;
+  longint window_watermarks = 0;
+
   // refused cycles, each after the last close whose watermark was taken
   int closes_taken = 0;
   longint first_offer = -1;
@@ -176,6 +202,13 @@ module swag_tb;
   logic emit_held_last;
   bit spill_held = 1'b0;
   logic [127:0] spill_held_data;
+
+  function automatic bit holds_config(input logic [511:0] beat);
+    for (int slot = 0; slot < 4; slot++)
+      if (beat[128 * slot +: 2] == 2'd3)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   function automatic logic [3:0] operation(input logic [167:0] line);
     return line[167:164];
@@ -205,6 +238,8 @@ module swag_tb;
     for (int source = 0; source <= TOP_SOURCE; source++) begin
       spill_head[source] = 0;
       spill_tail[source] = 0;
+      spill_due[source] = 0;
+      spill_seen[source] = 0;
     end
     frame = 0;
     spills_left = 0;
@@ -279,6 +314,49 @@ module swag_tb;
     h = hash_key(record[47:0]);
     return int'(h[47:45]);
   endfunction
+
+  // spills of a source whose event has been taken and which have not yet been seen
+  function automatic int spill_backlog(input int source);
+    while (spill_due[source] < spill_tail[source]
+           && (!spill_store.exists(spill_index(source, spill_due[source]))
+               || int'(spill_store[spill_index(source, spill_due[source])][159:128]) < accepted_beats))
+      spill_due[source]++;
+    return spill_due[source] - spill_seen[source];
+  endfunction
+
+  function automatic bit share_backlogged();
+    if (share_mask == '0)
+      return 1'b0;
+    for (int source = 0; source < 8; source++)
+      if (share_mask[source] && spill_backlog(source) < SHARE_BACKLOG)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic report_share();
+    int total = 0;
+    int members = 0;
+    int deviation;
+    string counts = "";
+    for (int source = 0; source < 8; source++)
+      if (share_mask[source]) begin
+        total += share_count[source];
+        members++;
+        counts = {counts, $sformatf(" slice %0d %0d", source, share_count[source])};
+      end
+    $display("spill share while slices %b were backlogged:%s, %0d records", share_mask, counts, total);
+    if (total < SHARE_WINDOW)
+      fail($sformatf("only %0d spill records while every slice of %b was backlogged, fewer than %0d", total,
+                     share_mask, SHARE_WINDOW));
+    for (int source = 0; source < 8; source++) begin
+      deviation = members * share_count[source] - total;
+      if (deviation < 0)
+        deviation = -deviation;
+      if (share_mask[source] && 100 * deviation > SHARE_TOLERANCE_PCT * total)
+        fail($sformatf("slice %0d got %0d of %0d spill records while backlogged, not within %0d%% of an equal share",
+                       source, share_count[source], total, SHARE_TOLERANCE_PCT));
+    end
+  endtask
 
   // every output expected so far, given the beats taken, has been seen
   function automatic bit caught_up();
@@ -411,6 +489,7 @@ module swag_tb;
       fail($sformatf("spill %h before its event was taken", spill_tdata));
     spill_store.delete(spill_index(source, index));
     spills_left--;
+    spill_seen[source]++;
     while (spill_head[source] < spill_tail[source] && !spill_store.exists(spill_index(source, spill_head[source])))
       spill_head[source]++;
   endtask
@@ -463,9 +542,12 @@ module swag_tb;
   task automatic report_refusals();
     int count;
     string offsets;
-    $display("refused cycles: %0d of %0d offered, %0d events in %0d offered cycles (%0.4f a cycle)",
-             refusal_interval.size(), offered_cycles, accepted_events, offered_cycles,
-             real'(accepted_events) / real'(offered_cycles));
+    if (sustained)
+      $display("refused cycles: %0d of the window's %0d", window_refused, window_cycles);
+    else
+      $display("refused cycles: %0d of %0d offered, %0d events in %0d offered cycles (%0.4f a cycle)",
+               refusal_interval.size(), offered_cycles, accepted_events, offered_cycles,
+               real'(accepted_events) / real'(offered_cycles));
     for (int interval = 0; interval <= closes_taken; interval++) begin
       count = 0;
       offsets = "";
@@ -478,7 +560,8 @@ module swag_tb;
       if (count > 12)
         offsets = {offsets, " ..."};
       if (interval == 0)
-        $display("before the first close: %0d refused, at cycles after the first offer:%s", count, offsets);
+        $display("before the first close: %0d refused, at cycles after the %s:%s", count,
+                 sustained ? "window opened" : "first offer", offsets);
       else
         $display("after close %0d (watermark beat %0d, cycle %0d): %0d refused, at cycles after it:%s", interval,
                  close_taken_beat[interval - 1], close_taken_cycle[interval - 1], count, offsets);
@@ -490,6 +573,8 @@ module swag_tb;
   always @(posedge clk) begin
     logic [511:0] beat;
     int last_close;
+    int source;
+    bit backlogged;
 
     cycle++;
 
@@ -546,14 +631,24 @@ module swag_tb;
 
     quiet++;
 
+    backlogged = share_backlogged();
+
     // transfers of this edge
     if (ingest_tvalid) begin
       offered_cycles++;
       if (batch_active)
         batch_offered++;
-      if (first_offer < 0)
+      if (sustained && window_armed && !window_open && !holds_config(ingest_tdata)) begin
+        window_open = 1'b1;
         first_offer = cycle;
-      if (ingest_tready !== 1'b1) begin
+      end
+      if (first_offer < 0 && !sustained)
+        first_offer = cycle;
+      if (window_open)
+        window_cycles++;
+      if (ingest_tready !== 1'b1 && (window_open || !sustained)) begin
+        if (window_open)
+          window_refused++;
         refusal_interval.push_back(closes_taken);
         refusal_offset.push_back(closes_taken == 0 ? cycle - first_offer
                                                    : cycle - close_taken_cycle[closes_taken - 1]);
@@ -566,7 +661,14 @@ module swag_tb;
           accepted_events++;
           if (batch_active)
             batch_events++;
-        end
+          if (window_open)
+            window_events++;
+        end else if (beat[128 * slot +: 2] == 2'd2 && window_open)
+          window_watermarks++;
+      if (window_open)
+        window_beats++;
+      else if (holds_config(beat))
+        window_armed = 1'b1;
       last_close = -1;
       for (int index = frame; index < close_beat.size(); index++)
         if (close_beat[index] == accepted_beats) begin
@@ -585,6 +687,9 @@ module swag_tb;
       quiet = 0;
     end
     if (spill_tvalid === 1'b1 && spill_tready) begin
+      source = spill_source(spill_tdata);
+      if (backlogged && !$isunknown(spill_tdata) && source < 8 && share_mask[source])
+        share_count[source]++;
       take_spill();
       quiet = 0;
     end
@@ -677,6 +782,7 @@ module swag_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("cases=%s", cases));
     refusal_report = $test$plusargs("refusal_report");
+    sustained = test.len() >= 8 && test.substr(0, 7) == "workload";
     valid_random = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     emit_random = 64'hC2B2_AE3D_27D4_EB4F ^ (longint'(seed) << 8);
     spill_random = 64'h1656_67B1_9E37_79F9 ^ (longint'(seed) << 16);
@@ -752,6 +858,11 @@ module swag_tb;
           repeat (int'(line[539:512]))
             @(negedge clk);
         end
+        STIM_SHARE: begin
+          share_mask = line[7:0];
+          for (int slice = 0; slice < 8; slice++)
+            share_count[slice] = 0;
+        end
         STIM_END: break;
         default: fail($sformatf("stimulus line %0d cannot be read", index));
       endcase
@@ -763,13 +874,24 @@ module swag_tb;
     repeat (400)
       @(negedge clk);
 
-    if (test == "workload" || test == "workload_long") begin
-      $display("FIGURE events_per_cycle %0.2f", real'(accepted_events) / real'(offered_cycles));
-      if (real'(accepted_events) / real'(offered_cycles) < 3.995)
-        fail("the sustained workload took fewer than 4.00 events per cycle");
+    // A watermark slot counts as an event, since it takes an ingest slot as an event does, so the
+    // figure is 4 exactly when no cycle of the window was refused.
+    if (sustained) begin
+      if (window_cycles == 0)
+        fail("the workload's window never opened");
+      else begin
+        $display("FIGURE events_per_cycle %0.4f", real'(window_events + window_watermarks) / real'(window_cycles));
+        $display("window: %0d beats, %0d events and %0d watermarks taken in %0d cycles, %0d refused", window_beats,
+                 window_events, window_watermarks, window_cycles, window_refused);
+        if (window_refused > 0)
+          fail($sformatf("%0d cycles of the window refused, so the workload took fewer than four events per cycle",
+                         window_refused));
+      end
     end
-    if (refusal_report)
+    if (refusal_report || sustained)
       report_refusals();
+    if (share_mask != '0)
+      report_share();
     if (first_drain >= 0 && test == "stress")
       $display("FIGURE sweep_drain_cycles %0d", first_drain);
     if (sweep_offered > 0)

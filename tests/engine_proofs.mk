@@ -1,23 +1,42 @@
-# engine mutant proofs and the long workload
+# engine mutant proofs and the long workloads
 ENGINE_TESTS := build/engine_tests
 ENGINE_LONG := $(ENGINE_TESTS)/throughput
 
+ENGINE_LONG_CASES ?= workload_long workload_every_slot workload_worst workload_even
+
 .PHONY: engine-throughput-long
 
-# the workload four times over, with the refused cycles after each close; outside CI
+# The workload four times over, every slot live, and the 256-key sets with the busiest and the
+# most even slice, each with the refused cycles after each close; outside CI. Every case runs,
+# and the target fails if any of them does.
 engine-throughput-long:
 	rm -rf $(ENGINE_LONG)
 	mkdir -p $(ENGINE_LONG)
-	$(PYTHON) tests/gen_engine_cases.py --out $(ENGINE_LONG)/cases workload_long
+	$(PYTHON) tests/gen_engine_cases.py --out $(ENGINE_LONG)/cases $(ENGINE_LONG_CASES)
 	echo $(ENGINE_KIT_CELLS) > $(ENGINE_LONG)/files.f
 	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(ENGINE_LONG)/files.f
 	$(VERILATOR) --binary --timing -j 3 -Wno-fatal --top-module swag_tb -f $(ENGINE_LONG)/files.f \
 	  --Mdir $(ENGINE_LONG)/verilator -o bench > $(ENGINE_LONG)/verilator_build.log 2>&1
-	$(ENGINE_LONG)/verilator/bench +test=workload_long +cases=$(ENGINE_LONG)/cases/ +refusal_report \
-	  +period_ns=$(ENGINE_PERIOD_NS) > $(ENGINE_LONG)/workload_long.log 2>&1; \
-	status=$$?; \
-	grep -v '^- ' $(ENGINE_LONG)/workload_long.log | grep -v '^sweep '; \
-	test $$status -eq 0 && test "$$(grep -v '^- ' $(ENGINE_LONG)/workload_long.log | tail -n 1)" = "BENCH PASS"
+	@status=0; \
+	for name in $(ENGINE_LONG_CASES); do \
+	  log=$(ENGINE_LONG)/$$name.log; \
+	  timeout 1200 $(ENGINE_LONG)/verilator/bench +test=$$name +cases=$(ENGINE_LONG)/cases/ \
+	    +period_ns=$(ENGINE_PERIOD_NS) > $$log 2>&1; \
+	  code=$$?; \
+	  grep -v '^- ' $$log | grep -v '^sweep '; \
+	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+	    echo "pass  $$name"; \
+	  else \
+	    echo "FAIL  $$name  (exit $$code: $$last)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# directed cases outside the sign-off bench, run like the long workloads
+.PHONY: engine-directed
+engine-directed:
+	$(MAKE) --no-print-directory engine-throughput-long ENGINE_LONG=$(ENGINE_TESTS)/directed ENGINE_LONG_CASES=pane_length
 
 # proofs that a surviving mutant of the engine changes no port of its slice; outside CI
 ENGINE_PROOFS := $(ENGINE_TESTS)/proofs

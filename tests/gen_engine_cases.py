@@ -20,6 +20,7 @@ STIM_BEAT = 0
 STIM_IDLE = 1
 STIM_RESET = 2
 STIM_DRAIN = 3
+STIM_SHARE = 4
 STIM_END = 15
 
 # expected-record operations
@@ -96,6 +97,10 @@ class Case:
 
     def drain(self, cycles=0):
         self.stimulus.append((STIM_DRAIN, cycles, 0))
+
+    def share(self, slices):
+        mask = sum(1 << slice_index for slice_index in slices)
+        self.stimulus.append((STIM_SHARE, 0, mask))
 
     def reset(self, length=MINIMUM_RESET, delay=0):
         self._end_segment()
@@ -219,24 +224,78 @@ def open_time(case, rng):
 
 # cases
 
-def workload(case, closes=2):
-    """Four events per beat from 256 hashed keys, a watermark every 4,096 beats, W = 8."""
+def workload(case, beats=8192, keys=None):
+    """Four events per beat from 256 hashed keys unless others are given, a close every 1,024 beats, W = 8."""
     rng = case.rng
-    keys = random_keys(rng, 256)
+    if keys is None:
+        keys = random_keys(rng, 256)
     length = 4096
-    period = 4096
-    # start once ingest is up, so that the figure counts no cycle of the reset's own wait
-    case.idle(10)
-    case.beat([set_window(8), clear(0),
-               event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length)),
-               event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length))])
-    for index in range(1, period * closes):
+    period = 1024
+    case.beat([set_window(8), clear(0)])
+
+    # The configuration beat is split into groups and stops ingest for a few cycles, so the
+    # traffic starts after the pipeline has settled, which is where the figure's window opens.
+    case.idle(16)
+    for index in range(1, beats):
         pane = index // period
         slots = [event(rng.choice(keys), rng.getrandbits(16), pane * length + rng.randrange(length))
                  for _ in range(4)]
         if index % period == period - 1:
             slots[3] = watermark((pane + 1) * length)
         case.beat(slots)
+
+
+def release_1_0_long(case):
+    """The long workload as release 1.0 defined it: a watermark every 4,096 beats over 32,768 beats,
+    the configuration in the first beat with two events. The command queue model is calibrated on
+    the refused cycles that the release 1.0 RTL gave on it."""
+    rng = case.rng
+    keys = random_keys(rng, 256)
+    length = 4096
+    period = 4096
+    case.idle(10)
+    case.beat([set_window(8), clear(0),
+               event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length)),
+               event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length))])
+    for index in range(1, period * 8):
+        pane = index // period
+        slots = [event(rng.choice(keys), rng.getrandbits(16), pane * length + rng.randrange(length))
+                 for _ in range(4)]
+        if index % period == period - 1:
+            slots[3] = watermark((pane + 1) * length)
+        case.beat(slots)
+
+
+def pane_length(case):
+    """Events right behind a clear that changes the pane length, in its beat and the next, on both
+    sides of the new first boundary, then a second change and a watermark in mid-beat."""
+    rng = case.rng
+    keys = random_keys(rng, 8)
+    case.beat([set_window(2), set_pane_length(100), clear(0), event(keys[0], 7, 150)])
+    case.beat([event(keys[1], 3, 150), event(keys[2], 4, 50), event(keys[3], 5, 99), event(keys[4], 6, 100)])
+    case.beat([set_pane_length(40), clear(1000), event(keys[5], 9, 1041), event(keys[6], 8, 1039)])
+    case.beat([event(keys[7], 1, 1045), event(keys[0], 2, 1020), watermark(1040), event(keys[1], 3, 1079)])
+    case.beat([watermark(1200)])
+    case.drain(50)
+
+
+def busiest_slice(keys):
+    counts = [0] * 8
+    for key in keys:
+        counts[place_of(key)[0]] += 1
+    return max(counts)
+
+
+def key_set_seed(worst=True, seeds=range(1, 1001)):
+    """Seed of the 256-key set whose busiest slice holds the most keys, or the fewest; lowest seed on a tie."""
+    shares = [(busiest_slice(random_keys(random.Random(seed), 256)), seed) for seed in seeds]
+    if worst:
+        return max(shares, key=lambda share: (share[0], -share[1]))[1]
+    return min(shares)[1]
+
+
+def every_slot_keys(rng):
+    return [key_at(slice_index, slot, rng.getrandbits(38)) for slot in range(128) for slice_index in range(8)]
 
 
 def stress(case):
@@ -523,6 +582,7 @@ def spills(case):
     # tag misses on slices 4, 5 and 6 alone, four a beat, so that every stage of the south
     # chain has a backlog and must let the records of the slices before it take turns
     case.drain()
+    case.share((4, 5, 6))
     owned = {slice_index: (rng.randrange(128), rng.getrandbits(38)) for slice_index in (4, 5, 6)}
     case.beat([event(key_at(slice_index, slot, tag), 1, open_time(case, rng))
                for slice_index, (slot, tag) in sorted(owned.items())])
@@ -608,10 +668,20 @@ CASES = {
     "reset": (resets, 9),
 }
 
-# Cases run outside the sign-off bench, written only when named. The long workload has the same
-# seed as the workload, so its first 8,191 beats are the workload's own.
+# Cases run outside the sign-off bench, written only when named (the pane length case by make
+# engine-directed). The long workload has the same
+# seed as the workload, so its first 8,192 beats are the workload's own. The other three take
+# every slot of every slice, and the 256-key sets of seeds 1 to 1,000 whose busiest slice holds
+# the most and the fewest keys.
+LONG_BEATS = 32768
 LONG_CASES = {
-    "workload_long": (lambda case: workload(case, closes=8), 1),
+    "workload_long": (lambda case: workload(case, LONG_BEATS), 1),
+    "workload_every_slot": (lambda case: workload(case, LONG_BEATS, every_slot_keys(case.rng)), 2),
+    "workload_worst": (lambda case: workload(case, LONG_BEATS, random_keys(random.Random(key_set_seed()), 256)), 3),
+    "workload_even": (lambda case: workload(case, LONG_BEATS,
+                                            random_keys(random.Random(key_set_seed(worst=False)), 256)), 4),
+    "release_1_0_long": (release_1_0_long, 1),
+    "pane_length": (pane_length, 11),
 }
 
 

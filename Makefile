@@ -258,6 +258,7 @@ include checks.mk
 include trace.mk
 include tests/slice_proofs.mk
 include tests/engine_proofs.mk
+include tests/queue_model.mk
 include eco/eco.mk
 include ci.mk
 include eco/top.mk

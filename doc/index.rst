@@ -8,5 +8,6 @@ Amber-SWAG is the keyed sliding-window aggregation engine of the stream-offload 
 
    specification
    interface
+   command_queues
    integration
    design_review

@@ -1,0 +1,156 @@
+Command queues
+==============
+
+Each slice has a command queue in the top, between stage 2 of the pane control and the slice's command port. Release 1.1 makes it a single queue of 32 commands that any ingest lane can fill, in place of the four lane banks of four commands of release 1.0. The queue is built as four interleaved banks of eight entries. The commands that one group writes to the slice go into consecutive entries in lane order, so the banks are written in rotation and the queue pops in stream order without a separate order queue. Stage 1 keeps one credit count per slice and takes a group when the count, less the writes of the group in stage 2, covers every command that the group writes to that slice.
+
+Together with the 16 commands of the slice's input buffer, a slice's path then holds 48 commands. That is less than the worst backlog of the planned traffic, which needs 60 commands in the top's queue alone. The queue that covers every planned set does not fit the top's cell limit, so 32 entries is the largest organisation that fits with a margin, and the remaining refusals are listed below as a miss.
+
+Why a slice backs up
+--------------------
+
+A slice takes one command per cycle outside a sweep and one every other cycle during a sweep (Specification, section Issue rules). A sweep takes about two cycles per live slot. With four events per cycle offered, a slice that holds a share s of the keys receives 4s events per cycle, so its backlog grows by about (4s - 0.5) commands per cycle of its sweep and shrinks by (1 - 4s) per cycle between sweeps. Each close also stops the slice for up to four cycles, since the close waits until no event is in E0 to E3.
+
+With 256 keys drawn through the hash the busiest slice holds 15.6% of them at the median and 21.1% in the worst of the 1,000 sets below, so it receives 0.63 to 0.84 events per cycle. Its sweep of about 40 live slots then leaves a backlog of 10 to 30 commands. With 1,024 keys and every slot live each slice holds exactly an eighth of the keys and receives half an event per cycle on average, as many as it takes in a sweep. Its sweep lasts 264 cycles, and the random excess of events over that time gives backlogs of the same size. Bursts add to both. Over a run the worst backlog is the largest of many such excursions, so it grows slowly with the length of the run.
+
+A lane bank fills when the events of one lane for one slice come faster than the port drains them, whatever room the other three banks have. Release 1.0 has 16 entries per slice, and its banks refuse in 943 of the 1,000 sets below, where a shared queue of the same 16 entries refuses in 308.
+
+Traffic
+-------
+
+The model offers one beat in every cycle, with four events per beat and W = 8. The first beat sets the window, clears, and carries two events, as in the sustained workload of the engine bench. A watermark in the last slot of every I-th beat closes one pane, I being the close interval in beats. Every event is drawn at random from the key set, with replacement, so back-to-back events to one key occur as often as the draw gives them. The repeat variant gives each event the key of the one before it with probability 0.25.
+
+==========================  =====  ===============================================================
+Key set                     Sets   Drawn as
+==========================  =====  ===============================================================
+256 keys                    1,000  ``random_keys(random.Random(seed), 256)``, seeds 1 to 1,000
+256 keys, repeat 0.25       200    the same sets, seeds 1 to 200
+1,024 keys, every slot      200    one key on every slot of every slice, tags from ``random.Random(seed)``
+==========================  =====  ===============================================================
+
+The events of a set are drawn with NumPy's generator seeded with the set's seed, so the engine bench can rebuild every key set but draws its own events. Set 949 has the largest busiest-slice share of the 1,000 sets (54 of 256 keys, 44 live slots).
+
+Queue model
+-----------
+
+The model (``model/queue_model.py``, with its cycle loop in ``model/queue_core.cpp``) follows the Specification and the Interface cycle by cycle. It holds the ingest pin register, the two-beat skid buffer and the registered ``s_axis_ingest_tready``, the split of beats into groups, the two pane control stages with their credit counts, each slice's command queue in either organisation, the command port with 16 credits, and the slice's input buffer and issue stage. The issue stage keeps per slot the valid bit, tag, closes applied, idle count and open-pane hit, and issues events, cursor steps, a lagging slot's own steps, end markers, closes and clears by the rules of Specification, section Issue rules. The record buffer of 64 and the spill queue hold room as in the slice, and the result and spill chains drain one item per chain per cycle in equal turns, with the result chains held at each end marker until all eight have passed.
+
+Keys are hashed by the reference model's hash. Late and early events, far watermarks, the divider and back-pressure on the emit and spill ports are not modelled beyond what this traffic needs.
+
+Calibration
+~~~~~~~~~~~
+
+The model was run on the long workload of the engine bench, read from its case file, with the release 1.0 organisation. It refuses the same cycles as the RTL in run record Engine throughput 1, each at the same offset from its close:
+
+======================  ===  =====
+Refused cycles          RTL  Model
+======================  ===  =====
+before the first close  3    3
+after close 1           4    4
+after close 2           3    3
+after close 3           14   14
+after close 4           4    4
+after close 5           10   10
+after close 6           2    2
+after close 7           10   10
+after close 8           0    0
+total                   50   50
+======================  ===  =====
+
+Three latencies are set by this calibration. A command reaches the slice's issue stage four cycles after the port sends it, a credit is back at the port three cycles after the slice pops the command, and a close waits four cycles behind the last event issued. A change of one cycle in any of them moves the total to between 45 and 54. The cursor's two-cycle wait, the record buffer, the spill room and the wait between two steps of one slot leave this workload unchanged, and their values are those of the Specification. The check of ``make queue-model`` passes when the total is within 10% of 50. With banks of eight the model refuses only the two cycles of the configuration beat, which ``make queue-model-bad-input`` shows failing that check.
+
+Backlog
+-------
+
+For every run the model finds the smallest shared queue N, and the smallest lane bank D, that refuse no cycle after the configuration beat. The configuration beat is split into three groups and costs two refused cycles in every run, which Interface, section Flow control and back-pressure, already states. Runs of 32,768 beats hold eight closes at I = 4,096:
+
+==========================  ===========  ======================  =====================  ===============================
+Key sets                    Interval I   N, p50/p90/p99/max      D, p50/p90/p99/max     whole path without limit, max
+==========================  ===========  ======================  =====================  ===============================
+256 keys                    4,096        14/23/33/46             6/9/13/18              59
+256 keys                    1,024        18/27/38/60             7/11/15/21             72
+256 keys                    512          20/29/39/60             8/11/15/21             72
+256 keys                    256          22/31/48/above 128      9/12/17/above 128      1,275
+256 keys, repeat 0.25       4,096        20/31/42/44             7/11/14/15             57
+1,024 keys, every slot      4,096        20/27/41/48             8/10/14/15             60
+1,024 keys, every slot      1,024        25/31/41/48             10/12/14/15            60
+1,024 keys, every slot      768          26/31/39/41             10/12/15/17            55
+1,024 keys, every slot      512          61/69/74/78             21/25/29/31            91
+==========================  ===========  ======================  =====================  ===============================
+
+The whole path counts the top's queue, the commands on the wire and the slice's input buffer. Longer runs of 131,072 beats give larger tails, since a run holds more sweeps:
+
+==================================================  ==========  ======================
+Key sets, 131,072 beats                             Interval I  N, p50/p90/p99/max
+==================================================  ==========  ======================
+256 keys, seeds 1 to 100, 790, 831, 949 and 957     4,096       19/27/48/50
+256 keys, the same                                  1,024       23/34/53/60
+1,024 keys, every slot, seeds 1 to 50               4,096       25/31/34/34
+1,024 keys, every slot, seeds 1 to 50               1,024       30/34/37/37
+==================================================  ==========  ======================
+
+The worst set at I = 4,096 is set 831 for 256 keys (N = 46) and set 74 for 1,024 keys (N = 48), and at I = 1,024 and 512 it is set 949 (N = 60). The backlog stays bounded down to I = 512 for 256 keys. At I = 256 six of the 1,000 sets need more than 60 entries and some grow without bound, because the busiest slice cannot work off one sweep's backlog before the next. For 1,024 keys with every slot live it stays bounded down to I = 768. At I = 512 each close's 1,024 records take the emit port 512 cycles, the record buffers fill, sweeps stretch to 472 cycles and the need rises to 78. The shortest close intervals at which four events per cycle can hold are therefore 512 beats for 256 keys and 768 beats for 1,024 keys, with a queue of 60 entries per slice.
+
+Organisation and depth
+----------------------
+
+Sets that refuse a cycle, with the refused cycles summed over them, for runs of 32,768 beats:
+
+==========================  ==========  ==============  ==============  ==============  ==============
+Key sets                    Interval I  banks of 4      shared 16       shared 24       shared 32
+==========================  ==========  ==============  ==============  ==============  ==============
+256 keys                    4,096       943, 20,877     308, 3,805      77, 695         10, 118
+256 keys                    1,024       991, 72,709     584, 15,925     169, 2,535      31, 407
+256 keys                    512         999, 142,814    725, 32,472     233, 5,257      43, 826
+256 keys, repeat 0.25       4,096       200, 17,274     151, 2,679      43, 464         15, 95
+1,024 keys, every slot      4,096       200, 10,651     155, 2,090      35, 268         3, 35
+1,024 keys, every slot      1,024       200, 45,989     200, 8,958      103, 878        11, 84
+1,024 keys, every slot      768         200, 62,939     200, 12,369     131, 1,186      13, 70
+==========================  ==========  ==============  ==============  ==============  ==============
+
+Banks of eight, 32 entries as well, refuse in 131 of the 256-key sets at I = 4,096, against 10 for the shared queue of 32. Lane banks would need 18 entries each, 72 per slice, to cover the same sets. The shared queue is therefore chosen.
+
+No queue that fits the cell limit covers every set. The smallest N that refuses no cycle over all the runs above, down to I = 512 for 256 keys and I = 768 for 1,024 keys, is 60. At I = 4,096 alone it is 48 over 32,768 beats and 50 over 131,072. Both exceed the limit (see Cost). N must be a multiple of four, since the queue has four banks. With N = 32 the queue covers 990 of the 1,000 256-key sets and 197 of the 200 1,024-key sets at I = 4,096, and its 32 entries stand one entry below the 99th percentile of the 256-key sets (33). The worst of the refusing sets still takes 3.9959 events per cycle over the run.
+
+============  =======================  ==========================
+N             256-key sets covered     1,024-key sets covered
+============  =======================  ==========================
+24            923                      165
+28            974                      187
+30            984                      193
+32            990                      197
+34            995                      198
+48            1,000                    200
+============  =======================  ==========================
+
+These counts are for I = 4,096 and 32,768 beats. Over 131,072 beats N = 32 refuses in 8 of the 104 256-key sets and 2 of the 50 1,024-key sets.
+
+Cost
+----
+
+A stored bit costs about one flop, since synthesis gates the clocks of the queue entries, and the read multiplexer about three quarters of a cell per entry and bit. A command is 63 bits. The shared queue adds a four-way multiplexer ahead of each bank's write data and drops the order queue of lane masks. The estimate that sized the queue, before synthesis:
+
+=====================================  =================  =================
+Per slice                              Release 1.0        Shared, N = 32
+=====================================  =================  =================
+entry flops                            1,008              2,016
+order queue flops                      64                 0
+read multiplexer cells                 756                1,512
+write steering cells                   0                  about 500
+added cells                                               about 2,170
+=====================================  =================  =================
+
+Eight queues add about 17,300 cells to the 41,516 synthesized cells of the release 1.0 top, about 58,900 in all, against the locked limit of 61,500 (1.5 times 41,000). Each further entry costs about 880 cells for the eight slices, so N = 36 would exceed the limit, and N = 48 and N = 60 need about 73,000 and 83,600 cells.
+
+The synthesis of the top with the 32-entry queues gives 57,280 cells, 25,531 of them registers, against 41,524 cells and 17,955 registers for release 1.0, which leaves 4,220 cells (6.9%) under the limit. A queue of 32 has 2,053 flops against 1,133 for the release 1.0 queue. As a whole top, 28 entries give 53,897 cells and 24 give 50,675.
+
+Room in the strips
+~~~~~~~~~~~~~~~~~~
+
+The bus strips are 29.97 um high, of which 28.89 um are placement rows, and the 1.08 um halo around each slice leaves 27.81 um. The strip beside one slice therefore holds 145.04 x 27.81 = 4,034 um2, and each bus strip 610.18 x 27.81 = 16,969 um2 between the ingest and emit strips. A queue entry bit takes about 0.46 um2, a scan flop (``SDFHx1_ASAP7_75t_R``, 0.365 um2) and three quarters of an ``AO22x1_ASAP7_75t_R`` (0.131 um2). A queue of 32 then takes about 1,000 um2, a quarter of the strip beside its slice, and the eight queues add about 4,000 um2 of cells to the top.
+
+The routed top holds 11,508 um2 of cells (run record Top sign-off 1) in about 77,300 um2 of placeable area, 14.9%, and would hold about 15,500 um2, 20%. The placement density is 0.55. The placement records give the strips' track use, at most 35% where they pass the slices, but not the cell area that each strip holds, so the room left beside each slice is not measured. Placement puts the queues where their wires pull them (run record Top placement: queue fences, the central channel and port registers), and a shared queue has the same four 63-bit write ports and one read port as a lane-banked one, so the wiring across the strips is unchanged.
+
+Not covered
+-----------
+
+The model was calibrated on one run of the RTL, the long workload with the release 1.0 queues, and the shared queue has not been run in RTL. It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or reset. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. A pool of entries shared between slices, which would need far fewer entries in all because only one or two slices back up at a time, was not modelled, since its read ports would cross the die. The timing of the new room check and write steering has not been checked.

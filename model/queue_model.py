@@ -1,0 +1,374 @@
+#!/usr/bin/env python3
+"""Cycle model of the engine's command paths, for sizing the top's command queues."""
+
+import argparse
+import ctypes
+import json
+import multiprocessing
+import random
+import sys
+from pathlib import Path
+
+import numpy
+
+ROOT = Path(__file__).resolve().parent.parent
+sys.path.insert(0, str(ROOT / "model"))
+sys.path.insert(0, str(ROOT / "tests"))
+
+import swag_model as m  # noqa: E402
+from gen_engine_cases import random_keys  # noqa: E402
+
+# slot kinds of the core
+EMPTY = 0
+EVENT = 1
+CLOSE = 2
+CLEAR = 3
+CONTROL = 4
+SPILLED = 5
+
+SLICES = 8
+LANES = 4
+STATISTICS = ("offered", "refused", "events", "cycles", "longest_sweep", "misses")
+
+# settings of the core, in its order, with the calibrated values
+SETTINGS = {
+    "shared": 0,
+    "depth": 4,
+    "credits": 16,
+    "command_latency": 4,
+    "credit_latency": 3,
+    "close_wait": 4,
+    "settle": 2,
+    "record_buffer": 64,
+    "spill_queue": 8,
+    "busy": 7,
+    "spill_window": 4,
+}
+
+# refused cycles of the long workload at the register-transfer level, before the
+# first close and after each of the eight (Engine throughput 1)
+RTL_REFUSED = (3, 4, 3, 14, 4, 10, 2, 10, 0)
+RTL_OFFERED = 32818
+RTL_EVENTS = 131062
+
+# the configuration beat is split into three groups, which costs the first offers
+CONFIGURATION_CYCLES = 4
+
+_core = None
+
+
+def core(path):
+    global _core
+    if _core is None:
+        library = ctypes.CDLL(str(path))
+        library.queue_run.restype = ctypes.c_int64
+        library.queue_run.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64, ctypes.c_void_p,
+                                      ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64, ctypes.c_void_p]
+        _core = library
+    return _core
+
+
+def place(key):
+    return m.split_hash(m.hash_key(key))
+
+
+# traffic from the engine bench's case files
+
+def traffic_from_case(path):
+    """Slots of a stimulus file, classified against the pane state as the top would."""
+    window, length, pending_window, pending_length, start = 1, 4096, 1, 4096, 0
+    rows, tags = [], []
+    for line in Path(path).read_text().split():
+        operation, count, word = int(line[0], 16), int(line[1:8], 16), int(line[8:], 16)
+        if operation != 0:
+            continue
+        beat_rows, beat_tags = [], []
+        for lane in range(LANES):
+            slot = m.field(word, 128 * lane, 128)
+            kind = m.field(slot, 0, 2)
+            row, tag = [EMPTY, 0, 0, 0], 0
+            if kind == m.SLOT_EVENT:
+                time = m.field(slot, 80, 32)
+                if start <= time < start + length:
+                    slice_index, slot_index, tag = place(m.field(slot, 16, 48))
+                    row = [EVENT, slice_index, slot_index, 0]
+                else:
+                    row = [SPILLED, 0, 0, 0]
+            elif kind == m.SLOT_WATERMARK:
+                time = m.field(slot, 80, 32)
+                crossed = (time - start) // length if time >= start + length else 0
+                if crossed:
+                    start += crossed * length
+                    row = [CLOSE, 0, 0, min(crossed, window)]
+                else:
+                    row = [CONTROL, 0, 0, 0]
+            elif kind == m.SLOT_CONFIG:
+                operation_code, argument = m.field(slot, 2, 2), m.field(slot, 16, 32)
+                row = [CONTROL, 0, 0, 0]
+                if operation_code == m.CONFIG_WINDOW and 1 <= (argument & 15) <= 8:
+                    pending_window = argument & 15
+                elif operation_code == m.CONFIG_PANE_LENGTH and argument:
+                    pending_length = argument
+                elif operation_code == m.CONFIG_CLEAR:
+                    window, length, start = pending_window, pending_length, m.field(slot, 80, 32)
+                    row = [CLEAR, 0, 0, window]
+            beat_rows.append(row)
+            beat_tags.append(tag)
+        rows.extend([beat_rows] * count)
+        tags.extend([beat_tags] * count)
+    return numpy.array(rows, dtype=numpy.int32), numpy.array(tags, dtype=numpy.uint64)
+
+
+# traffic from a key set
+
+def keys_256(seed):
+    """The key set that the bench draws as random_keys(random.Random(seed), 256)."""
+    return [place(key) for key in random_keys(random.Random(seed), 256)]
+
+
+def keys_full(seed):
+    """One key on every slot of every slice, tags at random."""
+    rng = random.Random(seed)
+    return [(slice_index, slot, rng.getrandbits(38)) for slot in range(128) for slice_index in range(SLICES)]
+
+
+def traffic_from_keys(keys, beats, interval, seed, repeat=0.0, window=8):
+    """Four events a beat drawn from keys, a watermark in the last slot of every interval-th beat.
+
+    The first beat sets the window and clears, as the workload does. With repeat above zero an
+    event takes the key of the event before it with that probability.
+    """
+    rng = numpy.random.default_rng(seed)
+    places = numpy.array(keys, dtype=numpy.uint64)
+    draw = rng.integers(0, len(keys), size=beats * LANES)
+    if repeat > 0:
+        same = rng.random(beats * LANES) < repeat
+        same[0] = False
+        index = numpy.arange(beats * LANES)
+        index[same] = 0
+        numpy.maximum.accumulate(index, out=index)
+        draw = draw[index]
+    chosen = places[draw]
+    rows = numpy.zeros((beats, LANES, 4), dtype=numpy.int32)
+    rows[:, :, 0] = EVENT
+    rows[:, :, 1] = chosen[:, 0].reshape(beats, LANES).astype(numpy.int32)
+    rows[:, :, 2] = chosen[:, 1].reshape(beats, LANES).astype(numpy.int32)
+    tags = chosen[:, 2].reshape(beats, LANES).copy()
+    rows[0, 0] = (CONTROL, 0, 0, 0)
+    rows[0, 1] = (CLEAR, 0, 0, window)
+    tags[0, :2] = 0
+    marks = numpy.arange(interval - 1, beats, interval)
+    rows[marks, 3] = (CLOSE, 0, 0, 1)
+    tags[marks, 3] = 0
+    return rows, tags
+
+
+# one run
+
+def run(rows, tags, settings, core_path, room=1 << 16):
+    library = core(core_path)
+    rows = numpy.ascontiguousarray(rows, dtype=numpy.int32)
+    tags = numpy.ascontiguousarray(tags, dtype=numpy.uint64)
+    values = numpy.array([settings[name] for name in SETTINGS], dtype=numpy.int64)
+    statistics = numpy.zeros(len(STATISTICS), dtype=numpy.int64)
+    refusals = numpy.zeros(2 * room, dtype=numpy.int64)
+    backlog = numpy.zeros(SLICES + SLICES * LANES + SLICES, dtype=numpy.int64)
+    library.queue_run(rows.ctypes.data, tags.ctypes.data, len(rows), values.ctypes.data,
+                      statistics.ctypes.data, refusals.ctypes.data, room, backlog.ctypes.data)
+    result = dict(zip(STATISTICS, (int(value) for value in statistics)))
+    count = min(result["refused"], room)
+    pairs = refusals[:2 * count].reshape(count, 2)
+    result["refusals"] = [(int(close), int(offset)) for close, offset in pairs]
+    # the configuration beat's own cost is outside the measured window
+    result["refused_window"] = sum(1 for close, offset in result["refusals"]
+                                   if close > 0 or offset >= CONFIGURATION_CYCLES)
+    result["queue_peak"] = [int(value) for value in backlog[:SLICES]]
+    result["bank_peak"] = [int(value) for value in backlog[SLICES:SLICES + SLICES * LANES]]
+    result["path_peak"] = [int(value) for value in backlog[SLICES + SLICES * LANES:]]
+    return result
+
+
+def organisation(name):
+    """'banked:D' for a bank of D per lane, 'shared:N' for N entries that any lane fills."""
+    kind, _, size = name.partition(":")
+    settings = dict(SETTINGS)
+    settings["shared"] = {"banked": 0, "shared": 1}[kind]
+    settings["depth"] = int(size)
+    return settings
+
+
+UNBOUNDED = 1 << 30
+LARGEST = 128
+
+
+# calibration
+
+def per_close(result, closes):
+    counts = [0] * (closes + 1)
+    for close, _ in result["refusals"]:
+        counts[min(close, closes)] += 1
+    return counts
+
+
+def calibrate(arguments):
+    rows, tags = traffic_from_case(Path(arguments.case) / "release_1_0_long_stimulus.hex")
+    settings = organisation(arguments.organisation)
+    result = run(rows, tags, settings, arguments.core)
+    counts = per_close(result, len(RTL_REFUSED) - 1)
+    print("calibration on %s, %d beats, organisation %s" % (arguments.case, len(rows), arguments.organisation))
+    print("%-22s %8s %8s" % ("interval", "rtl", "model"))
+    labels = ["before the first close"] + ["after close %d" % index for index in range(1, len(RTL_REFUSED))]
+    for label, rtl, model in zip(labels, RTL_REFUSED, counts):
+        print("%-22s %8d %8d" % (label, rtl, model))
+    total = sum(RTL_REFUSED)
+    print("%-22s %8d %8d" % ("refused cycles", total, result["refused"]))
+    print("%-22s %8d %8d" % ("offered cycles", RTL_OFFERED, result["offered"]))
+    print("events per offered cycle: rtl %.4f, model %.4f" % (
+        RTL_EVENTS / RTL_OFFERED, result["events"] / result["offered"]))
+    closes_with = sum(1 for count in counts[1:] if count)
+    print("closes followed by refusals: rtl %d, model %d" % (
+        sum(1 for count in RTL_REFUSED[1:] if count), closes_with))
+    print("model offsets:", " ".join("%d:%d" % pair for pair in result["refusals"]))
+    error = abs(result["refused"] - total)
+    within = error <= arguments.tolerance * total
+    print("CALIBRATION %s: %d refused against %d, tolerance %.0f%%" % (
+        "PASS" if within else "FAIL", result["refused"], total, 100 * arguments.tolerance))
+    return 0 if within else 1
+
+
+# sizing runs
+
+def smallest(rows, tags, kind, start, core_path):
+    """Smallest queue of one organisation that refuses no cycle after the configuration beat."""
+    size = max(1, start)
+    while size <= LARGEST:
+        result = run(rows, tags, organisation("%s:%d" % (kind, size)), core_path, room=16)
+        if result["refused_window"] == 0:
+            return size
+        size += 1
+    return LARGEST + 1
+
+
+def sized(job):
+    kind, seed, beats, interval, names, core_path, repeat = job
+    keys = keys_256(seed) if kind == "256" else keys_full(seed)
+    rows, tags = traffic_from_keys(keys, beats, interval, seed, repeat)
+    outcome = {"kind": kind, "seed": seed, "interval": interval, "repeat": repeat, "beats": beats}
+    counts = [0] * SLICES
+    for slice_index, _, _ in keys:
+        counts[slice_index] += 1
+    live = [len({slot for s, slot, _ in keys if s == slice_index}) for slice_index in range(SLICES)]
+    outcome["busiest_share"] = max(counts) / len(keys)
+    outcome["busiest_live"] = max(live)
+    for name in names:
+        settings = organisation(name)
+        result = run(rows, tags, settings, core_path, room=4096)
+        outcome[name] = {
+            "refused": result["refused_window"],
+            "queue_peak": max(result["queue_peak"]),
+            "bank_peak": max(result["bank_peak"]),
+            "path_peak": max(result["path_peak"]),
+            "longest_sweep": result["longest_sweep"],
+            "events_per_cycle": result["events"] / max(1, result["offered"] - CONFIGURATION_CYCLES),
+        }
+    # the fill without a limit is a lower bound, and the search climbs from just below it
+    outcome["needed_shared"] = smallest(rows, tags, "shared", outcome[names[0]]["queue_peak"] - 2, core_path)
+    outcome["needed_banked"] = smallest(rows, tags, "banked", outcome[names[1]]["bank_peak"] - 2, core_path)
+    return outcome
+
+
+def sizing(arguments):
+    names = ["shared:%d" % UNBOUNDED, "banked:%d" % UNBOUNDED] + arguments.organisation
+    jobs = []
+    for interval in arguments.intervals_256:
+        for seed in list(range(1, arguments.sets_256 + 1)) + arguments.extra_256:
+            jobs.append(("256", seed, arguments.beats, interval, names, arguments.core, 0.0))
+    for interval in arguments.intervals_full:
+        for seed in range(1, arguments.sets_full + 1):
+            jobs.append(("full", seed, arguments.beats, interval, names, arguments.core, 0.0))
+    for interval in arguments.intervals_repeat:
+        for seed in range(1, arguments.sets_repeat + 1):
+            jobs.append(("256", seed, arguments.beats, interval, names, arguments.core, arguments.repeat))
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        outcomes = pool.map(sized, jobs, chunksize=4)
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text(json.dumps({"organisations": names, "runs": outcomes}))
+    report(outcomes, names)
+    return 0
+
+
+def percentiles(values):
+    values = numpy.array(values)
+    return [int(numpy.percentile(values, point, method="higher")) for point in (50, 90, 99, 100)]
+
+
+def report(outcomes, names):
+    groups = {}
+    for outcome in outcomes:
+        label = "%s keys%s" % (outcome["kind"], ", repeat %.2f" % outcome["repeat"] if outcome["repeat"] else "")
+        groups.setdefault((label, outcome["beats"], outcome["interval"]), []).append(outcome)
+    unbounded_shared, unbounded_banked = names[0], names[1]
+    print("%-26s %7s %8s %5s  %-20s %-20s %-20s %-20s" % (
+        "key sets", "beats", "interval", "sets", "needed N p50/90/99/max", "needed D p50/90/99/max",
+        "fill, no limit", "whole path, no limit"))
+    for (label, beats, interval), group in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], -item[0][2])):
+        needed = percentiles([outcome["needed_shared"] for outcome in group])
+        depth = percentiles([outcome["needed_banked"] for outcome in group])
+        shared = percentiles([outcome[unbounded_shared]["queue_peak"] for outcome in group])
+        path = percentiles([outcome[unbounded_shared]["path_peak"] for outcome in group])
+        print("%-26s %7d %8d %5d  %-20s %-20s %-20s %-20s" % (
+            label, beats, interval, len(group), "/".join(map(str, needed)), "/".join(map(str, depth)),
+            "/".join(map(str, shared)), "/".join(map(str, path))))
+    print()
+    print("%-26s %7s %8s  %s" % ("key sets", "beats", "interval", "  ".join("%-16s" % name for name in names[2:])))
+    for (label, beats, interval), group in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], -item[0][2])):
+        cells = []
+        for name in names[2:]:
+            refused = [outcome[name]["refused"] for outcome in group]
+            failing = sum(1 for value in refused if value)
+            cells.append("%-16s" % ("%d sets, %d cyc" % (failing, sum(refused))))
+        print("%-26s %7d %8d  %s" % (label, beats, interval, "  ".join(cells)))
+    worst = {}
+    for outcome in outcomes:
+        if outcome["kind"] == "256" and not outcome["repeat"]:
+            if outcome["busiest_share"] > worst.get("share", 0):
+                worst = {"share": outcome["busiest_share"], "seed": outcome["seed"]}
+    if worst:
+        print()
+        print("256-key set with the largest busiest-slice share: seed %d, %.4f of the keys" % (
+            worst["seed"], worst["share"]))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--core", default=str(ROOT / "build" / "queue_model" / "queue_core.so"))
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    check = commands.add_parser("calibrate", help="compare the refused cycles of the long workload with the RTL")
+    check.add_argument("--case", required=True, help="folder holding release_1_0_long_stimulus.hex")
+    check.add_argument("--organisation", default="banked:4")
+    check.add_argument("--tolerance", type=float, default=0.1)
+
+    size = commands.add_parser("sizing", help="backlog and refused cycles over many key sets")
+    size.add_argument("--out", required=True)
+    size.add_argument("--sets-256", type=int, default=1000)
+    size.add_argument("--extra-256", type=int, nargs="*", default=[], help="further seeds of 256-key sets")
+    size.add_argument("--sets-full", type=int, default=200)
+    size.add_argument("--sets-repeat", type=int, default=0)
+    size.add_argument("--repeat", type=float, default=0.25)
+    size.add_argument("--beats", type=int, default=32768)
+    size.add_argument("--intervals-256", type=int, nargs="*", default=[4096])
+    size.add_argument("--intervals-full", type=int, nargs="*", default=[4096])
+    size.add_argument("--intervals-repeat", type=int, nargs="*", default=[4096])
+    size.add_argument("--organisation", nargs="*", default=["banked:4", "shared:16"])
+    size.add_argument("--jobs", type=int, default=3)
+
+    arguments = parser.parse_args()
+    if not Path(arguments.core).exists():
+        print("no model core at %s; build it with make queue-model-core" % arguments.core)
+        return 1
+    return {"calibrate": calibrate, "sizing": sizing}[arguments.command](arguments)
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,39 @@
+# command queue model: calibration against the long workload and the sizing runs; outside CI
+PYTHON ?= python3
+CXX ?= g++
+QUEUE_MODEL := build/queue_model
+QUEUE_MODEL_CORE := $(QUEUE_MODEL)/queue_core.so
+QUEUE_MODEL_JOBS ?= 3
+
+# every set at several close intervals, then longer runs of the worst sets and of a hundred more
+QUEUE_MODEL_SIZING := --sets-256 1000 --sets-full 200 --sets-repeat 200 --beats 32768 \
+  --intervals-256 4096 1024 512 256 --intervals-full 4096 1024 768 512 --intervals-repeat 4096 \
+  --organisation banked:4 shared:16 shared:24 shared:32
+QUEUE_MODEL_LONG := --sets-256 100 --extra-256 949 831 957 790 --sets-full 50 --sets-repeat 0 --beats 131072 \
+  --intervals-256 4096 1024 --intervals-full 4096 1024 --intervals-repeat --organisation banked:4 shared:32
+
+.PHONY: queue-model queue-model-bad-input queue-model-core
+
+queue-model-core: $(QUEUE_MODEL_CORE)
+
+$(QUEUE_MODEL_CORE): model/queue_core.cpp
+	mkdir -p $(QUEUE_MODEL)
+	$(CXX) -O2 -std=c++17 -shared -fPIC -Wall -o $@ $<
+
+# release 1.0's long workload, on which the RTL's refused cycles were recorded
+$(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex: tests/gen_engine_cases.py model/swag_model.py
+	$(PYTHON) tests/gen_engine_cases.py --out $(QUEUE_MODEL)/cases release_1_0_long
+
+queue-model: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) calibrate --case $(QUEUE_MODEL)/cases
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) sizing --out $(QUEUE_MODEL)/sizing.json \
+	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_SIZING)
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) sizing --out $(QUEUE_MODEL)/sizing_long.json \
+	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_LONG)
+
+# banks of eight refuse almost nothing on the long workload, so the calibration must fail
+queue-model-bad-input: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex
+	if $(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) calibrate --case $(QUEUE_MODEL)/cases \
+	  --organisation banked:8; then \
+	  echo "the calibration passed a model with banks of eight"; exit 1; \
+	fi

@@ -151,7 +151,7 @@ The cases below were found by runs of the RTL and its placement, and each change
    * - 22
      - The first pane-control stage held its group on the full flags of the command queues in the bus strips, which crossed the die into a reduction that enables about 500 registers (-173.2 ps at SS).
      - medium
-     - A credit count per command-queue bank in the pane control, returned by each queue from a register one cycle ahead of its pop.
+     - A credit count per command-queue bank in the pane control, returned by each queue from a register one cycle ahead of its pop. Release 1.1 keeps one count per slice, registered with its flags (chapter Command queues).
      - Top placement at SS: the path is closed, the worst slack is -28.4 ps on another path. Engine bench, every run: pass. Both in run record Top placement: the engine's long paths closed in the RTL.
    * - 23
      - An event behind a control slot in the same group was classified against the pane state that slot had just written, a path from the pane start into the queue entries (-65.4 ps at SS).
@@ -196,8 +196,8 @@ The cases below were found by runs of the RTL and its placement, and each change
    * - 38
      - The sustained workload run four times over took 3.9937 events per cycle. Its keys hash unevenly, so two slices take 0.69 and 0.62 events per cycle against the half event a cycle of a sweep, and ingest stops in four of seven sweeps.
      - medium
-     - None yet. The plan's eight slices carry the mean load with no margin for a slice that holds more than its share of keys.
-     - Engine bench, long workload (``make engine-throughput-long``): fails at 3.99 (run record Engine throughput 1).
+     - Release 1.1 sizes the command queues from the traffic: 32 entries per slice that any lane can fill, the most that the top's cell limit allows (chapter Command queues). The worst key sets need 60, so a few sets still refuse cycles, a listed miss.
+     - Engine bench, long workload: fails at 3.99 on release 1.0 (run record Engine throughput 1). On release 1.1, the sustained workload and three of the four long runs take 4.0000 with no refused cycle, and the 256-key set with the busiest slice refuses 133 cycles, 3.9838 (run record Engine throughput 2).
 
 Review of the ECO plan
 ----------------------
@@ -248,3 +248,79 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - low
      - The interface chapter names the revision as a build choice, which the benches and the model take as a setting, gives the slice record's fields as the engine's, and lists a case of 65,538 events of 65,535 and a window past 65,535 events. The sustained workload sends 32,768 events in all, so it never saturates, and its traces on the ECO revision are compared with the frozen base RTL.
      - Model tests of the ECO revision (``tests/test_model.py``, the ``test_eco_*`` cases): 28 of 28 model tests pass by hand. ECO slice and engine bench cases pass, and each revision fails the other's (run records ECO RTL 1 and ECO engine 1). The ECO revision's routed netlists match the frozen RTL over the sustained workload and the ECO model over a saturating one (run record ECO layout 1).
+
+Review of the command queue plan
+--------------------------------
+
+The plan of release 1.1 (chapter Command queues, with Specification, section Throughput, and Interface, section Flow control and back-pressure) was reviewed by a reviewer who had no part in it and read only the requirements, the specification, the interface chapter and the plan. The reviewer worked each case by hand and with a small fluid model of one slice's command path over 300 key sets of its own, whose backlog figures came out a little below the plan's with the same shape. The review found the bank organisation and pop order, the broadcast of a close or clear to nearly full queues, groups of four events to one slice, the absence of deadlock under back-pressure, and the reset edges sound, the last two from the stated rules alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - The new queues change the top's RTL and netlist, which the specification called frozen, so every top figure, the ECO top and the port trace comparison rest on a top that is no longer the built one.
+     - high
+     - Release 1.1 changes the top alone. The slices stay those of release 1.0, netlists frozen at a229a55, and the requirement on cycle-exact slice ports is shown by feeding the frozen slice RTL the inputs that each slice gets in the 1.1 engine. The specification's targets keep release 1.0's figures, named as such, until release 1.1 is laid out and signed off.
+     - Not yet run: the release 1.1 top's layout, sign-off, flat clock and timing checks, and the port trace comparison on the 1.1 engine's slice inputs. The present trace comparison runs the frozen engine, which now fails the workload's throughput check.
+   * - 2
+     - A credit returned a cycle ahead of the pop could free an entry that still holds a far watermark's clear, which the port sends with a later credit, and a new write would overwrite it.
+     - medium
+     - None needed. The command port pops the entry when it sends the close and keeps the clear in a register of its own, which it sends with the next credit ahead of the queue. The specification said that the clear is sent "from the same entry" and now says this.
+     - The queue's assertion that no write reaches a full queue, in every engine bench run; cases ``window1``, ``window3`` and ``window8`` (far watermarks): pass on the 1.1 RTL (run record Engine throughput 2). A case with a far watermark while a queue is full and its port has one credit left: not yet run.
+   * - 3
+     - The plan did not fix the cycles of the credit check, the debit and the queue write. A debit that came a stage after the check would let two groups of four events to one slice overwrite unsent commands.
+     - medium
+     - The chapter now gives them: stage 1 checks the count against its own writes plus those of stage 2, stage 2's registers make the writes in the next cycle, and the count is debited in that same cycle, so no other group is in flight at the check.
+     - The queue's full-write assertion in every engine bench run, and ``workload_worst``, whose busiest slice fills its queue after 11 closes (133 refused cycles) without the assertion firing (run record Engine throughput 2). An assertion on the sum of count and occupied entries: not written.
+   * - 4
+     - Which slots spend credits was not defined. A late or early event counted but never written would leak a credit, and ingest would stop for good.
+     - medium
+     - Stage 1 counts every event of a slice, which may over-count late and early events and only makes it wait. The debit counts the writes that stage 2 makes, which leave out late and early events and count a far watermark's close and clear as one entry.
+     - Engine bench, cases ``window1``, ``window3``, ``window8`` and ``spill`` with late and early events: pass on the 1.1 RTL, where a leaked credit would stop ingest and time the run out (run record Engine throughput 2). A case of 64 late and 64 early events to one slice: not yet run.
+   * - 5
+     - The calibration passed any total within 10% of 50, and each one-cycle error of the three calibrated latencies gives 45 to 54, so the check could not catch them.
+     - medium
+     - PENDING_5
+     - PENDING_5C
+   * - 6
+     - The long runs were defined three ways, and the configuration beat's two refused cycles fell inside the window, so a long run could never reach 4.0000.
+     - medium
+     - The model is calibrated on release 1.0's long workload (case ``release_1_0_long``, a close every 4,096 beats, the configuration beat with two events and no idle cycles), as the RTL ran it in run record Engine throughput 1. The bench's long runs are defined once, in Specification, section Verification: a configuration beat, 16 idle cycles, a close every 1,024 beats and four key sets, with the window after the configuration beat. The targets give the 1.1 figures.
+     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). PENDING_6C
+   * - 7
+     - The depth was judged at closes 4,096 beats apart, and a queue of 36, by the synthesized counts, might fit the limit.
+     - medium
+     - The limit counts synthesized cells. The top with queues of 36 synthesizes to 61,431 cells, 69 under the limit, with -169.5 ps at synthesis on the ingest's ready path, so 32 is kept with 4,220 cells to spare. The chapter and the specification give the cover at closes 1,024 beats apart too (969 of 1,000 and 189 of 200 sets).
+     - Synthesis of the top with queues of 24, 28, 32 and 36 entries (run record Queue model 1).
+   * - 8
+     - The interface gave no bound on how long ingest can be refused, for a far watermark (about 4,000 cycles at W = 8 with 1,024 live keys) or per close in normal traffic.
+     - medium
+     - Interface, section Flow control and back-pressure, now bounds the wait of a far watermark by the sweeps of its W closes. PENDING_8
+     - PENDING_8C A case with a far watermark at W = 8 and 1,024 live keys reporting the longest refused run: not yet run.
+   * - 9
+     - Events right behind a clear that changes the pane length might be classified against the old boundaries.
+     - medium
+     - None needed. A group ends at its control slot, and the events behind it are classified against the boundaries that the clear has set.
+     - Engine case ``pane_length`` (a clear that sets L = 100 with events at 50, 99, 100 and 150 in its beat and the next, then L = 40 and a watermark in mid-beat; ``make engine-directed``): pass on the 1.1 RTL.
+   * - 10
+     - The model drained two spill records per cycle, while the spill port takes one.
+     - low
+     - PENDING_10
+     - PENDING_10C
+   * - 11
+     - The new write steering and credit return are unchecked on a top with little setup slack.
+     - low
+     - Timing is judged on the placed 1.1 top.
+     - PENDING_11
+   * - 12
+     - The strip room was estimated beside each slice, while placement pulls the queues towards the ingest strip and the central channel.
+     - low
+     - The room is judged on the placed 1.1 top.
+     - PENDING_12
+

@@ -36,8 +36,8 @@ Unit                     Function
 =======================  ==================================================================================================
 ingest                   pin register, a two-beat skid buffer and the split of a beat into groups
 key hash                 four lanes, one per slot, each the four xor-shift rounds of Interface, section Key hash
-pane control             three stages, a credit count per command-queue bank, and a divider for far watermarks
-credit crossbar          one command queue per slice with four write ports, and a command port with 16 credits
+pane control             three stages, a credit count per command queue, and a divider for far watermarks
+credit crossbar          one command queue of 32 entries per slice with four write ports, and a command port with 16 credits
 late queue               two entries per ingest lane for the top's late and early records
 result merge             two chains of four stages, one stage per slice, along the north and south bus strips
 packer                   one item from each chain per emit beat, ``tkeep`` per half, ``tlast`` per close, hash inversion
@@ -52,18 +52,18 @@ The pin register feeds a skid buffer of two beats, which is passed by while it i
 
 Pane control keeps the boundaries P + iL for i = 1 to 9 in registers and compares a watermark with all of them at once. The odd multiples 3L, 5L, 7L and 9L are registered as well, so that each boundary is a single add of P and one multiple. The boundaries follow a change of P one cycle later and a change of L two cycles later. A watermark or clear therefore waits one cycle behind a watermark or clear ahead of it, and one cycle more behind a clear. A watermark that crosses nine panes or more waits for a restoring divider (one quotient bit per cycle) to give the new P and S, while the ingest waits. A watermark or clear acts on every event of later groups.
 
-The first stage takes a group only when every command queue bank that it may write has a credit. The pane control keeps one credit count per bank of every slice's queue. A write spends a credit, and the queue returns it from a register one cycle ahead of its pop, so the full flags of the queues in the bus strips never reach the hold of the first stage. A group moves on from classification only when the late queue has room for its spills. A late or early event goes to the late queue. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
+The first stage takes a group only when every slice's command queue has a credit for each of the group's writes to it, on top of the writes of the group ahead of it in the second stage. The pane control keeps one credit count per slice, registered together with the flags that tell whether it covers one to eight writes, so the hold of the first stage reads only those flags and the registered write counts of the second stage, and no adder. A write spends a credit, and the queue returns it from a register one cycle ahead of its pop, so the fill of the queues in the bus strips never reaches the hold of the first stage. A group moves on from classification only when the late queue has room for its spills. A late or early event goes to the late queue. Every other event becomes a command to the slice named by h[47:45]. A watermark becomes one close command broadcast to all slices, carrying the number of panes crossed (at most W). A watermark that crosses more than W panes becomes a close of W followed by a clear with the same W and the new sequence number. The later windows of such a watermark are empty for every key, so this clear frees exactly the keys that W more closes would have freed.
 
-Each slice's command queue has one bank of four entries per ingest lane, so the four lanes write without steering, and a queue of the groups' lane masks keeps their order. The command port in front of each slice keeps 16 credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees, and the port sends the clear from the same entry with the next credit.
+Each slice's command queue holds 32 commands in four interleaved banks of eight. A group's writes to the slice take consecutive entries in lane order from a rotating write bank, so any lane can fill any entry, and each bank takes its data from a 4:1 lane select, so every entry has one write source and synthesis gates its clock. The queue pops one command per cycle in arrival order. Release 1.0 gave each lane a bank of four entries, which refused a beat once six events of one lane went to one slice while its other banks had room (run record Engine throughput 1). The depth follows from the backlog that the traffic of Throughput leaves in front of a slice (Command queues). The command port in front of each slice keeps 16 credits, one per entry of the slice's input buffer. A command is sent only with a credit, and a ``cmd_credit`` pulse returns it two cycles later. A close that was split off a far watermark carries its following clear in bits that the slice never sees. The port pops the entry when it sends the close, keeps the clear in a register of its own and sends it with the next credit, ahead of the queue.
 
 Result merge and emit framing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each slice's records and end markers enter its stage of a merge chain, which registers them at the slice boundary and adds the slice number. A stage passes its own item and the one from upstream in turn (round-robin) into a two-entry link, whose room is taken from its count, so that no ready path runs along the chain. The north chain takes slices 0 to 3 and the south chain slices 4 to 7, both from west to east, and they end at the packer in the emit strip. The packer takes one item from each chain per beat, so a beat carries up to two records, inverts the hash of each and places a lone record in the low half.
+Each slice's records and end markers enter its stage of a merge chain, which registers them at the slice boundary and adds the slice number. A stage passes its own items and those from upstream into a two-entry link, whose room is taken from its count, so that no ready path runs along the chain. After an item of its own slice, a stage passes as many upstream items as there are slices ahead of it in its chain before it takes its next own, while upstream items wait. With every slice of a chain backlogged, each slice therefore gets an equal share of the chain's items, a quarter at the chain's end. The north chain takes slices 0 to 3 and the south chain slices 4 to 7, both from west to east, and they end at the packer in the emit strip. The packer takes one item from each chain per beat, so a beat carries up to two records, inverts the hash of each and places a lone record in the low half.
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 
-The spill merge has the same two chains without the framing. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, and ``m_axis_emit_tready`` loads its output register directly.
+The spill merge has the same two chains without the framing, and the same equal share. The engine bench checks the share over a spill storm of tag misses on slices 4, 5 and 6 alone, four a beat. A slice counts as backlogged while at least 24 of its tag misses have been taken at the ingest and not yet transferred at the spill port. At least 300 records must be transferred while all three are backlogged, and each slice's count must lie within 5% of a third of them. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, and ``m_axis_emit_tready`` loads its output register directly.
 
 Slice
 -----
@@ -270,7 +270,9 @@ The slice's assertions, including the single-port check in ``sram_1p_128x64``, a
 Throughput
 ----------
 
-With hashed keys each slice gets on average a quarter of the events (one of eight slices, four events per cycle), that is half an event per cycle. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle. Eight slices are therefore enough for four events per cycle, with the input buffers absorbing the bursts of a random hash. The average leaves no margin for a slice that holds more than its share of the live keys. In the sustained workload, run four times over, two slices held 44 and 40 of 256 keys, took 0.69 and 0.62 events per cycle against the half event a sweep takes, and stopped ingest in four of seven sweeps, which brought the engine to 3.99 events per cycle (run record Engine throughput 1).
+With hashed keys each slice gets on average an eighth of the events, half an event per cycle at four offered. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle, so the average alone leaves no margin. A slice that holds a share s of the live keys receives 4s events per cycle, its backlog grows by about 4s - 0.5 commands per cycle of its sweep and shrinks by 1 - 4s between sweeps, and bursts of the random hash add to both. Each slice's path holds 48 commands: 32 in its command queue in the top and 16 in its input buffer. The queue depth is the largest that the top's cell limit allows, and the backlog that the traffic below can leave is larger (chapter Command queues).
+
+Four events in every cycle of the bench's window (Verification) are required for this traffic: W = 8, a key set of 256 keys or of 1,024 keys with one on every slot of every slice, drawn through the key hash, events drawn from the set at random so that back-to-back events to one key occur as the draw gives them, and pane closes at least 1,024 beats apart. The command queue model, calibrated on the RTL's refused cycles of release 1.0, finds that over 32,768 beats with closes 4,096 beats apart this holds for 990 of 1,000 random sets of 256 keys and 197 of 200 sets of 1,024 keys, and with closes 1,024 beats apart for 969 of the 256-key sets and 189 of the 1,024-key sets. The other sets refuse a few cycles near the end of the busiest slice's sweep. The worst, the 256-key set whose busiest slice holds 54 keys, takes 0.84 events per cycle in that slice and needs 60 commands in the top's queue. This remains a miss of the requirement, listed with its figures (run records Queue model 1 and Engine throughput 2). The backlog stays bounded for closes down to 512 beats apart with 256 keys and 768 beats apart with 1,024 keys, below which the sweeps or the emit port cannot keep up.
 
 The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimate is about 280 cycles, and the slice bench measured 284 on the frozen RTL with 128 live keys and its result output ready one cycle in four (run record Slice sign-off 3: the frozen RTL). With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
 
@@ -467,6 +469,8 @@ Verification
 
 The slice testbench and the engine testbench check the ports against the reference model. Their runs are listed, with their arguments, in the design descriptions of the two levels. Both are run by sign-off's bench and gate-level groups, and CI runs each level's bench, coverage and mutant checks.
 
+The engine bench measures ``events_per_cycle`` over a window that opens in the first cycle in which a beat is offered after the configuration beat and closes in the cycle in which the last beat is taken. The figure is the number of event and watermark slots taken in the window over the number of cycles of the window in which a beat is offered, printed with four decimals. A watermark slot counts as an event, since it takes an ingest slot as an event does. The sustained workload (8,192 beats at W = 8 from 256 hashed keys, a close every 1,024 beats, 16 idle cycles after its configuration beat) fills every slot of the window, so the figure is 4.0000 exactly when no cycle of the window is refused, and the run fails on any refused cycle. The long runs (``make engine-throughput-long``, outside CI) take 32,768 beats at the same close interval from four key sets: the sustained workload's own, 1,024 keys with one on every slot, and the 256-key sets of seeds 1 to 1,000 whose busiest slice holds the most keys (seed 949, 54 keys) and the fewest (seed 71, 34 keys).
+
 ==============================  ====================================  ========================================================
 Check                           Result                                Run record
 ==============================  ====================================  ========================================================
@@ -505,30 +509,31 @@ Targets
 
 Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and the table gives only the part before the colon where that part alone names the record.
 
-Both levels pass their whole sign-off runs in a clean rebuild from an empty build folder (run record Clean rebuild 1), from which the figures below come unless another record is named. The design is not signed off, because the flat clock skew misses its limit by 0.1 ps and the engine misses 4.00 events per cycle over a workload four times the sustained one.
+The figures below are those of release 1.0, which is signed off: one ``make signoff`` from a clean clone rebuilt both revisions at both levels (run record Clean rebuild 4), and all four sign-off configurations pass under the release bars on its layouts (run record Release runs 2). The engine's throughput rows also give the release 1.1 RTL, whose top is not laid out yet. The engine misses four events per cycle over long runs in release 1.0, and on one of the four long runs in release 1.1 (Throughput).
 
 ====================================  =====================================  =======================================================  ========================================================
 Target                                Limit                                  Result                                                   Run record
 ====================================  =====================================  =======================================================  ========================================================
-core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Clean rebuild 1
-core clock, top                       1,176 ps, setup at SS                  +7.5 ps routed, +7.3 ps flat, estimate                   Clean rebuild 1
-hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Clean rebuild 1
-hold, top                             met at SS and FF                       +9.2 ps at FF routed, +6.1 ps flat, estimate             Clean rebuild 1
-scan shift clock                      100 MHz                                met in shift mode at both levels                         Clean rebuild 1
-clock insertion, top port to any pin  at most 595 ps                         530.9 ps flat at SS, routed, estimate                    Clean rebuild 1
-clock skew                            at most 100 ps                         100.1 ps flat at SS (a miss), 86.7 ps at FF, estimate    Clean rebuild 1
+core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Clean rebuild 4
+core clock, top                       1,176 ps, setup at SS                  +18.0 ps routed, +6.2 ps flat, estimate                  Clean rebuild 4
+hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Clean rebuild 4
+hold, top                             met at SS and FF                       +9.2 ps at FF routed, +6.1 ps flat, estimate             Clean rebuild 4
+scan shift clock                      100 MHz                                met in shift mode at both levels                         Clean rebuild 4
+clock insertion, top port to any pin  at most 595 ps                         531.0 ps flat at SS, routed, estimate                    Clean rebuild 4
+clock skew                            at most 100 ps                         85.4 ps flat at SS, 79.0 ps at FF, estimate              Clean rebuild 4
 slice port register skew              30 ps from the mean arrival            17.8 ps                                                  Slice sign-off 3
-SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Clean rebuild 1
+SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Clean rebuild 4
 slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 57.2% routed                    Slice sign-off 3
 top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um              Top placement: the engine's long paths closed in the RTL
-static IR drop, slice                 0.5%                                   0.21% VDD, 0.22% VSS, estimate                           Clean rebuild 1
-static IR drop, top                   2.5%                                   2.35% VDD, 1.87% VSS at the bumps, estimate              Clean rebuild 1
-engine events per cycle               4.00                                   4.00 (8,192 beats in 8,199 offered cycles)               Top placement: the engine's long paths closed in the RTL
-engine events per cycle, long run     4.00                                   3.99 (131,062 events in 32,818 offered cycles), a miss   Engine throughput 1
+static IR drop, slice                 0.5%                                   0.21% VDD, 0.22% VSS, estimate                           Clean rebuild 4
+static IR drop, top                   2.5%                                   2.35% VDD, 1.87% VSS at the bumps, estimate              Clean rebuild 4
+engine events per cycle               4                                      1.0: 3.9961; 1.1 RTL: 4.0000 in the window               Engine throughput 1; Engine throughput 2
+engine events per cycle, long runs    4                                      1.0: 3.9937, a miss; 1.1 RTL: 4.0000 on three of four,   Engine throughput 1; Engine throughput 2
+                                                                             3.9838 on the busiest key set, a miss
 slice events per cycle                1.0                                    1.00                                                     Slice sign-off 3
 slice events per cycle in a sweep     at least 0.5                           0.51                                                     Slice sign-off 3
 slice sweep length                    at most 300 cycles                     284 cycles                                               Slice sign-off 3
-ECO cells added or moved per slice    at most 300                            stage not built, the patched RTL synthesizes 130 more    ECO RTL 1
+ECO cells added or moved per slice    at most 300                            299 (294 added, 5 moved)                                 ECO layout 2
 ====================================  =====================================  =======================================================  ========================================================
 
 The scan shift result is sign-off's timing of both levels in shift mode. The project's own scan shift simulation passes every chain of both routed levels (run record Scan shift through every chain). The flat clock figures come from the project's clock check on both routed levels read flat, to every flop and SRAM clock pin.

@@ -21,12 +21,17 @@ $(TRACE)/kit_cells.v: scripts/checks/kit_models.py $(KIT_SIM_MODELS)
 	mkdir -p $(TRACE)
 	$(PYTHON) scripts/checks/kit_models.py $(KIT_SIM_MODELS) --out $@
 
-# frozen RTL from the repository's history
+# The slice RTL frozen at the start of closure, taken from the repository's history, inside the
+# current top. The top is the same in all three runs, so while the traces agree every slice sees
+# the same inputs in each of them.
+TRACE_SLICE_RTL := rtl/clock_gate.sv rtl/sram_2p_128x64.sv rtl/sram_1p_128x64.sv \
+	$(filter rtl/slice_%.sv,$(RTL_FILES)) rtl/swag_slice.sv
+
 $(TRACE)/frozen/files.f: FORCE
 	rm -rf $(TRACE)/frozen/rtl
 	mkdir -p $(TRACE)/frozen
-	git archive $(TRACE_FROZEN) rtl | tar -x -C $(TRACE)/frozen
-	sed -e 's/#.*//' -e '/^\s*$$/d' -e 's|^|$(TRACE)/frozen/|' $(TRACE)/frozen/rtl/files.f > $@
+	git archive $(TRACE_FROZEN) $(TRACE_SLICE_RTL) | tar -x -C $(TRACE)/frozen
+	{ printf '$(TRACE)/frozen/%s\n' $(TRACE_SLICE_RTL); printf '%s\n' $(filter-out $(TRACE_SLICE_RTL),$(RTL_FILES)); } > $@
 
 $(TRACE)/rtl/files.f: FORCE
 	mkdir -p $(TRACE)/rtl
@@ -67,10 +72,10 @@ $(TRACE)/%/ports.trace: $(TRACE)/%/files.f $(TRACE)/kit_cells.v $(TRACE_BENCH)
 # the routed netlists and the current RTL, each against the frozen RTL; both comparisons run
 trace-compare: $(TRACE)/frozen/ports.trace $(TRACE)/netlist/ports.trace $(TRACE)/rtl/ports.trace
 	@status=0; \
-	echo "netlists $(TRACE_TOP_DB) and $(TRACE_SLICE_DB) against the RTL at $(TRACE_FROZEN)"; \
+	echo "netlists $(TRACE_TOP_DB) and $(TRACE_SLICE_DB) against the slice RTL at $(TRACE_FROZEN)"; \
 	$(TRACE_COMPARE) $(TRACE_SCAN_PORTS) $(TRACE)/frozen/ports.trace $(TRACE)/netlist/ports.trace \
 		| tee $(TRACE)/netlist/compare.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
-	echo "current RTL against the RTL at $(TRACE_FROZEN)"; \
+	echo "current RTL against the slice RTL at $(TRACE_FROZEN)"; \
 	$(TRACE_COMPARE) $(TRACE)/frozen/ports.trace $(TRACE)/rtl/ports.trace \
 		| tee $(TRACE)/rtl/compare.txt; test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	for run in frozen netlist rtl; do \

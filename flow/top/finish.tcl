@@ -9,6 +9,9 @@ read_slice_libs $corners
 read_db $::env(BUILD)/5_2_eco.odb
 read_constraints_on_tree $::env(SDC)
 unset_case_analysis [get_ports scan_en]
+# scan_en is static in both modes at sign-off and gets the whole period from the mean arrival, as
+# in the clock tree and global route stages, or its tree shows here as a functional input path
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 

@@ -286,13 +286,13 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
    * - 5
      - The calibration passed any total within 10% of 50, and each one-cycle error of the three calibrated latencies gives 45 to 54, so the check could not catch them.
      - medium
-     - PENDING_5
-     - PENDING_5C
+     - The check is to compare the refused cycles of each close exactly, and each latency moved by one cycle either way is to fail it.
+     - Not yet run: the exact check and its six bad inputs.
    * - 6
      - The long runs were defined three ways, and the configuration beat's two refused cycles fell inside the window, so a long run could never reach 4.0000.
      - medium
      - The model is calibrated on release 1.0's long workload (case ``release_1_0_long``, a close every 4,096 beats, the configuration beat with two events and no idle cycles), as the RTL ran it in run record Engine throughput 1. The bench's long runs are defined once, in Specification, section Verification: a configuration beat, 16 idle cycles, a close every 1,024 beats and four key sets, with the window after the configuration beat. The targets give the 1.1 figures.
-     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). PENDING_6C
+     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). The model on the bench's long cases beside the RTL: not yet run.
    * - 7
      - The depth was judged at closes 4,096 beats apart, and a queue of 36, by the synthesized counts, might fit the limit.
      - medium
@@ -301,8 +301,8 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
    * - 8
      - The interface gave no bound on how long ingest can be refused, for a far watermark (about 4,000 cycles at W = 8 with 1,024 live keys) or per close in normal traffic.
      - medium
-     - Interface, section Flow control and back-pressure, now bounds the wait of a far watermark by the sweeps of its W closes. PENDING_8
-     - PENDING_8C A case with a far watermark at W = 8 and 1,024 live keys reporting the longest refused run: not yet run.
+     - Interface, section Flow control and back-pressure, now bounds the wait of a far watermark by the sweeps of its W closes.
+     - The longest refused run per key set from the model: not yet run. A case with a far watermark at W = 8 and 1,024 live keys reporting the longest refused run: not yet run.
    * - 9
      - Events right behind a clear that changes the pane length might be classified against the old boundaries.
      - medium
@@ -311,16 +311,16 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
    * - 10
      - The model drained two spill records per cycle, while the spill port takes one.
      - low
-     - PENDING_10
-     - PENDING_10C
+     - The spill port is to drain one record per cycle in the model, and the refusing sets and the sets with the most tag misses are to be run again.
+     - Not yet run.
    * - 11
      - The new write steering and credit return are unchecked on a top with little setup slack.
      - low
      - Timing is judged on the placed 1.1 top.
-     - PENDING_11
+     - Not yet run on a placed top whose global route closes (run record Top placement 4 has a first trial).
    * - 12
      - The strip room was estimated beside each slice, while placement pulls the queues towards the ingest strip and the central channel.
      - low
      - The room is judged on the placed 1.1 top.
-     - PENDING_12
+     - A first placement trial: 14,764 um2 of cells against 10,319, and 10 gcell edges of overflow in the central channel, whose track use rose from 55 to 62% to 58 to 73% (run record Top placement 4).
 

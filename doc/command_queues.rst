@@ -3,6 +3,20 @@ Command queues
 
 Each slice has a command queue in the top, between stage 2 of the pane control and the slice's command port. Release 1.1 makes it a single queue of 32 commands that any ingest lane can fill, in place of the four lane banks of four commands of release 1.0. The queue is built as four interleaved banks of eight entries. The commands that one group writes to the slice go into consecutive entries in lane order, so the banks are written in rotation and the queue pops in stream order without a separate order queue. Stage 1 keeps one credit count per slice and takes a group when the count, less the writes of the group in stage 2, covers every command that the group writes to that slice.
 
+A command takes these steps, cycle by cycle, and no other group is in flight between the check and the debit:
+
+=====  ==========================================================================================
+Cycle  Step
+=====  ==========================================================================================
+t      stage 1 checks each slice's credits against its own writes plus those of the group in stage 2
+t + 1  stage 2's registers write the group into the queues, and the counts are debited at the end
+t + 2  the entry can be at the head; the port pops it when it has a credit for the slice
+pop    the credit goes back to the count a cycle ahead of the pop, or at it for a group written
+       into an emptying queue, and the next check sees it
+=====  ==========================================================================================
+
+The check counts every event of a slice in stage 1, including late and early events, which only makes it wait longer. The debit counts the writes that stage 2 makes, which leave out late and early events, while a close and its clear from a far watermark share one entry: the port pops the entry with the close and keeps the clear in a register of its own.
+
 Together with the 16 commands of the slice's input buffer, a slice's path then holds 48 commands. That is less than the worst backlog of the planned traffic, which needs 60 commands in the top's queue alone. The queue that covers every planned set does not fit the top's cell limit, so 32 entries is the largest organisation that fits with a margin, and the remaining refusals are listed below as a miss.
 
 Why a slice backs up
@@ -17,7 +31,7 @@ A lane bank fills when the events of one lane for one slice come faster than the
 Traffic
 -------
 
-The model offers one beat in every cycle, with four events per beat and W = 8. The first beat sets the window, clears, and carries two events, as in the sustained workload of the engine bench. A watermark in the last slot of every I-th beat closes one pane, I being the close interval in beats. Every event is drawn at random from the key set, with replacement, so back-to-back events to one key occur as often as the draw gives them. The repeat variant gives each event the key of the one before it with probability 0.25.
+The model offers one beat in every cycle, with four events per beat and W = 8. The first beat sets the window, clears, and carries two events, as in release 1.0's long workload, and the traffic follows it with no idle cycle. The refused cycles of that beat fall within the first four offers, which are left out of every figure below. A watermark in the last slot of every I-th beat closes one pane, I being the close interval in beats. Every event is drawn at random from the key set, with replacement, so back-to-back events to one key occur as often as the draw gives them. The repeat variant gives each event the key of the one before it with probability 0.25.
 
 ==========================  =====  ===============================================================
 Key set                     Sets   Drawn as
@@ -32,14 +46,16 @@ The events of a set are drawn with NumPy's generator seeded with the set's seed,
 Queue model
 -----------
 
-The model (``model/queue_model.py``, with its cycle loop in ``model/queue_core.cpp``) follows the Specification and the Interface cycle by cycle. It holds the ingest pin register, the two-beat skid buffer and the registered ``s_axis_ingest_tready``, the split of beats into groups, the two pane control stages with their credit counts, each slice's command queue in either organisation, the command port with 16 credits, and the slice's input buffer and issue stage. The issue stage keeps per slot the valid bit, tag, closes applied, idle count and open-pane hit, and issues events, cursor steps, a lagging slot's own steps, end markers, closes and clears by the rules of Specification, section Issue rules. The record buffer of 64 and the spill queue hold room as in the slice, and the result and spill chains drain one item per chain per cycle in equal turns, with the result chains held at each end marker until all eight have passed.
+The model (``model/queue_model.py``, with its cycle loop in ``model/queue_core.cpp``) follows the Specification and the Interface cycle by cycle. It holds the ingest pin register, the two-beat skid buffer and the registered ``s_axis_ingest_tready``, the split of beats into groups, the two pane control stages with their credit counts, each slice's command queue in either organisation, the command port with 16 credits, and the slice's input buffer and issue stage. The issue stage keeps per slot the valid bit, tag, closes applied, idle count and open-pane hit, and issues events, cursor steps, a lagging slot's own steps, end markers, closes and clears by the rules of Specification, section Issue rules. The record buffer of 64 holds room as in the slice, and the result chains drain one item per chain per cycle in equal turns, held at each end marker until all eight have passed.
 
-Keys are hashed by the reference model's hash. Late and early events, far watermarks, the divider and back-pressure on the emit and spill ports are not modelled beyond what this traffic needs.
+The spill path is modelled as Specification, section Result merge and emit framing, gives it. A tag miss holds spill room from its issue and enters the slice's spill queue of 8 when it leaves the pipeline, and the queue feeds the slice's output register. Each merge stage has a two-entry link and a registered ready, and after an item of its own slice it passes one upstream item for each slice ahead of it in its chain while upstream items wait. Each chain ends in a two-entry link, and the port takes the north link, the south link and the top's own link in turn, one record per cycle in all. The top's own link stays empty, because the traffic has no late or early events.
+
+The model reads the engine bench's case files, idle lines included, or draws key sets itself. For every run it reports the refused cycles before the first close and after each close, and the longest run of consecutive refused cycles. Keys are hashed by the reference model's hash. Late and early events, far watermarks, the divider and back-pressure on the emit and spill ports are not modelled beyond what this traffic needs.
 
 Calibration
 ~~~~~~~~~~~
 
-The model was run on the long workload of the engine bench, read from its case file, with the release 1.0 organisation. It refuses the same cycles as the RTL in run record Engine throughput 1, each at the same offset from its close:
+The model was run with the release 1.0 organisation on release 1.0's long workload, which the bench's generator writes as the case ``release_1_0_long``. It holds 32,768 beats from 256 keys with a close every 4,096 beats, and its first beat sets the window, clears and carries two events, with no idle cycle after it. The model refuses the same cycles as the RTL in run record Engine throughput 1, each at the same offset from its close:
 
 ======================  ===  =====
 Refused cycles          RTL  Model
@@ -56,7 +72,37 @@ after close 8           0    0
 total                   50   50
 ======================  ===  =====
 
-Three latencies are set by this calibration. A command reaches the slice's issue stage four cycles after the port sends it, a credit is back at the port three cycles after the slice pops the command, and a close waits four cycles behind the last event issued. A change of one cycle in any of them moves the total to between 45 and 54. The cursor's two-cycle wait, the record buffer, the spill room and the wait between two steps of one slot leave this workload unchanged, and their values are those of the Specification. The check of ``make queue-model`` passes when the total is within 10% of 50. With banks of eight the model refuses only the two cycles of the configuration beat, which ``make queue-model-bad-input`` shows failing that check.
+Three latencies are set by this calibration. A command reaches the slice's issue stage four cycles after the port sends it, a credit is back at the port three cycles after the slice pops the command, and a close waits four cycles behind the last event issued. The check of ``make queue-model`` passes only when all nine counts equal the RTL's. Each latency moved by one cycle either way changes two or three of them, and banks of eight refuse only the two cycles of the configuration beat. ``make queue-model-bad-input`` runs these seven models and fails unless the check fails on every one:
+
+=====================  ===========================  ==============
+Model                  Counts that differ           Total refused
+=====================  ===========================  ==============
+command latency 3      closes 3 and 7               46
+command latency 5      closes 1 and 5               54
+credit latency 2       closes 1, 3 and 7            45
+credit latency 4       closes 1 and 5               53
+close wait 3           closes 3 and 7               46
+close wait 5           closes 1 and 5               54
+banks of eight         8 of the 9                   2
+=====================  ===========================  ==============
+
+The cursor's two-cycle wait, the record buffer, the spill room and the wait between two steps of one slot leave this workload unchanged, and their values are those of the Specification. The spill path as specified gives the same nine counts as the simpler drain that the sizing first used, which took one record per cycle from the slices of each chain in turn.
+
+Long cases of the engine bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make queue-model-bench`` runs the model with shared queues of 32 on the four long cases of the engine bench, read from the generator's case files with their 16 idle cycles after the configuration beat, and compares its refused cycles after each of the 32 closes with those of the release 1.1 RTL in run record Engine throughput 2. The model also refuses 2 cycles of release 1.0's long workload in 32,770 offered cycles, as the release 1.1 RTL does.
+
+=======================  ==========  ============  ==============  ======================  ===================
+Case                     Tag misses  Refused, RTL  Refused, model  Closes that differ      Longest refused run
+=======================  ==========  ============  ==============  ======================  ===================
+``workload_long``        15,333      0             0               none                    0
+``workload_every_slot``  0           0             0               none                    0
+``workload_worst``       17,282      133           132             close 1, 21 and 20      5
+``workload_even``        16,305      0             0               none                    0
+=======================  ==========  ============  ==============  ======================  ===================
+
+For ``workload_worst`` the model refuses after the same 11 closes as the RTL, and after closes 6 to 26 it refuses the same cycles at the offsets that the bench lists. Each calibrated latency moved by one cycle changes five to seven of these closes, so the shared queue keeps the latencies of the lane banks. After close 1 the model refuses at offsets 74, 75, 76, 78, 80 and so on, where the RTL refuses at 74, 75, 76, 77, 79. That close is the first sweep, and it depends on the parity of the slices' step cycles. With the first beat offered one cycle later, the model refuses 21 cycles after close 1 and equals the RTL at every close, but it then refuses 5 cycles after close 1 of the calibration against the RTL's 4. The two RTL runs, made with different versions of the top and the bench, thus appear to place the first beat at different step parities, which the model does not reproduce. The cause was not traced, and the check fails on this case and stays a listed miss.
 
 Backlog
 -------
@@ -69,8 +115,9 @@ Key sets                    Interval I   N, p50/p90/p99/max      D, p50/p90/p99/
 256 keys                    4,096        14/23/33/46             6/9/13/18              59
 256 keys                    1,024        18/27/38/60             7/11/15/21             72
 256 keys                    512          20/29/39/60             8/11/15/21             72
-256 keys                    256          22/31/48/above 128      9/12/17/above 128      1,275
-256 keys, repeat 0.25       4,096        20/31/42/44             7/11/14/15             57
+256 keys                    256          22/31/48/above 128      9/12/17/above 128      1,212
+256 keys, repeat 0.25       4,096        20/30/42/44             7/11/14/15             57
+256 keys, repeat 0.25       1,024        24/37/56/59             9/13/18/19             71
 1,024 keys, every slot      4,096        20/27/41/48             8/10/14/15             60
 1,024 keys, every slot      1,024        25/31/41/48             10/12/14/15            60
 1,024 keys, every slot      768          26/31/39/41             10/12/15/17            55
@@ -99,9 +146,10 @@ Sets that refuse a cycle, with the refused cycles summed over them, for runs of 
 Key sets                    Interval I  banks of 4      shared 16       shared 24       shared 32
 ==========================  ==========  ==============  ==============  ==============  ==============
 256 keys                    4,096       943, 20,877     308, 3,805      77, 695         10, 118
-256 keys                    1,024       991, 72,709     584, 15,925     169, 2,535      31, 407
-256 keys                    512         999, 142,814    725, 32,472     233, 5,257      43, 826
-256 keys, repeat 0.25       4,096       200, 17,274     151, 2,679      43, 464         15, 95
+256 keys                    1,024       991, 72,683     584, 15,923     169, 2,537      31, 407
+256 keys                    512         999, 142,772    725, 32,460     233, 5,259      43, 825
+256 keys, repeat 0.25       4,096       200, 17,252     151, 2,667      43, 460         15, 93
+256 keys, repeat 0.25       1,024       200, 35,047     187, 9,706      97, 2,007       36, 424
 1,024 keys, every slot      4,096       200, 10,651     155, 2,090      35, 268         3, 35
 1,024 keys, every slot      1,024       200, 45,989     200, 8,958      103, 878        11, 84
 1,024 keys, every slot      768         200, 62,939     200, 12,369     131, 1,186      13, 70
@@ -124,6 +172,24 @@ N             256-key sets covered     1,024-key sets covered
 
 These counts are for I = 4,096 and 32,768 beats. Over 131,072 beats N = 32 refuses in 8 of the 104 256-key sets and 2 of the 50 1,024-key sets.
 
+Refused cycles at the ingest
+----------------------------
+
+With N = 32 a set that is not covered refuses a few cycles after some of its closes, near the end of its busiest slice's sweep. That slice still takes a command every other cycle, so the refused cycles come singly or in short runs between taken beats. The table gives, for runs of 32,768 beats, the largest number of refused cycles after one close in any set (worst close) and the largest number of consecutive refused cycles (longest run):
+
+==========================  ==========  =============  ==============  ===========  ===========
+Key sets                    Interval I  Sets refusing  Refused cycles  Worst close  Longest run
+==========================  ==========  =============  ==============  ===========  ===========
+256 keys                    4,096       10 of 1,000    118             18           5
+256 keys                    1,024       31 of 1,000    407             28           5
+256 keys, repeat 0.25       4,096       15 of 200      93              19           7
+256 keys, repeat 0.25       1,024       36 of 200      424             31           7
+1,024 keys, every slot      4,096       3 of 200       35              17           3
+1,024 keys, every slot      1,024       11 of 200      84              17           5
+==========================  ==========  =============  ==============  ===========  ===========
+
+Over 131,072 beats the worst close is 23 cycles at I = 4,096 and 28 at I = 1,024 for the 104 sets of 256 keys, and 4 and 10 for the 50 sets of 1,024 keys, with runs of at most 6 cycles. In the bench's ``workload_worst`` the model's worst close is 21 cycles, as in the RTL, and its longest run is 5 cycles. With the release 1.0 banks of four the same runs of 32,768 beats refuse up to 99 cycles after one close and up to 17 in a row. These figures hold for this traffic only. Far watermarks are not modelled, and the refusals that they cause are not bounded here.
+
 Cost
 ----
 
@@ -141,7 +207,7 @@ added cells                                               about 2,170
 
 Eight queues add about 17,300 cells to the 41,516 synthesized cells of the release 1.0 top, about 58,900 in all, against the locked limit of 61,500 (1.5 times 41,000). Each further entry costs about 880 cells for the eight slices, so N = 36 would exceed the limit, and N = 48 and N = 60 need about 73,000 and 83,600 cells.
 
-The synthesis of the top with the 32-entry queues gives 57,280 cells, 25,531 of them registers, against 41,524 cells and 17,955 registers for release 1.0, which leaves 4,220 cells (6.9%) under the limit. A queue of 32 has 2,053 flops against 1,133 for the release 1.0 queue. As a whole top, 28 entries give 53,897 cells and 24 give 50,675.
+The synthesis of the top with the 32-entry queues gives 57,280 cells, 25,531 of them registers, against 41,524 cells and 17,955 registers for release 1.0, which leaves 4,220 cells (6.9%) under the limit. A queue of 32 has 2,053 flops against 1,133 for the release 1.0 queue. As a whole top, 28 entries give 53,897 cells and 24 give 50,675, and 36 give 61,431, 69 under the limit, with the ingest's ready path 169.5 ps short at synthesis. The limit counts synthesized cells, so 32 is the deepest queue that leaves room for the layout's repairs to the logic.
 
 Room in the strips
 ~~~~~~~~~~~~~~~~~~
@@ -153,4 +219,4 @@ The routed top holds 11,508 um2 of cells (run record Top sign-off 1) in about 77
 Not covered
 -----------
 
-The model was calibrated on one run of the RTL, the long workload with the release 1.0 queues, and the shared queue has not been run in RTL. It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or reset. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. A pool of entries shared between slices, which would need far fewer entries in all because only one or two slices back up at a time, was not modelled, since its read ports would cross the die. The timing of the new room check and write steering has not been checked.
+The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model misses one close by one cycle (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or reset. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. A pool of entries shared between slices, which would need far fewer entries in all because only one or two slices back up at a time, was not modelled, since its read ports would cross the die. The timing of the new room check and write steering has not been checked.

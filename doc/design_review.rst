@@ -276,7 +276,7 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
    * - 3
      - The plan did not fix the cycles of the credit check, the debit and the queue write. A debit that came a stage after the check would let two groups of four events to one slice overwrite unsent commands.
      - medium
-     - The chapter now gives them: stage 1 checks the count against its own writes plus those of stage 2, stage 2's registers make the writes in the next cycle, and the count is debited in that same cycle, so no other group is in flight at the check.
+     - The chapter now gives them in a table: stage 1 checks the count against its own writes plus those of stage 2, stage 2's registers make the writes in the next cycle, and the count is debited in that same cycle, so no other group is in flight at the check.
      - The queue's full-write assertion in every engine bench run, and ``workload_worst``, whose busiest slice fills its queue after 11 closes (133 refused cycles) without the assertion firing (run record Engine throughput 2). An assertion on the sum of count and occupied entries: not written.
    * - 4
      - Which slots spend credits was not defined. A late or early event counted but never written would leak a credit, and ingest would stop for good.
@@ -286,13 +286,13 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
    * - 5
      - The calibration passed any total within 10% of 50, and each one-cycle error of the three calibrated latencies gives 45 to 54, so the check could not catch them.
      - medium
-     - The check is to compare the refused cycles of each close exactly, and each latency moved by one cycle either way is to fail it.
-     - Not yet run: the exact check and its six bad inputs.
+     - The check compares the refused cycles of each of the nine closes exactly with the RTL's.
+     - ``make queue-model``: the calibration passes exactly. ``make queue-model-bad-input``: each latency moved by one cycle either way, and banks of eight, fail it, all seven (run record Queue model 1).
    * - 6
      - The long runs were defined three ways, and the configuration beat's two refused cycles fell inside the window, so a long run could never reach 4.0000.
      - medium
      - The model is calibrated on release 1.0's long workload (case ``release_1_0_long``, a close every 4,096 beats, the configuration beat with two events and no idle cycles), as the RTL ran it in run record Engine throughput 1. The bench's long runs are defined once, in Specification, section Verification: a configuration beat, 16 idle cycles, a close every 1,024 beats and four key sets, with the window after the configuration beat. The targets give the 1.1 figures.
-     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). The model on the bench's long cases beside the RTL: not yet run.
+     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). ``make queue-model-bench``, the model with queues of 32 on the bench's four long cases: 0, 0, 132 and 0 refused cycles against the RTL's 0, 0, 133 and 0, the same 11 closes refusing in the worst set, but close 1 of that set gives 20 against 21, so the check fails, a listed miss whose cause was not found (run record Queue model 1).
    * - 7
      - The depth was judged at closes 4,096 beats apart, and a queue of 36, by the synthesized counts, might fit the limit.
      - medium
@@ -302,7 +302,7 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
      - The interface gave no bound on how long ingest can be refused, for a far watermark (about 4,000 cycles at W = 8 with 1,024 live keys) or per close in normal traffic.
      - medium
      - Interface, section Flow control and back-pressure, now bounds the wait of a far watermark by the sweeps of its W closes.
-     - The longest refused run per key set from the model: not yet run. A case with a far watermark at W = 8 and 1,024 live keys reporting the longest refused run: not yet run.
+     - The model with queues of 32: at most 31 refused cycles after one close and 7 in a row over 32,768 beats, 28 and 6 over 131,072 (run record Queue model 1), which the interface now states. A case with a far watermark at W = 8 and 1,024 live keys reporting the longest refused run: not yet run.
    * - 9
      - Events right behind a clear that changes the pane length might be classified against the old boundaries.
      - medium
@@ -311,8 +311,8 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
    * - 10
      - The model drained two spill records per cycle, while the spill port takes one.
      - low
-     - The spill port is to drain one record per cycle in the model, and the refusing sets and the sets with the most tag misses are to be run again.
-     - Not yet run.
+     - The model already drained one record per cycle in all; the plan's wording was wrong. The model now follows the spill path stage by stage, with the merge stages' share rule.
+     - The calibration still passes exactly. The 31 refusing 256-key sets and the 20 sets with the most tag misses give the same refused cycles, and the needed depth moves by one entry in three sets, none near 32 (run record Queue model 1).
    * - 11
      - The new write steering and credit return are unchecked on a top with little setup slack.
      - low

@@ -65,6 +65,8 @@ struct Slice {
   std::deque<Item> records;
   bool marker_passed;
   int spills;
+  std::deque<int64_t> missing;
+  bool spill_out;
   int recent_events[8];
 
   // statistics
@@ -115,6 +117,7 @@ enum Setting {
   SET_SPILL_QUEUE,        // spill entries that the issue stage may fill
   SET_BUSY,               // cycles before a second step to one slot
   SET_SPILL_WINDOW,       // cycles for which an issued event holds spill room
+  SET_WINDOW_START,       // offers before the first close that lie outside the measured window
   SET_COUNT
 };
 
@@ -126,13 +129,16 @@ enum Statistic {
   STAT_CYCLES,
   STAT_LONGEST_SWEEP,
   STAT_MISSES,
+  STAT_LONGEST_REFUSAL,
   STAT_COUNT
 };
 
 // A refused cycle is written as the closes taken before it and its offset
-// from the last of them, or from the first offer before any close.
-int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, const int64_t *settings,
-                  int64_t *statistics, int64_t *refusals, int64_t refusal_room, int64_t *backlog) {
+// from the last of them, or from the first offer before any close. Beat b is
+// offered after gaps[b] cycles without an offer.
+int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gaps, int64_t beats,
+                  const int64_t *settings, int64_t *statistics, int64_t *refusals, int64_t refusal_room,
+                  int64_t *backlog, int64_t *per_close, int64_t close_room) {
   const bool shared = settings[SET_SHARED] != 0;
   const int64_t depth = settings[SET_DEPTH];
   const int credits = static_cast<int>(settings[SET_CREDITS]);
@@ -144,6 +150,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
   const int spill_queue = static_cast<int>(settings[SET_SPILL_QUEUE]);
   const int64_t busy = settings[SET_BUSY];
   const int64_t spill_window = std::min<int64_t>(settings[SET_SPILL_WINDOW], 7);
+  const int64_t window_start = settings[SET_WINDOW_START];
 
   std::vector<Slice> slices(SLICES);
   for (Slice &slice : slices) {
@@ -161,6 +168,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
     slice.needs_step[0] = slice.needs_step[1] = 0;
     slice.marker_passed = false;
     slice.spills = 0;
+    slice.spill_out = false;
     for (int &recent : slice.recent_events) recent = 0;
     slice.sweep_start = -1;
     slice.longest_sweep = 0;
@@ -174,6 +182,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
 
   // ingest
   int64_t next_beat = 0;
+  int64_t gap = beats > 0 ? gaps[0] : 0;
   bool tready = true;
   bool pin_valid = false;
   int64_t pin_beat = -1;
@@ -183,8 +192,17 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
   Group s1{}, s2{};
   int64_t first_offer = -1, closes_taken = 0, close_cycle = 0;
   int64_t refused = 0, events = 0, misses = 0;
-  int north_turn = 0, south_turn = 0, spill_turn[2] = {0, 0}, spill_chain = 0;
+  int64_t refusal_run = 0, longest_refusal = 0;
+  for (int64_t close = 0; close < close_room; close++) per_close[close] = 0;
+  int north_turn = 0, south_turn = 0;
   int markers = 0;
+
+  // spill merge: a stage per slice, a link at the end of each chain, and the port's turn
+  int stage_count[SLICES] = {}, stage_owed[SLICES] = {};
+  bool stage_ready[SLICES];
+  for (bool &ready : stage_ready) ready = true;
+  int end_count[2] = {0, 0};
+  int port_turn = 0;
   int64_t cycle = 0;
   int64_t quiet = 0;
 
@@ -223,8 +241,9 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
   };
 
   while (true) {
-    const bool offering = next_beat < beats;
-    if (!offering && !pin_valid && skid.empty() && !s1.valid && !s2.valid) {
+    const bool waiting = next_beat < beats && gap > 0;
+    const bool offering = next_beat < beats && !waiting;
+    if (!offering && !waiting && !pin_valid && skid.empty() && !s1.valid && !s2.valid) {
       bool idle_everywhere = true;
       for (int index = 0; index < SLICES; index++)
         if (!queue[index].empty() || !slices[index].buffer.empty() || !slices[index].arriving.empty() ||
@@ -314,7 +333,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
           slice.idle[head.slot] = 0;
           slice.hit_open[head.slot] = true;
         } else {
-          slice.spills++;
+          slice.missing.push_back(cycle + spill_window + 1);
           misses++;
         }
         slice.last_event_issue = cycle;
@@ -371,24 +390,51 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
       for (Slice &slice : slices) slice.marker_passed = false;
     }
 
-    // spill chains into one port
-    for (int attempt = 0; attempt < 2; attempt++) {
-      int chain = (spill_chain + attempt) % 2;
-      bool sent = false;
-      for (int step = 0; step < 4; step++) {
-        int index = chain * 4 + (spill_turn[chain] + step) % 4;
-        if (slices[index].spills > 0) {
-          slices[index].spills--;
-          spill_turn[chain] = (spill_turn[chain] + step + 1) % 4;
-          sent = true;
-          break;
-        }
-      }
-      if (sent) {
-        spill_chain = (chain + 1) % 2;
+    // spill port: the north link, the south link and the top's own link in turn
+    int end_pop[2] = {0, 0};
+    for (int step = 0; step < 3; step++) {
+      int source = (port_turn + step) % 3;
+      if (source < 2 && end_count[source] > 0) {
+        end_pop[source] = 1;
+        port_turn = source + 1;
         break;
       }
     }
+
+    // spill merge stages, all from the registered state
+    bool capture[SLICES], up_valid[SLICES], up_pop[SLICES];
+    for (int index = 0; index < SLICES; index++) {
+      capture[index] = slices[index].spill_out && stage_ready[index];
+      up_valid[index] = index % 4 != 0 && stage_count[index - 1] > 0;
+      up_pop[index] = up_valid[index] && !capture[index] && stage_count[index] != 2;
+    }
+    int last_pop[2] = {0, 0};
+    for (int index = 0; index < SLICES; index++) {
+      const int ahead = index % 4;
+      const int chain = index / 4;
+      int out_pop = ahead == 3 ? stage_count[index] > 0 && end_count[chain] != 2 : up_pop[index + 1];
+      if (ahead == 3) last_pop[chain] = out_pop;
+      stage_count[index] += (capture[index] || up_pop[index]) - out_pop;
+      if (capture[index])
+        stage_owed[index] = ahead;
+      else if (up_pop[index] && stage_owed[index] > 0)
+        stage_owed[index]--;
+      const bool was_ready = stage_ready[index];
+      stage_ready[index] = stage_count[index] != 2 && !(stage_owed[index] != 0 && up_valid[index]);
+
+      // the slice's spill queue and its output register
+      Slice &slice = slices[index];
+      const bool output_free = !slice.spill_out || was_ready;
+      if (output_free) {
+        slice.spill_out = slice.spills > 0;
+        if (slice.spills > 0) slice.spills--;
+      }
+      while (!slice.missing.empty() && slice.missing.front() <= cycle + 1) {
+        slice.spills++;
+        slice.missing.pop_front();
+      }
+    }
+    for (int chain = 0; chain < 2; chain++) end_count[chain] += last_pop[chain] - end_pop[chain];
 
     // pane control: stage 1 checks room against the queue fill left after this cycle's pops
     bool room = true;
@@ -463,16 +509,23 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
     if (ingest_pop && !from_pin) skid.pop_front();
     if (push) skid.push_back(pin_beat);
     const bool taken_now = offering && tready;
+    if (waiting) gap--;
     if (offering) {
       if (first_offer < 0) first_offer = cycle;
       if (!tready) {
+        const int64_t offset = closes_taken == 0 ? cycle - first_offer : cycle - close_cycle;
         if (refused < refusal_room) {
           refusals[2 * refused] = closes_taken;
-          refusals[2 * refused + 1] = closes_taken == 0 ? cycle - first_offer : cycle - close_cycle;
+          refusals[2 * refused + 1] = offset;
         }
         refused++;
+        if (closes_taken > 0 || offset >= window_start) {
+          per_close[std::min(closes_taken, close_room - 1)]++;
+          longest_refusal = std::max(longest_refusal, ++refusal_run);
+        }
       }
     }
+    if (!offering || tready) refusal_run = 0;
     if (taken_now) {
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[(next_beat * LANES + lane) * 4] == KIND_CLOSE) {
@@ -480,6 +533,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
           close_cycle = cycle;
         }
       pin_beat = next_beat++;
+      if (next_beat < beats) gap = gaps[next_beat];
     }
     pin_valid = taken_now;
     tready = static_cast<int>(skid.size()) + (tready ? 1 : 0) <= 1;
@@ -494,6 +548,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, int64_t beats, con
   statistics[STAT_CYCLES] = cycle;
   statistics[STAT_LONGEST_SWEEP] = longest;
   statistics[STAT_MISSES] = misses;
+  statistics[STAT_LONGEST_REFUSAL] = longest_refusal;
   for (int index = 0; index < SLICES; index++) {
     backlog[index] = queue_peak[index];
     for (int lane = 0; lane < LANES; lane++) backlog[SLICES + index * LANES + lane] = bank_peak[index][lane];

@@ -28,7 +28,7 @@ SPILLED = 5
 
 SLICES = 8
 LANES = 4
-STATISTICS = ("offered", "refused", "events", "cycles", "longest_sweep", "misses")
+STATISTICS = ("offered", "refused", "events", "cycles", "longest_sweep", "misses", "longest_refusal")
 
 # settings of the core, in its order, with the calibrated values
 SETTINGS = {
@@ -43,16 +43,24 @@ SETTINGS = {
     "spill_queue": 8,
     "busy": 7,
     "spill_window": 4,
+    "window_start": 4,
 }
 
-# refused cycles of the long workload at the register-transfer level, before the
-# first close and after each of the eight (Engine throughput 1)
+# refused cycles of release 1.0's long workload at the register-transfer level,
+# before the first close and after each of the eight (Engine throughput 1)
 RTL_REFUSED = (3, 4, 3, 14, 4, 10, 2, 10, 0)
 RTL_OFFERED = 32818
 RTL_EVENTS = 131062
 
-# the configuration beat is split into three groups, which costs the first offers
-CONFIGURATION_CYCLES = 4
+# refused cycles of the release 1.1 RTL on the bench's long cases, by close
+# (Engine throughput 2); every close not listed refuses none
+RTL_LONG_CLOSES = 32
+RTL_LONG = {
+    "workload_long": {},
+    "workload_every_slot": {},
+    "workload_worst": {1: 21, 6: 7, 8: 5, 10: 4, 11: 21, 12: 13, 17: 9, 20: 4, 23: 22, 25: 26, 26: 1},
+    "workload_even": {},
+}
 
 _core = None
 
@@ -62,8 +70,9 @@ def core(path):
     if _core is None:
         library = ctypes.CDLL(str(path))
         library.queue_run.restype = ctypes.c_int64
-        library.queue_run.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64, ctypes.c_void_p,
-                                      ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64, ctypes.c_void_p]
+        library.queue_run.argtypes = [ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64,
+                                      ctypes.c_void_p, ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64,
+                                      ctypes.c_void_p, ctypes.c_void_p, ctypes.c_int64]
         _core = library
     return _core
 
@@ -74,14 +83,26 @@ def place(key):
 
 # traffic from the engine bench's case files
 
+STIMULUS_BEAT = 0
+STIMULUS_IDLE = 1
+STIMULUS_END = 15
+
+
 def traffic_from_case(path):
-    """Slots of a stimulus file, classified against the pane state as the top would."""
+    """Slots of a stimulus file, classified against the pane state as the top would, and the idle
+    cycles ahead of each beat."""
     window, length, pending_window, pending_length, start = 1, 4096, 1, 4096, 0
-    rows, tags = [], []
+    rows, tags, gaps = [], [], []
+    idle = 0
     for line in Path(path).read_text().split():
         operation, count, word = int(line[0], 16), int(line[1:8], 16), int(line[8:], 16)
-        if operation != 0:
+        if operation == STIMULUS_IDLE:
+            idle += count
             continue
+        if operation == STIMULUS_END:
+            break
+        if operation != STIMULUS_BEAT:
+            raise ValueError("%s: stimulus operation %d is not modelled" % (path, operation))
         beat_rows, beat_tags = [], []
         for lane in range(LANES):
             slot = m.field(word, 128 * lane, 128)
@@ -116,7 +137,10 @@ def traffic_from_case(path):
             beat_tags.append(tag)
         rows.extend([beat_rows] * count)
         tags.extend([beat_tags] * count)
-    return numpy.array(rows, dtype=numpy.int32), numpy.array(tags, dtype=numpy.uint64)
+        gaps.extend([idle] + [0] * (count - 1))
+        idle = 0
+    return (numpy.array(rows, dtype=numpy.int32), numpy.array(tags, dtype=numpy.uint64),
+            numpy.array(gaps, dtype=numpy.int64))
 
 
 # traffic from a key set
@@ -165,35 +189,47 @@ def traffic_from_keys(keys, beats, interval, seed, repeat=0.0, window=8):
 
 # one run
 
-def run(rows, tags, settings, core_path, room=1 << 16):
+def run(rows, tags, settings, core_path, room=1 << 16, gaps=None):
     library = core(core_path)
     rows = numpy.ascontiguousarray(rows, dtype=numpy.int32)
     tags = numpy.ascontiguousarray(tags, dtype=numpy.uint64)
+    if gaps is None:
+        gaps = numpy.zeros(len(rows), dtype=numpy.int64)
+    gaps = numpy.ascontiguousarray(gaps, dtype=numpy.int64)
     values = numpy.array([settings[name] for name in SETTINGS], dtype=numpy.int64)
     statistics = numpy.zeros(len(STATISTICS), dtype=numpy.int64)
     refusals = numpy.zeros(2 * room, dtype=numpy.int64)
     backlog = numpy.zeros(SLICES + SLICES * LANES + SLICES, dtype=numpy.int64)
-    library.queue_run(rows.ctypes.data, tags.ctypes.data, len(rows), values.ctypes.data,
-                      statistics.ctypes.data, refusals.ctypes.data, room, backlog.ctypes.data)
+    closes = int(numpy.count_nonzero(rows[:, :, 0] == CLOSE))
+    per_close = numpy.zeros(closes + 1, dtype=numpy.int64)
+    library.queue_run(rows.ctypes.data, tags.ctypes.data, gaps.ctypes.data, len(rows), values.ctypes.data,
+                      statistics.ctypes.data, refusals.ctypes.data, room, backlog.ctypes.data,
+                      per_close.ctypes.data, len(per_close))
     result = dict(zip(STATISTICS, (int(value) for value in statistics)))
     count = min(result["refused"], room)
     pairs = refusals[:2 * count].reshape(count, 2)
     result["refusals"] = [(int(close), int(offset)) for close, offset in pairs]
-    # the configuration beat's own cost is outside the measured window
-    result["refused_window"] = sum(1 for close, offset in result["refusals"]
-                                   if close > 0 or offset >= CONFIGURATION_CYCLES)
+    # refusals of the measured window, which leaves out the configuration beat's own cost
+    result["per_close"] = [int(value) for value in per_close]
+    result["refused_window"] = sum(result["per_close"])
     result["queue_peak"] = [int(value) for value in backlog[:SLICES]]
     result["bank_peak"] = [int(value) for value in backlog[SLICES:SLICES + SLICES * LANES]]
     result["path_peak"] = [int(value) for value in backlog[SLICES + SLICES * LANES:]]
     return result
 
 
-def organisation(name):
-    """'banked:D' for a bank of D per lane, 'shared:N' for N entries that any lane fills."""
+def organisation(name, changes=()):
+    """'banked:D' for a bank of D per lane, 'shared:N' for N entries that any lane fills, with
+    settings changed by NAME=VALUE pairs."""
     kind, _, size = name.partition(":")
     settings = dict(SETTINGS)
     settings["shared"] = {"banked": 0, "shared": 1}[kind]
     settings["depth"] = int(size)
+    for change in changes:
+        name, _, value = change.partition("=")
+        if name not in SETTINGS:
+            raise ValueError("no setting %s" % name)
+        settings[name] = int(value)
     return settings
 
 
@@ -211,29 +247,63 @@ def per_close(result, closes):
 
 
 def calibrate(arguments):
-    rows, tags = traffic_from_case(Path(arguments.case) / "release_1_0_long_stimulus.hex")
-    settings = organisation(arguments.organisation)
-    result = run(rows, tags, settings, arguments.core)
+    rows, tags, gaps = traffic_from_case(Path(arguments.case) / "release_1_0_long_stimulus.hex")
+    settings = organisation(arguments.organisation, arguments.set)
+    result = run(rows, tags, settings, arguments.core, gaps=gaps)
     counts = per_close(result, len(RTL_REFUSED) - 1)
-    print("calibration on %s, %d beats, organisation %s" % (arguments.case, len(rows), arguments.organisation))
-    print("%-22s %8s %8s" % ("interval", "rtl", "model"))
+    changed = ", ".join(arguments.set) or "calibrated settings"
+    print("calibration on %s, %d beats, organisation %s, %s" % (arguments.case, len(rows), arguments.organisation,
+                                                                changed))
+    print("%-22s %8s %8s" % ("refused cycles", "rtl", "model"))
     labels = ["before the first close"] + ["after close %d" % index for index in range(1, len(RTL_REFUSED))]
     for label, rtl, model in zip(labels, RTL_REFUSED, counts):
-        print("%-22s %8d %8d" % (label, rtl, model))
+        print("%-22s %8d %8d%s" % (label, rtl, model, "" if rtl == model else "  differs"))
     total = sum(RTL_REFUSED)
-    print("%-22s %8d %8d" % ("refused cycles", total, result["refused"]))
+    print("%-22s %8d %8d" % ("total", total, result["refused"]))
     print("%-22s %8d %8d" % ("offered cycles", RTL_OFFERED, result["offered"]))
     print("events per offered cycle: rtl %.4f, model %.4f" % (
         RTL_EVENTS / RTL_OFFERED, result["events"] / result["offered"]))
-    closes_with = sum(1 for count in counts[1:] if count)
-    print("closes followed by refusals: rtl %d, model %d" % (
-        sum(1 for count in RTL_REFUSED[1:] if count), closes_with))
     print("model offsets:", " ".join("%d:%d" % pair for pair in result["refusals"]))
-    error = abs(result["refused"] - total)
-    within = error <= arguments.tolerance * total
-    print("CALIBRATION %s: %d refused against %d, tolerance %.0f%%" % (
-        "PASS" if within else "FAIL", result["refused"], total, 100 * arguments.tolerance))
-    return 0 if within else 1
+    differing = sum(1 for rtl, model in zip(RTL_REFUSED, counts) if rtl != model)
+    if differing:
+        print("CALIBRATION FAIL: %d of %d closes differ from the RTL, %d refused against %d" % (
+            differing, len(RTL_REFUSED), result["refused"], total))
+        return 1
+    print("CALIBRATION PASS: the refused cycles of all %d closes equal the RTL's" % len(RTL_REFUSED))
+    return 0
+
+
+# the bench's long cases
+
+def long_cases(arguments):
+    settings = organisation(arguments.organisation, arguments.set)
+    print("bench cases in %s, organisation %s" % (arguments.case, arguments.organisation))
+    print("%-20s %6s %6s %7s %7s %7s %8s  %s" % ("case", "beats", "misses", "refused", "rtl", "longest", "figure",
+                                                   "refused by close, model/rtl where they differ"))
+    failed = 0
+    for name in arguments.cases:
+        rows, tags, gaps = traffic_from_case(Path(arguments.case) / ("%s_stimulus.hex" % name))
+        result = run(rows, tags, settings, arguments.core, gaps=gaps)
+        counts = result["per_close"]
+        rtl = [RTL_LONG[name].get(close, 0) for close in range(len(counts))]
+        # every slot after the configuration beat holds an event or a watermark
+        slots = LANES * (len(rows) - 1)
+        figure = slots / (len(rows) - 1 + result["refused_window"])
+        listed = " ".join("%d:%d" % (close, count) for close, count in enumerate(counts) if count)
+        differing = " ".join("%d:%d/%d" % (close, model, reference)
+                             for close, (model, reference) in enumerate(zip(counts, rtl)) if model != reference)
+        print("%-20s %6d %6d %7d %7d %7d %8.4f  %s" % (
+            name, len(rows), result["misses"], result["refused_window"], sum(rtl), result["longest_refusal"],
+            figure, differing or "equal"))
+        if listed:
+            print("%-20s model by close: %s" % ("", listed))
+        if len(counts) != RTL_LONG_CLOSES + 1 or differing:
+            failed += 1
+    if failed:
+        print("LONG CASES FAIL: %d of %d cases differ from the RTL by close" % (failed, len(arguments.cases)))
+        return 1
+    print("LONG CASES PASS: every case refuses the RTL's cycles after every close")
+    return 0
 
 
 # sizing runs
@@ -263,13 +333,16 @@ def sized(job):
     for name in names:
         settings = organisation(name)
         result = run(rows, tags, settings, core_path, room=4096)
+        outcome["misses"] = result["misses"]
         outcome[name] = {
             "refused": result["refused_window"],
+            "worst_close": max(result["per_close"]),
+            "longest_refusal": result["longest_refusal"],
             "queue_peak": max(result["queue_peak"]),
             "bank_peak": max(result["bank_peak"]),
             "path_peak": max(result["path_peak"]),
             "longest_sweep": result["longest_sweep"],
-            "events_per_cycle": result["events"] / max(1, result["offered"] - CONFIGURATION_CYCLES),
+            "events_per_cycle": result["events"] / max(1, result["offered"] - SETTINGS["window_start"]),
         }
     # the fill without a limit is a lower bound, and the search climbs from just below it
     outcome["needed_shared"] = smallest(rows, tags, "shared", outcome[names[0]]["queue_peak"] - 2, core_path)
@@ -328,6 +401,19 @@ def report(outcomes, names):
             failing = sum(1 for value in refused if value)
             cells.append("%-16s" % ("%d sets, %d cyc" % (failing, sum(refused))))
         print("%-26s %7d %8d  %s" % (label, beats, interval, "  ".join(cells)))
+    print()
+    print("%-26s %7s %8s %-12s %5s %9s %11s %13s %13s" % (
+        "key sets", "beats", "interval", "organisation", "sets", "refusing", "refused", "worst close",
+        "longest run"))
+    for (label, beats, interval), group in sorted(groups.items(), key=lambda item: (item[0][0], item[0][1], -item[0][2])):
+        for name in names[2:]:
+            refused = [outcome[name]["refused"] for outcome in group]
+            worst_close = [outcome[name]["worst_close"] for outcome in group]
+            longest = [outcome[name]["longest_refusal"] for outcome in group]
+            print("%-26s %7d %8d %-12s %5d %9d %11d %13s %13s" % (
+                label, beats, interval, name, len(group), sum(1 for value in refused if value), sum(refused),
+                "%d (p99 %d)" % (max(worst_close), percentiles(worst_close)[2]),
+                "%d (p99 %d)" % (max(longest), percentiles(longest)[2])))
     worst = {}
     for outcome in outcomes:
         if outcome["kind"] == "256" and not outcome["repeat"]:
@@ -347,7 +433,14 @@ def main():
     check = commands.add_parser("calibrate", help="compare the refused cycles of the long workload with the RTL")
     check.add_argument("--case", required=True, help="folder holding release_1_0_long_stimulus.hex")
     check.add_argument("--organisation", default="banked:4")
-    check.add_argument("--tolerance", type=float, default=0.1)
+    check.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                       help="change a setting of the model, for the bad inputs")
+
+    bench = commands.add_parser("cases", help="run the engine bench's case files and compare them with the RTL")
+    bench.add_argument("--case", required=True, help="folder holding the stimulus files")
+    bench.add_argument("--organisation", default="shared:32")
+    bench.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
+    bench.add_argument("cases", nargs="+", choices=sorted(RTL_LONG))
 
     size = commands.add_parser("sizing", help="backlog and refused cycles over many key sets")
     size.add_argument("--out", required=True)
@@ -367,7 +460,7 @@ def main():
     if not Path(arguments.core).exists():
         print("no model core at %s; build it with make queue-model-core" % arguments.core)
         return 1
-    return {"calibrate": calibrate, "sizing": sizing}[arguments.command](arguments)
+    return {"calibrate": calibrate, "cases": long_cases, "sizing": sizing}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -99,3 +99,62 @@ Not checked
 -----------
 
 The cell and area figures are estimates from unit costs, not from synthesis. The shared queue has not been written or run in RTL, and the model's figures for it rest on the one calibration run of the release 1.0 queues. The engine bench draws its own events from a key set, so its refused cycles for a set will differ from the model's. Late and early events, windows other than 8 and back-pressure on the emit and spill ports were not part of the traffic.
+
+Exact calibration, the spill merge and the bench's long cases
+-------------------------------------------------------------
+
+The calibration check passed when the total was within 10% of the RTL's 50 refused cycles, that is 45 to 55, and every latency moved by one cycle gives 45 to 54, so the check could not catch the errors that it was meant for. The check now compares the refused cycles before the first close and after each of the eight closes with the RTL's, and ``queue-model-bad-input`` runs the model with each calibrated latency one cycle off either way, and with banks of eight, and fails unless the check fails on all seven::
+
+   make -f tests/queue_model.mk queue-model-bad-input                  6 s
+   command_latency=3: CALIBRATION FAIL: 2 of 9 closes differ from the RTL, 46 refused against 50
+   command_latency=5: CALIBRATION FAIL: 2 of 9 closes differ from the RTL, 54 refused against 50
+   credit_latency=2: CALIBRATION FAIL: 3 of 9 closes differ from the RTL, 45 refused against 50
+   credit_latency=4: CALIBRATION FAIL: 2 of 9 closes differ from the RTL, 53 refused against 50
+   close_wait=3: CALIBRATION FAIL: 2 of 9 closes differ from the RTL, 46 refused against 50
+   close_wait=5: CALIBRATION FAIL: 2 of 9 closes differ from the RTL, 54 refused against 50
+   organisation=banked:8: CALIBRATION FAIL: 8 of 9 closes differ from the RTL, 2 refused against 50
+   every bad input failed the calibration
+
+The target itself was seen to fail when one of its inputs was the calibrated latency (``QUEUE_MODEL_BAD_SETTINGS="command_latency=4 close_wait=5"``), with ``the calibration passed a model with command_latency=4``.
+
+The plan described the spill chains as draining one record per chain per cycle. The model in fact took one record per cycle in all, from the north and south chains in turn, but with no merge stages or links and with a tag miss counted in the spill queue from its issue as well as in the events in flight. It now follows the specified spill path stage by stage (chapter Command queues, section Queue model). In a scratch run of 20,000 beats of tag misses on slices 4, 5 and 6 alone, both versions drain 1.000 records per cycle, and a copy of the new model that tags each record with its slice counted 26,279, 26,395 and 26,049 records for the three slices at the port. The calibration stays exact with the new spill path::
+
+   CALIBRATION PASS: the refused cycles of all 9 closes equal the RTL's
+
+To see what the spill path decides, the 1,000 sets of 256 keys were run with N = 32 at I = 4,096 and 1,024 with the model before the change, given the new reports (4 min 57 s with two workers), and again within ``make queue-model``. The sets compared are the 31 that refuse cycles at either interval and the 20 with the most tag misses (20,337 to 22,886 of 131,072 events, against 15,005 on average):
+
+================================  ==========  ==============================  ==============================
+Sets, N = 32                      Interval I  Spill drain before              Spill merge as specified
+================================  ==========  ==============================  ==============================
+31 sets that refuse               4,096       10 refuse, 118 cycles, N <= 46  10 refuse, 118 cycles, N <= 46
+31 sets that refuse               1,024       31 refuse, 407 cycles, N <= 60  31 refuse, 407 cycles, N <= 60
+20 sets with most tag misses      4,096       none refuse, N <= 29            none refuse, N <= 29
+20 sets with most tag misses      1,024       none refuse, N <= 32            none refuse, N <= 32
+all 1,000 sets                    4,096       990 covered                     990 covered
+all 1,000 sets                    1,024       969 covered                     969 covered
+================================  ==========  ==============================  ==============================
+
+No set changes its refused cycles, and the needed N changes by one entry in three sets at I = 1,024 (sets 154 and 971 need one entry less, set 330 one more), none of them near 32. Over all the sizing runs the new spill path changes the summed refused cycles of ten table cells by 1 to 42 cycles (2 of 95 for the repeat sets with N = 32, under 0.5% elsewhere), the repeat sets' p90 from 31 to 30 entries, and the unlimited whole path at I = 256 from 1,275 to 1,212 commands. The spill port does not limit these sets, because it already took one record per cycle.
+
+``make queue-model`` then ran the calibration and both sizing runs with the repeat sets added at I = 1,024, in 17 min 53 s with three workers. Every run now reports the refused cycles after each close and the longest run of refused cycles. Lines of its report for N = 32::
+
+   key sets                     beats interval organisation  sets  refusing     refused   worst close   longest run
+   256 keys                     32768     4096 shared:32     1000        10         118    18 (p99 1)     5 (p99 1)
+   256 keys                     32768     1024 shared:32     1000        31         407    28 (p99 7)     5 (p99 3)
+   256 keys, repeat 0.25        32768     1024 shared:32      200        36         424   31 (p99 24)     7 (p99 7)
+   full keys                    32768     1024 shared:32      200        11          84   17 (p99 17)     5 (p99 3)
+   256 keys                    131072     1024 shared:32      104        13        1163   28 (p99 22)     6 (p99 5)
+
+The model now reads idle lines of the case files, so it runs the bench's long cases as the bench offers them. ``queue-model-bench`` writes the four cases and compares the model with shared queues of 32 against the release 1.1 RTL in run record Engine throughput 2, close by close (12 s, of which 8 s write the cases)::
+
+   case                  beats misses refused     rtl longest   figure  refused by close, model/rtl where they differ
+   workload_long         32768  15333       0       0       0   4.0000  equal
+   workload_every_slot   32768      0       0       0       0   4.0000  equal
+   workload_worst        32768  17282     132     133       5   3.9840  1:20/21
+                        model by close: 1:20 6:7 8:5 10:4 11:21 12:13 17:9 20:4 23:22 25:26 26:1
+   workload_even         32768  16305       0       0       0   4.0000  equal
+   LONG CASES FAIL: 1 of 4 cases differ from the RTL by close
+
+Closes 6 to 26 of ``workload_worst`` refuse the same cycles at the same offsets as the RTL's log lists. With each calibrated latency one cycle off, five to seven closes differ. Close 1 refuses at 74, 75, 76, 78, 80 in the model and at 74, 75, 76, 77, 79 in the RTL. Offering the first beat one cycle later in the model moves the slices' steps to the other parity, and the model then equals the RTL at every close of ``workload_worst`` but refuses 5 cycles after close 1 of the calibration, where the RTL refuses 4. Without the 16 idle cycles, read as if the traffic followed the configuration beat directly, the model also gives 21 after close 1. The release 1.1 RTL was run on release 1.0's long workload in Verilator to check the other side (``make engine-throughput-long ENGINE_LONG=build/rtl_long ENGINE_LONG_CASES="release_1_0_long workload_worst"``, 1 min 16 s with three threads). It refuses only the configuration beat's 2 cycles there (32,768 beats in 32,770 offered cycles), as the model does, and it repeats the 133 cycles of ``workload_worst``, so that run cannot tell the parity. The check fails on ``workload_worst`` and stays a listed miss.
+
+Not checked here: the cause of the one-cycle difference after close 1, which needs the step phase of both RTL runs; far watermarks, late and early events and port back-pressure, which the model does not cover; and the spill merge's share under back-pressure at the spill port, which the engine bench checks.

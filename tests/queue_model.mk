@@ -7,12 +7,19 @@ QUEUE_MODEL_JOBS ?= 3
 
 # every set at several close intervals, then longer runs of the worst sets and of a hundred more
 QUEUE_MODEL_SIZING := --sets-256 1000 --sets-full 200 --sets-repeat 200 --beats 32768 \
-  --intervals-256 4096 1024 512 256 --intervals-full 4096 1024 768 512 --intervals-repeat 4096 \
+  --intervals-256 4096 1024 512 256 --intervals-full 4096 1024 768 512 --intervals-repeat 4096 1024 \
   --organisation banked:4 shared:16 shared:24 shared:32
 QUEUE_MODEL_LONG := --sets-256 100 --extra-256 949 831 957 790 --sets-full 50 --sets-repeat 0 --beats 131072 \
   --intervals-256 4096 1024 --intervals-full 4096 1024 --intervals-repeat --organisation banked:4 shared:32
 
-.PHONY: queue-model queue-model-bad-input queue-model-core
+# the engine bench's long cases, compared close by close with the release 1.1 RTL
+QUEUE_MODEL_BENCH_CASES := workload_long workload_every_slot workload_worst workload_even
+
+# each latency that the calibration sets, one cycle either way
+QUEUE_MODEL_BAD_SETTINGS := command_latency=3 command_latency=5 credit_latency=2 credit_latency=4 \
+  close_wait=3 close_wait=5
+
+.PHONY: queue-model queue-model-bench queue-model-bad-input queue-model-core
 
 queue-model-core: $(QUEUE_MODEL_CORE)
 
@@ -24,6 +31,9 @@ $(QUEUE_MODEL_CORE): model/queue_core.cpp
 $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex: tests/gen_engine_cases.py model/swag_model.py
 	$(PYTHON) tests/gen_engine_cases.py --out $(QUEUE_MODEL)/cases release_1_0_long
 
+$(QUEUE_MODEL)/cases/workload_long_stimulus.hex: tests/gen_engine_cases.py model/swag_model.py
+	$(PYTHON) tests/gen_engine_cases.py --out $(QUEUE_MODEL)/cases $(QUEUE_MODEL_BENCH_CASES)
+
 queue-model: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex
 	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) calibrate --case $(QUEUE_MODEL)/cases
 	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) sizing --out $(QUEUE_MODEL)/sizing.json \
@@ -31,9 +41,23 @@ queue-model: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.
 	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) sizing --out $(QUEUE_MODEL)/sizing_long.json \
 	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_LONG)
 
-# banks of eight refuse almost nothing on the long workload, so the calibration must fail
+queue-model-bench: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/workload_long_stimulus.hex
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) cases --case $(QUEUE_MODEL)/cases \
+	  $(QUEUE_MODEL_BENCH_CASES)
+
+# every setting must fail the calibration, as must banks of eight, which refuse almost nothing
 queue-model-bad-input: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex
-	if $(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) calibrate --case $(QUEUE_MODEL)/cases \
-	  --organisation banked:8; then \
-	  echo "the calibration passed a model with banks of eight"; exit 1; \
-	fi
+	mkdir -p $(QUEUE_MODEL)/bad_input
+	@passed=""; \
+	for setting in $(QUEUE_MODEL_BAD_SETTINGS) organisation=banked:8; do \
+	  case $$setting in \
+	    organisation=*) change="--organisation $${setting#organisation=}" ;; \
+	    *) change="--set $$setting" ;; \
+	  esac; \
+	  log=$(QUEUE_MODEL)/bad_input/$$setting.log; \
+	  if $(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) calibrate --case $(QUEUE_MODEL)/cases \
+	    $$change > $$log 2>&1; then passed="$$passed $$setting"; fi; \
+	  echo "$$setting: $$(tail -n 1 $$log)"; \
+	done; \
+	if [ -n "$$passed" ]; then echo "the calibration passed a model with$$passed"; exit 1; fi; \
+	echo "every bad input failed the calibration"

@@ -317,10 +317,10 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
      - The new write steering and credit return are unchecked on a top with little setup slack.
      - low
      - Timing is judged on the placed 1.1 top.
-     - Not yet run on a placed top whose global route closes (run record Top placement 4 has a first trial).
+     - The laid-out 1.1 top: global route at +19.2 ps with no overflow, final +41.9 ps at SS and +15.1 ps of hold at FF, flat +41.9 ps and +6.1 ps; the first placement missed by 127.9 ps on the spill port's ready path, not on the new logic (run record Top placement 4). Sign-off timing: not yet run.
    * - 12
      - The strip room was estimated beside each slice, while placement pulls the queues towards the ingest strip and the central channel.
      - low
      - The room is judged on the placed 1.1 top.
-     - A first placement trial: 14,764 um2 of cells against 10,319, and 10 gcell edges of overflow in the central channel, whose track use rose from 55 to 62% to 58 to 73% (run record Top placement 4).
+     - The first placement put the queue of slice 6 in the central channel and overflowed it (10 gcell edges); a soft blockage over the channel and the pane control's buses held beside stage 1 leave no overflow, with 14,704 um2 of cells at 70.6% (run record Top placement 4).
 

@@ -189,11 +189,15 @@ proc balance_branches {regions slice_pins slice_insertion {estimate placement}} 
   set scene $::clock_balance_corner
   set branches [dict create slices [list [slice_pin_objects $slice_pins] \
     [lindex [dict get $slice_insertion $scene] 1] {clkbuf_slices/A}]]
-  set count 0
+  # Every fifth sink of each region stands for it, and a region of under five sinks (a few
+  # registers left in the central channel) by its first, or it is never padded.
+  set counts {}
   foreach pin [register_clock_pins] {
-    if {[incr count] % 5} continue
     lassign [pin_microns $pin] x y
-    dict lappend members [region_of $regions $x $y] $pin
+    set region [region_of $regions $x $y]
+    dict incr counts $region
+    if {[dict get $counts $region] % 5 != 1} continue
+    dict lappend members $region $pin
   }
   dict for {region pins} $members {
     dict set branches $region [list $pins 0 [list clkbuf_${region}_feed/A]]

@@ -105,6 +105,15 @@ foreach entry $slices {
   }
 }
 
+# The central channel carries the late spills and the clock, and the top's logic belongs in the
+# strips. Global placement filled the channel with a command queue of the south row and put the
+# next one in the emit strip, which overflowed the channel's tracks, so a soft blockage keeps
+# global placement out of it. Repair and the clock tree still place their buffers there.
+set channel_x1 [expr {[ord::dbu_to_microns [[[lindex $slices 0 1] getBBox] xMin]] - $slice_halo}]
+set channel_x2 [expr {[ord::dbu_to_microns [[[lindex $slices 3 1] getBBox] xMax]] + $slice_halo}]
+set channel [blockage $channel_x1 [expr {$south_y + $slice_height}] $channel_x2 $north_y]
+$channel setSoft
+
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $slice_halo -halo_width_y $slice_halo -row_min_width $row_min_width

@@ -47,7 +47,11 @@ balance_branches [region_boxes $slice_master] [slice_clock_pins_by_master $slice
 report_top_insertion [slice_clock_pins_by_master $slice_master] $slice_insertion $reports/5_1_grt_tree.insertion.rpt 0
 
 # repair on the global routes
+# Routed wires gave some nets up to a fifth more slew than their global routes, and four nets
+# from a slice's output pins passed the 320 ps limit on the routed top, so design repair keeps a
+# margin here.
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 # Only the ends below the hold margin are padded. Without -hold_missed_only, 141 ends that missed
 # the margin by 5 ps at most took 2,324 buffers, as the repair kept slack in hand at the others.

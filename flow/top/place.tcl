@@ -19,8 +19,38 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set port_flops [find_port_flops $port_register_ports]
 global_placement -timing_driven -density $place_density
 place_port_flops $port_flops $port_register_inset FIRM
+# The first pass put the spill merge's chain ends and late link in the west of the central
+# channel, near the late queue, and the spill port's data and ready paths crossed the die twice.
+# They are held in the emit strip beside the spill pins, where the merge's last cycle belongs.
+set spill_pins [lmap bterm [[ord::get_db_block] getBTerms] {
+  expr {[string match m_axis_spill_* [$bterm getName]] ? [$bterm getBBox] : [continue]}
+}]
+set spill_low [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $spill_pins { $box yMin }]]]
+set spill_high [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $spill_pins { $box yMax }]]]
+set spill_east [expr {[ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMax]] - $port_register_inset - 4.0}]
+set spill_side [place_in_box [registers_named $spill_side_registers] \
+  [list [expr {$spill_east - $spill_side_width}] $spill_low $spill_east $spill_high] FIRM]
+# Without the central channel, global placement pulled the pane control's credit counts and the
+# gates that form the queues' write data into the strips, between the queues of both rows. Stage
+# 1's hold then ran out to both strips and back in one cycle, and the write buses ran around the
+# die through the north, emit and south strips. Both are held beside stage 1, at the east side of
+# the ingest strip, so that each bus and credit return crosses the die once.
+set slice_boxes [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[[$inst getMaster] getName] eq $slice_master ? [$inst getBBox] : [continue]}
+}]
+set slice_west [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box xMin }]]]
+set slice_south [ord::dbu_to_microns [tcl::mathfunc::min {*}[lmap box $slice_boxes { $box yMin }]]]
+set slice_north [ord::dbu_to_microns [tcl::mathfunc::max {*}[lmap box $slice_boxes { $box yMax }]]]
+set ingest_east [expr {$slice_west - $slice_halo - 1.0}]
+set middle [expr {[ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]] / 2.0}]
+lassign $pane_box_size pane_width pane_height
+set pane_side [place_in_box [concat [registers_named $credit_registers] \
+  [cells_across_strips $queue_registers [ord::microns_to_dbu $slice_south] [ord::microns_to_dbu $slice_north]]] \
+  [list [expr {$ingest_east - $pane_width}] [expr {$middle - $pane_height / 2.0}] $ingest_east \
+    [expr {$middle + $pane_height / 2.0}]] FIRM]
 global_placement -incremental -density $place_density
 foreach {port flop} $port_flops { $flop setPlacementStatus PLACED }
+foreach inst [concat $spill_side $pane_side] { $inst setPlacementStatus PLACED }
 
 # scan chains
 stitch_top_chains $slice_master $chains $slice_chains $::env(BUILD)/3_place.chains

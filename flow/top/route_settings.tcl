@@ -23,6 +23,8 @@ set clock_skew_target 80
 
 # repair
 set setup_margin 0
+# percent of the slew limit kept in hand by design repair on the global routes
+set slew_margin 25
 # Hold is repaired to 15 ps at every stage after the tree. The flow's own extraction read the
 # routed top's worst hold 2.3 ps better than sign-off, and the flat read across both levels put
 # the port paths about 11 ps below this view of the slices.

@@ -49,4 +49,12 @@ set place_density 0.55
 set setup_margin 0
 set port_register_ports {s_axis_ingest_* m_axis_emit_* m_axis_spill_* rst_n}
 set port_register_inset 2.0
+# the spill merge's chain ends, late link, round robin and port skid, beside the spill pins
+set spill_side_registers {u_spill_merge.g_end* u_spill_merge.u_late_link.* u_spill_merge.turn* u_spill_merge.u_spill_port.g_skid*}
+set spill_side_width 40.0
+# the pane control's credit counts and their flags, and the drivers of its buses to the queues,
+# at the east side of the ingest strip
+set credit_registers {u_pane.credit* u_pane.enough* u_pane.g_credit* u_pane.s2_need*}
+set queue_registers u_crossbar.g_queue*
+set pane_box_size {16.0 80.0}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* ICG*}

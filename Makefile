@@ -1,7 +1,7 @@
 include tools/tools.mk
 include flow/slice/config.mk
-include flow/top.mk
 include flow/release.mk
+include flow/top.mk
 include tests/cases.mk
 
 SHELL := /bin/bash

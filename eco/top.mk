@@ -43,12 +43,6 @@ eco-top-layout: $(ECO_TOP_BUILD)/6_final.gds $(ECO_TOP_VIEWS)
 handoff-slice: $(ECO_TOP_SLICE_VIEWS)/6_final.odb $(ECO_TOP_SLICE_GDS) $(ECO_TOP_SLICE_LEF) $(ECO_TOP_SLICE_LIBS)
 handoff-top: $(ECO_TOP_BUILD)/6_final.gds $(ECO_TOP_VIEWS) $(ECO_TOP_SLICE_LEF) $(ECO_TOP_SLICE_VIEWS)/swag_slice_SS.lib
 
-# the ECO configuration's bump feed points, from the base top's floorplan
-.PHONY: bumps-eco-top
-bumps-eco-top: $(TOP_BUILD)/2_floorplan.odb flow/top/bump_sources.tcl
-	mkdir -p $(ECO_TOP_BUILD)/logs
-	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag_eco.toml $(call PNR_RUN,flow/top/bump_sources.tcl,$(ECO_TOP_BUILD)/logs/bump_sources.log)
-
 # whole sign-off runs of the ECO revision; the top's reads the slice's report beside its layout
 ECO_SLICE_SIGNOFF_FLAGS ?=
 ECO_TOP_SIGNOFF_FLAGS ?=
@@ -57,7 +51,7 @@ ECO_TOP_SIGNOFF_FLAGS ?=
 signoff-eco-slice: $(ECO_LAYOUT)/6_final.gds $(ECO_SYNTH)/1_synth.v $(ECO_SRC)/applied
 	signoff run signoff/swag_slice_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_LAYOUT)/signoff $(ECO_SLICE_SIGNOFF_FLAGS)
 
-signoff-eco-top: $(ECO_TOP_BUILD)/6_final.gds $(ECO_SLICE_VIEWS) $(ECO_SRC)/engine_cases
+signoff-eco-top: $(ECO_TOP_BUILD)/6_final.gds $(ECO_SLICE_VIEWS) $(ECO_SRC)/engine_cases $(TOP_BUILD)/bumps.done $(RELEASE_1_0_TOP)
 	signoff run signoff/swag_eco.toml -j $(SIGNOFF_THREADS) --out $(ECO_TOP_BUILD)/signoff $(ECO_TOP_SIGNOFF_FLAGS)
 
 # The ECO top's own layout against the base top's, in place of the frozen check that sign-off

@@ -1,5 +1,5 @@
 TOP_BUILD := build/swag
-TOP_THREADS ?= 8
+TOP_THREADS ?= 6
 TOP_SLICE_VIEWS ?= build/swag_slice
 TOP_SLICE_LEF ?= $(TOP_SLICE_VIEWS)/swag_slice.lef
 TOP_SLICE_LIB ?= $(TOP_SLICE_VIEWS)/swag_slice_SS.lib
@@ -69,9 +69,21 @@ place-top: $(TOP_BUILD)/3_place.odb
 congestion-top: $(TOP_BUILD)/reports/3_congestion.rpt
 picture-top: doc/images/swag_placed.png
 
-# the bump list in the sign-off configuration follows the floorplan's M9 straps
-bumps-top: $(TOP_BUILD)/2_floorplan.odb flow/top/bump_sources.tcl
-	$(TOP_ENV) SIGNOFF_CONFIG=signoff/swag.toml $(call PNR_RUN,flow/top/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log)
+# The bump feed points of both top configurations follow the floorplan's M9 straps. Make writes
+# them into the [power] table that ends each configuration before a sign-off run reads it; the
+# stamp holds the configurations too, so a table edited by hand is written again.
+TOP_BUMP_CONFIGS := signoff/swag.toml signoff/swag_eco.toml
+
+$(TOP_BUILD)/bumps.stamp: FORCE $(TOP_BUILD)/2_floorplan.odb
+	@$(STAMP) $@ $(TOP_BUILD)/2_floorplan.odb flow/top/bump_sources.tcl flow/top/settings.tcl $(TOP_BUMP_CONFIGS)
+
+$(TOP_BUILD)/bumps.done: $(TOP_BUILD)/bumps.stamp
+	for config in $(TOP_BUMP_CONFIGS); do \
+	  $(TOP_ENV) SIGNOFF_CONFIG=$$config $(call PNR_RUN,flow/top/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log) || exit 1; \
+	done
+	touch $@
+
+bumps-top: $(TOP_BUILD)/bumps.done
 
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/swag.toml -j $(TOP_THREADS) --early $(TOP_BUILD)/3_place.def -D slice=$(TOP_SLICE_VIEWS) --out $(TOP_BUILD)/early
@@ -205,7 +217,7 @@ doc/images/swag_routed.png: $(TOP_BUILD)/6_final.def flow/top/routed_picture.tcl
 
 # the whole sign-off run of the routed top, every group, mode and corner; run it alone, since it
 # needs much memory
-signoff-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v
+signoff-top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/1_synth.v $(TOP_BUILD)/bumps.done $(RELEASE_1_0_TOP)
 	signoff run signoff/swag.toml -j $(SIGNOFF_THREADS) --out $(TOP_BUILD)/signoff $(TOP_SIGNOFF_FLAGS)
 
 .PHONY: cts-top grt-top route-top eco-top final-top views-top picture-routed-top signoff-top

@@ -76,7 +76,7 @@ set marker "\[power\]"
 set at [string first $marker $text]
 if {$at < 0} { error "bump_sources: no $marker table in $config" }
 set head [string range $text 0 [expr {$at - 1}]]
-set note "# bump feed points, written by flow/top/bump_sources.tcl from the floorplan"
+set note "# bump feed points, written by make bumps-top (flow/top/bump_sources.tcl) from the floorplan"
 set file [open $config w]
 puts $file "$head$marker\n$note\n[join $lines \n]"
 close $file

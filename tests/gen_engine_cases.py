@@ -236,6 +236,12 @@ def workload(case, beats=8192, keys=None):
     # The configuration beat is split into groups and stops ingest for a few cycles, so the
     # traffic starts after the pipeline has settled, which is where the figure's window opens.
     case.idle(16)
+    sustained_beats(case, keys, beats, period, length)
+
+
+def sustained_beats(case, keys, beats, period, length):
+    """Beats 1 to beats - 1 of four events each, with a watermark in the last slot of every period."""
+    rng = case.rng
     for index in range(1, beats):
         pane = index // period
         slots = [event(rng.choice(keys), rng.getrandbits(16), pane * length + rng.randrange(length))
@@ -257,13 +263,7 @@ def release_1_0_long(case):
     case.beat([set_window(8), clear(0),
                event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length)),
                event(rng.choice(keys), rng.getrandbits(16), rng.randrange(length))])
-    for index in range(1, period * 8):
-        pane = index // period
-        slots = [event(rng.choice(keys), rng.getrandbits(16), pane * length + rng.randrange(length))
-                 for _ in range(4)]
-        if index % period == period - 1:
-            slots[3] = watermark((pane + 1) * length)
-        case.beat(slots)
+    sustained_beats(case, keys, period * 8, period, length)
 
 
 def pane_length(case):

@@ -347,7 +347,7 @@ Top outline and pins
 
 The top is a 2:1 rectangle. The slices stand in two rows of four, about 10 um apart within a row, with a central channel of 11.88 um between the rows (the limit is 12 um). The north row is placed R0 and the south row MX, so every slice's data pins face its bus strip and its clock pin faces the central channel. Slices block M1 to M6, and the top routes horizontally only on M2, M4 and M6, so no east-west wire crosses a slice. All east-west wiring and the top's logic lie in 30 um bus strips along the north and south edges, fed from the ingest strip on the west edge (ingest, hash, pane control, crossbar) and draining into the emit strip on the east edge (packer, spill merge). For square slices of side S the height is 2 x 29.97 + 2S + 11.88 um and the width twice that, which leaves 4S + 143.64 - (4S + 30) = 113.64 um of width for the ingest and emit strips whatever S is. They are split evenly. The central channel was widened from 10 um to relieve its congestion and is cut to whole rows (11.88 um), since the nearest row gave 12.15 um, above the limit (run record Top placement: queue fences, the central channel and port registers). With the slice of 145.04 x 144.99 um the top measures 723.60 x 361.80 um, with ingest and emit strips of 56.71 um, channels of about 10 um within the rows and bus strips of 29.97 um (run record Top placement: the engine's long paths closed in the RTL). The views of the earlier placed slice (143.91 um square) gave 719.28 x 359.64 um.
 
-The strips were sized from the wires that cross them at the busiest slice column. The estimate counted the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires, against 31 usable horizontal tracks per micrometre (Design review, case 12). The global route of the first top placement found at most 626 wires on 1,869 horizontal tracks (33.5%) in the north strip at the second slice column (run record Top placement on the placed slice). With the port registers at their pins the strips are at most 35% full where they pass the slices, and the central channel is the busiest part of the die, 55 to 62% full where it passes the first three slice columns. The latest placement leaves one track of overflow there (run records Top placement: queue fences, the central channel and port registers and Top placement: the engine's long paths closed in the RTL). Each slice's command queue was tried in a placement region beside its slice and made the routed demand 2.5 times larger, because a queue's four 63-bit write ports come from the ingest strip, so the queues stay where placement puts them.
+The strips were sized from the wires that cross them at the busiest slice column. The estimate counted the crossbar's command lanes (about 280 wires), the result chain (131) and the spill chain (131), about 540 wires, against 31 usable horizontal tracks per micrometre (Design review, case 12). The global route of the first top placement found at most 626 wires on 1,869 horizontal tracks (33.5%) in the north strip at the second slice column (run record Top placement on the placed slice). With the port registers at their pins the strips are at most 35% full where they pass the slices, and the central channel is the busiest part of the die, 55 to 62% full where it passes the first three slice columns. The latest placement leaves one track of overflow there (run records Top placement: queue fences, the central channel and port registers and Top placement: the engine's long paths closed in the RTL). Each slice's command queue was tried in a placement region beside its slice and made the routed demand 2.5 times larger, because a queue's four 63-bit write ports come from the ingest strip, so the queues stay where placement puts them. With the 32-entry queues of release 1.1 global placement put a queue of the south row into the central channel and overflowed its tracks, so a soft blockage keeps global placement out of the channel, and the pane control's credit counts and the drivers of its write buses to the queues are held at the east side of the ingest strip, so that each bus crosses the die once (run record Top placement 4).
 
 ``s_axis_ingest_*`` pins are on the west edge, between the strips. ``m_axis_emit_*`` and ``m_axis_spill_*`` pins are on the east edge, emit to the north. ``clk`` is in the middle of the north edge on M7, with ``rst_n`` and ``scan_en`` beside it, and each chain's scan pins face its slice. The top routes signals on M2 to M7 and the clock on M4 to M7. M8 and M9 carry only power.
 

@@ -82,10 +82,18 @@ setup +41.9 ps at SS and hold +6.1 ps at FF, shift mode hold +19.3 ps at SS and 
 slice's synthesis with the 1.1 file list gives release 1.0's netlist byte for byte, so the slice's
 layout and views are not rebuilt.
 
+The sign-off command's frozen check, run alone on this layout, keeps release 1.0's outline, pins
+and pin order. Its start is release 1.0's routed top, which ``make release-1.0-top`` rebuilt from
+commit ``687cf3f`` in ``build/release_1_0`` in 16 minutes, equal byte for byte to the DEF of Clean
+rebuild 4::
+
+   signoff run signoff/swag.toml --only frozen -j 2 --out build/swag/frozen11
+   PASS  frozen       3 of 3 items passed, 367 s
+
 Not run
 -------
 
-No sign-off run has judged this layout yet, and its GDS, views and pictures are not committed.
+No whole sign-off run has judged this layout yet, and its views and pictures are not committed.
 The queue of slice 7 still stands about 90 um east of its slice's pins, partly in the emit strip,
 and the result and spill merge stages stand up to 180 um downstream of their slices' pins, as in
 release 1.0; both meet timing here. The ECO stage's own design repair rounds are undone because

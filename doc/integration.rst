@@ -139,22 +139,14 @@ The overflow bit
 
 Nothing at the ports tells the revisions apart, so the host library must know which revision it reads. In the base revision the overflow bit (record bit 124) is always 0, and the window's sum and count wrap modulo 2^32 and 2^16. In the ECO revision they never wrap. While the overflow bit is 0 they are exact. When it is 1, a pane of the window saturated or the window's sum or count did not fit its field, and both are then lower bounds of the true values. The maximum is exact in both revisions. Interface, section Saturation in the ECO revision, gives when the bit is set and when it clears. The host library must read the overflow bit only with the ECO revision.
 
-Open for the ECO revision
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Sign-off of the ECO revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is not signed off. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), also under the release bars, and every own check passes on it (run records ECO layout 2 and Clean rebuild 4). Its top passes every sign-off group with the base top's setup and hold slack but the frozen check (run records Clean rebuild 3 and Clean rebuild 4). That check is refused by the sign-off command, because the ECO top's own layout is the base top's unchanged; a comparison of the top cell's own shapes and placements finds them the same (``make eco-top-frozen``). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
+The ECO revision is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline. Its top passes every sign-off group with the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Both pass under the release bars (run record Release runs 2), and every own check passes on the revision (run record Clean rebuild 4). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
 
 Open items
 ----------
 
-The design is not signed off. One ``make signoff`` from a clean clone, with the release bars on every sign-off run, rebuilt both revisions at both levels (run record Clean rebuild 4): the base slice, the base top and the ECO slice give ``SIGNOFF PASS`` under the release bars, the ECO top fails on its frozen check alone (``SIGNOFF FAIL`` under the release bars, ``SIGNOFF OPEN`` in a normal run, run record Clean rebuild 3), and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them. The sign-off pending list holds these rows:
+Release 1.0 is signed off. At commit ``687cf3f`` the base slice, the base top, the ECO slice and the ECO top each give ``SIGNOFF PASS`` under the release bars (run record Release runs 2), on the layouts of one ``make signoff`` from a clean clone (run record Clean rebuild 4), and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them.
 
-=================================================  ==================================================================================
-Row                                                Figure and cause
-=================================================  ==================================================================================
-``engine_throughput_long``                         The sustained workload four times over takes 3.9937 events per cycle. Keys that
-                                                   hash unevenly give two slices more events than a sweep takes.
-``swag_eco:frozen``                                The sign-off command's frozen check refuses a layout that is its own start.
-=================================================  ==================================================================================
-
-The release bars (``signoff run --release``) were run on all four configurations in that rebuild; under them a pending row does not count, so the ECO top's frozen check fails there.
+One figure of the project's own list is missed, and no sign-off check judges it: over a workload four times the sustained one the engine takes 3.9937 events per cycle, because keys that hash unevenly give a slice more events than it takes during a sweep, and the top's lane-banked command queues refuse bursts of one lane (run record Engine throughput 1). Ingest then refuses up to 14 beats within about 100 cycles after some closes (50 in 32,818 offered cycles), which the parser in front of the engine must absorb. Release 1.1 changes the top's command queues to take this load for most key sets and is not yet laid out; it changes nothing at the pins or in the clock budget, only the back-pressure bound (Interface, section Flow control and back-pressure).

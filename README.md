@@ -2,13 +2,15 @@
 
 Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload ASIC. It takes events, watermarks and configuration packets on a 512-bit AXI4-Stream ingest, keeps a sum, a count and a maximum per key over a window of one to eight panes, and emits one result record per live key on a 256-bit AXI4-Stream each time a pane closes, with tag misses and late or early events on a 128-bit spill stream. It is built in ASAP7 for 850 MHz as a top, `swag`, over eight hardened slices, `swag_slice`, each holding 128 keys in 12 SRAM macros (96 in all).
 
-![Placed top: eight slices in two rows, bus strips north and south](doc/images/swag_placed.png)
+![Routed top of release 1.0 (commit 687cf3f): eight slices in two rows, bus strips north and south](doc/images/swag_routed.png)
 
 ## Release 1.0
 
 Release 1.0 delivers two revisions of the engine: the base revision, whose pane sums and counts wrap as today's host library expects, and the ECO revision, which saturates them and sets the record's overflow bit. The ECO is made on the frozen routed base slice, and both revisions share the top's layout.
 
-**The design is not signed off.** One `make signoff` from a clean clone at commit `18a3d93`, from an empty build folder and with the release bars (`--release`) on every sign-off run (run record Clean rebuild 4), rebuilt both revisions at both levels and gave `SIGNOFF PASS` under the release bars for the base slice, the base top and the ECO slice, with every own check passing on both revisions. The ECO top passes every other group but fails on one item, its frozen check, which the sign-off command refuses because the ECO top's own layout is its start: `SIGNOFF FAIL` under the release bars, where a pending row does not count, and `SIGNOFF OPEN` in a normal run (a `tool:` row in the pending list, with the project's own comparison standing in). The base revision also misses one target of its own list, the engine's throughput over a workload four times the sustained one. The release goes on from these routed databases, which `make handoff` turns into the views of both revisions. Figures that rest on the SRAMs' typical-only views are estimates.
+**Release 1.0 is signed off, both revisions at both levels.** At commit `687cf3f`, all four sign-off configurations give `SIGNOFF PASS` under the release bars (`signoff run --release`, nothing open on the pending list) on the databases that `make` rebuilds at that commit: the base slice, the base top, the ECO slice and the ECO top (run record Release runs 2). Those databases are the ones of Clean rebuild 4, one `make signoff` from a clean clone and an empty build folder at `18a3d93`, which `make` found nothing to redo in, and every own check passes on both revisions. The ECO top has no frozen check of its own, since its own layout is the base top's routed DEF itself; the frozen check of the change is made at the slice, and `make eco-top-frozen` compares the top cell's own shapes and placements in the two revisions' GDS (same, Release runs 2). The engine's throughput over long runs misses its target in this release (see below), a figure that no sign-off check judges. `make handoff` turns these databases into the views of both revisions. Figures that rest on the SRAMs' typical-only views are estimates.
+
+Release 1.0 stays buildable from its commit: `git checkout 687cf3f`, then `make signoff SIGNOFF_FLAGS=--release ECO_SLICE_SIGNOFF_FLAGS=--release ECO_TOP_SIGNOFF_FLAGS=--release` and `make handoff` in an empty build folder. `make release-1.0-top` rebuilds its routed top in `build/release_1_0` from any later commit.
 
 | Target | Limit | Base revision | Run | ECO revision | Run |
 |---|---|---|---|---|---|
@@ -18,17 +20,27 @@ Release 1.0 delivers two revisions of the engine: the base revision, whose pane 
 | SLVT share | <= 25% of cells | slice 5.8%, top 11.9%, engine 6.7% of 393,001 cells, routed | Clean rebuild 4 | slice 5.8%, engine 6.7% of 394,641 cells | ECO layout 2 |
 | Slice utilization | 54% | 54.0% at placement, 57.2% after clock tree and hold repair | Slice placement 2; Slice sign-off 3 | the base's, with 294 cells added and 89 removed | ECO layout 2 |
 | Slice outline | near square, frozen at 20,900 to 21,150 um2 | 145.0 x 145.0 um die, 21,030 um2 | Clean rebuild 4 | the same outline, pins and clock tree (frozen check) | ECO layout 2 |
-| Top outline | 2:1, frozen at 260,500 to 263,100 um2 | 723.60 x 361.80 um, 261,798 um2 | Clean rebuild 4 | the base top's layout | Clean rebuild 4 |
+| Top outline | 2:1, frozen at 260,500 to 263,100 um2 | 723.60 x 361.80 um, 261,798 um2 | Clean rebuild 4 | the base top's layout, its own shapes compared (`make eco-top-frozen`) | Release runs 2 |
 | Channels between slices | <= 12 um | 11.88 um central, about 10 um between columns | Top placement 3 | the same | |
 | Static IR drop | 0.5% slice, 2.5% top | slice 0.21% VDD and 0.22% VSS; top 2.35% VDD and 1.87% VSS at the bump feed points | Clean rebuild 4 | slice 0.21% and 0.22%; top 2.35% VDD and 1.87% VSS | ECO layout 2; Clean rebuild 4 |
-| Engine throughput, hashed keys | 4.00 events per cycle | 4.00 on the sustained workload (8,192 beats in 8,199 offered cycles); **3.99** over four times its length (miss) | engine testbench; Engine throughput 1 | 4.00 on the sustained workload | ECO engine 1 |
+| Engine throughput, hashed keys | 4 events per cycle | 3.9961 on release 1.0's sustained workload (8,192 beats in 8,199 offered cycles), which its bench printed as 4.00; **3.9937** over four times its length, and 3.9757 to 3.9999 on the four long runs of the present bench (miss) | Engine throughput 1; Engine throughput 2 | the base's top | |
 | Slice throughput | 1 per cycle, 0.5 in a sweep, sweep <= 300 cycles | 1.00, 0.51, 284 cycles | slice testbench, workload run | 1.00, 0.51, 284 cycles | ECO layout 2 |
 | Planned size, synthesized | slice 32,000, top 41,000 cells (up to 1.5 times) | slice 32,249, top 41,516 | Clean rebuild 4 | slice 32,386 | ECO layout 2 |
 | Engine size as placed (requirements' estimate) | about 214,000 cells and 96 macros | 371,624 instances with 96 macros: 8 x 38,559 in the slices (3,258 of them taps) and 63,152 in the top (10,496 taps) | Clean rebuild 1 | 8 x 205 cells more (294 added, 89 removed) | ECO layout 2 |
 | Slice ports cycle-exact with the frozen RTL | every port, sustained workload | match over 8,768 cycles and 16,510 transfers, routed netlists and current RTL | Trace comparison 1 | match, routed netlists; a saturating workload matches the ECO model | ECO layout 2 |
 | ECO cells added or moved per slice | <= 300 | | | 299 (294 added, 5 moved) | ECO layout 2 |
 
-The figures come from the layouts that Clean rebuild 4 made from a clean clone of commit `18a3d93`, whose sign-off runs and own checks gave again every figure that the table names with Clean rebuild 4: its base layouts equal those of Clean rebuild 2 (commit `a229a55`, at which the base netlists are frozen), and its ECO slice equals the one of ECO layout 2 (commit `6642d6b`), byte for byte in their DEF and shape for shape in their GDS. The commits after `18a3d93` add proofs outside CI and change records and documents only.
+The figures come from the layouts that Clean rebuild 4 made from a clean clone of commit `18a3d93`, which Release runs 2 signed off again at `687cf3f` without rebuilding anything: its base layouts equal those of Clean rebuild 2 (commit `a229a55`, at which the base netlists are frozen), and its ECO slice equals the one of ECO layout 2 (commit `6642d6b`), byte for byte in their DEF and shape for shape in their GDS.
+
+## Release 1.1, in progress on main
+
+Release 1.1 makes the engine sustain four events per cycle over long runs by changing the top alone; the slices of both revisions stay those of release 1.0. The commits after release 1.0 on main hold its plan, RTL and top layout, which no whole sign-off run has judged yet, so `make signoff` at the head of main builds and signs off the release 1.1 top. The release 1.1 figures below come from the RTL and the layout scripts of commit `2c6e76b`, which the later commits change only in documents and in the case generator's code (its case files unchanged).
+
+- The command queues were sized from the traffic with a queue model calibrated on the RTL's refused cycles of release 1.0 (`make queue-model`, chapter Command queues in `doc/`, run record Queue model 1), and the plan was reviewed by a reviewer who read only the requirements, the specification and the plan (Design review, section Review of the command queue plan).
+- Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,280 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
+- The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 60 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2).
+- The spill merge's equal share between backlogged slices is specified and tested, and the engine bench now catches the mutant that broke it (run record Engine throughput 2).
+- The top is laid out again on release 1.0's floorplan (same outline, pins, pin order and slice places): setup +41.9 ps at SS and hold +15.1 ps at FF after routing, +41.9 ps and +6.1 ps flat across both levels, flat insertion 495.2 ps with 80.3 ps of skew, no overflow and no router violation (run record Top placement 4). Both top configurations now hold a frozen check against release 1.0's routed top, which `make release-1.0-top` rebuilds from its commit byte for byte, and the check passes on this layout; make writes the bump tables of both from the floorplan.
 
 ## What is closed and what is open
 
@@ -37,22 +49,23 @@ Closed:
 - The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`, which takes the revision as a setting) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5` but for the arming of its assertions in simulation.
 - Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels, and the reset runs pass with the whole slice and the whole engine started at random (run record Reset from a random start).
 - Seven faults of the pane-combine loop each fail the slice bench, in every whole sign-off run of the base slice (run records Slice faults 1 and Clean rebuild 2).
-- A clean `make signoff` rebuilds both revisions at both levels with no hand step and gives `SIGNOFF PASS swag_slice`, `SIGNOFF PASS swag` and `SIGNOFF PASS swag_slice_eco`, also under the release bars, with every own check passing on both revisions; the base netlists are frozen at `a229a55` (run records Clean rebuild 2 and Clean rebuild 4).
-- The port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the current RTL (`make trace-compare`, `make eco-trace`).
+- Release 1.0: a clean `make signoff` rebuilds both revisions at both levels with no hand step, every own check passes on both revisions, and all four configurations give `SIGNOFF PASS` under the release bars at one commit; the base netlists are frozen at `a229a55` (run records Clean rebuild 2, Clean rebuild 4 and Release runs 2).
+- Release 1.0: the port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 1).
 - The ECO revision: planned and reviewed (design review, third table), written as patches in `eco/`, with slice and engine cases that each revision fails on the other's RTL (run records ECO RTL 1 and ECO engine 1), made by a scripted stage on the routed base slice with its clock tree, pins and outline frozen (`make eco-layout`), with 299 cells added or moved against the goal of 300, signed off at the slice under the release bars too, with every own check passing (run records ECO layout 2 and Clean rebuild 4).
 - Hand-off views of both revisions at both levels, with Liberty and SPEF per corner and constraints per mode written by the timer (`make handoff`, `doc/integration.rst`).
 
-Open (with their figures in `signoff/pending`):
+Open (with their figures in `signoff/pending` where they are the sign-off's):
 
-- The ECO top's frozen check, which the sign-off command refuses because the top's layout is its own start; signoff 1.6d gives the same stop, also on a copy of the base DEF at another path. A comparison of the top cell's own shapes and placements stands in and finds them the same (`make eco-top-frozen`). The ECO top is therefore `SIGNOFF OPEN` in a normal run and `SIGNOFF FAIL` under the release bars, with every other group passing (run records Clean rebuild 3 and Clean rebuild 4).
-- The engine's throughput over a long run, 3.9937 events per cycle: keys that hash unevenly give two slices more than a sweep takes (run record Engine throughput 1).
-- Surviving mutants: engine survivors in the spill merge and the sweep cursor change only outcomes that the interface leaves free, so no test from the specification catches them (run record Engine mutants 1). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
+- Release 1.1 is not signed off. Its top routes (run record Top placement 4), but no sign-off run has judged it, nor the ECO top around it, nor its frozen checks against release 1.0's routed top (`make release-1.0-top`), and its bump tables, now written by make, changed from the hand-kept ones, so its IR drop is not known. The release 1.1 hand-off, and one clean `make signoff` of both revisions under the release bars, are still to be done.
+- The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 60 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues).
+- The port trace comparison now runs the slice RTL frozen at `ef5b8f5` inside the current top, so that every slice is compared with the frozen RTL fed the inputs that it gets in the 1.1 engine; the current RTL matches it over the sustained workload (8,772 cycles, 18,626 transfers, run record Trace comparison 2). The comparison of the routed netlists waits for the release 1.1 layout, so `make trace-compare` fails at the head of main until then.
+- Surviving mutants: on the release 1.1 RTL the engine's mutant check catches 29 of 30 and 18 of 20 control mutants; the spill merge's share mutant (survivor 93 of release 1.0) is caught by the new spill share test, and the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports, and the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free (run records Engine mutants 1 and Engine mutants 2). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
 
-`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off, and `make signoff-top` does the same for the top, whose flow ends with the timing ECO and the final stage. `make eco` builds and tests the ECO revision's RTL from the patches in `eco/`, `make eco-layout` makes the ECO on the routed base slice, and `make signoff-eco-slice` and `make signoff-eco-top` sign off the ECO revision (`flow/slice/eco.tcl`, with `flow/slice/eco_polarity.tcl` for the polarity of the new logic). `make signoff` runs all of these and the project's own checks on both revisions. `make handoff` gathers the views of both revisions at both levels in `build/handoff/base` and `build/handoff/eco`. `make trace-compare` and `make eco-trace` compare the port traces of the routed netlists and the current RTL with the frozen RTL, and `make eco-trace-saturate` checks a saturating workload on the ECO revision's netlists against its model. Proofs of surviving mutants and the long workload run outside CI (`tests/slice_proofs.mk`, `tests/engine_proofs.mk`). `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
+`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off, and `make signoff-top` does the same for the top, whose flow ends with the timing ECO and the final stage. `make eco` builds and tests the ECO revision's RTL from the patches in `eco/`, `make eco-layout` makes the ECO on the routed base slice, and `make signoff-eco-slice` and `make signoff-eco-top` sign off the ECO revision (`flow/slice/eco.tcl`, with `flow/slice/eco_polarity.tcl` for the polarity of the new logic). `make signoff` runs all of these and the project's own checks on both revisions. `make handoff` gathers the views of both revisions at both levels in `build/handoff/base` and `build/handoff/eco`. `make trace-compare` and `make eco-trace` compare the port traces of the routed netlists and the current RTL with the frozen RTL, and `make eco-trace-saturate` checks a saturating workload on the ECO revision's netlists against its model. Proofs of surviving mutants, the long workloads (`make engine-throughput-long`), the directed engine cases (`make engine-directed`) and the command queue model (`make queue-model`) run outside CI (`tests/slice_proofs.mk`, `tests/engine_proofs.mk`, `tests/queue_model.mk`). `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
 
 The project needs the `signoff` command on the machine, which is its sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, plus OpenROAD, Verilator, KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
@@ -60,10 +73,10 @@ The project needs the `signoff` command on the machine, which is its sign-off, a
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, command queue plan, design review, integration notes |
 | `rtl/` | SystemVerilog of the top and the slice, file list in `rtl/files.f` |
 | `tb/` | testbenches and the project's SRAM models |
-| `model/` | transaction-level reference model |
+| `model/` | transaction-level reference model and the command queue model |
 | `tests/` | case generators and their cases, model tests, faults, mutant proofs |
 | `eco/` | the saturation ECO's patches, its rules and its design description |
 | `constraints/` | timing constraints by level and mode |

@@ -90,10 +90,22 @@ rebuild 4::
    signoff run signoff/swag.toml --only frozen -j 2 --out build/swag/frozen11
    PASS  frozen       3 of 3 items passed, 367 s
 
+A sign-off run of some groups was started on this layout at 01:28 and stopped at 02:05, when the
+session had to end, with these groups done::
+
+   signoff run signoff/swag.toml --only size,structure,equiv,placement,parasitics,electrical,slack,corners,clocks,sdc,constrained,exceptions -j 8 --out build/swag/signoff_timing11
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 75 s
+   PASS  equiv        6 of 6 items passed, 101 s
+   PASS  placement    4 of 4 items passed, 204 s
+
+The groups parasitics, electrical, slack, corners, clocks, sdc, constrained and exceptions had not
+finished and have no result.
+
 Not run
 -------
 
-No whole sign-off run has judged this layout yet, and its views and pictures are not committed.
+No whole sign-off run has judged this layout yet; of a partial run only size, structure, equivalence and placement finished. Its views and pictures are not committed.
 The queue of slice 7 still stands about 90 um east of its slice's pins, partly in the emit strip,
 and the result and spill merge stages stand up to 180 um downstream of their slices' pins, as in
 release 1.0; both meet timing here. The ECO stage's own design repair rounds are undone because

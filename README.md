@@ -40,7 +40,7 @@ Release 1.1 makes the engine sustain four events per cycle over long runs by cha
 - Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,280 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
 - The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 60 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2).
 - The spill merge's equal share between backlogged slices is specified and tested, and the engine bench now catches the mutant that broke it (run record Engine throughput 2).
-- The top is laid out again on release 1.0's floorplan (same outline, pins, pin order and slice places): setup +41.9 ps at SS and hold +15.1 ps at FF after routing, +41.9 ps and +6.1 ps flat across both levels, flat insertion 495.2 ps with 80.3 ps of skew, no overflow and no router violation (run record Top placement 4). Both top configurations now hold a frozen check against release 1.0's routed top, which `make release-1.0-top` rebuilds from its commit byte for byte, and the check passes on this layout; make writes the bump tables of both from the floorplan.
+- The top is laid out again on release 1.0's floorplan (same outline, pins, pin order and slice places): setup +41.9 ps at SS and hold +15.1 ps at FF after routing, +41.9 ps and +6.1 ps flat across both levels, flat insertion 495.2 ps with 80.3 ps of skew, no overflow and no router violation (run record Top placement 4). Both top configurations now hold a frozen check against release 1.0's routed top, which `make release-1.0-top` rebuilds from its commit byte for byte, and the check passes on this layout; a partial sign-off run passed its size, structure, equivalence and placement groups before the session ended, and its timing groups have no result. Make writes the bump tables of both from the floorplan.
 
 ## What is closed and what is open
 

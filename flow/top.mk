@@ -79,7 +79,8 @@ $(TOP_BUILD)/bumps.stamp: FORCE $(TOP_BUILD)/2_floorplan.odb
 
 $(TOP_BUILD)/bumps.done: $(TOP_BUILD)/bumps.stamp
 	for config in $(TOP_BUMP_CONFIGS); do \
-	  $(TOP_ENV) SIGNOFF_CONFIG=$$config $(call PNR_RUN,flow/top/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources.log) || exit 1; \
+	  $(TOP_ENV) SIGNOFF_CONFIG=$$config \
+	    $(call PNR_RUN,flow/top/bump_sources.tcl,$(TOP_BUILD)/logs/bump_sources_$$(basename $$config .toml).log) || exit 1; \
 	done
 	touch $@
 

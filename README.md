@@ -58,6 +58,7 @@ Open (with their figures in `signoff/pending` where they are the sign-off's):
 
 - Release 1.1 is not signed off. Its top routes (run record Top placement 4), but no sign-off run has judged it, nor the ECO top around it, nor its frozen checks against release 1.0's routed top (`make release-1.0-top`), and its bump tables, now written by make, changed from the hand-kept ones, so its IR drop is not known. The release 1.1 hand-off, and one clean `make signoff` of both revisions under the release bars, are still to be done.
 - The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 60 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues).
+- The command queue model's comparison with the release 1.1 RTL on the bench's long cases (`make queue-model-bench`) fails: 132 refused cycles against the RTL's 133, with close 1 of the busiest key set one cycle off; the cause is not found (run record Queue model 1).
 - The port trace comparison now runs the slice RTL frozen at `ef5b8f5` inside the current top, so that every slice is compared with the frozen RTL fed the inputs that it gets in the 1.1 engine; the current RTL matches it over the sustained workload (8,772 cycles, 18,626 transfers, run record Trace comparison 2). The comparison of the routed netlists waits for the release 1.1 layout, so `make trace-compare` fails at the head of main until then.
 - Surviving mutants: on the release 1.1 RTL the engine's mutant check catches 29 of 30 and 18 of 20 control mutants; the spill merge's share mutant (survivor 93 of release 1.0) is caught by the new spill share test, and the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports, and the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free (run records Engine mutants 1 and Engine mutants 2). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 

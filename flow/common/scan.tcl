@@ -81,6 +81,48 @@ proc remove_unread_ties {nets} {
     }
 }
 
+# the net on a chain's scan input port, made if the port has none
+proc chain_input_net {block chain} {
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    if {$scan_in eq "NULL"} { error "scan: no scan_in port for chain $chain" }
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in connect $net
+    }
+    return $net
+}
+
+# hang a scan flop on the chain's last net and return the net on its output
+proc link_scan_flop {block inst previous} {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+    $scan_input connect $previous
+    set next [[$inst findITerm QN] getNet]
+    if {$next eq "NULL"} {
+        set next [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $next
+    }
+    return $next
+}
+
+# the chain's last net onto its scan output port, in place of the tie that held the port
+proc end_chain {block chain previous} {
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    if {$scan_out eq "NULL"} { error "scan: no scan_out port for chain $chain" }
+    set tied [$scan_out getNet]
+    if {$tied ne "NULL"} {
+        $scan_out disconnect
+        remove_unread_ties [list $tied]
+    }
+    $scan_out connect $previous
+}
+
+proc write_chain {out chain names} {
+    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
+    foreach name $names { puts $out $name }
+}
+
 # Stitch the scan flops into chains of equal length by location, after a global placement.
 # The die is cut into one vertical strip per chain; each chain runs down and up through an even
 # number of columns of its strip, so it starts and ends near its pins on the north edge.
@@ -117,37 +159,16 @@ proc stitch_scan_chains {chain_count columns_per_chain chain_file} {
             }
         }
 
-        set scan_in [$block findBTerm "scan_in\[$chain\]"]
-        set scan_out [$block findBTerm "scan_out\[$chain\]"]
-        if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port pair for chain $chain" }
-        set previous [$scan_in getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-            $scan_in connect $previous
-        }
+        set previous [chain_input_net $block $chain]
         set names {}
         foreach entry $order {
             set inst [lindex $entry 0]
-            set scan_input [$inst findITerm SI]
-            if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
-            $scan_input connect $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-                [$inst findITerm QN] connect $previous
-            }
+            set previous [link_scan_flop $block $inst $previous]
             lappend names [string map {\\ ""} [$inst getName]]
         }
+        end_chain $block $chain $previous
 
-        set tied [$scan_out getNet]
-        if {$tied ne "NULL"} {
-            $scan_out disconnect
-            remove_unread_ties [list $tied]
-        }
-        $scan_out connect $previous
-
-        puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
-        foreach name $names { puts $out $name }
+        write_chain $out $chain $names
         puts "scan: chain $chain has [llength $names] flops"
     }
     close $out

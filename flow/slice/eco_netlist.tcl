@@ -132,29 +132,11 @@ dict for {register name} $by_register {
 puts "scan: [llength $added] new flops"
 
 dict for {chain names} $chains {
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-        [$block findBTerm "scan_in\[$chain\]"] connect $previous
-    }
+    set previous [chain_input_net $block $chain]
     foreach name $names {
-        set inst [dict get $flops $name]
-        set scan_input [$inst findITerm SI]
-        if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
-        $scan_input connect $previous
-        set previous [[$inst findITerm QN] getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-            [$inst findITerm QN] connect $previous
-        }
+        set previous [link_scan_flop $block [dict get $flops $name] $previous]
     }
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
-        $scan_out disconnect
-        remove_unread_ties [list $tied]
-    }
-    $scan_out connect $previous
+    end_chain $block $chain $previous
     puts "scan: chain $chain has [llength $names] flops"
 }
 

@@ -52,18 +52,11 @@ proc stitch_top_chains {slice_master chain_count slice_chain_count chain_file} {
 
   set out [open $chain_file w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "scan: no port pair for chain $chain" }
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-      set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-      $scan_in connect $previous
-    }
+    set previous [chain_input_net $block $chain]
     foreach iterm [$previous getITerms] { detach $iterm }
 
     # nearest neighbour walk from the scan input pin
-    set box [$scan_in getBBox]
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set left [lindex $segments $chain]
@@ -82,14 +75,7 @@ proc stitch_top_chains {slice_master chain_count slice_chain_count chain_file} {
       }
       lassign [lindex $left $best] x y inst
       set left [lreplace $left $best $best]
-      set scan_input [$inst findITerm SI]
-      detach $scan_input
-      $scan_input connect $previous
-      set previous [[$inst findITerm QN] getNet]
-      if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "[$inst getName]_scan"]
-        [$inst findITerm QN] connect $previous
-      }
+      set previous [link_scan_flop $block $inst $previous]
       lappend names [$inst getName]
     }
 
@@ -106,15 +92,9 @@ proc stitch_top_chains {slice_master chain_count slice_chain_count chain_file} {
       lappend names "[$slice getName]/scan_out\[$link\]"
     }
 
-    set tied [$scan_out getNet]
-    if {$tied ne "NULL"} {
-      $scan_out disconnect
-      remove_unread_ties [list $tied]
-    }
-    $scan_out connect $previous
+    end_chain $block $chain $previous
 
-    puts $out "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $names]"
-    foreach name $names { puts $out $name }
+    write_chain $out $chain $names
     puts "scan: chain $chain has [expr {[llength $names] - $slice_chain_count}] top flops and the chains of [$slice getName]"
   }
   close $out

@@ -65,41 +65,45 @@ $(ECO_BUILD)/bench.json: $(ECO_SRC)/applied $(ECO_DESIGN) $(ECO_BASE_DESIGN) eco
 eco-bench: $(ECO_BUILD)/bench.json
 	$(MAKE) --no-print-directory verify-slice SLICE_DESIGN=$< SLICE_VERIFY=$(ECO_VERIFY) SIM_THREADS=$(ECO_THREADS)
 
-# The revisions must tell each other apart: the ECO RTL fails the base wrap case, read by the base
-# bench, and the base RTL fails the ECO cases that saturate, read by the patched bench from the copy.
-# A run counts here only when the bench ends on its own verdict with a record error, so a crash or
-# a time-out is no pass.
-ECO_APART := $(ECO_BUILD)/apart
-ECO_APART_RUNS := eco:wrap base:saturate base:wrap
-
-eco-apart: $(ECO_SRC)/applied
-	rm -rf $(ECO_APART)
-	mkdir -p $(ECO_APART)/logs
+# The revisions must tell each other apart: each RTL is built with the other revision's bench and
+# must fail the other's cases on a record. A run counts only when the bench ends on its own verdict
+# with a record error, so a crash or a time-out is no pass. Arguments: folder, kit cells, base
+# description, bench, bench module, simulator flags, run flags, record error pattern, runs.
+define eco_apart
+	rm -rf $(1)
+	mkdir -p $(1)/logs
 	for revision in base eco; do \
-	  if [ $$revision = eco ]; then rtl=$(ECO_SRC); bench=tb/swag_slice_tb.sv; \
-	  else rtl=.; bench=$(ECO_SRC)/tb/swag_slice_tb.sv; fi; \
-	  echo $(SLICE_KIT_CELLS) > $(ECO_APART)/$$revision.f; \
-	  $(PYTHON) -c 'import json; d = json.load(open("$(ECO_BASE_DESIGN)")); print("\n".join(d["files"]))' \
-	    | sed "s|^|$$rtl/|" >> $(ECO_APART)/$$revision.f; \
-	  printf '%s\n' tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv $$bench >> $(ECO_APART)/$$revision.f; \
-	  $(VERILATOR) --binary --timing -j $(ECO_THREADS) -Wno-fatal --top-module swag_slice_tb -f $(ECO_APART)/$$revision.f \
-	    --Mdir $(ECO_APART)/$$revision -o bench > $(ECO_APART)/logs/build_$$revision.log 2>&1 || exit 1; \
+	  if [ $$revision = eco ]; then rtl=$(ECO_SRC); bench=$(4); \
+	  else rtl=.; bench=$(ECO_SRC)/$(4); fi; \
+	  echo $(2) > $(1)/$$revision.f; \
+	  $(PYTHON) -c 'import json; d = json.load(open("$(3)")); print("\n".join(d["files"]))' \
+	    | sed "s|^|$$rtl/|" >> $(1)/$$revision.f; \
+	  printf '%s\n' tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv $$bench >> $(1)/$$revision.f; \
+	  $(VERILATOR) --binary --timing $(6) -j $(ECO_THREADS) -Wno-fatal --top-module $(5) \
+	    -f $(1)/$$revision.f --Mdir $(1)/$$revision -o bench > $(1)/logs/build_$$revision.log 2>&1 || exit 1; \
 	done
 	@status=0; \
-	for run in $(ECO_APART_RUNS); do \
+	for run in $(9); do \
 	  revision=$${run%%:*}; name=$${run#*:}; \
 	  if [ $$revision = eco ]; then cases=base; else cases=ECO; fi; \
-	  log=$(ECO_APART)/logs/$$revision.$$name.log; \
-	  timeout 300 $(ECO_APART)/$$revision/bench +test=$$name +max_cycles=1000000 +period_ns=$(SLICE_PERIOD_NS) > $$log 2>&1; \
+	  log=$(1)/logs/$$revision.$$name.log; \
+	  timeout 300 $(1)/$$revision/bench +test=$$name $(7) > $$log 2>&1; \
 	  code=$$?; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
-	  if [ $$code -eq 0 ] && echo "$$last" | grep -q '^BENCH FAIL' && grep -q '^ERROR cycle [0-9]*: .*record' $$log; then \
-	    echo "fails as it must  $$revision RTL, $$cases case $$name: $$(grep -m 1 '^ERROR' $$log | cut -c 1-100)"; \
+	  if [ $$code -eq 0 ] && echo "$$last" | grep -q '^BENCH FAIL' && grep -q '$(8)' $$log; then \
+	    echo "fails as it must  $$revision RTL, $$cases case $$name: $$(grep -m 1 '$(8)' $$log | cut -c 1-110)"; \
 	  else \
 	    echo "FAIL  $$revision RTL, $$cases case $$name was not told apart (exit $$code: $$last)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
+endef
+
+ECO_APART := $(ECO_BUILD)/apart
+ECO_APART_RUNS := eco:wrap base:saturate base:wrap
+
+eco-apart: $(ECO_SRC)/applied
+	$(call eco_apart,$(ECO_APART),$(SLICE_KIT_CELLS),$(ECO_BASE_DESIGN),tb/swag_slice_tb.sv,swag_slice_tb,,+max_cycles=1000000 +period_ns=$(SLICE_PERIOD_NS),^ERROR cycle [0-9]*: .*record,$(ECO_APART_RUNS))
 include eco/layout.mk
 include eco/engine.mk
 

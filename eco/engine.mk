@@ -32,38 +32,9 @@ $(ECO_ENGINE)/bench.json: $(ECO_SRC)/engine_cases $(ECO_ENGINE_DESIGN) $(ECO_ENG
 eco-engine-bench: $(ECO_ENGINE)/bench.json
 	$(MAKE) --no-print-directory verify-engine ENGINE_DESIGN=$< ENGINE_VERIFY=$(ECO_ENGINE)/bench SIM_THREADS=$(ECO_THREADS)
 
-# The base RTL, read by the patched bench from the copy, must fail the ECO cases that saturate, and
-# the ECO RTL must fail the base wrap case. A run counts only when the bench ends on its own verdict
-# with a record error, so a crash or a time-out is no pass.
+# the revisions told apart, as at the slice (eco_apart in eco/eco.mk)
 ECO_ENGINE_APART := $(ECO_ENGINE)/apart
 ECO_ENGINE_APART_RUNS := base:saturate base:saturate_workload eco:wrap
 
 eco-engine-apart: $(ECO_SRC)/engine_cases
-	rm -rf $(ECO_ENGINE_APART)
-	mkdir -p $(ECO_ENGINE_APART)/logs
-	for revision in base eco; do \
-	  if [ $$revision = eco ]; then rtl=$(ECO_SRC); bench=tb/swag_tb.sv; \
-	  else rtl=.; bench=$(ECO_SRC)/tb/swag_tb.sv; fi; \
-	  echo $(ENGINE_KIT_CELLS) > $(ECO_ENGINE_APART)/$$revision.f; \
-	  $(PYTHON) -c 'import json; d = json.load(open("$(ECO_ENGINE_BASE_DESIGN)")); print("\n".join(d["files"]))' \
-	    | sed "s|^|$$rtl/|" >> $(ECO_ENGINE_APART)/$$revision.f; \
-	  printf '%s\n' tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_128x64.sv $$bench >> $(ECO_ENGINE_APART)/$$revision.f; \
-	  $(VERILATOR) --binary --timing --x-initial unique --x-assign unique -j $(ECO_THREADS) -Wno-fatal --top-module swag_tb \
-	    -f $(ECO_ENGINE_APART)/$$revision.f --Mdir $(ECO_ENGINE_APART)/$$revision -o bench \
-	    > $(ECO_ENGINE_APART)/logs/build_$$revision.log 2>&1 || exit 1; \
-	done
-	@status=0; \
-	for run in $(ECO_ENGINE_APART_RUNS); do \
-	  revision=$${run%%:*}; name=$${run#*:}; \
-	  if [ $$revision = eco ]; then cases=base; else cases=ECO; fi; \
-	  log=$(ECO_ENGINE_APART)/logs/$$revision.$$name.log; \
-	  timeout 300 $(ECO_ENGINE_APART)/$$revision/bench +test=$$name +period_ns=$(ENGINE_PERIOD_NS) > $$log 2>&1; \
-	  code=$$?; \
-	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
-	  if [ $$code -eq 0 ] && echo "$$last" | grep -q '^BENCH FAIL' && grep -q '^BENCH FAIL cycle [0-9]*: .*record' $$log; then \
-	    echo "fails as it must  $$revision RTL, $$cases case $$name: $$(grep -m 1 '^BENCH FAIL cycle' $$log | cut -c 1-110)"; \
-	  else \
-	    echo "FAIL  $$revision RTL, $$cases case $$name was not told apart (exit $$code: $$last)"; status=1; \
-	  fi; \
-	done; \
-	exit $$status
+	$(call eco_apart,$(ECO_ENGINE_APART),$(ENGINE_KIT_CELLS),$(ECO_ENGINE_BASE_DESIGN),tb/swag_tb.sv,swag_tb,--x-initial unique --x-assign unique,+period_ns=$(ENGINE_PERIOD_NS),^BENCH FAIL cycle [0-9]*: .*record,$(ECO_ENGINE_APART_RUNS))

@@ -153,36 +153,23 @@ $(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_route.odb $(TOP_B
 
 top_stage = $(TOP_LAYOUT_ENV) STAGE=$(1) $(call PNR_RUN,flow/top/$(2).tcl,$(TOP_BUILD)/logs/$(1).log)
 
-$(TOP_BUILD)/4_cts.stamp: FORCE $(TOP_BUILD)/3_place.odb $(TOP_SLICE_FILES)
-	@$(STAMP) $@ $(TOP_BUILD)/3_place.odb flow/top/cts.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+# each stage from the database of the one before: stage, script, stage before, what it writes
+define top_stage_rules
+$(TOP_BUILD)/$(1).stamp: FORCE $(TOP_BUILD)/$(3).odb $$(TOP_SLICE_FILES)
+	@$$(STAMP) $$@ $(TOP_BUILD)/$(3).odb flow/top/$(2).tcl $$(TOP_LAYOUT_TCL) $$(TOP_SLICE_FILES) $$(TOP_LAYOUT_ENV)
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
-	$(call top_stage,4_cts,cts)
+$(4): $(TOP_BUILD)/$(1).stamp
+	$$(call top_stage,$(1),$(2))
+endef
 
-$(TOP_BUILD)/5_1_grt.stamp: FORCE $(TOP_BUILD)/4_cts.odb
-	@$(STAMP) $@ $(TOP_BUILD)/4_cts.odb flow/top/grt.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
-
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
-	$(call top_stage,5_1_grt,grt)
-
-$(TOP_BUILD)/5_route.stamp: FORCE $(TOP_BUILD)/5_1_grt.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_1_grt.odb flow/top/route.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
-
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
-	$(call top_stage,5_route,route)
+$(eval $(call top_stage_rules,4_cts,cts,3_place,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_stage_rules,5_1_grt,grt,4_cts,$(TOP_BUILD)/5_1_grt.odb))
+$(eval $(call top_stage_rules,5_route,route,5_1_grt,$(TOP_BUILD)/5_route.odb))
 
 # timing ECO on the routed database: the last setup and hold misses, repaired and routed again
-$(TOP_BUILD)/5_2_eco.stamp: FORCE $(TOP_BUILD)/5_route.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_route.odb flow/top/eco.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
+$(eval $(call top_stage_rules,5_2_eco,eco,5_route,$(TOP_BUILD)/5_2_eco.odb))
 
-$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.stamp
-	$(call top_stage,5_2_eco,eco)
-
-$(TOP_BUILD)/6_final.stamp: FORCE $(TOP_BUILD)/5_2_eco.odb
-	@$(STAMP) $@ $(TOP_BUILD)/5_2_eco.odb flow/top/finish.tcl $(TOP_LAYOUT_TCL) $(TOP_SLICE_FILES) $(TOP_LAYOUT_ENV)
-
-$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &: $(TOP_BUILD)/6_final.stamp
-	$(call top_stage,6_final,finish)
+$(eval $(call top_stage_rules,6_final,finish,5_2_eco,$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef &))
 
 # GDS: the routed DEF with the slice's own GDS and the cells' layouts; the fake macros inside the
 # slice have no layout and stay empty

@@ -270,7 +270,10 @@ module swag_tb;
           per_slice[place]++;
           if (2 * per_slice[place] > close_drain[current])
             close_drain[current] = 2 * per_slice[place];
-          expected_count[{current[31:0], line[127:0]}] += 1;
+          if (expected_count.exists({current[31:0], line[127:0]}))
+            expected_count[{current[31:0], line[127:0]}] += 1;
+          else
+            expected_count[{current[31:0], line[127:0]}] = 1;
           if (operation(line) == EXPECT_EARLY)
             early_beat[{current[31:0], line[127:0]}] = int'(line[159:128]);
         end
@@ -316,11 +319,16 @@ module swag_tb;
   endfunction
 
   // spills of a source whose event has been taken and which have not yet been seen
+  // A read of a missing key adds it, with a random value under random initialisation, and the
+  // simulator may evaluate both sides of a logical operator, so every read below follows its own
+  // existence test in an if of its own.
   function automatic int spill_backlog(input int source);
-    while (spill_due[source] < spill_tail[source]
-           && (!spill_store.exists(spill_index(source, spill_due[source]))
-               || int'(spill_store[spill_index(source, spill_due[source])][159:128]) < accepted_beats))
+    while (spill_due[source] < spill_tail[source]) begin
+      if (spill_store.exists(spill_index(source, spill_due[source])))
+        if (int'(spill_store[spill_index(source, spill_due[source])][159:128]) >= accepted_beats)
+          break;
       spill_due[source]++;
+    end
     return spill_due[source] - spill_seen[source];
   endfunction
 
@@ -365,9 +373,9 @@ module swag_tb;
         return 1'b0;
     for (int source = 0; source <= TOP_SOURCE; source++)
       for (int position = spill_head[source]; position < spill_tail[source]; position++)
-        if (spill_store.exists(spill_index(source, position))
-            && int'(spill_store[spill_index(source, position)][159:128]) < accepted_beats)
-          return 1'b0;
+        if (spill_store.exists(spill_index(source, position)))
+          if (int'(spill_store[spill_index(source, position)][159:128]) < accepted_beats)
+            return 1'b0;
     return 1'b1;
   endfunction
 
@@ -389,11 +397,12 @@ module swag_tb;
       return;
     end
     slot = {frame[31:0], record};
-    if (expected_count.exists(slot) && expected_count[slot] > 0) begin
-      expected_count[slot] -= 1;
-      close_seen[frame]++;
-      return;
-    end
+    if (expected_count.exists(slot))
+      if (expected_count[slot] > 0) begin
+        expected_count[slot] -= 1;
+        close_seen[frame]++;
+        return;
+      end
 
     // a lagging key's record of a later close
     matched = 1'b0;
@@ -401,13 +410,13 @@ module swag_tb;
       if (close_beat[later] >= accepted_beats)
         break;
       slot = {later[31:0], record};
-      if (expected_count.exists(slot) && expected_count[slot] > 0 && early_beat.exists(slot)
-          && early_beat[slot] < accepted_beats) begin
-        expected_count[slot] -= 1;
-        close_seen[later]++;
-        early_records++;
-        matched = 1'b1;
-      end
+      if (expected_count.exists(slot) && early_beat.exists(slot))
+        if (expected_count[slot] > 0 && early_beat[slot] < accepted_beats) begin
+          expected_count[slot] -= 1;
+          close_seen[later]++;
+          early_records++;
+          matched = 1'b1;
+        end
     end
     if (!matched)
       fail($sformatf("unexpected record %h in the frame of close %0d (sequence %0d, %0d of %0d records seen)",

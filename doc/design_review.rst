@@ -272,17 +272,17 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
      - A credit returned a cycle ahead of the pop could free an entry that still holds a far watermark's clear, which the port sends with a later credit, and a new write would overwrite it.
      - medium
      - None needed. The command port pops the entry when it sends the close and keeps the clear in a register of its own, which it sends with the next credit ahead of the queue. The specification said that the clear is sent "from the same entry" and now says this.
-     - The queue's assertion that no write reaches a full queue, in every engine bench run; cases ``window1``, ``window3`` and ``window8`` (far watermarks): pass on the 1.1 RTL (run record Engine throughput 2). A case with a far watermark while a queue is full and its port has one credit left: not yet run.
+     - The queue's assertion that no write reaches a full queue, in every engine bench run; cases ``window1``, ``window3`` and ``window8`` (far watermarks): pass on the 1.1 RTL (run record Engine throughput 2). Directed case ``far_watermark_full_queue`` (``make engine-directed``): at W = 2 and 8 a far close leaves slice 5's full queue on the port's last credit, a write takes the freed entry, and the clear is the next command to the slice; pass, with no assertion fired. A copy that sends the clear from the freed entry fails it (run record Command queue review tests).
    * - 3
      - The plan did not fix the cycles of the credit check, the debit and the queue write. A debit that came a stage after the check would let two groups of four events to one slice overwrite unsent commands.
      - medium
      - The chapter now gives them in a table: stage 1 checks the count against its own writes plus those of stage 2, stage 2's registers make the writes in the next cycle, and the count is debited in that same cycle, so no other group is in flight at the check.
-     - The queue's full-write assertion in every engine bench run, and ``workload_worst``, whose busiest slice fills its queue after 11 closes (133 refused cycles) without the assertion firing (run record Engine throughput 2). An assertion on the sum of count and occupied entries: not written.
+     - The queue's full-write assertion in every engine bench run, and ``workload_worst``, whose busiest slice fills its queue after 11 closes (133 refused cycles) without the assertion firing (run record Engine throughput 2). Assertions in the pane control and in each queue that the credit count plus the queue's entries equals 32, but for a credit returned ahead of its pop: silent in the 12 engine bench runs, the long runs and the directed cases, and fired at the first write by a copy with the debit or the return off by one (run record Command queue review tests). Like every assertion of the RTL they run in Verilator only.
    * - 4
      - Which slots spend credits was not defined. A late or early event counted but never written would leak a credit, and ingest would stop for good.
      - medium
      - Stage 1 counts every event of a slice, which may over-count late and early events and only makes it wait. The debit counts the writes that stage 2 makes, which leave out late and early events and count a far watermark's close and clear as one entry.
-     - Engine bench, cases ``window1``, ``window3``, ``window8`` and ``spill`` with late and early events: pass on the 1.1 RTL, where a leaked credit would stop ingest and time the run out (run record Engine throughput 2). A case of 64 late and 64 early events to one slice: not yet run.
+     - Engine bench, cases ``window1``, ``window3``, ``window8`` and ``spill`` with late and early events: pass on the 1.1 RTL, where a leaked credit would stop ingest and time the run out (run record Engine throughput 2). Directed case ``late_early_one_slice`` (64 late and 64 early events to slice 2, some while its queue is full): pass, with every credit back once the engine is idle. A copy that debits late and early events stops ingest in it and in the ``window`` and ``spill`` cases (run record Command queue review tests).
    * - 5
      - The calibration passed any total within 10% of 50, and each one-cycle error of the three calibrated latencies gives 45 to 54, so the check could not catch them.
      - medium
@@ -302,7 +302,7 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
      - The interface gave no bound on how long ingest can be refused, for a far watermark (about 4,000 cycles at W = 8 with 1,024 live keys) or per close in normal traffic.
      - medium
      - Interface, section Flow control and back-pressure, now bounds the wait of a far watermark by the sweeps of its W closes.
-     - The model with queues of 32: at most 31 refused cycles after one close and 7 in a row over 32,768 beats, 28 and 6 over 131,072 (run record Queue model 1), which the interface now states. A case with a far watermark at W = 8 and 1,024 live keys reporting the longest refused run: not yet run.
+     - The model with queues of 32: at most 31 refused cycles after one close and 7 in a row over 32,768 beats, 28 and 6 over 131,072 (run record Queue model 1), which the interface now states. Directed case ``far_watermark_every_slot`` (a watermark crossing ten panes at W = 8 with 1,024 live keys): ingest is refused for at most 3,826 cycles in a row, against the interface's 4,137 (eight closes of 512 cycles, 40 for the divider and one for the registered ready); pass (run record Command queue review tests).
    * - 9
      - Events right behind a clear that changes the pane length might be classified against the old boundaries.
      - medium

@@ -178,4 +178,25 @@ module swag_command_queue #(
     end
   end
 
+  // The writer's credit count follows from the writes and the returns, and with the entries it
+  // equals the depth in every cycle, but for a return made a cycle ahead of its pop.
+  logic [COUNT:0] writer_credits;
+  logic           returned_ahead;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      writer_credits <= (COUNT + 1)'(DEPTH);
+      returned_ahead <= 1'b0;
+    end else begin
+      writer_credits <= writer_credits - (COUNT + 1)'(written) + (COUNT + 1)'(pop_ahead) + (COUNT + 1)'(pop_return);
+      returned_ahead <= pop_ahead;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_armed && rst_n && writer_credits + (COUNT + 1)'(count) != (COUNT + 1)'(DEPTH) + (COUNT + 1)'(returned_ahead)) begin
+      assert (1'b0);
+    end
+  end
+
 endmodule

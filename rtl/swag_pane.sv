@@ -243,6 +243,39 @@ module swag_pane #(
   assign room = &slice_room
              && (late_need & (late_full | (late_nearly_full & s2_late_need))) == 4'd0;
 
+  // the checks wait for a reset of eight edges, and judge no random state before one
+  logic checks_armed;
+  check_arm u_check_arm (
+    .clk     (clk),
+    .in_reset(!rst_n),
+    .armed   (checks_armed)
+  );
+
+  // The debit lands with the write, so a credit count plus the entries of its queue equals the
+  // depth in every cycle, but for a credit given back a cycle ahead of its pop. The entries are
+  // counted here from the writes of stage 2 and the pops that the returns stand for.
+  for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_credit_check
+    logic [CREDIT:0] held;
+    logic            returned_ahead;
+
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        held <= '0;
+        returned_ahead <= 1'b0;
+      end else begin
+        held <= held + (CREDIT + 1)'($countones(queue_write[slice])) - (CREDIT + 1)'(returned_ahead)
+              - (CREDIT + 1)'(queue_pop_return[slice]);
+        returned_ahead <= queue_pop_ahead[slice];
+      end
+    end
+
+    always @(posedge clk) begin
+      if (checks_armed && rst_n && (CREDIT + 1)'(credit[slice]) + held != (CREDIT + 1)'(QUEUE_DEPTH) + (CREDIT + 1)'(returned_ahead)) begin
+        assert (1'b0);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_need <= '0;

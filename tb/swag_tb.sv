@@ -28,6 +28,9 @@ module swag_tb;
   localparam logic [3:0] STIM_RESET = 4'd2;
   localparam logic [3:0] STIM_DRAIN = 4'd3;
   localparam logic [3:0] STIM_SHARE = 4'd4;
+  localparam logic [3:0] STIM_REFUSAL = 4'd5;
+  localparam logic [3:0] STIM_WATCH = 4'd6;
+  localparam logic [3:0] STIM_DRAIN_FLOOR = 4'd7;
   localparam logic [3:0] STIM_END = 4'd15;
 
   localparam logic [3:0] EXPECT_CLOSE = 4'd1;
@@ -149,6 +152,22 @@ module swag_tb;
   // spill share of the slices in the mask, counted while every one of them is backlogged
   logic [7:0] share_mask = '0;
   int share_count [8];
+
+  // longest run of refused cycles from a refusal line on, and the bound that the line gives
+  bit refusal_watch = 1'b0;
+  longint refusal_bound = 0;
+  longint refusal_start = 0;
+  longint refused_run = 0;
+  longint refused_total = 0;
+  longint longest_run = 0;
+  longint longest_run_end = 0;
+
+  // far closes that a slice must send from a full command queue with one port credit left
+  int far_close_due [8];
+  int far_close_seen [8];
+
+  // least drain allowance of each later close, for traffic that leaves a slice backlogged at its close
+  int drain_floor = 0;
 
   // progress
   longint accepted_beats = 0;
@@ -522,7 +541,7 @@ module swag_tb;
     for (int index = first; index <= last_close; index++) begin
       batch_closes++;
       batch_records += close_total[index] - close_seen[index];
-      batch_bound += close_drain[index] + DRAIN_SLACK_PER_CLOSE;
+      batch_bound += (close_drain[index] > drain_floor ? close_drain[index] : drain_floor) + DRAIN_SLACK_PER_CLOSE;
     end
     batch_last_close = last_close;
   endtask
@@ -575,6 +594,85 @@ module swag_tb;
         $display("after close %0d (watermark beat %0d, cycle %0d): %0d refused, at cycles after it:%s", interval,
                  close_taken_beat[interval - 1], close_taken_cycle[interval - 1], count, offsets);
     end
+  endtask
+
+  // Internal registers of the RTL, read by the directed runs alone, which build the bench with
+  // RTL_PROBES. A netlist has none of these names.
+`ifdef RTL_PROBES
+  localparam int QUEUE_DEPTH = 32;
+  localparam int PORT_CREDITS = 16;
+
+  int pane_credits [8];
+  int queue_fill [8];
+  int port_credits [8];
+  int queue_peak [8];
+
+  for (genvar slice = 0; slice < 8; slice++) begin : g_probe
+    bit clear_due = 1'b0;
+    logic [62:0] command;
+    int close_panes;
+    int close_fill;
+    int close_credits;
+    longint close_cycle;
+    int writes_behind;
+
+    // A far watermark's close leaves its clear in the port, which must be the next command
+    // sent to the slice, however many writes take the freed entry first.
+    always @(posedge clk) begin
+      pane_credits[slice] = int'(dut.u_pane.credit[slice]);
+      queue_fill[slice] = int'(dut.u_crossbar.g_queue[slice].u_queue.count);
+      port_credits[slice] = int'(dut.u_crossbar.g_queue[slice].u_port.credits);
+      if (queue_fill[slice] > queue_peak[slice])
+        queue_peak[slice] = queue_fill[slice];
+      command = dut.u_crossbar.g_queue[slice].u_port.command;
+
+      if (!dut.strip_rst_n[slice])
+        clear_due = 1'b0;
+      else begin
+        if (clear_due && dut.u_crossbar.g_queue[slice].u_queue.write != 4'd0)
+          writes_behind++;
+        if (clear_due && dut.u_crossbar.g_queue[slice].u_port.send) begin
+          $display("far close to slice %0d at cycle %0d: queue %0d of %0d, %0d port credit(s), clear sent %0d cycles later after %0d writes to the queue",
+                   slice, close_cycle, close_fill, QUEUE_DEPTH, close_credits, cycle - close_cycle, writes_behind);
+          if (command[1:0] != 2'd3 || int'(command[5:2]) != close_panes)
+            fail($sformatf("slice %0d got command %h after a far close of %0d panes, not its clear", slice, command,
+                           close_panes));
+          else if (close_fill == QUEUE_DEPTH && close_credits == 1 && writes_behind > 0)
+            far_close_seen[slice]++;
+          clear_due = 1'b0;
+        end
+        if (dut.u_crossbar.g_queue[slice].u_queue.head_pop && command[1:0] == 2'd2
+            && dut.u_crossbar.g_queue[slice].u_queue.head_data[22]) begin
+          clear_due = 1'b1;
+          close_panes = int'(command[5:2]);
+          close_fill = queue_fill[slice];
+          close_credits = port_credits[slice];
+          close_cycle = cycle;
+          writes_behind = 0;
+        end
+      end
+    end
+  end
+`endif
+
+  // every credit back and every queue empty once the engine is idle, and the watched far closes seen
+  task automatic check_probes();
+`ifdef RTL_PROBES
+    $display("command queue peaks: %0d %0d %0d %0d %0d %0d %0d %0d of %0d", queue_peak[0], queue_peak[1], queue_peak[2],
+             queue_peak[3], queue_peak[4], queue_peak[5], queue_peak[6], queue_peak[7], QUEUE_DEPTH);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (pane_credits[slice] != QUEUE_DEPTH || queue_fill[slice] != 0 || port_credits[slice] != PORT_CREDITS)
+        fail($sformatf("slice %0d idle with %0d queue credits, %0d queued and %0d port credits", slice,
+                       pane_credits[slice], queue_fill[slice], port_credits[slice]));
+      if (far_close_seen[slice] < far_close_due[slice])
+        fail($sformatf("slice %0d sent %0d of %0d far closes from a full queue with one credit left", slice,
+                       far_close_seen[slice], far_close_due[slice]));
+    end
+`else
+    for (int slice = 0; slice < 8; slice++)
+      if (far_close_due[slice] > 0)
+        fail("the far close checks need the bench built with RTL_PROBES");
+`endif
   endtask
 
   // monitor
@@ -655,6 +753,15 @@ module swag_tb;
         first_offer = cycle;
       if (window_open)
         window_cycles++;
+      if (refusal_watch && ingest_tready !== 1'b1) begin
+        refused_run++;
+        refused_total++;
+        if (refused_run > longest_run) begin
+          longest_run = refused_run;
+          longest_run_end = cycle;
+        end
+      end else if (refusal_watch)
+        refused_run = 0;
       if (ingest_tready !== 1'b1 && (window_open || !sustained)) begin
         if (window_open)
           window_refused++;
@@ -872,6 +979,13 @@ module swag_tb;
           for (int slice = 0; slice < 8; slice++)
             share_count[slice] = 0;
         end
+        STIM_REFUSAL: begin
+          refusal_watch = 1'b1;
+          refusal_bound = longint'(line[539:512]);
+          refusal_start = cycle;
+        end
+        STIM_WATCH: far_close_due[line[2:0]] += int'(line[539:512]);
+        STIM_DRAIN_FLOOR: drain_floor = int'(line[539:512]);
         STIM_END: break;
         default: fail($sformatf("stimulus line %0d cannot be read", index));
       endcase
@@ -901,6 +1015,13 @@ module swag_tb;
       report_refusals();
     if (share_mask != '0)
       report_share();
+    if (refusal_watch) begin
+      $display("refused cycles from cycle %0d: %0d, the longest run %0d cycles to cycle %0d, bound %0d", refusal_start,
+               refused_total, longest_run, longest_run_end, refusal_bound);
+      if (longest_run > refusal_bound)
+        fail($sformatf("ingest refused %0d cycles in a row, over the bound of %0d", longest_run, refusal_bound));
+    end
+    check_probes();
     if (first_drain >= 0 && test == "stress")
       $display("FIGURE sweep_drain_cycles %0d", first_drain);
     if (sweep_offered > 0)

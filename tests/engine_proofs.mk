@@ -15,28 +15,34 @@ engine-throughput-long:
 	$(PYTHON) tests/gen_engine_cases.py --out $(ENGINE_LONG)/cases $(ENGINE_LONG_CASES)
 	echo $(ENGINE_KIT_CELLS) > $(ENGINE_LONG)/files.f
 	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(ENGINE_LONG)/files.f
-	$(VERILATOR) --binary --timing -j 3 -Wno-fatal --top-module swag_tb -f $(ENGINE_LONG)/files.f \
+	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -DRTL_PROBES --top-module swag_tb -f $(ENGINE_LONG)/files.f \
 	  --Mdir $(ENGINE_LONG)/verilator -o bench > $(ENGINE_LONG)/verilator_build.log 2>&1
 	@status=0; \
 	for name in $(ENGINE_LONG_CASES); do \
 	  log=$(ENGINE_LONG)/$$name.log; \
+	  start=$$(date +%s.%N); \
 	  timeout 1200 $(ENGINE_LONG)/verilator/bench +test=$$name +cases=$(ENGINE_LONG)/cases/ \
 	    +period_ns=$(ENGINE_PERIOD_NS) > $$log 2>&1; \
 	  code=$$?; \
+	  seconds=$$(awk "BEGIN { printf \"%.1f\", $$(date +%s.%N) - $$start }"); \
 	  grep -v '^- ' $$log | grep -v '^sweep '; \
 	  last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
-	    echo "pass  $$name"; \
+	    echo "pass  $$name  $$seconds s"; \
 	  else \
-	    echo "FAIL  $$name  (exit $$code: $$last)"; status=1; \
+	    echo "FAIL  $$name  $$seconds s  (exit $$code: $$last)"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
 
-# directed cases outside the sign-off bench, run like the long workloads
+# directed cases outside the sign-off bench, run like the long workloads; the bench reads the
+# queues' and ports' registers by name, so these runs are on the RTL alone
+ENGINE_DIRECTED_CASES ?= pane_length far_watermark_full_queue late_early_one_slice far_watermark_every_slot
+
 .PHONY: engine-directed
 engine-directed:
-	$(MAKE) --no-print-directory engine-throughput-long ENGINE_LONG=$(ENGINE_TESTS)/directed ENGINE_LONG_CASES=pane_length
+	$(MAKE) --no-print-directory engine-throughput-long ENGINE_LONG=$(ENGINE_TESTS)/directed \
+	  ENGINE_LONG_CASES="$(ENGINE_DIRECTED_CASES)"
 
 # proofs that a surviving mutant of the engine changes no port of its slice; outside CI
 ENGINE_PROOFS := $(ENGINE_TESTS)/proofs

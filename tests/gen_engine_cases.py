@@ -21,6 +21,9 @@ STIM_IDLE = 1
 STIM_RESET = 2
 STIM_DRAIN = 3
 STIM_SHARE = 4
+STIM_REFUSAL = 5
+STIM_WATCH = 6
+STIM_DRAIN_FLOOR = 7
 STIM_END = 15
 
 # expected-record operations
@@ -101,6 +104,15 @@ class Case:
     def share(self, slices):
         mask = sum(1 << slice_index for slice_index in slices)
         self.stimulus.append((STIM_SHARE, 0, mask))
+
+    def refusals(self, bound):
+        self.stimulus.append((STIM_REFUSAL, bound, 0))
+
+    def watch(self, slice_index, closes=1):
+        self.stimulus.append((STIM_WATCH, closes, slice_index))
+
+    def drain_floor(self, cycles):
+        self.stimulus.append((STIM_DRAIN_FLOOR, cycles, 0))
 
     def reset(self, length=MINIMUM_RESET, delay=0):
         self._end_segment()
@@ -656,6 +668,136 @@ def resets(case):
     case.beat([watermark(3 * 4096)])
 
 
+def far_watermark_full_queue(case):
+    """A far watermark whose close reaches the head of a full command queue while the port holds one
+    credit, at W = 2 and W = 8. Every slot of one slice is live, so its sweep takes one command every
+    other cycle, and one event a beat for it keeps its queue full."""
+    rng = case.rng
+    busy = 5
+    length = 1000
+    own = [key_at(busy, slot, rng.getrandbits(38)) for slot in range(128)]
+    others = [key for key in random_keys(rng, 200) if place_of(key)[0] != busy]
+
+    def traffic(beats):
+        for _ in range(beats):
+            case.beat([event(rng.choice(own), value(rng), open_time(case, rng))]
+                      + [event(rng.choice(others), value(rng), open_time(case, rng)) for _ in range(3)])
+
+    # The busy slice steps all 128 slots at every close, those that emit no record too, and takes
+    # the 48 commands queued ahead of a close first, two cycles each while it sweeps. The bench's
+    # drain allowance counts records alone.
+    case.drain_floor(2 * (128 + 48))
+    for window, crossing in ((2, 5), (8, 12)):
+        case.watch(busy)
+        case.beat([set_window(window), set_pane_length(length), clear(0)])
+        for start in range(0, 128, 4):
+            case.beat([event(key, value(rng), open_time(case, rng)) for key in own[start:start + 4]])
+        for start in range(0, 64, 4):
+            case.beat([event(key, value(rng), open_time(case, rng)) for key in others[start:start + 4]])
+
+        # the close starts the sweep, and the far watermark is queued behind 48 commands
+        case.beat([watermark(length)])
+        traffic(120)
+        start = case.engine.pane_start
+        case.beat([event(rng.choice(own), value(rng), start), event(rng.choice(others), value(rng), start),
+                   event(rng.choice(own), value(rng), start), watermark(start + crossing * length + 7)])
+        traffic(200)
+        case.beat([watermark(case.engine.pane_start + length)])
+        case.drain()
+
+
+def late_early_one_slice(case):
+    """64 late and 64 early events to one slice among events to every slice: four in one beat, one
+    each beside events of the open pane, at the pane edges, and while the slice's command queue is
+    full. None of them is written to the queue, so a credit spent on one would never return."""
+    rng = case.rng
+    target = 2
+    length = 200
+    own = [key_at(target, slot, rng.getrandbits(38)) for slot in rng.sample(range(128), 48)]
+    pool = random_keys(rng, 200)
+
+    def late(key, edge=False):
+        start = case.engine.pane_start
+        return event(key, value(rng), start - 1 if edge else start - 1 - rng.randrange(3 * length))
+
+    def early(key, edge=False):
+        start = case.engine.pane_start
+        return event(key, value(rng), start + length if edge else start + length + rng.randrange(2 * length))
+
+    def normal(keys):
+        return event(rng.choice(keys), value(rng), open_time(case, rng))
+
+    def traffic(beats):
+        for _ in range(beats):
+            case.beat([normal(own if rng.random() < 0.3 else pool) for _ in range(4)])
+
+    case.beat([set_window(3), set_pane_length(length), clear(1000)])
+    traffic(40)
+
+    # four to the slice in one beat
+    for _ in range(4):
+        case.beat([late(rng.choice(own)) for _ in range(4)])
+        traffic(3)
+        case.beat([early(rng.choice(own)) for _ in range(4)])
+        traffic(3)
+    case.beat([watermark(case.engine.pane_start + length)])
+
+    # one of each beside events of the open pane, and at the pane edges
+    for _ in range(16):
+        case.beat([late(rng.choice(own)), normal(own), early(rng.choice(own)), normal(pool)])
+    case.beat([watermark(case.engine.pane_start + length)])
+    for _ in range(8):
+        case.beat([normal(own), late(rng.choice(own), edge=True), early(rng.choice(own), edge=True), normal(pool)])
+    traffic(10)
+
+    # while the slice sweeps 48 keys and events to it alone fill its queue
+    case.beat([watermark(case.engine.pane_start + length)])
+    for _ in range(12):
+        for _ in range(6):
+            case.beat([normal(own) for _ in range(4)])
+        case.beat([late(rng.choice(own)), late(rng.choice(own)), early(rng.choice(own)), early(rng.choice(own))])
+    traffic(40)
+    case.beat([watermark(case.engine.pane_start + length)])
+    case.drain()
+
+    reasons = [m.field(record, 108, 2) for record in case.engine.spills
+               if place_of(m.field(record, 0, 48))[0] == target]
+    if reasons.count(m.REASON_LATE) != 64 or reasons.count(m.REASON_EARLY) != 64:
+        raise AssertionError("%s: %d late and %d early events to slice %d" % (
+            case.name, reasons.count(m.REASON_LATE), reasons.count(m.REASON_EARLY), target))
+
+
+# Interface, section Flow control and back-pressure: the clear of a far watermark waits for its W
+# sweeps, each bounded by the emit port at 512 cycles with 1,024 live keys, and a watermark that
+# crosses more than eight panes waits up to 40 cycles for the new pane start. The registered
+# ready can refuse one more cycle after room appears.
+EMIT_CYCLES_PER_CLOSE = 512
+DIVIDER_CYCLES = 40
+READY_CYCLES = 1
+
+
+def far_watermark_every_slot(case):
+    """A watermark that crosses ten panes at W = 8 with every slot of every slice live, and four
+    events a beat behind it. Its eight closes emit 1,024 records each."""
+    rng = case.rng
+    window = 8
+    length = 1000
+    crossing = 10
+    keys = every_slot_keys(rng)
+    case.beat([set_window(window), set_pane_length(length), clear(0)])
+    order = list(keys)
+    rng.shuffle(order)
+    for start in range(0, len(order), 4):
+        case.beat([event(key, value(rng), open_time(case, rng)) for key in order[start:start + 4]])
+
+    case.refusals(window * EMIT_CYCLES_PER_CLOSE + DIVIDER_CYCLES + READY_CYCLES)
+    case.beat([event(rng.choice(keys), value(rng), open_time(case, rng)) for _ in range(3)]
+              + [watermark(crossing * length + 3)])
+    for _ in range(2000):
+        case.beat([event(rng.choice(keys), value(rng), open_time(case, rng)) for _ in range(4)])
+    case.beat([watermark(case.engine.pane_start + length)])
+
+
 CASES = {
     "workload": (workload, 1),
     "stress": (stress, 2),
@@ -668,8 +810,8 @@ CASES = {
     "reset": (resets, 9),
 }
 
-# Cases run outside the sign-off bench, written only when named (the pane length case by make
-# engine-directed). The long workload has the same
+# Cases run outside the sign-off bench, written only when named (the pane length case and the
+# three cases of the command queue review by make engine-directed). The long workload has the same
 # seed as the workload, so its first 8,192 beats are the workload's own. The other three take
 # every slot of every slice, and the 256-key sets of seeds 1 to 1,000 whose busiest slice holds
 # the most and the fewest keys.
@@ -682,6 +824,9 @@ LONG_CASES = {
                                             random_keys(random.Random(key_set_seed(worst=False)), 256)), 4),
     "release_1_0_long": (release_1_0_long, 1),
     "pane_length": (pane_length, 11),
+    "far_watermark_full_queue": (far_watermark_full_queue, 12),
+    "late_early_one_slice": (late_early_one_slice, 13),
+    "far_watermark_every_slot": (far_watermark_every_slot, 14),
 }
 
 

@@ -17,7 +17,7 @@ pop    the credit goes back to the count a cycle ahead of the pop, or at it for 
 
 The check counts every event of a slice in stage 1, including late and early events, which only makes it wait longer. The debit counts the writes that stage 2 makes, which leave out late and early events, while a close and its clear from a far watermark share one entry: the port pops the entry with the close and keeps the clear in a register of its own.
 
-Together with the 16 commands of the slice's input buffer, a slice's path then holds 48 commands. That is less than the worst backlog of the planned traffic, which needs 60 commands in the top's queue alone. The queue that covers every planned set does not fit the top's cell limit, so 32 entries is the largest organisation that fits with a margin, and the remaining refusals are listed below as a miss.
+Together with the 16 commands of the slice's input buffer, a slice's path then holds 48 commands. That is less than the worst backlog of the planned traffic, which needs 61 commands in the top's queue alone. The queue that covers every planned set does not fit the top's cell limit, so 32 entries is the largest organisation that fits with a margin, and the remaining refusals are listed below as a miss.
 
 Why a slice backs up
 --------------------
@@ -26,12 +26,12 @@ A slice takes one command per cycle outside a sweep and one every other cycle du
 
 With 256 keys drawn through the hash the busiest slice holds 15.6% of them at the median and 21.1% in the worst of the 1,000 sets below, so it receives 0.63 to 0.84 events per cycle. Its sweep of about 40 live slots then leaves a backlog of 10 to 30 commands. With 1,024 keys and every slot live each slice holds exactly an eighth of the keys and receives half an event per cycle on average, as many as it takes in a sweep. Its sweep lasts 264 cycles, and the random excess of events over that time gives backlogs of the same size. Bursts add to both. Over a run the worst backlog is the largest of many such excursions, so it grows slowly with the length of the run.
 
-A lane bank fills when the events of one lane for one slice come faster than the port drains them, whatever room the other three banks have. Release 1.0 has 16 entries per slice, and its banks refuse in 943 of the 1,000 sets below, where a shared queue of the same 16 entries refuses in 308.
+A lane bank fills when the events of one lane for one slice come faster than the port drains them, whatever room the other three banks have. Release 1.0 has 16 entries per slice, and its banks refuse in 952 of the 1,000 sets below, where a shared queue of the same 16 entries refuses in 318.
 
 Traffic
 -------
 
-The model offers one beat in every cycle, with four events per beat and W = 8. The first beat sets the window, clears, and carries two events, as in release 1.0's long workload, and the traffic follows it with no idle cycle. The refused cycles of that beat fall within the first four offers, which are left out of every figure below. A watermark in the last slot of every I-th beat closes one pane, I being the close interval in beats. Every event is drawn at random from the key set, with replacement, so back-to-back events to one key occur as often as the draw gives them. The repeat variant gives each event the key of the one before it with probability 0.25.
+The model offers one beat in every cycle, with four events per beat and W = 8. The first beat sets the window, clears, and carries two events, as in release 1.0's long workload. It is offered in the first cycle after reset, waits three cycles for ``s_axis_ingest_tready`` (see Queue model), and the traffic follows it with no idle cycle. The refused cycles of that beat, three for the reset and two for its groups, fall within four cycles of its transfer, and every figure below leaves them out. A watermark in the last slot of every I-th beat closes one pane, I being the close interval in beats. Every event is drawn at random from the key set, with replacement, so back-to-back events to one key occur as often as the draw gives them. The repeat variant gives each event the key of the one before it with probability 0.25.
 
 ==========================  =====  ===============================================================
 Key set                     Sets   Drawn as
@@ -48,6 +48,8 @@ Queue model
 
 The model (``model/queue_model.py``, with its cycle loop in ``model/queue_core.cpp``) follows the Specification and the Interface cycle by cycle. It holds the ingest pin register, the two-beat skid buffer and the registered ``s_axis_ingest_tready``, the split of beats into groups, the two pane control stages with their credit counts, each slice's command queue in either organisation, the command port with 16 credits, and the slice's input buffer and issue stage. The issue stage keeps per slot the valid bit, tag, closes applied, idle count and open-pane hit, and issues events, cursor steps, a lagging slot's own steps, end markers, closes and clears by the rules of Specification, section Issue rules. The record buffer of 64 holds room as in the slice, and the result chains drain one item per chain per cycle in equal turns, held at each end marker until all eight have passed.
 
+A run starts in the first cycle in which ``rst_n`` is high, with every queue empty. The ready register is still in reset at the first two edges that sample ``rst_n`` high (Specification, section Reset), so a beat offered in that cycle is refused for three cycles and taken in the fourth. Steps take the odd cycles of the run. The Specification asks only for cycles of one parity, and the odd cycles are the ones that the phase register of every slice gives after the slice reset in the RTL. The parity that the traffic meets moves single refused cycles at the end of a sweep, so the model gives the RTL's refused cycles only when both timings agree with the RTL's.
+
 The spill path is modelled as Specification, section Result merge and emit framing, gives it. A tag miss holds spill room from its issue and enters the slice's spill queue of 8 when it leaves the pipeline, and the queue feeds the slice's output register. Each merge stage has a two-entry link and a registered ready, and after an item of its own slice it passes one upstream item for each slice ahead of it in its chain while upstream items wait. Each chain ends in a two-entry link, and the port takes the north link, the south link and the top's own link in turn, one record per cycle in all. The top's own link stays empty, because the traffic has no late or early events.
 
 The model reads the engine bench's case files, idle lines included, or draws key sets itself. For every run it reports the refused cycles before the first close and after each close, and the longest run of consecutive refused cycles. Keys are hashed by the reference model's hash. Late and early events, far watermarks, the divider and back-pressure on the emit and spill ports are not modelled beyond what this traffic needs.
@@ -55,7 +57,7 @@ The model reads the engine bench's case files, idle lines included, or draws key
 Calibration
 ~~~~~~~~~~~
 
-The model was run with the release 1.0 organisation on release 1.0's long workload, which the bench's generator writes as the case ``release_1_0_long``. It holds 32,768 beats from 256 keys with a close every 4,096 beats, and its first beat sets the window, clears and carries two events, with no idle cycle after it. The model refuses the same cycles as the RTL in run record Engine throughput 1, each at the same offset from its close:
+The model was run with the release 1.0 organisation on release 1.0's long workload, which the bench's generator writes as the case ``release_1_0_long``. It holds 32,768 beats from 256 keys with a close every 4,096 beats, and its first beat sets the window, clears and carries two events, with no idle cycle after it. Ten idle cycles after reset come ahead of that beat, so ready has risen when it is offered. The model refuses the same cycles as the RTL in run record Engine throughput 1, each at the same offset from its close:
 
 ======================  ===  =====
 Refused cycles          RTL  Model
@@ -98,30 +100,32 @@ Case                     Tag misses  Refused, RTL  Refused, model  Closes that d
 =======================  ==========  ============  ==============  ======================  ===================
 ``workload_long``        15,333      0             0               none                    0
 ``workload_every_slot``  0           0             0               none                    0
-``workload_worst``       17,282      133           132             close 1, 21 and 20      5
+``workload_worst``       17,282      133           133             none                    5
 ``workload_even``        16,305      0             0               none                    0
 =======================  ==========  ============  ==============  ======================  ===================
 
-For ``workload_worst`` the model refuses after the same 11 closes as the RTL, and after closes 6 to 26 it refuses the same cycles at the offsets that the bench lists. Each calibrated latency moved by one cycle changes five to seven of these closes, so the shared queue keeps the latencies of the lane banks. After close 1 the model refuses at offsets 74, 75, 76, 78, 80 and so on, where the RTL refuses at 74, 75, 76, 77, 79. That close is the first sweep, and it depends on the parity of the slices' step cycles. With the first beat offered one cycle later, the model refuses 21 cycles after close 1 and equals the RTL at every close, but it then refuses 5 cycles after close 1 of the calibration against the RTL's 4. The two RTL runs, made with different versions of the top and the bench, thus appear to place the first beat at different step parities, which the model does not reproduce. The cause was not traced, and the check fails on this case and stays a listed miss.
+For ``workload_worst`` the model refuses the same 133 cycles as the RTL, each in the same cycle counted from the reset, and three more on the configuration beat before the window opens, as the RTL does. Each calibrated latency moved by one cycle changes four to six of its closes, so the shared queue keeps the latencies of the lane banks.
+
+The model first took a beat offered in the first cycle after reset at once. The bench offers the configuration beat of these cases in that cycle, and the RTL refuses it for three cycles, until ``s_axis_ingest_tready`` leaves its reset. The model's traffic therefore ran three cycles ahead of the RTL's against the slices' step parity. It gave 132 refused cycles, of which 20 after close 1, the first sweep with a backlog, where the RTL refuses 21 (run record Queue model 1). Release 1.0's long workload begins with 10 idle cycles, in which ready rises, so the calibration could not show the difference.
 
 Backlog
 -------
 
-For every run the model finds the smallest shared queue N, and the smallest lane bank D, that refuse no cycle after the configuration beat. The configuration beat is split into three groups and costs two refused cycles in every run, which Interface, section Flow control and back-pressure, already states. Runs of 32,768 beats hold eight closes at I = 4,096:
+For every run the model finds the smallest shared queue N, and the smallest lane bank D, that refuse no cycle after the configuration beat. The configuration beat waits three cycles for ready after reset, and it is split into three groups, which costs two refused cycles more, as Interface, sections Reset and Flow control and back-pressure, already states. Runs of 32,768 beats hold eight closes at I = 4,096:
 
 ==========================  ===========  ======================  =====================  ===============================
 Key sets                    Interval I   N, p50/p90/p99/max      D, p50/p90/p99/max     whole path without limit, max
 ==========================  ===========  ======================  =====================  ===============================
-256 keys                    4,096        14/23/33/46             6/9/13/18              59
-256 keys                    1,024        18/27/38/60             7/11/15/21             72
-256 keys                    512          20/29/39/60             8/11/15/21             72
-256 keys                    256          22/31/48/above 128      9/12/17/above 128      1,212
-256 keys, repeat 0.25       4,096        20/30/42/44             7/11/14/15             57
-256 keys, repeat 0.25       1,024        24/37/56/59             9/13/18/19             71
-1,024 keys, every slot      4,096        20/27/41/48             8/10/14/15             60
-1,024 keys, every slot      1,024        25/31/41/48             10/12/14/15            60
-1,024 keys, every slot      768          26/31/39/41             10/12/15/17            55
-1,024 keys, every slot      512          61/69/74/78             21/25/29/31            91
+256 keys                    4,096        14/23/33/46             6/9/13/18              58
+256 keys                    1,024        18/27/38/61             8/11/15/22             73
+256 keys                    512          20/29/39/61             8/11/15/22             73
+256 keys                    256          22/31/47/above 128      9/12/17/above 128      1,211
+256 keys, repeat 0.25       4,096        20/30/41/43             8/10/15/15             56
+256 keys, repeat 0.25       1,024        25/37/58/60             9/12/18/19             72
+1,024 keys, every slot      4,096        20/27/40/49             8/11/15/15             62
+1,024 keys, every slot      1,024        25/30/41/49             10/12/15/15            61
+1,024 keys, every slot      768          26/31/38/41             10/12/15/17            55
+1,024 keys, every slot      512          61/69/75/77             21/25/29/31            90
 ==========================  ===========  ======================  =====================  ===============================
 
 The whole path counts the top's queue, the commands on the wire and the slice's input buffer. Longer runs of 131,072 beats give larger tails, since a run holds more sweeps:
@@ -129,13 +133,13 @@ The whole path counts the top's queue, the commands on the wire and the slice's 
 ==================================================  ==========  ======================
 Key sets, 131,072 beats                             Interval I  N, p50/p90/p99/max
 ==================================================  ==========  ======================
-256 keys, seeds 1 to 100, 790, 831, 949 and 957     4,096       19/27/48/50
-256 keys, the same                                  1,024       23/34/53/60
-1,024 keys, every slot, seeds 1 to 50               4,096       25/31/34/34
+256 keys, seeds 1 to 100, 790, 831, 949 and 957     4,096       18/28/48/49
+256 keys, the same                                  1,024       23/35/52/61
+1,024 keys, every slot, seeds 1 to 50               4,096       25/30/34/34
 1,024 keys, every slot, seeds 1 to 50               1,024       30/34/37/37
 ==================================================  ==========  ======================
 
-The worst set at I = 4,096 is set 831 for 256 keys (N = 46) and set 74 for 1,024 keys (N = 48), and at I = 1,024 and 512 it is set 949 (N = 60). The backlog stays bounded down to I = 512 for 256 keys. At I = 256 six of the 1,000 sets need more than 60 entries and some grow without bound, because the busiest slice cannot work off one sweep's backlog before the next. For 1,024 keys with every slot live it stays bounded down to I = 768. At I = 512 each close's 1,024 records take the emit port 512 cycles, the record buffers fill, sweeps stretch to 472 cycles and the need rises to 78. The shortest close intervals at which four events per cycle can hold are therefore 512 beats for 256 keys and 768 beats for 1,024 keys, with a queue of 60 entries per slice.
+The worst set at I = 4,096 is set 831 for 256 keys (N = 46) and set 74 for 1,024 keys (N = 49), and at I = 1,024 and 512 it is set 949 (N = 61). The backlog stays bounded down to I = 512 for 256 keys. At I = 256 six of the 1,000 sets need more than 60 entries and some grow without bound, because the busiest slice cannot work off one sweep's backlog before the next. For 1,024 keys with every slot live it stays bounded down to I = 768. At I = 512 each close's 1,024 records take the emit port 512 cycles, the record buffers fill, sweeps stretch to 472 cycles and the need rises to 77. The shortest close intervals at which four events per cycle can hold are therefore 512 beats for 256 keys and 768 beats for 1,024 keys, with a queue of 61 entries per slice.
 
 Organisation and depth
 ----------------------
@@ -145,32 +149,33 @@ Sets that refuse a cycle, with the refused cycles summed over them, for runs of 
 ==========================  ==========  ==============  ==============  ==============  ==============
 Key sets                    Interval I  banks of 4      shared 16       shared 24       shared 32
 ==========================  ==========  ==============  ==============  ==============  ==============
-256 keys                    4,096       943, 20,877     308, 3,805      77, 695         10, 118
-256 keys                    1,024       991, 72,683     584, 15,923     169, 2,537      31, 407
-256 keys                    512         999, 142,772    725, 32,460     233, 5,259      43, 825
-256 keys, repeat 0.25       4,096       200, 17,252     151, 2,667      43, 460         15, 93
-256 keys, repeat 0.25       1,024       200, 35,047     187, 9,706      97, 2,007       36, 424
-1,024 keys, every slot      4,096       200, 10,651     155, 2,090      35, 268         3, 35
-1,024 keys, every slot      1,024       200, 45,989     200, 8,958      103, 878        11, 84
-1,024 keys, every slot      768         200, 62,939     200, 12,369     131, 1,186      13, 70
+256 keys                    4,096       952, 20,905     318, 3,857      73, 678         11, 116
+256 keys                    1,024       992, 72,811     593, 16,028     168, 2,561      34, 413
+256 keys                    512         999, 142,851    736, 32,570     236, 5,285      50, 834
+256 keys, repeat 0.25       4,096       200, 17,263     153, 2,674      43, 453         14, 87
+256 keys, repeat 0.25       1,024       200, 35,073     185, 9,712      101, 2,005      38, 426
+1,024 keys, every slot      4,096       200, 10,667     158, 2,111      35, 270         2, 34
+1,024 keys, every slot      1,024       200, 46,009     200, 8,998      107, 893        11, 89
+1,024 keys, every slot      768         200, 62,943     200, 12,365     135, 1,203      11, 71
 ==========================  ==========  ==============  ==============  ==============  ==============
 
-Banks of eight, 32 entries as well, refuse in 131 of the 256-key sets at I = 4,096, against 10 for the shared queue of 32. Lane banks would need 18 entries each, 72 per slice, to cover the same sets. The shared queue is therefore chosen.
+Banks of eight, 32 entries as well, refuse in 130 of the 256-key sets at I = 4,096, against 11 for the shared queue of 32. Lane banks would need 18 entries each, 72 per slice, to cover the same sets. The shared queue is therefore chosen.
 
-No queue that fits the cell limit covers every set. The smallest N that refuses no cycle over all the runs above, down to I = 512 for 256 keys and I = 768 for 1,024 keys, is 60. At I = 4,096 alone it is 48 over 32,768 beats and 50 over 131,072. Both exceed the limit (see Cost). N must be a multiple of four, since the queue has four banks. With N = 32 the queue covers 990 of the 1,000 256-key sets and 197 of the 200 1,024-key sets at I = 4,096, and its 32 entries stand one entry below the 99th percentile of the 256-key sets (33). The worst of the refusing sets still takes 3.9959 events per cycle over the run.
+No queue that fits the cell limit covers every set. The smallest N that refuses no cycle over all the runs above, down to I = 512 for 256 keys and I = 768 for 1,024 keys, is 61. At I = 4,096 alone it is 49, over 32,768 beats as over 131,072. Both exceed the limit (see Cost). N must be a multiple of four, since the queue has four banks. With N = 32 the queue covers 989 of the 1,000 256-key sets and 198 of the 200 1,024-key sets at I = 4,096, and its 32 entries stand one entry below the 99th percentile of the 256-key sets (33). The worst of the refusing sets still takes 3.9958 events per cycle over the run.
 
 ============  =======================  ==========================
 N             256-key sets covered     1,024-key sets covered
 ============  =======================  ==========================
-24            923                      165
-28            974                      187
-30            984                      193
-32            990                      197
+24            927                      165
+28            973                      188
+30            982                      194
+32            989                      198
 34            995                      198
-48            1,000                    200
+48            1,000                    199
+52            1,000                    200
 ============  =======================  ==========================
 
-These counts are for I = 4,096 and 32,768 beats. Over 131,072 beats N = 32 refuses in 8 of the 104 256-key sets and 2 of the 50 1,024-key sets.
+These counts are for I = 4,096 and 32,768 beats. Over 131,072 beats N = 32 refuses in 7 of the 104 256-key sets and 3 of the 50 1,024-key sets.
 
 Refused cycles at the ingest
 ----------------------------
@@ -180,15 +185,15 @@ With N = 32 a set that is not covered refuses a few cycles after some of its clo
 ==========================  ==========  =============  ==============  ===========  ===========
 Key sets                    Interval I  Sets refusing  Refused cycles  Worst close  Longest run
 ==========================  ==========  =============  ==============  ===========  ===========
-256 keys                    4,096       10 of 1,000    118             18           5
-256 keys                    1,024       31 of 1,000    407             28           5
-256 keys, repeat 0.25       4,096       15 of 200      93              19           7
-256 keys, repeat 0.25       1,024       36 of 200      424             31           7
-1,024 keys, every slot      4,096       3 of 200       35              17           3
-1,024 keys, every slot      1,024       11 of 200      84              17           5
+256 keys                    4,096       11 of 1,000    116             17           5
+256 keys                    1,024       34 of 1,000    413             29           5
+256 keys, repeat 0.25       4,096       14 of 200      87              18           7
+256 keys, repeat 0.25       1,024       38 of 200      426             31           7
+1,024 keys, every slot      4,096       2 of 200       34              18           3
+1,024 keys, every slot      1,024       11 of 200      89              18           5
 ==========================  ==========  =============  ==============  ===========  ===========
 
-Over 131,072 beats the worst close is 23 cycles at I = 4,096 and 28 at I = 1,024 for the 104 sets of 256 keys, and 4 and 10 for the 50 sets of 1,024 keys, with runs of at most 6 cycles. In the bench's ``workload_worst`` the model's worst close is 21 cycles, as in the RTL, and its longest run is 5 cycles. With the release 1.0 banks of four the same runs of 32,768 beats refuse up to 99 cycles after one close and up to 17 in a row. These figures hold for this traffic only. Far watermarks are not modelled, and the refusals that they cause are not bounded here.
+Over 131,072 beats the worst close is 23 cycles at I = 4,096 and 29 at I = 1,024 for the 104 sets of 256 keys, and 3 and 9 for the 50 sets of 1,024 keys, with runs of at most 6 cycles. In the bench's ``workload_worst`` the model's worst close is 21 cycles, as in the RTL, and its longest run is 5 cycles. With the release 1.0 banks of four the same runs of 32,768 beats refuse up to 99 cycles after one close and up to 17 in a row. These figures hold for this traffic only. Far watermarks are not modelled, and the refusals that they cause are not bounded here.
 
 Cost
 ----
@@ -205,7 +210,7 @@ write steering cells                   0                  about 500
 added cells                                               about 2,170
 =====================================  =================  =================
 
-Eight queues add about 17,300 cells to the 41,516 synthesized cells of the release 1.0 top, about 58,900 in all, against the locked limit of 61,500 (1.5 times 41,000). Each further entry costs about 880 cells for the eight slices, so N = 36 would exceed the limit, and N = 48 and N = 60 need about 73,000 and 83,600 cells.
+Eight queues add about 17,300 cells to the 41,516 synthesized cells of the release 1.0 top, about 58,900 in all, against the locked limit of 61,500 (1.5 times 41,000). Each further entry costs about 880 cells for the eight slices, so N = 36 would exceed the limit, and the queues of 52 and 64 entries, the multiples of four that cover needs of 49 and 61, would take about 76,500 and 87,100 cells.
 
 The synthesis of the top with the 32-entry queues gives 57,280 cells, 25,531 of them registers, against 41,524 cells and 17,955 registers for release 1.0, which leaves 4,220 cells (6.9%) under the limit. A queue of 32 has 2,053 flops against 1,133 for the release 1.0 queue. As a whole top, 28 entries give 53,897 cells and 24 give 50,675, and 36 give 61,431, 69 under the limit, with the ingest's ready path 169.5 ps short at synthesis. The limit counts synthesized cells, so 32 is the deepest queue that leaves room for the layout's repairs to the logic.
 
@@ -219,4 +224,4 @@ The routed top holds 11,508 um2 of cells (run record Top sign-off 1) in about 77
 Not covered
 -----------
 
-The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model misses one close by one cycle (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or reset. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. A pool of entries shared between slices, which would need far fewer entries in all because only one or two slices back up at a time, was not modelled, since its read ports would cross the die. The timing of the new room check and write steering has not been checked.
+The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model refuses the RTL's cycles after every close (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or a reset after the start of a run. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. A pool of entries shared between slices, which would need far fewer entries in all because only one or two slices back up at a time, was not modelled, since its read ports would cross the die. The timing of the new room check and write steering has not been checked.

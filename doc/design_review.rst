@@ -196,7 +196,7 @@ The cases below were found by runs of the RTL and its placement, and each change
    * - 38
      - The sustained workload run four times over took 3.9937 events per cycle. Its keys hash unevenly, so two slices take 0.69 and 0.62 events per cycle against the half event a cycle of a sweep, and ingest stops in four of seven sweeps.
      - medium
-     - Release 1.1 sizes the command queues from the traffic: 32 entries per slice that any lane can fill, the most that the top's cell limit allows (chapter Command queues). The worst key sets need 60, so a few sets still refuse cycles, a listed miss.
+     - Release 1.1 sizes the command queues from the traffic: 32 entries per slice that any lane can fill, the most that the top's cell limit allows (chapter Command queues). The worst key sets need 61, so a few sets still refuse cycles, a listed miss.
      - Engine bench, long workload: fails at 3.99 on release 1.0 (run record Engine throughput 1). On release 1.1, the sustained workload and three of the four long runs take 4.0000 with no refused cycle, and the 256-key set with the busiest slice refuses 133 cycles, 3.9838 (run record Engine throughput 2).
 
 Review of the ECO plan
@@ -292,7 +292,7 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
      - The long runs were defined three ways, and the configuration beat's two refused cycles fell inside the window, so a long run could never reach 4.0000.
      - medium
      - The model is calibrated on release 1.0's long workload (case ``release_1_0_long``, a close every 4,096 beats, the configuration beat with two events and no idle cycles), as the RTL ran it in run record Engine throughput 1. The bench's long runs are defined once, in Specification, section Verification: a configuration beat, 16 idle cycles, a close every 1,024 beats and four key sets, with the window after the configuration beat. The targets give the 1.1 figures.
-     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). ``make queue-model-bench``, the model with queues of 32 on the bench's four long cases: 0, 0, 132 and 0 refused cycles against the RTL's 0, 0, 133 and 0, the same 11 closes refusing in the worst set, but close 1 of that set gives 20 against 21, so the check fails, a listed miss whose cause was not found (run record Queue model 1).
+     - Engine bench, long runs on the 1.1 RTL: three take 4.0000 (run record Engine throughput 2). ``make queue-model-bench``, the model with queues of 32 on the bench's four long cases: 0, 0, 133 and 0 refused cycles, each in the same cycle as the RTL's, once the model refuses a beat offered in the first cycle after reset for three cycles, as the RTL's ready register does; before that it gave 132, one cycle short after close 1 of the worst set (run record Queue model 1).
    * - 7
      - The depth was judged at closes 4,096 beats apart, and a queue of 36, by the synthesized counts, might fit the limit.
      - medium
@@ -302,7 +302,7 @@ The plan of release 1.1 (chapter Command queues, with Specification, section Thr
      - The interface gave no bound on how long ingest can be refused, for a far watermark (about 4,000 cycles at W = 8 with 1,024 live keys) or per close in normal traffic.
      - medium
      - Interface, section Flow control and back-pressure, now bounds the wait of a far watermark by the sweeps of its W closes.
-     - The model with queues of 32: at most 31 refused cycles after one close and 7 in a row over 32,768 beats, 28 and 6 over 131,072 (run record Queue model 1), which the interface now states. Directed case ``far_watermark_every_slot`` (a watermark crossing ten panes at W = 8 with 1,024 live keys): ingest is refused for at most 3,826 cycles in a row, against the interface's 4,137 (eight closes of 512 cycles, 40 for the divider and one for the registered ready); pass (run record Command queue review tests).
+     - The model with queues of 32: at most 31 refused cycles after one close and 7 in a row over 32,768 beats, 29 and 6 over 131,072 (run record Queue model 1), which the interface now states. Directed case ``far_watermark_every_slot`` (a watermark crossing ten panes at W = 8 with 1,024 live keys): ingest is refused for at most 3,826 cycles in a row, against the interface's 4,137 (eight closes of 512 cycles, 40 for the divider and one for the registered ready); pass (run record Command queue review tests).
    * - 9
      - Events right behind a clear that changes the pane length might be classified against the old boundaries.
      - medium

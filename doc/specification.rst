@@ -272,7 +272,7 @@ Throughput
 
 With hashed keys each slice gets on average an eighth of the events, half an event per cycle at four offered. A slice takes one event per cycle outside a sweep and at least one every other cycle during a sweep, since steps take at most every other cycle, so the average alone leaves no margin. A slice that holds a share s of the live keys receives 4s events per cycle, its backlog grows by about 4s - 0.5 commands per cycle of its sweep and shrinks by 1 - 4s between sweeps, and bursts of the random hash add to both. Each slice's path holds 48 commands: 32 in its command queue in the top and 16 in its input buffer. The queue depth is the largest that the top's cell limit allows, and the backlog that the traffic below can leave is larger (chapter Command queues).
 
-Four events in every cycle of the bench's window (Verification) are required for this traffic: W = 8, a key set of 256 keys or of 1,024 keys with one on every slot of every slice, drawn through the key hash, events drawn from the set at random so that back-to-back events to one key occur as the draw gives them, and pane closes at least 1,024 beats apart. The command queue model, calibrated on the RTL's refused cycles of release 1.0, finds that over 32,768 beats with closes 4,096 beats apart this holds for 990 of 1,000 random sets of 256 keys and 197 of 200 sets of 1,024 keys, and with closes 1,024 beats apart for 969 of the 256-key sets and 189 of the 1,024-key sets. The other sets refuse a few cycles near the end of the busiest slice's sweep. The worst, the 256-key set whose busiest slice holds 54 keys, takes 0.84 events per cycle in that slice and needs 60 commands in the top's queue. This remains a miss of the requirement, listed with its figures (run records Queue model 1 and Engine throughput 2). The backlog stays bounded for closes down to 512 beats apart with 256 keys and 768 beats apart with 1,024 keys, below which the sweeps or the emit port cannot keep up.
+Four events in every cycle of the bench's window (Verification) are required for this traffic: W = 8, a key set of 256 keys or of 1,024 keys with one on every slot of every slice, drawn through the key hash, events drawn from the set at random so that back-to-back events to one key occur as the draw gives them, and pane closes at least 1,024 beats apart. The command queue model, calibrated on the RTL's refused cycles of release 1.0, finds that over 32,768 beats with closes 4,096 beats apart this holds for 989 of 1,000 random sets of 256 keys and 198 of 200 sets of 1,024 keys, and with closes 1,024 beats apart for 966 of the 256-key sets and 189 of the 1,024-key sets. The other sets refuse a few cycles near the end of the busiest slice's sweep. The worst, the 256-key set whose busiest slice holds 54 keys, takes 0.84 events per cycle in that slice and needs 61 commands in the top's queue. This remains a miss of the requirement, listed with its figures (run records Queue model 1 and Engine throughput 2). The backlog stays bounded for closes down to 512 beats apart with 256 keys and 768 beats apart with 1,024 keys, below which the sweeps or the emit port cannot keep up.
 
 The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycles, plus the seven stages of the pipeline, plus whatever the last steps wait for room in the record buffer. The emit port drains two records per cycle, a quarter record per cycle per slice when all eight slices are busy, against half a record per cycle of steps. The buffer therefore gains a quarter record per cycle during the sweep, reaching 64 after about 256 cycles. Only the last few steps and the end marker wait, each for one drain, which with a slice's share of one drain in four cycles adds about 12 to 16 cycles. The estimate is about 280 cycles, and the slice bench measured 284 on the frozen RTL with 128 live keys and its result output ready one cycle in four (run record Slice sign-off 3: the frozen RTL). With a 4-entry buffer the same sweep would take about 500 cycles, so 64 entries are kept in flops.
 

@@ -23,6 +23,9 @@ constexpr int LANES = 4;
 constexpr int SLOTS = 128;
 constexpr int STAGES = 7;
 
+// edges sampling rst_n high at which the ready register is still in reset
+constexpr int64_t READY_RESET = 2;
+
 struct Command {
   int32_t kind;
   int32_t slot;
@@ -117,7 +120,7 @@ enum Setting {
   SET_SPILL_QUEUE,        // spill entries that the issue stage may fill
   SET_BUSY,               // cycles before a second step to one slot
   SET_SPILL_WINDOW,       // cycles for which an issued event holds spill room
-  SET_WINDOW_START,       // offers before the first close that lie outside the measured window
+  SET_WINDOW_START,       // cycles after the first beat is taken that lie outside the measured window
   SET_COUNT
 };
 
@@ -135,7 +138,8 @@ enum Statistic {
 
 // A refused cycle is written as the closes taken before it and its offset
 // from the last of them, or from the first offer before any close. Beat b is
-// offered after gaps[b] cycles without an offer.
+// offered after gaps[b] cycles without an offer. Cycle 0 is the first cycle in
+// which rst_n is high.
 int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gaps, int64_t beats,
                   const int64_t *settings, int64_t *statistics, int64_t *refusals, int64_t refusal_room,
                   int64_t *backlog, int64_t *per_close, int64_t close_room) {
@@ -183,14 +187,14 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
   // ingest
   int64_t next_beat = 0;
   int64_t gap = beats > 0 ? gaps[0] : 0;
-  bool tready = true;
+  bool tready = false;
   bool pin_valid = false;
   int64_t pin_beat = -1;
   std::deque<int64_t> skid;
   bool issued[LANES] = {false, false, false, false};
 
   Group s1{}, s2{};
-  int64_t first_offer = -1, closes_taken = 0, close_cycle = 0;
+  int64_t first_offer = -1, first_take = -1, closes_taken = 0, close_cycle = 0;
   int64_t refused = 0, events = 0, misses = 0;
   int64_t refusal_run = 0, longest_refusal = 0;
   for (int64_t close = 0; close < close_room; close++) per_close[close] = 0;
@@ -272,7 +276,8 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
       }
     }
 
-    // slices: one issue per cycle
+    // Slices issue once per cycle and step in odd cycles, the parity that their
+    // phase registers take from the slice reset.
     const bool phase = cycle & 1;
     for (int index = 0; index < SLICES; index++) {
       Slice &slice = slices[index];
@@ -519,7 +524,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
           refusals[2 * refused + 1] = offset;
         }
         refused++;
-        if (closes_taken > 0 || offset >= window_start) {
+        if (closes_taken > 0 || (first_take >= 0 && cycle - first_take >= window_start)) {
           per_close[std::min(closes_taken, close_room - 1)]++;
           longest_refusal = std::max(longest_refusal, ++refusal_run);
         }
@@ -527,6 +532,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
     }
     if (!offering || tready) refusal_run = 0;
     if (taken_now) {
+      if (first_take < 0) first_take = cycle;
       for (int lane = 0; lane < LANES; lane++)
         if (lanes[(next_beat * LANES + lane) * 4] == KIND_CLOSE) {
           closes_taken++;
@@ -536,7 +542,9 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
       if (next_beat < beats) gap = gaps[next_beat];
     }
     pin_valid = taken_now;
-    tready = static_cast<int>(skid.size()) + (tready ? 1 : 0) <= 1;
+    // The ready register is still in reset at the first two edges that sample
+    // rst_n high, so a beat offered in cycle 0 is refused for three cycles.
+    tready = cycle >= READY_RESET && static_cast<int>(skid.size()) + (tready ? 1 : 0) <= 1;
     cycle++;
   }
 

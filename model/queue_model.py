@@ -342,7 +342,7 @@ def sized(job):
             "bank_peak": max(result["bank_peak"]),
             "path_peak": max(result["path_peak"]),
             "longest_sweep": result["longest_sweep"],
-            "events_per_cycle": result["events"] / max(1, result["offered"] - SETTINGS["window_start"]),
+            "events_per_cycle": result["events"] / (beats + result["refused_window"]),
         }
     # the fill without a limit is a lower bound, and the search climbs from just below it
     outcome["needed_shared"] = smallest(rows, tags, "shared", outcome[names[0]]["queue_peak"] - 2, core_path)

@@ -158,3 +158,95 @@ The model now reads idle lines of the case files, so it runs the bench's long ca
 Closes 6 to 26 of ``workload_worst`` refuse the same cycles at the same offsets as the RTL's log lists. With each calibrated latency one cycle off, five to seven closes differ. Close 1 refuses at 74, 75, 76, 78, 80 in the model and at 74, 75, 76, 77, 79 in the RTL. Offering the first beat one cycle later in the model moves the slices' steps to the other parity, and the model then equals the RTL at every close of ``workload_worst`` but refuses 5 cycles after close 1 of the calibration, where the RTL refuses 4. Without the 16 idle cycles, read as if the traffic followed the configuration beat directly, the model also gives 21 after close 1. The release 1.1 RTL was run on release 1.0's long workload in Verilator to check the other side (``make engine-throughput-long ENGINE_LONG=build/rtl_long ENGINE_LONG_CASES="release_1_0_long workload_worst"``, 1 min 16 s with three threads). It refuses only the configuration beat's 2 cycles there (32,768 beats in 32,770 offered cycles), as the model does, and it repeats the 133 cycles of ``workload_worst``, so that run cannot tell the parity. The check fails on ``workload_worst`` and stays a listed miss.
 
 Not checked here: the cause of the one-cycle difference after close 1, which needs the step phase of both RTL runs; far watermarks, late and early events and port back-pressure, which the model does not cover; and the spill merge's share under back-pressure at the spill port, which the engine bench checks.
+
+The first beat after reset and the bench's long cases
+-----------------------------------------------------
+
+``make queue-model-bench`` failed on ``workload_worst`` alone, with 132 refused cycles against the RTL's 133, 20 of them after close 1 against 21. The release 1.1 RTL was run on the case in Verilator from a scratch copy of the engine bench in the build folder, which printed every refused cycle and, in each cycle around close 1, the pane control's hold and credit count, the command queue and port of slice 7 (54 of the 256 keys) and that slice's input buffer and issue stage. A scratch copy of the model's core printed the same. Cycles are the bench's, counted from the start of reset, and offsets are counted from the watermark beat of close 1 (cycle 1059)::
+
+   rtl, after close 1     74 75 76 77 79 81 82 83 86 87 89 90 91 92 93 95 97 99 101 102 103
+   model, after close 1   74 75 76 78 80 81 82 85 86 88 89 90 91 92 94 96 98 100 101 102
+
+The two part at offset 77 (cycle 1136), where the RTL refuses the beat and the model takes it. From there every refusal of the model comes one cycle ahead of the RTL's. Slice 7 shows why:
+
+======  =======================================  =======================================
+Offset  RTL, slice 7                             Model, slice 7
+======  =======================================  =======================================
+13      close taken, phase 1                     close taken, phase 0
+14      phase 0, nothing issued                  first step of the sweep
+15      first step of the sweep                  event
+77      beat refused at the ingest               beat taken
+======  =======================================  =======================================
+
+The slices step in the other parity against the traffic. The phase register of every slice is reset with the slice and toggles from then on, and the model steps in its own odd cycles, counting from cycle 0, the first cycle in which ``rst_n`` is high. Those two agree. The traffic does not. The bench offers the configuration beat of its long cases in that first cycle, and the RTL refuses it in cycles 17, 18 and 19 and takes it in cycle 20, because ``s_axis_ingest_tready`` is a port register that stays in reset at the first two edges that sample ``rst_n`` high (Specification, section Reset). The model had ready high from cycle 0 and took the beat at once, so its whole run lay three cycles ahead of the RTL's, an odd count, and met the other step parity. Close 1 is the first sweep with a backlog, and its last refusals fall on the parity.
+
+Release 1.0's long workload begins with 10 idle cycles after reset. The release 1.0 RTL and bench of run record Engine throughput 1 were taken from commit 8d2d14e into the build folder and run again: they refuse the same 50 cycles as recorded, and the first beat is offered 10 cycles after reset, when ready has risen. The calibration case therefore cannot show the reset wait, which is why offering the first beat of every case one cycle later, as tried before, fitted the bench's cases and broke the calibration.
+
+The RTL follows the Specification, which keeps the port registers in reset through edge N + 1 and has the source hold a beat offered in the first cycle after reset until ready rises (Interface, section Reset). The model was wrong. The Specification asks for steps in cycles of one parity without saying which, so the model keeps the parity of the RTL's phase registers. The model's ready register now starts low and stays low for the first two edges, so a beat offered in cycle 0 is refused for three cycles. Before the first close, the model's measured window now starts four cycles after the first beat is taken, not after the first offer, so the three cycles of the reset and the two of the configuration beat's groups stay out of every figure as before. The sizing runs' events per cycle are now counted over the beats and the refused cycles of that window.
+
+Commands and their times, with at most two threads::
+
+   verilator --binary --timing -j 2 ... -f build/rtl_worst/files.f      1 min 12 s, release 1.1 RTL and bench
+   build/rtl_worst/verilator/bench +test=workload_worst ...              6 s, 133 refused, 21 after close 1
+   scratch bench with the trace, build and run                          1 min 20 s and 7 s
+   release 1.0 RTL and bench of commit 8d2d14e, build and run           1 min 15 s and 6 s, 50 refused as recorded
+   make -f tests/queue_model.mk queue-model-bench, before the change    10 s, LONG CASES FAIL (1:20/21)
+   make -f tests/queue_model.mk queue-model-core                         1 s
+   make -f tests/queue_model.mk queue-model-bench                        2 s, LONG CASES PASS
+   make -f tests/queue_model.mk queue-model-bad-input                    5 s, every bad input failed
+   make -f tests/queue_model.mk queue-model QUEUE_MODEL_JOBS=2          20 min 55 s, CALIBRATION PASS
+
+The bench's long cases after the change, with every refused cycle of ``workload_worst`` in the RTL's cycle (the model's cycle 0 is the RTL's first edge that samples ``rst_n`` high, and all 136 refused cycles, the configuration beat's three included, fall on the same cycles)::
+
+   case                  beats misses refused     rtl longest   figure  refused by close, model/rtl where they differ
+   workload_long         32768  15333       0       0       0   4.0000  equal
+   workload_every_slot   32768      0       0       0       0   4.0000  equal
+   workload_worst        32768  17282     133     133       5   3.9838  equal
+                        model by close: 1:21 6:7 8:5 10:4 11:21 12:13 17:9 20:4 23:22 25:26 26:1
+   workload_even         32768  16305       0       0       0   4.0000  equal
+   LONG CASES PASS: every case refuses the RTL's cycles after every close
+
+The calibration and the seven bad inputs give the same lines as before the change, since the calibration case's first beat comes after ready has risen. The bench check fails on each calibrated latency moved by one cycle, with 4 to 6 closes of ``workload_worst`` differing (120 to 143 refused cycles), and it failed on the model before the change.
+
+The sizing traffic offers its first beat in the first cycle after reset too, so every sizing run now meets the other step parity, and single refused cycles move in a few sets. The run of ten organisations was repeated with two workers (31 min 29 s)::
+
+   python3 model/queue_model.py --core build/queue_model/queue_core.so sizing --out build/queue_model/sizing_organisations.json \
+     --sets-256 1000 --sets-full 200 --sets-repeat 200 --intervals-256 4096 1024 512 256 192 \
+     --intervals-full 4096 1024 768 512 --intervals-repeat 4096 --organisation banked:4 banked:6 banked:8 \
+     shared:16 shared:20 shared:24 shared:28 shared:32 shared:40 shared:48 --jobs 2
+
+Lines of the report of ``make queue-model``::
+
+   key sets                     beats interval  sets  needed N p50/90/99/max needed D p50/90/99/max
+   256 keys                     32768     4096  1000  14/23/33/46          6/9/13/18
+   256 keys                     32768     1024  1000  18/27/38/61          8/11/15/22
+   full keys                    32768     4096   200  20/27/40/49          8/11/15/15
+   full keys                    32768      512   200  61/69/75/77          21/25/29/31
+   256 keys                    131072     4096   104  18/28/48/49          8/12/18/18
+   256 keys                     32768     4096 shared:32     1000        11         116    17 (p99 1)     5 (p99 1)
+   256 keys, repeat 0.25        32768     1024 shared:32      200        38         426   31 (p99 24)     7 (p99 7)
+
+=================================================================  ==============  ==============
+Figure                                                             Before          After
+=================================================================  ==============  ==============
+``workload_worst``, refused in the window (RTL 133)                132             133
+``workload_worst``, refused after close 1 (RTL 21)                 20              21
+calibration, closes equal to release 1.0's RTL                     9 of 9          9 of 9
+bad inputs that fail the calibration                               7 of 7          7 of 7
+256-key sets that refuse with N = 32, I = 4,096                    10, 118 cycles  11, 116 cycles
+256-key sets that refuse with N = 32, I = 1,024                    31, 407 cycles  34, 413 cycles
+1,024-key sets that refuse with N = 32, I = 4,096                  3, 35 cycles    2, 34 cycles
+1,024-key sets that refuse with N = 32, I = 1,024                  11, 84 cycles   11, 89 cycles
+repeat sets that refuse with N = 32, I = 4,096 and 1,024           15 and 36       14 and 38
+256-key sets that refuse with banks of eight, I = 4,096            131             130
+smallest N without a refused cycle, I = 4,096, 32,768 beats        48              49
+the same over 131,072 beats                                        50              49
+the same down to I = 512 (256 keys) and 768 (1,024 keys)           60              61
+worst close and longest run with N = 32, 32,768 beats              31 and 7        31 and 7
+the same over 131,072 beats                                        28 and 6        29 and 6
+events per cycle of the worst refusing set, N = 32, I = 4,096      3.9959          3.9958
+=================================================================  ==============  ==============
+
+The plan stands. A queue of 32 entries is still the largest that fits the top's cell limit, the queues that cover every set (52 or 64 entries, the multiples of four above 49 and 61) do not fit, and the refused cycles per close and in a row stay within the bounds that Interface, section Flow control and back-pressure, gives. The chapter Command queues carries the new figures. The Specification, section Throughput, and the design review's table still give the earlier ones (990, 197, 969 and 189 sets, 60 commands for set 949, 28 refused cycles after one close over 131,072 beats, and 132 refused cycles with the comparison failing), as does the README's list of open items, and they need the same change.
+
+Not checked here: the other three long cases on the RTL, whose figures stay those of run record Engine throughput 2; the step parity after reset, which the Specification leaves open and the model takes from the RTL; and a set-by-set comparison of the sizing runs, since the earlier runs' outputs were not kept.

@@ -1,19 +1,18 @@
 name,figure,value
 swag,bench_events_per_cycle,4
 swag,bench_sweep_drain_cycles,538
-swag,bench_sweep_intake_events_per_cycle,3.89
-swag,cell_area_um2,11573.4
+swag,bench_sweep_intake_events_per_cycle,4
+swag,cell_area_um2,16624.5
 swag,core_area_um2,259459
 swag,die_area_um2,261798
 swag,excepted_endpoints,0
 swag,exceptions,2
-swag,hold_slack_ns,0.009238
+swag,hold_slack_ns,0.010325
 swag,period_ns,1.176
-swag,power_mw,781.093
-swag,setup_slack_ns,0.017975
-swag,synth_cells,41516
-swag,timed_endpoints,76554
-swag,wire_length_um,1.09764e+06
+swag,setup_slack_ns,0.047717
+swag,synth_cells,57272
+swag,timed_endpoints,108394
+swag,wire_length_um,1.50461e+06
 swag_eco,bench_events_per_cycle,4
 swag_eco,bench_sweep_drain_cycles,538
 swag_eco,bench_sweep_intake_events_per_cycle,3.89

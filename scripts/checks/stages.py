@@ -17,8 +17,11 @@ def newest(build, suffixes, first="1_synth", last="6_final"):
     """The file of the latest current stage between first and last with one of the suffixes.
 
     Stages are current while each database is not older than the one before it, so a rerun in
-    progress leaves the later stages of the last run out. A stage's other files (DEF, chains,
-    parasitics) count when they are not older than the previous stage's database.
+    progress leaves the later stages of the last run out. A database that is older counts as well
+    when it is not older than its own stage's stamp, since make touches a stamp only when the
+    content of the stage's inputs changes: a stage before it that ran again and wrote the same
+    database leaves it current. A stage's other files (DEF, chains, parasitics) count when they are
+    not older than the previous stage's database, or than their own stamp in that case.
     """
     build = Path(build)
     order = list(reversed(STAGES))
@@ -29,12 +32,16 @@ def newest(build, suffixes, first="1_synth", last="6_final"):
     for stage, database in databases:
         if not database.exists():
             continue
-        stamp = database.stat().st_mtime
-        if previous is not None and stamp < previous:
-            break
-        floor[stage] = previous if previous is not None else 0.0
+        written = database.stat().st_mtime
+        inputs = build / (stage + ".stamp")
+        if previous is not None and written < previous:
+            if not inputs.exists() or inputs.stat().st_mtime > written:
+                break
+            floor[stage] = inputs.stat().st_mtime
+        else:
+            floor[stage] = previous if previous is not None else 0.0
         current.append(stage)
-        previous = stamp
+        previous = written
     skipped = [str(build / (stage + ".odb")) for stage, _ in databases
                if stage not in current and (build / (stage + ".odb")).exists()]
     allowed = order[order.index(first):order.index(last) + 1]

@@ -144,9 +144,29 @@ Sign-off of the ECO revision
 
 The ECO revision is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline. Its top passes every sign-off group with the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Both pass under the release bars (run record Release runs 2), and every own check passes on the revision (run record Clean rebuild 4). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the top's command queues alone, so that the engine takes four events every cycle on the traffic that the Specification, section Throughput, states. For the integrator it changes one thing, the back-pressure on the ingest port:
+
+========================================  ==============================  ===============================
+Ingest refused                            Release 1.0                     Release 1.1
+========================================  ==============================  ===============================
+after one close, hashed keys, W = 8       up to 14 beats, some closes     none for 989 of 1,000 sets of
+                                                                          256 keys; at most 31 cycles a
+                                                                          close and 7 in a row in the rest
+in a row after a watermark that crosses   the W sweeps of its closes      the same, at most 3,826 cycles
+more than W panes                                                         measured at W = 8 with 1,024
+                                                                          live keys against 4,137
+========================================  ==============================  ===============================
+
+The parser in front of the engine must still absorb these refusals (Interface, section Flow control and back-pressure). Nothing else changes at the boundary. The outline, the pins and their order are release 1.0's, which the sign-off command's frozen check holds against release 1.0's routed top. The constraints, the port budgets and the clock budget are unchanged, and the flat clock insertion is 495.2 ps at SS with 80.3 ps of skew, within the 595 ps and 100 ps of the budget (run record Top placement 4). The slices of both revisions are release 1.0's, byte for byte, so their views do not change, and the revisions differ as they do in release 1.0.
+
+Release 1.1 is not signed off yet. The base top has passed every sign-off group on its layout, in a whole run and a later run of the groups that the first could not judge (run record Top sign-off 3), the port traces of its routed netlists match the frozen slice RTL and the 1.1 RTL (run record Trace comparison 3), and the eight own checks pass on it. The ECO top has no sign-off result in this release yet. ``make handoff`` writes the release 1.1 views of both revisions from this layout (run record Hand-off 2), but they are not signed off, and until they are the views of release 1.0 are the ones to integrate.
+
 Open items
 ----------
 
 Release 1.0 is signed off. At commit ``687cf3f`` the base slice, the base top, the ECO slice and the ECO top each give ``SIGNOFF PASS`` under the release bars (run record Release runs 2), on the layouts of one ``make signoff`` from a clean clone (run record Clean rebuild 4), and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them.
 
-One figure of the project's own list is missed, and no sign-off check judges it: over a workload four times the sustained one the engine takes 3.9937 events per cycle, because keys that hash unevenly give a slice more events than it takes during a sweep, and the top's lane-banked command queues refuse bursts of one lane (run record Engine throughput 1). Ingest then refuses up to 14 beats within about 100 cycles after some closes (50 in 32,818 offered cycles), which the parser in front of the engine must absorb. Release 1.1 changes the top's command queues to take this load for most key sets and is not yet laid out; it changes nothing at the pins or in the clock budget, only the back-pressure bound (Interface, section Flow control and back-pressure).
+One figure of the project's own list is missed, and no sign-off check judges it: over a workload four times the sustained one the engine takes 3.9937 events per cycle, because keys that hash unevenly give a slice more events than it takes during a sweep, and the top's lane-banked command queues refuse bursts of one lane (run record Engine throughput 1). Ingest then refuses up to 14 beats within about 100 cycles after some closes (50 in 32,818 offered cycles), which the parser in front of the engine must absorb. Release 1.1 changes the top's command queues to take this load for most key sets (section Release 1.1).

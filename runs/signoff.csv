@@ -9,6 +9,7 @@ swag,excepted_endpoints,0
 swag,exceptions,2
 swag,hold_slack_ns,0.010325
 swag,period_ns,1.176
+swag,power_mw,788.4
 swag,setup_slack_ns,0.047717
 swag,synth_cells,57272
 swag,timed_endpoints,108394

@@ -40,11 +40,42 @@ Against release 1.0's top (run record Top sign-off 2) the top's own cells grew f
 command's count, against the limit of 61,500. The wire length rose from 1.10 to 1.50 m.
 
 The record check wrote the run's 14 figures into runs/signoff.csv. The power figure is not among
-them, since the power check did not run, so the base top's row for it was dropped. The main lines
-of the run are in the file of the same name ending in .txt.
+them, since the power check did not run, so the base top's row for it was dropped.
+
+The remaining groups
+--------------------
+
+The slice was then signed off in the same build (``make signoff-slice``: SIGNOFF PASS, 30 groups,
+its figures within 2% of runs/signoff.csv, equal to release 1.0's), which wrote the report that
+the top's power, drop and level checks read. The groups that the first run could not judge, with
+the mended bench's own groups, ran again on the same layout at commit d8c9e00, with 8 threads and
+``--record``, from 04:55 to 05:35::
+
+   PASS  gatesim      24 of 24 items passed, 679 s
+   PASS  power        3 of 3 items passed, 912 s
+   PASS  mutants      2 of 2 items passed, 1025 s
+   PASS  ir           2 of 2 items passed, 2241 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL swag (not signed off): 7 passed
+
+=====================  ===================================================================
+Check                  Result
+=====================  ===================================================================
+static drop, VDD       2.26% (at most 2.5), 15.8 mV at slice 5
+static drop, VSS       1.88%, 13.2 mV at slice 7, from the bump tables that make writes
+power                  788.4 mW at TT, 751.7 mW of it in the SRAM macros
+mutants                96.7% caught, 95% of the control mutants
+=====================  ===================================================================
+
+The drop is read at the 1,431 VDD and 1,200 VSS feed points of the regenerated bump tables,
+against 2.35% and 1.87% for release 1.0 with the hand-kept tables. The partial run recorded the
+power figure into runs/signoff.csv beside the 14 of the first run. Every sign-off group of the
+base top has therefore passed on this layout, but in two runs at two commits, whose difference is
+the bench and the scripts' shared procedures, so the release 1.1 base top is not signed off until
+one run passes whole. The main lines of both runs are in the file of the same name ending in .txt.
 
 Not checked
 -----------
 
-Power, static drop and the level checks of the release 1.1 top, and the bump tables that make now
-writes, are not judged by this run.
+No single run has passed the base top whole, and its frozen, timing and layout groups ran with
+the bench as it was at commit ce45444.

@@ -2,7 +2,7 @@
 
 Amber-SWAG is the keyed sliding-window aggregation engine of a stream-offload ASIC. It takes events, watermarks and configuration packets on a 512-bit AXI4-Stream ingest, keeps a sum, a count and a maximum per key over a window of one to eight panes, and emits one result record per live key on a 256-bit AXI4-Stream each time a pane closes, with tag misses and late or early events on a 128-bit spill stream. It is built in ASAP7 for 850 MHz as a top, `swag`, over eight hardened slices, `swag_slice`, each holding 128 keys in 12 SRAM macros (96 in all).
 
-![Routed top of release 1.0 (commit 687cf3f): eight slices in two rows, bus strips north and south](doc/images/swag_routed.png)
+![Routed top of release 1.1, the layout of run record Top placement 4: eight slices in two rows, bus strips north and south](doc/images/swag_routed.png)
 
 ## Release 1.0
 
@@ -34,13 +34,26 @@ The figures come from the layouts that Clean rebuild 4 made from a clean clone o
 
 ## Release 1.1, in progress on main
 
-Release 1.1 makes the engine sustain four events per cycle over long runs by changing the top alone; the slices of both revisions stay those of release 1.0. The commits after release 1.0 on main hold its plan, RTL and top layout, which no whole sign-off run has judged yet, so `make signoff` at the head of main builds and signs off the release 1.1 top. The release 1.1 figures below come from the RTL and the layout scripts of commit `2c6e76b`, which the later commits change only in documents and in the case generator's code (its case files unchanged).
+Release 1.1 makes the engine sustain four events per cycle over long runs by changing the top alone; the slices of both revisions stay those of release 1.0, byte for byte. Main holds its plan, RTL, bench and top layout. **Release 1.1 is not signed off yet**: the base top has passed every sign-off group in two runs on one layout, but no single run of each configuration has passed, and the ECO top has had no sign-off run (see below). `make signoff` at the head of main builds and signs off the release 1.1 tops.
 
-- The command queues were sized from the traffic with a queue model calibrated on the RTL's refused cycles of release 1.0 (`make queue-model`, chapter Command queues in `doc/`, run record Queue model 1), and the plan was reviewed by a reviewer who read only the requirements, the specification and the plan (Design review, section Review of the command queue plan).
-- Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,280 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
-- The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 60 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2).
-- The spill merge's equal share between backlogged slices is specified and tested, and the engine bench now catches the mutant that broke it (run record Engine throughput 2).
-- The top is laid out again on release 1.0's floorplan (same outline, pins, pin order and slice places): setup +41.9 ps at SS and hold +15.1 ps at FF after routing, +41.9 ps and +6.1 ps flat across both levels, flat insertion 495.2 ps with 80.3 ps of skew, no overflow and no router violation (run record Top placement 4). Both top configurations now hold a frozen check against release 1.0's routed top, which `make release-1.0-top` rebuilds from its commit byte for byte, and the check passes on this layout; a partial sign-off run passed its size, structure, equivalence and placement groups before the session ended, and its timing groups have no result. Make writes the bump tables of both from the floorplan.
+- The command queues were sized from the traffic with a queue model calibrated on the RTL's refused cycles of release 1.0 (`make queue-model`, chapter Command queues in `doc/`, run record Queue model 1), and the plan was reviewed by a reviewer who read only the requirements, the specification and the plan (Design review, section Review of the command queue plan). The model refuses the release 1.1 RTL's cycles on the bench's long cases, cycle for cycle (`make queue-model-bench`).
+- Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,272 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
+- The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 61 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2).
+- The spill merge's equal share between backlogged slices is specified and tested, and the engine bench catches the mutant that broke it (run record Engine throughput 2). Directed cases cover the review's far-watermark, late and early, and refused-run findings, and assertions hold each slice's credits plus its queue's entries at the depth (run record Command queue review tests).
+- The top is laid out again on release 1.0's floorplan, with the same outline, pins, pin order and slice places, which the frozen check of both top configurations holds against release 1.0's routed top, rebuilt by `make release-1.0-top` from its commit byte for byte.
+
+| Target | Limit | Base revision, release 1.1 | Run | Commit |
+|---|---|---|---|---|
+| Setup at SS with OCV | 1,176 ps, slack >= 0 | top +47.7 ps; flat across both levels +41.9 ps | Top sign-off 3; Top placement 4 | ce45444; 12bf6e2 |
+| Hold at FF | slack >= 0 | top +10.3 ps; flat +6.1 ps | Top sign-off 3; Top placement 4 | ce45444; 12bf6e2 |
+| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 495.2 ps at SS with 80.3 ps of skew, 346.1 ps at FF with 64.7 ps, flat | Top placement 4 | 12bf6e2 |
+| Top outline, pins and pin order | frozen against release 1.0 | 723.60 x 361.80 um, 0 changes of pins, pin order or outline | Top sign-off 3 | ce45444 |
+| Static IR drop | 2.5% top | 2.26% VDD and 1.88% VSS at the bump feed points that make writes | Top sign-off 3, second run | d8c9e00 |
+| Planned size, synthesized | top 41,000 cells (up to 1.5 times) | 57,272 | Top sign-off 3 | ce45444 |
+| Engine throughput, hashed keys | 4 events per cycle | 4.0000 on the sustained workload and three long runs; **3.9838** on the 256-key set of seed 949 (miss) | Engine throughput 2 | 2c6e76b |
+| Slice ports cycle-exact with the frozen RTL | every port, sustained workload | match over 8,772 cycles and 18,626 transfers, routed netlists of both revisions and current RTL | Trace comparison 3 | ce45444 |
+
+The release 1.1 layout is the one that `make` builds at the head of main: the scripts changed after commit `12bf6e2` only by moving shared code into procedures and templates, and a rebuild from synthesis with them gave the same DEF (md5 `6396595e`) and chain files byte for byte (commit `5a26cd1`). The slices' figures stay those of release 1.0 above.
 
 ## What is closed and what is open
 
@@ -51,20 +64,20 @@ Closed:
 - Seven faults of the pane-combine loop each fail the slice bench, in every whole sign-off run of the base slice (run records Slice faults 1 and Clean rebuild 2).
 - Release 1.0: a clean `make signoff` rebuilds both revisions at both levels with no hand step, every own check passes on both revisions, and all four configurations give `SIGNOFF PASS` under the release bars at one commit; the base netlists are frozen at `a229a55` (run records Clean rebuild 2, Clean rebuild 4 and Release runs 2).
 - Release 1.0: the port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 1).
+- Release 1.1: the routed netlists of the 1.1 top, with the slices of either revision, give the frozen slice RTL's port trace over the sustained workload, and so does the 1.1 RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 3). The command queue model refuses the 1.1 RTL's cycles on the bench's long cases cycle for cycle (`make queue-model-bench`, run record Queue model 1).
 - The ECO revision: planned and reviewed (design review, third table), written as patches in `eco/`, with slice and engine cases that each revision fails on the other's RTL (run records ECO RTL 1 and ECO engine 1), made by a scripted stage on the routed base slice with its clock tree, pins and outline frozen (`make eco-layout`), with 299 cells added or moved against the goal of 300, signed off at the slice under the release bars too, with every own check passing (run records ECO layout 2 and Clean rebuild 4).
 - Hand-off views of both revisions at both levels, with Liberty and SPEF per corner and constraints per mode written by the timer (`make handoff`, `doc/integration.rst`).
 
 Open (with their figures in `signoff/pending` where they are the sign-off's):
 
-- Release 1.1 is not signed off. Its top routes (run record Top placement 4), but no sign-off run has judged it, nor the ECO top around it, nor its frozen checks against release 1.0's routed top (`make release-1.0-top`), and its bump tables, now written by make, changed from the hand-kept ones, so its IR drop is not known. The release 1.1 hand-off, and one clean `make signoff` of both revisions under the release bars, are still to be done.
-- The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 60 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues).
-- The command queue model's comparison with the release 1.1 RTL on the bench's long cases (`make queue-model-bench`) fails: 132 refused cycles against the RTL's 133, with close 1 of the busiest key set one cycle off; the cause is not found (run record Queue model 1).
-- The port trace comparison now runs the slice RTL frozen at `ef5b8f5` inside the current top, so that every slice is compared with the frozen RTL fed the inputs that it gets in the 1.1 engine; the current RTL matches it over the sustained workload (8,772 cycles, 18,626 transfers, run record Trace comparison 2). The comparison of the routed netlists waits for the release 1.1 layout, so `make trace-compare` fails at the head of main until then.
+- Release 1.1 is not signed off. The base top's first whole sign-off run (Top sign-off 3) passed 26 groups, among them the frozen check against release 1.0's routed top, timing, DRC and LVS. It failed gate-level simulation on a bench fault, since mended (run record Bench random starts 1), and its power, static drop and level checks could not run, because the working build held no slice sign-off report then. A second run of those groups and of the mended bench's passed them all on the same layout, with a static drop of 2.26% on VDD and 1.88% on VSS from the bump tables that make writes, so every group has passed, but in two runs. The ECO top has no sign-off result in release 1.1 yet, and one clean `make signoff` of both revisions under the release bars, with the release 1.1 hand-off from its layouts, is still to be done.
+- The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis).
+- The RTL's assertions do not run in the four-state simulator: `check_arm` starts from an unknown reset there and never arms, so the four-state runs of the benches rest on their record comparisons alone (run record Command queue review tests). `check_arm` is shared with the frozen slice RTL and was left as it is.
 - Surviving mutants: on the release 1.1 RTL the engine's mutant check catches 29 of 30 and 18 of 20 control mutants; the spill merge's share mutant (survivor 93 of release 1.0) is caught by the new spill share test, and the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports, and the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free (run records Engine mutants 1 and Engine mutants 2). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the engine's directed cases, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
 
 `make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off, and `make signoff-top` does the same for the top, whose flow ends with the timing ECO and the final stage. `make eco` builds and tests the ECO revision's RTL from the patches in `eco/`, `make eco-layout` makes the ECO on the routed base slice, and `make signoff-eco-slice` and `make signoff-eco-top` sign off the ECO revision (`flow/slice/eco.tcl`, with `flow/slice/eco_polarity.tcl` for the polarity of the new logic). `make signoff` runs all of these and the project's own checks on both revisions. `make handoff` gathers the views of both revisions at both levels in `build/handoff/base` and `build/handoff/eco`. `make trace-compare` and `make eco-trace` compare the port traces of the routed netlists and the current RTL with the frozen RTL, and `make eco-trace-saturate` checks a saturating workload on the ECO revision's netlists against its model. Proofs of surviving mutants, the long workloads (`make engine-throughput-long`), the directed engine cases (`make engine-directed`) and the command queue model (`make queue-model`) run outside CI (`tests/slice_proofs.mk`, `tests/engine_proofs.mk`, `tests/queue_model.mk`). `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
 

@@ -16,19 +16,19 @@ swag,timed_endpoints,108394
 swag,wire_length_um,1.50461e+06
 swag_eco,bench_events_per_cycle,4
 swag_eco,bench_sweep_drain_cycles,538
-swag_eco,bench_sweep_intake_events_per_cycle,3.89
-swag_eco,cell_area_um2,11573.4
+swag_eco,bench_sweep_intake_events_per_cycle,4
+swag_eco,cell_area_um2,16624.5
 swag_eco,core_area_um2,259459
 swag_eco,die_area_um2,261798
 swag_eco,excepted_endpoints,0
 swag_eco,exceptions,2
-swag_eco,hold_slack_ns,0.009238
+swag_eco,hold_slack_ns,0.010325
 swag_eco,period_ns,1.176
-swag_eco,power_mw,781.683
-swag_eco,setup_slack_ns,0.017975
-swag_eco,synth_cells,41516
-swag_eco,timed_endpoints,76554
-swag_eco,wire_length_um,1.09764e+06
+swag_eco,power_mw,789.021
+swag_eco,setup_slack_ns,0.047717
+swag_eco,synth_cells,57272
+swag_eco,timed_endpoints,108394
+swag_eco,wire_length_um,1.50461e+06
 swag_slice,bench_events_per_cycle,1
 swag_slice,bench_sweep_cycles,284
 swag_slice,bench_sweep_events_per_cycle,0.51

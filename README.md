@@ -34,7 +34,7 @@ The figures come from the layouts that Clean rebuild 4 made from a clean clone o
 
 ## Release 1.1, in progress on main
 
-Release 1.1 makes the engine sustain four events per cycle over long runs by changing the top alone; the slices of both revisions stay those of release 1.0, byte for byte. Main holds its plan, RTL, bench and top layout. **Release 1.1 is not signed off yet**: the base top has passed every sign-off group in two runs on one layout, but no single run of each configuration has passed, and the ECO top has had no sign-off run (see below). `make signoff` at the head of main builds and signs off the release 1.1 tops.
+Release 1.1 makes the engine sustain four events per cycle over long runs by changing the top alone; the slices of both revisions stay those of release 1.0, byte for byte. Main holds its plan, RTL, bench and top layout. **Release 1.1 is not signed off yet**: the ECO top gives SIGNOFF PASS in one whole run and the base top has passed every sign-off group in two runs on the same layout, but no clean `make signoff` under the release bars has been run (see below). `make signoff` at the head of main builds and signs off the release 1.1 tops.
 
 - The command queues were sized from the traffic with a queue model calibrated on the RTL's refused cycles of release 1.0 (`make queue-model`, chapter Command queues in `doc/`, run record Queue model 1), and the plan was reviewed by a reviewer who read only the requirements, the specification and the plan (Design review, section Review of the command queue plan). The model refuses the release 1.1 RTL's cycles on the bench's long cases, cycle for cycle (`make queue-model-bench`).
 - Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,272 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
@@ -70,7 +70,7 @@ Closed:
 
 Open (with their figures in `signoff/pending` where they are the sign-off's):
 
-- Release 1.1 is not signed off. The base top's first whole sign-off run (Top sign-off 3) passed 26 groups, among them the frozen check against release 1.0's routed top, timing, DRC and LVS. It failed gate-level simulation on a bench fault, since mended (run record Bench random starts 1), and its power, static drop and level checks could not run, because the working build held no slice sign-off report then. A second run of those groups and of the mended bench's passed them all on the same layout, with a static drop of 2.26% on VDD and 1.88% on VSS from the bump tables that make writes, so every group has passed, but in two runs. The ECO top has no sign-off result in release 1.1 yet, and one clean `make signoff` of both revisions under the release bars, with the release 1.1 hand-off from its layouts, is still to be done.
+- Release 1.1 is not signed off. The base top's first whole sign-off run (Top sign-off 3) passed 26 groups, among them the frozen check against release 1.0's routed top, timing, DRC and LVS. It failed gate-level simulation on a bench fault, since mended (run record Bench random starts 1), and its power, static drop and level checks could not run, because the working build held no slice sign-off report then. A second run of those groups and of the mended bench's passed them all on the same layout, with a static drop of 2.26% on VDD and 1.88% on VSS from the bump tables that make writes, so every group has passed, but in two runs. The ECO top gives SIGNOFF PASS in one whole run, outside the release bars (run record ECO top sign-off 2, commit 1074a2c), and one clean `make signoff` of both revisions under the release bars, with the release 1.1 hand-off from its layouts, is still to be done.
 - The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis).
 - The RTL's assertions do not run in the four-state simulator: `check_arm` starts from an unknown reset there and never arms, so the four-state runs of the benches rest on their record comparisons alone (run record Command queue review tests). `check_arm` is shared with the frozen slice RTL and was left as it is.
 - Surviving mutants: on the release 1.1 RTL the engine's mutant check catches 29 of 30 and 18 of 20 control mutants; the spill merge's share mutant (survivor 93 of release 1.0) is caught by the new spill share test, and the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports, and the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free (run records Engine mutants 1 and Engine mutants 2). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).

@@ -46,7 +46,7 @@ The events of a set are drawn with NumPy's generator seeded with the set's seed,
 Queue model
 -----------
 
-The model (``model/queue_model.py``, with its cycle loop in ``model/queue_core.cpp``) follows the Specification and the Interface cycle by cycle. It holds the ingest pin register, the two-beat skid buffer and the registered ``s_axis_ingest_tready``, the split of beats into groups, the two pane control stages with their credit counts, each slice's command queue in either organisation, the command port with 16 credits, and the slice's input buffer and issue stage. The issue stage keeps per slot the valid bit, tag, closes applied, idle count and open-pane hit, and issues events, cursor steps, a lagging slot's own steps, end markers, closes and clears by the rules of Specification, section Issue rules. The record buffer of 64 holds room as in the slice, and the result chains drain one item per chain per cycle in equal turns, held at each end marker until all eight have passed.
+The model (``model/queue_model.py``, with its cycle loop in ``model/queue_core.cpp``) follows the Specification and the Interface cycle by cycle. It holds the ingest pin register, the two-beat skid buffer and the registered ``s_axis_ingest_tready``, the split of beats into groups, the two pane control stages with their credit counts, each slice's command queue in either organisation or with a pool (see Pooled queues), the command port with 16 credits, and the slice's input buffer and issue stage. The issue stage keeps per slot the valid bit, tag, closes applied, idle count and open-pane hit, and issues events, cursor steps, a lagging slot's own steps, end markers, closes and clears by the rules of Specification, section Issue rules. The record buffer of 64 holds room as in the slice, and the result chains drain one item per chain per cycle in equal turns, held at each end marker until all eight have passed.
 
 A run starts in the first cycle in which ``rst_n`` is high, with every queue empty. The ready register is still in reset at the first two edges that sample ``rst_n`` high (Specification, section Reset), so a beat offered in that cycle is refused for three cycles and taken in the fourth. Steps take the odd cycles of the run. The Specification asks only for cycles of one parity, and the odd cycles are the ones that the phase register of every slice gives after the slice reset in the RTL. The parity that the traffic meets moves single refused cycles at the end of a sweep, so the model gives the RTL's refused cycles only when both timings agree with the RTL's.
 
@@ -221,7 +221,107 @@ The bus strips are 29.97 um high, of which 28.89 um are placement rows, and the 
 
 The routed top holds 11,508 um2 of cells (run record Top sign-off 1) in about 77,300 um2 of placeable area, 14.9%, and would hold about 15,500 um2, 20%. The placement density is 0.55. The placement records give the strips' track use, at most 35% where they pass the slices, but not the cell area that each strip holds, so the room left beside each slice is not measured. Placement puts the queues where their wires pull them (run record Top placement: queue fences, the central channel and port registers), and a shared queue has the same four 63-bit write ports and one read port as a lane-banked one, so the wiring across the strips is unchanged.
 
+Pooled queues
+-------------
+
+Only one or two slices back up at a time, so a pool of entries that several slices share needs fewer entries in all than a private queue of 61 per slice. In a pooled organisation each slice keeps a private queue of P entries in the strip beside its pins, and a group of G slices shares S further entries. A group is either the four slices of one bus strip (G = 4, slices 0 to 3 in the north strip and 4 to 7 in the south) or all eight slices (G = 8). The command port, its credits and the calibrated latencies stay those of the shared queue. The model has two pooled organisations.
+
+In the ideal pool (``ideal:P:S:G``) a slice takes a write while its commands stay below P plus the pooled entries that the other slices of its group leave free, and its pooled commands reach the port as if they were private. No circuit does this, so the ideal pool bounds what any pool of S entries can do.
+
+The overflow queue (``fifo:P:S:G:M``) is the pool as it would be built. Each group has one queue of S entries with the four interleaved banks and four write ports of the command queue, and each entry also holds its slice number. A command goes to its slice's private queue when that queue has room and none of the slice's commands waits in the overflow queue, and to the overflow queue otherwise. In each cycle the head of the overflow queue moves into its slice's private queue when that queue has room after the cycle's pop. M is the number of moves per cycle, 1 when the field is left out, and with M = 2 the entry behind the head may follow it in the same cycle. A moved command can be sent by the port in the next cycle. Each slice's commands therefore leave in the order in which they were written. Commands of different slices may pass each other, which no slice can see, because a broadcast close or clear is written as one command per slice. A move never meets a write of stage 2 to the same private queue, since stage 2 writes a private queue only while none of its slice's commands waits in the overflow queue.
+
+Room check
+~~~~~~~~~~
+
+Stage 1 keeps, as registered counts with their flags, the credits of each private queue, the number of each slice's commands in its overflow queue, and the credits of each overflow queue. For each slice it sends to the private queue the writes that the private credits cover after the writes of stage 2, provided that none of the slice's commands is in the overflow queue and none of its writes in stage 2 goes there. It marks the other writes for the overflow queue, and the marks go with the group into stage 2. The group is taken when each overflow queue's credits cover its marked writes on top of those of stage 2, and at most four writes go to one overflow queue, since it has four write ports. A move spends a private credit, returns an overflow credit and lowers its slice's count.
+
+The model counts a pop and a move in the check of the cycle in which they happen. The shared queue does this for a pop by returning its credit one cycle ahead (Specification, section Ingest and crossbar), so the overflow queue must announce each move one cycle ahead in the same way. If stage 1 learns of a move one cycle late instead (``--set pool_late=1``), the worst set needs one pooled entry more.
+
+With G = 1 and S = 0 both pools are the shared queue of P entries, and an ideal pool of one slice is the shared queue of P + S entries. ``make queue-model-pool`` first runs both comparisons on release 1.0's long workload and the bench's four long cases, for P + S of 16, 24 and 32, and fails unless every run gives the shared queue's refused cycles, offsets and fills. ``make queue-model-pool-bad-input`` fails unless the comparison fails with a pool of the wrong size, with an overflow queue of one move in place of each ideal pool, and with the port's credit latency one cycle off.
+
+Sizing with pools
+~~~~~~~~~~~~~~~~~
+
+``make queue-model-pool`` runs the traffic of the sizing runs above with pooled organisations, and for each run it finds the smallest S that refuses no cycle after the configuration beat. The search starts from the largest pooled demand that stage 1 saw with an unlimited pool, since a pool of that size repeats the unlimited run, and walks down to the first S that refuses, so every larger pool refuses no cycle in that run. Where the walk would take more than eight steps the range is halved instead, which no run in the range below needed.
+
+The largest S that any run needs, over 32,768 and 131,072 beats, 256-key sets down to I = 512 and 1,024-key sets down to I = 768:
+
+==  ==  =====  ==========  ==============  ==================  ==============
+P   G   Moves  Ideal pool  Overflow queue  Built (four banks)  Entries in all
+==  ==  =====  ==========  ==============  ==================  ==============
+16  4   1                  none
+16  4   2      45          45              48                  224
+20  4   2      41          41              44                  248
+24  4   2      37          37              40                  272
+12  4   2      not run     49              52                  200
+8   4   2      not run     82              84                  232
+16  8   2      45          45              48                  176
+==  ==  =====  ==========  ==============  ==================  ==============
+
+With four slices per pool and P of 12 or more, P + S = 61 covers every run, because the largest need comes from set 949 alone, whose busiest slice needs 61 entries at I = 1,024 and 512 as it does in the shared queue. For P of 16 or more the overflow queue with two moves per cycle needs more than the ideal pool in 306 of the 4,000 runs of 32,768 beats, by up to 11 entries (1,024-key set 155 at I = 768 needs 37 against 27), but never more than set 949 needs. At P = 8 the moves limit it, and the repeat sets at I = 1,024 need 82 pooled entries. The overflow queue must hold a multiple of four entries, like the command queue.
+
+One move per cycle is not enough. When two slices of a group have commands in the overflow queue, every later command of both must pass through it at one move per cycle, and a head whose private queue is full stops the others behind it. The overflow queue then fills faster than it drains, and it empties only while the ingest is refused. With an unlimited pool it grew to 9,264 entries in one run (repeat set 115 at I = 4,096). Once every slice of a strip has commands in it, a close that shares its beat with an event for that strip needs more than four overflow writes, so the four write ports also refuse beats. With 16 + 64 entries and one move the pool refuses in up to five sets at each interval (table below). Two moves per cycle match the average traffic of a strip's four slices, and no run in the range above locked up with them.
+
+Sets that refuse a cycle, with the refused cycles summed over them, for runs of 32,768 beats. Every pool here has 256 entries in all, and the overflow queues have two moves per cycle except where stated:
+
+======================  ==========  ===========  ===========  ==============  ===========  ==========  ==========  =============
+Key sets                Interval I  Shared 32    Ideal 16+64  One move 16+64  16+64        20+48       24+32       16+128, G = 8
+======================  ==========  ===========  ===========  ==============  ===========  ==========  ==========  =============
+256 keys                4,096       11, 116      0, 0         1, 4,658        0, 0         0, 0        0, 0        0, 0
+256 keys                1,024       34, 413      0, 0         2, 8,872        0, 0         0, 0        1, 5        0, 0
+256 keys                512         50, 834      0, 0         5, 13,370       0, 0         0, 0        1, 5        0, 0
+256 keys                256         74, 4,651    5, 2,363     16, 24,497      5, 2,363     5, 2,497    6, 2,694    3, 2,025
+256 keys, repeat 0.25   4,096       14, 87       0, 0         1, 9,197        0, 0         0, 0        0, 0        0, 0
+256 keys, repeat 0.25   1,024       38, 426      0, 0         3, 17,368       0, 0         0, 0        2, 6        0, 0
+1,024 keys, every slot  4,096       2, 34        0, 0         0, 0            0, 0         0, 0        0, 0        0, 0
+1,024 keys, every slot  1,024       11, 89       0, 0         2, 430          0, 0         0, 0        0, 0        0, 0
+1,024 keys, every slot  768         11, 71       0, 0         4, 186          0, 0         0, 0        0, 0        0, 0
+1,024 keys, every slot  512         200, 12,711  198, 2,477   200, 143,266    200, 10,490  200, 8,827  200, 8,169  200, 21,375
+======================  ==========  ===========  ===========  ==============  ===========  ==========  ==========  =============
+
+Smaller pools, all overflow queues with two moves per cycle, in the same runs. The pool of 16 + 44 refuses one cycle of set 949 at I = 1,024 and at 512, and the other three refuse none in the range above:
+
+======================  ==========  ===========  ===========  ===========  ===========  ============
+Key sets                Interval I  Shared 32    16+44        16+48        12+52        16+48, G = 8
+======================  ==========  ===========  ===========  ===========  ===========  ============
+256 keys                4,096       11, 116      0, 0         0, 0         0, 0         0, 0
+256 keys                1,024       34, 413      1, 1         0, 0         0, 0         0, 0
+256 keys                512         50, 834      1, 1         0, 0         0, 0         0, 0
+256 keys                256         74, 4,651    6, 2,610     6, 2,550     6, 2,550     6, 2,584
+256 keys, repeat 0.25   4,096       14, 87       0, 0         0, 0         0, 0         0, 0
+256 keys, repeat 0.25   1,024       38, 426      0, 0         0, 0         0, 0         0, 0
+1,024 keys, every slot  4,096       2, 34        0, 0         0, 0         0, 0         0, 0
+1,024 keys, every slot  1,024       11, 89       0, 0         0, 0         0, 0         0, 0
+1,024 keys, every slot  768         11, 71       0, 0         0, 0         0, 0         0, 0
+1,024 keys, every slot  512         200, 12,711  200, 11,104  200, 10,852  200, 13,113  200, 17,271
+======================  ==========  ===========  ===========  ===========  ===========  ============
+
+Outside that range no pool covers every set. At I = 256 for 256 keys every pool refuses in 3 to 16 sets, against 74 with the shared queue of 32, because the busiest slice cannot work off one sweep's backlog before the next. At I = 512 for 1,024 keys the emit port bounds the sweeps, and the overflow queues refuse in all 200 sets.
+
+Cost of the overflow queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate takes the unit costs of the shared queue (see Cost). An overflow entry holds 63 bits and its slice number. Each private queue takes a move through a two-way select on the write data of one lane per move, which suffices because a move never meets a write of stage 2 to the same queue. The second move needs a second read port on the overflow queue, which with a row pointer per bank costs one more four-way bank select. The counts of pooled commands and the credits and steering in stage 1 are taken at about 100 cells per slice, since they have not been designed. Against the release 1.1 queues:
+
+=====================================  ============  ==============  ==============
+Cells, all eight slices                Shared 32     16+48, G = 4    12+52, G = 4
+=====================================  ============  ==============  ==============
+slice queue entries                    28,224        14,112          10,584
+slice queue write steering             4,000         4,000           4,000
+overflow entries                       0             10,920          11,830
+overflow write steering                0             1,000           1,000
+move selects                           0             1,008           1,008
+second read port                       0             390             390
+pooled counts                          0             192             192
+stage 1 control                        0             800             800
+total                                  32,224        32,422          29,804
+top, synthesized or estimated          57,280        about 57,500    about 54,900
+margin under 61,500                    4,220         about 4,000     about 6,600
+=====================================  ============  ==============  ==============
+
+The estimated tops add the difference of the estimates to the 57,280 synthesized cells of release 1.1. A pool of 256 entries in all costs 3,400 to 3,900 cells more than the release 1.1 queues, because two more queues with their own write steering, the moves and the counts come on top of the same entries, so none of those leaves a margin like release 1.1's. The overflow queue of 16 + 48 per strip covers every run with about 4,000 cells to spare, and 12 + 52 with about 6,600. One pool of 48 for all eight slices would cost about 51,400 cells, but its head would have to reach both strips across the central channel, the most congested part of the die.
+
 Not covered
 -----------
 
-The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model refuses the RTL's cycles after every close (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or a reset after the start of a run. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. A pool of entries shared between slices, which would need far fewer entries in all because only one or two slices back up at a time, was not modelled, since its read ports would cross the die. The timing of the new room check and write steering has not been checked.
+The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model refuses the RTL's cycles after every close (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or a reset after the start of a run. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. The pooled organisations were modelled (see Pooled queues) but not written in RTL or synthesized, so their cell counts are estimates from unit costs. The timing of the new room check and write steering has not been checked. For a pool this includes the sum of the overflow writes of a group's slices on the ready path, the move announced one cycle ahead, and the head of the overflow queue and the room flags of the private queues, which must cross the length of a bus strip within one cycle. The wiring of the overflow queues' outputs along the strips has not been estimated. Far watermarks, whose close and clear take an overflow entry for every slice with commands in the overflow queue, are not modelled for the pools either.

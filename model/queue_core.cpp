@@ -85,7 +85,16 @@ struct Group {
   bool broadcast;
   bool clear;
   bool last;
+  // slices whose write from this lane goes to the overflow queue
+  uint32_t to_pool[LANES];
 };
+
+struct Pooled {
+  int slice;
+  std::pair<int, Command> entry;
+};
+
+enum PoolKind : int64_t { POOL_NONE = 0, POOL_IDEAL = 1, POOL_FIFO = 2 };
 
 int lowest(const uint64_t mask[2]) {
   if (mask[0]) return __builtin_ctzll(mask[0]);
@@ -121,6 +130,12 @@ enum Setting {
   SET_BUSY,               // cycles before a second step to one slot
   SET_SPILL_WINDOW,       // cycles for which an issued event holds spill room
   SET_WINDOW_START,       // cycles after the first beat is taken that lie outside the measured window
+  SET_POOL,               // 0: no pool, 1: ideal pool, 2: in-order overflow queue per group
+  SET_POOL_SIZE,          // pooled entries per group
+  SET_POOL_GROUP,         // slices that share one pool
+  SET_POOL_MOVES,         // overflow entries moved into private queues per cycle and pool
+  SET_POOL_PORTS,         // writes per cycle into one overflow queue, 0 for no limit
+  SET_POOL_LATE,          // 1: stage 1 learns of a move a cycle after it
   SET_COUNT
 };
 
@@ -133,6 +148,9 @@ enum Statistic {
   STAT_LONGEST_SWEEP,
   STAT_MISSES,
   STAT_LONGEST_REFUSAL,
+  STAT_POOL_PEAK,
+  STAT_POOL_DEMAND,
+  STAT_PORT_HOLDS,
   STAT_COUNT
 };
 
@@ -155,6 +173,13 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
   const int64_t busy = settings[SET_BUSY];
   const int64_t spill_window = std::min<int64_t>(settings[SET_SPILL_WINDOW], 7);
   const int64_t window_start = settings[SET_WINDOW_START];
+  const int64_t pool = settings[SET_POOL];
+  const int64_t pool_size = settings[SET_POOL_SIZE];
+  const int pool_group = pool != POOL_NONE ? static_cast<int>(settings[SET_POOL_GROUP]) : 1;
+  const int64_t pool_moves = settings[SET_POOL_MOVES];
+  const int64_t pool_ports = settings[SET_POOL_PORTS];
+  const bool pool_late = settings[SET_POOL_LATE] != 0;
+  const int pool_count = SLICES / pool_group;
 
   std::vector<Slice> slices(SLICES);
   for (Slice &slice : slices) {
@@ -183,6 +208,11 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
   std::vector<std::vector<int64_t>> fill(SLICES, std::vector<int64_t>(LANES, 0));
   std::vector<int64_t> queue_peak(SLICES, 0), path_peak(SLICES, 0);
   std::vector<std::vector<int64_t>> bank_peak(SLICES, std::vector<int64_t>(LANES, 0));
+
+  // fifo pool: an overflow queue per group, and each slice's commands waiting in it
+  std::vector<std::deque<Pooled>> overflow(pool_count);
+  std::vector<int64_t> pooled(SLICES, 0), moved(SLICES, 0);
+  int64_t pool_peak = 0, pool_demand = 0, port_holds = 0;
 
   // ingest
   int64_t next_beat = 0;
@@ -251,7 +281,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
       bool idle_everywhere = true;
       for (int index = 0; index < SLICES; index++)
         if (!queue[index].empty() || !slices[index].buffer.empty() || !slices[index].arriving.empty() ||
-            slices[index].taken != slices[index].swept)
+            slices[index].taken != slices[index].swept || pooled[index] != 0)
           idle_everywhere = false;
       if (idle_everywhere || ++quiet > 100000) break;
     }
@@ -273,6 +303,22 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
       while (!slice.arriving.empty() && slice.arriving.front().cycle <= cycle) {
         slice.buffer.push_back(slice.arriving.front().command);
         slice.arriving.pop_front();
+      }
+    }
+
+    // The overflow head moves into its private queue when that queue has room
+    // after this cycle's pop. An entry moved now reaches the port next cycle.
+    if (pool == POOL_FIFO) {
+      std::fill(moved.begin(), moved.end(), 0);
+      for (std::deque<Pooled> &waiting_entries : overflow) {
+        for (int64_t move = 0; move < pool_moves && !waiting_entries.empty(); move++) {
+          const Pooled &head = waiting_entries.front();
+          if (static_cast<int64_t>(queue[head.slice].size()) >= depth) break;
+          queue[head.slice].push_back(head.entry);
+          pooled[head.slice]--;
+          moved[head.slice]++;
+          waiting_entries.pop_front();
+        }
       }
     }
 
@@ -443,7 +489,7 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
 
     // pane control: stage 1 checks room against the queue fill left after this cycle's pops
     bool room = true;
-    if (s1.valid) {
+    if (s1.valid && pool == POOL_NONE) {
       for (int index = 0; index < SLICES && room; index++) {
         int64_t total_fill = static_cast<int64_t>(queue[index].size());
         int need_total = 0, write_total = 0;
@@ -455,6 +501,55 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
           if (!shared && need && depth - fill[index][lane] - write < 1) room = false;
         }
         if (shared && depth - total_fill - write_total < need_total) room = false;
+      }
+    }
+
+    // Pools check the same fill, left after this cycle's pops and moves, plus
+    // the writes of stage 2, as the shared queue's credits do.
+    if (s1.valid && pool != POOL_NONE) {
+      int64_t need_total[SLICES] = {}, write_total[SLICES] = {}, pool_write[SLICES] = {};
+      for (int index = 0; index < SLICES; index++)
+        for (int lane = 0; lane < LANES; lane++) {
+          need_total[index] += writes(s1, index, lane);
+          if (writes(s2, index, lane)) {
+            write_total[index]++;
+            pool_write[index] += (s2.to_pool[lane] >> index) & 1;
+          }
+        }
+      for (int lane = 0; lane < LANES; lane++) s1.to_pool[lane] = 0;
+      for (int first = 0; first < SLICES; first += pool_group) {
+        int64_t demand = 0, overflow_need = 0;
+        if (pool == POOL_IDEAL) {
+          for (int index = first; index < first + pool_group; index++) {
+            int64_t used = static_cast<int64_t>(queue[index].size()) + write_total[index] + need_total[index];
+            demand += std::max<int64_t>(0, used - depth);
+          }
+        } else {
+          // A write goes to the private queue only while none of its slice's
+          // commands waits in the overflow queue, which keeps per-slice order.
+          const std::deque<Pooled> &waiting_entries = overflow[first / pool_group];
+          demand = static_cast<int64_t>(waiting_entries.size());
+          for (int index = first; index < first + pool_group; index++) {
+            const int64_t seen = pooled[index] + (pool_late ? moved[index] : 0);
+            demand += pool_write[index] + (pool_late ? moved[index] : 0);
+            int64_t direct = 0;
+            if (seen == 0 && pool_write[index] == 0) {
+              int64_t private_room = depth - static_cast<int64_t>(queue[index].size()) - write_total[index];
+              direct = std::min(need_total[index], std::max<int64_t>(0, private_room));
+            }
+            overflow_need += need_total[index] - direct;
+            int64_t placed = 0;
+            for (int lane = 0; lane < LANES; lane++)
+              if (writes(s1, index, lane) && placed++ >= direct) s1.to_pool[lane] |= 1u << index;
+          }
+          demand += overflow_need;
+        }
+        pool_demand = std::max(pool_demand, demand);
+        if (demand > pool_size) room = false;
+        if (pool == POOL_FIFO && pool_ports > 0 && overflow_need > pool_ports) {
+          room = false;
+          port_holds++;
+        }
       }
     }
     const bool hold = s1.valid && !room;
@@ -472,11 +567,16 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
 
     // stage 2 writes the queues
     if (s2.valid) {
-      for (int index = 0; index < SLICES; index++)
-        for (int lane = 0; lane < LANES; lane++)
+      for (int lane = 0; lane < LANES; lane++)
+        for (int index = 0; index < SLICES; index++)
           if (writes(s2, index, lane)) {
             Command command = s2.command[lane];
-            queue[index].push_back({lane, command});
+            if (pool == POOL_FIFO && ((s2.to_pool[lane] >> index) & 1)) {
+              overflow[index / pool_group].push_back(Pooled{index, {lane, command}});
+              pooled[index]++;
+            } else {
+              queue[index].push_back({lane, command});
+            }
             fill[index][lane]++;
             if (s2.kind[lane] == KIND_EVENT) events++;
           }
@@ -488,12 +588,23 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
 
     // measured fill
     for (int index = 0; index < SLICES; index++) {
-      queue_peak[index] = std::max<int64_t>(queue_peak[index], queue[index].size());
+      const int64_t held = static_cast<int64_t>(queue[index].size()) + pooled[index];
+      queue_peak[index] = std::max(queue_peak[index], held);
       for (int lane = 0; lane < LANES; lane++)
         bank_peak[index][lane] = std::max(bank_peak[index][lane], fill[index][lane]);
-      int64_t path = static_cast<int64_t>(queue[index].size() + slices[index].arriving.size() +
-                                          slices[index].buffer.size());
+      int64_t path = held + static_cast<int64_t>(slices[index].arriving.size() + slices[index].buffer.size());
       path_peak[index] = std::max(path_peak[index], path);
+    }
+    if (pool == POOL_FIFO) {
+      for (const std::deque<Pooled> &waiting_entries : overflow)
+        pool_peak = std::max<int64_t>(pool_peak, waiting_entries.size());
+    } else if (pool == POOL_IDEAL) {
+      for (int first = 0; first < SLICES; first += pool_group) {
+        int64_t used = 0;
+        for (int index = first; index < first + pool_group; index++)
+          used += std::max<int64_t>(0, static_cast<int64_t>(queue[index].size()) - depth);
+        pool_peak = std::max(pool_peak, used);
+      }
     }
 
     // skid buffer and the registered ready
@@ -557,6 +668,9 @@ int64_t queue_run(const int32_t *lanes, const uint64_t *tags, const int64_t *gap
   statistics[STAT_LONGEST_SWEEP] = longest;
   statistics[STAT_MISSES] = misses;
   statistics[STAT_LONGEST_REFUSAL] = longest_refusal;
+  statistics[STAT_POOL_PEAK] = pool_peak;
+  statistics[STAT_POOL_DEMAND] = pool_demand;
+  statistics[STAT_PORT_HOLDS] = port_holds;
   for (int index = 0; index < SLICES; index++) {
     backlog[index] = queue_peak[index];
     for (int lane = 0; lane < LANES; lane++) backlog[SLICES + index * LANES + lane] = bank_peak[index][lane];

@@ -28,7 +28,8 @@ SPILLED = 5
 
 SLICES = 8
 LANES = 4
-STATISTICS = ("offered", "refused", "events", "cycles", "longest_sweep", "misses", "longest_refusal")
+STATISTICS = ("offered", "refused", "events", "cycles", "longest_sweep", "misses", "longest_refusal", "pool_peak",
+              "pool_demand", "port_holds")
 
 # settings of the core, in its order, with the calibrated values
 SETTINGS = {
@@ -44,7 +45,15 @@ SETTINGS = {
     "busy": 7,
     "spill_window": 4,
     "window_start": 4,
+    "pool": 0,
+    "pool_size": 0,
+    "pool_group": 8,
+    "pool_moves": 1,
+    "pool_ports": 4,
+    "pool_late": 0,
 }
+
+POOLS = {"ideal": 1, "fifo": 2}
 
 # refused cycles of release 1.0's long workload at the register-transfer level,
 # before the first close and after each of the eight (Engine throughput 1)
@@ -219,12 +228,28 @@ def run(rows, tags, settings, core_path, room=1 << 16, gaps=None):
 
 
 def organisation(name, changes=()):
-    """'banked:D' for a bank of D per lane, 'shared:N' for N entries that any lane fills, with
-    settings changed by NAME=VALUE pairs."""
+    """'banked:D' for a bank of D per lane, 'shared:N' for N entries that any lane fills,
+    'ideal:P:S:G' and 'fifo:P:S:G[:M]' for P private entries per slice and S pooled entries per
+    group of G slices, with settings changed by NAME=VALUE pairs."""
     kind, _, size = name.partition(":")
     settings = dict(SETTINGS)
-    settings["shared"] = {"banked": 0, "shared": 1}[kind]
-    settings["depth"] = int(size)
+    if kind in POOLS:
+        fields = [int(field) for field in size.split(":")]
+        if len(fields) not in (3, 4) or (kind == "ideal" and len(fields) == 4):
+            raise ValueError("%s: expected %s:P:S:G%s" % (name, kind, "[:M]" if kind == "fifo" else ""))
+        private, pooled, group = fields[:3]
+        if group not in (1, 2, 4, 8):
+            raise ValueError("%s: a pool serves 1, 2, 4 or 8 slices" % name)
+        settings["shared"] = 1
+        settings["depth"] = private
+        settings["pool"] = POOLS[kind]
+        settings["pool_size"] = pooled
+        settings["pool_group"] = group
+        if len(fields) == 4:
+            settings["pool_moves"] = fields[3]
+    else:
+        settings["shared"] = {"banked": 0, "shared": 1}[kind]
+        settings["depth"] = int(size)
     for change in changes:
         name, _, value = change.partition("=")
         if name not in SETTINGS:
@@ -235,6 +260,7 @@ def organisation(name, changes=()):
 
 UNBOUNDED = 1 << 30
 LARGEST = 128
+LARGEST_POOL = 256
 
 
 # calibration
@@ -303,6 +329,41 @@ def long_cases(arguments):
         print("LONG CASES FAIL: %d of %d cases differ from the RTL by close" % (failed, len(arguments.cases)))
         return 1
     print("LONG CASES PASS: every case refuses the RTL's cycles after every close")
+    return 0
+
+
+# pooled organisations that must equal a shared queue
+
+POOL_CHECK_CASES = ("release_1_0_long",) + tuple(sorted(RTL_LONG))
+
+
+def pool_check(arguments):
+    """A pool of one slice and no entries is the shared queue of its private depth, and an ideal pool of
+    one slice is the shared queue of its private and pooled entries together."""
+    fields = ("refused", "refusals", "per_close", "queue_peak", "path_peak", "events", "cycles", "longest_refusal")
+    pairs = []
+    for depth in arguments.depths:
+        pairs += [("ideal:%d:0:1" % depth, "shared:%d" % depth), ("fifo:%d:0:1" % depth, "shared:%d" % depth),
+                  ("fifo:%d:0:1:2" % depth, "shared:%d" % depth),
+                  ("ideal:%d:%d:1" % (depth - 8, 8), "shared:%d" % depth)]
+    changed = ", ".join(arguments.set)
+    print("pooled organisations against shared queues on %s%s" % (
+        arguments.case, ", pooled runs with " + changed if changed else ""))
+    failed = 0
+    for case in POOL_CHECK_CASES:
+        rows, tags, gaps = traffic_from_case(Path(arguments.case) / ("%s_stimulus.hex" % case))
+        for name, reference_name in pairs:
+            reference = run(rows, tags, organisation(reference_name), arguments.core, room=4096, gaps=gaps)
+            result = run(rows, tags, organisation(name, arguments.set), arguments.core, room=4096, gaps=gaps)
+            differing = [field for field in fields if result[field] != reference[field]]
+            print("%-20s %-14s %-10s refused %4d against %4d  %s" % (
+                case, name, reference_name, result["refused"], reference["refused"],
+                "differs in " + ", ".join(differing) if differing else "equal"))
+            failed += bool(differing)
+    if failed:
+        print("POOL CHECK FAIL: %d of %d runs differ from the shared queue" % (failed, len(pairs) * len(POOL_CHECK_CASES)))
+        return 1
+    print("POOL CHECK PASS: every pooled run equals its shared queue, refusal for refusal")
     return 0
 
 
@@ -425,6 +486,185 @@ def report(outcomes, names):
             worst["seed"], worst["share"]))
 
 
+# pooled queues
+
+def pool_name(family, size):
+    """The organisation of a family 'ideal:P:G' or 'fifo:P:G[:M]' with a pool of size entries."""
+    kind, private, group, *moves = family.split(":")
+    return ":".join([kind, private, str(size), group] + moves)
+
+
+def needed_pool(rows, tags, family, core_path, changes=()):
+    """Smallest pool with which this run refuses no cycle after the configuration beat, or None when an
+    unlimited pool still refuses, and LARGEST_POOL + 1 when a pool of LARGEST_POOL refuses. The unlimited
+    run is returned too."""
+    def refuses(size):
+        trial = run(rows, tags, organisation(pool_name(family, size), changes), core_path, room=16)
+        return trial["refused_window"] > 0
+
+    unlimited = run(rows, tags, organisation(pool_name(family, UNBOUNDED), changes), core_path, room=16)
+    if unlimited["refused_window"]:
+        return None, unlimited
+
+    # A pool as large as the largest demand that stage 1 saw repeats the unlimited run cycle for cycle.
+    # The search walks down from there to the first pool that refuses, so every pool from the result up
+    # refuses nothing.
+    size = unlimited["pool_demand"]
+    if size > LARGEST_POOL:
+        if refuses(LARGEST_POOL):
+            return LARGEST_POOL + 1, unlimited
+        size = LARGEST_POOL
+    for _ in range(8):
+        if size == 0 or refuses(size - 1):
+            return size, unlimited
+        size -= 1
+
+    # Far above the need, as at the shortest close intervals, the range is halved instead, which
+    # assumes that a larger pool never refuses more.
+    low = -1
+    while size - low > 1:
+        middle = (low + size) // 2
+        if refuses(middle):
+            low = middle
+        else:
+            size = middle
+    return size, unlimited
+
+
+def pooled_job(job):
+    kind, seed, beats, interval, names, families, core_path, repeat, changes = job
+    keys = keys_256(seed) if kind == "256" else keys_full(seed)
+    rows, tags = traffic_from_keys(keys, beats, interval, seed, repeat)
+    outcome = {"kind": kind, "seed": seed, "interval": interval, "repeat": repeat, "beats": beats}
+    for name in names:
+        result = run(rows, tags, organisation(name, changes), core_path, room=4096)
+        outcome[name] = {
+            "refused": result["refused_window"],
+            "worst_close": max(result["per_close"]),
+            "longest_refusal": result["longest_refusal"],
+            "queue_peak": max(result["queue_peak"]),
+            "pool_peak": result["pool_peak"],
+            "port_holds": result["port_holds"],
+            "events_per_cycle": result["events"] / (beats + result["refused_window"]),
+        }
+    outcome["needed"] = {}
+    for family in families:
+        size, unlimited = needed_pool(rows, tags, family, core_path, changes)
+        outcome["needed"][family] = {
+            "size": size,
+            "unlimited_refused": unlimited["refused_window"],
+            "unlimited_pool_peak": unlimited["pool_peak"],
+            "unlimited_demand": unlimited["pool_demand"],
+            "unlimited_port_holds": unlimited["port_holds"],
+        }
+    return outcome
+
+
+def traffic_jobs(arguments):
+    jobs = []
+    for interval in arguments.intervals_256:
+        for seed in list(range(1, arguments.sets_256 + 1)) + arguments.extra_256:
+            jobs.append(("256", seed, interval, 0.0))
+    for interval in arguments.intervals_full:
+        for seed in list(range(1, arguments.sets_full + 1)) + arguments.extra_full:
+            jobs.append(("full", seed, interval, 0.0))
+    for interval in arguments.intervals_repeat:
+        for seed in range(1, arguments.sets_repeat + 1):
+            jobs.append(("256", seed, interval, arguments.repeat))
+    return jobs
+
+
+def pooled(arguments):
+    names, families = arguments.organisation, arguments.search
+    for name in names:
+        organisation(name, arguments.set)
+    for family in families:
+        organisation(pool_name(family, 0), arguments.set)
+    jobs = [(kind, seed, arguments.beats, interval, names, families, arguments.core, repeat, arguments.set)
+            for kind, seed, interval, repeat in traffic_jobs(arguments)]
+    with multiprocessing.Pool(arguments.jobs) as pool:
+        outcomes = pool.map(pooled_job, jobs, chunksize=2)
+    Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
+    Path(arguments.out).write_text(json.dumps({"organisations": names, "searched": families, "settings": arguments.set,
+                                               "runs": outcomes}))
+    pool_report(outcomes, names, families)
+    return 0
+
+
+def size_text(size):
+    return "none" if size is None else str(size)
+
+
+def pool_report(outcomes, names, families):
+    groups = {}
+    for outcome in outcomes:
+        label = "%s keys%s" % (outcome["kind"], ", repeat %.2f" % outcome["repeat"] if outcome["repeat"] else "")
+        groups.setdefault((label, outcome["beats"], outcome["interval"]), []).append(outcome)
+    order = sorted(groups, key=lambda group: (group[0], group[1], -group[2]))
+    if names:
+        print("sets refusing and refused cycles")
+        print("%-26s %7s %8s %5s  %s" % ("key sets", "beats", "interval", "sets",
+                                         "  ".join("%-18s" % name for name in names)))
+        for key in order:
+            cells = []
+            for name in names:
+                refused = [outcome[name]["refused"] for outcome in groups[key]]
+                cells.append("%-18s" % ("%d, %d" % (sum(1 for value in refused if value), sum(refused))))
+            print("%-26s %7d %8d %5d  %s" % (key + (len(groups[key]),) + ("  ".join(cells),)))
+        print()
+        print("%-26s %7s %8s %-16s %11s %11s %9s %9s %11s" % (
+            "key sets", "beats", "interval", "organisation", "worst close", "longest run", "pool peak",
+            "slice peak", "port holds"))
+        for key in order:
+            for name in names:
+                group = groups[key]
+                print("%-26s %7d %8d %-16s %11d %11d %9d %9d %11d" % (
+                    key + (name, max(outcome[name]["worst_close"] for outcome in group),
+                           max(outcome[name]["longest_refusal"] for outcome in group),
+                           max(outcome[name]["pool_peak"] for outcome in group),
+                           max(outcome[name]["queue_peak"] for outcome in group),
+                           sum(outcome[name]["port_holds"] for outcome in group))))
+        print()
+    if families:
+        print("smallest pool S without a refused cycle, p50/p90/p99/max over the sets")
+        print("%-26s %7s %8s %5s  %s" % ("key sets", "beats", "interval", "sets",
+                                         "  ".join("%-18s" % family for family in families)))
+        for key in order:
+            cells = []
+            for family in families:
+                sizes = [outcome["needed"][family]["size"] for outcome in groups[key]]
+                if any(size is None for size in sizes):
+                    cells.append("%-18s" % ("%d sets none" % sum(1 for size in sizes if size is None)))
+                else:
+                    cells.append("%-18s" % "/".join(map(str, percentiles(sizes))))
+            print("%-26s %7d %8d %5d  %s" % (key + (len(groups[key]),) + ("  ".join(cells),)))
+        print()
+        print("smallest pool that covers every run")
+        for family in families:
+            sizes = [(outcome["needed"][family]["size"], outcome) for outcome in outcomes]
+            missing = [outcome for size, outcome in sizes if size is None]
+            if missing:
+                print("%-18s none: %d runs refuse with an unlimited pool" % (family, len(missing)))
+                continue
+            size, worst = max(sizes, key=lambda pair: pair[0])
+            print("%-18s S = %d (%s keys, seed %d, interval %d, %d beats)" % (
+                family, size, worst["kind"], worst["seed"], worst["interval"], worst["beats"]))
+
+
+def traffic_options(parser):
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--sets-256", type=int, default=1000)
+    parser.add_argument("--extra-256", type=int, nargs="*", default=[], help="further seeds of 256-key sets")
+    parser.add_argument("--sets-full", type=int, default=200)
+    parser.add_argument("--sets-repeat", type=int, default=0)
+    parser.add_argument("--repeat", type=float, default=0.25)
+    parser.add_argument("--beats", type=int, default=32768)
+    parser.add_argument("--intervals-256", type=int, nargs="*", default=[4096])
+    parser.add_argument("--intervals-full", type=int, nargs="*", default=[4096])
+    parser.add_argument("--intervals-repeat", type=int, nargs="*", default=[4096])
+    parser.add_argument("--jobs", type=int, default=3)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--core", default=str(ROOT / "build" / "queue_model" / "queue_core.so"))
@@ -443,24 +683,30 @@ def main():
     bench.add_argument("cases", nargs="+", choices=sorted(RTL_LONG))
 
     size = commands.add_parser("sizing", help="backlog and refused cycles over many key sets")
-    size.add_argument("--out", required=True)
-    size.add_argument("--sets-256", type=int, default=1000)
-    size.add_argument("--extra-256", type=int, nargs="*", default=[], help="further seeds of 256-key sets")
-    size.add_argument("--sets-full", type=int, default=200)
-    size.add_argument("--sets-repeat", type=int, default=0)
-    size.add_argument("--repeat", type=float, default=0.25)
-    size.add_argument("--beats", type=int, default=32768)
-    size.add_argument("--intervals-256", type=int, nargs="*", default=[4096])
-    size.add_argument("--intervals-full", type=int, nargs="*", default=[4096])
-    size.add_argument("--intervals-repeat", type=int, nargs="*", default=[4096])
+    traffic_options(size)
     size.add_argument("--organisation", nargs="*", default=["banked:4", "shared:16"])
-    size.add_argument("--jobs", type=int, default=3)
+
+    same = commands.add_parser("pool-check", help="pools of one slice against shared queues on the bench's cases")
+    same.add_argument("--case", required=True, help="folder holding the stimulus files")
+    same.add_argument("--depths", type=int, nargs="+", default=[16, 24, 32])
+    same.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                      help="change a setting of the pooled runs only, for the bad inputs")
+
+    pools = commands.add_parser("pool", help="refused cycles and the smallest pool over many key sets")
+    traffic_options(pools)
+    pools.add_argument("--extra-full", type=int, nargs="*", default=[], help="further seeds of 1,024-key sets")
+    pools.add_argument("--organisation", nargs="*", default=[], help="pooled organisations to run as given")
+    pools.add_argument("--search", nargs="*", default=[], metavar="FAMILY",
+                       help="'ideal:P:G' or 'fifo:P:G[:M]', whose smallest pool is searched for every run")
+    pools.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                       help="change a setting of every pooled run")
 
     arguments = parser.parse_args()
     if not Path(arguments.core).exists():
         print("no model core at %s; build it with make queue-model-core" % arguments.core)
         return 1
-    return {"calibrate": calibrate, "cases": long_cases, "sizing": sizing}[arguments.command](arguments)
+    return {"calibrate": calibrate, "cases": long_cases, "sizing": sizing, "pool": pooled,
+            "pool-check": pool_check}[arguments.command](arguments)
 
 
 if __name__ == "__main__":

@@ -6,11 +6,21 @@ QUEUE_MODEL_CORE := $(QUEUE_MODEL)/queue_core.so
 QUEUE_MODEL_JOBS ?= 3
 
 # every set at several close intervals, then longer runs of the worst sets and of a hundred more
-QUEUE_MODEL_SIZING := --sets-256 1000 --sets-full 200 --sets-repeat 200 --beats 32768 \
-  --intervals-256 4096 1024 512 256 --intervals-full 4096 1024 768 512 --intervals-repeat 4096 1024 \
-  --organisation banked:4 shared:16 shared:24 shared:32
-QUEUE_MODEL_LONG := --sets-256 100 --extra-256 949 831 957 790 --sets-full 50 --sets-repeat 0 --beats 131072 \
-  --intervals-256 4096 1024 --intervals-full 4096 1024 --intervals-repeat --organisation banked:4 shared:32
+QUEUE_MODEL_SIZING_SETS := --sets-256 1000 --sets-full 200 --sets-repeat 200 --beats 32768 \
+  --intervals-256 4096 1024 512 256 --intervals-full 4096 1024 768 512 --intervals-repeat 4096 1024
+QUEUE_MODEL_SIZING := $(QUEUE_MODEL_SIZING_SETS) --organisation banked:4 shared:16 shared:24 shared:32
+QUEUE_MODEL_LONG_SETS := --sets-256 100 --extra-256 949 831 957 790 --sets-full 50 --sets-repeat 0 --beats 131072 \
+  --intervals-256 4096 1024 --intervals-full 4096 1024 --intervals-repeat
+QUEUE_MODEL_LONG := $(QUEUE_MODEL_LONG_SETS) --organisation banked:4 shared:32
+
+# pools of 256 entries or fewer in all, a pool per bus strip (four slices) or one for the engine
+QUEUE_MODEL_POOLS := ideal:16:64:4 fifo:16:64:4 fifo:16:64:4:2 ideal:20:48:4 fifo:20:48:4 fifo:20:48:4:2 \
+  ideal:24:32:4 fifo:24:32:4 fifo:24:32:4:2 ideal:16:128:8 fifo:16:128:8 fifo:16:128:8:2 \
+  fifo:16:44:4:2 fifo:16:48:4:2 fifo:12:52:4:2 fifo:16:48:8:2
+QUEUE_MODEL_POOL_SEARCH := ideal:16:4 fifo:16:4 fifo:16:4:2 ideal:20:4 fifo:20:4:2 ideal:24:4 fifo:24:4:2 \
+  ideal:16:8 fifo:16:8:2 fifo:12:4:2 fifo:8:4:2
+QUEUE_MODEL_WORST_SETS := --sets-256 0 --extra-256 949 831 957 790 --sets-full 0 --extra-full 74 --sets-repeat 0 \
+  --beats 32768 --intervals-256 4096 1024 --intervals-full 4096 1024 --intervals-repeat
 
 # the engine bench's long cases, compared close by close with the release 1.1 RTL
 QUEUE_MODEL_BENCH_CASES := workload_long workload_every_slot workload_worst workload_even
@@ -19,7 +29,8 @@ QUEUE_MODEL_BENCH_CASES := workload_long workload_every_slot workload_worst work
 QUEUE_MODEL_BAD_SETTINGS := command_latency=3 command_latency=5 credit_latency=2 credit_latency=4 \
   close_wait=3 close_wait=5
 
-.PHONY: queue-model queue-model-bench queue-model-bad-input queue-model-core
+.PHONY: queue-model queue-model-bench queue-model-bad-input queue-model-core queue-model-pool \
+  queue-model-pool-bad-input
 
 queue-model-core: $(QUEUE_MODEL_CORE)
 
@@ -61,3 +72,36 @@ queue-model-bad-input: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long
 	done; \
 	if [ -n "$$passed" ]; then echo "the calibration passed a model with$$passed"; exit 1; fi; \
 	echo "every bad input failed the calibration"
+
+# The worst sets run again with stage 1 learning of each move a cycle late, for an RTL that cannot
+# announce a move a cycle ahead as the queue announces its pops.
+queue-model-pool: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex \
+  $(QUEUE_MODEL)/cases/workload_long_stimulus.hex
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) pool-check --case $(QUEUE_MODEL)/cases
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) pool --out $(QUEUE_MODEL)/pool_worst.json \
+	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_WORST_SETS) --organisation $(QUEUE_MODEL_POOLS) \
+	  --search $(QUEUE_MODEL_POOL_SEARCH)
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) pool --out $(QUEUE_MODEL)/pool_worst_late.json \
+	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_WORST_SETS) --organisation fifo:16:48:4:2 fifo:16:64:4:2 \
+	  --search fifo:16:4:2 fifo:16:8:2 --set pool_late=1
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) pool --out $(QUEUE_MODEL)/pool.json \
+	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_SIZING_SETS) --organisation $(QUEUE_MODEL_POOLS) \
+	  --search $(QUEUE_MODEL_POOL_SEARCH)
+	$(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) pool --out $(QUEUE_MODEL)/pool_long.json \
+	  --jobs $(QUEUE_MODEL_JOBS) $(QUEUE_MODEL_LONG_SETS) --organisation $(QUEUE_MODEL_POOLS) \
+	  --search $(QUEUE_MODEL_POOL_SEARCH)
+
+# a pool of the wrong size, an overflow queue in place of the ideal pool, and a port latency one cycle
+# off must each fail the comparison with the shared queue
+queue-model-pool-bad-input: $(QUEUE_MODEL_CORE) $(QUEUE_MODEL)/cases/release_1_0_long_stimulus.hex \
+  $(QUEUE_MODEL)/cases/workload_long_stimulus.hex
+	mkdir -p $(QUEUE_MODEL)/pool_bad_input
+	@passed=""; \
+	for setting in pool_size=4 pool=2 credit_latency=4; do \
+	  log=$(QUEUE_MODEL)/pool_bad_input/$$setting.log; \
+	  if $(PYTHON) model/queue_model.py --core $(QUEUE_MODEL_CORE) pool-check --case $(QUEUE_MODEL)/cases \
+	    --set $$setting > $$log 2>&1; then passed="$$passed $$setting"; fi; \
+	  echo "$$setting: $$(tail -n 1 $$log)"; \
+	done; \
+	if [ -n "$$passed" ]; then echo "the pool check passed a model with$$passed"; exit 1; fi; \
+	echo "every bad input failed the pool check"

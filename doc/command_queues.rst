@@ -324,4 +324,4 @@ The estimated tops add the difference of the estimates to the 57,280 synthesized
 Not covered
 -----------
 
-The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model refuses the RTL's cycles after every close (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or a reset after the start of a run. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. The pooled organisations were modelled (see Pooled queues) but not written in RTL or synthesized, so their cell counts are estimates from unit costs. The timing of the new room check and write steering has not been checked. For a pool this includes the sum of the overflow writes of a group's slices on the ready path, the move announced one cycle ahead, and the head of the overflow queue and the room flags of the private queues, which must cross the length of a bus strip within one cycle. The wiring of the overflow queues' outputs along the strips has not been estimated. Far watermarks, whose close and clear take an overflow entry for every slice with commands in the overflow queue, are not modelled for the pools either.
+The model was calibrated on one run of the RTL, release 1.0's long workload with the lane banks. The shared queue was compared with the release 1.1 RTL on the bench's four long cases, where the model refuses the RTL's cycles after every close (see Long cases of the engine bench). It does not model late or early events, far watermarks, windows other than 8, back-pressure on the emit or spill ports, or a reset after the start of a run. The engine bench draws events with its own generator, so a set's refused cycles in the bench will differ from the model's. The pooled organisations were modelled (see Pooled queues), and their cell counts here are estimates from unit costs. The overflow queue of 16 + 48 was written in RTL outside release 1.1: it refuses no cycle of the bench's four long cases and synthesizes to 60,695 cells, but its room check misses the clock by 481 ps at global route, because the move decision in the bus strips and the credit counts in the pane control are a die apart (run record Pooled queues RTL 1). The timing of the new room check and write steering has not been checked. For a pool this includes the sum of the overflow writes of a group's slices on the ready path, the move announced one cycle ahead, and the head of the overflow queue and the room flags of the private queues, which must cross the length of a bus strip within one cycle. The wiring of the overflow queues' outputs along the strips has not been estimated. Far watermarks, whose close and clear take an overflow entry for every slice with commands in the overflow queue, are not modelled for the pools either.

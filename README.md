@@ -71,7 +71,7 @@ Closed:
 Open (with their figures in `signoff/pending` where they are the sign-off's):
 
 - Release 1.1 is not signed off. The base top's first whole sign-off run (Top sign-off 3) passed 26 groups, among them the frozen check against release 1.0's routed top, timing, DRC and LVS. It failed gate-level simulation on a bench fault, since mended (run record Bench random starts 1), and its power, static drop and level checks could not run, because the working build held no slice sign-off report then. A second run of those groups and of the mended bench's passed them all on the same layout, with a static drop of 2.26% on VDD and 1.88% on VSS from the bump tables that make writes, so every group has passed, but in two runs. The ECO top gives SIGNOFF PASS in one whole run, outside the release bars (run record ECO top sign-off 2, commit 1074a2c), and one clean `make signoff` of both revisions under the release bars, with the release 1.1 hand-off from its layouts, is still to be done.
-- The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis). A private queue of 61 entries per slice cannot fit at all, since its flops alone (8 x 61 x 63 = 30,744) and the rest of the top exceed the limit. A third organisation, an overflow queue per bus strip that the strip's four slices share, was modelled: 16 entries per slice and 48 per strip, with two moves per cycle into the private queues, refuse no cycle in any planned set, at about 57,500 cells estimated from unit costs; it has not been written in RTL (`make queue-model-pool`, run record Queue model 2).
+- The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis). A private queue of 61 entries per slice cannot fit at all, since its flops alone (8 x 61 x 63 = 30,744) and the rest of the top exceed the limit. A third organisation, an overflow queue per bus strip that the strip's four slices share, was modelled: 16 entries per slice and 48 per strip, with two moves per cycle into the private queues, refuse no cycle in any planned set, at about 57,500 cells estimated from unit costs; written in RTL outside the release, it takes 4.0000 events per cycle on all four long runs in 60,695 synthesized cells, but its room check, which crosses the die between the pane control and the bus strips, misses the clock by 481 ps at global route (run records Queue model 2 and Pooled queues RTL 1).
 - The RTL's assertions do not run in the four-state simulator: `check_arm` starts from an unknown reset there and never arms, so the four-state runs of the benches rest on their record comparisons alone (run record Command queue review tests). `check_arm` is shared with the frozen slice RTL and was left as it is.
 - Surviving mutants: on the release 1.1 RTL the engine's mutant check catches 29 of 30 and 18 of 20 control mutants; the spill merge's share mutant (survivor 93 of release 1.0) is caught by the new spill share test, and the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports, and the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free (run records Engine mutants 1 and Engine mutants 2). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 

@@ -595,6 +595,16 @@ def size_text(size):
     return "none" if size is None else str(size)
 
 
+def group_table(title, groups, order, columns, cell):
+    print(title)
+    print("%-26s %7s %8s %5s  %s" % ("key sets", "beats", "interval", "sets",
+                                     "  ".join("%-18s" % column for column in columns)))
+    for key in order:
+        cells = "  ".join("%-18s" % cell(groups[key], column) for column in columns)
+        print("%-26s %7d %8d %5d  %s" % (key + (len(groups[key]), cells)))
+    print()
+
+
 def pool_report(outcomes, names, families):
     groups = {}
     for outcome in outcomes:
@@ -602,16 +612,11 @@ def pool_report(outcomes, names, families):
         groups.setdefault((label, outcome["beats"], outcome["interval"]), []).append(outcome)
     order = sorted(groups, key=lambda group: (group[0], group[1], -group[2]))
     if names:
-        print("sets refusing and refused cycles")
-        print("%-26s %7s %8s %5s  %s" % ("key sets", "beats", "interval", "sets",
-                                         "  ".join("%-18s" % name for name in names)))
-        for key in order:
-            cells = []
-            for name in names:
-                refused = [outcome[name]["refused"] for outcome in groups[key]]
-                cells.append("%-18s" % ("%d, %d" % (sum(1 for value in refused if value), sum(refused))))
-            print("%-26s %7d %8d %5d  %s" % (key + (len(groups[key]),) + ("  ".join(cells),)))
-        print()
+        def refusing(group, name):
+            refused = [outcome[name]["refused"] for outcome in group]
+            return "%d, %d" % (sum(1 for value in refused if value), sum(refused))
+
+        group_table("sets refusing and refused cycles", groups, order, names, refusing)
         print("%-26s %7s %8s %-16s %11s %11s %9s %9s %11s" % (
             "key sets", "beats", "interval", "organisation", "worst close", "longest run", "pool peak",
             "slice peak", "port holds"))
@@ -626,19 +631,14 @@ def pool_report(outcomes, names, families):
                            sum(outcome[name]["port_holds"] for outcome in group))))
         print()
     if families:
-        print("smallest pool S without a refused cycle, p50/p90/p99/max over the sets")
-        print("%-26s %7s %8s %5s  %s" % ("key sets", "beats", "interval", "sets",
-                                         "  ".join("%-18s" % family for family in families)))
-        for key in order:
-            cells = []
-            for family in families:
-                sizes = [outcome["needed"][family]["size"] for outcome in groups[key]]
-                if any(size is None for size in sizes):
-                    cells.append("%-18s" % ("%d sets none" % sum(1 for size in sizes if size is None)))
-                else:
-                    cells.append("%-18s" % "/".join(map(str, percentiles(sizes))))
-            print("%-26s %7d %8d %5d  %s" % (key + (len(groups[key]),) + ("  ".join(cells),)))
-        print()
+        def needed(group, family):
+            sizes = [outcome["needed"][family]["size"] for outcome in group]
+            if any(size is None for size in sizes):
+                return "%d sets none" % sum(1 for size in sizes if size is None)
+            return "/".join(map(str, percentiles(sizes)))
+
+        group_table("smallest pool S without a refused cycle, p50/p90/p99/max over the sets", groups, order,
+                    families, needed)
         print("smallest pool that covers every run")
         for family in families:
             sizes = [(outcome["needed"][family]["size"], outcome) for outcome in outcomes]

@@ -32,28 +32,29 @@ Release 1.0 stays buildable from its commit: `git checkout 687cf3f`, then `make 
 
 The figures come from the layouts that Clean rebuild 4 made from a clean clone of commit `18a3d93`, which Release runs 2 signed off again at `687cf3f` without rebuilding anything: its base layouts equal those of Clean rebuild 2 (commit `a229a55`, at which the base netlists are frozen), and its ECO slice equals the one of ECO layout 2 (commit `6642d6b`), byte for byte in their DEF and shape for shape in their GDS.
 
-## Release 1.1, in progress on main
+## Release 1.1
 
-Release 1.1 makes the engine sustain four events per cycle over long runs by changing the top alone; the slices of both revisions stay those of release 1.0, byte for byte. Main holds its plan, RTL, bench and top layout. **Release 1.1 is not signed off yet**: the ECO top gives SIGNOFF PASS in one whole run and the base top has passed every sign-off group in two runs on the same layout, but no clean `make signoff` under the release bars has been run (see below). `make signoff` at the head of main builds and signs off the release 1.1 tops.
+Release 1.1 sizes the top's command queues from the traffic, so that the engine sustains four events per cycle over long runs for most key sets, by changing the top alone; the slices of both revisions stay those of release 1.0, byte for byte. **Release 1.1 is signed off on three of its four configurations.** At commit `23f6d04` a clean clone built both revisions from an empty build folder, and the base slice, the base top and the ECO slice each gave `SIGNOFF PASS` under the release bars, with the eight own checks passing on both revisions (run record Clean rebuild 5). The ECO top's run under the release bars had passed 22 of its 30 groups, the frozen check, DRC, LVS and timing among them, when the session ended it; its whole run outside the release bars gave `SIGNOFF PASS` on the same layout at `1074a2c` (run record ECO top sign-off 2). `make signoff` ran its first two steps there, and its last five ran as the same make targets in the same folder, the ECO top's sign-off beside the others, so as to end within the session, which the ECO top's run did not. Its layouts equal the working build's byte for byte, among them the routed top (DEF md5 `6396595e`). The engine's throughput on the worst key sets, which no sign-off check judges, stays a listed miss (see below). `make signoff` at the head of main builds and signs off the release 1.1 tops; the commits after `23f6d04` change the queue model, its records and documents, which `make signoff` does not read.
 
 - The command queues were sized from the traffic with a queue model calibrated on the RTL's refused cycles of release 1.0 (`make queue-model`, chapter Command queues in `doc/`, run record Queue model 1), and the plan was reviewed by a reviewer who read only the requirements, the specification and the plan (Design review, section Review of the command queue plan). The model refuses the release 1.1 RTL's cycles on the bench's long cases, cycle for cycle (`make queue-model-bench`).
 - Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,272 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
 - The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 61 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2).
 - The spill merge's equal share between backlogged slices is specified and tested, and the engine bench catches the mutant that broke it (run record Engine throughput 2). Directed cases cover the review's far-watermark, late and early, and refused-run findings, and assertions hold each slice's credits plus its queue's entries at the depth (run record Command queue review tests).
 - The top is laid out again on release 1.0's floorplan, with the same outline, pins, pin order and slice places, which the frozen check of both top configurations holds against release 1.0's routed top, rebuilt by `make release-1.0-top` from its commit byte for byte.
+- A third organisation, an overflow queue per bus strip that its four slices share, was modelled and written in RTL after the release: it removes every refused cycle of the long runs, but misses the clock by 481 ps at global route, and is not part of release 1.1 (run records Queue model 2 and Pooled queues RTL 1).
 
 | Target | Limit | Base revision, release 1.1 | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS with OCV | 1,176 ps, slack >= 0 | top +47.7 ps; flat across both levels +41.9 ps | Top sign-off 3; Top placement 4 | ce45444; 12bf6e2 |
-| Hold at FF | slack >= 0 | top +10.3 ps; flat +6.1 ps | Top sign-off 3; Top placement 4 | ce45444; 12bf6e2 |
-| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 495.2 ps at SS with 80.3 ps of skew, 346.1 ps at FF with 64.7 ps, flat | Top placement 4 | 12bf6e2 |
-| Top outline, pins and pin order | frozen against release 1.0 | 723.60 x 361.80 um, 0 changes of pins, pin order or outline | Top sign-off 3 | ce45444 |
-| Static IR drop | 2.5% top | 2.26% VDD and 1.88% VSS at the bump feed points that make writes | Top sign-off 3, second run | d8c9e00 |
-| Planned size, synthesized | top 41,000 cells (up to 1.5 times) | 57,272 | Top sign-off 3 | ce45444 |
+| Setup at SS with OCV | 1,176 ps, slack >= 0 | top +47.7 ps; flat across both levels +41.9 ps | Clean rebuild 5 | 23f6d04 |
+| Hold at FF | slack >= 0 | top +10.3 ps; flat +6.1 ps | Clean rebuild 5 | 23f6d04 |
+| Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 495.2 ps at SS with 80.3 ps of skew, 346.1 ps at FF with 64.7 ps, flat | Clean rebuild 5 | 23f6d04 |
+| Top outline, pins and pin order | frozen against release 1.0 | 723.60 x 361.80 um, 0 changes of pins, pin order or outline, base and ECO top | Clean rebuild 5 | 23f6d04 |
+| Static IR drop | 2.5% top | 2.26% VDD and 1.88% VSS at the bump feed points that make writes | Clean rebuild 5 | 23f6d04 |
+| Planned size, synthesized | top 41,000 cells (up to 1.5 times) | 57,272 | Clean rebuild 5 | 23f6d04 |
 | Engine throughput, hashed keys | 4 events per cycle | 4.0000 on the sustained workload and three long runs; **3.9838** on the 256-key set of seed 949 (miss) | Engine throughput 2 | 2c6e76b |
 | Slice ports cycle-exact with the frozen RTL | every port, sustained workload | match over 8,772 cycles and 18,626 transfers, routed netlists of both revisions and current RTL | Trace comparison 3 | ce45444 |
 
-The release 1.1 layout is the one that `make` builds at the head of main: the scripts changed after commit `12bf6e2` only by moving shared code into procedures and templates, and a rebuild from synthesis with them gave the same DEF (md5 `6396595e`) and chain files byte for byte (commit `5a26cd1`). The slices' figures stay those of release 1.0 above.
+The release 1.1 layout is the one that `make` builds at the head of main and that Clean rebuild 5 built from an empty folder at `23f6d04` (DEF md5 `6396595e`). The slices' figures stay those of release 1.0 above, and the slice sign-off runs of the rebuild gave them again.
 
 ## What is closed and what is open
 
@@ -64,13 +65,14 @@ Closed:
 - Seven faults of the pane-combine loop each fail the slice bench, in every whole sign-off run of the base slice (run records Slice faults 1 and Clean rebuild 2).
 - Release 1.0: a clean `make signoff` rebuilds both revisions at both levels with no hand step, every own check passes on both revisions, and all four configurations give `SIGNOFF PASS` under the release bars at one commit; the base netlists are frozen at `a229a55` (run records Clean rebuild 2, Clean rebuild 4 and Release runs 2).
 - Release 1.0: the port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 1).
+- Release 1.1: at commit `23f6d04` the base slice, the base top and the ECO slice each give `SIGNOFF PASS` under the release bars on the layouts that a clean clone built from an empty folder, with the top's outline, pins and pin order frozen against release 1.0's routed top, and every own check passes on both revisions (run record Clean rebuild 5).
 - Release 1.1: the routed netlists of the 1.1 top, with the slices of either revision, give the frozen slice RTL's port trace over the sustained workload, and so does the 1.1 RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 3). The command queue model refuses the 1.1 RTL's cycles on the bench's long cases cycle for cycle (`make queue-model-bench`, run record Queue model 1).
 - The ECO revision: planned and reviewed (design review, third table), written as patches in `eco/`, with slice and engine cases that each revision fails on the other's RTL (run records ECO RTL 1 and ECO engine 1), made by a scripted stage on the routed base slice with its clock tree, pins and outline frozen (`make eco-layout`), with 299 cells added or moved against the goal of 300, signed off at the slice under the release bars too, with every own check passing (run records ECO layout 2 and Clean rebuild 4).
 - Hand-off views of both revisions at both levels, with Liberty and SPEF per corner and constraints per mode written by the timer (`make handoff`, `doc/integration.rst`).
 
 Open (with their figures in `signoff/pending` where they are the sign-off's):
 
-- Release 1.1 is not signed off. The base top's first whole sign-off run (Top sign-off 3) passed 26 groups, among them the frozen check against release 1.0's routed top, timing, DRC and LVS. It failed gate-level simulation on a bench fault, since mended (run record Bench random starts 1), and its power, static drop and level checks could not run, because the working build held no slice sign-off report then. A second run of those groups and of the mended bench's passed them all on the same layout, with a static drop of 2.26% on VDD and 1.88% on VSS from the bump tables that make writes, so every group has passed, but in two runs. The ECO top gives SIGNOFF PASS in one whole run, outside the release bars (run record ECO top sign-off 2, commit 1074a2c), and one clean `make signoff` of both revisions under the release bars, with the release 1.1 hand-off from its layouts, is still to be done.
+- Release 1.1's sign-off rests on one clean rebuild whose `make signoff` was split after its second step, with the same targets run in the same folder (run record Clean rebuild 5); no single `make signoff` of release 1.1 has run from start to end, and the ECO top's run under the release bars did not end within the session, so the ECO top's release sign-off is still to be made. The hand-off views of release 1.1 were written by `make handoff` from the working build, whose layouts equal the rebuild's (run record Hand-off 2), and not in the rebuild's folder.
 - The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis). A private queue of 61 entries per slice cannot fit at all, since its flops alone (8 x 61 x 63 = 30,744) and the rest of the top exceed the limit. A third organisation, an overflow queue per bus strip that the strip's four slices share, was modelled: 16 entries per slice and 48 per strip, with two moves per cycle into the private queues, refuse no cycle in any planned set, at about 57,500 cells estimated from unit costs; written in RTL outside the release, it takes 4.0000 events per cycle on all four long runs in 60,695 synthesized cells, but its room check, which crosses the die between the pane control and the bus strips, misses the clock by 481 ps at global route (run records Queue model 2 and Pooled queues RTL 1).
 - The RTL's assertions do not run in the four-state simulator: `check_arm` starts from an unknown reset there and never arms, so the four-state runs of the benches rest on their record comparisons alone (run record Command queue review tests). `check_arm` is shared with the frozen slice RTL and was left as it is.
 - Surviving mutants: on the release 1.1 RTL the engine's mutant check catches 29 of 30 and 18 of 20 control mutants; the spill merge's share mutant (survivor 93 of release 1.0) is caught by the new spill share test, and the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports, and the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free (run records Engine mutants 1 and Engine mutants 2). The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).

@@ -2,9 +2,9 @@ Clean rebuild 5: release 1.1 from a clean clone, under the release bars
 =======================================================================
 
 A fresh clone of commit ``23f6d04`` built release 1.1 of both revisions from an empty build folder
-and ran the whole sign-off of all four configurations under the release bars, at the pinned thread counts (10 for
-the sign-off command, 6 for the top's layout). ``make signoff`` ran its first two steps,
-``signoff-slice`` and ``signoff-top``::
+and ran the whole sign-off of all four configurations under the release bars, at the pinned thread
+counts (10 for the sign-off command, 6 for the top's layout). ``make signoff`` ran its first two
+steps, ``signoff-slice`` and ``signoff-top``::
 
    make signoff SIGNOFF_FLAGS=--release ECO_SLICE_SIGNOFF_FLAGS=--release ECO_TOP_SIGNOFF_FLAGS=--release
 
@@ -35,17 +35,21 @@ it exited, so make logged that step as terminated rather than with its exit stat
    SIGNOFF PASS swag_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS swag: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS swag_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   ECO top: 22 groups passed by 13:37, none failed; not reported when the stop ended the run: ir, exceptions, constrained, clocks, sdc, routing, levels, goals
+   ECO top: 22 groups passed by 13:37, none failed; not reported when the run was ended:
+            ir, exceptions, constrained, clocks, sdc, routing, levels, goals
    base:  pass  check-vt, check-reset-slice, check-reset-engine, check-scan-slice, check-scan-top,
                 check-clock, check-flat-timing, check-reset-random
    ECO:   pass  the same eight checks
 
-The three finished reports give ``release: true``. The ECO top's run under the release bars had not ended when the session's stop ended it, so the ECO top is not signed off by this rebuild. Its setup and hold above are from the reports of its passed slack group. Its whole run outside the release bars gave SIGNOFF PASS on the same layout and figures at ``1074a2c`` (run record ECO top sign-off 2), and its release run is still to be made. Under the release bars the record groups compare each run's
+The three finished reports give ``release: true``. The ECO top's run under the release bars had not
+ended when the session's stop ended it, so this rebuild does not sign off the ECO top. Its setup and
+hold above are from the reports of its passed slack group. Its whole run outside the release bars
+gave SIGNOFF PASS on the same layout and figures at ``1074a2c`` (run record ECO top sign-off 2), and
+its release run is still to be made. Under the release bars the record groups compare each run's
 figures with ``runs/signoff.csv``, which holds the figures of the earlier whole runs of these
 configurations, and they found them within their tolerance. The base slice's run ran its seven
-faults, each of which failed the slice bench as it must. The base top passes with the pending row
-of the long workloads' throughput present, since no check of the sign-off command judges that
-figure.
+faults, each of which failed the slice bench as it must. The base top passes with the pending row of
+the long workloads' throughput present, since no check of the sign-off command judges that figure.
 
 A first start of this rebuild at 08:29 passed ``--release --record`` to every run. The sign-off
 command refuses that pair ("CI and releases compare figures with the record; write it in a run of
@@ -55,16 +59,19 @@ from an empty build folder at 08:50 with ``--release`` alone.
 The layouts equal those of the working build, from which the README's earlier release 1.1 figures
 come: the synthesized netlists of both levels (top md5 ``cb337071``, slice ``a41b97ff``), the routed
 DEF of the slice (``3c24dc94``), of the 1.1 top (``6396595e``) and of release 1.0's top rebuilt by
-make (``6d7bb577``) are equal byte for byte. The ECO slice's routed DEF (``1dabb3f4``) equals the working build's too, and the ECO stage reported the same cells (``eco: cells added 294 removed 89 resized 52 moved 5``). The ECO top is the base top's routed DEF around the ECO slice, and its frozen check found 0 changes against release 1.0's routed top.
+make (``6d7bb577``) are equal byte for byte. The ECO slice's routed DEF (``1dabb3f4``) equals the
+working build's too, and the ECO stage reported the same cells (``eco: cells added 294 removed 89
+resized 52 moved 5``). The ECO top is the base top's routed DEF around the ECO slice, and its frozen
+check found 0 changes against release 1.0's routed top.
 
 =========================  ==================  ==================  ==================  ==================
 Figure                     Base slice          Base top            ECO slice           ECO top
 =========================  ==================  ==================  ==================  ==================
-setup slack, SS            +82.1 ps            +47.7 ps            +29.3 ps     +47.7 ps
-hold slack, FF             +5.7 ps             +10.3 ps            +4.3 ps      +10.3 ps
-static IR drop, worst      0.22%               2.26%               0.22%        not reached
-power, TT                  93.96 mW            788.4 mW            94.04 mW     passed
-synthesized cells          32,249              57,272              32,386     57,272
+setup slack, SS            +82.1 ps            +47.7 ps            +29.3 ps            +47.7 ps
+hold slack, FF             +5.7 ps             +10.3 ps            +4.3 ps             +10.3 ps
+static IR drop, worst      0.22%               2.26%               0.22%               not reached
+power, TT                  93.96 mW            788.4 mW            94.04 mW            passed
+synthesized cells          32,249              57,272              32,386              57,272
 frozen against             none                release 1.0's top   release 1.0 slice   release 1.0's top
 =========================  ==================  ==================  ==================  ==================
 

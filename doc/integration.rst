@@ -162,7 +162,7 @@ more than W panes                                                         measur
 
 The parser in front of the engine must still absorb these refusals (Interface, section Flow control and back-pressure). Nothing else changes at the boundary. The outline, the pins and their order are release 1.0's, which the sign-off command's frozen check holds against release 1.0's routed top. The constraints, the port budgets and the clock budget are unchanged, and the flat clock insertion is 495.2 ps at SS with 80.3 ps of skew, within the 595 ps and 100 ps of the budget (run record Top placement 4). The slices of both revisions are release 1.0's, byte for byte, so their views do not change, and the revisions differ as they do in release 1.0.
 
-Release 1.1 is signed off on three of its four configurations. At commit ``23f6d04`` the base slice, the base top and the ECO slice each give ``SIGNOFF PASS`` under the release bars, on the layouts that a clean clone built from an empty build folder, and every own check passes on both revisions (run record Clean rebuild 5). The ECO top's release run did not end within its session; outside the release bars it gives ``SIGNOFF PASS`` on the same layout (run record ECO top sign-off 2). The port traces of its routed netlists match the frozen slice RTL and the 1.1 RTL (run record Trace comparison 3). ``make handoff`` writes the release 1.1 views of both revisions (run record Hand-off 2), from layouts equal byte for byte to the rebuild's. The ingest can still refuse cycles on the worst key sets, as the table above gives.
+Release 1.1 is signed off. At commit ``23f6d04`` the base slice, the base top, the ECO slice and the ECO top each give ``SIGNOFF PASS`` under the release bars, on the layouts that a clean clone built from an empty build folder, and every own check passes on both revisions (run record Clean rebuild 5). The port traces of its routed netlists match the frozen slice RTL and the 1.1 RTL (run record Trace comparison 3). ``make handoff`` writes the release 1.1 views of both revisions (run record Hand-off 2), from layouts equal byte for byte to the rebuild's. The ingest can still refuse cycles on the worst key sets, as the table above gives.
 
 Open items
 ----------

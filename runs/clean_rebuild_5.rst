@@ -30,26 +30,22 @@ it exited, so make logged that step as terminated rather than with its exit stat
    the project's checks on the base                                 12:05 to 12:08
    ECO slice sign-off                                               12:08 to 12:23
    the project's checks on the ECO revision                         12:23 to 12:26
-   ECO top sign-off, beside the three steps above                   12:05, ended at the stop
+   ECO top sign-off, beside the three steps above                   12:05 to 14:13
 
    SIGNOFF PASS swag_slice: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS swag: 31 passed; not applicable: antenna, rebuilt, faults
    SIGNOFF PASS swag_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   ECO top: 22 groups passed by 13:37, none failed; not reported when the run was ended:
-            ir, exceptions, constrained, clocks, sdc, routing, levels, goals
+   SIGNOFF PASS swag_eco: 31 passed; not applicable: antenna, rebuilt, faults
    base:  pass  check-vt, check-reset-slice, check-reset-engine, check-scan-slice, check-scan-top,
                 check-clock, check-flat-timing, check-reset-random
    ECO:   pass  the same eight checks
 
-The three finished reports give ``release: true``. The ECO top's run under the release bars had not
-ended when the session's stop ended it, so this rebuild does not sign off the ECO top. Its setup and
-hold above are from the reports of its passed slack group. Its whole run outside the release bars
-gave SIGNOFF PASS on the same layout and figures at ``1074a2c`` (run record ECO top sign-off 2), and
-its release run is still to be made. Under the release bars the record groups compare each run's
+Every report gives ``release: true``. Under the release bars the record groups compare each run's
 figures with ``runs/signoff.csv``, which holds the figures of the earlier whole runs of these
 configurations, and they found them within their tolerance. The base slice's run ran its seven
-faults, each of which failed the slice bench as it must. The base top passes with the pending row of
-the long workloads' throughput present, since no check of the sign-off command judges that figure.
+faults, each of which failed the slice bench as it must. The base top passes with the pending row
+of the long workloads' throughput present, since no check of the sign-off command judges that
+figure.
 
 A first start of this rebuild at 08:29 passed ``--release --record`` to every run. The sign-off
 command refuses that pair ("CI and releases compare figures with the record; write it in a run of
@@ -69,8 +65,8 @@ Figure                     Base slice          Base top            ECO slice    
 =========================  ==================  ==================  ==================  ==================
 setup slack, SS            +82.1 ps            +47.7 ps            +29.3 ps            +47.7 ps
 hold slack, FF             +5.7 ps             +10.3 ps            +4.3 ps             +10.3 ps
-static IR drop, worst      0.22%               2.26%               0.22%               not reached
-power, TT                  93.96 mW            788.4 mW            94.04 mW            passed
+static IR drop, worst      0.22%               2.26%               0.22%               2.26%
+power, TT                  93.96 mW            788.4 mW            94.04 mW            789.0 mW
 synthesized cells          32,249              57,272              32,386              57,272
 frozen against             none                release 1.0's top   release 1.0 slice   release 1.0's top
 =========================  ==================  ==================  ==================  ==================

@@ -10,9 +10,13 @@ module swag_merge_stage #(
   input  logic [SLICE_WIDTH-1:0] slice_data,
   output logic                   slice_ready,
   input  logic                   up_valid,
+  input  logic                   up_stays,
+  input  logic                   up_comes,
   input  logic [SLICE_WIDTH+2:0] up_data,
   output logic                   up_pop,
   output logic                   out_valid,
+  output logic                   out_stays,
+  output logic                   out_comes,
   output logic [SLICE_WIDTH+2:0] out_data,
   input  logic                   out_pop,
   input  logic                   advance
@@ -30,6 +34,7 @@ module swag_merge_stage #(
   logic                   done_next;
   logic [2:0]             owed;
   logic [2:0]             owed_next;
+  logic                   up_valid_next;
 
   // The slice's item is written straight into the stage, so a raised ready
   // promises room at the next edge. After a slice item, ready stays low
@@ -39,6 +44,14 @@ module swag_merge_stage #(
   assign up_pop = up_valid && !capture && count != 2'd2;
   assign write = capture || up_pop;
   assign count_next = count + 2'(write) - 2'(out_pop);
+
+  // Whether this stage holds an item at the next edge, for the stage
+  // downstream: out_stays if that stage pops one now, out_comes if it does
+  // not. Downstream picks one with its own pop, so its slice ready sees the
+  // upstream items of the next cycle, not this one's.
+  assign out_stays = rst_n && (count == 2'd2 || write);
+  assign out_comes = rst_n && (count != 2'd0 || write);
+  assign up_valid_next = up_pop ? up_stays : up_comes;
   assign owed_next = capture ? 3'(UPSTREAM) : up_pop && owed != 3'd0 ? owed - 3'd1 : owed;
 
   // Once this slice's end marker is in the chain, its later items wait in
@@ -70,7 +83,7 @@ module swag_merge_stage #(
       count <= count_next;
       done <= done_next;
       owed <= owed_next;
-      slice_ready <= count_next != 2'd2 && !done_next && !(owed_next != 3'd0 && up_valid);
+      slice_ready <= count_next != 2'd2 && !done_next && !(owed_next != 3'd0 && up_valid_next);
     end
   end
 

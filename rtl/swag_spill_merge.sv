@@ -19,6 +19,8 @@ module swag_spill_merge #(
   localparam int HALF = NUM_SLICES / 2;
 
   logic [NUM_SLICES-1:0]        stage_valid;
+  logic [NUM_SLICES-1:0]        stage_stays;
+  logic [NUM_SLICES-1:0]        stage_comes;
   logic [NUM_SLICES-1:0][75:0]  stage_data;
   logic [NUM_SLICES-1:0]        stage_pop;
   logic [1:0]                   end_room;
@@ -40,14 +42,20 @@ module swag_spill_merge #(
 
   for (genvar slice = 0; slice < NUM_SLICES; slice++) begin : g_stage
     logic        up_valid;
+    logic        up_stays;
+    logic        up_comes;
     logic [75:0] up_data;
     logic        up_pop;
 
     if (slice == 0 || slice == HALF) begin : g_head
       assign up_valid = 1'b0;
+      assign up_stays = 1'b0;
+      assign up_comes = 1'b0;
       assign up_data = '0;
     end else begin : g_chain
       assign up_valid = stage_valid[slice-1];
+      assign up_stays = stage_stays[slice-1];
+      assign up_comes = stage_comes[slice-1];
       assign up_data = stage_data[slice-1];
       assign stage_pop[slice-1] = up_pop;
     end
@@ -64,9 +72,13 @@ module swag_spill_merge #(
       .slice_data (spill_data[slice][72:0]),
       .slice_ready(spill_ready[slice]),
       .up_valid   (up_valid),
+      .up_stays   (up_stays),
+      .up_comes   (up_comes),
       .up_data    (up_data),
       .up_pop     (up_pop),
       .out_valid  (stage_valid[slice]),
+      .out_stays  (stage_stays[slice]),
+      .out_comes  (stage_comes[slice]),
       .out_data   (stage_data[slice]),
       .out_pop    (stage_pop[slice]),
       .advance    (1'b0)

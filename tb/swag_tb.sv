@@ -31,6 +31,7 @@ module swag_tb;
   localparam logic [3:0] STIM_REFUSAL = 4'd5;
   localparam logic [3:0] STIM_WATCH = 4'd6;
   localparam logic [3:0] STIM_DRAIN_FLOOR = 4'd7;
+  localparam logic [3:0] STIM_DEADLINE = 4'd8;
   localparam logic [3:0] STIM_END = 4'd15;
 
   localparam logic [3:0] EXPECT_CLOSE = 4'd1;
@@ -138,6 +139,9 @@ module swag_tb;
   int close_seen [$];
   int close_drain [$];
   logic [11:0] close_sequence [$];
+  logic [7:0] close_slices [$];
+  longint close_start [$];
+  int close_limit [$];
   int expected_count [logic [159:0]];
   int early_beat [logic [159:0]];
   // spills in order for each slice (sources 0 to 7) and for the top's late and early events
@@ -168,6 +172,16 @@ module swag_tb;
 
   // least drain allowance of each later close, for traffic that leaves a slice backlogged at its close
   int drain_floor = 0;
+
+  // deadlines in cycles: the tlast beat of each later close from its watermark beat, and the last
+  // spill of a group from the group's first beat taken
+  int close_deadline = 0;
+  int spill_limit = 0;
+  longint spill_group_beat = -1;
+  longint spill_group_start = 0;
+  longint spill_group_last = -1;
+  int spill_group_count = 0;
+  logic [7:0] spill_group_slices = '0;
 
   // progress
   longint accepted_beats = 0;
@@ -251,6 +265,9 @@ module swag_tb;
     close_seen.delete();
     close_drain.delete();
     close_sequence.delete();
+    close_slices.delete();
+    close_start.delete();
+    close_limit.delete();
     expected_count.delete();
     early_beat.delete();
     spill_store.delete();
@@ -279,6 +296,9 @@ module swag_tb;
         close_seen.push_back(0);
         close_drain.push_back((int'(line[47:16]) + 1) / 2);
         close_sequence.push_back(line[11:0]);
+        close_slices.push_back('0);
+        close_start.push_back(-1);
+        close_limit.push_back(0);
         for (int index = 0; index < 8; index++)
           per_slice[index] = 0;
       end else if (operation(line) == EXPECT_RECORD || operation(line) == EXPECT_EARLY) begin
@@ -287,6 +307,7 @@ module swag_tb;
         else begin
           place = int'(hash_key(line[47:0]) >> 45);
           per_slice[place]++;
+          close_slices[current] = close_slices[current] | (8'd1 << place);
           if (2 * per_slice[place] > close_drain[current])
             close_drain[current] = 2 * per_slice[place];
           if (expected_count.exists({current[31:0], line[127:0]}))
@@ -455,6 +476,13 @@ module swag_tb;
       fail($sformatf("tlast of close %0d (sequence %0d) after %0d of its %0d records",
                      frame, close_sequence[frame], close_seen[frame], close_total[frame]));
     end
+    if (close_limit[frame] > 0) begin
+      $display("close %0d (sequence %0d, slices %b): tlast %0d cycles after its watermark beat, deadline %0d", frame,
+               close_sequence[frame], close_slices[frame], cycle - close_start[frame], close_limit[frame]);
+      if (cycle - close_start[frame] > close_limit[frame])
+        fail($sformatf("tlast of close %0d (sequence %0d, slices %b) %0d cycles late", frame, close_sequence[frame],
+                       close_slices[frame], cycle - close_start[frame] - close_limit[frame]));
+    end
     frame++;
     if (batch_active && frame > batch_last_close)
       finish_batch();
@@ -515,11 +543,28 @@ module swag_tb;
     end
     if (int'(entry[159:128]) >= accepted_beats)
       fail($sformatf("spill %h before its event was taken", spill_tdata));
+    if (spill_group_beat >= 0 && int'(entry[159:128]) >= spill_group_beat) begin
+      spill_group_last = cycle - spill_group_start;
+      spill_group_count++;
+      if (source < 8)
+        spill_group_slices[source] = 1'b1;
+    end
     spill_store.delete(spill_index(source, index));
     spills_left--;
     spill_seen[source]++;
     while (spill_head[source] < spill_tail[source] && !spill_store.exists(spill_index(source, spill_head[source])))
       spill_head[source]++;
+  endtask
+
+  task automatic finish_spill_group();
+    if (spill_group_beat < 0)
+      return;
+    $display("spill group from beat %0d (slices %b): %0d records, the last %0d cycles after the first beat, deadline %0d",
+             spill_group_beat, spill_group_slices, spill_group_count, spill_group_last, spill_limit);
+    if (spill_group_last > spill_limit)
+      fail($sformatf("last spill of the group from beat %0d (slices %b) %0d cycles late", spill_group_beat,
+                     spill_group_slices, spill_group_last - spill_limit));
+    spill_group_beat = -1;
   endtask
 
   // sweep intake and drain
@@ -785,10 +830,19 @@ module swag_tb;
         window_beats++;
       else if (holds_config(beat))
         window_armed = 1'b1;
+      if (spill_limit > 0 && spill_group_beat < 0) begin
+        spill_group_beat = accepted_beats;
+        spill_group_start = cycle;
+        spill_group_last = -1;
+        spill_group_count = 0;
+        spill_group_slices = '0;
+      end
       last_close = -1;
       for (int index = frame; index < close_beat.size(); index++)
         if (close_beat[index] == accepted_beats) begin
           last_close = index;
+          close_start[index] = cycle;
+          close_limit[index] = close_deadline;
           closes_taken++;
           close_taken_cycle.push_back(cycle);
           close_taken_beat.push_back(accepted_beats);
@@ -986,6 +1040,13 @@ module swag_tb;
         end
         STIM_WATCH: far_close_due[line[2:0]] += int'(line[539:512]);
         STIM_DRAIN_FLOOR: drain_floor = int'(line[539:512]);
+        STIM_DEADLINE: begin
+          if (line[0]) begin
+            finish_spill_group();
+            spill_limit = int'(line[539:512]);
+          end else
+            close_deadline = int'(line[539:512]);
+        end
         STIM_END: break;
         default: fail($sformatf("stimulus line %0d cannot be read", index));
       endcase
@@ -1021,6 +1082,7 @@ module swag_tb;
       if (longest_run > refusal_bound)
         fail($sformatf("ingest refused %0d cycles in a row, over the bound of %0d", longest_run, refusal_bound));
     end
+    finish_spill_group();
     check_probes();
     if (first_drain >= 0 && test == "stress")
       $display("FIGURE sweep_drain_cycles %0d", first_drain);

@@ -37,7 +37,8 @@ engine-throughput-long:
 
 # directed cases outside the sign-off bench, run like the long workloads; the bench reads the
 # queues' and ports' registers by name, so these runs are on the RTL alone
-ENGINE_DIRECTED_CASES ?= pane_length far_watermark_full_queue late_early_one_slice far_watermark_every_slot
+ENGINE_DIRECTED_CASES ?= pane_length far_watermark_full_queue late_early_one_slice far_watermark_every_slot \
+  row_pairs spill_pairs
 
 .PHONY: engine-directed
 engine-directed:

@@ -24,6 +24,7 @@ STIM_SHARE = 4
 STIM_REFUSAL = 5
 STIM_WATCH = 6
 STIM_DRAIN_FLOOR = 7
+STIM_DEADLINE = 8
 STIM_END = 15
 
 # expected-record operations
@@ -113,6 +114,12 @@ class Case:
 
     def drain_floor(self, cycles):
         self.stimulus.append((STIM_DRAIN_FLOOR, cycles, 0))
+
+    def close_deadline(self, cycles):
+        self.stimulus.append((STIM_DEADLINE, cycles, 0))
+
+    def spill_deadline(self, cycles):
+        self.stimulus.append((STIM_DEADLINE, cycles, 1))
 
     def reset(self, length=MINIMUM_RESET, delay=0):
         self._end_segment()
@@ -798,6 +805,66 @@ def far_watermark_every_slot(case):
     case.beat([watermark(case.engine.pane_start + length)])
 
 
+# Latencies counted from the registers that the Specification names, in edges from the transfer of a
+# beat. The beat is in the pin register at that edge. Pane control takes three stages, the command
+# queue is written and the port sends, and the command reaches the slice's issue stage four cycles
+# after that (chapter Command queues). An operation issued at E0 queues its record or miss in E4,
+# and the slice output register, one merge stage per slice of the row, the packer or the spill link,
+# the port's output register and the transfer follow.
+ISSUE_CYCLES = 3 + 1 + 1 + 4
+QUEUED_CYCLES = 4
+CHAIN_STAGES = 4
+OUT_CYCLES = 1 + CHAIN_STAGES + 1 + 1 + 1
+
+# A close is taken at issue, and the cursor waits two cycles after it and up to one more for its
+# step parity. The end marker follows 128 steps of two cycles.
+SWEEP_CYCLES = 2 * 128
+CLOSE_IN_CYCLES = ISSUE_CYCLES + 2 + 1
+CLOSE_DEADLINE = CLOSE_IN_CYCLES + SWEEP_CYCLES + QUEUED_CYCLES + OUT_CYCLES
+SPILL_LATENCY = ISSUE_CYCLES + QUEUED_CYCLES + OUT_CYCLES
+
+ROW_PAIRS = [(first, second) for first in range(4) for second in range(first + 1, 4)]
+
+
+def row_pairs(case):
+    """Every slot of two slices of a row and of their twins in the other row, for each of the six
+    pairs. Each row then has 256 records, one a cycle from its two slices, which the chain must pass
+    at one a cycle, so the tlast beat is due one sweep after the close plus the fixed latencies."""
+    rng = case.rng
+    length = 1 << 20
+    case.close_deadline(CLOSE_DEADLINE)
+    for pair in ROW_PAIRS:
+        slices = list(pair) + [index + 4 for index in pair]
+        case.beat([set_window(1), set_pane_length(length), clear(0)])
+        for slot in range(128):
+            case.beat([event(key_at(slice_index, slot, rng.getrandbits(38)), value(rng), rng.randrange(length))
+                       for slice_index in slices])
+        case.drain(64)
+        case.beat([watermark(length)])
+        case.drain(16)
+
+
+def spill_pairs(case):
+    """Tag misses from two slices of one row, one every other cycle from each, for the six pairs of
+    each row. The spill port takes one record a cycle, so each slice's spills must leave at the rate
+    of its misses and the group's last spill is due one latency after its last beat."""
+    rng = case.rng
+    length = 1 << 20
+    misses = 256
+    for row in (0, 4):
+        for pair in ROW_PAIRS:
+            slices = [row + index for index in pair]
+            owners = {slice_index: (rng.randrange(128), rng.getrandbits(38)) for slice_index in slices}
+            case.beat([set_window(1), set_pane_length(length), clear(0)])
+            case.beat([event(key_at(slice_index, slot, tag), 1, 0) for slice_index, (slot, tag) in owners.items()])
+            case.drain(32)
+            case.spill_deadline(misses - 1 + SPILL_LATENCY)
+            for index in range(misses):
+                slot, tag = owners[slices[index % 2]]
+                case.beat([event(key_at(slices[index % 2], slot, tag ^ (1 + index)), value(rng), rng.randrange(length))])
+            case.drain(32)
+
+
 CASES = {
     "workload": (workload, 1),
     "stress": (stress, 2),
@@ -827,6 +894,8 @@ LONG_CASES = {
     "far_watermark_full_queue": (far_watermark_full_queue, 12),
     "late_early_one_slice": (late_early_one_slice, 13),
     "far_watermark_every_slot": (far_watermark_every_slot, 14),
+    "row_pairs": (row_pairs, 15),
+    "spill_pairs": (spill_pairs, 16),
 }
 
 

@@ -61,7 +61,7 @@ Result merge and emit framing
 
 Each slice's records and end markers enter its stage of a merge chain, which registers them at the slice boundary and adds the slice number. A stage passes its own items and those from upstream into a two-entry link, whose room is taken from its count, so that no ready path runs along the chain. After an item of its own slice, a stage passes as many upstream items as there are slices ahead of it in its chain before it takes its next own, while upstream items wait. With every slice of a chain backlogged, each slice therefore gets an equal share of the chain's items, a quarter at the chain's end. The north chain takes slices 0 to 3 and the south chain slices 4 to 7, both from west to east, and they end at the packer in the emit strip. The packer takes one item from each chain per beat, so a beat carries up to two records, inverts the hash of each and places a lone record in the low half.
 
-A stage writes an item in every cycle in which its slice or its upstream stage offers one, so a chain passes one item a cycle while any of its slices has one waiting. The stage registers its slice ready from the upstream item that it will hold in the next cycle, which the upstream stage gives for both outcomes of the pop. A ready taken from the present cycle's upstream item stayed low for one cycle after that item was popped, so a close of 128 keys on each of two slices of a row, one of them slice 3 or 7, took 342 or 343 cycles to its ``tlast`` beat in place of 279 (run record Merge stage rate).
+A stage writes an item in every cycle in which its slice or its upstream stage offers one, so a chain passes one item a cycle while any of its slices has one waiting. The stage registers its slice ready from the upstream item that it will hold in the next cycle, which the upstream stage gives for both outcomes of the pop.
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 

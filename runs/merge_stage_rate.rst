@@ -65,7 +65,7 @@ Pair   Before fix         After fix
 2, 3   340 and 340, fail  274 and 274
 =====  =================  ===========
 
-In the four-state simulator, without ``RTL_PROBES``, ``row_pairs`` gives the same figures on both revisions and fails the same three closes before the fix, and ``spill_pairs`` gives the same figures after it. The sign-off bench cases are unchanged.
+In the four-state simulator, without ``RTL_PROBES``, ``row_pairs`` gives the same figures before and after the fix and fails the same three closes before the fix, and ``spill_pairs`` gives the same figures after it. The sign-off bench cases are unchanged.
 
 Commands on 692c0c7 with this bench::
 

@@ -140,7 +140,9 @@ reason     109:108  1 tag miss, 2 late, 3 early
 spare      127:110  0
 =========  =======  =======================================================
 
-Spill records of one slice leave in the order of their events. The order between slices, and between slices and the top's late and early records, is free, but while several slices of one row (slices 0 to 3, or 4 to 7) each have tag misses waiting, each gets an equal share of that row's spill records.
+Spill records of one slice leave in the order of their events. The top's late and early records leave in stream order. The order between slices, and between slices and the top's records, is free.
+
+The spill merge carries the records of each row of slices (slices 0 to 3, or 4 to 7, numbered from west to east) along a chain with a stage per slice. The stage of a slice with k slices west of it in its row takes one record of its own after k from upstream while upstream records wait, so each slice gets a quarter when all four are backlogged. Shares are equal whenever the backlogged slices are a run from the west end of the row. Otherwise they differ. With tag misses waiting on slices 4 and 7 alone, slice 4 gets three records for each of slice 7's, and slices 0, 2 and 3 alone share 2 to 1 to 1.
 
 Key hash
 --------

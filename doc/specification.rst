@@ -65,7 +65,7 @@ A stage writes an item in every cycle in which its slice or its upstream stage o
 
 Framing is kept by holding the stages, not by sorting records. A stage forwards its slice's records until that slice's end marker for the current close has passed it, and then holds any later item of the slice. The packer counts the end markers. When all eight have arrived it sends the ``tlast`` beat, with the record it still holds or with none, and releases every stage for the next close. A record of a later close that a slice sends ahead of its end marker of the current close (a lagging key whose steps ran early, see Issue rules) therefore passes before the current ``tlast`` beat. Holding such a record behind the marker instead would deadlock, since the slice cannot send the marker until the record has left its buffer. Interface, section Emit framing, allows this order, and every record carries its sequence number.
 
-The spill merge has the same two chains without the framing, and the same equal share. The engine bench checks the share over a spill storm of tag misses on slices 4, 5 and 6 alone, four a beat. A slice counts as backlogged while at least 24 of its tag misses have been taken at the ingest and not yet transferred at the spill port. At least 300 records must be transferred while all three are backlogged, and each slice's count must lie within 5% of a third of them. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, and ``m_axis_emit_tready`` loads its output register directly.
+The spill merge has the same two chains without the framing, and the same share. The engine bench checks the share over a spill storm of tag misses on slices 4, 5 and 6 alone, four a beat. A slice counts as backlogged while at least 24 of its tag misses have been taken at the ingest and not yet transferred at the spill port. At least 300 records must be transferred while all three are backlogged, and each slice's count must lie within 5% of a third of them. Each chain ends in a two-entry link beside the spill port, so the wire from the chain's last stage (beside slice 3 or 7) has a cycle of its own. The top's own late and early records arrive from the late queue in the ingest strip along the central channel into a third link. The late queue holds two credits for that link and gets each back one cycle after the link's pop, so no ready signal crosses the die. The port takes the three links round-robin. A skid register behind the spill port's output register keeps the record that ``m_axis_spill_tready`` refused, so the merge sees a registered ready and the ready pin loads only those two registers. The emit port has no skid register, and ``m_axis_emit_tready`` loads its output register directly.
 
 Slice
 -----

@@ -70,7 +70,7 @@ The spill merge has the same two chains without the framing, and the same share.
 Slice
 -----
 
-A slice takes one command per cycle from an input buffer of 16 commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
+A slice takes at most one command per cycle from an input buffer of 16 commands. Events, close steps and clears share a pipeline of seven stages, E0 to E6. Sweep steps are generated inside the slice by a cursor, one per live key and close.
 
 State in flops
 ~~~~~~~~~~~~~~

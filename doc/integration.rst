@@ -154,7 +154,9 @@ Ingest refused                            Release 1.0                     Releas
 ========================================  ==============================  ===============================
 after one close, hashed keys, W = 8       up to 14 beats, some closes     none for 989 of 1,000 sets of
                                                                           256 keys; at most 31 cycles a
-                                                                          close and 7 in a row in the rest
+                                                                          close and 7 in a row in the
+                                                                          rest of the modelled sets, which
+                                                                          bound no other set
 in a row after a watermark that crosses   the W sweeps of its closes      the same, at most 3,826 cycles
 more than W panes                                                         measured at W = 8 with 1,024
                                                                           live keys against 4,137

@@ -161,7 +161,7 @@ Each round is invertible, so the mix is a bijection. The slice is h[47:45], the 
 Flow control and back-pressure
 ------------------------------
 
-The top accepts an ingest beat only when every slice command queue that the beat writes has room for it. ``s_axis_ingest_tready`` is driven from a register, so a beat can be refused for one cycle after room appears. A watermark or configuration slot that is followed by more slots in its beat takes one extra cycle, since the slots behind it are taken in the next cycle. A watermark or clear is taken at least two cycles after the watermark or clear ahead of it, and three after a clear, whatever slots lie between. A watermark that crosses more than eight panes takes up to 40 extra cycles while the top computes the new pane start. A watermark that crosses more than W panes closes W panes at once and clears, and the clear waits in each slice until its W sweeps are done, which the emit port bounds at 512 cycles a close with 1,024 live keys. Once each slice's 48 commands are held, ingest is refused for the rest of that time, about 4,000 cycles at W = 8 with every slot live. The top holds up to 32 commands for each slice in a queue that any ingest lane can fill, ahead of the slice's own input buffer of 16. A close or clear counts as one command in every slice. A slice takes one event per cycle outside a sweep and one every other cycle during a sweep. A close waits up to four cycles behind the last event, and a clear until the slice's pipeline is empty (see Slice ports). A slice whose share of the live keys is above an eighth therefore gains a backlog in each sweep, and once its 48 commands are held the ingest refuses beats until the backlog falls back. With hashed keys, no back-pressure, W = 8 and pane closes at least 1,024 beats apart, the engine takes four events every cycle for most key sets of 256 keys and of 1,024 keys with every slot live (Specification, section Throughput, gives the share of sets and the sets that refuse cycles). In the key sets that refuse, the command queue model finds at most 31 refused cycles after one close and at most 7 in a row (chapter Command queues).
+The top accepts an ingest beat only when every slice command queue that the beat writes has room for it. ``s_axis_ingest_tready`` is driven from a register, so a beat can be refused for one cycle after room appears. A watermark or configuration slot that is followed by more slots in its beat takes one extra cycle, since the slots behind it are taken in the next cycle. A watermark or clear is taken at least two cycles after the watermark or clear ahead of it, and three after a clear, whatever slots lie between. A watermark that crosses more than eight panes takes up to 40 extra cycles while the top computes the new pane start. A watermark that crosses more than W panes closes W panes at once and clears, and the clear waits in each slice until its W sweeps are done, which the emit port bounds at 512 cycles a close with 1,024 live keys. Once each slice's 48 commands are held, ingest is refused for the rest of that time, about 4,000 cycles at W = 8 with every slot live. The top holds up to 32 commands for each slice in a queue that any ingest lane can fill, ahead of the slice's own input buffer of 16. A close or clear counts as one command in every slice. A slice takes one event per cycle outside a sweep and one every other cycle during a sweep. A close waits up to four cycles behind the last event, and a clear until the slice's pipeline is empty (see Slice ports). A slice whose share of the live keys is above an eighth therefore gains a backlog in each sweep, and once its 48 commands are held the ingest refuses beats until the backlog falls back. With hashed keys, no back-pressure, W = 8 and pane closes at least 1,024 beats apart, the engine takes four events every cycle for most key sets of 256 keys and of 1,024 keys with every slot live (Specification, section Throughput, gives the share of sets and the sets that refuse cycles). Over the key sets of chapter Command queues (1,000 sets of 256 keys, 200 of them also with repeated keys, and 200 sets of 1,024 keys, in runs of 32,768 beats with closes 1,024 or 4,096 beats apart) the command queue model finds at most 31 refused cycles after one close and at most 7 in a row. These are the figures of those sets alone, not a bound for every key set of that traffic.
 
 Low ``m_axis_emit_tready`` fills the record buffers of the slices. Once a slice's buffer is full its sweep waits, events of keys that it has already stepped continue, and its command queue fills once an event needs a step that cannot run. Ingest then stops. Low ``m_axis_spill_tready`` stops a slice as soon as it has a tag miss that it cannot queue, and stops ingest at the next late or early event that the top cannot queue. No record is lost or duplicated under any back-pressure, and raising ready again resumes the engine from where it stopped.
 

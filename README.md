@@ -38,7 +38,7 @@ Release 1.1 sizes the top's command queues from the traffic, so that the engine 
 
 - The command queues were sized from the traffic with a queue model calibrated on the RTL's refused cycles of release 1.0 (`make queue-model`, chapter Command queues in `doc/`, run record Queue model 1), and the plan was reviewed by a reviewer who read only the requirements, the specification and the plan (Design review, section Review of the command queue plan). The model refuses the release 1.1 RTL's cycles on the bench's long cases, cycle for cycle (`make queue-model-bench`).
 - Each slice's queue holds 32 commands that any ingest lane can fill, in place of four lane banks of four. The top synthesizes to 57,272 cells against its limit of 61,500; queues of 36 would synthesize to 61,431.
-- The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 61 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2).
+- The engine bench prints the throughput with four decimals over a window after the configuration beat and fails on any refused cycle there; the sustained workload closes a pane every 1,024 beats. On the 1.1 RTL it takes 4.0000, and so do three of the four long runs of 32,768 beats (`make engine-throughput-long`). The 256-key set whose busiest slice holds 54 keys refuses 133 cycles, 3.9838 events per cycle: the model puts its need at 61 entries, beyond the cell limit, so this stays a listed miss (run record Engine throughput 2). That figure belongs to this one set and the bench's draw of its events, and bounds no other key set of the traffic that the specification states.
 - The spill merge's equal share between backlogged slices is specified and tested, and the engine bench catches the mutant that broke it (run record Engine throughput 2). Directed cases cover the review's far-watermark, late and early, and refused-run findings, and assertions hold each slice's credits plus its queue's entries at the depth (run record Command queue review tests).
 - The top is laid out again on release 1.0's floorplan, with the same outline, pins, pin order and slice places, which the frozen check of both top configurations holds against release 1.0's routed top, rebuilt by `make release-1.0-top` from its commit byte for byte.
 - A third organisation, an overflow queue per bus strip that its four slices share, was modelled and written in RTL after the release: it removes every refused cycle of the long runs, but misses the clock by 481 ps at global route, and is not part of release 1.1 (run records Queue model 2 and Pooled queues RTL 1).

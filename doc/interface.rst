@@ -65,7 +65,7 @@ Panes, watermarks and clear
 
 The top keeps the active window length W, the active pane length L, the start time P of the open pane and the 12-bit sequence number S of the open pane. Reset leaves W = 1, L = 4,096, P = 0 and S = 0, as if a clear with start time 0 had been taken with those values pending, and the pending values are W = 1 and L = 4,096.
 
-The open pane covers event times from P up to but not including P + L. An event is handled as follows:
+The open pane starts at P and ends at P + L, and covers event times from P up to but not including its end. An event is handled as follows:
 
 ============================  ===========================================================
 Event time t                  Outcome
@@ -75,7 +75,7 @@ t >= P + L                    spilled with reason early
 P <= t < P + L                added to its key in the open pane
 ============================  ===========================================================
 
-A watermark with time M closes every pane that ends at or before M. The number of panes crossed is c = floor((M - P) / L) when M >= P + L, and no pane is closed otherwise. After it, P has advanced by c x L and S by c (modulo 4,096). Each of the first min(c, W) closed panes gets one result record for each key whose window at that close holds at least one event, and one ``tlast`` beat. Every later window of the same watermark is empty for every key, so those closes emit nothing, not even a ``tlast`` beat, and a watermark with c greater than W frees every key.
+A watermark with time M closes every pane whose end is at or before M. The number of panes crossed is c = floor((M - P) / L) when M >= P + L, and no pane is closed otherwise. After it, P has advanced by c x L and S by c (modulo 4,096). Each of the first min(c, W) closed panes gets one result record for each key whose window at that close holds at least one event, and one ``tlast`` beat. Every later window of the same watermark is empty for every key, so those closes emit nothing, not even a ``tlast`` beat, and a watermark with c greater than W frees every key.
 
 A clear with start time T makes the pending W and L active, sets P = T and S = 0, and forgets every key. It takes effect after every close ahead of it in stream order has emitted all its records, so a clear never discards a result that is due. A clear emits no record and no ``tlast`` beat.
 

@@ -14,9 +14,9 @@ The base revision's netlists are frozen at commit a229a55, whose clean rebuild p
 Function
 --------
 
-Event time is cut into panes of length L. The open pane covers the times P to P + L - 1, and the window of a close is the W panes that end with the closing one, W being 1 to 8. An event whose time falls in the open pane is added to its key's entry for that pane. Earlier events are spilled as late, later ones as early, and events of a key that cannot be stored are spilled as tag misses.
+Event time is cut into panes of length L. The open pane starts at P and ends at P + L, holding the times P to P + L - 1, and the window of a close is the W panes that end with the closing one, W being 1 to 8. An event whose time falls in the open pane is added to its key's entry for that pane. Earlier events are spilled as late, later ones as early, and events of a key that cannot be stored are spilled as tag misses.
 
-A watermark closes every pane that ends at or before its time. For each close the engine emits, per live key, the sum, count and maximum of that key's events over the window, then marks the end of the close with ``tlast``. A key is live from its first event until W panes in a row have closed without an event to it. A clear starts a new run with a new W and L and forgets every key. It takes effect only after every close ahead of it has emitted its records.
+A watermark closes every pane whose end is at or before its time. For each close the engine emits, per live key, the sum, count and maximum of that key's events over the window, then marks the end of the close with ``tlast``. A key is live from its first event until W panes in a row have closed without an event to it. A clear starts a new run with a new W and L and forgets every key. It takes effect only after every close ahead of it has emitted its records.
 
 Sum and count are running totals that add the closing pane and subtract the pane that leaves the window, the subtract-on-evict accumulator of the boxcar filter article (section The Actual Algorithm). The maximum cannot be subtracted, so it is kept as a pair of stacks (see Window maximum). In the base revision the pane sum and count wrap, modulo 2^32 and 2^16. The ECO revision saturates them and sets the record's overflow bit (see ECO).
 

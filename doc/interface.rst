@@ -124,7 +124,7 @@ Records leave the emit port two per beat. A beat with one record carries it in b
 
 Every pane close that emits (see Panes, watermarks and clear) produces exactly one beat with ``tlast`` high, in close order, and that beat is sent only after every record of that close has been sent, in it or in an earlier beat. A ``tlast`` beat can carry zero, one or two records, so a close with no live key gives one beat with ``tkeep`` all zeros and ``tlast`` high.
 
-The records of one close appear in an order that is free. Records of different closes are not interleaved, with one exception: an event whose key lags the open pane by two or more closes (its slice has not yet reached it in the sweeps of those closes) makes its slice run all those steps at once, so that key's records for later closes can appear before the ``tlast`` beat of the earlier close. Each record carries its sequence number, so a host groups records by sequence, not by position.
+The records of one close appear in an order that is free. Records of different closes are not interleaved, with one exception. An event to a key with closes not yet applied to it while its slice still sweeps an earlier close makes its slice run that key's steps at once, so the key's records of the later closes can appear before the ``tlast`` beat of the earlier close. This holds for a key that lags by a single close too, when a watermark arrives while its slice still sweeps the close ahead and the key has already been stepped in that sweep. Each record carries its sequence number.
 
 Spill records
 -------------

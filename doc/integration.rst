@@ -86,6 +86,8 @@ The host's view
 
 Records leave in frames, one per pane close, each ended by a beat with ``tlast`` high. A host groups records by their sequence number, not by frame, since a key that lagged behind the sweeps can send its records for a later close before the ``tlast`` beat of the earlier one (Interface, section Emit framing). A close with no live key still gives a ``tlast`` beat, with ``tkeep`` all zeros.
 
+Sequence numbers count panes modulo 4,096, and a watermark that crosses more than W panes emits only its first W closes. When the number of panes that it crosses lies within W of a multiple of 4,096, a later close can therefore carry the sequence number of one of that watermark's own closes. Its records always follow the ``tlast`` beat of that earlier close, so the host tells them apart by frame.
+
 Tag misses, late and early events leave on the spill port with their reason. Spill records of one slice keep the order of their events, and there is no order between slices.
 
 Revisions

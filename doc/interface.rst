@@ -173,15 +173,15 @@ Reset
 Throughput and latency
 ----------------------
 
-=====================================================  =========================================
+=====================================================  ==================================================================================
 Figure                                                 Bound
-=====================================================  =========================================
+=====================================================  ==================================================================================
 events taken by the engine, hashed keys                four per cycle for most key sets, see above
 events taken by a slice outside a sweep                one per cycle, for any key sequence
 events taken by a slice during a sweep                 at least one every other cycle
 sweep of one close, 128 live keys, emit ready 1 in 4   at most 300 cycles
-records drained by the emit port                       two per cycle, one from each row of slices
-=====================================================  =========================================
+records drained by the emit port                       one per cycle from each row of slices while that row has records of the open close waiting
+=====================================================  ==================================================================================
 
 A sweep is the time from the close command at the head of a slice's input buffer to its end marker. Closes that follow each other faster than the emit port drains their records are bounded by the emit port.
 

@@ -56,7 +56,7 @@ Operation  Name                 Effect
 3          reserved             ignored
 =========  ===================  ==============================================================
 
-A set-window argument outside 1 to 8, and a pane length of zero, are ignored. Pending values take effect only at the next clear, so the window length of a run never changes.
+A set window whose argument bits 3:0 lie outside 1 to 8 is ignored, and so is a pane length of zero. Pending values take effect only at the next clear, so the window length of a run never changes.
 
 Slots are processed in stream order: slot 0 of a beat before slot 1, and the last slot of a beat before slot 0 of the next beat. An event is classified against the pane state left by every watermark and clear ahead of it in stream order, including those earlier in the same beat.
 

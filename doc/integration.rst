@@ -31,7 +31,7 @@ In scan shift the same pin carries a 100 MHz clock.
 Reset
 -----
 
-``rst_n`` is active low and synchronous to ``clk``. It must be held low for at least 16 cycles. No port takes a transfer while the engine is in reset, and ``s_axis_ingest_tready`` rises within eight cycles after reset ends (Interface, section Reset). The neighbours may hold valid high across the reset, and a beat offered in the first cycle after it is taken once ``tready`` rises.
+``rst_n`` is active low and synchronous to ``clk``. It must be held low for at least 16 cycles. No port takes a transfer after the first edge that samples ``rst_n`` low until reset has ended, and ``s_axis_ingest_tready`` rises no later than the ninth edge after the first that samples ``rst_n`` high (Interface, section Reset). The neighbours may hold valid high across the reset, and a beat offered in the first cycle after it is taken once ``tready`` rises.
 
 Port timing
 -----------

@@ -168,7 +168,7 @@ Low ``m_axis_emit_tready`` fills the record buffers of the slices. Once a slice'
 Reset
 -----
 
-``rst_n`` must be held low for at least 16 cycles of ``clk``. Reset clears every queue, buffer, pending close and live key, and sets the pane state as stated under Panes, watermarks and clear. SRAM contents are not cleared and never need to be. ``s_axis_ingest_tready``, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` are low from the first cycle in which ``rst_n`` is sampled low until at least the cycle after it is sampled high again, and ``s_axis_ingest_tready`` rises no later than the eighth cycle after that. A beat offered in the first cycle after reset ends is held by the source until ``s_axis_ingest_tready`` rises, then taken and processed like any other. A reset in mid-traffic discards every record and spill that was not yet transferred.
+``rst_n`` must be held low for at least 16 cycles of ``clk``. Edges are counted as in Specification, section Reset: edge 0 is the first rising edge of ``clk`` that samples ``rst_n`` low, and N is the number of cycles for which it is held low, so edge N is the first that samples it high again. Reset clears every queue, buffer, pending close and live key, and sets the pane state as stated under Panes, watermarks and clear. SRAM contents are not cleared and never need to be. ``s_axis_ingest_tready``, ``m_axis_emit_tvalid`` and ``m_axis_spill_tvalid`` fall at edge 0 and stay low until at least edge N + 2, so no transfer takes place at edges 1 to N + 2. A transfer still takes place at edge 0, and an ingest beat taken there is discarded. ``s_axis_ingest_tready`` rises no later than edge N + 9. A beat offered in the first cycle after reset ends is held by the source until ``s_axis_ingest_tready`` rises, then taken and processed like any other. A reset in mid-traffic discards every record and spill that was not yet transferred.
 
 Throughput and latency
 ----------------------

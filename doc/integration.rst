@@ -72,7 +72,7 @@ The outline is a 2:1 rectangle, 723.60 x 361.80 um with the slice of the frozen 
 Power
 -----
 
-The engine's power is carried on M8 and M9, which hold no signal. The supply must be fed from bumps 40 to 50 um apart on each rail. The engine's share of the static IR-drop limit of 3% is 2.5% from the bumps to the slice supply pins and 0.5% inside each slice. The drop analysis counts every SRAM macro at 3 mW.
+The engine's power is carried on M8 and M9, which hold no signal. The supply must be fed from bumps 40 to 50 um apart on each rail. The engine's share of the static IR-drop limit of 3% is 2.5% from the bumps to the slice supply pins and 0.5% inside each slice. The drop analysis counts every SRAM macro at its own Liberty power plus 3 mW.
 
 Scan
 ----

@@ -369,9 +369,9 @@ top    M7, 0.544 um, 5.4 um pitch                      straps, joined to the sli
 top    M8, M9, 1.6 um, 5.4 um pitch                    power only, fed from the bumps
 =====  ==============================================  ========================================
 
-The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Every SRAM macro is counted at 3 mW, 36 mW per slice and 288 mW for the engine. Bumps stand 40 to 50 um apart on each rail and are given to the drop analysis as pad-wide source points on the M9 straps. A bump pad of 16 um covers three M9 straps, so each bump is given as three points 5.4 um apart.
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 0.5% inside a slice, measured from its M6 pins, and 2.5% at the top, measured from the bumps. Sign-off counts every SRAM macro at its own Liberty power plus 3 mW, and the 3 mW make 36 mW per slice and 288 mW for the engine. Bumps stand 40 um apart on each rail, the VSS bumps offset from the VDD bumps by half that pitch in both directions. Each bump feeds the drop analysis on every M9 strap of its rail under its 16 um pad, up to three straps 5.4 um apart, at three points 6 um apart along each strap (the pad's centre line and 2 um inside its two edges). A bump thus has up to nine points. The first VDD bump, for example, has points at x 15.93, 21.33 and 26.73 um, each at y 14.9, 20.9 and 26.9 um.
 
-The macros take about three quarters of a slice's power, so most of its current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice read 0.34% with the 16-command input buffer and 0.22% on the frozen RTL (run records Slice sign-off 2: SIGNOFF PASS and Slice sign-off 3: the frozen RTL). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
+In sign-off's power report the macros take 85.7 of the slice's 94.0 mW, about nine tenths (run record Slice sign-off 3: the frozen RTL), so most of the slice's current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice read 0.34% with the 16-command input buffer and 0.22% on the frozen RTL (run records Slice sign-off 2: SIGNOFF PASS and Slice sign-off 3: the frozen RTL). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
 
 At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires. Sign-off's drop check on the final routed top, after its timing ECO, read 2.35% on VDD and 1.87% on VSS at the bump feed points (run record Top sign-off 2), and on the final slice 0.21% on VDD and 0.22% on VSS (run record Slice sign-off 4).
 

@@ -1,7 +1,7 @@
 Amber-SWAG
 ==========
 
-Amber-SWAG is the keyed sliding-window aggregation engine of the stream-offload ASIC, built in ASAP7 for an 850 MHz clock. Its RTL is frozen, and it is not yet signed off. The latest results stand in Specification, section Targets, and the open items in Integration, section Open items.
+Amber-SWAG is the keyed sliding-window aggregation engine of the stream-offload ASIC, built in ASAP7 for an 850 MHz clock. Its RTL is frozen. Its sign-off status and measured results stand in the README, and the open items in Integration, section Open items.
 
 .. toctree::
    :maxdepth: 2

@@ -280,7 +280,7 @@ The longest sweep has 128 live keys. It takes 128 steps of two cycles, 256 cycle
 
 A close of 1,024 live keys takes 512 cycles to drain through the emit port. Closes that follow each other faster than that are bounded by the emit port and not by the slices, as Interface, section Throughput and latency, states.
 
-The slice bench reports ``events_per_cycle``, ``sweep_events_per_cycle`` and ``sweep_cycles``, and the engine bench's sustained workload reports ``events_per_cycle``. Their results are given under Targets.
+The slice bench reports ``events_per_cycle``, ``sweep_events_per_cycle`` and ``sweep_cycles``, and the engine bench's sustained workload reports ``events_per_cycle``. Their results stand in the README's table of targets.
 
 Clocking
 --------
@@ -293,7 +293,7 @@ The slice's tree is built of SLVT ``BUFx12f`` cells in clusters of up to 40 sink
 
 The top's tree starts at a trunk buffer under the ``clk`` pin, which drives one span down the channel between the second and third slice columns to a root in the central channel. From the root a branch buffer between each pair of slice columns feeds a tap at each column, and the tap drives the clock pins of the north and south slice across the channel. The top's own registers are cut into twelve regions: the north and south strips at the middle of each channel between slice columns, and the central channel, the ingest strip and the emit strip. Each region has its own tree from a root midway along the spread of its sinks, fed along the channel with a repeater every 110 um (run record Top clock tree 2: a clock region per slice column). Every branch except the latest is padded with tree buffers beside the root until the mean arrival at its sinks equals the slice pins' arrival plus the slice's own mean insertion, to within 8 ps.
 
-After the clock tree on the placed top the flat insertion is 436.9 to 483.3 ps at SS, with 46.4 ps of skew, and 291.3 to 352.8 ps at FF, with 61.5 ps of skew (run record Top clock tree 2: a clock region per slice column). On the global routes the slice clock pins arrive later with every full route, and after the branches were balanced again on the routed wires the flat insertion is 497.3 to 575.3 ps at SS with 78.1 ps of skew, and at most 394.1 ps at FF with 58.9 ps of skew, 19.7 ps under the 595 ps cap. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume, which is not yet measured. These figures rest on estimated or globally routed wires, and the insertion and skew on the detailed-routed top are not measured yet.
+After the clock tree on the placed top the flat insertion is 436.9 to 483.3 ps at SS, with 46.4 ps of skew, and 291.3 to 352.8 ps at FF, with 61.5 ps of skew (run record Top clock tree 2: a clock region per slice column). On the global routes the slice clock pins arrive later with every full route, and after the branches were balanced again on the routed wires the flat insertion is 497.3 to 575.3 ps at SS with 78.1 ps of skew, and at most 394.1 ps at FF with 58.9 ps of skew, 19.7 ps under the 595 ps cap. The top's strip flops that face a slice must in addition stay within 30 ps of that slice's mean arrival, the window that the slice port budgets assume, which is not yet measured. These figures rest on estimated or globally routed wires. The insertion and skew of the detailed-routed top, read flat by the project's clock check, stand in the README's table of targets.
 
 Clock gates are ``ICGx*`` cells. The record buffer instantiates one per entry through the ``clock_gate`` wrapper, and synthesis infers the others from register enables of eight bits or more, 279 in all in the slice (run record Slice placement 1).
 
@@ -373,7 +373,7 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
 
 In sign-off's power report the macros take 85.7 of the slice's 94.0 mW, about nine tenths (run record Slice sign-off 3: the frozen RTL), so most of the slice's current leaves the grid through the macros' own M4 stripes. The M5 straps over the macros are therefore twice as dense as over the cells. The first estimate on the placed slice, with the typical corner and a toggle rate of 0.1, gave 0.31% on VDD and 0.39% on VSS against the 0.5% share (run record Slice grid 1). Sign-off's drop check on the routed slice read 0.34% with the 16-command input buffer and 0.22% on the frozen RTL (run records Slice sign-off 2: SIGNOFF PASS and Slice sign-off 3: the frozen RTL). Both rest on the 3 mW per macro and the typical-only SRAM views, so they are estimates.
 
-At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires. Sign-off's drop check on the final routed top, after its timing ECO, read 2.35% on VDD and 1.87% on VSS at the bump feed points (run record Top sign-off 2), and on the final slice 0.21% on VDD and 0.22% on VSS (run record Slice sign-off 4).
+At the top the drop sits on the cells in the strips and channels, which reach the grid through the 18 nm M1 and M2 rails. With M5 and M6 straps 10.8 um apart a first estimate (75 mW per slice, the top's cells at an input activity of 0.2, about 0.66 W in all) read 4.66% on VDD. Straps at 2.16 um on M5 and 5.4 um on M6 brought it to 1.13% on VDD and 1.23% on VSS against the 2.5% share (run record Top supply grid against an early drop estimate). M5 is vertical, so the denser straps take no horizontal track from the strips. The wider central channel and the port registers at their pins drew large buffers into the channel and took the estimate to 2.67% on VDD. The M5 straps were then widened to 0.216 um, since a denser M5 would put more via stacks across the M3 and M4 buses, and the M7 pitch was halved. A fresh placement then read 1.39% on VDD and 1.61% on VSS (run record Top supply grid, second pass). These are estimates on the placed top without extracted wires. The drop that sign-off's check reads on the routed slice and top stands in the README's table of targets.
 
 Slice port budgets
 ------------------
@@ -490,7 +490,7 @@ port traces against frozen RTL  match, netlists and current RTL       Trace comp
 reset runs from a random start  pass, slice 4 seeds, engine 8 runs    Reset from a random start
 ==============================  ====================================  ========================================================
 
-The slice's twelfth run, ``reuse_tag`` (slots freed and taken by a key with another tag), was added after that rebuild and passes in the sign-off command's bench check. Of the slice's three surviving mutants, the inverted idle count bit is proved equal to the RTL at the slice's ports, and the proofs of the other two were stopped undecided (run record Surviving mutants of the slice testbench). Of the engine's four, two are proved equal at the slice's ports, and two change only outcomes that the interface leaves free (run record Engine mutants 1). The engine runs of the reset check from a random start now start the whole engine at random. The top's equivalence checks hold the slices' scan inputs at 0 beside ``scan_en``, since the layout stitches them into the top's chains; the chains themselves rest on the scan shift simulation.
+The slice's twelfth run, ``reuse_tag`` (slots freed and taken by a key with another tag), was added after that rebuild and passes in the sign-off command's bench check. The slice's three surviving mutants are proved equal to the RTL at the slice's ports, the inverted idle count bit in both modes and the other two in functional mode only (run record Surviving mutants of the slice testbench). Of the engine's four, two are proved equal at the slice's ports, and two change only outcomes that the interface leaves free (run record Engine mutants 1). The engine runs of the reset check from a random start now start the whole engine at random. The top's equivalence checks hold the slices' scan inputs at 0 beside ``scan_en``, since the layout stitches them into the top's chains; the chains themselves rest on the scan shift simulation.
 
 The project's own checks cover what the sign-off command does not measure:
 
@@ -500,44 +500,41 @@ Check                                  Status                                   
 SLVT share                             pass at both levels and for the engine    SLVT share of the slice, the top and the engine
 no unknown control output after reset  pass at both levels, RTL and netlists     Unknown control outputs after reset
 scan shift through every chain         pass at both levels                       Scan shift through every chain
-clock insertion and skew               skew 100.1 ps at SS, a miss               Clean rebuild 1
+clock insertion and skew               pass, both routed levels read flat        Clean rebuild 5
 flat timing across the hierarchy       pass, both modes at SS and FF             Flat timing across the hierarchy
 =====================================  ========================================  ===============================================
 
-The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check and the flat timing check read both routed levels flat, the slices with their own parasitics. Flat timing first failed (setup -22.2 ps, hold -24.7 ps), and passes since the top's timing ECO (run record Top ECO 1). The clock check passed on that layout (83.9 ps of skew) and misses on the clean rebuild, whose top repairs hold before routing (run record Clean rebuild 1). The SLVT share is counted on both routed levels.
+The reset check first failed at the engine on ``m_axis_emit_tkeep`` and ``m_axis_emit_tlast``, which were unknown until the first emit beat. Those bits are now reset (see Reset), and the check passes. The clock check and the flat timing check read both routed levels flat, the slices with their own parasitics. Flat timing first failed (setup -22.2 ps, hold -24.7 ps), and passes since the top's timing ECO (run record Top ECO 1). The clock check passes on the layouts of release 1.1 (run record Clean rebuild 5). The SLVT share is counted on both routed levels.
 
 Targets
 -------
 
-Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The results below are the latest recorded for each target. A run record is named by its title, and the table gives only the part before the colon where that part alone names the record.
+Timing targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 35 ps of setup and 8 ps of hold uncertainty, and hold is also met at the fast corner. The port budgets are those of Integration, section Port timing. The measured result of each target, with its run record, stands in the README's table of targets for each release.
 
-The figures below are those of release 1.0, which is signed off: one ``make signoff`` from a clean clone rebuilt both revisions at both levels (run record Clean rebuild 4), and all four sign-off configurations pass under the release bars on its layouts (run record Release runs 2). The engine's throughput rows also give the release 1.1 RTL, whose top is not laid out yet. The engine misses four events per cycle over long runs in release 1.0, and on one of the four long runs in release 1.1 (Throughput).
+====================================  =====================================
+Target                                Limit
+====================================  =====================================
+core clock, slice                     1,176 ps, setup at SS
+core clock, top                       1,176 ps, setup at SS
+hold, slice                           met at SS and FF
+hold, top                             met at SS and FF
+scan shift clock                      100 MHz
+clock insertion, top port to any pin  at most 595 ps
+clock skew                            at most 100 ps
+slice port register skew              30 ps from the mean arrival
+SLVT cells                            at most 25%
+slice outline                         near-square, 54%, M1 to M6
+top outline                           2:1, channels at most 12 um, M1 to M7
+static IR drop, slice                 0.5%
+static IR drop, top                   2.5%
+engine events per cycle               4
+engine events per cycle, long runs    4
+slice events per cycle                1.0
+slice events per cycle in a sweep     at least 0.5
+slice sweep length                    at most 300 cycles
+ECO cells added or moved per slice    at most 300
+====================================  =====================================
 
-====================================  =====================================  =======================================================  ========================================================
-Target                                Limit                                  Result                                                   Run record
-====================================  =====================================  =======================================================  ========================================================
-core clock, slice                     1,176 ps, setup at SS                  +82.1 ps, routed and extracted, estimate                 Clean rebuild 4
-core clock, top                       1,176 ps, setup at SS                  +18.0 ps routed, +6.2 ps flat, estimate                  Clean rebuild 4
-hold, slice                           met at SS and FF                       +5.7 ps at FF, estimate                                  Clean rebuild 4
-hold, top                             met at SS and FF                       +9.2 ps at FF routed, +6.1 ps flat, estimate             Clean rebuild 4
-scan shift clock                      100 MHz                                met in shift mode at both levels                         Clean rebuild 4
-clock insertion, top port to any pin  at most 595 ps                         531.0 ps flat at SS, routed, estimate                    Clean rebuild 4
-clock skew                            at most 100 ps                         85.4 ps flat at SS, 79.0 ps at FF, estimate              Clean rebuild 4
-slice port register skew              30 ps from the mean arrival            17.8 ps                                                  Slice sign-off 3
-SLVT cells                            at most 25%                            slice 5.8%, top 11.9%, engine 6.7%, routed               Clean rebuild 4
-slice outline                         near-square, 54%, M1 to M6             142.88 x 142.83 um core, 57.2% routed                    Slice sign-off 3
-top outline                           2:1, channels at most 12 um, M1 to M7  723.60 x 361.80 um, channels up to 11.88 um              Top placement: the engine's long paths closed in the RTL
-static IR drop, slice                 0.5%                                   0.21% VDD, 0.22% VSS, estimate                           Clean rebuild 4
-static IR drop, top                   2.5%                                   2.35% VDD, 1.87% VSS at the bumps, estimate              Clean rebuild 4
-engine events per cycle               4                                      1.0: 3.9961; 1.1 RTL: 4.0000 in the window               Engine throughput 1; Engine throughput 2
-engine events per cycle, long runs    4                                      1.0: 3.9937, a miss; 1.1 RTL: 4.0000 on three of four,   Engine throughput 1; Engine throughput 2
-                                                                             3.9838 on the busiest key set, a miss
-slice events per cycle                1.0                                    1.00                                                     Slice sign-off 3
-slice events per cycle in a sweep     at least 0.5                           0.51                                                     Slice sign-off 3
-slice sweep length                    at most 300 cycles                     284 cycles                                               Slice sign-off 3
-ECO cells added or moved per slice    at most 300                            299 (294 added, 5 moved)                                 ECO layout 2
-====================================  =====================================  =======================================================  ========================================================
-
-The scan shift result is sign-off's timing of both levels in shift mode. The project's own scan shift simulation passes every chain of both routed levels (run record Scan shift through every chain). The flat clock figures come from the project's clock check on both routed levels read flat, to every flop and SRAM clock pin.
+The scan shift clock is judged by sign-off's timing of both levels in shift mode, and the project's own scan shift simulation runs every chain of both routed levels. The slice port register skew is judged by sign-off's clock check of the slice. The flat clock figures come from the project's clock check on both routed levels read flat, to every flop and SRAM clock pin.
 
 The SRAM macros have a typical-only timing view (clock to output 218 ps, setup and hold 50 ps), so they are timed with a 10% derate, and every timing figure on a path through them is an estimate.

@@ -7,10 +7,10 @@ swag,core_area_um2,259459
 swag,die_area_um2,261798
 swag,excepted_endpoints,0
 swag,exceptions,2
-swag,hold_slack_ns,0.010325
+swag,hold_slack_ns,0.012618
 swag,period_ns,1.176
 swag,power_mw,788.4
-swag,setup_slack_ns,0.047717
+swag,setup_slack_ns,0.016372
 swag,synth_cells,57272
 swag,timed_endpoints,108394
 swag,wire_length_um,1.50461e+06

@@ -150,15 +150,7 @@
    logic         e4_totals_write;
    logic [122:0] e4_record;
    logic         e4_record_valid;
-@@ -156,6 +159,7 @@
-   logic         e3_is_marker;
-   logic         key_state_take_previous;
-   logic [37:0]  key_tag;
-+  logic [56:38] hit_key_state;
-   logic         tag_equal;
-   logic         hit;
-   logic         allocate;
-@@ -163,12 +167,24 @@
+@@ -163,12 +166,24 @@
    logic         pane_take_previous;
    logic         pane_take_zero;
    logic [63:0]  combined;
@@ -183,7 +175,7 @@
    logic [57:0]  step_key_state;
    logic         rebuild;
    logic [3:0]   age_next;
-@@ -373,7 +389,7 @@
+@@ -373,7 +388,7 @@
      .read_enable (e1_kind == KIND_STEP),
      .write_enable(e4_totals_write),
      .address     (totals_address),
@@ -192,7 +184,7 @@
      .read_data   (totals_read_data)
    );
  
-@@ -400,7 +416,7 @@
+@@ -400,7 +415,7 @@
    );
  
    // E2 forwarding of writes two to four ahead
@@ -201,7 +193,7 @@
    assign e3_write_bank = e3_kind == KIND_STEP ? e3_bank + 3'd1 : e3_bank;
  
    slice_forward #(.WIDTH(64)) u_pane_forward (
-@@ -422,25 +438,29 @@
+@@ -422,25 +437,29 @@
      .data       (primary_forwarded)
    );
  
@@ -237,7 +229,7 @@
    // panes older than the key and totals not yet written read as zero, and with
    // W = 1 the oldest pane is the closing pane
    assign oldest_bank = e2_bank + 3'd1 - window[2:0];
-@@ -486,6 +506,7 @@
+@@ -486,6 +505,7 @@
      if (e2_kind == KIND_STEP) begin
        e3_age <= e2_age;
        e3_totals <= e2_age == 4'd0 ? 56'd0 : totals_read_data[55:0];
@@ -245,7 +237,7 @@
        e3_front <= {front_read_data_1[47:0], front_read_data_0};
        e3_older <= older_maxima;
        e3_oldest <= oldest_pane;
-@@ -508,36 +529,48 @@
+@@ -508,36 +528,45 @@
    assign pane_take_zero = e3_step_ahead && e4_pane_write;
  
    slice_pane_combine u_pane_combine (
@@ -266,9 +258,6 @@
 +    .count_full     (count_full)
    );
  
-+  // a hit writes back the stack state as forwarded, so that a step one to four ahead is kept
-+  assign hit_key_state = key_state_take_previous ? e4_key_state[56:38] : e3_key_state[56:38];
-+
    // E3 sweep step, dropped when a step ahead freed its slot
    assign step_live = e3_is_step && e3_valid;
  
@@ -318,7 +307,7 @@
    );
  
    slice_front_rebuild u_front_rebuild (
-@@ -571,7 +604,7 @@
+@@ -571,7 +600,7 @@
      end else begin
        e4_kind <= e3_kind;
        e4_pane_write <= (e3_is_event && !miss) || step_live;
@@ -327,7 +316,7 @@
        e4_totals_write <= step_live;
        e4_record_valid <= (step_live && keep) || e3_is_marker;
        e4_record_release <= e3_is_step && !(e3_valid && keep);
-@@ -589,15 +622,29 @@
+@@ -589,15 +618,31 @@
    always_ff @(posedge clk) begin
      e4_slot <= e3_slot;
      e4_pane <= combined;
@@ -338,13 +327,15 @@
 +    // A miss writes nothing, so the valid bit alone tells a hit from an allocation here, and the
 +    // tag compare stays off this select. The open pane's flag is the count test alone, because the
 +    // count stays at 65,535 once the flag is set and every later event of the pane sets it again.
-+    if (e3_is_step) begin
-+      e4_key_state <= step_key_state;
-+    end else if (allocate) begin
-+      e4_key_state <= {20'd0, e3_tag};
-+    end else begin
-+      e4_key_state <= {count_full, hit_key_state, e3_tag};
-+    end
++    // A hit writes back the stack state as forwarded, so that a step one to four ahead is kept.
++    // Those bits are an AND-OR of their three sources, because written as a select their
++    // take-previous term becomes a clock enable, and the frozen clock tree keeps them on the free
++    // clock.
++    e4_key_state[57] <= !e3_is_step && !allocate && count_full;
++    e4_key_state[56:38] <= ({19{e3_is_step}} & step_key_state[56:38])
++                         | ({19{!e3_is_step && !allocate && key_state_take_previous}} & e4_key_state[56:38])
++                         | ({19{!e3_is_step && !allocate && !key_state_take_previous}} & e3_key_state[56:38]);
++    e4_key_state[37:0] <= e3_is_step ? step_key_state[37:0] : e3_tag;
      e4_totals <= totals_next;
 +    e4_mask <= mask_next;
      if (e3_is_marker) begin
@@ -359,7 +350,7 @@
      e4_spill <= {e3_sequence, e3_value, e3_tag, e3_slot};
      e5_slot <= e4_slot;
      e5_pane <= e4_pane_effective;
-@@ -609,12 +656,21 @@
+@@ -609,12 +654,21 @@
      e6_key_state <= e5_key_state;
    end
  

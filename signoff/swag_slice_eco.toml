@@ -61,28 +61,20 @@ output_pct = [0.0, 25.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# The ECO starts from the routed base slice. Its clock tree, pins and outline stay. The tree gains
-# the 22 flops that the ECO adds and two clock gates, which take the key-state bits 38 to 56 off
-# the free clock, since every hit now writes them back and a step one ahead holds them.
+# The ECO starts from the routed base slice. Its clock tree, pins and outline stay, and the tree
+# gains only the flops that the ECO adds.
 [frozen]
 start = "build/swag_slice/6_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = [
     "e3_key_state[57]$_DFF_P_", "e3_mask[0]$_DFFE_PP_", "e3_mask[1]$_DFFE_PP_", "e3_mask[2]$_DFFE_PP_",
     "e3_mask[3]$_DFFE_PP_", "e3_mask[4]$_DFFE_PP_", "e3_mask[5]$_DFFE_PP_", "e3_mask[6]$_DFFE_PP_",
-    "e3_mask[7]$_DFFE_PP_", "e4_key_state[38]$_SDFF_PP0_", "e4_key_state[39]$_SDFF_PP0_",
-    "e4_key_state[40]$_SDFF_PP0_", "e4_key_state[41]$_SDFF_PP0_", "e4_key_state[42]$_SDFF_PP0_",
-    "e4_key_state[43]$_SDFF_PP0_", "e4_key_state[44]$_SDFF_PP0_", "e4_key_state[45]$_SDFF_PP0_",
-    "e4_key_state[46]$_SDFF_PP0_", "e4_key_state[47]$_SDFF_PP0_", "e4_key_state[48]$_SDFF_PP0_",
-    "e4_key_state[49]$_SDFF_PP0_", "e4_key_state[50]$_SDFF_PP0_", "e4_key_state[51]$_SDFF_PP0_",
-    "e4_key_state[52]$_SDFF_PP0_", "e4_key_state[53]$_SDFF_PP0_", "e4_key_state[54]$_SDFF_PP0_",
-    "e4_key_state[55]$_SDFF_PP0_", "e4_key_state[56]$_SDFF_PP0_", "e4_mask[0]$_DFF_P_", "e4_mask[1]$_DFF_P_",
-    "e4_mask[2]$_DFF_P_", "e4_mask[3]$_DFF_P_", "e4_mask[4]$_DFF_P_", "e4_mask[5]$_DFF_P_",
-    "e4_mask[6]$_DFF_P_", "e4_mask[7]$_DFF_P_", "e4_pane_sticky$_DFF_P_", "e4_record_count_over$_DFF_P_",
-    "e4_record_sum_high$_DFF_P_", "e4_record_sum_tops[0]$_DFF_P_", "e4_record_sum_tops[1]$_DFF_P_",
-    "eco_clockgate$_200", "eco_clockgate$_201"
+    "e3_mask[7]$_DFFE_PP_", "e4_mask[0]$_DFF_P_", "e4_mask[1]$_DFF_P_", "e4_mask[2]$_DFF_P_",
+    "e4_mask[3]$_DFF_P_", "e4_mask[4]$_DFF_P_", "e4_mask[5]$_DFF_P_", "e4_mask[6]$_DFF_P_",
+    "e4_mask[7]$_DFF_P_", "e4_pane_sticky$_DFF_P_", "e4_record_count_over$_DFF_P_",
+    "e4_record_sum_high$_DFF_P_", "e4_record_sum_tops[0]$_DFF_P_", "e4_record_sum_tops[1]$_DFF_P_"
 ]
-reason = "the saturation ECO adds 22 flops and two clock gates at the leaves of the base clock tree"
+reason = "the saturation ECO adds 22 flops (the open pane's flag in E3, the saturated-pane mask in E3 and E4, the sticky sum bit and the record's four fit flops), each a new sink of the base clock tree, and every base register keeps its base clock"
 
 [[goal]]
 figure = "eco_cells_added_or_moved"

@@ -217,7 +217,7 @@ The ECO plan (Specification, section ECO, and Interface, section Saturation in t
      - The plan gave about 110 gates with no derivation. Counted unit by unit, the four saturating fields alone need 96 OR cells, since the scan flops have no set input, and the change came to about 185 cells, more if the record buffer's constant bit-121 column had been removed by synthesis.
      - medium
      - The ECO section now gives the budget unit by unit, about 190 cells. A query of the frozen slice netlist shows the bit-121 column with its read select and the key-state bit-57 registers present, since synthesis keeps every register. The record's sum saturation, off the loop, is the first to rework if synthesis gives more.
-     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1), 137 and 22 with the record's fit behind E4. The ECO stage first added 292 cells and moved 73 by sign-off's count, 365 against 300 (run record ECO layout 1); reworked, it adds 294 and moves 5, 299 against 300, and the ECO slice passes sign-off (run record ECO layout 2).
+     - ECO synthesis of the patched RTL: 130 cells and 18 registers more than the base (run record ECO RTL 1), 137 and 22 with the record's fit behind E4. The ECO stage first added 292 cells and moved 73 by sign-off's count, 365 against 300 (run record ECO layout 1); reworked, it adds 294 and moves 5, 299 against 300 (run record ECO layout 2); with the key-state hold in the data path it adds 293 and moves 2, 295, and the ECO slice passes sign-off (run record ECO layout 3).
    * - 31
      - "The other fields as read" in a hit's key-state write would write back a stale depth and back-stack maximum. W = 3, maxima 9, 1, 2, 3, 1: the step closing pane 1 leaves depth 1 and back-stack maximum 1 in E4, an event one cycle behind writes depth 2 and 0 from the macro read, and the record of close 3 carries 9 instead of 3.
      - medium

@@ -458,7 +458,7 @@ The script takes the patched slice's synthesized netlist into the routed databas
 2. The router's netlist update gives registers, macros and ports the patched netlist's signals and keeps every cell that still serves.
 3. Each bit of the record's sum and count is forced to one when its field saturates: at the inverters at the roots of its write-data trees, each of which becomes a NAND with the field's inverted saturation where the NAND fits in the inverter's own place, or else by one AND of the bit and the field's fit ahead of its untouched inverters. The trees stay as they are, and each field's fit reaches its gates through a few buffers.
 4. Each new gate, and each base gate beside the new logic where the other form fits in its own place, takes the form among itself, its complement and its dual on inverted inputs that needs the fewest inverters; registers keep the polarity that the RTL gives them. Base cells that the update changed go back to their own places where they fit.
-5. The two new clock gates, which hold the key-state bits 38 to 56 when a hit writes back the word that they hold, take their clock two levels above their registers' leaf, so that they add no skew at the leaves.
+5. A new clock gate takes its clock two levels above its registers' leaf, so that it adds no skew at the leaves. The saturation ECO adds none: the patch writes the hold of key-state bits 38 to 56, when a hit writes back the word that they hold, into each bit's data path as an AND-OR of the step's value, the word one ahead and the word read, so those base registers stay on their clock leaves.
 6. New flops follow the nearest base flop in its chain; those that feed a memory take the memory's own clock. New cells go to the nearest free sites, and the change is routed, timed on extracted wires and repaired. A router marker fails the stage.
 7. The base fillers come back where they still fit, under their own names.
 

@@ -22,10 +22,10 @@ swag_eco,core_area_um2,259459
 swag_eco,die_area_um2,261798
 swag_eco,excepted_endpoints,0
 swag_eco,exceptions,2
-swag_eco,hold_slack_ns,0.010325
+swag_eco,hold_slack_ns,0.012618
 swag_eco,period_ns,1.176
 swag_eco,power_mw,789.021
-swag_eco,setup_slack_ns,0.047717
+swag_eco,setup_slack_ns,0.016372
 swag_eco,synth_cells,57272
 swag_eco,timed_endpoints,108394
 swag_eco,wire_length_um,1.50461e+06

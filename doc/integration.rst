@@ -144,7 +144,7 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Sign-off of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (299: 294 added and 5 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline. Its top passes every sign-off group with the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Both pass under the release bars (run record Release runs 2), and every own check passes on the revision (run record Clean rebuild 4). The ECO slice's hold margin at FF is +4.3 ps in its sign-off and +5.0 ps in flat timing.
+The ECO revision is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (295 in release 1.2: 293 added and 2 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline, with only the 22 flops that the ECO adds excepted. Its top passes every sign-off group with the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Every own check passes on the revision, and the ECO slice's hold margin at FF is +4.2 ps in its sign-off and +5.0 ps in flat timing (run record Release runs 3).
 
 Release 1.1
 -----------
@@ -168,9 +168,20 @@ The parser in front of the engine must still absorb these refusals (Interface, s
 
 Release 1.1 is signed off. At commit ``23f6d04`` the base slice, the base top, the ECO slice and the ECO top each give ``SIGNOFF PASS`` under the release bars, on the layouts that a clean clone built from an empty build folder, and every own check passes on both revisions (run record Clean rebuild 5). The port traces of its routed netlists match the frozen slice RTL and the 1.1 RTL (run record Trace comparison 3). ``make handoff`` writes the release 1.1 views of both revisions (run record Hand-off 2), from layouts equal byte for byte to the rebuild's. The ingest can still refuse cycles on the worst key sets, as the table above gives.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the merge stages of the top and the saturation ECO of the slice. Nothing changes at the pins, in the constraints or in the clock budget, and the outline, the pins and their order are release 1.0's, which the frozen check of the base top holds against release 1.0's routed top.
+
+The merge stages now drain one record per cycle from each row of slices while that row has records of the open close waiting, on the emit port and on the spill port alike (Interface, section Throughput and latency). In release 1.1 a row whose east end (slice 3 or 7) shared a close with one other slice of the row lost one cycle in four, so a close of 128 live keys on each of two slices of a row could take 343 cycles to its ``tlast`` beat where 279 are due. The order of records and the spill shares are unchanged (Interface, section Spill records).
+
+In the ECO revision, key-state bits 38 to 56 keep the base slice's clock leaves, and the ECO adds no clock gate, so the ECO slice's clock tree is the base slice's with the 22 flops that the ECO adds. In releases 1.0 and 1.1 the ECO slice put those 19 base registers behind two new clock gates. The ECO adds 293 cells and moves 2 (run record ECO layout 3).
+
+The flat clock insertion is 483.2 ps at SS with 77.7 ps of skew, and 335.4 ps at FF with 60.8 ps, within the 595 ps and 100 ps of the budget (run record Top placement 5). The port traces of the routed netlists of both revisions match the frozen slice RTL (run record Trace comparison 4). The base slice, the base top and the ECO slice of release 1.2 give ``SIGNOFF PASS`` under the release bars, and every own check passes on both revisions (run record Release runs 3); the ECO top's release run had not ended when this was written, so the ECO top of release 1.2 is not signed off yet.
+
 Open items
 ----------
 
-Release 1.0 is signed off. At commit ``687cf3f`` the base slice, the base top, the ECO slice and the ECO top each give ``SIGNOFF PASS`` under the release bars (run record Release runs 2), on the layouts of one ``make signoff`` from a clean clone (run record Clean rebuild 4), and every own check passes on both revisions. Flat across both levels the base has +6.2 ps of setup at SS and +6.1 ps of hold at FF, and the insertion is 531.0 ps at SS with 85.4 ps of skew. The views in the hand-off are those of that rebuild's layouts, which equal the working build's from which ``make handoff`` wrote them.
+Release 1.2 is the release to integrate. Its base revision is signed off at both levels and its ECO revision at the slice; the ECO top's sign-off run had not ended when this was written. Releases 1.0 and 1.1 stay buildable from their commits (README).
 
-One figure of the project's own list is missed, and no sign-off check judges it: over a workload four times the sustained one the engine takes 3.9937 events per cycle, because keys that hash unevenly give a slice more events than it takes during a sweep, and the top's lane-banked command queues refuse bursts of one lane (run record Engine throughput 1). Ingest then refuses up to 14 beats within about 100 cycles after some closes (50 in 32,818 offered cycles), which the parser in front of the engine must absorb. Release 1.1 changes the top's command queues to take this load for most key sets (section Release 1.1).
+One figure of the project's own list is missed, and no sign-off check judges it: on the 256-key set whose busiest slice holds 54 keys, the engine refuses 133 cycles while taking 32,768 beats (3.9838 events per cycle), because that slice's command queue of 32 entries is short of the 61 that the set needs (chapter Command queues, run record Engine throughput 2). The parser in front of the engine must absorb such refusals, as section Release 1.1 gives them.

@@ -60,3 +60,6 @@ release_runs_2_eco_top,swag,signoff,18.0,0.0,9.2,0,0,11573.4
 top_signoff_3,swag,signoff,47.7,0.0,10.3,0,0,16624.5
 eco_top_signoff_2,swag,signoff,47.7,0.0,10.3,0,0,16624.5
 top_place_5,swag,6_final,7.4,0.0,15.0,0,0,16681.4
+release_runs_3_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
+release_runs_3_top,swag,signoff,16.4,0.0,12.6,0,0,16681.4
+release_runs_3_eco_slice,swag_slice,signoff,21.0,0.0,4.2,0,0,7991.5

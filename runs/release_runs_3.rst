@@ -26,7 +26,7 @@ not read.
    make signoff-eco-slice, --release           01:20 to 01:54   60b064c   SIGNOFF PASS swag_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    make eco-top-frozen                         01:57             60b064c   TOP LAYOUT SAME
    signoff ... swag_eco.toml --only slack ...  01:54 to 02:39   60b064c   setup +16.4 ps, hold +12.6 ps written to runs/signoff.csv
-   make signoff-eco-top, --release             02:03, still running   60b064c   25 groups passed, none failed at 04:15
+   make signoff-eco-top, --release             02:03, still running   60b064c   25 groups passed, none failed at 04:11
    make eco-checks                             02:04 to 02:07   60b064c   8 of 8 own checks pass
 
 All release runs give ``release: true`` in their reports. The base top's record group compared its
@@ -81,7 +81,7 @@ the run gave SIGNOFF FAIL; the third, after the top's heavy checks, passed. The 
 slack-only record runs lost a timing process at 00:38 and 01:36. No check was weakened or skipped:
 each was run again whole.
 
-The ECO top's release run was still running when this record was written at 04:15: it had
+The ECO top's release run was still running when this record was written at 04:11: it had
 passed 25 groups and failed none (setup, hold, frozen, equivalence, LVS, power among them), and its
 DRC windows and its routing check, which took 1.5 hours in the base top's run, were still to
 finish. It ends with the session, so the ECO top of release 1.2 is not signed off, and its run must

@@ -58,7 +58,7 @@ The release 1.1 layout is the one that `make` builds at `23f6d04` and that Clean
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release 1.1 and changes nothing else. The merge stages of the top now drain one record per cycle from each row of slices while that row has records waiting, where a row whose east slice shared a close with one other slice lost one cycle in four; and the saturation ECO keeps key-state bits 38 to 56 of the slice on their base clock leaves, where releases 1.0 and 1.1 put those 19 base registers behind two new clock gates. The base slice is release 1.0's, byte for byte. **Release 1.2 is signed off at both levels for the base revision and at the slice for the ECO revision; the ECO top is not, since its run under the release bars did not end within the session.** The base slice, the base top and the ECO slice each give `SIGNOFF PASS` under the release bars on the layouts that one clone built from an empty build folder, with every own check passing on both revisions (run record Release runs 3); the ECO top's release run had passed 25 groups (lock, size, structure, design, bench, equiv, coverage, frozen, rtl, gatesim, placement, mutants, grid, crossings, parasitics, electrical, slack, corners, macros, exceptions, constrained, clocks, sdc, power, lvs) and failed none, with drc, ir, routing, levels, goals and record still to report, when this was written at 04:15, so the ECO top is not signed off.
+Release 1.2 mends two faults of release 1.1 and changes nothing else. The merge stages of the top now drain one record per cycle from each row of slices while that row has records waiting, where a row whose east slice shared a close with one other slice lost one cycle in four; and the saturation ECO keeps key-state bits 38 to 56 of the slice on their base clock leaves, where releases 1.0 and 1.1 put those 19 base registers behind two new clock gates. The base slice is release 1.0's, byte for byte. **Release 1.2 is signed off at both levels for the base revision and at the slice for the ECO revision; the ECO top is not, since its run under the release bars did not end within the session.** The base slice, the base top and the ECO slice each give `SIGNOFF PASS` under the release bars on the layouts that one clone built from an empty build folder, with every own check passing on both revisions (run record Release runs 3); the ECO top's release run had passed 25 groups (lock, size, structure, design, bench, equiv, coverage, frozen, rtl, gatesim, placement, mutants, grid, crossings, parasitics, electrical, slack, corners, macros, exceptions, constrained, clocks, sdc, power, lvs) and failed none, with drc, ir, routing, levels, goals and record still to report, when this was written at 04:11, so the ECO top is not signed off.
 
 - The merge stage registers its slice ready from the upstream stage's item of the next cycle, which the upstream stage gives for both outcomes of its pop, in the result and the spill chains (Specification, section Result merge and emit framing). Two directed cases of the engine bench, `row_pairs` and `spill_pairs` in `make engine-directed`, time every pair of slices of a row against a bound counted from the specification's registers: release 1.1's RTL misses it by 62 to 65 cycles on every pair with slice 3 or 7, and the mended RTL meets it on every pair (run record Merge stage rate).
 - The top is laid out again from synthesis on the same floorplan, with the same outline, pins, pin order and slice places (run record Top placement 5); the frozen check of the base top holds them against release 1.0's routed top, rebuilt by `make release-1.0-top`.

@@ -73,7 +73,7 @@ frozen                               0 changes but the 22   none (``make eco-top
 What went wrong along the way
 -----------------------------
 
-Three runs were ended by the kernel for memory while the base top's sign-off (22 GB in its main
+Four runs were ended by the kernel for memory while the base top's sign-off (22 GB in its main
 process) ran beside them. Each had been given the highest score for the kernel's choice, so that
 the top's run would survive, and it did. The ECO slice's first release run was ended at 00:24, and
 its second lost its routing check's router process at 00:39, so that its routing group failed and

@@ -144,7 +144,7 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Sign-off of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (295 in release 1.2: 293 added and 2 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline, with only the 22 flops that the ECO adds excepted. Its top passes every sign-off group with the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Every own check passes on the revision, and the ECO slice's hold margin at FF is +4.2 ps in its sign-off and +5.0 ps in flat timing (run record Release runs 3).
+The ECO revision of release 1.2 is signed off at the slice, and its top is not yet: the top's run under the release bars passed its setup, hold, frozen, equivalence and LVS groups but did not end (run record Release runs 3). In releases 1.0 and 1.1 it is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (295 in release 1.2: 293 added and 2 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline, with only the 22 flops that the ECO adds excepted. Its top gives the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Every own check passes on the revision, and the ECO slice's hold margin at FF is +4.2 ps in its sign-off and +5.0 ps in flat timing (run record Release runs 3).
 
 Release 1.1
 -----------
@@ -173,7 +173,7 @@ Release 1.2
 
 Release 1.2 changes the merge stages of the top and the saturation ECO of the slice. Nothing changes at the pins, in the constraints or in the clock budget, and the outline, the pins and their order are release 1.0's, which the frozen check of the base top holds against release 1.0's routed top.
 
-The merge stages now drain one record per cycle from each row of slices while that row has records of the open close waiting, on the emit port and on the spill port alike (Interface, section Throughput and latency). In release 1.1 a row whose east end (slice 3 or 7) shared a close with one other slice of the row lost one cycle in four, so a close of 128 live keys on each of two slices of a row could take 343 cycles to its ``tlast`` beat where 279 are due. The order of records and the spill shares are unchanged (Interface, section Spill records).
+The merge stages now drain one record per cycle from each row of slices while that row has records of the open close waiting, on the emit port and on the spill port alike (Interface, section Throughput and latency). In release 1.1 a row whose east end (slice 3 or 7) shared a close with one other slice of the row lost one cycle in four, so a close of 128 live keys on each of two slices of a row could take 343 cycles to its ``tlast`` beat, where release 1.2 takes 279. The order of records and the spill shares are unchanged (Interface, section Spill records).
 
 In the ECO revision, key-state bits 38 to 56 keep the base slice's clock leaves, and the ECO adds no clock gate, so the ECO slice's clock tree is the base slice's with the 22 flops that the ECO adds. In releases 1.0 and 1.1 the ECO slice put those 19 base registers behind two new clock gates. The ECO adds 293 cells and moves 2 (run record ECO layout 3).
 

@@ -75,3 +75,21 @@ engine-proof-bad-input:
 	  --out $(ENGINE_PROOFS)/bad_input/proof --depth $(ENGINE_PROOF_DEPTH); then \
 	  echo "the proof passed a copy whose settle count differs after reset"; exit 1; \
 	fi
+
+# The spill case with both ports always ready fails the bench's drain allowance; this run logs the
+# spill port and each slice's issue stage, and splits each failed drain into its causes. Outside CI.
+ENGINE_SPILL_DRAIN := $(ENGINE_TESTS)/spill_drain
+
+.PHONY: engine-spill-drain
+engine-spill-drain:
+	rm -rf $(ENGINE_SPILL_DRAIN)
+	mkdir -p $(ENGINE_SPILL_DRAIN)
+	echo $(ENGINE_KIT_CELLS) > $(ENGINE_SPILL_DRAIN)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(ENGINE_SPILL_DRAIN)/files.f
+	echo tests/probes/spill_drain_probe.sv >> $(ENGINE_SPILL_DRAIN)/files.f
+	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -DRTL_PROBES --top-module spill_drain_probe -f $(ENGINE_SPILL_DRAIN)/files.f \
+	  --Mdir $(ENGINE_SPILL_DRAIN)/verilator -o bench > $(ENGINE_SPILL_DRAIN)/verilator_build.log 2>&1
+	cd $(ENGINE_SPILL_DRAIN) && timeout 600 verilator/bench +test=spill +seed=5 +cases=$(CURDIR)/tests/cases/engine/ \
+	  +period_ns=$(ENGINE_PERIOD_NS) > bench.log 2>&1 || true
+	grep '^sweep \|BENCH' $(ENGINE_SPILL_DRAIN)/bench.log
+	$(PYTHON) tests/probes/spill_drain.py $(ENGINE_SPILL_DRAIN)/bench.log $(ENGINE_SPILL_DRAIN)/spill_drain.csv

@@ -144,7 +144,7 @@ Nothing at the ports tells the revisions apart, so the host library must know wh
 Sign-off of the ECO revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ECO revision of release 1.2 is signed off at the slice, and its top is not yet: the top's run under the release bars passed its setup, hold, frozen, equivalence and LVS groups but did not end (run record Release runs 3). In releases 1.0 and 1.1 it is signed off at both levels. Its slice passes sign-off, the goal of at most 300 cells added or moved included (295 in release 1.2: 293 added and 2 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline, with only the 22 flops that the ECO adds excepted. Its top gives the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Every own check passes on the revision, and the ECO slice's hold margin at FF is +4.2 ps in its sign-off and +5.0 ps in flat timing (run record Release runs 3).
+The ECO revision is signed off at both levels in every release (release 1.2: run records Release runs 3 and Release runs 4). Its slice passes sign-off, the goal of at most 300 cells added or moved included (295 in release 1.2: 293 added and 2 moved), and its frozen check keeps the base slice's clock tree, pins, pin order and outline, with only the 22 flops that the ECO adds excepted. Its top gives the base top's setup and hold slack. It has no frozen check of its own, because its own layout is the base top's routed DEF itself, and the change is judged at the slice; a comparison of the top cell's own shapes and placements in the two revisions' GDS finds them the same (``make eco-top-frozen``). Every own check passes on the revision, and the ECO slice's hold margin at FF is +4.2 ps in its sign-off and +5.0 ps in flat timing (run record Release runs 3).
 
 Release 1.1
 -----------
@@ -177,11 +177,11 @@ The merge stages now drain one record per cycle from each row of slices while th
 
 In the ECO revision, key-state bits 38 to 56 keep the base slice's clock leaves, and the ECO adds no clock gate, so the ECO slice's clock tree is the base slice's with the 22 flops that the ECO adds. In releases 1.0 and 1.1 the ECO slice put those 19 base registers behind two new clock gates. The ECO adds 293 cells and moves 2 (run record ECO layout 3).
 
-The flat clock insertion is 483.2 ps at SS with 77.7 ps of skew, and 335.4 ps at FF with 60.8 ps, within the 595 ps and 100 ps of the budget (run record Top placement 5). The port traces of the routed netlists of both revisions match the frozen slice RTL (run record Trace comparison 4). The base slice, the base top and the ECO slice of release 1.2 give ``SIGNOFF PASS`` under the release bars, and every own check passes on both revisions (run record Release runs 3); the ECO top's release run had not ended when this was written, so the ECO top of release 1.2 is not signed off yet.
+The flat clock insertion is 483.2 ps at SS with 77.7 ps of skew, and 335.4 ps at FF with 60.8 ps, within the 595 ps and 100 ps of the budget (run record Top placement 5). The port traces of the routed netlists of both revisions match the frozen slice RTL (run record Trace comparison 4). Release 1.2 is signed off. The base slice, the base top, the ECO slice and the ECO top each give ``SIGNOFF PASS`` under the release bars, and every own check passes on both revisions (run records Release runs 3 and Release runs 4). ``make handoff`` writes its views (run record Hand-off 3).
 
 Open items
 ----------
 
-Release 1.2 is the release to integrate. Its base revision is signed off at both levels and its ECO revision at the slice; the ECO top's sign-off run had not ended when this was written. Releases 1.0 and 1.1 stay buildable from their commits (README).
+Release 1.2 is the release to integrate, and both its revisions are signed off at both levels. Releases 1.0 and 1.1 stay buildable from their commits (README).
 
 One figure of the project's own list is missed, and no sign-off check judges it: on the 256-key set whose busiest slice holds 54 keys, the engine refuses 133 cycles while taking 32,768 beats (3.9838 events per cycle), because that slice's command queue of 32 entries is short of the 61 that the set needs (chapter Command queues, run record Engine throughput 2). The parser in front of the engine must absorb such refusals, as section Release 1.1 gives them.

@@ -63,3 +63,4 @@ top_place_5,swag,6_final,7.4,0.0,15.0,0,0,16681.4
 release_runs_3_slice,swag_slice,signoff,82.1,0.0,5.7,0,0,7965.7
 release_runs_3_top,swag,signoff,16.4,0.0,12.6,0,0,16681.4
 release_runs_3_eco_slice,swag_slice,signoff,21.0,0.0,4.2,0,0,7991.5
+release_runs_4_eco_top,swag,signoff,16.4,0.0,12.6,0,0,16681.4

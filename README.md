@@ -58,7 +58,7 @@ The release 1.1 layout is the one that `make` builds at `23f6d04` and that Clean
 
 ## Release 1.2
 
-Release 1.2 mends two faults of release 1.1 and changes nothing else. The merge stages of the top now drain one record per cycle from each row of slices while that row has records waiting, where a row whose east slice shared a close with one other slice lost one cycle in four; and the saturation ECO keeps key-state bits 38 to 56 of the slice on their base clock leaves, where releases 1.0 and 1.1 put those 19 base registers behind two new clock gates. The base slice is release 1.0's, byte for byte. **Release 1.2 is signed off at both levels for the base revision and at the slice for the ECO revision; the ECO top is not, since its run under the release bars did not end within the session.** The base slice, the base top and the ECO slice each give `SIGNOFF PASS` under the release bars on the layouts that one clone built from an empty build folder, with every own check passing on both revisions (run record Release runs 3); the ECO top's release run had passed 25 groups (lock, size, structure, design, bench, equiv, coverage, frozen, rtl, gatesim, placement, mutants, grid, crossings, parasitics, electrical, slack, corners, macros, exceptions, constrained, clocks, sdc, power, lvs) and failed none, with drc, ir, routing, levels, goals and record still to report, when this was written at 04:11, so the ECO top is not signed off.
+Release 1.2 mends two faults of release 1.1 and changes nothing else. The merge stages of the top now drain one record per cycle from each row of slices while that row has records waiting, where a row whose east slice shared a close with one other slice lost one cycle in four; and the saturation ECO keeps key-state bits 38 to 56 of the slice on their base clock leaves, where releases 1.0 and 1.1 put those 19 base registers behind two new clock gates. The base slice is release 1.0's, byte for byte. **Release 1.2 is signed off, both revisions at both levels.** The base slice, the base top, the ECO slice and the ECO top each give `SIGNOFF PASS` under the release bars on the layouts that one clone built from an empty build folder, with every own check passing on both revisions (run records Release runs 3 and Release runs 4). The ECO top's release run was made alone after the other three, in the same clone, since its first start did not end within its session.
 
 - The merge stage registers its slice ready from the upstream stage's item of the next cycle, which the upstream stage gives for both outcomes of its pop, in the result and the spill chains (Specification, section Result merge and emit framing). Two directed cases of the engine bench, `row_pairs` and `spill_pairs` in `make engine-directed`, time every pair of slices of a row against a bound counted from the specification's registers: release 1.1's RTL misses it by 62 to 65 cycles on every pair with slice 3 or 7, and the mended RTL meets it on every pair (run record Merge stage rate).
 - The top is laid out again from synthesis on the same floorplan, with the same outline, pins, pin order and slice places (run record Top placement 5); the frozen check of the base top holds them against release 1.0's routed top, rebuilt by `make release-1.0-top`.
@@ -68,8 +68,8 @@ Release 1.2 mends two faults of release 1.1 and changes nothing else. The merge 
 
 | Target | Limit | Base revision, release 1.2 | ECO revision, release 1.2 | Run | Commit |
 |---|---|---|---|---|---|
-| Setup at SS with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps; top +16.4 ps; flat across both levels +7.4 ps | slice +21.0 ps; top not yet signed off; flat +6.3 ps | Release runs 3; Top placement 5 (flat) | 60b064c |
-| Hold at FF | slack >= 0 | slice +5.7 ps; top +12.6 ps; flat +6.1 ps | slice +4.2 ps; top not yet signed off; flat +5.0 ps | Release runs 3; Top placement 5 (flat) | 60b064c |
+| Setup at SS with OCV | 1,176 ps, slack >= 0 | slice +82.1 ps; top +16.4 ps; flat across both levels +7.4 ps | slice +21.0 ps; top +16.4 ps; flat +6.3 ps | Release runs 3 and 4; Top placement 5 (flat) | 60b064c; ECO top 31399bd |
+| Hold at FF | slack >= 0 | slice +5.7 ps; top +12.6 ps; flat +6.1 ps | slice +4.2 ps; top +12.6 ps; flat +5.0 ps | Release runs 3 and 4; Top placement 5 (flat) | 60b064c; ECO top 31399bd |
 | Clock insertion, top port to every flop and SRAM | <= 595 ps, skew <= 100 ps | 483.2 ps at SS with 77.7 ps of skew, 335.4 ps at FF with 60.8 ps, flat | 483.2 ps at SS with 77.7 ps of skew, 335.4 ps at FF with 60.8 ps, flat | Top placement 5; Release runs 3 | 60b064c |
 | Scan shift clock | 100 MHz | met in shift mode at both levels: setup +6.7 ns slice, +6.9 ns top at SS | met: setup +6.7 ns slice at SS | Release runs 3 | 60b064c |
 | Slice port register skew | 30 ps from the mean arrival | 17.8 ps | 18.0 ps | Release runs 3 | 60b064c |
@@ -77,14 +77,14 @@ Release 1.2 mends two faults of release 1.1 and changes nothing else. The merge 
 | Top outline, pins and pin order | frozen against release 1.0 | 723.60 x 361.80 um, 0 changes of pins, pin order or outline | the base top's layout, its own shapes compared (`make eco-top-frozen`: same) | Release runs 3 | 60b064c |
 | Slice clock tree, pins and outline | frozen against the base slice | release 1.0's slice | 0 changes but the 22 flops that the ECO adds | ECO layout 3; Release runs 3 | 60b064c |
 | ECO cells added or moved per slice | <= 300 | | 295 (293 added, 2 moved) | Release runs 3 | 60b064c |
-| Static IR drop | 0.5% slice, 2.5% top | slice 0.22%; top 2.26% VDD and 1.88% VSS at the bump feed points that make writes | slice 0.22%; top not yet signed off | Release runs 3 | 60b064c |
-| Power, sign-off's estimate at TT | no limit | slice 94.0 mW; top 789.4 mW | slice 94.1 mW; top not yet signed off | Release runs 3 | 60b064c |
+| Static IR drop | 0.5% slice, 2.5% top | slice 0.22%; top 2.26% VDD and 1.88% VSS at the bump feed points that make writes | slice 0.22%; top 2.26% VDD and 1.88% VSS | Release runs 3 and 4 | 60b064c; ECO top 31399bd |
+| Power, sign-off's estimate at TT | no limit | slice 94.0 mW; top 789.4 mW | slice 94.1 mW; top 790.2 mW | Release runs 3 and 4 | 60b064c; ECO top 31399bd |
 | Planned size, synthesized | slice 32,000, top 41,000 cells (up to 1.5 times) | slice 32,249; top 57,236 | slice 32,316 | Release runs 3 | 60b064c |
 | Emit and spill drain | one record per cycle from each row while it has records waiting | 278 or 279 cycles from the watermark beat to `tlast` for every pair of slices of a row with 128 keys each, against 280 due (RTL) | the base's top | Merge stage rate | 863eded |
 | Engine throughput, hashed keys | 4 events per cycle | 4.0000 on the sustained workload and three long runs; **3.9838** on the 256-key set of seed 949 (miss), RTL | the base's top | Release runs 3 | 7dd7814 |
 | Slice ports cycle-exact with the frozen RTL | every port, sustained workload | match over 8,771 cycles and 18,624 transfers, routed netlists and current RTL | match, routed netlists; the saturating workload matches the ECO model | Trace comparison 4 | 60b064c |
 
-The layout, sign-off and own-check figures of this table come from the layouts that one clone of the repository built from an empty build folder for release 1.2, and from the runs on them there (run record Release runs 3); the inputs of those runs are those of commit `60b064c`, and the figures marked RTL come from simulations of the RTL at the commit given. The base slice is release 1.0's (DEF md5 `3c24dc94`), the top's DEF md5 is `b2cfb187` and the ECO slice's `97d3a119`.
+The layout, sign-off and own-check figures of this table come from the layouts that one clone of the repository built from an empty build folder for release 1.2, and from the runs on them there (run records Release runs 3 and Release runs 4); the inputs of those runs are those of commit `60b064c`, with the record of figures of `31399bd` for the ECO top's run, and the figures marked RTL come from simulations of the RTL at the commit given. The base slice is release 1.0's (DEF md5 `3c24dc94`), the top's DEF md5 is `b2cfb187` and the ECO slice's `97d3a119`.
 
 ## What is closed and what is open
 
@@ -97,18 +97,18 @@ Closed:
 - Release 1.0: the port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 1).
 - Release 1.1: at commit `23f6d04` the base slice, the base top, the ECO slice and the ECO top each give `SIGNOFF PASS` under the release bars on the layouts that a clean clone built from an empty folder, with the top's outline, pins and pin order frozen against release 1.0's routed top, and every own check passes on both revisions (run record Clean rebuild 5).
 - Release 1.1: the routed netlists of the 1.1 top, with the slices of either revision, give the frozen slice RTL's port trace over the sustained workload, and so does the 1.1 RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 3). The command queue model refuses the 1.1 RTL's cycles on the bench's long cases cycle for cycle (`make queue-model-bench`, run record Queue model 1).
-- Release 1.2: the merge stages drain one record per cycle from each row while it has records waiting, which two directed cases check against a bound counted from the specification (run record Merge stage rate); the top is laid out again on the same floorplan (run record Top placement 5), and the base slice, the base top and the ECO slice give `SIGNOFF PASS` under the release bars, with every own check passing and the routed netlists of both revisions giving the frozen slice RTL's port trace (run records Release runs 3 and Trace comparison 4).
+- Release 1.2: the merge stages drain one record per cycle from each row while it has records waiting, which two directed cases check against a bound counted from the specification (run record Merge stage rate); the top is laid out again on the same floorplan (run record Top placement 5), and the base slice, the base top, the ECO slice and the ECO top give `SIGNOFF PASS` under the release bars, with every own check passing and the routed netlists of both revisions giving the frozen slice RTL's port trace (run records Release runs 3, Release runs 4 and Trace comparison 4).
 - The ECO revision: planned and reviewed (design review, third table), written as patches in `eco/`, with slice and engine cases that each revision fails on the other's RTL (run records ECO RTL 1 and ECO engine 1), made by a scripted stage on the routed base slice with its pins and outline frozen (`make eco-layout`). In release 1.2 its clock tree is the base slice's with only the 22 flops that the ECO adds, 295 cells are added or moved against the goal of 300, and the frozen check excepts only those flops (run record ECO layout 3); in releases 1.0 and 1.1 it added or moved 299 cells and put 19 base registers behind two new clock gates, which that check excepted (run record ECO layout 2).
 - Hand-off views of both revisions at both levels, with Liberty and SPEF per corner and constraints per mode written by the timer (`make handoff`, `doc/integration.rst`).
 
 Open (with their figures in `signoff/pending` where they are the sign-off's):
 
-- Release 1.2 was built from an empty folder and signed off as separate make targets in one clone, in the order that the machine's memory allowed, not by one uninterrupted `make signoff` (run record Release runs 3). The ECO top of release 1.2 is not signed off: its release run had not ended when this was written (run record Release runs 3).
+- Release 1.2 was built from an empty folder and signed off as separate make targets in one clone, in the order that the machine's memory allowed, not by one uninterrupted `make signoff` (run records Release runs 3 and Release runs 4).
 - The merge stage cases `row_pairs` and `spill_pairs` meet their bounds by one cycle or none, since the bounds are counted from the registers that the specification names: a register that timing closure adds on either path fails them although the rate still holds (run record Merge stage rate). The bench's `spill` case, run with both ports always ready, fails its own drain allowance twice on both revisions (64 records in 386 cycles against 112, and 3 in 169 against 82). The cause is the allowance. Each close waits behind the tag misses queued ahead of it, which leave by the one spill port at a record a cycle, and the allowance does not count the 386 and 177 spill records owed at those watermark beats (`make engine-spill-drain`, run record Spill drain allowance). The bench is left as it is, since it is an input of release 1.2's sign-off. Six of the twelve sign-off bench runs have a port below full ready and so check no upper drain bound.
 - Release 1.1's sign-off rests on one clean rebuild whose `make signoff` was split after its second step, with the same targets run in the same folder (run record Clean rebuild 5); no single `make signoff` of release 1.1 has run from start to end. The hand-off views of release 1.1 were written by `make handoff` from the working build, whose layouts equal the rebuild's (run record Hand-off 2), and not in the rebuild's folder.
 - The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis). A private queue of 61 entries per slice cannot fit at all, since its flops alone (8 x 61 x 63 = 30,744) and the rest of the top exceed the limit. A third organisation, an overflow queue per bus strip that the strip's four slices share, was modelled: 16 entries per slice and 48 per strip, with two moves per cycle into the private queues, refuse no cycle in any planned set, at about 57,500 cells estimated from unit costs; written in RTL outside the release, it takes 4.0000 events per cycle on all four long runs in 60,695 synthesized cells, but its room check, which crosses the die between the pane control and the bus strips, misses the clock by 481 ps at global route (run records Queue model 2 and Pooled queues RTL 1).
 - The RTL's assertions do not run in the four-state simulator: `check_arm` starts from an unknown reset there and never arms, so the four-state runs of the benches rest on their record comparisons alone (run record Command queue review tests). `check_arm` is shared with the frozen slice RTL and was left as it is.
-- Surviving mutants: on the release 1.2 RTL the engine's mutant check catches 29 of 30 and 19 of 20 control mutants, one more control mutant set aside by the sign-off command's rule and redrawn; the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports (run record Release runs 3). On release 1.1 it caught 29 of 30 and 18 of 20, with the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free, among the survivors (run records Engine mutants 1 and Engine mutants 2). The spill merge's share mutant (survivor 93 of release 1.0) is caught by the spill share test. The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
+- Surviving mutants: on the release 1.2 RTL the engine's mutant check catches 29 of 30 and 19 of 20 control mutants, one more control mutant set aside by the sign-off command's rule and redrawn; the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports (run record Release runs 3). On the ECO revision's RTL the ECO top's release run caught 29 of 30 and 18 of 20, the third survivor being the cursor wait below (run record Release runs 4). On release 1.1 it caught 29 of 30 and 18 of 20, with the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free, among the survivors (run records Engine mutants 1 and Engine mutants 2). The spill merge's share mutant (survivor 93 of release 1.0) is caught by the spill share test. The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 
 ## Building and testing
 

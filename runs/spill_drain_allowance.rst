@@ -57,7 +57,7 @@ What the documents support
 An allowance that holds under the documents adds the spill records that are owed at the watermark
 beat, counted once for each drain: the records whose events were taken up to that beat and that
 have not yet left the spill port. The bench already counts them per source (``spill_backlog``),
-and the probe counts them the same way. For the two failed drains they are 386 and 177 after the
+and the probe reads that count. For the two failed drains they are 386 and 177 after the
 watermark beat's edge, which gives 498 and 259 cycles against 386 and 169 taken. Misses of later events from other slices can also share the
 port during the drain; none did here, and a general bound must add them too.
 

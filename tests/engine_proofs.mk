@@ -81,11 +81,10 @@ engine-proof-bad-input:
 ENGINE_SPILL_DRAIN := $(ENGINE_TESTS)/spill_drain
 
 .PHONY: engine-spill-drain
-engine-spill-drain:
+engine-spill-drain: $(ENGINE_VERIFY)/files.f
 	rm -rf $(ENGINE_SPILL_DRAIN)
 	mkdir -p $(ENGINE_SPILL_DRAIN)
-	echo $(ENGINE_KIT_CELLS) > $(ENGINE_SPILL_DRAIN)/files.f
-	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(ENGINE_SPILL_DRAIN)/files.f
+	cp $(ENGINE_VERIFY)/files.f $(ENGINE_SPILL_DRAIN)/files.f
 	echo tests/probes/spill_drain_probe.sv >> $(ENGINE_SPILL_DRAIN)/files.f
 	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -DRTL_PROBES --top-module spill_drain_probe -f $(ENGINE_SPILL_DRAIN)/files.f \
 	  --Mdir $(ENGINE_SPILL_DRAIN)/verilator -o bench > $(ENGINE_SPILL_DRAIN)/verilator_build.log 2>&1

@@ -20,10 +20,7 @@ module spill_drain_probe;
     int owed;
     owed = 0;
     for (int source = 0; source <= tb.TOP_SOURCE; source++)
-      for (int position = tb.spill_head[source]; position < tb.spill_tail[source]; position++)
-        if (tb.spill_store.exists(tb.spill_index(source, position)))
-          if (int'(tb.spill_store[tb.spill_index(source, position)][159:128]) < tb.accepted_beats)
-            owed++;
+      owed += tb.spill_backlog(source);
     $fwrite(log_file, "%0d,%0d,%0d", tb.cycle + 1, tb.spill_tvalid && tb.spill_tready, owed);
 `define SLICE_ISSUE(S) \
     $fwrite(log_file, ",%0d,%0d,%0d", \

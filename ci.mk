@@ -1,5 +1,5 @@
 CI_OUT := build/ci
-CI_STEPS := model-test check-slice-cases check-engine-cases engine-directed ci-function-slice ci-function-top ci-slice ci-top-placed
+CI_STEPS := model-test check-slice-cases check-engine-cases engine-directed engine-directed-fault ci-function-slice ci-function-top ci-slice ci-top-placed
 
 .PHONY: ci ci-function-slice ci-function-top ci-top-placed
 

@@ -3,6 +3,8 @@ ENGINE_TESTS := build/engine_tests
 ENGINE_LONG := $(ENGINE_TESTS)/throughput
 
 ENGINE_LONG_CASES ?= workload_long workload_every_slot workload_worst workload_even
+# the RTL folder that the runs build, in place of rtl/
+ENGINE_LONG_RTL ?= rtl
 
 .PHONY: engine-throughput-long
 
@@ -14,7 +16,8 @@ engine-throughput-long:
 	mkdir -p $(ENGINE_LONG)
 	$(PYTHON) tests/gen_engine_cases.py --out $(ENGINE_LONG)/cases $(ENGINE_LONG_CASES)
 	echo $(ENGINE_KIT_CELLS) > $(ENGINE_LONG)/files.f
-	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' >> $(ENGINE_LONG)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(ENGINE_DESIGN)")); print("\n".join(d["files"] + d["bench"]["files"]))' \
+	  | sed 's|^rtl/|$(ENGINE_LONG_RTL)/|' >> $(ENGINE_LONG)/files.f
 	$(VERILATOR) --binary --timing -j 3 -Wno-fatal -DRTL_PROBES --top-module swag_tb -f $(ENGINE_LONG)/files.f \
 	  --Mdir $(ENGINE_LONG)/verilator -o bench > $(ENGINE_LONG)/verilator_build.log 2>&1
 	@status=0; \
@@ -38,12 +41,32 @@ engine-throughput-long:
 # directed cases outside the sign-off bench, run like the long workloads; the bench reads the
 # queues' and ports' registers by name, so these runs are on the RTL alone
 ENGINE_DIRECTED_CASES ?= pane_length far_watermark_full_queue late_early_one_slice far_watermark_every_slot \
-  row_pairs spill_pairs
+  row_pairs spill_pairs pane_crossings
 
 .PHONY: engine-directed
 engine-directed:
 	$(MAKE) --no-print-directory engine-throughput-long ENGINE_LONG=$(ENGINE_TESTS)/directed \
 	  ENGINE_LONG_CASES="$(ENGINE_DIRECTED_CASES)"
+
+# The pane crossings case must fail on a fault of the pane control that passes every run of the
+# sign-off bench and every other directed case: boundary P + 7L marked past the largest time. The
+# case's run fails only if the bench itself reports a mismatch, not on a crash or a failed build.
+ENGINE_FAULT := $(ENGINE_TESTS)/fault
+ENGINE_FAULT_PATCH := tests/faults/engine_boundary_seven_beyond.patch
+
+.PHONY: engine-directed-fault
+engine-directed-fault:
+	rm -rf $(ENGINE_FAULT)
+	mkdir -p $(ENGINE_FAULT)/gate
+	cp -r rtl $(ENGINE_FAULT)/gate/
+	patch -d $(ENGINE_FAULT)/gate -p1 < $(ENGINE_FAULT_PATCH)
+	@if $(MAKE) --no-print-directory engine-throughput-long ENGINE_LONG=$(ENGINE_FAULT)/run \
+	  ENGINE_LONG_CASES=pane_crossings ENGINE_LONG_RTL=$(ENGINE_FAULT)/gate/rtl; then \
+	  echo "the pane crossings case passed on $(ENGINE_FAULT_PATCH)"; exit 1; \
+	fi; \
+	test -x $(ENGINE_FAULT)/run/verilator/bench || { echo "the bench was not built"; exit 1; }; \
+	grep -q '^BENCH FAIL' $(ENGINE_FAULT)/run/pane_crossings.log || { echo "the run failed without a bench mismatch"; exit 1; }; \
+	echo "the pane crossings case fails on $(ENGINE_FAULT_PATCH), as it must"
 
 # proofs that a surviving mutant of the engine changes no port of its slice; outside CI
 ENGINE_PROOFS := $(ENGINE_TESTS)/proofs

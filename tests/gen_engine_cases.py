@@ -865,6 +865,69 @@ def spill_pairs(case):
             case.drain(32)
 
 
+LARGEST_TIME = (1 << 32) - 1
+
+
+def pane_crossings(case):
+    """Watermarks that cross each number of panes from 1 to 12 at every window length, each followed
+    by events at the edges of the new pane, then pane starts and lengths that put one boundary
+    P + iL, for each i from 1 to 11, just past the largest time, with a watermark at that time."""
+    rng = case.rng
+    keys = random_keys(rng, 40)
+    length = 100
+
+    def in_pane(start):
+        return event(rng.choice(keys), value(rng), start + rng.randrange(length))
+
+    # Specification, section Ingest and crossbar: the boundaries P + iL for i = 1 to 9 are
+    # compared at once, and a watermark that crosses nine panes or more goes to the divider
+    for window in range(1, 9):
+        case.beat([set_window(window), set_pane_length(length), clear(1000)])
+        crossings = list(range(1, 13))
+        rng.shuffle(crossings)
+        for crossing in crossings:
+            start = case.engine.pane_start
+            case.beat([in_pane(start) for _ in range(4)])
+            new = start + crossing * length
+            mark = new + rng.choice([0, length - 1, rng.randrange(length)])
+            case.beat([in_pane(start), watermark(mark),
+                       event(rng.choice(keys), value(rng), new - 1),
+                       event(rng.choice(keys), value(rng), new + length)])
+            case.beat([event(rng.choice(keys), value(rng), new),
+                       event(rng.choice(keys), value(rng), new + length - 1),
+                       event(rng.choice(keys), value(rng), new + length),
+                       event(rng.choice(keys), value(rng), new - 1)])
+        case.drain()
+
+    # Interface: times are unsigned 32-bit values (its opening), and a watermark closes every pane
+    # whose end is at or before its time (section Panes, watermarks and clear). Boundary i is the
+    # first one past the largest time, so a watermark at that time crosses i - 1 panes and leaves a pane whose
+    # end no time reaches.
+    for window in (8, 3):
+        for index in range(1, 12):
+            start = rng.randrange(1, 1 << 16)
+            lowest = (LARGEST_TIME - start) // index + 1
+            highest = LARGEST_TIME if index == 1 else (LARGEST_TIME - start) // (index - 1)
+            pane = rng.choice([lowest, highest, rng.randint(lowest, highest)])
+            if not start + (index - 1) * pane <= LARGEST_TIME < start + index * pane:
+                raise AssertionError("%s: boundary %d of length %d is not the first past the largest time"
+                                     % (case.name, index, pane))
+            case.beat([set_window(window), set_pane_length(pane), clear(start)])
+            case.beat([event(rng.choice(keys), value(rng), start),
+                       event(rng.choice(keys), value(rng), LARGEST_TIME),
+                       event(rng.choice(keys), value(rng), start - 1),
+                       event(rng.choice(keys), value(rng), min(start + pane, LARGEST_TIME))])
+            new = start + (index - 1) * pane
+            case.beat([event(rng.choice(keys), value(rng), start), watermark(LARGEST_TIME),
+                       event(rng.choice(keys), value(rng), LARGEST_TIME),
+                       event(rng.choice(keys), value(rng), new - 1)])
+            case.beat([event(rng.choice(keys), value(rng), new),
+                       event(rng.choice(keys), value(rng), LARGEST_TIME),
+                       watermark(LARGEST_TIME),
+                       event(rng.choice(keys), value(rng), new - 1)])
+        case.drain()
+
+
 CASES = {
     "workload": (workload, 1),
     "stress": (stress, 2),
@@ -877,8 +940,8 @@ CASES = {
     "reset": (resets, 9),
 }
 
-# Cases run outside the sign-off bench, written only when named (the pane length case and the
-# three cases of the command queue review by make engine-directed). The long workload has the same
+# Cases run outside the sign-off bench, written only when named (the directed cases by make
+# engine-directed, and the long workloads by make engine-throughput-long). The long workload has the same
 # seed as the workload, so its first 8,192 beats are the workload's own. The other three take
 # every slot of every slice, and the 256-key sets of seeds 1 to 1,000 whose busiest slice holds
 # the most and the fewest keys.
@@ -896,6 +959,7 @@ LONG_CASES = {
     "far_watermark_every_slot": (far_watermark_every_slot, 14),
     "row_pairs": (row_pairs, 15),
     "spill_pairs": (spill_pairs, 16),
+    "pane_crossings": (pane_crossings, 17),
 }
 
 

@@ -93,6 +93,7 @@ Closed:
 - The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`, which takes the revision as a setting) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5` but for the arming of its assertions in simulation.
 - Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels, and the reset runs pass with the whole slice and the whole engine started at random (run record Reset from a random start).
 - Seven faults of the pane-combine loop each fail the slice bench, in every whole sign-off run of the base slice (run records Slice faults 1 and Clean rebuild 2).
+- The pane control's boundaries: the directed case `pane_crossings` has watermarks cross every number of panes from 1 to 12 at every window length, with events at the edges of each new pane, and puts each boundary P + iL, for i from 1 to 11, just past the largest time. It passes on the RTL and fails on a fault that marks boundary P + 7L past the largest time, which every sign-off bench run and every other directed case passes, since no earlier case crossed six, seven or eight panes; CI runs it on that fault (`make engine-directed-fault`, run record Pane crossings).
 - Release 1.0: a clean `make signoff` rebuilds both revisions at both levels with no hand step, every own check passes on both revisions, and all four configurations give `SIGNOFF PASS` under the release bars at one commit; the base netlists are frozen at `a229a55` (run records Clean rebuild 2, Clean rebuild 4 and Release runs 2).
 - Release 1.0: the port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 1).
 - Release 1.1: at commit `23f6d04` the base slice, the base top, the ECO slice and the ECO top each give `SIGNOFF PASS` under the release bars on the layouts that a clean clone built from an empty folder, with the top's outline, pins and pin order frozen against release 1.0's routed top, and every own check passes on both revisions (run record Clean rebuild 5).
@@ -107,14 +108,15 @@ Open (with their figures in `signoff/pending` where they are the sign-off's):
 - The merge stage cases `row_pairs` and `spill_pairs` meet their bounds by one cycle or none, since the bounds are counted from the registers that the specification names: a register that timing closure adds on either path fails them although the rate still holds (run record Merge stage rate). The bench's `spill` case, run with both ports always ready, fails its own drain allowance twice on both revisions (64 records in 386 cycles against 112, and 3 in 169 against 82). The cause is the allowance. Each close waits behind the tag misses queued ahead of it, which leave by the one spill port at a record a cycle, and the allowance does not count the 386 and 177 spill records owed at those watermark beats (`make engine-spill-drain`, run record Spill drain allowance). The bench is left as it is, since it is an input of release 1.2's sign-off. Six of the twelve sign-off bench runs have a port below full ready and so check no upper drain bound.
 - Release 1.1's sign-off rests on one clean rebuild whose `make signoff` was split after its second step, with the same targets run in the same folder (run record Clean rebuild 5); no single `make signoff` of release 1.1 has run from start to end. The hand-off views of release 1.1 were written by `make handoff` from the working build, whose layouts equal the rebuild's (run record Hand-off 2), and not in the rebuild's folder.
 - The engine's throughput over long runs: release 1.0 takes 3.9937 events per cycle over four times its sustained workload (run record Engine throughput 1). The release 1.1 RTL takes 4.0000 on the sustained workload and on three of four long runs, and 3.9838 on the 256-key set whose busiest slice holds 54 keys, which needs 61 queue entries where the cell limit allows 32 (run record Engine throughput 2, chapter Command queues). Two depths were tried against the cell limit, 32 (built) and 36 (61,431 synthesized cells, 169.5 ps short at synthesis). A private queue of 61 entries per slice cannot fit at all, since its flops alone (8 x 61 x 63 = 30,744) and the rest of the top exceed the limit. A third organisation, an overflow queue per bus strip that the strip's four slices share, was modelled: 16 entries per slice and 48 per strip, with two moves per cycle into the private queues, refuse no cycle in any planned set, at about 57,500 cells estimated from unit costs; written in RTL outside the release, it takes 4.0000 events per cycle on all four long runs in 60,695 synthesized cells, but its room check, which crosses the die between the pane control and the bus strips, misses the clock by 481 ps at global route (run records Queue model 2 and Pooled queues RTL 1).
+- The sign-off bench alone still passes the fault of boundary P + 7L: the case that catches it is a directed case, since the sign-off command caps its bench at twelve runs, and the sign-off command's mutant and coverage checks do not run the directed cases, which run in Verilator on the RTL only (run record Pane crossings).
 - The RTL's assertions do not run in the four-state simulator: `check_arm` starts from an unknown reset there and never arms, so the four-state runs of the benches rest on their record comparisons alone (run record Command queue review tests). `check_arm` is shared with the frozen slice RTL and was left as it is.
 - Surviving mutants: on the release 1.2 RTL the engine's mutant check catches 29 of 30 and 19 of 20 control mutants, one more control mutant set aside by the sign-off command's rule and redrawn; the survivors are the slice's settle reset and pane-read enable, which release 1.0 proved equal at the slice's ports (run record Release runs 3). On the ECO revision's RTL the ECO top's release run caught 29 of 30 and 18 of 20, the third survivor being the cursor wait below (run record Release runs 4). On release 1.1 it caught 29 of 30 and 18 of 20, with the cursor wait, which changes only when a record leaves, an outcome that the interface leaves free, among the survivors (run records Engine mutants 1 and Engine mutants 2). The spill merge's share mutant (survivor 93 of release 1.0) is caught by the spill share test. The slice's three survivors are proved equal to the RTL at its ports, 17 in both modes and 109 and 9 in functional mode only; the proofs of 9 and 109 do not cover shift mode (run record Surviving mutants of the slice testbench).
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the engine's directed cases, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's unit tests, checks that the generated test cases match their generators, runs the engine's directed cases and shows that one of them fails on a planted fault of the pane control, runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, takes the slice through synthesis, floorplan and placement with its early sign-off run and an equivalence proof against the RTL, places the top on views of the placed slice, and holds both placed levels to the floorplan and scan targets. It takes about 20 minutes.
 
-`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off, and `make signoff-top` does the same for the top, whose flow ends with the timing ECO and the final stage. `make eco` builds and tests the ECO revision's RTL from the patches in `eco/`, `make eco-layout` makes the ECO on the routed base slice, and `make signoff-eco-slice` and `make signoff-eco-top` sign off the ECO revision (`flow/slice/eco.tcl`, with `flow/slice/eco_polarity.tcl` for the polarity of the new logic). `make signoff` runs all of these and the project's own checks on both revisions. `make handoff` gathers the views of both revisions at both levels in `build/handoff/base` and `build/handoff/eco`. `make trace-compare` and `make eco-trace` compare the port traces of the routed netlists and the current RTL with the frozen RTL, and `make eco-trace-saturate` checks a saturating workload on the ECO revision's netlists against its model. Proofs of surviving mutants, the long workloads (`make engine-throughput-long`), the directed engine cases (`make engine-directed`), the split of the spill case's failed drains (`make engine-spill-drain`) and the command queue model (`make queue-model`) run outside CI (`tests/slice_proofs.mk`, `tests/engine_proofs.mk`, `tests/queue_model.mk`). `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
+`make signoff-slice` rebuilds the slice from synthesis to GDS and runs its whole sign-off, and `make signoff-top` does the same for the top, whose flow ends with the timing ECO and the final stage. `make eco` builds and tests the ECO revision's RTL from the patches in `eco/`, `make eco-layout` makes the ECO on the routed base slice, and `make signoff-eco-slice` and `make signoff-eco-top` sign off the ECO revision (`flow/slice/eco.tcl`, with `flow/slice/eco_polarity.tcl` for the polarity of the new logic). `make signoff` runs all of these and the project's own checks on both revisions. `make handoff` gathers the views of both revisions at both levels in `build/handoff/base` and `build/handoff/eco`. `make trace-compare` and `make eco-trace` compare the port traces of the routed netlists and the current RTL with the frozen RTL, and `make eco-trace-saturate` checks a saturating workload on the ECO revision's netlists against its model. The directed engine cases (`make engine-directed`) and the planted fault that one of them must fail (`make engine-directed-fault`) are steps of CI. Proofs of surviving mutants, the long workloads (`make engine-throughput-long`), the split of the spill case's failed drains (`make engine-spill-drain`) and the command queue model (`make queue-model`) run outside CI (`tests/slice_proofs.mk`, `tests/engine_proofs.mk`, `tests/queue_model.mk`). `make checks` runs the project's own checks of what the sign-off command does not measure (threshold flavours, unknown outputs after reset, scan shift through every chain, clock insertion and skew, flat timing, reset from random start states).
 
 The project needs the `signoff` command on the machine, which is its sign-off, and the synthesis, layout, simulation and equivalence tools that `tools/README.rst` names with their versions, plus OpenROAD, Verilator, KLayout and Python 3. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 

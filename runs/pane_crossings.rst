@@ -5,19 +5,19 @@ Pane control compares a watermark with the boundaries P + iL, i = 1 to 9, at onc
 being P plus one registered multiple of L, and marks a boundary that passes 2^32 as beyond every
 time (Specification, section Ingest and crossbar). A fault that marks boundary P + 7L beyond at
 every pane length, one bit of the multiple's top (``tests/faults/engine_boundary_seven_beyond.patch``),
-passes every run of the sign-off bench and every directed case that the engine had. With it a
+passes every run of the sign-off bench and every other directed case. With it a
 watermark that crosses seven panes counts six, so P, S and the closes that follow are off by one
 pane, and one that crosses six leaves a pane end that no time reaches, so the events after it
 that should be early are added to the open pane.
 
-No earlier case crossed six, seven or eight panes. The crossings that the reference model counts
+No other case crosses six, seven or eight panes. The crossings that the reference model counts
 in each case, read from the generator at the commit that adds this record, are:
 
 ===========================  ==========================================================
 Cases                        Panes crossed by a watermark
 ===========================  ==========================================================
 the twelve sign-off runs     1, 2, 3, 5, 9, 10, 11, 12 and more than 12 (``clear``)
-the six earlier directed     1, 4, 5, 10 and 12
+the six other directed       1, 4, 5, 10 and 12
 ``pane_crossings``           1 to 12, each 8 to 10 times
 ===========================  ==========================================================
 
@@ -63,7 +63,7 @@ Run at the commit that adds this record, from the RTL in ``rtl/`` (unchanged):
    pane_crossings: 384 beats and 1276 events taken in 1934 offered cycles, 20 records early, 5731 cycles
 
 On the RTL with the fault applied, the twelve sign-off bench runs (Verilator, built as sign-off
-builds the bench) and the six earlier directed cases pass, and ``pane_crossings`` fails at its
+builds the bench) and the six other directed cases pass, and ``pane_crossings`` fails at its
 first watermark that crosses seven panes:
 
 .. code-block:: text

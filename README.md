@@ -93,7 +93,7 @@ Closed:
 - The specification, the interface chapter and the review table (`doc/`), the reference model (`model/`, which takes the revision as a setting) and the full RTL at its planned size (`rtl/`), frozen at commit `ef5b8f5` but for the arming of its assertions in simulation.
 - Both testbenches pass every run on the RTL, with coverage and mutant analysis passing at both levels, and the reset runs pass with the whole slice and the whole engine started at random (run record Reset from a random start).
 - Seven faults of the pane-combine loop each fail the slice bench, in every whole sign-off run of the base slice (run records Slice faults 1 and Clean rebuild 2).
-- The pane control's boundaries: the directed case `pane_crossings` has watermarks cross every number of panes from 1 to 12 at every window length, with events at the edges of each new pane, and puts each boundary P + iL, for i from 1 to 11, just past the largest time. It passes on the RTL and fails on a fault that marks boundary P + 7L past the largest time, which every sign-off bench run and every other directed case passes, since no earlier case crossed six, seven or eight panes; CI runs it on that fault (`make engine-directed-fault`, run record Pane crossings).
+- The pane control's boundaries: the directed case `pane_crossings` has watermarks cross every number of panes from 1 to 12 at every window length, with events at the edges of each new pane, and puts each boundary P + iL, for i from 1 to 11, just past the largest time. It passes on the RTL and fails on a fault that marks boundary P + 7L past the largest time, which every sign-off bench run and every other directed case passes, since no other case crosses six, seven or eight panes; CI runs it on that fault (`make engine-directed-fault`, run record Pane crossings).
 - Release 1.0: a clean `make signoff` rebuilds both revisions at both levels with no hand step, every own check passes on both revisions, and all four configurations give `SIGNOFF PASS` under the release bars at one commit; the base netlists are frozen at `a229a55` (run records Clean rebuild 2, Clean rebuild 4 and Release runs 2).
 - Release 1.0: the port traces of all eight slices and of the engine over the sustained workload match the frozen RTL, for the routed netlists of both revisions and for the RTL (`make trace-compare`, `make eco-trace`, run record Trace comparison 1).
 - Release 1.1: at commit `23f6d04` the base slice, the base top, the ECO slice and the ECO top each give `SIGNOFF PASS` under the release bars on the layouts that a clean clone built from an empty folder, with the top's outline, pins and pin order frozen against release 1.0's routed top, and every own check passes on both revisions (run record Clean rebuild 5).

@@ -876,8 +876,11 @@ def pane_crossings(case):
     keys = random_keys(rng, 40)
     length = 100
 
-    def in_pane(start):
-        return event(rng.choice(keys), value(rng), start + rng.randrange(length))
+    def at(time):
+        return event(rng.choice(keys), value(rng), time)
+
+    def in_pane():
+        return event(rng.choice(keys), value(rng), open_time(case, rng))
 
     # Specification, section Ingest and crossbar: the boundaries P + iL for i = 1 to 9 are
     # compared at once, and a watermark that crosses nine panes or more goes to the divider
@@ -886,23 +889,17 @@ def pane_crossings(case):
         crossings = list(range(1, 13))
         rng.shuffle(crossings)
         for crossing in crossings:
-            start = case.engine.pane_start
-            case.beat([in_pane(start) for _ in range(4)])
-            new = start + crossing * length
+            case.beat([in_pane() for _ in range(4)])
+            new = case.engine.pane_start + crossing * length
             mark = new + rng.choice([0, length - 1, rng.randrange(length)])
-            case.beat([in_pane(start), watermark(mark),
-                       event(rng.choice(keys), value(rng), new - 1),
-                       event(rng.choice(keys), value(rng), new + length)])
-            case.beat([event(rng.choice(keys), value(rng), new),
-                       event(rng.choice(keys), value(rng), new + length - 1),
-                       event(rng.choice(keys), value(rng), new + length),
-                       event(rng.choice(keys), value(rng), new - 1)])
+            case.beat([in_pane(), watermark(mark), at(new - 1), at(new + length)])
+            case.beat([at(new), at(new + length - 1), at(new + length), at(new - 1)])
         case.drain()
 
     # Interface: times are unsigned 32-bit values (its opening), and a watermark closes every pane
     # whose end is at or before its time (section Panes, watermarks and clear). Boundary i is the
-    # first one past the largest time, so a watermark at that time crosses i - 1 panes and leaves a pane whose
-    # end no time reaches.
+    # first one past the largest time, so a watermark at that time crosses i - 1 panes and leaves
+    # a pane whose end no time reaches.
     for window in (8, 3):
         for index in range(1, 12):
             start = rng.randrange(1, 1 << 16)
@@ -912,21 +909,12 @@ def pane_crossings(case):
             if not start + (index - 1) * pane <= LARGEST_TIME < start + index * pane:
                 raise AssertionError("%s: boundary %d of length %d is not the first past the largest time"
                                      % (case.name, index, pane))
-            case.beat([set_window(window), set_pane_length(pane), clear(start)])
-            case.beat([event(rng.choice(keys), value(rng), start),
-                       event(rng.choice(keys), value(rng), LARGEST_TIME),
-                       event(rng.choice(keys), value(rng), start - 1),
-                       event(rng.choice(keys), value(rng), min(start + pane, LARGEST_TIME))])
             new = start + (index - 1) * pane
-            case.beat([event(rng.choice(keys), value(rng), start), watermark(LARGEST_TIME),
-                       event(rng.choice(keys), value(rng), LARGEST_TIME),
-                       event(rng.choice(keys), value(rng), new - 1)])
-            case.beat([event(rng.choice(keys), value(rng), new),
-                       event(rng.choice(keys), value(rng), LARGEST_TIME),
-                       watermark(LARGEST_TIME),
-                       event(rng.choice(keys), value(rng), new - 1)])
+            case.beat([set_window(window), set_pane_length(pane), clear(start)])
+            case.beat([at(start), at(LARGEST_TIME), at(start - 1), at(min(start + pane, LARGEST_TIME))])
+            case.beat([at(start), watermark(LARGEST_TIME), at(LARGEST_TIME), at(new - 1)])
+            case.beat([at(new), at(LARGEST_TIME), watermark(LARGEST_TIME), at(new - 1)])
         case.drain()
-
 
 CASES = {
     "workload": (workload, 1),

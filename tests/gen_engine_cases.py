@@ -916,6 +916,7 @@ def pane_crossings(case):
             case.beat([at(new), at(LARGEST_TIME), watermark(LARGEST_TIME), at(new - 1)])
         case.drain()
 
+
 CASES = {
     "workload": (workload, 1),
     "stress": (stress, 2),
@@ -929,10 +930,10 @@ CASES = {
 }
 
 # Cases run outside the sign-off bench, written only when named (the directed cases by make
-# engine-directed, and the long workloads by make engine-throughput-long). The long workload has the same
-# seed as the workload, so its first 8,192 beats are the workload's own. The other three take
-# every slot of every slice, and the 256-key sets of seeds 1 to 1,000 whose busiest slice holds
-# the most and the fewest keys.
+# engine-directed, and the long workloads by make engine-throughput-long). The long workload has
+# the same seed as the workload, so its first 8,192 beats are the workload's own. The other three
+# take every slot of every slice, and the 256-key sets of seeds 1 to 1,000 whose busiest slice
+# holds the most and the fewest keys.
 LONG_BEATS = 32768
 LONG_CASES = {
     "workload_long": (lambda case: workload(case, LONG_BEATS), 1),

@@ -47,7 +47,9 @@ spills.
 Results
 -------
 
-Run at the commit that adds this record, from the RTL in ``rtl/`` (unchanged):
+Run on the RTL in ``rtl/`` (unchanged) before the commit that adds this record, with the case files
+that the generator writes at ``433e999`` byte for byte; CI on a clean clone of ``433e999`` gave the
+same seven passes:
 
 .. code-block:: text
 
@@ -63,8 +65,9 @@ Run at the commit that adds this record, from the RTL in ``rtl/`` (unchanged):
    pane_crossings: 384 beats and 1276 events taken in 1934 offered cycles, 20 records early, 5731 cycles
 
 On the RTL with the fault applied, the twelve sign-off bench runs (Verilator, built as sign-off
-builds the bench) and the six other directed cases pass, and ``pane_crossings`` fails at its
-first watermark that crosses seven panes:
+builds the bench) and the six other directed cases pass, and ``pane_crossings`` fails after its
+first watermark, which crosses seven panes at W = 1: the next close's records carry sequence
+number 6 in place of 7:
 
 .. code-block:: text
 
